@@ -1,0 +1,87 @@
+Budgets
+=======
+
+Recording rate
+--------------
+
+The sample stream is 4 bands × 40 Msps × 4 bits, 80.000 MB/s (MB = 10^6 bytes).
+The records and headers add to it:
+
+=============================  ===================================  ==========
+Part                           Arithmetic                           MB/s
+=============================  ===================================  ==========
+samples                        4 × 40 × 10^6 × 0.5 B                80.000
+channel records                48 × 1,000 /s × 16 B                 0.768
+band records                   4 × 1,000 /s × 16 B                  0.064
+frame headers                  64 B per 65,472 B of payload         0.079
+total                                                               80.911
+=============================  ===================================  ==========
+
+Storage
+-------
+
+The two eMMC devices are assumed to sustain 40 MB/s of writes each. This is an
+external figure, so it is kept even though it contradicts the recording rate:
+2 × 40 = 80 MB/s is 0.911 MB/s short of 80.911 MB/s. At exactly the assumed rate
+the ring of 64 MiB (67.1 MB) fills at 0.911 MB/s and overflows about 74 s after
+starting empty, after which whole sample frames are dropped and marked.
+
+The design holds indefinitely when each device sustains 40.46 MB/s or more. A
+storage stall of 0.8 s, with both devices stalled, puts 0.8 × 80.911 = 64.7 MB
+into the ring, which fits in 67.1 MB only when the ring was nearly empty before
+it. With each device at 41 MB/s the ring then drains at 1.09 MB/s and is back to
+empty 59 s after the stall. At 40.5 MB/s the drain is 0.089 MB/s and takes about
+12 minutes. The eMMC bus is not the limit, because HS DDR52 with 8 data bits
+carries up to 100 MB/s per device.
+
+SDRAM
+-----
+
+The SDRAM carries the recording in and out, 161.8 MB/s, against a peak of
+400 MB/s (32 bits at 100 MHz). The efficiency needed is therefore 40.5%, and the
+plan's 70% leaves 231 MB/s of demand against 400. The recording section derives
+the efficiency of the controller with its burst lengths, bank interleaving and
+refresh.
+
+Correlator domain
+-----------------
+
+=================================  ============================================
+Item                               Figure
+=================================  ============================================
+dumps per millisecond, worst case  48, all on one sample
+dump collection                    48 × 21 words at one word per cycle, about
+                                   1,100 cycles (14 µs, 550 samples)
+past-only extension limit          24,000 samples after a dump's last sample
+loop engine, per channel           at most 1,400 cycles, δ correction included
+loop engine, all 48 channels       at most 67,200 of 80,000 cycles (84%)
+quality monitor, per dump          under 40 cycles
+=================================  ============================================
+
+At 90 MHz, the constraint that covers a runaway PLL_R, the same cycle counts take
+less time, so every figure above holds there as well.
+
+Resources
+---------
+
+The table holds the plan's estimates. Synthesis fills in the measured columns,
+and each figure names the run that made it.
+
+=====================================  =====  =======  =====  ======  =====
+Unit                                   Count  LUTs     FFs    BRAMs   MULTs
+=====================================  =====  =======  =====  ======  =====
+ADC capture, AGC and requantizer       4      1,600    n/a    0       4
+Tracking lane, two contexts            24     20,400   30,000 24      48
+Acquisition searcher                   4      8,000    n/a    72      16
+Loop engine and sequencer              1      3,000    n/a    6       8
+Quality monitor and tagger             1      2,500    n/a    4       8
+Record framer and SDRAM controller     1      4,000    n/a    24      0
+eMMC controller                        2      4,000    n/a    8       0
+Host bridge, registers, PPS and        1      2,400    n/a    6       0
+reference monitor
+Total, estimated                              45,900          144     84
+Device                                        83,640   83,640 208     156
+=====================================  =====  =======  =====  ======  =====
+
+The loop engine's count includes the 48-dump input buffer (two block RAMs more
+than the plan), which keeps the dump collector from stalling.
