@@ -124,6 +124,7 @@ The lane section gives the meaning of each field.
 Register bus in clk_core
 ------------------------
 
+Register addresses count 32-bit words, so a burst steps the address by one.
 The register hub reaches clk_core through a request and acknowledge handshake
 and then drives one register bus there. A request holds ``creg_req`` for one
 cycle with ``creg_we``, ``creg_addr`` (16 bits) and ``creg_wdata`` (32 bits).

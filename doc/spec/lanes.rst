@@ -78,14 +78,20 @@ Mode   Chip bit
 2, 3   reserved, treated as 0
 =====  ===========================================
 
-A chip bit of 0 gives ``v = +1`` and a bit of 1 gives ``v = -1``. With the
-interleave flag set, every chip of odd index within the epoch count is an idle
-chip with ``v = 0``, and the LFSRs step only on chips of even index. The chip
-counter of the epoch counts every chip, idle ones too, so a GPS L2 channel uses
-an epoch length of 1023 generator chips at 1.023 Mchip/s with the CM code on
-the even chips.
+A chip bit of 0 gives ``v = +1`` and a bit of 1 gives ``v = -1``.
 
-Parities follow the epoch's chip count, including idle chips.
+The context keeps a chip parity that toggles on every generator chip and is
+cleared only at a start, never at an epoch boundary. With the interleave flag
+set, every chip of odd parity is an idle chip with ``v = 0``, and the LFSRs step
+only on chips of even parity. The epoch's chip count counts every chip, idle ones
+too. A GPS L2 channel uses an epoch of 1023 generator chips at 1.023 Mchip/s.
+Because 1023 is odd, the CM chips fall on even counts in one epoch and on odd
+counts in the next, exactly as in the signal, and 20 epochs make exactly 10,230
+LFSR steps, one CM period. An epoch-relative parity would put every second epoch
+onto the CL slots.
+
+The parity stored with each history entry is this free-running parity, and the
+alternating sign of the noise replicas follows it as well.
 
 Epochs and dumps
 ----------------
@@ -109,7 +115,7 @@ Starting and stopping
 A start command arms the context with its tag. At the sample whose tag matches,
 the context loads its carrier phase, code phase, both frequency words, both
 LFSRs at their initial states with their counters at zero, and a cleared
-history (every entry idle, parity even). That sample is the first sample of
+history (every entry idle, parity even) and the chip parity cleared. That sample is the first sample of
 epoch 0, half 0 of chip 0, and ``H[0]`` takes chip 0 without a code step. From
 the next sample on the context runs as above. A stop clears the context at
 once, and a stopped context makes no dumps.

@@ -92,8 +92,24 @@ Value          Update at each band statistic
 =============  ==============================================================
 
 Here ``NT`` is the number of channels of the band whose last status was track,
-and ``SUMC`` is the sum of their last C/N0 values. All averages start from the
-first statistic after a clk_core reset (``GF = GR = g << 8``, ``CF = CR = 0``).
+and ``SUMC`` is the sum of their last C/N0 values. ``R`` has entries for ``n`` from
+1 to 48. All averages start from the first statistic after a clk_core reset
+(``GF = GR = g << 8``, ``CF = CR = 0``), so no blockage verdict can be given
+until ``CR`` has climbed past ``BLOCK_MIN_REF``, which takes about 6 s at 45 dB-Hz.
+
+For each statistic the steps run in this order, each using the results of the
+steps before it:
+
+1. update ``GF``;
+2. update ``GR`` if the interference verdict was clear before this statistic;
+3. decide interference;
+4. compute ``CM`` and update ``CF``;
+5. update ``CR`` if both verdicts were clear before this statistic;
+6. decide blockage, with the interference verdict of step 3.
+
+The band record then carries the verdicts of steps 3 and 6, bit 2 from the
+capture stage's AGC limit flag, and bit 3 when the clip count exceeds
+``CLIP_LIMIT``.
 
 The verdicts have thresholds with hysteresis, all registers:
 
@@ -132,17 +148,22 @@ Event records
 =====================  ==================================  ==================
 Event                  First tag                           Last tag
 =====================  ==================================  ==================
-switch to TCXO (1) or  stamp - ``REF_LOOKBACK``            stamp +
+switch to TCXO (1) or  stamp - lookback                    stamp +
 to reference (2)                                           ``REF_SETTLE``
 clk_core reset (3)     count at the first sample enable    same
                        after the reset
 verdict change (4)     band tag - ``VERDICT_LOOKBACK``     band tag
-failure sign (5)       count at arrival - ``REF_LOOKBACK`` count at arrival
+failure sign (5)       count at arrival - lookback          count at arrival
 =====================  ==================================  ==================
 
-The detail field holds the failure signs for events 1, 2 and 5, and for a
-verdict change the band in bits 9:8 with the verdict bits before (bits 7:4) and
-after (bits 3:0).
+A verdict change is a change of bit 0 or bit 1 of the band record's verdict
+byte. The lookback is the larger of ``REF_LOOKBACK`` and the reference monitor's own
+lookback for the signs that fired (``fail_lookback``), because the δ-band sign
+is detected tens of milliseconds after the reference went bad. The detail field
+holds the failure signs (bits 3:0) for events 1, 2 and 5,
+and for a verdict change the band in bits 9:8 with the band record's verdict bits
+3:0 before (bits 7:4) and after (bits 3:0). Events that arrive in the same cycle
+are written in the order of their event codes.
 
 Output
 ------
@@ -158,18 +179,20 @@ Registers
 Offset   Name                Access  Reset     Meaning
 =======  ==================  ======  ========  ================================
 0x00     CN0_SHIFT           RW      7         channel average shift K (1..12)
-0x04     INT_SET             RW      see text  interference set threshold
-0x08     INT_CLEAR           RW      see text  interference clear threshold
-0x0C     BLOCK_SET           RW      24,576    blockage set threshold (6 dB)
-0x10     BLOCK_CLEAR         RW      16,384    blockage clear threshold (4 dB)
-0x14     BLOCK_MIN_REF       RW      122,880   minimum reference (30 dB-Hz)
-0x18     REF_LOOKBACK        RW      400       samples before a stamp
-0x1C     REF_SETTLE          RW      4,000,000 samples after a stamp (100 ms)
-0x20     VERDICT_LOOKBACK    RW      4,000,000 samples before a verdict change
-0x24     VERDICTS            R       0         current verdicts, 2 bits a band
-0x28     DROPPED             R       0         records dropped at the queue
-0x2C     RECORDS             R       0         records written, modulo 2^32
+0x01     INT_SET             RW      see text  interference set threshold
+0x02     INT_CLEAR           RW      see text  interference clear threshold
+0x03     BLOCK_SET           RW      24,576    blockage set threshold (6 dB)
+0x04     BLOCK_CLEAR         RW      16,384    blockage clear threshold (4 dB)
+0x05     BLOCK_MIN_REF       RW      122,880   minimum reference (30 dB-Hz)
+0x06     REF_LOOKBACK        RW      400       samples before a stamp
+0x07     REF_SETTLE          RW      4,000,000 samples after a stamp (100 ms)
+0x08     VERDICT_LOOKBACK    RW      4,000,000 samples before a verdict change
+0x09     VERDICTS            R       0         current verdicts, 2 bits a band
+0x0A     DROPPED             R       0         records dropped at the queue
+0x0B     RECORDS             R       0         records written, modulo 2^32
+0x0C     CLIP_LIMIT          RW      400       clip count for verdict bit 3
+0x0D     STATUS_LOST         R       0         a channel status was lost (sticky)
 =======  ==================  ======  ========  ================================
 
-Offsets are from 0x7000. INT_SET and INT_CLEAR reset to the values for the
+Offsets are word addresses from 0x7000. INT_SET and INT_CLEAR reset to the values for the
 assumed VGA slope of the sample path section.
