@@ -1,7 +1,10 @@
 # Top-level targets. Each unit adds its own rules in flow/mk/*.mk.
+SHELL := /bin/bash
 BUILD ?= build
-PKG   := rtl/common/gnss_pkg.sv
-RTL   := $(PKG) $(filter-out $(PKG),$(sort $(wildcard rtl/*/*.sv)))
+PKG      := rtl/common/gnss_pkg.sv
+UNIT_PKG := $(sort $(wildcard rtl/*/*_pkg.sv))
+RTL      := $(PKG) $(filter-out $(PKG),$(UNIT_PKG)) \
+            $(filter-out $(PKG) $(UNIT_PKG),$(sort $(wildcard rtl/*/*.sv)))
 
 .PHONY: all lint test figures model clean
 all: lint test
