@@ -32,13 +32,13 @@ The code NCO has a 32-bit phase ``psi`` and a 32-bit unsigned frequency word
 the replicas for this sample are formed.
 
 The chip history ``H[0..15]`` holds one entry per half-chip, ``H[0]`` the
-newest. An entry has a value ``v`` in {+1, -1, 0} and the parity of its chip
-count. At a half-chip step every entry moves one place older. If the step ends
+newest. An entry has a value ``v`` in {+1, -1, 0} and the sign parity of its chip
+(below). At a half-chip step every entry moves one place older. If the step ends
 the second half of a chip, the generator moves to its next chip and ``H[0]``
 takes that chip, otherwise ``H[0]`` repeats the current chip.
 
 Replica ``r`` (0 to 6) is ``H[tap_r].v``, negated when its alternating-sign flag
-is set and the entry's parity is odd. The alternating sign turns a replica into
+is set and the entry's sign parity is odd. The alternating sign turns a replica into
 a code that is nearly orthogonal to the signal's own at every offset, which is
 what the noise replicas need. The assignment of the seven replicas is:
 
@@ -90,8 +90,13 @@ counts in the next, exactly as in the signal, and 20 epochs make exactly 10,230
 LFSR steps, one CM period. An epoch-relative parity would put every second epoch
 onto the CL slots.
 
-The parity stored with each history entry is this free-running parity, and the
-alternating sign of the noise replicas follows it as well.
+The context keeps a second bit, the sign parity, which toggles on every chip that
+is not idle and is also cleared only at a start. Each history entry stores it,
+and the alternating sign of a replica negates the entries of odd sign parity.
+For a code without idle chips the sign parity equals the chip parity. For GPS L2
+it alternates on consecutive CM chips, because an alternation on the chip parity
+would never touch a CM chip and would leave the noise replicas equal to shifted
+copies of the signal.
 
 Epochs and dumps
 ----------------
@@ -115,7 +120,7 @@ Starting and stopping
 A start command arms the context with its tag. At the sample whose tag matches,
 the context loads its carrier phase, code phase, both frequency words, both
 LFSRs at their initial states with their counters at zero, and a cleared
-history (every entry idle, parity even) and the chip parity cleared. That sample is the first sample of
+history (every entry idle, parity even) and both parities cleared. That sample is the first sample of
 epoch 0, half 0 of chip 0, and ``H[0]`` takes chip 0 without a code step. From
 the next sample on the context runs as above. A stop clears the context at
 once, and a stopped context makes no dumps.

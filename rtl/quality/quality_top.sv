@@ -38,7 +38,7 @@ module quality_top
   input  logic         sw_to_tcxo,
   input  logic         fail_detect,
   input  logic [3:0]   fail_signs,
-  input  logic [21:0]  fail_lookback,
+  input  logic [22:0]  fail_lookback,
   input  logic         core_reset_done,
   input  logic [47:0]  count_now,
 
@@ -668,7 +668,7 @@ module quality_top
   assign log_operand  = log_pass ? new_n : new_p - new_n;
 
   // reference lookback
-  wire [47:0] lookback = ({26'd0, fail_lookback} > {16'd0, ref_lookback}) ? {26'd0, fail_lookback}
+  wire [47:0] lookback = ({25'd0, fail_lookback} > {16'd0, ref_lookback}) ? {25'd0, fail_lookback}
                                                                          : {16'd0, ref_lookback};
 
   // verdict byte of the band record
