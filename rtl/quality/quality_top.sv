@@ -332,6 +332,10 @@ module quality_top
     log_position = {6'd0, position};
   endfunction
 
+  // reference lookback
+  wire [47:0] lookback = ({25'd0, fail_lookback} > {16'd0, ref_lookback}) ? {25'd0, fail_lookback}
+                                                                         : {16'd0, ref_lookback};
+
   // main sequencer
   typedef enum logic [4:0] {
     IDLE,
@@ -666,10 +670,6 @@ module quality_top
   assign average_next = average_step(average_pass ? average_read[87:44] : average_read[43:0],
                                      average_pass ? hold_read[71:36] : hold_read[35:0], cn0_shift);
   assign log_operand  = log_pass ? new_n : new_p - new_n;
-
-  // reference lookback
-  wire [47:0] lookback = ({25'd0, fail_lookback} > {16'd0, ref_lookback}) ? {25'd0, fail_lookback}
-                                                                         : {16'd0, ref_lookback};
 
   // verdict byte of the band record
   assign blocked_now  = blocked_next(verdict[stat_band][0], interference_now,
