@@ -1,0 +1,1195 @@
+// One eMMC device in HS DDR52 mode with 8 data bits, run from clk_mem.
+// After reset the sequencer brings the device up at 400 kHz, switches it to
+// high-speed timing and the 8-bit DDR bus, then takes write and offload read
+// commands from the ring one at a time. Each command is CMD23 followed by
+// CMD25 or CMD18 and a closing CMD13, and any error leads to CMD12 and a
+// status check before the command is reported failed.
+module emmc_ctrl #(
+  parameter int DEVICE      = 0,
+  parameter int SLOW_HALF   = 125,
+  parameter int TICK_CYCLES = 100
+) (
+  input  logic        clk_mem,
+  input  logic        rst_mem_n,
+
+  input  logic        emmc_cmd_valid,
+  output logic        emmc_cmd_ready,
+  input  logic        emmc_cmd_write,
+  input  logic [15:0] emmc_cmd_slot,
+  input  logic [31:0] emmc_cmd_lba,
+  input  logic [15:0] emmc_cmd_blocks,
+
+  input  logic        frame_valid,
+  input  logic [31:0] frame_data,
+  output logic        frame_ready,
+
+  output logic        emmc_done_valid,
+  output logic        emmc_done_ok,
+  output logic [15:0] emmc_done_slot,
+
+  output logic        emmc_rd_valid,
+  output logic [31:0] emmc_rd_data,
+  input  logic        emmc_rd_ready,
+
+  output logic        emmc_ready,
+  output logic        emmc_dead,
+
+  input  logic        mreg_req,
+  input  logic        mreg_we,
+  input  logic [15:0] mreg_addr,
+  input  logic [31:0] mreg_wdata,
+  output logic [31:0] mreg_rdata,
+
+  output logic        emmc_clk,
+  inout  wire         emmc_cmd,
+  inout  wire  [7:0]  emmc_dat,
+  output logic        emmc_rst_n
+);
+
+  import emmc_bus_pkg::*;
+
+  localparam logic [7:0] REG_PAGE = 8'h20 + 8'(DEVICE);
+
+  localparam logic [1:0] OP_WRITE    = 2'd0;
+  localparam logic [1:0] OP_READ     = 2'd1;
+  localparam logic [1:0] OP_READ_SDR = 2'd2;
+  localparam logic [1:0] OP_BUSY     = 2'd3;
+
+  localparam logic [23:0] RESET_LOW_US  = 24'd10;
+  localparam logic [23:0] RESET_WAIT_US = 24'd200;
+  localparam logic [23:0] OCR_POLL_US   = 24'd1000;
+  localparam logic [23:0] OCR_LIMIT_US  = 24'd1_000_000;
+  localparam logic [6:0]  POWER_CLOCKS  = 7'd80;
+  localparam logic [1:0]  STOP_TRIES    = 2'd2;
+
+  typedef enum logic [4:0] {
+    P_RESET_LOW,
+    P_RESET_WAIT,
+    P_POWER_CLOCKS,
+    P_GO_IDLE,
+    P_SEND_OP_COND,
+    P_OCR_WAIT,
+    P_SEND_CID,
+    P_SET_RCA,
+    P_SELECT,
+    P_SWITCH_HS,
+    P_STATUS_HS,
+    P_GO_FAST,
+    P_EXT_CSD,
+    P_EXT_WAIT,
+    P_SWITCH_BUS,
+    P_STATUS_BUS,
+    P_READY,
+    P_BLOCK_COUNT,
+    P_TRANSFER,
+    P_DATA,
+    P_END_STATUS,
+    P_STOP,
+    P_STOP_STATUS,
+    P_COMPLETE,
+    P_INIT_FAILED,
+    P_DEAD,
+    P_ISSUE,
+    P_RESPONSE,
+    P_BUSY
+  } phase_t;
+
+  // ---------------------------------------------------------------------------
+  // registers seen by the host
+
+  logic [7:0]  write_half;
+  logic [7:0]  read_half;
+  logic [7:0]  bus_half;
+  logic [3:0]  sdr_delay;
+  logic [3:0]  ddr_delay;
+  logic [3:0]  dead_limit;
+  logic [3:0]  retry_limit;
+  logic [23:0] limit_us;
+  logic        restart_request;
+
+  logic [31:0] ocr;
+  logic [31:0] card_status;
+  logic [7:0]  ext_csd_rev;
+  logic [7:0]  device_type;
+  logic [31:0] sector_count;
+  logic [31:0] writes_ok;
+  logic [31:0] reads_ok;
+  logic [31:0] commands_failed;
+  logic [31:0] crc_errors;
+  logic [31:0] timeouts;
+  logic [31:0] retries;
+  logic [31:0] busy_time;
+  logic [31:0] init_count;
+  logic [23:0] busy_max;
+  logic [23:0] busy_run;
+
+  phase_t      phase;
+  phase_t      after;
+  logic        returned;
+  logic        step_failed;
+  logic [3:0]  last_error;
+  logic [7:0]  failures;
+  logic        initialized;
+  logic        fast;
+  logic        ddr_bus;
+
+  // ---------------------------------------------------------------------------
+  // microsecond tick
+
+  logic [$clog2(TICK_CYCLES+1)-1:0] tick_count;
+  logic                             us_tick;
+
+  assign us_tick = tick_count == ($clog2(TICK_CYCLES+1))'(TICK_CYCLES - 1);
+
+  always_ff @(posedge clk_mem or negedge rst_mem_n) begin
+    if (!rst_mem_n)   tick_count <= '0;
+    else if (us_tick) tick_count <= '0;
+    else              tick_count <= tick_count + 1'b1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // pins, ticks and samples
+
+  logic       clock_run;
+  logic       clock_hold;
+  logic       tick;
+  logic       tick_rise;
+  logic       tick_fall;
+  logic       clock_first;
+  logic       clock_second;
+  logic       cmd_out;
+  logic       cmd_oe;
+  logic [7:0] dat_out;
+  logic       dat_oe;
+  logic       device_reset_n;
+  logic       cmd_rise;
+  logic       cmd_fall;
+  logic [7:0] dat_rise;
+  logic [7:0] dat_fall;
+  logic       cmd_driven;
+  logic       dat_driven;
+  logic       sdr_valid;
+  logic       sdr_cmd;
+  logic       sdr_dat0;
+  logic       sdr_cmd_own;
+  logic       sdr_dat_own;
+  logic       ddr_valid;
+  logic       ddr_rising;
+  logic [7:0] ddr_byte;
+  logic       ddr_own;
+
+  always_ff @(posedge clk_mem or negedge rst_mem_n) begin
+    if (!rst_mem_n) clock_run <= 1'b0;
+    else clock_run <= phase != P_RESET_LOW && phase != P_RESET_WAIT && phase != P_DEAD
+                      && !clock_hold;
+  end
+  assign device_reset_n = phase != P_RESET_LOW;
+
+  emmc_io pins (
+    .clk_mem        (clk_mem),
+    .rst_mem_n      (rst_mem_n),
+    .clock_first    (clock_first),
+    .clock_second   (clock_second),
+    .cmd_out        (cmd_out),
+    .cmd_oe         (cmd_oe),
+    .dat_out        (dat_out),
+    .dat_oe         (dat_oe),
+    .device_reset_n (device_reset_n),
+    .cmd_rise       (cmd_rise),
+    .cmd_fall       (cmd_fall),
+    .dat_rise       (dat_rise),
+    .dat_fall       (dat_fall),
+    .cmd_driven     (cmd_driven),
+    .dat_driven     (dat_driven),
+    .emmc_clk       (emmc_clk),
+    .emmc_cmd       (emmc_cmd),
+    .emmc_dat       (emmc_dat),
+    .emmc_rst_n     (emmc_rst_n)
+  );
+
+  emmc_timing #(
+    .SLOW_HALF (SLOW_HALF)
+  ) timing (
+    .clk_mem      (clk_mem),
+    .rst_mem_n    (rst_mem_n),
+    .run          (clock_run),
+    .fast         (fast),
+    .fast_half    (bus_half),
+    .sdr_delay    (sdr_delay),
+    .ddr_delay    (ddr_delay),
+    .tick         (tick),
+    .tick_rise    (tick_rise),
+    .tick_fall    (tick_fall),
+    .clock_first  (clock_first),
+    .clock_second (clock_second),
+    .cmd_rise     (cmd_rise),
+    .cmd_fall     (cmd_fall),
+    .dat_rise     (dat_rise),
+    .dat_fall     (dat_fall),
+    .cmd_driven   (cmd_driven),
+    .dat_driven   (dat_driven),
+    .sdr_valid    (sdr_valid),
+    .sdr_cmd      (sdr_cmd),
+    .sdr_dat0     (sdr_dat0),
+    .sdr_cmd_own  (sdr_cmd_own),
+    .sdr_dat_own  (sdr_dat_own),
+    .ddr_valid    (ddr_valid),
+    .ddr_rising   (ddr_rising),
+    .ddr_byte     (ddr_byte),
+    .ddr_own      (ddr_own)
+  );
+
+  // ---------------------------------------------------------------------------
+  // command line
+
+  logic        cmd_start;
+  logic [5:0]  cmd_index;
+  logic [31:0] cmd_argument;
+  logic [1:0]  cmd_kind;
+  logic        cmd_idle;
+  logic        cmd_done;
+  logic        cmd_timeout;
+  logic        cmd_bad;
+  logic [31:0] cmd_response;
+
+  emmc_cmd command (
+    .clk_mem     (clk_mem),
+    .rst_mem_n   (rst_mem_n),
+    .tick_fall   (tick_fall),
+    .sdr_valid   (sdr_valid),
+    .sdr_cmd     (sdr_cmd),
+    .sdr_cmd_own (sdr_cmd_own),
+    .start       (cmd_start),
+    .index       (cmd_index),
+    .argument    (cmd_argument),
+    .kind        (cmd_kind),
+    .idle        (cmd_idle),
+    .done        (cmd_done),
+    .timeout     (cmd_timeout),
+    .bad         (cmd_bad),
+    .response    (cmd_response),
+    .cmd_out     (cmd_out),
+    .cmd_oe      (cmd_oe)
+  );
+
+  // ---------------------------------------------------------------------------
+  // data lines and FIFOs
+
+  logic        dat_start;
+  logic [1:0]  dat_op;
+  logic [15:0] dat_blocks;
+  logic        dat_abort;
+  logic        dat_idle;
+  logic        dat_done;
+  logic [3:0]  dat_error;
+  logic        busy_wait;
+  logic        ext_valid;
+  logic [8:0]  ext_index;
+  logic [7:0]  ext_byte;
+
+  logic        write_push;
+  logic [31:0] write_push_data;
+  logic        write_flush;
+  logic [9:0]  write_free;
+  logic        write_valid;
+  logic [31:0] write_data;
+  logic        write_take;
+  logic [9:0]  write_words;
+
+  logic        read_push;
+  logic [31:0] read_data;
+  logic        read_commit;
+  logic        read_rollback;
+  logic [9:0]  read_free;
+  logic [9:0]  read_words;
+
+  emmc_fifo write_fifo (
+    .clk_mem     (clk_mem),
+    .rst_mem_n   (rst_mem_n),
+    .flush       (write_flush),
+    .push        (write_push),
+    .push_data   (write_push_data),
+    .commit      (write_push),
+    .rollback    (1'b0),
+    .free_words  (write_free),
+    .out_valid   (write_valid),
+    .out_data    (write_data),
+    .out_ready   (write_take),
+    .ready_words (write_words)
+  );
+
+  emmc_fifo read_fifo (
+    .clk_mem     (clk_mem),
+    .rst_mem_n   (rst_mem_n),
+    .flush       (1'b0),
+    .push        (read_push),
+    .push_data   (read_data),
+    .commit      (read_commit),
+    .rollback    (read_rollback),
+    .free_words  (read_free),
+    .out_valid   (emmc_rd_valid),
+    .out_data    (emmc_rd_data),
+    .out_ready   (emmc_rd_ready),
+    .ready_words (read_words)
+  );
+
+  emmc_dat data (
+    .clk_mem       (clk_mem),
+    .rst_mem_n     (rst_mem_n),
+    .tick          (tick),
+    .tick_rise     (tick_rise),
+    .us_tick       (us_tick),
+    .limit_us      (limit_us),
+    .ddr_valid     (ddr_valid),
+    .ddr_rising    (ddr_rising),
+    .ddr_byte      (ddr_byte),
+    .ddr_own       (ddr_own),
+    .sdr_valid     (sdr_valid),
+    .sdr_dat0      (sdr_dat0),
+    .sdr_dat_own   (sdr_dat_own),
+    .start         (dat_start),
+    .op            (dat_op),
+    .blocks        (dat_blocks),
+    .abort         (dat_abort),
+    .idle          (dat_idle),
+    .done          (dat_done),
+    .error         (dat_error),
+    .busy_wait     (busy_wait),
+    .clock_hold    (clock_hold),
+    .write_valid   (write_valid),
+    .write_data    (write_data),
+    .write_take    (write_take),
+    .write_words   (write_words),
+    .read_push     (read_push),
+    .read_data     (read_data),
+    .read_commit   (read_commit),
+    .read_rollback (read_rollback),
+    .read_free     (read_free),
+    .ext_valid     (ext_valid),
+    .ext_index     (ext_index),
+    .ext_byte      (ext_byte),
+    .dat_out       (dat_out),
+    .dat_oe        (dat_oe)
+  );
+
+  // ---------------------------------------------------------------------------
+  // command from the ring and write data intake
+
+  logic        active;
+  logic        writing;
+  logic [15:0] slot;
+  logic [31:0] lba;
+  logic [15:0] blocks;
+  logic [22:0] words_left;
+  logic [3:0]  word_index;
+  logic        draining;
+  logic [7:0]  attempts;
+  logic [15:0] last_slot;
+  logic        last_failed;
+  logic [7:0]  last_attempts;
+  logic        accept;
+  logic        frame_take;
+  logic        command_ok;
+
+  // offload reads run at their own, lower clock to widen the read window
+  assign bus_half = active && !writing ? read_half : write_half;
+
+  assign emmc_cmd_ready = phase == P_READY && !restart_request;
+  assign accept         = emmc_cmd_valid && emmc_cmd_ready;
+  assign frame_ready    = active && writing && words_left != '0 && (draining || write_free != '0);
+  assign frame_take     = frame_valid && frame_ready;
+
+  // header bytes 32 to 35 ride in word 8 of the frame
+  assign write_push      = frame_take && !draining;
+  assign write_push_data = word_index == 4'd8 ? {16'h0000, attempts, 7'd0, 1'(DEVICE)} : frame_data;
+
+  assign emmc_ready = initialized && phase != P_DEAD;
+  assign emmc_dead  = phase == P_DEAD;
+
+  // ---------------------------------------------------------------------------
+  // sequencer
+
+  logic [3:0]  retries_left;
+  logic        step_retry;
+  logic        step_busy;
+  logic        step_quiet;
+  logic [23:0] wait_us;
+  logic [23:0] long_us;
+  logic        wait_restart;
+  logic        long_restart;
+  logic [6:0]  clocks;
+  logic [1:0]  stop_tries;
+  logic        need_reinit;
+
+  logic [3:0]  status_state;
+  logic        status_clean;
+
+  logic        cmd_crc_event;
+  logic        cmd_timeout_event;
+  logic        dat_crc_event;
+  logic        dat_timeout_event;
+
+  assign cmd_crc_event     = cmd_done && cmd_bad;
+  assign cmd_timeout_event = cmd_done && cmd_timeout && !step_quiet;
+  assign dat_crc_event     = dat_done && (dat_error == ERR_CRC_TOKEN || dat_error == ERR_READ_CRC);
+  assign dat_timeout_event = dat_done && (dat_error == ERR_TOKEN_LOST || dat_error == ERR_BUSY_TIMEOUT
+                                          || dat_error == ERR_READ_TIMEOUT);
+
+  logic finishing;
+  logic retry_event;
+  logic bring_up_event;
+
+  assign finishing      = phase == P_COMPLETE
+                          && (writing ? words_left == '0 : (read_words == '0 && dat_idle));
+  assign retry_event    = phase == P_RESPONSE && cmd_done && (cmd_timeout || cmd_bad)
+                          && step_retry && retries_left != 4'd0;
+  assign bring_up_event = phase == P_RESET_WAIT && returned && wait_us >= RESET_WAIT_US;
+
+  assign status_state = cmd_response[12:9];
+  assign status_clean = (cmd_response & STATUS_ERRORS) == 32'd0;
+
+  always_ff @(posedge clk_mem or negedge rst_mem_n) begin
+    if (!rst_mem_n) begin
+      phase           <= P_RESET_LOW;
+      after           <= P_RESET_LOW;
+      returned        <= 1'b0;
+      step_failed     <= 1'b0;
+      last_error      <= ERR_NONE;
+      failures        <= '0;
+      initialized     <= 1'b0;
+      fast            <= 1'b0;
+      ddr_bus         <= 1'b0;
+      cmd_start       <= 1'b0;
+      cmd_index       <= '0;
+      cmd_argument    <= '0;
+      cmd_kind        <= RESP_NONE;
+      dat_start       <= 1'b0;
+      dat_op          <= OP_BUSY;
+      dat_blocks      <= '0;
+      dat_abort       <= 1'b0;
+      write_flush     <= 1'b0;
+      retries_left    <= '0;
+      step_retry      <= 1'b0;
+      step_busy       <= 1'b0;
+      step_quiet      <= 1'b0;
+      clocks          <= '0;
+      stop_tries      <= '0;
+      need_reinit     <= 1'b0;
+      long_restart    <= 1'b0;
+      active          <= 1'b0;
+      writing         <= 1'b0;
+      slot            <= '0;
+      lba             <= '0;
+      blocks          <= '0;
+      words_left      <= '0;
+      word_index      <= '0;
+      draining        <= 1'b0;
+      attempts        <= 8'd1;
+      last_slot       <= '0;
+      last_failed     <= 1'b0;
+      last_attempts   <= '0;
+      command_ok      <= 1'b0;
+      emmc_done_valid <= 1'b0;
+      emmc_done_ok    <= 1'b0;
+      emmc_done_slot  <= '0;
+      ocr             <= '0;
+      card_status     <= '0;
+      ext_csd_rev     <= '0;
+      device_type     <= '0;
+      sector_count    <= '0;
+      restart_request <= 1'b0;
+      write_half      <= 8'd1;
+      read_half       <= 8'd2;
+      sdr_delay       <= 4'd6;
+      ddr_delay       <= 4'd5;
+      dead_limit      <= 4'd3;
+      retry_limit     <= 4'd3;
+      limit_us        <= 24'd250_000;
+    end else begin
+      cmd_start       <= 1'b0;
+      dat_start       <= 1'b0;
+      dat_abort       <= 1'b0;
+      write_flush     <= 1'b0;
+      emmc_done_valid <= 1'b0;
+      long_restart    <= 1'b0;
+
+      // write data intake
+      if (frame_take) begin
+        words_left <= words_left - 23'd1;
+        if (word_index != 4'd15) word_index <= word_index + 4'd1;
+      end
+
+      if (cmd_done && !cmd_timeout && !cmd_bad && cmd_kind == RESP_R1) card_status <= cmd_response;
+
+      // EXT_CSD fields
+      if (ext_valid) begin
+        if (ext_index == EXT_CSD_REV)           ext_csd_rev        <= ext_byte;
+        if (ext_index == EXT_DEVICE_TYPE)       device_type        <= ext_byte;
+        if (ext_index == EXT_SEC_COUNT)         sector_count[7:0]   <= ext_byte;
+        if (ext_index == EXT_SEC_COUNT + 9'd1)  sector_count[15:8]  <= ext_byte;
+        if (ext_index == EXT_SEC_COUNT + 9'd2)  sector_count[23:16] <= ext_byte;
+        if (ext_index == EXT_SEC_COUNT + 9'd3)  sector_count[31:24] <= ext_byte;
+      end
+
+      // register writes
+      if (mreg_req && mreg_we && mreg_addr[15:8] == REG_PAGE) begin
+        case (mreg_addr[7:0])
+          8'h01: begin
+            if (mreg_wdata[0]) restart_request <= 1'b1;
+          end
+          8'h02: begin
+            write_half  <= mreg_wdata[7:0];
+            read_half   <= mreg_wdata[15:8];
+            sdr_delay   <= mreg_wdata[19:16];
+            ddr_delay   <= mreg_wdata[23:20];
+            dead_limit  <= mreg_wdata[27:24];
+            retry_limit <= mreg_wdata[31:28];
+          end
+          8'h03: limit_us <= mreg_wdata[23:0];
+          default: ;
+        endcase
+      end
+
+      case (phase)
+
+        // -------------------------------------------------------------------
+        // bring-up at 400 kHz
+
+        P_RESET_LOW: begin
+          initialized <= 1'b0;
+          fast        <= 1'b0;
+          ddr_bus     <= 1'b0;
+          if (!returned) begin
+            returned <= 1'b1;
+          end else if (wait_us >= RESET_LOW_US) begin
+            phase    <= P_RESET_WAIT;
+            returned <= 1'b0;
+          end
+        end
+
+        P_RESET_WAIT: begin
+          if (!returned) begin
+            returned <= 1'b1;
+          end else if (wait_us >= RESET_WAIT_US) begin
+            clocks     <= '0;
+            phase      <= P_POWER_CLOCKS;
+            returned   <= 1'b0;
+          end
+        end
+
+        P_POWER_CLOCKS: begin
+          if (tick_rise) clocks <= clocks + 7'd1;
+          if (clocks == POWER_CLOCKS) begin
+            phase    <= P_GO_IDLE;
+            returned <= 1'b0;
+          end
+        end
+
+        P_GO_IDLE: begin
+          if (!returned) begin
+            cmd_index    <= 6'd0;
+            cmd_argument <= 32'd0;
+            cmd_kind     <= RESP_NONE;
+            step_retry   <= 1'b0;
+            step_busy    <= 1'b0;
+            step_quiet   <= 1'b0;
+            after        <= P_GO_IDLE;
+            phase        <= P_ISSUE;
+            retries_left <= retry_limit;
+          end else begin
+            long_restart <= 1'b1;
+            phase    <= P_SEND_OP_COND;
+            returned <= 1'b0;
+          end
+        end
+
+        P_SEND_OP_COND: begin
+          if (!returned) begin
+            cmd_index    <= 6'd1;
+            cmd_argument <= OCR_REQUEST;
+            cmd_kind     <= RESP_R3;
+            step_retry   <= 1'b1;
+            step_busy    <= 1'b0;
+            step_quiet   <= 1'b0;
+            after        <= P_SEND_OP_COND;
+            phase        <= P_ISSUE;
+            retries_left <= retry_limit;
+          end else if (step_failed) begin
+            phase <= P_INIT_FAILED;
+          end else if (!cmd_response[31]) begin
+            if (long_us >= OCR_LIMIT_US) begin
+              last_error <= ERR_OCR_TIMEOUT;
+              phase      <= P_INIT_FAILED;
+            end else begin
+              phase    <= P_OCR_WAIT;
+              returned <= 1'b0;
+            end
+          end else if (cmd_response[30:29] != 2'b10) begin
+            last_error <= ERR_STATE;
+            phase      <= P_INIT_FAILED;
+          end else begin
+            ocr      <= cmd_response;
+            phase    <= P_SEND_CID;
+            returned <= 1'b0;
+          end
+        end
+
+        P_OCR_WAIT: begin
+          if (!returned) begin
+            returned <= 1'b1;
+          end else if (wait_us >= OCR_POLL_US) begin
+            phase    <= P_SEND_OP_COND;
+            returned <= 1'b0;
+          end
+        end
+
+        P_SEND_CID: begin
+          if (!returned) begin
+            cmd_index    <= 6'd2;
+            cmd_argument <= 32'd0;
+            cmd_kind     <= RESP_R2;
+            step_retry   <= 1'b0;
+            step_busy    <= 1'b0;
+            step_quiet   <= 1'b0;
+            after        <= P_SEND_CID;
+            phase        <= P_ISSUE;
+            retries_left <= retry_limit;
+          end else if (step_failed) begin
+            phase <= P_INIT_FAILED;
+          end else begin
+            phase    <= P_SET_RCA;
+            returned <= 1'b0;
+          end
+        end
+
+        P_SET_RCA: begin
+          if (!returned) begin
+            cmd_index    <= 6'd3;
+            cmd_argument <= {RCA, 16'h0000};
+            cmd_kind     <= RESP_R1;
+            step_retry   <= 1'b1;
+            step_busy    <= 1'b0;
+            step_quiet   <= 1'b0;
+            after        <= P_SET_RCA;
+            phase        <= P_ISSUE;
+            retries_left <= retry_limit;
+          end else if (step_failed) begin
+            phase <= P_INIT_FAILED;
+          end else begin
+            phase    <= P_SELECT;
+            returned <= 1'b0;
+          end
+        end
+
+        P_SELECT: begin
+          if (!returned) begin
+            cmd_index    <= 6'd7;
+            cmd_argument <= {RCA, 16'h0000};
+            cmd_kind     <= RESP_R1;
+            step_retry   <= 1'b1;
+            step_busy    <= 1'b1;
+            step_quiet   <= 1'b0;
+            after        <= P_SELECT;
+            phase        <= P_ISSUE;
+            retries_left <= retry_limit;
+          end else if (step_failed) begin
+            phase <= P_INIT_FAILED;
+          end else begin
+            phase    <= P_SWITCH_HS;
+            returned <= 1'b0;
+          end
+        end
+
+        P_SWITCH_HS: begin
+          if (!returned) begin
+            cmd_index    <= 6'd6;
+            cmd_argument <= SWITCH_HS_TIMING;
+            cmd_kind     <= RESP_R1;
+            step_retry   <= 1'b1;
+            step_busy    <= 1'b1;
+            step_quiet   <= 1'b0;
+            after        <= P_SWITCH_HS;
+            phase        <= P_ISSUE;
+            retries_left <= retry_limit;
+          end else if (step_failed) begin
+            phase <= P_INIT_FAILED;
+          end else begin
+            long_restart <= 1'b1;
+            phase    <= P_STATUS_HS;
+            returned <= 1'b0;
+          end
+        end
+
+        P_STATUS_HS, P_STATUS_BUS: begin
+          if (!returned) begin
+            cmd_index    <= 6'd13;
+            cmd_argument <= {RCA, 16'h0000};
+            cmd_kind     <= RESP_R1;
+            step_retry   <= 1'b1;
+            step_busy    <= 1'b0;
+            step_quiet   <= 1'b0;
+            after        <= phase;
+            phase        <= P_ISSUE;
+            retries_left <= retry_limit;
+          end else if (step_failed) begin
+            phase <= P_INIT_FAILED;
+          end else if (!status_clean) begin
+            last_error <= ERR_STATUS;
+            phase      <= P_INIT_FAILED;
+          end else if (status_state == STATE_PRG && long_us < limit_us) begin
+            returned <= 1'b0;
+          end else if (status_state != STATE_TRAN) begin
+            last_error <= ERR_STATE;
+            phase      <= P_INIT_FAILED;
+          end else if (phase == P_STATUS_HS) begin
+            phase    <= P_GO_FAST;
+            returned <= 1'b0;
+          end else begin
+            ddr_bus     <= 1'b1;
+            initialized <= 1'b1;
+            failures    <= '0;
+            phase       <= P_READY;
+            returned    <= 1'b0;
+          end
+        end
+
+        P_GO_FAST: begin
+          fast     <= 1'b1;
+          phase    <= P_EXT_CSD;
+          returned <= 1'b0;
+        end
+
+        // EXT_CSD over DAT0 in 1-bit SDR at the full clock
+        P_EXT_CSD: begin
+          if (!returned) begin
+            cmd_index    <= 6'd8;
+            cmd_argument <= 32'd0;
+            cmd_kind     <= RESP_R1;
+            step_retry   <= 1'b0;
+            step_busy    <= 1'b0;
+            step_quiet   <= 1'b0;
+            after        <= P_EXT_CSD;
+            phase        <= P_ISSUE;
+            retries_left <= retry_limit;
+            dat_start    <= 1'b1;
+            dat_op       <= OP_READ_SDR;
+            dat_blocks   <= 16'd1;
+          end else if (step_failed || !status_clean) begin
+            if (!step_failed) last_error <= ERR_STATUS;
+            dat_abort <= 1'b1;
+            phase     <= P_INIT_FAILED;
+          end else begin
+            phase    <= P_EXT_WAIT;
+            returned <= 1'b0;
+          end
+        end
+
+        P_EXT_WAIT: begin
+          if (dat_done) begin
+            if (dat_error != ERR_NONE) begin
+              last_error <= dat_error;
+              phase      <= P_INIT_FAILED;
+            end else if (!device_type[DEVICE_TYPE_DDR52]) begin
+              last_error <= ERR_NO_DDR52;
+              phase      <= P_INIT_FAILED;
+            end else begin
+              phase    <= P_SWITCH_BUS;
+              returned <= 1'b0;
+            end
+          end
+        end
+
+        P_SWITCH_BUS: begin
+          if (!returned) begin
+            cmd_index    <= 6'd6;
+            cmd_argument <= SWITCH_BUS_DDR8;
+            cmd_kind     <= RESP_R1;
+            step_retry   <= 1'b1;
+            step_busy    <= 1'b1;
+            step_quiet   <= 1'b0;
+            after        <= P_SWITCH_BUS;
+            phase        <= P_ISSUE;
+            retries_left <= retry_limit;
+          end else if (step_failed) begin
+            phase <= P_INIT_FAILED;
+          end else begin
+            long_restart <= 1'b1;
+            phase    <= P_STATUS_BUS;
+            returned <= 1'b0;
+          end
+        end
+
+        P_INIT_FAILED: begin
+          initialized <= 1'b0;
+          failures    <= failures + 8'd1;
+          if (failures + 8'd1 >= {4'd0, dead_limit}) phase <= P_DEAD;
+          else                                       phase <= P_RESET_LOW;
+          returned    <= 1'b0;
+        end
+
+        P_DEAD: begin
+          initialized <= 1'b0;
+          if (restart_request) begin
+            restart_request <= 1'b0;
+            failures        <= '0;
+            phase           <= P_RESET_LOW;
+            returned        <= 1'b0;
+          end
+        end
+
+        // -------------------------------------------------------------------
+        // transfers
+
+        P_READY: begin
+          if (restart_request) begin
+            restart_request <= 1'b0;
+            failures        <= '0;
+            phase           <= P_RESET_LOW;
+            returned        <= 1'b0;
+          end else if (accept) begin
+            active     <= 1'b1;
+            writing    <= emmc_cmd_write;
+            slot       <= emmc_cmd_slot;
+            lba        <= emmc_cmd_lba;
+            blocks     <= emmc_cmd_blocks;
+            words_left <= emmc_cmd_write ? {emmc_cmd_blocks, 7'd0} : 23'd0;
+            word_index <= '0;
+            draining   <= 1'b0;
+            stop_tries <= '0;
+            attempts   <= emmc_cmd_write && emmc_cmd_slot == last_slot && last_failed
+                          ? (last_attempts == 8'hFF ? 8'hFF : last_attempts + 8'd1) : 8'd1;
+            if (emmc_cmd_blocks == 16'd0) begin
+              command_ok <= 1'b0;
+              last_error <= ERR_NO_BLOCKS;
+              phase      <= P_COMPLETE;
+            end else begin
+              phase <= P_BLOCK_COUNT;
+            end
+            returned <= 1'b0;
+          end
+        end
+
+        P_BLOCK_COUNT: begin
+          if (!returned) begin
+            cmd_index    <= 6'd23;
+            cmd_argument <= {16'h0000, blocks};
+            cmd_kind     <= RESP_R1;
+            step_retry   <= 1'b1;
+            step_busy    <= 1'b0;
+            step_quiet   <= 1'b0;
+            after        <= P_BLOCK_COUNT;
+            phase        <= P_ISSUE;
+            retries_left <= retry_limit;
+          end else if (step_failed || !status_clean) begin
+            if (!step_failed) last_error <= ERR_STATUS;
+            phase    <= P_STOP;
+            returned <= 1'b0;
+          end else begin
+            phase    <= P_TRANSFER;
+            returned <= 1'b0;
+          end
+        end
+
+        // CMD25 or CMD18; the read is armed before the command goes out
+        P_TRANSFER: begin
+          if (!returned) begin
+            cmd_index    <= writing ? 6'd25 : 6'd18;
+            cmd_argument <= lba;
+            cmd_kind     <= RESP_R1;
+            step_retry   <= 1'b0;
+            step_busy    <= 1'b0;
+            step_quiet   <= 1'b0;
+            after        <= P_TRANSFER;
+            phase        <= P_ISSUE;
+            retries_left <= retry_limit;
+            if (!writing) begin
+              dat_start  <= 1'b1;
+              dat_op     <= OP_READ;
+              dat_blocks <= blocks;
+            end
+          end else if (step_failed || !status_clean) begin
+            if (!step_failed) last_error <= ERR_STATUS;
+            dat_abort <= 1'b1;
+            phase     <= P_STOP;
+            returned  <= 1'b0;
+          end else begin
+            if (writing) begin
+              dat_start  <= 1'b1;
+              dat_op     <= OP_WRITE;
+              dat_blocks <= blocks;
+            end
+            phase    <= P_DATA;
+            returned <= 1'b0;
+          end
+        end
+
+        P_DATA: begin
+          if (dat_done) begin
+            if (dat_error != ERR_NONE) begin
+              last_error <= dat_error;
+              phase      <= P_STOP;
+            end else begin
+              long_restart <= 1'b1;
+              phase   <= P_END_STATUS;
+            end
+            returned <= 1'b0;
+          end
+        end
+
+        P_END_STATUS: begin
+          if (!returned) begin
+            cmd_index    <= 6'd13;
+            cmd_argument <= {RCA, 16'h0000};
+            cmd_kind     <= RESP_R1;
+            step_retry   <= 1'b1;
+            step_busy    <= 1'b0;
+            step_quiet   <= 1'b0;
+            after        <= P_END_STATUS;
+            phase        <= P_ISSUE;
+            retries_left <= retry_limit;
+          end else begin
+            returned <= 1'b0;
+            if (!step_failed && status_clean && status_state == STATE_TRAN) begin
+              command_ok <= 1'b1;
+              phase      <= P_COMPLETE;
+            end else if (!step_failed && status_clean && status_state == STATE_PRG
+                         && long_us < limit_us) begin
+              phase <= P_END_STATUS;
+            end else begin
+              if (!step_failed) last_error <= status_clean ? ERR_STATE : ERR_STATUS;
+              phase <= P_STOP;
+            end
+          end
+        end
+
+        // -------------------------------------------------------------------
+        // recovery: CMD12, then CMD13 until the device is back in tran
+
+        P_STOP: begin
+          command_ok <= 1'b0;
+          if (writing) begin
+            draining    <= 1'b1;
+            write_flush <= 1'b1;
+          end
+          if (!returned) begin
+            cmd_index    <= 6'd12;
+            cmd_argument <= {RCA, 16'h0000};
+            cmd_kind     <= RESP_R1;
+            step_retry   <= 1'b0;
+            step_busy    <= 1'b0;
+            step_quiet   <= 1'b1;
+            after        <= P_STOP;
+            phase        <= P_ISSUE;
+            retries_left <= retry_limit;
+            stop_tries   <= stop_tries + 2'd1;
+          end else begin
+            if (stop_tries == 2'd1) long_restart <= 1'b1;
+            phase    <= P_STOP_STATUS;
+            returned <= 1'b0;
+          end
+        end
+
+        P_STOP_STATUS: begin
+          if (!returned) begin
+            cmd_index    <= 6'd13;
+            cmd_argument <= {RCA, 16'h0000};
+            cmd_kind     <= RESP_R1;
+            step_retry   <= 1'b1;
+            step_busy    <= 1'b0;
+            step_quiet   <= 1'b0;
+            after        <= P_STOP_STATUS;
+            phase        <= P_ISSUE;
+            retries_left <= retry_limit;
+          end else begin
+            returned <= 1'b0;
+            if (step_failed) begin
+              need_reinit <= 1'b1;
+              phase       <= P_COMPLETE;
+            end else if (status_state == STATE_TRAN) begin
+              phase <= P_COMPLETE;
+            end else if (status_state == STATE_PRG && long_us < limit_us) begin
+              phase <= P_STOP_STATUS;
+            end else if ((status_state == STATE_RCV || status_state == STATE_DATA)
+                         && stop_tries != STOP_TRIES) begin
+              phase <= P_STOP;
+            end else begin
+              need_reinit <= 1'b1;
+              phase       <= P_COMPLETE;
+            end
+          end
+        end
+
+        // report once every word of the command has passed
+        P_COMPLETE: begin
+          if (finishing) begin
+            active          <= 1'b0;
+            emmc_done_valid <= 1'b1;
+            emmc_done_ok    <= command_ok;
+            emmc_done_slot  <= slot;
+            returned        <= 1'b0;
+            if (writing) begin
+              last_slot     <= slot;
+              last_failed   <= !command_ok;
+              last_attempts <= attempts;
+            end
+            if (command_ok) begin
+              failures <= '0;
+              phase <= P_READY;
+            end else if (blocks == 16'd0) begin
+              phase           <= P_READY;
+            end else begin
+              failures        <= failures + 8'd1;
+              need_reinit     <= 1'b0;
+              if (failures + 8'd1 >= {4'd0, dead_limit}) phase <= P_DEAD;
+              else if (need_reinit)                      phase <= P_RESET_LOW;
+              else                                       phase <= P_READY;
+            end
+          end
+        end
+
+        // -------------------------------------------------------------------
+        // one command with retries, then the busy wait of an R1b response
+
+        P_ISSUE: begin
+          if (cmd_idle && !cmd_start) begin
+            cmd_start <= 1'b1;
+            phase     <= P_RESPONSE;
+          end
+        end
+
+        P_RESPONSE: begin
+          if (cmd_done) begin
+            if ((cmd_timeout || cmd_bad) && step_retry && retries_left != 4'd0) begin
+              retries_left <= retries_left - 4'd1;
+              phase        <= P_ISSUE;
+            end else if (cmd_timeout || cmd_bad) begin
+              if (!step_quiet) last_error <= cmd_timeout ? ERR_RESP_TIMEOUT : ERR_RESP_BAD;
+              step_failed <= !step_quiet;
+              phase       <= after;
+              returned    <= 1'b1;
+            end else if (step_busy) begin
+              dat_start  <= 1'b1;
+              dat_op     <= OP_BUSY;
+              dat_blocks <= 16'd0;
+              phase      <= P_BUSY;
+            end else begin
+              step_failed <= 1'b0;
+              phase       <= after;
+              returned    <= 1'b1;
+            end
+          end
+        end
+
+        P_BUSY: begin
+          if (dat_done) begin
+            if (dat_error != ERR_NONE && !step_quiet) last_error <= dat_error;
+            step_failed <= dat_error != ERR_NONE && !step_quiet;
+            phase       <= after;
+            returned    <= 1'b1;
+          end
+        end
+
+        default: phase <= P_RESET_LOW;
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // wait timers, cleared before every use
+
+  assign wait_restart = !returned && (phase == P_RESET_LOW || phase == P_RESET_WAIT
+                                      || phase == P_OCR_WAIT);
+
+  always_ff @(posedge clk_mem) begin
+    if (wait_restart) wait_us <= '0;
+    else if (us_tick) wait_us <= wait_us + 24'd1;
+
+    if (long_restart) long_us <= '0;
+    else if (us_tick) long_us <= long_us + 24'd1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // counters
+
+  logic counters_clear;
+
+  // The counters have no asynchronous reset. They are cleared by a flag that
+  // the reset sets, so the clear and the count use the flip-flops' own
+  // set/reset and enable inputs instead of logic.
+  always_ff @(posedge clk_mem or negedge rst_mem_n) begin
+    if (!rst_mem_n) counters_clear <= 1'b1;
+    else counters_clear <= mreg_req && mreg_we && mreg_addr[15:8] == REG_PAGE
+                           && mreg_addr[7:0] == 8'h01 && mreg_wdata[1];
+  end
+
+  always_ff @(posedge clk_mem) begin
+    if (counters_clear) begin
+      writes_ok       <= '0;
+      reads_ok        <= '0;
+      commands_failed <= '0;
+      crc_errors      <= '0;
+      timeouts        <= '0;
+      retries         <= '0;
+      busy_time       <= '0;
+      init_count      <= '0;
+      busy_max        <= '0;
+      busy_run        <= '0;
+    end else begin
+      if (finishing && command_ok && writing)  writes_ok <= writes_ok + 32'd1;
+      if (finishing && command_ok && !writing) reads_ok  <= reads_ok + 32'd1;
+      if (finishing && !command_ok) commands_failed <= commands_failed + 32'd1;
+      if (cmd_crc_event || dat_crc_event)
+        crc_errors <= crc_errors + 32'({1'b0, cmd_crc_event} + {1'b0, dat_crc_event});
+      if (cmd_timeout_event || dat_timeout_event)
+        timeouts <= timeouts + 32'({1'b0, cmd_timeout_event} + {1'b0, dat_timeout_event});
+      if (retry_event)    retries    <= retries + 32'd1;
+      if (bring_up_event) init_count <= init_count + 32'd1;
+
+      if (busy_wait && us_tick) begin
+        busy_time <= busy_time + 32'd1;
+        busy_run  <= busy_run + 24'd1;
+        if (busy_run >= busy_max) busy_max <= busy_run + 24'd1;
+      end else if (!busy_wait) begin
+        busy_run <= '0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // register reads
+
+  logic [4:0] step;
+
+  assign step = phase == P_ISSUE || phase == P_RESPONSE || phase == P_BUSY ? 5'(after) : 5'(phase);
+
+  always_ff @(posedge clk_mem or negedge rst_mem_n) begin
+    if (!rst_mem_n) begin
+      mreg_rdata <= '0;
+    end else begin
+      mreg_rdata <= '0;
+      if (mreg_req && !mreg_we && mreg_addr[15:8] == REG_PAGE) begin
+        case (mreg_addr[7:0])
+          8'h00: mreg_rdata <= {failures, 4'd0, last_error, 3'd0, step, 3'd0, ddr_bus, fast,
+                                active, emmc_dead, emmc_ready};
+          8'h02: mreg_rdata <= {retry_limit, dead_limit, ddr_delay, sdr_delay, read_half, write_half};
+          8'h03: mreg_rdata <= {8'd0, limit_us};
+          8'h04: mreg_rdata <= ocr;
+          8'h05: mreg_rdata <= card_status;
+          8'h06: mreg_rdata <= {16'd0, device_type, ext_csd_rev};
+          8'h07: mreg_rdata <= sector_count;
+          8'h08: mreg_rdata <= writes_ok;
+          8'h09: mreg_rdata <= reads_ok;
+          8'h0A: mreg_rdata <= commands_failed;
+          8'h0B: mreg_rdata <= crc_errors;
+          8'h0C: mreg_rdata <= timeouts;
+          8'h0D: mreg_rdata <= retries;
+          8'h0E: mreg_rdata <= busy_time;
+          8'h0F: mreg_rdata <= init_count;
+          8'h10: mreg_rdata <= {8'd0, busy_max};
+          default: mreg_rdata <= '0;
+        endcase
+      end
+    end
+  end
+
+endmodule
