@@ -1,0 +1,460 @@
+// Reference monitor: watches REF_IN and PLL_R from clk_mem, which runs from the
+// TCXO, and owns the DCSC select. REF_IN edges are timed to half a clk_mem cycle.
+// Every 16,384 edges (a tick) the interval goes into a ring of 1,024 ticks, and
+// the sums over the last 64 and 1,024 ticks give a short and a long frequency
+// window. The long window gives δ, and the short window is checked against a
+// band around the centre that was qualified at the last switch and has since
+// followed the long window slowly. Any of the four signs drops a qualified
+// reference and selects the TCXO at once.
+module ref_monitor (
+  input  logic        clk_mem,
+  input  logic        rst_mem_n,
+  input  logic        por_n,
+
+  input  logic        ref_in,
+  input  logic        pll_r_lock,
+
+  output logic        dcsc_sel_tcxo,
+  output logic [31:0] delta,
+  output logic        delta_valid,
+  output logic        fail_detect,
+  output logic [3:0]  fail_signs,
+  output logic [22:0] fail_lookback,
+  output logic        switch_back_en,
+  output logic        ref_qualified,
+
+  input  logic        mreg_req,
+  input  logic        mreg_we,
+  input  logic [15:0] mreg_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0] mreg_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [31:0] mreg_rdata
+);
+
+  // edges and windows
+  localparam logic [7:0]  GAP_LIMIT        = 8'd30;        // three reference periods
+  localparam logic [7:0]  COUNT_LOW        = 8'd49;        // edges per 512 cycles
+  localparam logic [7:0]  COUNT_HIGH       = 8'd54;
+  localparam logic [2:0]  LOCK_FILTER      = 3'd4;
+  // Intervals are kept less TICK_LOW, so the ring is 18 bits wide and the sums
+  // are offset by 64 or 1,024 times TICK_LOW against their nominal values.
+  localparam logic [18:0] TICK_LOW         = 19'd320_000;  // half cycles per tick
+  localparam logic [18:0] TICK_HIGH        = 19'd335_000;
+  localparam logic [23:0] LONG_NOMINAL     = 24'd7_864_320;  // 335,544,320 less 1,024 x TICK_LOW
+  localparam logic [19:0] SHORT_NOMINAL    = 20'd491_520;    // 20,971,520 less 64 x TICK_LOW
+
+  // bands in units of 2^-40, the short one times 20
+  localparam logic [47:0] SHORT_BAND       = 48'd5_497_558;  // 0.25 ppm
+  localparam logic [31:0] WIDE_BAND        = 32'd5_497_558;  // 5 ppm
+  localparam logic [31:0] QUALIFY_RANGE    = 32'd3_298_535;  // 3 ppm
+  localparam logic [31:0] CENTRE_SLEW      = 32'd180;        // per tick, 0.1 ppm/s
+  localparam logic [6:0]  AGREE_TICKS      = 7'd64;
+
+  // lookback in samples
+  localparam logic [22:0] LOOKBACK_EDGE    = 23'd420;
+  localparam logic [22:0] LOOKBACK_BAND    = 23'd4_260_000;
+
+  // ---------------------------------------------------------------- power-on state
+
+  logic por_sync_n;
+  logic [1:0] por_chain;
+
+  always_ff @(posedge clk_mem or negedge por_n)
+    if (!por_n) por_chain <= 2'b00;
+    else        por_chain <= {por_chain[0], 1'b1};
+
+  assign por_sync_n = por_chain[1];
+
+  // ---------------------------------------------------------------- sampling
+
+  // REF_IN is sampled on both edges of clk_mem. The falling-edge pair reaches
+  // the rising-edge logic through a half-cycle path.
+  logic fall_meta, fall_sync;
+  logic rise_meta, rise_sync, rise_last, fall_aligned;
+
+  always_ff @(negedge clk_mem) begin
+    fall_meta <= ref_in;
+    fall_sync <= fall_meta;
+  end
+
+  always_ff @(posedge clk_mem) begin
+    rise_meta    <= ref_in;
+    rise_sync    <= rise_meta;
+    rise_last    <= rise_sync;
+    fall_aligned <= fall_sync;
+  end
+
+  logic [1:0] lock_sync;
+
+  always_ff @(posedge clk_mem) lock_sync <= {lock_sync[0], pll_r_lock};
+
+  logic        edge_seen;
+  logic [31:0] now;
+  logic [31:0] stamp;
+
+  assign edge_seen = rise_sync & ~rise_last;
+  assign stamp     = {now[30:0], 1'b0} - {31'd0, fall_aligned};
+
+  // ---------------------------------------------------------------- signs 1 to 3
+
+  logic [7:0]  gap;
+  logic [8:0]  window_clock;
+  logic [7:0]  window_edges, last_window_edges;
+  logic [2:0]  unlocked;
+  logic        count_bad;
+  logic [3:0]  signs_now;
+  logic        dirty;
+  logic        last_band_fail;
+
+  always_ff @(posedge clk_mem or negedge rst_mem_n)
+    if (!rst_mem_n) begin
+      now               <= 32'd0;
+      gap               <= 8'd0;
+      window_clock      <= 9'd0;
+      window_edges      <= 8'd0;
+      last_window_edges <= 8'd0;
+      count_bad         <= 1'b0;
+      unlocked          <= 3'd0;
+    end else begin
+      now <= now + 1'b1;
+
+      if (edge_seen)            gap <= 8'd0;
+      else if (gap != 8'hFF)    gap <= gap + 1'b1;
+
+      window_clock <= window_clock + 1'b1;
+      if (window_clock == 9'd511) begin
+        last_window_edges <= window_edges + {7'd0, edge_seen};
+        count_bad    <= (window_edges + {7'd0, edge_seen}) < COUNT_LOW ||
+                        (window_edges + {7'd0, edge_seen}) > COUNT_HIGH;
+        window_edges <= 8'd0;
+      end else if (edge_seen && window_edges != 8'hFF) begin
+        window_edges <= window_edges + 1'b1;
+      end
+
+      if (lock_sync[1])              unlocked <= 3'd0;
+      else if (unlocked != 3'd7)     unlocked <= unlocked + 1'b1;
+    end
+
+  assign signs_now[0] = (gap >= GAP_LIMIT);
+  assign signs_now[1] = count_bad;
+  assign signs_now[2] = (unlocked >= LOCK_FILTER);
+  assign signs_now[3] = last_band_fail;
+  assign dirty        = |signs_now[2:0];
+
+  // ---------------------------------------------------------------- ticks
+
+  typedef enum logic [2:0] {
+    TICK_IDLE, TICK_READ_LONG, TICK_READ_SHORT, TICK_UPDATE, TICK_DIVIDE, TICK_CHECK
+  } tick_state_t;
+
+  tick_state_t tick_state;
+  logic [13:0] edge_count;
+  logic [31:0] last_stamp;
+  logic        armed, dirty_since_tick;
+  logic [17:0] interval;
+  logic [9:0]  ring_index;
+  logic [11:0] clean_ticks;
+  logic [23:0] long_sum;
+  logic [19:0] short_sum;
+  logic [17:0] ring_mem [1024];
+  logic [9:0]  ring_addr;
+  logic [17:0] ring_q, old_long;
+  logic        ring_we;
+  logic        tick_valid;
+  logic [5:0]  tick_phase;
+  logic [31:0] delta_now;
+  logic        long_full, short_full;
+  logic [6:0]  agree;
+
+  assign long_full  = (clean_ticks >= 12'd1024);
+  assign short_full = (clean_ticks >= 12'd64);
+
+  always_ff @(posedge clk_mem) begin
+    if (ring_we) ring_mem[ring_addr] <= interval;
+    ring_q <= ring_mem[ring_addr];
+  end
+
+  always_comb begin
+    ring_addr = ring_index;
+    if (tick_state == TICK_READ_SHORT) ring_addr = ring_index - 10'd64;
+  end
+
+  assign ring_we = (tick_state == TICK_UPDATE) && tick_valid;
+
+  // δ from the long window
+  // δ × 2^40 = (LONG_NOMINAL - long_sum) × 2^14 / 5, formed by a restoring
+  // division by five one bit per cycle.
+  logic [43:0] divide_shift;
+  logic [43:0] quotient;
+  logic [2:0]  remainder;
+  logic [5:0]  divide_count;
+  logic        divide_negative;
+  logic [24:0] long_difference;
+  logic [3:0]  remainder_next;
+  logic [23:0] long_magnitude;
+
+  assign long_difference = {1'b0, LONG_NOMINAL} - {1'b0, long_sum};
+  assign long_magnitude  = long_difference[24] ? -long_difference[23:0] : long_difference[23:0];
+  assign remainder_next  = {remainder, divide_shift[43]};
+
+  // short window against a centre
+  logic signed [31:0] centre, qualified_value, check_centre;
+  logic signed [47:0] short_deviation;
+  logic signed [20:0] short_difference;
+  logic signed [36:0] centre_scaled;
+  logic        short_ok, wide_ok, range_ok;
+  logic signed [32:0] wide_difference, slew_difference;
+
+  assign check_centre     = ref_qualified ? centre : $signed(delta_now);
+  assign short_difference = $signed({1'b0, SHORT_NOMINAL}) - $signed({1'b0, short_sum});
+  assign centre_scaled    = ($signed({{5{check_centre[31]}}, check_centre}) <<< 4) +
+                            ($signed({{5{check_centre[31]}}, check_centre}) <<< 2);
+  assign short_deviation  = ($signed({{27{short_difference[20]}}, short_difference}) <<< 20) -
+                            $signed({{11{centre_scaled[36]}}, centre_scaled});
+  assign short_ok         = (short_deviation <= $signed(SHORT_BAND)) &&
+                            (short_deviation >= -$signed(SHORT_BAND));
+  assign wide_difference  = $signed({delta_now[31], delta_now}) -
+                            $signed({qualified_value[31], qualified_value});
+  assign wide_ok          = (wide_difference <= $signed({1'b0, WIDE_BAND})) &&
+                            (wide_difference >= -$signed({1'b0, WIDE_BAND}));
+  assign range_ok         = ($signed(delta_now) <= $signed(QUALIFY_RANGE)) &&
+                            ($signed(delta_now) >= -$signed(QUALIFY_RANGE));
+  assign slew_difference  = $signed({delta_now[31], delta_now}) - $signed({centre[31], centre});
+
+  // publication of the last good δ
+  logic signed [31:0] history_recent, history_older, publish_value;
+  logic [1:0]  history_count;
+  logic        publish_armed;
+
+  // tick decisions
+  logic tick_check, band_fail, switch_back, qualify_now;
+
+  logic long_check;
+
+  assign tick_check  = (tick_state == TICK_CHECK) && tick_valid;
+  assign long_check  = tick_check && long_full;
+  assign band_fail   = tick_check && ref_qualified && !dirty && (!short_ok || (long_full && !wide_ok));
+  assign qualify_now = long_check && !ref_qualified && !dirty && short_ok && range_ok &&
+                       (agree == AGREE_TICKS - 7'd1);
+  assign switch_back = long_check && ref_qualified && !dirty && short_ok && wide_ok &&
+                       switch_back_en && dcsc_sel_tcxo && (tick_phase == 6'd32);
+
+  always_ff @(posedge clk_mem or negedge rst_mem_n)
+    if (!rst_mem_n) begin
+      tick_state       <= TICK_IDLE;
+      edge_count       <= 14'd0;
+      last_stamp       <= 32'd0;
+      armed            <= 1'b0;
+      dirty_since_tick <= 1'b1;
+      interval         <= 18'd0;
+      tick_valid       <= 1'b0;
+      ring_index       <= 10'd0;
+      clean_ticks      <= 12'd0;
+      long_sum         <= 24'd0;
+      short_sum        <= 20'd0;
+      old_long         <= 18'd0;
+      tick_phase       <= 6'd0;
+      divide_shift     <= 44'd0;
+      quotient         <= 44'd0;
+      remainder        <= 3'd0;
+      divide_count     <= 6'd0;
+      divide_negative  <= 1'b0;
+      delta_now        <= 32'd0;
+      agree            <= 7'd0;
+      history_recent   <= 32'sd0;
+      history_older    <= 32'sd0;
+      history_count    <= 2'd0;
+      publish_value    <= 32'sd0;
+      publish_armed    <= 1'b0;
+    end else begin
+      if (dirty) dirty_since_tick <= 1'b1;
+
+      if (edge_seen) edge_count <= edge_count + 1'b1;
+
+      case (tick_state)
+        TICK_IDLE:
+          if (edge_seen && edge_count == 14'h3FFF) begin
+            last_stamp <= stamp;
+            interval   <= 18'(stamp - last_stamp - {13'd0, TICK_LOW});
+            tick_valid <= armed && !dirty_since_tick && !dirty &&
+                          (stamp - last_stamp) >= {13'd0, TICK_LOW} &&
+                          (stamp - last_stamp) <= {13'd0, TICK_HIGH};
+            tick_state <= TICK_READ_LONG;
+          end
+
+        TICK_READ_LONG: tick_state <= TICK_READ_SHORT;
+
+        TICK_READ_SHORT: begin
+          old_long   <= ring_q;
+          tick_state <= TICK_UPDATE;
+        end
+
+        // ring_q now holds the interval 64 ticks back
+        TICK_UPDATE: begin
+          armed            <= 1'b1;
+          dirty_since_tick <= 1'b0;
+          if (!tick_valid) begin
+            clean_ticks   <= 12'd0;
+            long_sum      <= 24'd0;
+            short_sum     <= 20'd0;
+            agree         <= 7'd0;
+            history_count <= 2'd0;
+            publish_armed <= 1'b0;
+            tick_state    <= TICK_IDLE;
+          end else begin
+            ring_index <= ring_index + 1'b1;
+            tick_phase <= tick_phase + 1'b1;
+            if (clean_ticks != 12'hFFF) clean_ticks <= clean_ticks + 1'b1;
+            long_sum  <= long_sum + {6'd0, interval} - (long_full ? {6'd0, old_long} : 24'd0);
+            short_sum <= short_sum + {2'd0, interval} - (short_full ? {2'd0, ring_q} : 20'd0);
+            tick_state <= TICK_DIVIDE;
+            divide_count <= 6'd0;
+          end
+        end
+
+        // Without a full long window only the short window is checked.
+        TICK_DIVIDE:
+          if (!long_full && short_full) begin
+            tick_state <= TICK_CHECK;
+          end else if (!long_full) begin
+            tick_state <= TICK_IDLE;
+          end else if (divide_count == 6'd0) begin
+            divide_negative <= long_difference[24];
+            divide_shift    <= {6'd0, long_magnitude, 14'd0};
+            remainder       <= 3'd0;
+            quotient        <= 44'd0;
+            divide_count    <= 6'd1;
+          end else if (divide_count <= 6'd44) begin
+            divide_shift <= {divide_shift[42:0], 1'b0};
+            if (remainder_next >= 4'd5) begin
+              remainder <= 3'(remainder_next - 4'd5);
+              quotient  <= {quotient[42:0], 1'b1};
+            end else begin
+              remainder <= remainder_next[2:0];
+              quotient  <= {quotient[42:0], 1'b0};
+            end
+            divide_count <= divide_count + 1'b1;
+          end else begin
+            if (quotient[43:31] != 13'd0) delta_now <= divide_negative ? 32'h8000_0001 : 32'h7FFF_FFFF;
+            else delta_now <= divide_negative ? -{1'b0, quotient[30:0]} : {1'b0, quotient[30:0]};
+            tick_state <= TICK_CHECK;
+          end
+
+        TICK_CHECK: begin
+          tick_state <= TICK_IDLE;
+
+          // qualification run
+          if (!ref_qualified && long_full && !dirty && short_ok && range_ok) agree <= agree + 1'b1;
+          else                                                                agree <= 7'd0;
+
+          // δ history, one entry every 64 ticks
+          if (!long_full) begin
+            history_count <= 2'd0;
+            publish_armed <= 1'b0;
+          end else if (tick_phase == 6'd0) begin
+            history_older  <= history_recent;
+            history_recent <= $signed(delta_now);
+            if (history_count != 2'd3) history_count <= history_count + 1'b1;
+            publish_value  <= history_older;
+            publish_armed  <= (history_count >= 2'd2);
+          end else if (tick_phase == 6'd6) begin
+            publish_armed <= 1'b0;
+          end
+        end
+
+        default: tick_state <= TICK_IDLE;
+      endcase
+    end
+
+  // ---------------------------------------------------------------- decisions
+
+  logic        fail_now;
+  logic [3:0]  fail_now_signs;
+  logic [15:0] fail_count;
+  logic [3:0]  last_fail_signs;
+  logic        publish_now;
+
+  assign fail_now       = (ref_qualified || !dcsc_sel_tcxo) && (dirty || band_fail);
+  assign fail_now_signs = {band_fail, signs_now[2:0]};
+  assign publish_now    = long_check && ref_qualified && !dirty && short_ok && wide_ok &&
+                          publish_armed && tick_phase == 6'd6;
+
+  // Select, δ, the enable and the band state keep their values through a
+  // clk_mem reset. Only the power-on reset clears them.
+  always_ff @(posedge clk_mem or negedge por_sync_n)
+    if (!por_sync_n) begin
+      dcsc_sel_tcxo   <= 1'b1;
+      delta           <= 32'd0;
+      delta_valid     <= 1'b0;
+      switch_back_en  <= 1'b0;
+      ref_qualified   <= 1'b0;
+      centre          <= 32'sd0;
+      qualified_value <= 32'sd0;
+      fail_detect     <= 1'b0;
+      fail_signs      <= 4'd0;
+      fail_lookback   <= 23'd0;
+      fail_count      <= 16'd0;
+      last_fail_signs <= 4'd0;
+    end else begin
+      fail_detect <= 1'b0;
+
+      if (mreg_req && mreg_we && mreg_addr == 16'h0200) switch_back_en <= mreg_wdata[0];
+
+      if (fail_now) begin
+        fail_detect     <= 1'b1;
+        fail_signs      <= fail_now_signs;
+        last_fail_signs <= fail_now_signs;
+        fail_lookback   <= band_fail ? LOOKBACK_BAND : LOOKBACK_EDGE;
+        if (fail_count != 16'hFFFF) fail_count <= fail_count + 1'b1;
+        ref_qualified   <= 1'b0;
+        dcsc_sel_tcxo   <= 1'b1;
+        switch_back_en  <= 1'b0;
+      end else if (qualify_now) begin
+        ref_qualified   <= 1'b1;
+        centre          <= $signed(delta_now);
+        qualified_value <= $signed(delta_now);
+        delta           <= delta_now;
+        delta_valid     <= 1'b1;
+      end else if (long_check && ref_qualified && !dirty) begin
+        if (slew_difference > $signed({1'b0, CENTRE_SLEW}))       centre <= centre + $signed(CENTRE_SLEW);
+        else if (slew_difference < -$signed({1'b0, CENTRE_SLEW})) centre <= centre - $signed(CENTRE_SLEW);
+        else                                                       centre <= $signed(delta_now);
+        if (publish_now) delta <= publish_value;
+        if (switch_back) begin
+          dcsc_sel_tcxo   <= 1'b0;
+          qualified_value <= centre;
+        end
+      end
+    end
+
+  // ---------------------------------------------------------------- registers
+
+  logic [31:0] read_value;
+
+  always_comb
+    case (mreg_addr[7:0])
+      8'h00:   read_value = {31'd0, switch_back_en};
+      8'h01:   read_value = {fail_count, 4'd0, last_fail_signs, signs_now[3:0],
+                             long_full, delta_valid, ref_qualified, dcsc_sel_tcxo};
+      8'h02:   read_value = delta;
+      8'h03:   read_value = delta_now;
+      8'h04:   read_value = centre;
+      8'h05:   read_value = qualified_value;
+      8'h06:   read_value = {24'd0, last_window_edges};
+      8'h07:   read_value = {9'd0, agree, 4'd0, clean_ticks};
+      8'h08:   read_value = {12'd0, short_sum};
+      8'h09:   read_value = {8'd0, long_sum};
+      default: read_value = 32'd0;
+    endcase
+
+  always_ff @(posedge clk_mem or negedge rst_mem_n)
+    if (!rst_mem_n) begin
+      mreg_rdata     <= 32'd0;
+      last_band_fail <= 1'b0;
+    end else begin
+      mreg_rdata <= (mreg_req && !mreg_we && mreg_addr[15:8] == 8'h02) ? read_value : 32'd0;
+      if (tick_check) last_band_fail <= ref_qualified && (!short_ok || (long_full && !wide_ok));
+    end
+
+endmodule
