@@ -1,0 +1,96 @@
+Pin and bank plan
+=================
+
+The image uses 155 of the 259 user balls of the LFE5U-85F in CABGA554, and every
+bank runs at 3.3 V with LVCMOS33. The ADCs and the front end sit on the left
+edge, the SDRAM on the right, the eMMC devices and the USB bridge on the top, so
+the sample inputs are away from the memory and storage buses and their edges.
+The ball of every port bit is in the pin table (``doc/interface/pins.rst``), and
+the LPF holds the same assignment.
+
+Banks
+-----
+
+====  ============  ====  =========  ==================================================
+Bank  Edge          Used  Available  Interfaces
+====  ============  ====  =========  ==================================================
+7     left, upper   29    32         ADC A, VGA outputs and enable, PPS_IN, REF_OUT, REF_IN
+6     left, lower   22    48         ADC B, TCXO_IN
+2     right, upper  21    32         SDRAM clock, command, bank and address
+3     right, lower  36    48         SDRAM data and byte masks
+0     top, left     15    32         USB FIFO bridge
+1     top, right    22    40         eMMC 0 and eMMC 1
+4     bottom right  5     14         status LEDs, PROGRAMN pull
+8     bottom left   5     13         configuration flash
+====  ============  ====  =========  ==================================================
+
+Bank 7 is the fullest. It holds ADC A with everything that runs with it, and
+one further ball there is kept free as the partner of REF_IN.
+
+Clock inputs
+------------
+
+=======  ====  ====  =============  ===========================================
+Port     Ball  Bank  Ball function  Why
+=======  ====  ====  =============  ===========================================
+ref_in   C2    7     ULC_GPLL0T_IN  dedicated input of the upper-left PLL
+tcxo_in  W2    6     LLC_GPLL0T_IN  dedicated input of the lower-left PLL
+usb_clk  A12   0     PCLKT0_0       primary clock input, straight to a global
+=======  ====  ====  =============  ===========================================
+
+The complement ball of each clock pin pair (C1, W3 and A13) is left unused, so
+no data line toggles right beside a clock input. PLL_M takes the TCXO from W2
+through general routing, because each dedicated input reaches one PLL only.
+
+Outputs that carry clocks leave I/O registers: the four ADC encode clocks and
+REF_OUT toggle in output registers on clk_core, and the SDRAM and eMMC clocks
+come from ODDRX1F cells on clk_mem. None of them needs a clock-capable ball.
+
+Configuration pins
+------------------
+
+The flash updater reaches the configuration flash after configuration through
+the dual-purpose SPI balls of bank 8: chip select on SN/CSN (AB2), data to the
+flash on D0/MOSI (AE2), data from the flash on D1/MISO (AD2), and D2 (AF2) and
+D3 (AE1) held high as write protect and hold. The SPI clock has no ball of its
+own. It leaves through the USRMCLK primitive onto the configuration clock pin.
+The LPF sets ``CONFIG_IOVOLTAGE=3.3`` to match the bank voltage.
+
+PROGRAMN itself is a configuration pin, so a user ball in bank 4 is wired to it
+on the board. The flash updater drives that ball low to start a reconfiguration
+and high otherwise.
+
+I/O settings
+------------
+
+Every ball is LVCMOS33. Outputs that switch at 40 MHz or more (encode clocks,
+REF_OUT, SDRAM, eMMC, USB strobes and data) use the fast slew rate, and the
+eMMC command and data lines have the pull-up that the bus needs while no side
+drives it. Inputs have no extra setting.
+
+The ADC data and over-range inputs, the encode and REF_OUT outputs, the VGA
+outputs and the first PPS flop are placed in the I/O cells (``syn_useioff``), so
+their timing does not depend on placement. The eMMC and USB owners do the same
+for their buses.
+
+How the files are made
+----------------------
+
+The plan itself is ``constraints/pinplan.csv``, one row per port with its
+interface, allowed banks, clock requirement, fixed balls and I/O attributes,
+and ``constraints/clocks.csv`` gives the clock constraints. ``make pins`` runs
+``tools/pins_assign.py``, which reads the Trellis database, places the fixed
+balls, keeps the clock partners free and gives each interface the free balls of
+its banks nearest to its first fixed ball. It writes ``constraints/adamello.lpf``
+and the pin table, both of which say in their first line that they are
+generated.
+
+``make pins-check`` runs ``tools/pins_check.py`` on the LPF. It fails when a
+top-level port bit has no ball or no LVCMOS33 standard, when a constrained name
+is not a port bit, when a ball is used twice or is not in the package, when a
+ball is outside its interface's banks, when a clock port is not on a PLL input
+or PCLK ball, or when a clock constraint differs from the clock plan. Before
+that it runs ``pins-check-fail``, which breaks five copies of the LPF (a missing
+standard, the USB clock on a plain ball, an ADC bit in bank 4, a ball used twice
+and clk_core constrained at 80 MHz) and fails unless the check rejects every
+one.

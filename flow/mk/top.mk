@@ -1,0 +1,179 @@
+# Top level: lint, pins, whole-design synthesis, packing, place and route
+TOP_BUILD  := $(BUILD)/top
+TOP_IODB   := /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
+TOP_CELLS  := /usr/local/share/yosys/ecp5/cells_bb.v
+TOP_LPF    := constraints/adamello.lpf
+TOP_PLAN   := constraints/pinplan.csv constraints/clocks.csv
+TOP_TABLE  := doc/interface/pins.rst
+TOP_OWN    := rtl/top/reset_sync.sv rtl/top/reset_ctrl.sv rtl/capture/capture_crossing.sv rtl/capture/capture_top.sv
+
+# unit top modules, each synthesized alone for the utilization table, with the
+# folder that holds it; a unit reads only the shared package and its own folder
+TOP_UNITS  := capture_top corr_bank search_bank loop_top quality_top \
+              record_top emmc_ctrl host_bridge reg_hub reg_hub_core ref_monitor flash_updater
+TOP_DIR_capture_top   := capture
+TOP_DIR_corr_bank     := corr
+TOP_DIR_search_bank   := acq
+TOP_DIR_loop_top      := loop
+TOP_DIR_quality_top   := quality
+TOP_DIR_record_top    := record
+TOP_DIR_emmc_ctrl     := emmc
+TOP_DIR_host_bridge   := host
+TOP_DIR_reg_hub       := host
+TOP_DIR_reg_hub_core  := host
+TOP_DIR_ref_monitor   := host
+TOP_DIR_flash_updater := host
+top_unit_files = $(PKG) $(filter rtl/$(TOP_DIR_$1)/%_pkg.sv,$(RTL)) \
+                 $(filter-out %_pkg.sv,$(filter rtl/$(TOP_DIR_$1)/%,$(RTL)))
+
+PNR_SPEED      ?= 8
+PNR_SEEDS      ?= 1 2 3 4
+PNR_ALLOW_FAIL ?= 0
+
+.PHONY: lint-top lint-full pins pins-check pins-check-fail synth synth-units pack pnr pnr-report bitstream top-force
+lint: lint-top lint-full
+
+# Rewrite a hash stamp only when the hash of its inputs changes, so later
+# stages rebuild on content and never on dates.
+define top_stamp
+	@mkdir -p $(dir $1)
+	@cat $2 | sha256sum > $1.new
+	@if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
+endef
+
+top-force:
+
+# lint, own modules and then the whole design
+lint-top:
+	verilator --lint-only -Wall flow/lint/top.vlt $(PKG) $(TOP_OWN) --top-module capture_top
+	verilator --lint-only -Wall flow/lint/top.vlt rtl/top/reset_sync.sv rtl/top/reset_ctrl.sv --top-module reset_ctrl
+	@mkdir -p $(TOP_BUILD)
+	iverilog -g2012 -o $(TOP_BUILD)/capture_lint.vvp -s capture_top $(PKG) $(TOP_OWN)
+	iverilog -g2012 -o $(TOP_BUILD)/reset_lint.vvp -s reset_ctrl rtl/top/reset_sync.sv rtl/top/reset_ctrl.sv
+
+lint-full:
+	verilator --lint-only -Wall flow/lint/top.vlt $(TOP_CELLS) $(RTL) --top-module adamello_top
+	@mkdir -p $(TOP_BUILD)
+	iverilog -g2012 -o $(TOP_BUILD)/top_lint.vvp -s adamello_top $(TOP_CELLS) $(RTL)
+	yosys -q -l $(TOP_BUILD)/top_lint.log -p "read_slang -v $(TOP_CELLS) $(RTL) --top adamello_top; hierarchy -check -top adamello_top"
+
+# pins
+$(TOP_BUILD)/pins.hash: top-force
+	$(call top_stamp,$@,$(TOP_PLAN) tools/pins_assign.py $(TOP_IODB))
+
+pins: $(TOP_BUILD)/pins.hash
+	python3 tools/pins_assign.py --iodb $(TOP_IODB) --plan constraints/pinplan.csv \
+	  --clocks constraints/clocks.csv --lpf $(TOP_LPF) --table $(TOP_TABLE)
+
+TOP_CHECK = python3 tools/pins_check.py --top rtl/top/adamello_top.sv --plan constraints/pinplan.csv \
+	  --clocks constraints/clocks.csv --iodb $(TOP_IODB)
+
+pins-check: pins-check-fail
+	$(TOP_CHECK) --lpf $(TOP_LPF)
+
+# Each broken copy must make the check fail.
+pins-check-fail:
+	@mkdir -p $(TOP_BUILD)/broken
+	sed '/IOBUF PORT "sdram_a\[3\]"/d' $(TOP_LPF) > $(TOP_BUILD)/broken/no_iotype.lpf
+	sed 's/SITE "A12"/SITE "B4"/' $(TOP_LPF) > $(TOP_BUILD)/broken/usb_clk_plain.lpf
+	sed 's/"adc_b_data\[0\]" SITE "[A-Z0-9]*"/"adc_b_data[0]" SITE "AA22"/' $(TOP_LPF) > $(TOP_BUILD)/broken/wrong_bank.lpf
+	sed 's/"led\[1\]" SITE "[A-Z0-9]*"/"led[1]" SITE "AE2"/' $(TOP_LPF) > $(TOP_BUILD)/broken/ball_twice.lpf
+	sed 's/"clk_core" 90 MHZ/"clk_core" 80 MHZ/' $(TOP_LPF) > $(TOP_BUILD)/broken/core_80.lpf
+	@for lpf in $(TOP_BUILD)/broken/*.lpf; do \
+	  if $(TOP_CHECK) --lpf $$lpf; then echo "pins-check-fail: $$lpf was accepted"; exit 1; \
+	  else echo "pins-check-fail: $$lpf rejected as it must be"; fi; \
+	done
+
+# synthesis, each unit alone
+
+$(TOP_BUILD)/units/%.hash: top-force
+	$(call top_stamp,$@,$(call top_unit_files,$*) flow/synth.tcl)
+
+$(TOP_BUILD)/units/%.json: $(TOP_BUILD)/units/%.hash
+	@echo "synth $* from rtl/$(TOP_DIR_$*)"
+	@rm -f $@ $(@D)/$*.stat.json
+	@SYNTH_TOP=$* SYNTH_FILES="$(call top_unit_files,$*)" SYNTH_JSON=$@ SYNTH_STAT=$(@D)/$*.stat.json \
+	  yosys -q -l $(@D)/$*.log -c flow/synth.tcl
+
+TOP_JOBS ?= 3
+TOP_UNIT_JSON := $(addprefix $(TOP_BUILD)/units/,$(addsuffix .json,$(TOP_UNITS)))
+
+synth-units:
+	@mkdir -p $(TOP_BUILD)/units
+	-@$(MAKE) -k -j$(TOP_JOBS) --no-print-directory $(TOP_UNIT_JSON)
+	python3 tools/synth_report.py --units $(TOP_UNITS) --dir $(TOP_BUILD)/units --out $(TOP_BUILD)/utilization.md
+
+# synthesis, whole design
+$(TOP_BUILD)/rtl.hash: top-force
+	$(call top_stamp,$@,$(RTL) flow/synth.tcl)
+
+$(TOP_BUILD)/adamello_top.json: $(TOP_BUILD)/rtl.hash
+	@mkdir -p $(@D)
+	@echo "synth adamello_top"
+	@rm -f $@ $(TOP_BUILD)/adamello_top.stat.json
+	@SYNTH_TOP=adamello_top SYNTH_FILES="$(RTL)" SYNTH_JSON=$@ SYNTH_STAT=$(TOP_BUILD)/adamello_top.stat.json \
+	  yosys -q -l $(TOP_BUILD)/adamello_top.synth.log -c flow/synth.tcl
+
+# The whole design and the units side by side; the table is written whatever
+# is missing, and the target fails if anything did not build.
+synth:
+	@mkdir -p $(TOP_BUILD)/units
+	@$(MAKE) -k -j$(TOP_JOBS) --no-print-directory $(TOP_BUILD)/adamello_top.json $(TOP_UNIT_JSON); built=$$?; \
+	  python3 tools/synth_report.py --units $(TOP_UNITS) --dir $(TOP_BUILD)/units \
+	    --out $(TOP_BUILD)/utilization.md > /dev/null; units=$$?; \
+	  cat $(TOP_BUILD)/utilization.md; test $$built -eq 0 && test $$units -eq 0
+
+# packing, for CI
+$(TOP_BUILD)/lpf.hash: top-force
+	$(call top_stamp,$@,$(TOP_LPF))
+
+$(TOP_BUILD)/pack.log: $(TOP_BUILD)/adamello_top.json $(TOP_BUILD)/lpf.hash
+	nextpnr-ecp5 --85k --package CABGA554 --speed $(PNR_SPEED) --json $< --lpf $(TOP_LPF) \
+	  --pack-only --log $@.new && mv $@.new $@
+
+pack: $(TOP_BUILD)/pack.log
+
+# place and route, one target per seed, run side by side with make -j4 pnr
+TOP_PNR_DIR := $(TOP_BUILD)/pnr$(PNR_SPEED)
+
+$(TOP_PNR_DIR)/seed%/report.json: $(TOP_BUILD)/adamello_top.json $(TOP_BUILD)/lpf.hash
+	@mkdir -p $(@D)
+	@rm -f $@ $(@D)/routed.json $(@D)/adamello.config
+	nextpnr-ecp5 --85k --package CABGA554 --speed $(PNR_SPEED) --json $< --lpf $(TOP_LPF) \
+	  --placer static --seed $* --report $@.new --detailed-timing-report \
+	  --write $(@D)/routed.json --textcfg $(@D)/adamello.config --log $(@D)/nextpnr.log \
+	  $(if $(filter 1,$(PNR_ALLOW_FAIL)),--timing-allow-fail); status=$$?; \
+	  if [ $$status -eq 0 ]; then mv $@.new $@; else mv -f $@.new $(@D)/failed_report.json 2>/dev/null; fi; exit $$status
+
+pnr: $(foreach seed,$(PNR_SEEDS),$(TOP_PNR_DIR)/seed$(seed)/report.json)
+
+pnr-report:
+	python3 tools/pnr_report.py --dir $(TOP_PNR_DIR) --seeds $(PNR_SEEDS) \
+	  --synth $(TOP_BUILD)/adamello_top.json --out $(TOP_PNR_DIR)/report.md
+
+# fallback image from one seed; it boots the update slot at 0x400000 next
+PNR_BIT_SEED ?= 1
+
+bitstream: $(TOP_PNR_DIR)/seed$(PNR_BIT_SEED)/report.json
+	ecppack --compress --bootaddr 0x400000 $(TOP_PNR_DIR)/seed$(PNR_BIT_SEED)/adamello.config \
+	  $(TOP_BUILD)/adamello_fallback.bit
+
+# capture stage alone at 120 MHz, three seeds; I/O register placement needs pads,
+# so the attribute is removed for this run only
+CAPTURE_OOC := $(TOP_BUILD)/capture_ooc
+CAPTURE_SEEDS := 1 2 3
+
+$(CAPTURE_OOC)/capture_ooc.json: $(TOP_BUILD)/units/capture_top.json
+	@mkdir -p $(@D)
+	yosys -q -p "read_json $<; setattr -unset syn_useioff; write_json $@"
+
+$(CAPTURE_OOC)/seed%/report.json: $(CAPTURE_OOC)/capture_ooc.json
+	@mkdir -p $(@D)
+	nextpnr-ecp5 --85k --package CABGA554 --speed $(PNR_SPEED) --json $< --out-of-context \
+	  --placer static --freq 120 --seed $* --report $@.new --detailed-timing-report \
+	  --write $(@D)/routed.json --log $(@D)/nextpnr.log && mv $@.new $@
+
+.PHONY: capture-ooc
+capture-ooc: $(foreach seed,$(CAPTURE_SEEDS),$(CAPTURE_OOC)/seed$(seed)/report.json)
+	python3 tools/pnr_report.py --dir $(CAPTURE_OOC) --seeds $(CAPTURE_SEEDS) \
+	  --clocks clk_core clk_mem --out $(CAPTURE_OOC)/report.md

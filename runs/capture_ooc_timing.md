@@ -1,0 +1,54 @@
+# Capture stage alone, grade 8, 120 MHz
+
+Run: `make capture-ooc` (Yosys synth_ecp5 of `capture_top`, `syn_useioff` removed
+because an out-of-context run has no pads, then nextpnr-ecp5 `--85k --package
+CABGA554 --speed 8 --out-of-context --placer static --freq 120`, seeds 1 to 3,
+report by `tools/pnr_report.py`). Working tree before the first commit of
+rtl/capture.
+
+## Cause and fix
+
+The first run, at 90 MHz and seed 1, failed clk_core at 65.6 MHz. Its critical
+path ran from the band select of the statistics engine through the setpoint
+subtraction, the variable shift, the gain addition, both clamps and the limit
+compare into `band_stat_agc_limit`, 17.2 ns in one cycle:
+
+    clk-to-q  0.40  0.40 Source engine_band_TRELLIS_FF_Q.Q
+    ...
+    setup     0.00 17.20 Source band_stat_agc_limit_TRELLIS_FF_Q.DI
+
+We split the gain update into six registered steps (error, shift, add, lower
+clamp, upper clamp, emit). The pass over four bands grew from 64 to 80 cycles,
+which is still far inside the 512 samples before a new word is applied. The
+next run at 120 MHz met timing on the seeds whose figures we kept, and its
+critical path (seed 2, 6.8 ns) was the interval position compare that selects
+between a fresh and a running sum in front of every interval adder. The
+position flags are now registered one sample ahead. The sample path testbench kept in the build tree (tags, requantizer codes, band
+statistics, AGC words, sigma-delta bits across a gain change, PPS latch) passed
+before and after each change.
+
+| Run | Target | clk_core seeds 1 / 2 / 3 (MHz) | clk_mem seeds 1 / 2 / 3 (MHz) |
+|---|---|---|---|
+| one-cycle gain update | 90 | 65.6 / - / - | 241.1 / - / - |
+| gain update in six steps | 120 | not kept / 146.8 / 141.5 | not kept / 177.0 / 191.1 |
+| position flags one sample ahead | 120 | 157.2 / 148.0 / 159.2 | 186.8 / 221.6 / 200.7 |
+| with the failure lookback crossing (current) | 120 | 157.2 / 156.2 / 152.9 | 192.9 / 184.6 / 166.1 |
+
+All figures are nextpnr's post-route fmax. The first run was a single seed.
+
+Utilization of the current run: 2,475 TRELLIS_COMB, 2,025 TRELLIS_FF, 4
+MULT18X18D, no block RAM. The plan's estimate for the capture stage is 1,600
+LUTs, and the stage is over it by about half. Most of the excess is the
+register file, the register read multiplexer and the 48-bit tag pipeline.
+
+Crossings in the current run (seed 1): one clk_core to clk_mem endpoint (the
+handshake acknowledge, 1.31 ns) and 89 clk_mem to clk_core endpoints (select
+synchronizer and handshake payload, 3.56 ns at most), all under the 10 ns bound.
+
+## Not checked
+
+The I/O registers were not placed, because there are no pads out of context, so
+the ADC bus budget rests on the assumed I/O register figures of the sample path
+section. nextpnr does not analyse hold on ECP5, and the hold figure in the
+report is our own estimate from the shortest routed register-to-register
+connection (0.84 ns margin on clk_core with an assumed 0.2 ns skew).
