@@ -22,6 +22,22 @@ in one completion on ``emmc_done_*`` with ok or failed. The controller never
 repeats a write on its own. The ring decides where a failed frame goes next and
 issues it again.
 
+Structure
+---------
+
+=================  ============================================================
+Module             Role
+=================  ============================================================
+``emmc_ctrl``      sequencer of bring-up, transfers and recovery, registers,
+                   counters, frame intake with the header bytes
+``emmc_timing``    device clock ticks, receive sample selection
+``emmc_cmd``       CMD line, one command and its response
+``emmc_dat``       DAT lines, DDR write and read blocks, EXT_CSD read, busy
+``emmc_fifo``      write and read FIFOs, one block RAM each, with commit
+``emmc_io``        ODDRX1F, IDDRX1F and the output registers at the pins
+``emmc_bus_pkg``   command arguments, status bits, error codes, CRC steps
+=================  ============================================================
+
 Ports
 -----
 
@@ -163,12 +179,13 @@ Step  Command                     Argument        Response  Check and next
 6     CMD3 SET_RELATIVE_ADDR      0x0001_0000     R1
 7     CMD7 SELECT_CARD            0x0001_0000     R1b
 8     CMD6 SWITCH HS_TIMING = 1   0x03B9_0100     R1b
-9     CMD13 SEND_STATUS           0x0001_0000     R1        no error bit, state tran; state prg is
-                                                            polled within the data timeout
+9     CMD13 SEND_STATUS           0x0001_0000     R1        no error bit and state tran, with
+                                                            state prg polled within the data
+                                                            timeout
 10    clock to 50 MHz             \-              \-
-11    CMD8 SEND_EXT_CSD           0               R1        one block on DAT0 in 1-bit SDR; keep
-                                                            bytes 192, 196 and 212-215; require
-                                                            DEVICE_TYPE (196) bit 2, DDR52
+11    CMD8 SEND_EXT_CSD           0               R1        one block on DAT0 in 1-bit SDR, keeps
+                                                            bytes 192, 196 and 212-215, requires
+                                                            DEVICE_TYPE (196) bit 2 (DDR52)
 12    CMD6 SWITCH BUS_WIDTH = 6   0x03B7_0600     R1b       8-bit DDR
 13    CMD13 SEND_STATUS           0x0001_0000     R1        as step 9, then ready
 ====  ==========================  ==============  ========  ==========================================
@@ -199,11 +216,17 @@ Step  Command                     Argument        Response  Check and next
 ====  ==========================  ==============  ========  ==========================================
 1     CMD12 STOP_TRANSMISSION     0x0001_0000     R1        a missing response is expected when the
                                                             device is already in tran
-2     CMD13 SEND_STATUS           0x0001_0000     R1        tran: report failed; prg: poll; data or
-                                                            rcv: back to step 1 once; otherwise or
-                                                            without an answer: report failed and
-                                                            bring the device up again
+2     CMD13 SEND_STATUS           0x0001_0000     R1        see below
 ====  ==========================  ==============  ========  ==========================================
+
+After the recovery CMD13 the controller reports the command failed and goes on
+according to the state it read:
+
+* tran: ready for the next command.
+* prg: CMD13 again until the data timeout has passed since the first CMD12,
+  then bring-up from step 1.
+* data or rcv: CMD12 once more, and bring-up from step 1 if the state stays.
+* anything else, or no answer after the retries: bring-up from step 1.
 
 The card status error bits checked are 31 to 26, 24 to 19, 16 and 7 (mask
 ``0xFDF9_0080``). Step 2 of the recovery looks at the state field (bits 12:9)
@@ -239,6 +262,11 @@ CMD18, whose repetition would not be safe or useful.
 DDR52 data format
 -----------------
 
+This section follows our reading of the dual data rate mode of the JEDEC eMMC
+standard, and the testbench device model follows this section. In particular,
+that the start and end bits last a whole clock and that the CRC status token
+and busy stay single data rate are assumed.
+
 A block is 512 bytes, and the byte order on the bus is the order in memory.
 Word ``w`` of ``frame_data`` or ``emmc_rd_data`` carries bytes ``4w`` to
 ``4w+3``, byte ``4w`` in bits 7:0. In DDR mode byte ``2k`` is on the rising edge
@@ -251,6 +279,7 @@ Write block, counted in ticks (pin cycles at 50 MHz) from the start bit:
 =========  ============================================================
 Ticks      DAT[7:0]
 =========  ============================================================
+-1         all lines driven 1 (falling edge before the start bit)
 0, 1       start bit, all lines 0 for one clock from a rising edge
 2-513      bytes 0 to 511
 514-545    CRC: on rising ticks bit 15, 14, ... of each line's rising
@@ -258,6 +287,11 @@ Ticks      DAT[7:0]
 546, 547   end bit, all lines 1 for one clock
 548        lines released
 =========  ============================================================
+
+The lines are driven high for the half clock before the start bit because the
+output enables, unlike the data, are not placed in the I/O cells by nextpnr and
+reach the pins a few nanoseconds later. The half clock of driven ones hides that
+delay from the start bit.
 
 The device answers on DAT0 in SDR with a CRC status token: start bit 0, three
 status bits and end bit 1, sampled on rising edges. The controller looks for the
@@ -280,7 +314,8 @@ once. A bad one is dropped from it and fails the read.
 
 The read FIFO holds 512 words (four blocks). While the controller waits for a
 start bit and fewer than 136 words are free, it stops the device clock, and it
-restarts it when room is back. Inside a block it stops the clock only if fewer
+restarts it when room is back. The decision is registered, so the clock stops
+one clk_mem cycle after the condition. Inside a block it stops the clock only if fewer
 than 8 words are free, which happens only when a start bit arrived in the few
 clocks already under way when the first rule stopped the clock. The device is
 assumed to tolerate a clock held at any point of a read, as the standard allows
@@ -526,7 +561,7 @@ It must behave as follows, with every figure here a setting of the model:
 * Bring-up: it answers CMD1 with OCR bit 31 clear for a settable number of
   tries, then ``0xC0FF_8080``. It returns an EXT_CSD with DEVICE_TYPE
   ``0x57``, a settable SEC_COUNT and EXT_CSD_REV 8. It records HS_TIMING and
-  BUS_WIDTH and flags DDR traffic before BUS_WIDTH is 6.
+  BUS_WIDTH.
 * Writes: after CMD23 and CMD25 it takes exactly the set number of blocks, checks
   all sixteen CRC16s and the end bit, answers with the CRC status token 2 clocks
   after the end bit, and holds DAT0 low for a busy time that gives the set
@@ -535,25 +570,64 @@ It must behave as follows, with every figure here a setting of the model:
   starting 2 clocks after its response, and follows the clock when it stops.
 * CMD12 and CMD13 are answered at any time, also during a transfer, and CMD12
   ends a transfer.
+* Bus rules: it flags a command that starts within 74 clocks of the end of its
+  reset or within 8 clocks of the previous response (NCC), a write block that
+  starts within 2 clocks of the end of the previous busy period (NWR), DDR data
+  before BUS_WIDTH is 6, and a clock above 400 kHz before HS_TIMING is 1.
 * Injected faults: a wrong CRC7 in a response, a missing response, a negative CRC
   token on block ``n``, a lost token, a busy period that never ends, a wrong read
   CRC on block ``n``, and a device that stops answering altogether.
 
-The testbench checks at least: the bring-up sequence and its arguments in
-order; every written block against the frame words with header bytes 32 to 35
-replaced; ``emmc_done`` with ok or failed for each injected fault; the attempt
-count of a repeated slot; that a failed read delivers only whole good blocks;
-``emmc_dead`` after three failures with a silent device and its time bound; a
-restart; the register values; and a clk_mem reset in the middle of a write with
-a command in the first cycle after ``emmc_ready`` rises again.
+The testbench checks at least these:
+
+* the bring-up sequence and its arguments, in order,
+* every written block against the frame words, with header bytes 32 to 35
+  replaced,
+* ``emmc_done`` with ok or failed for each injected fault,
+* the attempt count of a repeated slot,
+* that a failed read delivers only whole good blocks,
+* ``emmc_dead`` after three failures with a silent device, within its time
+  bound,
+* a restart, and the register values,
+* a clk_mem reset in the middle of a write, with a command offered in the first
+  cycle after ``emmc_ready`` rises again.
+
+Resources and timing
+--------------------
+
+``make synth-emmc`` synthesizes one controller alone, and ``make emmc-pnr``
+places and routes it on the balls of device 0 inside a harness that feeds the
+ring side from a shift register and folds the outputs into one flip-flop. The
+I/O cells need real pins, so the unit cannot be placed out of context. The run
+record of the place and route has the history of these figures.
+
+=====================  ======================================================
+Figure                 Result
+=====================  ======================================================
+LUT4                   1,957
+CCU2C (two LUTs each)  400
+flip-flops             1,681
+block RAMs             2 (DP16KD)
+I/O cells              9 IDDRX1F, 1 ODDRX1F, 9 output registers
+clk_mem, grade 8       129.2, 127.9 and 120.0 MHz (seeds 1 to 3), 100 MHz needed
+clk_mem, grade 7       104.5, 107.1 and 105.7 MHz (seeds 1 to 3)
+=====================  ======================================================
+
+The budget section allows 4,000 LUTs for the two controllers, 2,000 each. The LUT4
+count meets it, and counting each carry cell as two LUTs the controller uses
+2,757, which is 38% over the estimate. The sixteen CRC16s of a DDR block, the
+statistics counters and the 24-bit timers are most of it.
 
 What has been run
 -----------------
 
 The RTL is lint-clean under Verilator ``-Wall`` and Icarus and is read by Yosys
-``read_slang``. A local Icarus check against a simple device model of our own,
-with the board delays above, ran bring-up, writes of 2 to 4 blocks, reads at
-25 MHz, a negative CRC token with a second attempt of the slot, a read CRC error,
-a busy period that never ends, the dead state and a restart, with no error. It
-is not a committed test. The official tests and the device model above are not
-yet written, and nothing of the I/O timing has been measured on a board.
+``read_slang`` (``make lint-emmc``). A local Icarus check against a simple
+device model of our own, with the board delays above, ran bring-up, writes of 1
+to 4 blocks, reads at 25 MHz, a negative CRC token with a second attempt of the
+slot, a read CRC error, a busy period that never ends, the dead state, a
+restart, and a clk_mem reset in the middle of a write followed by a command in
+the first ready cycle, with no error. The same check failed on a copy of the RTL
+with a wrong CRC16 polynomial. It is not a committed test. The tests and the
+device model described above are not yet written, hold times are not reported
+by nextpnr, and nothing of the I/O timing has been measured on a board.

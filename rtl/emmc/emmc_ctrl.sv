@@ -890,7 +890,7 @@ module emmc_ctrl #(
           end
         end
 
-        // CMD25 or CMD18; the read is armed before the command goes out
+        // CMD25 or CMD18, with the read armed before the command goes out
         P_TRANSFER: begin
           if (!returned) begin
             cmd_index    <= writing ? 6'd25 : 6'd18;
