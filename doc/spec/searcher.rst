@@ -317,16 +317,15 @@ lane unchanged.
 Timing of a job
 ---------------
 
-All times follow from the clk_core cycles of one searcher at 80 MHz, two
-cycles per sample. The replay reads one sample per cycle, so it takes 40,000
-cycles and about 10 more to empty its pipeline and close the last presum. The
-correlator needs 19 cycles to fill its code shift register and then
-``2N + 24`` cycles per group, 2N for the pass and 24 to drain the 20 phases and
-restart the accumulators, for ``2 × ceil(2N/20)`` groups per pair. For GPS L1
-(N = 1,023) that is 426,439 cycles, 5.33 ms, and with the replay a pair takes
-5.83 ms. For GLONASS (N = 511) a pair takes 1.86 ms. Both stay under the
-``Δ - 20,480`` samples of correlation and the 20,480 samples of replay that Δ
-allows.
+All times follow from the clk_core cycles of one searcher at 80 MHz, two cycles
+per sample. The replay reads one sample per cycle, so it takes 40,000 cycles
+and about a dozen more to empty its pipeline and close the last presum. The
+correlator needs 19 cycles to fill its code shift register and then ``2N + 24``
+cycles per group, 2N for the pass and 24 to drain the 20 phases and restart the
+accumulators, for ``2 × ceil(2N/20)`` groups per pair. For GPS L1 (N = 1,023)
+that is 426,447 cycles, 5.33 ms, and with the replay a pair takes 5.83 ms. For
+GLONASS (N = 511) a pair takes 1.86 ms. Both stay under the ``Δ - 20,480``
+samples of correlation and the 20,480 samples of replay that Δ allows.
 
 In the strong mode the snapshot is captured once (1 ms), and the pairs follow
 back to back. In the weak mode the next snapshot is captured while the
@@ -422,7 +421,10 @@ Registers
 ---------
 
 The bank answers on the core register bus at 0x6000 to 0x60FF. All registers
-are read-only, and writes are ignored.
+are read-only, and writes are ignored. Read data is registered on the cycle
+after the request and held until the next request, which the hub may therefore
+sample late. A write request and an unused address in the range read as zero,
+and the counters wrap at 2^32.
 
 ==========  ===================  ==================================================
 Address     Name                 Content
@@ -432,7 +434,7 @@ Address     Name                 Content
 0x6001      SEARCH_JOBS          jobs taken since reset
 0x6002      SEARCH_FOUND         results with ``res_found`` set
 0x6003      SEARCH_MISSED        results with ``res_found`` clear
-0x6010-13   SEARCH_JOB_i         searcher i: bits 5:0 channel, bits 9:8 band,
+0x6010+i    SEARCH_JOB_i         searcher i: bits 5:0 channel, bits 9:8 band,
                                  bits 15:10 current pair, bits 31:16 current dwell
 ==========  ===================  ==================================================
 
@@ -440,10 +442,12 @@ Reset
 -----
 
 A clk_core reset clears every searcher at once. A job in progress is lost
-without a result, ``job_ready`` and ``res_valid`` are low while the reset is
-asserted, and the first job can be taken on the first cycle after the reset
-ends. The snapshot, presum and cell stores are not cleared, because every job
-writes them before it reads them.
+without a result, and ``job_ready`` and ``res_valid`` are low while the reset
+is asserted. ``job_ready`` rises on the second cycle after the reset ends, so a
+job offered in the first cycle waits one cycle. The snapshot, presum and cell
+stores are not cleared, because every job writes them before it reads them,
+and a job after a reset gives the same result as on a searcher that was never
+reset.
 
 Resources
 ---------
@@ -456,10 +460,11 @@ during correlation. The table is held in logic as one quarter wave of 128
 entries, and the C and D entries of any index come from it by mirroring the
 address and setting the sign by quadrant.
 
-Placed and routed alone on grade 8 (run r6 of the searcher's out-of-context
-record in runs/), one searcher needs 5,355 LUT4 cells including carry logic and
-3,527 flip-flops, and it runs at 131 MHz or better on three seeds. The plan
-estimated 2,000 LUTs per searcher. The 40 accumulators of the correlator with
-their operand select and drain take about 1,600 cells, and the three carrier
-and code NCOs, the two code advance NCOs, the presum sums, the tag, the serial
-multiplier and the control take most of the rest.
+Placed and routed alone (run r8 of the searcher's out-of-context record in
+runs/), one searcher needs 5,275 LUT4 cells including carry logic and 3,609
+flip-flops. It runs at 147 MHz or better on grade 8 and 124 MHz or better on
+grade 7, on three seeds each. The plan estimated 2,000 LUTs per searcher. The
+40 accumulators of the correlator with their operand select and drain take
+about 1,600 cells, and the three carrier and code NCOs, the two code advance
+NCOs, the presum sums, the tag, the serial multiplier and the control take most
+of the rest.

@@ -118,6 +118,7 @@ module searcher (
   logic [31:0] offset;
   logic [11:0] setup_phase;
   logic [17:0] setup_work;
+  logic        setup_end;
   logic [47:0] pair_tag;
   logic [10:0] advance_up, advance_low;
   logic        first_dwell, last_dwell;
@@ -196,7 +197,7 @@ module searcher (
           end
 
         S_SETUP:
-          if (setup_phase >= {1'b0, two_n}) begin
+          if (setup_end) begin
             if (weak_q) begin
               mul_use <= MUL_FIRST;
               state   <= S_MUL;
@@ -296,11 +297,14 @@ module searcher (
       offset       <= job_bin_step >> 1;
       setup_phase  <= '0;
       setup_work   <= '0;
+      setup_end    <= 1'b0;
     end
 
-    // snapshot distance, 20,480 + max(40,960, groups x (2N + 32))
+    // Snapshot distance, 20,480 + max(40,960, groups x (2N + 32)). The end of
+    // setup is registered with it, a cycle after the last group.
     if (state == S_SETUP) begin
       noise_shift <= bit_length({two_n, 1'b0} - 12'd1);
+      setup_end   <= (setup_phase >= {1'b0, two_n});
       if (setup_phase < {1'b0, two_n}) begin
         setup_phase <= setup_phase + 12'(PHASES);
         setup_work  <= setup_work + 18'(two_n) + 18'd32;
@@ -364,7 +368,7 @@ module searcher (
 
     case (state)
       S_SETUP:
-        if (setup_phase >= {1'b0, two_n}) begin
+        if (setup_end) begin
           if (weak_q) begin
             mul_start = 1'b1;
             mul_in_a  = offset;
@@ -477,6 +481,21 @@ module searcher (
 
   // snapshot capture, tag and code advance
 
+  // The leaf and the count are registered together on entry, so their
+  // relation is kept and the far end of the sample tree sees no logic.
+  logic        leaf_en;
+  logic [15:0] leaf_word, leaf_tag;
+  logic [47:0] leaf_count;
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) leaf_en <= 1'b0;
+    else leaf_en <= sample_en;
+  end
+  always_ff @(posedge clk_core) begin
+    leaf_word  <= sample_word;
+    leaf_tag   <= sample_tag;
+    leaf_count <= count_now;
+  end
+
   logic        cap_armed, cap_immediate, cap_new_pair, cap_active;
   logic [15:0] cap_index;
   logic [17:0] sched_left;
@@ -487,8 +506,8 @@ module searcher (
   logic [15:0] tag_back;
   logic [47:0] tag_count;
 
-  wire cap_start = sample_en && cap_armed && (cap_immediate || sched_due);
-  wire [3:0] band_sample = sample_word[4*band_q +: 4];
+  wire cap_start = leaf_en && cap_armed && (cap_immediate || sched_due);
+  wire [3:0] band_sample = leaf_word[4*band_q +: 4];
 
   wire [32:0] nco_next_up  = {1'b0, nco_frac_up}  + {1'b0, run_freq_up};
   wire [32:0] nco_next_low = {1'b0, nco_frac_low} + {1'b0, run_freq_low};
@@ -511,9 +530,9 @@ module searcher (
       else if (cap_start) cap_armed <= 1'b0;
 
       if (cap_start) cap_active <= 1'b1;
-      else if (sample_en && cap_active && cap_index == 16'(SNAP_LEN - 1)) cap_active <= 1'b0;
+      else if (leaf_en && cap_active && cap_index == 16'(SNAP_LEN - 1)) cap_active <= 1'b0;
 
-      if (sample_en && cap_active && cap_index == 16'(SNAP_LEN - 1)) capture_done <= 1'b1;
+      if (leaf_en && cap_active && cap_index == 16'(SNAP_LEN - 1)) capture_done <= 1'b1;
       else if (capture_take) capture_done <= 1'b0;
     end
   end
@@ -527,13 +546,13 @@ module searcher (
     end
 
     if (cap_start) cap_index <= 16'd1;
-    else if (sample_en && cap_active) cap_index <= cap_index + 16'd1;
+    else if (leaf_en && cap_active) cap_index <= cap_index + 16'd1;
 
     // samples left to the next scheduled snapshot, due when it reaches zero
     if (cap_start) begin
       sched_left <= delta - 18'd1;
       sched_due  <= 1'b0;
-    end else if (sample_en) begin
+    end else if (leaf_en) begin
       if (sched_left != '0) sched_left <= sched_left - 18'd1;
       sched_due <= (sched_left <= 18'd1);
     end
@@ -549,7 +568,7 @@ module searcher (
       run_freq_low        <= arm_freq_low;
       capture_advance_up  <= '0;
       capture_advance_low <= '0;
-    end else if (sample_en) begin
+    end else if (leaf_en) begin
       nco_frac_up   <= nco_next_up[31:0];
       nco_frac_low  <= nco_next_low[31:0];
       nco_count_up  <= count_up_next;
@@ -562,8 +581,8 @@ module searcher (
 
     // past-only extension of the first sample's tag
     if (cap_start) begin
-      tag_back  <= count_now[15:0] - sample_tag;
-      tag_count <= count_now;
+      tag_back  <= leaf_count[15:0] - leaf_tag;
+      tag_count <= leaf_count;
     end
     capture_tag <= tag_count - {32'd0, tag_back};
   end
@@ -580,7 +599,7 @@ module searcher (
   logic [3:0]  bank2, bank3;
 
   always_ff @(posedge clk_core) begin
-    snap_we    <= sample_en && (cap_start || cap_active);
+    snap_we    <= leaf_en && (cap_start || cap_active);
     snap_waddr <= cap_start ? 16'd0 : cap_index;
     snap_wdata <= band_sample;
   end
@@ -1132,7 +1151,7 @@ module searcher (
   logic sched_passed;
   always @(posedge clk_core) begin
     if (!alive || cap_start) sched_passed <= 1'b0;
-    else if (sample_en && sched_due) sched_passed <= 1'b1;
+    else if (leaf_en && sched_due) sched_passed <= 1'b1;
     if (alive && capture_arm && !capture_immediate && sched_passed)
       $error("searcher: snapshot armed after its scheduled sample");
   end
