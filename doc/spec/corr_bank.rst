@@ -1,0 +1,304 @@
+Correlator bank
+===============
+
+The correlator bank (``corr_bank``) takes the sample word and its 16-bit tag from
+the capture stage, spreads them over a register tree to 24 tracking lanes and
+four searcher leaves, runs two channel contexts in every lane and hands the
+finished dumps to the loop engine as 21-word records. Channel ``c`` is context
+``c mod 2`` of lane ``c / 2``. The arithmetic of a context is the one in the
+lane section, and everything below is how the RTL carries it out.
+
+Ports
+-----
+
+All ports are in clk_core.
+
+==================== ===== ====== ================================================
+Port                 Dir   Width  Use
+==================== ===== ====== ================================================
+``clk_core``         in    1
+``rst_core_n``       in    1      asserted asynchronously, released in step
+``sample_en``        in    1      one cycle in two, phase kept through resets
+``sample_word``      in    16     valid with ``sample_en``
+``sample_tag``       in    16     low bits of the tag of ``sample_word``
+``count_now``        in    48     published count for past-only extension
+``lc_valid``         in    1      lane command bus, one command per cycle
+``lc_lane``          in    5
+``lc_ctx``           in    1
+``lc_addr``          in    4
+``lc_data``          in    32
+``srch_sample_en``   out   4      searcher leaves
+``srch_sample_word`` out   64     leaf ``i`` in bits ``16i+15:16i``
+``srch_sample_tag``  out   64
+``dump_valid``       out   1      dump records, formats section
+``dump_data``        out   32
+``dump_first``       out   1      word 0
+``dump_last``        out   1      word 20
+``dump_ready``       in    1
+``late_count``       out   16     commits applied late, saturating
+``overrun_count``    out   16     cycles with a lost segment or an unread dump
+==================== ===== ====== ================================================
+
+Sample tree
+-----------
+
+The tree has a root register, four branch registers and 28 leaves. Each branch
+drives six lanes and one searcher, and every leaf is three registers from the
+``corr_bank`` inputs, so a lane and a searcher see a sample in the same cycle.
+The enable travels every cycle, while the word and the tag load only on the
+enable of the level above. A leaf therefore holds its word and tag in the
+enable cycle and the cycle after it, which are exactly the two cycles in which
+a lane serves its two contexts. Synthesis is told to keep every copy (``keep``),
+because merging equal registers would undo the tree.
+
+The command bus and the collector's read requests use the same shape with a root
+and four branch registers, and every lane registers its own command. A command
+on ``lc_*`` in cycle ``u`` is in effect, for both contexts, for every sample
+whose ``sample_en`` reaches ``corr_bank`` in cycle ``u + 1`` or later. A START
+must be on the bus two cycles before the ``sample_en`` of the sample it names,
+which the 64-sample window of the issuer always gives.
+
+Lane
+----
+
+Slots and two-slow state
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Context 0 is served in the cycle in which the leaf shows ``sample_en`` and
+context 1 in the next one. Every feedback register of the code and carrier
+state is a pair. The ``_b`` register holds the context served in this cycle and
+the ``_a`` register the other one, and the pair rotates on every cycle, so no
+multiplexer picks a context. The slot logic writes ``_a`` from ``_b``. The NCO
+additions run in the following cycle on the ``_a`` copy while the other context
+is served, which gives each 32-bit carry chain a cycle of its own. The carry out
+of the code NCO is registered and is the half-chip step of the next sample.
+Settings written by the command bus (frequency words, phases, LFSR values, mode,
+taps, flags, band) are two-entry arrays read with the served context.
+
+Every comparison that the slot needs is taken one cycle earlier from the ``_a``
+copy, so the slot sees single bits: last chip of the epoch, LFSR reload and the
+start match. The start match compares the tag of the current sample plus one
+with the start tag, since tags are consecutive.
+
+A sample passes four stages: the slot (code step, history, epoch end, table
+address), the table read with the replica codes formed from the new history,
+the two multipliers (``x × C`` and ``x × D``, 5 by 8 bits), and the segment
+stage.
+
+The code history is a ring of 16 entries per context in distributed RAM, one
+copy per replica so that each replica has its own read port. A half-chip step
+writes the new ``H[0]`` one place on and moves the write pointer, so nothing
+shifts. Replica ``r`` reads the entry ``tap_r`` places behind the pointer. A
+count of the entries written since the start (saturating at 16) makes older
+entries read as idle, which is how a start clears the history. An entry holds
+the idle bit, the sign of the chip and the sign parity.
+
+Segment sums and the accumulator engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Between two half-chip steps the code history does not change, so all seven
+replicas are constant. The segment stage therefore sums only ``a`` and ``b``
+over the samples since the last step (two 28-bit sums per context). At a step
+the finished segment, with the replica codes and the bank it belongs to, is
+placed in a hold register of its context, and the next segment starts with the
+current sample. Since a segment never crosses an epoch end, 28 bits are enough
+and overflow behaves exactly as in the sums themselves.
+
+The accumulator engine adds a held segment into the fourteen sums, one replica
+per cycle with one adder for I and one for Q, so a segment takes one cycle to
+start and seven to add. The sums live in two distributed RAMs of 32 words by 28
+bits, addressed by context, bank and replica. A fresh bit per address makes the
+first add of an epoch a write. A negative replica adds the inverted segment sum
+with a carry in, so no negation is needed. The engine alternates between the
+contexts when both wait.
+
+Closing an epoch
+~~~~~~~~~~~~~~~~
+
+The lane section closes all fourteen sums at the first sample of the next epoch,
+and both contexts may end on the same sample. The block RAM port takes 16 bits
+per cycle, so a copy of 14 × 28 bits takes 28 cycles, and both contexts at once
+take 56. Copying needs a shadow register per context.
+
+We close by switching bank instead. Each context has two banks of sums and
+changes bank at every epoch end. The step that starts a new epoch flushes the last
+segment of the old epoch into the old bank, and the new segment goes to the new
+bank, so nothing is copied at the boundary and two contexts closing together
+cost nothing extra. When the engine has added the closing segment, the lane
+copies the old bank into the dump buffer in block RAM in spare cycles and marks
+it fresh again.
+
+==================================== ============================================
+Way of closing                       Flip-flops per lane for sums and closing
+==================================== ============================================
+Sums in registers, shadow register   784 for the sums and 784 (2 × 14 × 28) for
+per context                          the shadows
+Sums in registers, narrow side sums  784 and about 476 (2 × 14 × 17)
+until copied
+Bank switch in distributed RAM       none for the sums. Segment sums 112, holds
+                                     144, engine operands 64
+==================================== ============================================
+
+The cost is one limit. In the worst case a segment waits eight cycles for the
+other context and takes eight more, so a context may flush one segment per
+eight samples, and the bank copy needs idle engine cycles as well. The code
+frequency word must therefore not exceed ``2^32 / 9`` (477,218,588, a half-chip
+step at most every nine samples, about 2.2 Mchip/s). GPS C/A and GPS L2 use 46%
+of that and GLONASS 23%. A segment that arrives while the hold of its context
+is still full is lost and counted in ``overrun_count``.
+
+Dump buffer and block RAM
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane's DP16KD is used as 1,024 words of 16 bits. Port A reads the carrier
+table (words 0 to 511, entry ``i`` holding ``C[i]`` in bits 15:8 and ``D[i]`` in
+bits 7:0, generated by ``tools/gen_carrier_table.py``). Port B serves the dump
+buffers from word 512: context ``c`` and bank ``k`` own 64 words from
+``512 + 128c + 64k``. The bank of an epoch is also its buffer.
+
+====== ===============================================================
+Word   Content
+====== ===============================================================
+0      tag of the first sample, low 16 bits
+1      bits 7:0 epoch number, 8 late, 9 first
+2-3    carrier phase at the first sample, low half first
+4-5    code phase at the first sample
+6-7    carrier frequency word of the epoch
+8-9    code frequency word of the epoch
+10     bit 0 period flag, bits 2:1 band at the end of the epoch
+16-43  sums I0, Q0, I1 ... Q6, low 16 bits then bits 27:16
+====== ===============================================================
+
+The header of an epoch (words 0 to 9) is captured at its first sample and
+written when the port is free. The sums and the period flag follow once the
+engine has added the closing segment. Port B runs one job at a time, headers
+first, then bank copies, then reads for the collector. A bank copy reads the
+distributed RAM only in cycles in which the engine is idle.
+
+The header of epoch ``k + 2`` goes into the buffer of dump ``k``, so the
+collector must read dump ``k`` before the context ends epoch ``k + 1``.
+
+Starting, stopping and commits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A START command arms the context, which keeps running, and may still end
+epochs, until the sample with the start tag. That sample restarts it and the
+open epoch makes no dump. The new run takes the bank that does not hold the
+last dump, so that dump can still be collected, and segments of the old run that
+were still on their way to this bank are dropped. Pending commits are cleared by
+the start. A STOP clears the context at once, and a dump whose epoch had already
+ended is still delivered.
+
+The replica settings (taps, alternating-sign flags, band) come out of reset as
+taps ``0x0A243210``, flags ``0x60`` and band 0. Every setting acts at once, also
+while the context runs, and the band in a dump is the band at the end of the
+epoch.
+
+A commit is checked against the epoch register of its context when it reaches
+the lane. It is late when its target minus the current epoch is 0 or at least
+128, and then waits for the next epoch start. The pending words move at the
+first epoch start at or after the target, and a move after the target sets the
+late flag of that epoch and counts in ``late_count``. The check of the target is
+registered, so a commit is on time only if it is on ``lc_*`` at least two
+cycles before the ``sample_en`` of the first sample of its target epoch.
+Otherwise it takes effect one epoch later with the late flag. The k+2 rule
+leaves about a millisecond, so this does not happen in normal operation.
+
+The LFSRs step when the generator moves to a chip that carries a code chip, that
+is every chip without interleave and every even-parity chip with it, and the
+chip bit is taken from the new states. Chip 0 after a start comes from the
+initial states. An epoch length of 0 stands for 65,536 chips.
+
+Dump collector
+--------------
+
+Each lane reports, once per sample, which of its contexts ended an epoch on
+that sample (a two-bit close mark, both contexts in the same cycle) and later
+that a dump is complete in its buffer (a done mark). The collector gives every
+sample with at least one end a group number. It serves the oldest group first
+and, within it, the lowest channel, and it waits for that dump's done mark
+before reading it. This gives the order of the formats section: epoch end order,
+ties by rising channel.
+
+To read a dump the collector sends the channel through the branch registers to
+its lane. The lane reads 39 words from its buffer (tag, period and band, info,
+the 28 sum halves, then phases and words) in consecutive cycles and puts them on a chain
+that runs from lane 0 through every lane to lane 23 and into the collector.
+Only one lane drives the chain at a time, and each lane adds one register.
+
+The collector builds the 21 record words as the halves arrive, one word per
+cycle at most, and queues them in a 32-word FIFO in front of a registered
+output. It starts a read only when the FIFO has room for a whole record. The tag
+is extended past-only as the first half arrives: with the count ``N`` registered
+a cycle before, the result is ``{N[47:16], t}`` when ``t <= N[15:0]`` and
+``{N[47:16] - 1, t}`` otherwise.
+
+Collection time
+~~~~~~~~~~~~~~~
+
+A read costs three cycles to reach the lane, one to start, 39 reads, one cycle
+of RAM latency, up to 24 chain registers and one cycle into the FIFO, at most 69
+cycles, and the collector issues the next read when the last half is in. Before
+the first read the lanes write two headers (at most 14 cycles each, since the
+frequency words wait for their context's cycle) and copy two banks (about 50
+cycles each, sharing the RAM with the engine). All 48 dumps on one sample
+therefore leave within
+
+``2 × (14 + 50) + 48 × 69 = 3,440 cycles``,
+
+which is 43 µs at 80 MHz or 1,720 samples. That is well inside 1 ms and inside
+the 24,000 samples of past-only extension, as long as the loop engine keeps
+``dump_ready`` high, which its 48-dump input buffer does. The FIFO empties at a
+word per cycle, faster than the 69 cycles a record takes to arrive, so it never
+holds up a read. A simulation of this case (48 contexts with equal code timing,
+four epochs) had the last word out 2,525 cycles after the epoch end.
+
+The collection time also sets the shortest epoch: all dumps must be read before
+any context ends its next epoch, so epochs must last at least 3,440 cycles
+(1,720 samples). We state the limit as 4,096 samples.
+
+A simulation check in the collector (``ifndef SYNTHESIS``) reports a dump that
+waits more than 24,000 samples after its epoch ended and a context that ends an
+epoch while its previous dump is still unread.
+
+Limits
+------
+
+====================================== =============================================
+Limit                                   Value
+====================================== =============================================
+code frequency word                     at most 477,218,588 (2^32 / 9)
+epoch length                            4,096 to 41,000 samples
+start tag                               64 to 32,767 samples ahead (issuer's check)
+commit                                  reaches the lane 2 cycles before its target
+dump read                               within 24,000 samples, before the next end
+====================================== =============================================
+
+Resources
+---------
+
+The figures come from ``make lane-ooc`` (run 7 of the lane run record). Synthesis
+is Yosys ``synth_ecp5 -nowidelut`` of the lane alone, and placement is nextpnr
+out of context on grade 8 at 120 MHz with the lane's share of the tree, whose
+registers (about 220) are counted in the placed column.
+
+======================== ============ ============ ==============================
+Per lane                 Synthesis    Placed       Note
+======================== ============ ============ ==============================
+LUT4                     1,884
+CCU2C                    190                       380 LUT4 equivalents
+TRELLIS_DPR16X4          42                        sums 28, history rings 14
+COMB cells                            2,645        LUT4, carry, RAM, feed-through
+Write slices                          42           one per DPR16X4
+Flip-flops               2,102        2,321
+DP16KD                   1            1            table and dump buffers
+MULT18X18D               2            2            ``x × C`` and ``x × D``
+Fmax, seeds 1, 2, 3                   125.0, 120.2, 123.6 MHz
+======================== ============ ============ ==============================
+
+About a third of the flip-flops hold the two contexts' settings (724 bits). In
+distributed RAM they would save 612 flip-flops but cost about 220 COMB cells
+and 78 write slices (run 5), so they stay in registers, because cells and not
+flip-flops limit the bank. The lane is still far above the plan's 850 LUTs, and
+24 lanes need about 58,000 LUT4 equivalents against the plan's 20,400. This is
+open.

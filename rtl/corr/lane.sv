@@ -1,0 +1,944 @@
+// Tracking lane with two channel contexts served on alternate clk_core cycles.
+// Every feedback register is a two-slow pair, so the context in use follows
+// from the cycle. Products are summed over runs of samples with an unchanged
+// code history (segments) and each segment is added to the fourteen sums in
+// distributed RAM, one replica per cycle, into a bank per epoch. An epoch
+// closes by switching bank, and the closed bank is copied into the dump
+// buffers of the block RAM, which also holds the sine and cosine table.
+module lane
+  import gnss_pkg::*;
+  import carrier_table_pkg::*;
+(
+  input  logic        clk_core,
+  input  logic        rst_core_n,
+
+  input  logic        sample_en,
+  input  logic [15:0] sample_word,
+  input  logic [15:0] sample_tag,
+
+  input  logic        cmd_valid,
+  input  logic        cmd_ctx,
+  input  logic [3:0]  cmd_addr,
+  input  logic [31:0] cmd_data,
+
+  input  logic        read_valid,
+  input  logic        read_ctx,
+  input  logic        chain_in_valid,
+  input  logic [15:0] chain_in_data,
+  output logic        chain_out_valid,
+  output logic [15:0] chain_out_data,
+
+  output logic [1:0]  close_mark,
+  output logic [1:0]  done_mark,
+  output logic        late_pulse,
+  output logic        overrun_pulse
+);
+
+  localparam int HALF_BITS = 16;
+
+  // dump buffer layout, 16-bit halves within a 64-half region
+  localparam logic [5:0] IDX_TAG    = 6'd0;
+  localparam logic [5:0] IDX_INFO   = 6'd1;
+  localparam logic [5:0] IDX_PERIOD = 6'd10;
+  localparam logic [5:0] IDX_SUMS   = 6'd16;
+  localparam int HEADER_HALVES  = 10;
+  localparam int COLLECT_HALVES = 39;
+
+  // ---------------------------------------------------------------------------
+  // slots
+
+  logic en_d1;
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) en_d1 <= 1'b0;
+    else             en_d1 <= sample_en;
+
+  // context 0 is served on the sample_en cycle, context 1 one cycle later
+  logic ctx;
+  logic slot;
+  assign ctx  = en_d1;
+  assign slot = sample_en | en_d1;
+
+  // ---------------------------------------------------------------------------
+  // command register and context settings
+
+  logic        cmd_v;
+  logic        cmd_c;
+  logic [3:0]  cmd_a;
+  logic [31:0] cmd_d;
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) cmd_v <= 1'b0;
+    else             cmd_v <= cmd_valid;
+  always_ff @(posedge clk_core) begin
+    cmd_c <= cmd_ctx;
+    cmd_a <= cmd_addr;
+    cmd_d <= cmd_data;
+  end
+
+  // Two-entry context arrays are kept in flip-flops. As distributed RAM each
+  // one also takes a write slice, which costs more area than the registers.
+  (* ram_style = "logic" *) logic [31:0] carrier_freq_pend  [2];
+  (* ram_style = "logic" *) logic [31:0] code_freq_pend     [2];
+  (* ram_style = "logic" *) logic [31:0] carrier_phase_init [2];
+  (* ram_style = "logic" *) logic [31:0] code_phase_init    [2];
+  (* ram_style = "logic" *) logic [26:0] lfsr1_init [2];
+  (* ram_style = "logic" *) logic [26:0] lfsr1_mask [2];
+  (* ram_style = "logic" *) logic [26:0] lfsr2_init [2];
+  (* ram_style = "logic" *) logic [26:0] lfsr2_mask [2];
+  (* ram_style = "logic" *) logic [26:0] lfsr1_len  [2];
+  (* ram_style = "logic" *) logic [26:0] lfsr2_len  [2];
+  (* ram_style = "logic" *) logic [2:0]  code_mode  [2];
+  (* ram_style = "logic" *) logic [15:0] epoch_len  [2];
+  logic [27:0] taps     [2];
+  logic [6:0]  alt_sign [2];
+  logic [1:0]  band     [2];
+  (* ram_style = "logic" *) logic [15:0] start_tag  [2];
+
+  always_ff @(posedge clk_core)
+    if (cmd_v)
+      case (cmd_a)
+        LC_CARRIER_FREQ:  carrier_freq_pend[cmd_c]  <= cmd_d;
+        LC_CODE_FREQ:     code_freq_pend[cmd_c]     <= cmd_d;
+        LC_CARRIER_PHASE: carrier_phase_init[cmd_c] <= cmd_d;
+        LC_CODE_PHASE:    code_phase_init[cmd_c]    <= cmd_d;
+        LC_LFSR1_INIT:    lfsr1_init[cmd_c] <= cmd_d[26:0];
+        LC_LFSR1_MASK:    lfsr1_mask[cmd_c] <= cmd_d[26:0];
+        LC_LFSR2_INIT:    lfsr2_init[cmd_c] <= cmd_d[26:0];
+        LC_LFSR2_MASK:    lfsr2_mask[cmd_c] <= cmd_d[26:0];
+        LC_LFSR1_LEN:     lfsr1_len[cmd_c]  <= cmd_d[26:0];
+        LC_LFSR2_LEN:     lfsr2_len[cmd_c]  <= cmd_d[26:0];
+        LC_CODE_MODE: begin
+          code_mode[cmd_c] <= cmd_d[2:0];
+          epoch_len[cmd_c] <= cmd_d[31:16];
+        end
+        LC_START:         start_tag[cmd_c] <= cmd_d[15:0];
+        default: ;
+      endcase
+
+  // replica settings reset to the default taps
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) begin
+      taps[0]     <= 28'hA243210;
+      taps[1]     <= 28'hA243210;
+      alt_sign[0] <= 7'h60;
+      alt_sign[1] <= 7'h60;
+      band[0]     <= 2'd0;
+      band[1]     <= 2'd0;
+    end else if (cmd_v) begin
+      if (cmd_a == LC_TAPS) taps[cmd_c] <= cmd_d[27:0];
+      if (cmd_a == LC_NOISE_BAND) begin
+        alt_sign[cmd_c] <= cmd_d[6:0];
+        band[cmd_c]     <= cmd_d[9:8];
+      end
+    end
+
+  // ---------------------------------------------------------------------------
+  // two-slow state: *_b holds the context served in this cycle, *_a the other
+
+  logic [31:0] carrier_phase_a, carrier_phase_b;
+  logic [31:0] code_phase_a,    code_phase_b;
+  logic [31:0] carrier_freq_a,  carrier_freq_b;
+  logic [31:0] code_freq_a,     code_freq_b;
+  logic [26:0] lfsr1_a, lfsr1_b;
+  logic [26:0] lfsr2_a, lfsr2_b;
+  logic [26:0] count1_a, count1_b;
+  logic [26:0] count2_a, count2_b;
+  logic [15:0] chips_left_a, chips_left_b;
+  logic        last_chip_b;
+  logic        reload1_b, reload2_b;
+  logic        half_a, half_b;
+  logic        parity_a, parity_b;
+  logic        sign_a, sign_b;
+  logic [2:0]  newest_a, newest_b;
+  logic [3:0]  write_a, write_b;
+  logic [4:0]  age_a, age_b;
+  logic        period_a, period_b;
+
+  logic        advance;
+  logic        step_q;
+
+  // NCO increments run in the cycle after the slot, on the *_a copy. They run
+  // on every cycle, which is right while sample_en keeps its fixed phase, and
+  // a stopped context's phases are loaded again at its start.
+  logic [32:0] code_sum;
+  assign code_sum = {1'b0, code_phase_a} + {1'b0, code_freq_a};
+
+  always_ff @(posedge clk_core) begin
+    carrier_phase_b <= carrier_phase_a + carrier_freq_a;
+    code_phase_b    <= code_sum[31:0];
+    carrier_freq_b  <= carrier_freq_a;
+    code_freq_b     <= code_freq_a;
+    lfsr1_b         <= lfsr1_a;
+    lfsr2_b         <= lfsr2_a;
+    count1_b        <= count1_a;
+    count2_b        <= count2_a;
+    chips_left_b    <= chips_left_a;
+    last_chip_b     <= chips_left_a == 16'd0;
+    reload1_b       <= count1_a == 27'd1;
+    reload2_b       <= count2_a == 27'd1;
+    half_b          <= half_a;
+    parity_b        <= parity_a;
+    sign_b          <= sign_a;
+    newest_b        <= newest_a;
+    write_b         <= write_a;
+    age_b           <= age_a;
+    period_b        <= period_a;
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) step_q <= 1'b0;
+    else             step_q <= advance & code_sum[32];
+
+  // ---------------------------------------------------------------------------
+  // slot: code generator, epoch and start for the served context
+
+  logic [1:0] running;
+  logic [1:0] armed;
+  logic [1:0] commit_pending;
+  logic [7:0] commit_target [2];
+  logic [1:0] commit_late;
+  logic [7:0] epoch [2];
+  logic [1:0] apply_ready;
+  logic [1:0] apply_late;
+  logic [1:0] bank;
+  logic [1:0] last_bank;
+
+  // tags are consecutive, so the match for the next sample is taken from
+  // this one to keep the compare out of the slot
+  logic [1:0] start_hit;
+  always_ff @(posedge clk_core)
+    if (en_d1) begin
+      start_hit[0] <= sample_tag + 16'd1 == start_tag[0];
+      start_hit[1] <= sample_tag + 16'd1 == start_tag[1];
+    end
+
+  logic start_now;
+  logic run_now;
+  assign start_now = slot & armed[ctx] & start_hit[ctx];
+  assign run_now   = slot & running[ctx] & ~start_now;
+
+  logic step;
+  logic chip_step;
+  logic parity_next;
+  logic sign_next;
+  logic wrap;
+  logic idle_chip;
+  logic lfsr_step;
+  logic reload1, reload2;
+  logic [26:0] lfsr1_next, lfsr2_next;
+  logic [26:0] count1_next, count2_next;
+  logic lfsr1_out, lfsr2_out;
+  logic chip_bit;
+  logic [2:0] entry_new;
+  logic close_now;
+  logic apply_now;
+  logic [7:0] epoch_next;
+
+  assign step        = run_now & step_q;
+  assign chip_step   = step & half_b;
+  assign parity_next = ~parity_b;
+  assign wrap        = last_chip_b;
+  assign idle_chip   = code_mode[ctx][2] & parity_next;
+  assign sign_next   = sign_b ^ ~idle_chip;
+  assign lfsr_step   = chip_step & ~idle_chip;
+  assign close_now   = chip_step & wrap;
+  assign epoch_next  = epoch[ctx] + 8'd1;
+  assign apply_now   = close_now & apply_ready[ctx];
+
+  assign reload1     = reload1_b;
+  assign reload2     = reload2_b;
+  assign lfsr1_next  = reload1 ? lfsr1_init[ctx]
+                               : ({1'b0, lfsr1_b[26:1]} ^ (lfsr1_b[0] ? lfsr1_mask[ctx] : 27'd0));
+  assign lfsr2_next  = reload2 ? lfsr2_init[ctx]
+                               : ({1'b0, lfsr2_b[26:1]} ^ (lfsr2_b[0] ? lfsr2_mask[ctx] : 27'd0));
+  assign count1_next = reload1 ? lfsr1_len[ctx] : count1_b - 27'd1;
+  assign count2_next = reload2 ? lfsr2_len[ctx] : count2_b - 27'd1;
+
+  // chip 0 at a start comes from the initial states without a step
+  always_comb begin
+    lfsr1_out = start_now ? lfsr1_init[ctx][0] : lfsr1_next[0];
+    lfsr2_out = start_now ? lfsr2_init[ctx][0] : lfsr2_next[0];
+    case (code_mode[ctx][1:0])
+      2'd0:    chip_bit = lfsr1_out ^ lfsr2_out;
+      2'd1:    chip_bit = lfsr1_out;
+      default: chip_bit = 1'b0;
+    endcase
+  end
+
+  // history entry: bit 2 idle, bit 1 negative, bit 0 sign parity
+  assign entry_new = start_now ? {1'b0, chip_bit, 1'b0}
+                               : {idle_chip, chip_bit & ~idle_chip, sign_next};
+
+  always_ff @(posedge clk_core) begin
+    carrier_phase_a <= carrier_phase_b;
+    code_phase_a    <= code_phase_b;
+    carrier_freq_a  <= carrier_freq_b;
+    code_freq_a     <= code_freq_b;
+    lfsr1_a         <= lfsr1_b;
+    lfsr2_a         <= lfsr2_b;
+    count1_a        <= count1_b;
+    count2_a        <= count2_b;
+    chips_left_a    <= chips_left_b;
+    half_a          <= half_b;
+    parity_a        <= parity_b;
+    sign_a          <= sign_b;
+    newest_a        <= newest_b;
+    write_a         <= write_b;
+    age_a           <= age_b;
+    period_a        <= period_b;
+
+    if (start_now) begin
+      carrier_phase_a <= carrier_phase_init[ctx];
+      code_phase_a    <= code_phase_init[ctx];
+      carrier_freq_a  <= carrier_freq_pend[ctx];
+      code_freq_a     <= code_freq_pend[ctx];
+      lfsr1_a         <= lfsr1_init[ctx];
+      lfsr2_a         <= lfsr2_init[ctx];
+      count1_a        <= lfsr1_len[ctx];
+      count2_a        <= lfsr2_len[ctx];
+      chips_left_a    <= epoch_len[ctx] - 16'd1;
+      half_a          <= 1'b0;
+      parity_a        <= 1'b0;
+      sign_a          <= 1'b0;
+      newest_a        <= entry_new;
+      write_a         <= write_b + 4'd1;
+      age_a           <= 5'd1;
+      period_a        <= 1'b0;
+    end else if (step) begin
+      half_a    <= ~half_b;
+      newest_a  <= chip_step ? entry_new : newest_b;
+      write_a   <= write_b + 4'd1;
+      age_a     <= (age_b == 5'd16) ? age_b : age_b + 5'd1;
+      if (chip_step) begin
+        parity_a     <= parity_next;
+        sign_a       <= sign_next;
+        chips_left_a <= wrap ? epoch_len[ctx] - 16'd1 : chips_left_b - 16'd1;
+        if (lfsr_step) begin
+          lfsr1_a  <= lfsr1_next;
+          lfsr2_a  <= lfsr2_next;
+          count1_a <= count1_next;
+          count2_a <= count2_next;
+        end
+        if (close_now) begin
+          period_a <= lfsr_step & reload1;
+        end else begin
+          period_a <= period_b | (lfsr_step & reload1);
+        end
+        if (apply_now) begin
+          carrier_freq_a <= carrier_freq_pend[ctx];
+          code_freq_a    <= code_freq_pend[ctx];
+        end
+      end
+    end
+  end
+
+  // The history is a ring of 16 entries per context, one copy per replica so
+  // that every replica has its own read port. Entries older than the count of
+  // entries written since the start read as idle, which clears the history.
+  logic       history_write;
+  logic [4:0] history_addr;
+  logic [2:0] history_data;
+  assign history_write = start_now | step;
+  assign history_addr  = {ctx, write_b + 4'd1};
+  assign history_data  = (start_now | chip_step) ? entry_new : newest_b;
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) advance <= 1'b0;
+    else             advance <= start_now | run_now;
+
+  // ---------------------------------------------------------------------------
+  // run control, commits and banks
+
+  // A commit is checked against the epoch register of its context. Pending
+  // words move at the first epoch start at or after their target, and a move
+  // after the target is flagged late, so a commit that meets the start of its
+  // own target epoch in the same cycle is applied one epoch later, flagged.
+  logic [7:0] commit_diff;
+  logic       commit_is_late;
+  logic       bank_now;
+
+  assign commit_diff    = cmd_d[7:0] - epoch[cmd_c];
+  assign commit_is_late = (commit_diff == 8'd0) | commit_diff[7];
+  assign bank_now       = start_now ? ~last_bank[ctx] : bank[ctx] ^ close_now;
+
+  for (genvar c = 0; c < 2; c++) begin : commit_check
+    logic [7:0] ahead;
+    assign ahead = commit_target[c] - (epoch[c] + 8'd1);
+    always_ff @(posedge clk_core) begin
+      apply_ready[c] <= commit_pending[c] & ((ahead == 8'd0) | ahead[7]);
+      apply_late[c]  <= commit_late[c] | (ahead != 8'd0);
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) begin
+      running        <= '0;
+      armed          <= '0;
+      commit_pending <= '0;
+      commit_late    <= '0;
+      bank           <= '0;
+      last_bank      <= '0;
+      epoch[0]       <= '0;
+      epoch[1]       <= '0;
+      late_pulse     <= 1'b0;
+      commit_target[0] <= '0;
+      commit_target[1] <= '0;
+    end else begin
+      late_pulse <= apply_now & apply_late[ctx];
+
+      if (start_now) begin
+        running[ctx]        <= 1'b1;
+        armed[ctx]          <= 1'b0;
+        commit_pending[ctx] <= 1'b0;
+        bank[ctx]           <= bank_now;
+        epoch[ctx]          <= 8'd0;
+      end
+      if (close_now) begin
+        bank[ctx]      <= bank_now;
+        last_bank[ctx] <= bank[ctx];
+        epoch[ctx]     <= epoch_next;
+      end
+      if (apply_now) commit_pending[ctx] <= 1'b0;
+
+      // commands after the slot, so a stop in the same cycle wins
+      if (cmd_v)
+        case (cmd_a)
+          LC_COMMIT: begin
+            commit_pending[cmd_c] <= 1'b1;
+            commit_late[cmd_c]    <= commit_is_late;
+            commit_target[cmd_c]  <= commit_is_late ? epoch[cmd_c] + 8'd1 : cmd_d[7:0];
+          end
+          LC_START: armed[cmd_c] <= 1'b1;
+          LC_STOP: begin
+            running[cmd_c] <= 1'b0;
+            armed[cmd_c]   <= 1'b0;
+          end
+          default: ;
+        endcase
+    end
+
+  // ---------------------------------------------------------------------------
+  // dump header capture
+
+  logic [1:0]  header_pending;
+  logic [1:0]  header_taken;
+  (* ram_style = "logic" *) logic [15:0] header_tag   [2];
+  (* ram_style = "logic" *) logic [31:0] header_phase [2];
+  (* ram_style = "logic" *) logic [31:0] header_code  [2];
+  (* ram_style = "logic" *) logic [9:0]  header_info  [2];
+  logic [1:0]  header_bank;
+  logic [1:0]  close_period;
+  logic [1:0]  close_band [2];
+
+  always_ff @(posedge clk_core)
+    if (start_now | close_now) begin
+      header_tag[ctx]   <= sample_tag;
+      header_info[ctx]  <= {start_now, apply_now & apply_late[ctx], start_now ? 8'd0 : epoch_next};
+      header_bank[ctx]  <= bank_now;
+      if (close_now) begin
+        close_period[ctx] <= period_b;
+        close_band[ctx]   <= band[ctx];
+      end
+    end
+
+  // the phases of the first sample are taken from the other copy a cycle later,
+  // where the start values are already loaded
+  logic capture_q;
+  logic capture_ctx;
+  always_ff @(posedge clk_core) begin
+    capture_q   <= start_now | close_now;
+    capture_ctx <= ctx;
+    if (capture_q) begin
+      header_phase[capture_ctx] <= carrier_phase_a;
+      header_code[capture_ctx]  <= code_phase_a;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) header_pending <= '0;
+    else begin
+      header_pending <= header_pending & ~header_taken;
+      if (start_now | close_now) header_pending[ctx] <= 1'b1;
+    end
+
+  // close marks for the collector, both contexts of one sample together
+  logic close_first;
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) begin
+      close_first <= 1'b0;
+      close_mark  <= '0;
+    end else begin
+      if (slot & ~ctx) close_first <= close_now;
+      close_mark <= (slot & ctx) ? {close_now, close_first} : 2'b00;
+    end
+
+  // ---------------------------------------------------------------------------
+  // block RAM: table in 0-511, dump buffers from 512
+
+  (* ram_style = "block" *)
+  logic [HALF_BITS-1:0] ram [1024];
+
+  initial begin
+    for (int i = 0; i < 512; i++) ram[i] = CARRIER_TABLE[16*i +: 16];
+    for (int i = 512; i < 1024; i++) ram[i] = '0;
+  end
+
+  logic [8:0]  table_index;
+  logic [15:0] table_q;
+  assign table_index = start_now ? carrier_phase_init[ctx][31:23] : carrier_phase_b[31:23];
+
+  always_ff @(posedge clk_core)
+    table_q <= ram[{1'b0, table_index}];
+
+  logic        port_we;
+  logic [9:0]  port_addr;
+  logic [15:0] port_wdata;
+  logic [15:0] port_rdata;
+
+  always_ff @(posedge clk_core) begin
+    if (port_we) ram[port_addr] <= port_wdata;
+    port_rdata <= ram[port_addr];
+  end
+
+  // ---------------------------------------------------------------------------
+  // mixing pipeline: slot, table, multiply, segment sums
+
+  logic        s1_valid, s2_valid, s3_valid;
+  logic        s1_ctx,   s2_ctx,   s3_ctx;
+  logic        s1_start, s2_start, s3_start;
+  logic        s1_step,  s2_step,  s3_step;
+  logic        s1_close, s2_close, s3_close;
+  logic        s1_bank,  s2_bank,  s3_bank;
+  logic [4:0]  s1_level, s2_level;
+  logic [13:0] s2_codes, s3_codes;
+  logic [15:0] table_r;
+  logic signed [12:0] s3_i, s3_q;
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) begin
+      s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
+    end else begin
+      s1_valid <= start_now | run_now;
+      s2_valid <= s1_valid;
+      s3_valid <= s2_valid;
+    end
+
+  // sample level x = 2c + 1 of the selected band
+  logic [3:0] band_code;
+  always_comb
+    case (band[ctx])
+      2'd0:    band_code = sample_word[3:0];
+      2'd1:    band_code = sample_word[7:4];
+      2'd2:    band_code = sample_word[11:8];
+      default: band_code = sample_word[15:12];
+    endcase
+
+  always_ff @(posedge clk_core) begin
+    s1_ctx   <= ctx;
+    s1_start <= start_now;
+    s1_step  <= step;
+    s1_close <= close_now;
+    s1_bank  <= bank_now;
+    s1_level <= {band_code, 1'b1};
+  end
+
+  // replica codes from the updated history: bit 1 nonzero, bit 0 negative
+  logic [27:0] codes_taps;
+  logic [6:0]  codes_alt;
+  logic [2:0]  tap_entry [NUM_REPLICAS];
+  logic [13:0] codes;
+  assign codes_taps = taps[s1_ctx];
+  assign codes_alt  = alt_sign[s1_ctx];
+
+  for (genvar r = 0; r < NUM_REPLICAS; r++) begin : history
+    (* ram_style = "distributed" *) logic [2:0] ring [32];
+    logic [3:0] tap;
+    logic       stored;
+    assign tap    = codes_taps[4*r +: 4];
+    assign stored = {1'b0, tap} < age_a;
+
+    always_ff @(posedge clk_core)
+      if (history_write) ring[history_addr] <= history_data;
+
+    assign tap_entry[r]   = stored ? ring[{s1_ctx, write_a - tap}] : 3'b100;
+    assign codes[2*r]     = tap_entry[r][1] ^ (codes_alt[r] & tap_entry[r][0]);
+    assign codes[2*r + 1] = ~tap_entry[r][2];
+  end
+
+  always_ff @(posedge clk_core) begin
+    s2_ctx   <= s1_ctx;
+    s2_start <= s1_start;
+    s2_step  <= s1_step;
+    s2_close <= s1_close;
+    s2_bank  <= s1_bank;
+    s2_level <= s1_level;
+    s2_codes <= codes;
+    table_r  <= table_q;
+
+    s3_ctx   <= s2_ctx;
+    s3_start <= s2_start;
+    s3_step  <= s2_step;
+    s3_close <= s2_close;
+    s3_bank  <= s2_bank;
+    s3_codes <= s2_codes;
+    s3_i     <= $signed(s2_level) * $signed(table_r[15:8]);
+    s3_q     <= $signed(s2_level) * $signed(table_r[7:0]);
+  end
+
+  // Segment sums. A segment never spans an epoch end, so they need no more
+  // width than the sums themselves and wrap the same way.
+  logic [27:0] seg_i_a, seg_i_b;
+  logic [27:0] seg_q_a, seg_q_b;
+  logic [13:0] seg_codes_a, seg_codes_b;
+  logic        seg_bank_a,  seg_bank_b;
+  logic        seg_new;
+  logic        flush;
+
+  assign seg_new = s3_start | s3_step;
+  assign flush   = s3_valid & s3_step;
+
+  always_ff @(posedge clk_core) begin
+    seg_i_b     <= seg_i_a;
+    seg_q_b     <= seg_q_a;
+    seg_codes_b <= seg_codes_a;
+    seg_bank_b  <= seg_bank_a;
+
+    seg_i_a     <= seg_i_b;
+    seg_q_a     <= seg_q_b;
+    seg_codes_a <= seg_codes_b;
+    seg_bank_a  <= seg_bank_b;
+    if (s3_valid) begin
+      seg_i_a     <= (seg_new ? 28'd0 : seg_i_b) + 28'(s3_i);
+      seg_q_a     <= (seg_new ? 28'd0 : seg_q_b) + 28'(s3_q);
+      seg_codes_a <= s3_codes;
+      seg_bank_a  <= s3_bank;
+    end
+  end
+
+  // A restart drops what the old run still had in flight for the bank the new
+  // run takes. The closing segment of the old run goes to the other bank.
+  logic        restart;
+  logic        engine_cancel;
+  assign restart = s3_valid & s3_start;
+
+  // a finished segment waits here for the accumulator engine
+  logic        engine_busy;
+  logic        engine_ctx;
+  logic [2:0]  engine_replica;
+  logic        engine_last;
+  assign engine_last = engine_replica == 3'(NUM_REPLICAS - 1);
+  logic [1:0]  hold_valid;
+  logic [1:0]  hold_close;
+  logic [1:0]  hold_bank;
+  (* ram_style = "logic" *) logic [27:0] hold_i     [2];
+  (* ram_style = "logic" *) logic [27:0] hold_q     [2];
+  (* ram_style = "logic" *) logic [13:0] hold_codes [2];
+
+  always_ff @(posedge clk_core)
+    if (flush) begin
+      hold_i[s3_ctx]     <= seg_i_b;
+      hold_q[s3_ctx]     <= seg_q_b;
+      hold_codes[s3_ctx] <= seg_codes_b;
+    end
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) begin
+      hold_valid    <= '0;
+      hold_close    <= '0;
+      hold_bank     <= '0;
+      overrun_pulse <= 1'b0;
+    end else begin
+      overrun_pulse <= flush & hold_valid[s3_ctx];
+      if (engine_busy & engine_last) hold_valid[engine_ctx] <= 1'b0;
+      if (restart & (hold_bank[s3_ctx] == s3_bank)) hold_valid[s3_ctx] <= 1'b0;
+      if (flush) begin
+        hold_valid[s3_ctx] <= 1'b1;
+        hold_close[s3_ctx] <= s3_close;
+        hold_bank[s3_ctx]  <= seg_bank_b;
+      end
+    end
+
+  // ---------------------------------------------------------------------------
+  // accumulator engine: one replica per cycle into two distributed RAMs
+  // addressed {context, bank, replica}
+
+  (* ram_style = "distributed" *) logic [27:0] sum_i [32];
+  (* ram_style = "distributed" *) logic [27:0] sum_q [32];
+
+  logic        engine_next_ctx;
+  logic        engine_start;
+  logic        engine_last_ctx;
+  logic [4:0]  engine_addr;
+  logic [4:0]  read_addr;
+  logic [31:0] fresh;
+  logic        engine_fresh;
+
+  logic        drain_read;
+  logic [4:0]  drain_addr;
+
+  assign engine_addr  = {engine_ctx, hold_bank[engine_ctx], engine_replica};
+
+  // alternate between the contexts when both wait
+  assign engine_start = ~engine_busy & (|hold_valid);
+  always_comb
+    if (engine_busy) engine_next_ctx = engine_ctx;
+    else if (hold_valid[0] & (engine_last_ctx | ~hold_valid[1])) engine_next_ctx = 1'b0;
+    else             engine_next_ctx = hold_valid[1];
+  assign read_addr    = engine_busy ? engine_addr : drain_addr;
+  assign engine_fresh = fresh[engine_addr];
+
+  logic [27:0] read_i, read_q;
+  assign read_i = sum_i[read_addr];
+  assign read_q = sum_q[read_addr];
+
+  // The operands of the next replica are registered a cycle ahead of the add.
+  // A negative replica adds the inverted segment sum with a carry in.
+  logic [2:0]  term_replica;
+  logic [13:0] use_codes;
+  assign term_replica = engine_busy ? engine_replica + 3'd1 : 3'd0;
+  assign use_codes    = hold_codes[engine_next_ctx];
+
+  logic [27:0] operand_i, operand_q;
+  logic [1:0]  operand_code;
+  always_ff @(posedge clk_core) begin
+    operand_i    <= hold_i[engine_next_ctx];
+    operand_q    <= hold_q[engine_next_ctx];
+    operand_code <= use_codes[2*term_replica +: 2];
+  end
+
+  logic        operand_carry;
+  logic [27:0] term_i, term_q;
+  assign operand_carry = operand_code[1] & operand_code[0];
+  assign term_i = operand_code[1] ? operand_i ^ {28{operand_code[0]}} : 28'd0;
+  assign term_q = operand_code[1] ? operand_q ^ {28{operand_code[0]}} : 28'd0;
+
+  always_ff @(posedge clk_core)
+    if (engine_busy & ~engine_cancel) begin
+      sum_i[engine_addr] <= (engine_fresh ? 28'd0 : read_i) + term_i + 28'(operand_carry);
+      sum_q[engine_addr] <= (engine_fresh ? 28'd0 : read_q) + term_q + 28'(operand_carry);
+    end
+
+  logic [1:0] drain_request;
+  logic [1:0] drain_bank;
+  logic       drain_finish;
+  logic       drain_ctx;
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) begin
+      engine_busy     <= 1'b0;
+      engine_ctx      <= 1'b0;
+      engine_replica  <= 3'd0;
+      engine_last_ctx <= 1'b1;
+      engine_cancel   <= 1'b0;
+      drain_request   <= '0;
+      drain_bank      <= '0;
+      fresh           <= '1;
+    end else begin
+      if (!engine_busy) begin
+        engine_busy    <= engine_start;
+        engine_ctx     <= engine_next_ctx;
+        engine_replica <= 3'd0;
+      end else begin
+        if (!engine_cancel) fresh[engine_addr] <= 1'b0;
+        engine_replica <= engine_replica + 3'd1;
+        if (restart & (s3_ctx == engine_ctx) & (s3_bank == hold_bank[engine_ctx]))
+          engine_cancel <= 1'b1;
+        if (engine_last) begin
+          engine_cancel   <= 1'b0;
+          engine_busy     <= 1'b0;
+          engine_last_ctx <= engine_ctx;
+          if (hold_close[engine_ctx]) begin
+            drain_request[engine_ctx] <= 1'b1;
+            drain_bank[engine_ctx]    <= hold_bank[engine_ctx];
+          end
+        end
+      end
+
+      // a copied bank starts afresh, and so does the first bank after a start
+      if (drain_finish) begin
+        drain_request[drain_ctx] <= 1'b0;
+        for (int r = 0; r < 8; r++) fresh[{drain_ctx, drain_bank[drain_ctx], 3'(r)}] <= 1'b1;
+      end
+      if (restart)
+        for (int r = 0; r < 8; r++) fresh[{s3_ctx, s3_bank, 3'(r)}] <= 1'b1;
+    end
+
+  // ---------------------------------------------------------------------------
+  // block RAM port B: header writes, bank copies and collector reads
+
+  typedef enum logic [2:0] {
+    PORT_IDLE, PORT_HEADER, PORT_DRAIN_READ, PORT_DRAIN_LOW, PORT_DRAIN_HIGH,
+    PORT_PERIOD, PORT_COLLECT
+  } port_state_t;
+
+  port_state_t port_state;
+  logic        job_ctx;
+  logic [5:0]  job_count;
+  logic [27:0] drain_value;
+  logic [1:0]  collect_pending;
+  logic [1:0]  ready_bank;
+  logic        collect_valid;
+
+  // drain order follows the record: I0, Q0, I1, Q1 ... I6, Q6
+  logic drain_quad;
+  assign drain_quad = job_count[0];
+  assign drain_addr = {job_ctx, drain_bank[job_ctx], job_count[3:1]};
+  assign drain_read    = (port_state == PORT_DRAIN_READ) & ~engine_busy;
+  assign drain_ctx     = job_ctx;
+  assign drain_finish  = port_state == PORT_PERIOD;
+
+  logic [27:0] drain_pick;
+  assign drain_pick = drain_quad ? read_q : read_i;
+
+  // The frequency words are written in the cycles where the job's context is
+  // served, so they come straight from the *_b registers.
+  logic [31:0] job_carrier_freq, job_code_freq;
+  logic        header_wait;
+  assign job_carrier_freq = carrier_freq_b;
+  assign job_code_freq    = code_freq_b;
+  assign header_wait      = (port_state == PORT_HEADER) & (job_count[3] | (job_count[3:1] == 3'd3))
+                            & (job_ctx != ctx);
+
+  logic [15:0] header_half;
+  always_comb
+    case (job_count[3:0])
+      4'd0:    header_half = header_tag[job_ctx];
+      4'd1:    header_half = {6'd0, header_info[job_ctx]};
+      4'd2:    header_half = header_phase[job_ctx][15:0];
+      4'd3:    header_half = header_phase[job_ctx][31:16];
+      4'd4:    header_half = header_code[job_ctx][15:0];
+      4'd5:    header_half = header_code[job_ctx][31:16];
+      4'd6:    header_half = job_carrier_freq[15:0];
+      4'd7:    header_half = job_carrier_freq[31:16];
+      4'd8:    header_half = job_code_freq[15:0];
+      default: header_half = job_code_freq[31:16];
+    endcase
+
+  // collector order: tag, period and band, info, sums, then phases and words
+  logic [5:0] collect_index;
+  always_comb
+    if (job_count == 6'd0)       collect_index = IDX_TAG;
+    else if (job_count == 6'd1)  collect_index = IDX_PERIOD;
+    else if (job_count == 6'd2)  collect_index = IDX_INFO;
+    else if (job_count < 6'd31)  collect_index = IDX_SUMS + (job_count - 6'd3);
+    else                         collect_index = job_count - 6'd29;
+
+  always_comb begin
+    port_we    = 1'b0;
+    port_addr  = {2'b10, job_ctx, ready_bank[job_ctx], collect_index};
+    port_wdata = header_half;
+    case (port_state)
+      PORT_HEADER: begin
+        port_we   = ~header_wait;
+        port_addr = {2'b10, job_ctx, header_bank[job_ctx], job_count};
+      end
+      PORT_DRAIN_LOW: begin
+        port_we    = 1'b1;
+        port_addr  = {2'b10, job_ctx, drain_bank[job_ctx], IDX_SUMS + {job_count[4:0], 1'b0}};
+        port_wdata = drain_value[15:0];
+      end
+      PORT_DRAIN_HIGH: begin
+        port_we    = 1'b1;
+        port_addr  = {2'b10, job_ctx, drain_bank[job_ctx], IDX_SUMS + {job_count[4:0], 1'b1}};
+        port_wdata = {4'd0, drain_value[27:16]};
+      end
+      PORT_PERIOD: begin
+        port_we    = 1'b1;
+        port_addr  = {2'b10, job_ctx, drain_bank[job_ctx], IDX_PERIOD};
+        port_wdata = {13'd0, close_band[job_ctx], close_period[job_ctx]};
+      end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk_core)
+    if (drain_read) drain_value <= drain_pick;
+
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) begin
+      port_state      <= PORT_IDLE;
+      job_ctx         <= 1'b0;
+      job_count       <= '0;
+      header_taken    <= '0;
+      collect_pending <= '0;
+      ready_bank      <= '0;
+      collect_valid   <= 1'b0;
+      done_mark       <= '0;
+    end else begin
+      header_taken  <= '0;
+      done_mark     <= '0;
+      collect_valid <= port_state == PORT_COLLECT;
+      if (read_valid) collect_pending[read_ctx] <= 1'b1;
+
+      case (port_state)
+        PORT_IDLE: begin
+          job_count <= '0;
+          if (header_pending[0] & ~header_taken[0]) begin
+            port_state <= PORT_HEADER;
+            job_ctx    <= 1'b0;
+          end else if (header_pending[1] & ~header_taken[1]) begin
+            port_state <= PORT_HEADER;
+            job_ctx    <= 1'b1;
+          end else if (drain_request[0]) begin
+            port_state <= PORT_DRAIN_READ;
+            job_ctx    <= 1'b0;
+          end else if (drain_request[1]) begin
+            port_state <= PORT_DRAIN_READ;
+            job_ctx    <= 1'b1;
+          end else if (collect_pending[0]) begin
+            port_state <= PORT_COLLECT;
+            job_ctx    <= 1'b0;
+            collect_pending[0] <= 1'b0;
+          end else if (collect_pending[1]) begin
+            port_state <= PORT_COLLECT;
+            job_ctx    <= 1'b1;
+            collect_pending[1] <= 1'b0;
+          end
+        end
+
+        PORT_HEADER: if (!header_wait) begin
+          job_count <= job_count + 6'd1;
+          if (job_count == 6'(HEADER_HALVES - 1)) begin
+            header_taken[job_ctx] <= 1'b1;
+            port_state <= PORT_IDLE;
+          end
+        end
+
+        PORT_DRAIN_READ: if (drain_read) port_state <= PORT_DRAIN_LOW;
+
+        PORT_DRAIN_LOW: port_state <= PORT_DRAIN_HIGH;
+
+        PORT_DRAIN_HIGH: begin
+          job_count <= job_count + 6'd1;
+          if (job_count == 6'd13) port_state <= PORT_PERIOD;
+          else                    port_state <= PORT_DRAIN_READ;
+        end
+
+        PORT_PERIOD: begin
+          ready_bank[job_ctx] <= drain_bank[job_ctx];
+          done_mark[job_ctx]  <= 1'b1;
+          port_state <= PORT_IDLE;
+        end
+
+        PORT_COLLECT: begin
+          job_count <= job_count + 6'd1;
+          if (job_count == 6'(COLLECT_HALVES - 1)) port_state <= PORT_IDLE;
+        end
+
+        default: port_state <= PORT_IDLE;
+      endcase
+    end
+
+  // ---------------------------------------------------------------------------
+  // collection chain
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) chain_out_valid <= 1'b0;
+    else             chain_out_valid <= collect_valid | chain_in_valid;
+
+  always_ff @(posedge clk_core)
+    chain_out_data <= collect_valid ? port_rdata : chain_in_data;
+
+endmodule

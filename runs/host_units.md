@@ -1,0 +1,83 @@
+# Host port units: testbenches, synthesis and out-of-context timing
+
+Runs: `make lint-host`, `make test-host`, `make test-host-reference`,
+`make host-coverage`, `make synth-host` and `make -j3 host-ooc` (nextpnr-ecp5 `--85k --package
+CABGA554 --speed 8 --out-of-context --placer static --freq 100`, seeds 1 to 3).
+Working tree on top of commit 31781de, rtl/host not yet committed in this form.
+
+## Cause and fix
+
+The first run of the host port testbench answered every packet with an ERROR
+of type 0xA5: the bridge took the sync byte twice. `read_was`, which says that
+RD# was low during the cycle that just ended, was loaded from the value going
+into RD# for the next cycle, so every byte was counted one edge late. It now
+comes from a fabric copy of the value on the pin. The top-level trial pack then
+refused the bus registers as I/O flip-flops, because RD# was read back and the
+tristate register reached the pad through an inverter; the pin registers now
+have no fabric load, no enable and hold the high-impedance sense.
+
+The reference monitor failed 100 MHz out of context at 98.7 MHz (seed 1), and
+the top-level trial saw the same path at 95.3 MHz:
+
+    Info: 3.61 ns logic, 6.52 ns routing
+    ERROR: Max frequency for clock 'clk_mem': 98.66 MHz (FAIL at 100.00 MHz)
+
+The 48-bit band comparison ran through a carry chain straight into the failure
+decision and the clock enables of the power-on registers. The comparisons now
+have a tick state of their own (TICK_COMPARE), and the unit makes 123 to 124 MHz.
+
+The full-size reference monitor testbench found two faults of the design. A
+reference that failed on the δ band kept its windows, so it was qualified again
+after 0.16 s with 0.017 ppm of error from the bad period. Every failure now
+restarts the windows. A reference 3% off kept a plausible edge count, and its
+out-of-range ticks only restarted the windows without ever failing it. Such a
+tick is now sign 3 and is detected within two ticks. The first runs of that
+testbench also showed δ errors of 0.03 to 0.06 ppm, which came from the
+testbench: edge times near 10^12 ps summed in double precision drift by a part
+in 10^8. The sums now carry their rounding along.
+
+## Results
+
+| Check | Result |
+|---|---|
+| lint-host: Verilator -Wall, Icarus, read_slang, five units | clean |
+| host_port_tb (bridge model with random RXF# gaps and TXE# stalls) | PASS, 148 packets decoded by tools/host_protocol.py with 0 CRC errors |
+| reg_hub_tb (accesses straight into the hub, 3,000 with random resets of each domain) | PASS, 2,396 done, 505 status 1, 99 unanswered across a clk_usb reset, no wrong data |
+| flash_updater_tb (SPI NOR model, fallback and update image) | PASS, boot sector read back by tools/host_flash.py |
+| host_xcheck_tb (Icarus, four-state, 200 cycles after reset) | PASS |
+| ref_monitor_tb, full size, 18 s simulated | PASS, six faults, figures in the reference monitor section |
+| host tools self-tests | PASS |
+| host-coverage, lines of rtl/host hit by the four testbenches (reference monitor in its short run) | 1,427 of 1,450, 98.4% |
+
+| Unit | Seed 1 | Seed 2 | Seed 3 (MHz, clk_mem unless named) |
+|---|---|---|---|
+| ref_monitor before TICK_COMPARE | 98.7 | - | - |
+| ref_monitor | 124.2 | 123.1 | 124.5 |
+| flash_updater | 131.1 | 125.5 | 137.5 |
+| reg_hub, clk_mem / usb_clk | 173.1 / 226.5 | 171.6 / 206.3 | 175.8 / 234.3 |
+| reg_hub_core, clk_core | 476.9 | 468.2 | 422.5 |
+
+Synthesis alone gives 4,224 LUT4, 868 CCU2C, 104 LUT RAM cells, 3,145
+flip-flops and 4 block RAMs for the five units, about 6,200 LUTs against the
+2,400 of the estimate. That is a miss and is listed with the resources in the
+host section.
+
+Each check was seen to fail on a planted fault: the bridge testbench on the
+`read_was` fault above, the flash testbench with the attempt mark ignored at
+power-up ("restart with the attempt mark set"), the four-state check with the
+power-on value of the DCSC select removed, the hub testbench with the answer of
+an abandoned access let through ("read 1005 gave 50000006"), and the boot
+sector check on a damaged record.
+
+## Not checked
+
+The lines left uncovered are default branches of the state machines, the
+flash-busy time-out (2^28 cycles), and a hub access to 0x8000 and above, which
+the bridge never sends.
+
+host_bridge was not placed out of context, because its tristates and I/O
+registers need pads; the top-level trial routed usb_clk at 106 MHz. The USB bus
+and flash timing budgets rest on assumed device figures and no tool checked
+them. The routed delays of the crossings were not read yet, since that needs the
+whole design. PROGRAMN reconfiguration and the PLL behaviour cannot be
+simulated.
