@@ -153,8 +153,7 @@ def main():
         names = {value: name for name, value in STATE_NAMES.items()}
         print("no valid record" if record is None else
               f"state {names[record[0]]}, attempt {record[1]}, digest {record[2]:#010x}")
-        state = EMPTY if record is None else record[0]
-        if args.expect is not None and state != STATE_NAMES[args.expect]:
+        if args.expect is not None and (record is None or record[0] != STATE_NAMES[args.expect]):
             return 1
     elif args.command == "record":
         print(boot_record(STATE_NAMES[args.state], args.attempt, args.digest).hex())

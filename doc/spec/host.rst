@@ -3,17 +3,18 @@ Host port
 
 The host reaches the image through a USB FIFO bridge of the FT232H class in
 synchronous 245 FIFO mode. The host bridge runs on the bridge's own 60 MHz clock
-(``usb_clk``), moves bytes over the 8-bit bus, checks and decodes packets, and
-sends responses, live records and offload data back. Register accesses leave
-clk_usb through the register hub, which drives the memory-side register bus in
-clk_mem and, through a second handshake, the core register bus in clk_core. The
-flash updater in clk_mem writes update images to the configuration flash and
-decides at power-up whether an update may run.
+(``usb_clk``), moves bytes over the 8-bit bus, checks and runs packets, and sends
+responses, live records and offload data back. Register accesses leave clk_usb
+through the register hub, which drives the memory-side register bus in clk_mem
+and, through a second handshake, the core register bus in clk_core. The flash
+updater in clk_mem writes update images into the configuration flash and decides
+at power-up whether an update may start. The packets, registers, flash layout and
+boot record are given in the host section of the interface specification.
 
-The host port never holds up the recording. Live records are taken only when
-there is room for them, and a record that finds no room is dropped and counted
-on both sides of the live port. Offload data flows only while the image is not
-recording.
+The host port never holds up the recording. ``live_ready`` depends only on
+registers of the hub, so a record that finds the live queue full is dropped and
+counted at once, and offload data is taken only while the recording unit does not
+signal a recording.
 
 Ports
 -----
@@ -113,15 +114,12 @@ creg_req          out    1      core register bus, one-cycle request
 creg_we           out    1
 creg_addr         out    16
 creg_wdata        out    32
-creg_rdata        in     32     OR of every core unit, sampled two cycles after
-                                the request
+creg_rdata        in     32     OR of every core unit, taken at the end of the
+                                cycle after the request
 ================  =====  =====  ==============================================
 
 flash_updater (clk_mem)
 ~~~~~~~~~~~~~~~~~~~~~~~
-
-The build parameter ``IS_FALLBACK`` (1 in the image at address 0, 0 in an
-update image) is the only difference between the two images.
 
 ================  =====  =====  ==============================================
 Port              Dir    Width  Meaning
@@ -141,3 +139,251 @@ mreg_addr         in     16     decodes 0x0300-0x03FF and 0x0400-0x043F
 mreg_wdata        in     32
 mreg_rdata        out    32     registered, zero when not addressed
 ================  =====  =====  ==============================================
+
+Host bridge
+-----------
+
+The bus side alternates between reading and writing. A read burst asserts OE#
+for one cycle and then RD#, and it goes on while RXF# is low and the receive queue
+has room for four more bytes, because a byte can still arrive on each of the next
+three edges. A byte counts as read on an edge where RD# was low and RXF# was low.
+Before we drive the bus after a read, OE# has been high for two cycles.
+
+The data, RD#, WR#, OE#, RXF# and TXE# pass through I/O flip-flops with no other
+load. The drive enable of the data pins comes from a fabric flip-flop, because
+the toolchain puts an inverter between an enable register and the pad's
+tristate input. The drivers are therefore switched on one cycle before the first
+WR# of a burst and off one cycle before OE# goes low, which gives the enable path
+a whole cycle.
+
+Writing shows a byte with WR# low for one cycle and then waits one cycle with WR#
+high. By then the registered TXE# tells whether the bridge took the byte, and the
+same byte is shown again if it did not. Writes therefore run at most at 30 MB/s,
+against the 0.83 MB/s of live records, and no byte can be lost or repeated however
+TXE# behaves. Reads and writes take turns after 64 bytes when both are waiting.
+
+Packets are checked as they arrive. The payload goes into a 128-word buffer, and
+after a good CRC the packet is run one access at a time. Addresses 0x0000 to
+0x00FF are the bridge's own registers. Addresses from 0x8000 up are answered with
+status 2 without an access. Everything else goes to the hub. Answers are built in
+a second 128-word buffer and sent before the next packet is run. The sender picks
+the next packet at a packet boundary in the order response, live record, offload
+block, and an offload block is started only when all 128 of its words are queued.
+
+Register hub
+------------
+
+An access crosses from clk_usb to clk_mem as a request toggle with its fields held
+beside it, and it is answered with a toggle the other way once the answer fields
+have been written. Addresses 0x0100 to 0x01FF are the hub's own registers.
+Addresses below 0x4000 become one cycle of ``mreg_req``, and the OR of the units'
+read data is taken at the end of the next cycle. Addresses 0x4000 to 0x7FFF cross
+to ``reg_hub_core`` in the same way, which drives ``creg_req`` for one cycle and
+takes the OR of the core units' read data at the end of the next cycle.
+
+Each crossing has a crossing reset of its own in each of its two clocks. It is
+asserted at once when either side's reset is asserted and released three cycles
+of its own clock after both are released. While it is asserted the toggles and
+the FIFO pointers on both sides are held at zero, so a reset of either side
+empties the crossing, and a side that sees its partner in reset answers at once
+with status 1. An access that was under way when the partner went into reset is
+finished on its own side but not answered, because the toggles start again from
+zero.
+
+The live queue holds 16 records of 144 bits (the record and the drop count) in
+LUT RAM. The offload queue holds 512 words in one block RAM.
+
+Flash updater
+-------------
+
+The updater reaches the configuration flash after configuration through USRMCLK
+and the SPI configuration pins, in SPI mode 0 at a quarter of clk_mem (25 MHz).
+The same RTL is built into both images, and the build parameter ``IS_FALLBACK``
+tells them apart: 1 for the image at address 0, 0 for an update image. The
+fallback image alone may start an update, and the update image alone may confirm
+itself.
+
+An update is written in this order by the host tool ``tools/host_flash.py``:
+
+1. ERASE of the blocks the image needs. If the boot record is not EMPTY, an EMPTY
+   record is written first, so a confirmation is always revoked before the slot is
+   erased.
+2. PROGRAM of every page outside the first sector.
+3. PROGRAM of the pages of the first sector, which holds the bitstream's
+   preamble. From here on the updater refuses a PROGRAM outside the first sector.
+4. VERIFY with the image length and the CRC-32 that the host computed over it.
+   The updater reads the slot back and, on a match, writes a TRIAL record.
+5. START, or the next power-up, runs the update once.
+
+Every change of the boot record is a 16-byte record appended after the last one,
+read back and compared before it counts. At power-up the updater reads the whole
+boot sector (4 KB, about 1.4 ms) and keeps the last valid record. The decision
+that follows is made once per power-on and never again after a clk_mem reset.
+
+==============================  ===============================  ===========================================
+Record found at power-up        Fallback image                   Update image
+==============================  ===============================  ===========================================
+none, damaged or EMPTY          stays                            nothing
+TRIAL, no mark                  writes TRIAL with the mark,      nothing (not reached in normal use)
+                                pulses PROGRAMN
+CONFIRMED, no mark              writes CONFIRMED with the mark,  nothing
+                                pulses PROGRAMN
+TRIAL or CONFIRMED, mark set    stays, because the update did    writes TRIED or CONFIRMED without the mark
+                                not come up last time
+TRIED                           stays, the trial was used        nothing, waits for CONFIRM
+==============================  ===============================  ===========================================
+
+A confirmed update that later fails its CRC, or is cut by power loss while a newer
+update overwrites the slot, therefore runs the fallback at most once more after
+the failed start. Configuration clears every register, so the attempt mark in
+flash is the only thing that tells a reload after a failed start from a power-up.
+
+PROGRAMN is pulsed low for 1 µs. The fallback image is built with the update slot
+(0x400000) as its next boot address, so the device loads the update from there,
+and loads the fallback again from address 0 if the update fails its CRC.
+
+Slot size
+~~~~~~~~~
+
+The LFE5U-85F has 13,294 configuration frames of 1,136 bits (Trellis device
+database), 1.89 MB, and its 208 block RAMs add up to 0.48 MB of initialization
+data. An uncompressed bitstream with headers and per-frame overhead stays below
+2.5 MB, so each image gets 4 MB and the 128 Mbit flash holds both images and the
+boot sector with room to spare.
+
+Resets
+------
+
+==========  ==================================================================================
+Reset       Effect on the host port
+==========  ==================================================================================
+rst_usb_n   The bus is released one cycle later. The packet being received, the answer not
+            yet sent and both queues toward clk_usb are lost. Bridge counters restart at zero.
+rst_mem_n   An access waiting in clk_mem or clk_core is answered with status 1. The hub's
+            registers, the live and offload queues and the flash updater restart. A flash
+            command in progress is cut off and its result reads 15. The boot decision is not
+            made again.
+rst_core_n  Accesses to 0x4000-0x7FFF are answered with status 1 until clk_core is out of
+            reset and the crossing reset has been released.
+por_n       As all three, and the flash updater makes its boot decision again.
+==========  ==================================================================================
+
+Clock crossings
+---------------
+
+nextpnr does not time paths between unrelated clocks, so every crossing below is
+built so that only its synchronizer inputs and its held fields cross, and the
+routed delay of each is read from the report and bounded.
+
+=====================================  ===============  ===================================================
+Crossing                               Kind             Bound on the routed delay
+=====================================  ===============  ===================================================
+hub request, clk_usb to clk_mem        toggle and held  held fields below one clk_mem period (10 ns)
+                                       fields
+hub answer, clk_mem to clk_usb         toggle and held  answer fields below one clk_mem plus one clk_usb
+                                       fields           period (26.7 ns)
+core request, clk_mem to clk_core      toggle and held  held fields below one clk_core period (11.1 ns)
+                                       fields
+core answer, clk_core to clk_mem       toggle and held  answer fields below one clk_core plus one clk_mem
+                                       fields           period (21.1 ns)
+live queue, clk_mem to clk_usb         gray FIFO        pointer bits within one clk_usb period of each
+                                                        other, stored data below two clk_usb periods
+offload queue, clk_mem to clk_usb      gray FIFO        as the live queue
+crossing resets (six)                  reset bridge     none, asserted asynchronously and released through
+                                                        three flops
+REF_IN to clk_mem                      two flops on     none; the falling-edge flop feeds the rising-edge
+                                       each edge        logic through a half-cycle path (5 ns)
+PLL_R LOCK to clk_mem                  two flops        none
+por_n to clk_mem                       reset bridge     none
+=====================================  ===============  ===================================================
+
+USB bus timing
+--------------
+
+The bus is timed against the bridge's clock at its own pin. The FPGA samples and
+drives every bus signal in I/O flip-flops clocked by ``usb_clk`` through its
+global buffer. The device figures below are assumed, because neither datasheet is
+part of the project, and the budget was not checked by any tool (nextpnr does not
+time I/O).
+
+=======================================================  ===========  ==========
+Figure                                                   Value        Source
+=======================================================  ===========  ==========
+bridge clock period                                      16.67 ns     60 MHz
+bridge output delay after its clock (data, RXF#, TXE#)   1.0-7.15 ns  assumed
+bridge input setup (data, RD#, WR#, OE#)                 8.0 ns       assumed
+bridge input hold                                        0 ns         assumed
+FPGA clock pin to output pin, I/O flip-flop              2.0-5.5 ns   assumed
+FPGA input setup to clock pin, I/O flip-flop             0.5 ns       assumed
+FPGA input hold after clock pin, I/O flip-flop           1.5 ns       assumed
+board trace, each signal                                 0.3 ns       assumed
+=======================================================  ===========  ==========
+
+Times below are from a rising clock edge at the bridge's pin.
+
+==============================  ==================================  ================  ========
+Path                            Arrival                             Required          Margin
+==============================  ==================================  ================  ========
+FPGA to bridge, setup           0.3 + 5.5 + 0.3 = 6.1 ns            16.67 - 8.0 =     2.57 ns
+                                                                    8.67 ns
+FPGA to bridge, hold            0.3 + 2.0 + 0.3 = 2.6 ns            0 ns              2.6 ns
+bridge to FPGA, setup           7.15 + 0.3 = 7.45 ns                16.67 + 0.3 -     9.02 ns
+                                                                    0.5 = 16.47 ns
+bridge to FPGA, hold            1.0 + 0.3 = 1.3 ns                  0.3 + 1.5 =       -0.5 ns
+                                                                    1.8 ns
+==============================  ==================================  ================  ========
+
+The output setup margin of 2.57 ns is the small one that the review noted, and it
+holds only with the outputs in I/O flip-flops, which is why the bridge keeps no
+logic between those flip-flops and the pins. The drive enable is not in this
+table because it changes a cycle ahead of any strobe that uses it. The input hold comes out 0.5 ns short
+on these figures. A fixed input delay of at least 1 ns in the I/O cell of
+``usb_data``, ``usb_rxf_n`` and ``usb_txe_n`` covers it and leaves about 8 ns of
+input setup margin. If the real FPGA figures show a clock-to-output above 8.0 ns,
+a PLL that takes the bridge clock and removes the clock tree delay is the fix.
+
+Configuration flash timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SCK runs at 25 MHz, four clk_mem cycles a bit. MOSI changes with the falling SCK,
+and MISO is taken at the end of the third cycle, 30 ns after the falling edge left
+its flip-flop.
+
+=====================================================  ========  ==========
+Figure                                                 Value     Source
+=====================================================  ========  ==========
+USRMCLK path from flip-flop to the MCLK pin            10 ns     assumed
+flash clock-low to output valid                        8 ns      assumed
+MISO pin to its flip-flop, with setup                  5 ns      assumed
+flash input setup and hold                             2 / 3 ns  assumed
+=====================================================  ========  ==========
+
+MISO arrives 10 + 8 + 5 = 23 ns after the falling edge and is taken at 30 ns, a
+margin of 7 ns. It changes again only after the next falling edge at 40 ns.
+MOSI is set up 20 ns ahead of the rising edge, less at most 10 ns of skew between
+the MOSI and MCLK paths, which leaves 8 ns against the 2 ns setup. Chip select is
+high for 90 ns between commands.
+
+Resources
+---------
+
+Each unit was synthesized alone with ``make synth-host`` (Yosys ``synth_ecp5
+-nowidelut``). A CCU2C is a pair of LUTs with their carry chain, and a
+TRELLIS_DPR16X4 is 16 × 4 bits of LUT RAM. LUT equivalents count each of both as
+two LUTs.
+
+=============  =====  =====  ===============  ==========  ==========  ===============
+Unit           LUT4   CCU2C  TRELLIS_DPR16X4  Flip-flops  Block RAMs  LUT equivalents
+=============  =====  =====  ===============  ==========  ==========  ===============
+host_bridge    1,189  185    4                791         2           1,567
+reg_hub        293    53     36               573         1           471
+reg_hub_core   41     0      0                93          0           41
+ref_monitor    849    302    0                629         1           1,453
+flash_updater  1,391  112    0                707         1           1,615
+total          3,763  652    40               2,793       5           5,147
+=============  =====  =====  ===============  ==========  ==========  ===============
+
+The host port takes about 5,100 LUTs against the 2,400 of the estimate, which also
+covers the PPS latch, and five of its six block RAMs. The largest parts left are
+the flash updater's command sequencer, whose transaction registers are loaded
+from many steps, and the per-tick arithmetic of the reference monitor.

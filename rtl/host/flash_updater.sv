@@ -164,22 +164,29 @@ module flash_updater #(
   logic [7:0]  rx_index;
   logic [7:0]  rx_byte;
   logic [7:0]  data_out_byte;
-  logic        byte_pending;
+  logic        byte_pending, byte_settle;
 
   logic [31:0] buffer_mem [64];
+  logic [31:0] buffer_q;
   logic [127:0] entry_bits;
+
+  logic [3:0]   entry_index;
+  logic [7:0]   entry_byte;
+  logic         entry_crc_step;
 
   always_comb
     case (xfer_mode)
-      DATA_BUFFER_OUT: data_out_byte = buffer_mem[xfer_count[7:2]][8*xfer_count[1:0] +: 8];
-      DATA_ENTRY_OUT:  data_out_byte = entry_bits[8*xfer_count[3:0] +: 8];
+      DATA_BUFFER_OUT: data_out_byte = buffer_q[8*xfer_count[1:0] +: 8];
+      DATA_ENTRY_OUT:  data_out_byte = entry_byte;
       default:         data_out_byte = 8'h00;
     endcase
 
   always_comb begin
     shift_start = 1'b0;
     shift_tx    = 8'h00;
-    if (!shift_active && !shift_done && !byte_pending)
+    // The page buffer is read one cycle late, so a byte starts two cycles after
+    // the one before it ended.
+    if (!shift_active && !shift_done && !byte_settle && !byte_pending)
       case (xfer_state)
         XFER_OPCODE: begin
           shift_start = 1'b1;
@@ -210,13 +217,15 @@ module flash_updater #(
       xfer_count   <= 23'd0;
       wait_count   <= 4'd0;
       byte_pending <= 1'b0;
+      byte_settle  <= 1'b0;
       rx_strobe    <= 1'b0;
       rx_last      <= 1'b0;
       rx_index     <= 8'd0;
       rx_byte      <= 8'd0;
     end else begin
-      xfer_done <= 1'b0;
-      rx_strobe <= 1'b0;
+      xfer_done   <= 1'b0;
+      rx_strobe   <= 1'b0;
+      byte_settle <= shift_done;
       if (shift_start) byte_pending <= 1'b1;
 
       case (xfer_state)
@@ -327,14 +336,39 @@ module flash_updater #(
   logic        boot_done, start_issued, scanned;
 
   // scan of the boot sector
-  logic [3:0]   scan_offset;
-  logic [7:0]   scan_entry;
-  logic [31:0]  scan_crc;
-  logic         scan_blank;
-  logic [119:0] scan_bytes;
-  logic [127:0] scan_next;
+  // Each record is checked byte by byte as it arrives, so only its fields are
+  // kept. The CRC register serves the scan, VERIFY and the record writes.
+  logic [3:0]  scan_offset;
+  logic [7:0]  scan_entry;
+  logic        scan_blank, scan_good;
+  logic [1:0]  scan_state;
+  logic        scan_attempt;
+  logic [31:0] scan_digest;
+  logic [7:0]  magic_byte;
 
-  assign scan_next = {rx_byte, scan_bytes};
+  always_comb
+    case (scan_offset[1:0])
+      2'd0:    magic_byte = BOOT_MAGIC[7:0];
+      2'd1:    magic_byte = BOOT_MAGIC[15:8];
+      2'd2:    magic_byte = BOOT_MAGIC[23:16];
+      default: magic_byte = BOOT_MAGIC[31:24];
+    endcase
+
+  // one CRC step for every user
+  logic [7:0]  crc_in;
+  logic [31:0] crc_next;
+
+  // one byte of the boot record for the CRC, the page write and the read-back
+  always_comb begin
+    if (entry_crc_step)                    entry_index = crc_index;
+    else if (xfer_mode == DATA_ENTRY_OUT)  entry_index = xfer_count[3:0];
+    else                                   entry_index = rx_index[3:0];
+  end
+
+  assign entry_byte     = entry_bits[8*entry_index +: 8];
+  assign entry_crc_step = (step == STEP_APPEND_CRC);
+  assign crc_in         = entry_crc_step ? entry_byte : rx_byte;
+  assign crc_next       = crc32_step(crc_value, crc_in);
 
   // command checks
   logic        host_command;
@@ -390,9 +424,11 @@ module flash_updater #(
       entry_bits     <= 128'd0;
       scan_offset    <= 4'd0;
       scan_entry     <= 8'd0;
-      scan_crc       <= 32'hFFFF_FFFF;
       scan_blank     <= 1'b1;
-      scan_bytes     <= 120'd0;
+      scan_good      <= 1'b1;
+      scan_state     <= STATE_EMPTY;
+      scan_attempt   <= 1'b0;
+      scan_digest    <= 32'd0;
     end else begin
       xfer_start <= 1'b0;
 
@@ -405,26 +441,48 @@ module flash_updater #(
       // incoming data bytes
       if (rx_strobe)
         case (xfer_mode)
-          DATA_CRC_IN:     crc_value   <= crc32_step(crc_value, rx_byte);
-          DATA_COMPARE_IN: if (rx_byte != entry_bits[8*rx_index[3:0] +: 8]) mismatch <= 1'b1;
+          DATA_CRC_IN:     crc_value   <= crc_next;
+          DATA_COMPARE_IN: if (rx_byte != entry_byte) mismatch <= 1'b1;
           DATA_STATUS_IN:  write_in_progress <= rx_byte[0];
           DATA_ID_IN:      flash_id <= {flash_id[15:0], rx_byte};
           DATA_SCAN_IN: begin
             scan_offset <= scan_offset + 1'b1;
-            scan_bytes  <= scan_next[127:8];
-            if (scan_offset < 4'd12) scan_crc <= crc32_step(scan_crc, rx_byte);
-            if (rx_byte != 8'hFF)    scan_blank <= 1'b0;
+            if (rx_byte != 8'hFF) scan_blank <= 1'b0;
+
+            // bytes 0 to 11 go through the CRC, 12 to 15 are compared with it
+            if (scan_offset < 4'd12) crc_value <= crc_next;
+            else                     crc_value <= {8'hFF, crc_value[31:8]};
+
+            case (scan_offset)
+              4'd0, 4'd1, 4'd2, 4'd3:
+                if (rx_byte != magic_byte) scan_good <= 1'b0;
+              4'd4: begin
+                scan_state <= rx_byte[1:0];
+                if (rx_byte[7:2] != 6'd0) scan_good <= 1'b0;
+              end
+              4'd5: begin
+                scan_attempt <= rx_byte[0];
+                if (rx_byte[7:1] != 7'd0) scan_good <= 1'b0;
+              end
+              4'd6, 4'd7:
+                if (rx_byte != 8'd0) scan_good <= 1'b0;
+              4'd8, 4'd9, 4'd10, 4'd11:
+                scan_digest <= {rx_byte, scan_digest[31:8]};
+              default:
+                if (rx_byte != ~crc_value[7:0]) scan_good <= 1'b0;
+            endcase
+
             if (scan_offset == 4'd15) begin
               scan_entry <= scan_entry + 1'b1;
-              scan_crc   <= 32'hFFFF_FFFF;
+              crc_value  <= 32'hFFFF_FFFF;
               scan_blank <= 1'b1;
+              scan_good  <= 1'b1;
               if (!(scan_blank && rx_byte == 8'hFF)) next_free <= {1'b0, scan_entry} + 9'd1;
-              if (scan_next[31:0] == BOOT_MAGIC && scan_next[127:96] == ~scan_crc &&
-                  scan_next[39:34] == 6'd0 && scan_next[47:41] == 7'd0) begin
+              if (scan_good && rx_byte == ~crc_value[7:0]) begin
                 record_valid   <= 1'b1;
-                record_state   <= scan_next[33:32];
-                record_attempt <= scan_next[40];
-                record_digest  <= scan_next[95:64];
+                record_state   <= scan_state;
+                record_attempt <= scan_attempt;
+                record_digest  <= scan_digest;
               end
             end
           end
@@ -438,8 +496,9 @@ module flash_updater #(
             // scan the boot sector after every clk_mem reset
             scan_offset    <= 4'd0;
             scan_entry     <= 8'd0;
-            scan_crc       <= 32'hFFFF_FFFF;
+            crc_value      <= 32'hFFFF_FFFF;
             scan_blank     <= 1'b1;
+            scan_good      <= 1'b1;
             record_valid   <= 1'b0;
             next_free      <= 9'd0;
             xfer_opcode    <= SPI_READ;
@@ -736,7 +795,7 @@ module flash_updater #(
         end
 
         STEP_APPEND_CRC: begin
-          crc_value <= crc32_step(crc_value, entry_bits[8*crc_index +: 8]);
+          crc_value <= crc_next;
           crc_index <= crc_index + 1'b1;
           if (crc_index == 4'd11) step <= STEP_APPEND_ENABLE;
         end
@@ -849,8 +908,16 @@ module flash_updater #(
     end
   end
 
-  always_ff @(posedge clk_mem)
+  // The host reads the buffer while the updater is idle, the updater itself
+  // while a page goes out.
+  logic [5:0] buffer_raddr;
+
+  assign buffer_raddr = busy ? xfer_count[7:2] : mreg_addr[5:0];
+
+  always_ff @(posedge clk_mem) begin
     if (buffer_we) buffer_mem[buffer_waddr] <= buffer_wdata;
+    buffer_q <= buffer_mem[buffer_raddr];
+  end
 
   // ---------------------------------------------------------------- registers
 
@@ -871,10 +938,18 @@ module flash_updater #(
       default: read_value = 32'd0;
     endcase
 
+  logic [31:0] register_q;
+  logic        buffer_hit_q;
+
   always_ff @(posedge clk_mem or negedge rst_mem_n)
-    if (!rst_mem_n) mreg_rdata <= 32'd0;
-    else if (mreg_req && !mreg_we && mreg_addr[15:8] == 8'h03) mreg_rdata <= read_value;
-    else if (mreg_req && !mreg_we && mreg_addr[15:6] == 10'b0000_0100_00) mreg_rdata <= buffer_mem[mreg_addr[5:0]];
-    else mreg_rdata <= 32'd0;
+    if (!rst_mem_n) begin
+      register_q   <= 32'd0;
+      buffer_hit_q <= 1'b0;
+    end else begin
+      register_q   <= (mreg_req && !mreg_we && mreg_addr[15:8] == 8'h03) ? read_value : 32'd0;
+      buffer_hit_q <= mreg_req && !mreg_we && mreg_addr[15:6] == 10'b0000_0100_00;
+    end
+
+  assign mreg_rdata = buffer_hit_q ? buffer_q : register_q;
 
 endmodule

@@ -78,23 +78,41 @@ module host_bridge (
 
   // ---------------------------------------------------------------- pins
 
-  (* syn_useioff *) logic [7:0] data_in_q;
-  (* syn_useioff *) logic       rxf_n_q;
-  (* syn_useioff *) logic       txe_n_q;
-  (* syn_useioff *) logic [7:0] data_out_q;
-  (* syn_useioff *) logic [7:0] data_oe_q;
-  (* syn_useioff *) logic       rd_n_q;
-  (* syn_useioff *) logic       wr_n_q;
-  (* syn_useioff *) logic       oe_n_q;
+  (* syn_useioff *) logic rxf_n_q;
+  (* syn_useioff *) logic txe_n_q;
+  (* syn_useioff *) logic rd_n_q;
+  (* syn_useioff *) logic wr_n_q;
+  (* syn_useioff *) logic oe_n_q;
+
+  logic [7:0] data_in_q;
+  logic [7:0] byte_next;
+  logic       bus_enable, drive_next;
 
   always_ff @(posedge usb_clk) begin
-    data_in_q <= usb_data;
-    rxf_n_q   <= usb_rxf_n;
-    txe_n_q   <= usb_txe_n;
+    rxf_n_q <= usb_rxf_n;
+    txe_n_q <= usb_txe_n;
   end
 
+  // The data pins take their bytes in and out through I/O flip-flops. The
+  // drive enable stays in the fabric, because the toolchain puts an inverter
+  // between an enable register and the pad's tristate input. The bus state
+  // machine therefore switches the drivers on a cycle ahead of the first WR#
+  // and off a cycle ahead of OE#, so the enable has a whole cycle to settle.
+  logic drive_q;
+
+  always_ff @(posedge usb_clk) drive_q <= drive_next & bus_enable;
+
   for (genvar i = 0; i < 8; i++) begin : g_data_pin
-    assign usb_data[i] = data_oe_q[i] ? data_out_q[i] : 1'bz;
+    (* syn_useioff *) logic in_q;
+    (* syn_useioff *) logic out_q;
+
+    always_ff @(posedge usb_clk) begin
+      in_q  <= usb_data[i];
+      out_q <= byte_next[i];
+    end
+
+    assign usb_data[i]  = drive_q ? out_q : 1'bz;
+    assign data_in_q[i] = in_q;
   end
 
   assign usb_rd_n   = rd_n_q;
@@ -105,7 +123,7 @@ module host_bridge (
   // ---------------------------------------------------------------- bus
 
   typedef enum logic [2:0] {
-    BUS_IDLE, BUS_READ_OE, BUS_READ, BUS_TURN, BUS_SHOW, BUS_CHECK, BUS_WAIT
+    BUS_IDLE, BUS_READ_OE, BUS_READ, BUS_TURN, BUS_PREPARE, BUS_SHOW, BUS_CHECK, BUS_WAIT
   } bus_state_t;
 
   bus_state_t bus_state, bus_next;
@@ -113,7 +131,7 @@ module host_bridge (
   logic       held_valid;
   logic       last_was_read;
   logic [6:0] burst;
-  logic       read_next, oe_next, drive_next, write_next, show_byte, taken;
+  logic       read_next, oe_next, write_next, show_byte, taken;
   logic       rx_push;
   logic [4:0] rx_free;
   logic       tx_valid, tx_pop;
@@ -139,9 +157,18 @@ module host_bridge (
           bus_next = BUS_READ_OE;
         end else if (tx_want) begin
           drive_next = 1'b1;
+          bus_next   = BUS_PREPARE;
+        end
+
+      // drivers on, first WR# in the next cycle
+      BUS_PREPARE:
+        if (tx_want) begin
+          drive_next = 1'b1;
           write_next = 1'b1;
           show_byte  = ~held_valid;
           bus_next   = BUS_SHOW;
+        end else begin
+          bus_next = BUS_IDLE;
         end
 
       // OE# goes low one cycle ahead of RD#
@@ -203,20 +230,30 @@ module host_bridge (
 
   assign tx_pop = show_byte;
 
-  // The pin registers have no asynchronous reset so that they fit the I/O
-  // flip-flops. The bus is let go one cycle after the reset is asserted.
-  logic bus_enable;
+  // The output pin registers have no reset and no enable, and nothing in the
+  // fabric reads them, so that they fit the I/O cells. The bus is let go one
+  // cycle after the reset is asserted. held_byte and read_shadow are fabric
+  // copies, reset so that synthesis cannot merge them into the pin registers.
+  logic       read_shadow;
+  logic [7:0] held_byte;
+
+  assign byte_next = show_byte ? tx_data : held_byte;
 
   always_ff @(posedge usb_clk or negedge rst_usb_n)
-    if (!rst_usb_n) bus_enable <= 1'b0;
-    else            bus_enable <= 1'b1;
+    if (!rst_usb_n) begin
+      bus_enable  <= 1'b0;
+      held_byte   <= 8'd0;
+      read_shadow <= 1'b0;
+    end else begin
+      bus_enable  <= 1'b1;
+      held_byte   <= byte_next;
+      read_shadow <= read_next & bus_enable;
+    end
 
   always_ff @(posedge usb_clk) begin
-    rd_n_q    <= ~(read_next & bus_enable);
-    oe_n_q    <= ~(oe_next & bus_enable);
-    wr_n_q    <= ~(write_next & bus_enable);
-    data_oe_q <= {8{drive_next & bus_enable}};
-    if (show_byte) data_out_q <= tx_data;
+    rd_n_q <= ~(read_next & bus_enable);
+    oe_n_q <= ~(oe_next & bus_enable);
+    wr_n_q <= ~(write_next & bus_enable);
   end
 
   always_ff @(posedge usb_clk or negedge rst_usb_n)
@@ -228,7 +265,7 @@ module host_bridge (
       burst         <= 7'd0;
     end else begin
       bus_state <= bus_next;
-      read_was  <= ~rd_n_q;
+      read_was  <= read_shadow;
       if (show_byte)  held_valid <= 1'b1;
       else if (taken) held_valid <= 1'b0;
       if (bus_state == BUS_READ && bus_next != BUS_READ)      last_was_read <= 1'b1;
@@ -291,7 +328,7 @@ module host_bridge (
   logic [31:0]  payload_wdata;
   logic         parse_accepts, length_ok, type_known;
   logic         exec_done;
-  logic [31:0]  rx_good, rx_crc_errors, rx_format_errors, rx_junk;
+  logic [15:0]  rx_good, rx_crc_errors, rx_format_errors, rx_junk;
 
   assign parse_accepts = (parse_state != PARSE_EXEC) && (parse_state != PARSE_ERROR);
   assign rx_take       = rx_valid & parse_accepts;
@@ -355,10 +392,10 @@ module host_bridge (
       head_word        <= 32'd0;
       idle_count       <= 16'd0;
       error_code       <= 8'd0;
-      rx_good          <= 32'd0;
-      rx_crc_errors    <= 32'd0;
-      rx_format_errors <= 32'd0;
-      rx_junk          <= 32'd0;
+      rx_good          <= 16'd0;
+      rx_crc_errors    <= 16'd0;
+      rx_format_errors <= 16'd0;
+      rx_junk          <= 16'd0;
     end else begin
       if (rx_take || !parse_accepts || parse_state == PARSE_HUNT) idle_count <= 16'd0;
       else                                                          idle_count <= idle_count + 1'b1;
@@ -471,7 +508,7 @@ module host_bridge (
   logic [31:0] op_wdata, op_rdata;
   logic [1:0]  result_status;
   logic [31:0] local_rdata, scratch;
-  logic [31:0] tx_responses, tx_live, tx_offload;
+  logic [15:0] tx_responses, tx_live, tx_offload;
   logic        response_we;
   logic [6:0]  response_waddr;
   logic [31:0] response_wdata;
@@ -501,13 +538,13 @@ module host_bridge (
       8'h01:   local_rdata = 32'd1;
       8'h02:   local_rdata = scratch;
       8'h03:   local_rdata = {31'd0, mem_side_ready};
-      8'h04:   local_rdata = rx_good;
-      8'h05:   local_rdata = rx_crc_errors;
-      8'h06:   local_rdata = rx_format_errors;
-      8'h07:   local_rdata = rx_junk;
-      8'h08:   local_rdata = tx_responses;
-      8'h09:   local_rdata = tx_live;
-      8'h0A:   local_rdata = tx_offload;
+      8'h04:   local_rdata = {16'd0, rx_good};
+      8'h05:   local_rdata = {16'd0, rx_crc_errors};
+      8'h06:   local_rdata = {16'd0, rx_format_errors};
+      8'h07:   local_rdata = {16'd0, rx_junk};
+      8'h08:   local_rdata = {16'd0, tx_responses};
+      8'h09:   local_rdata = {16'd0, tx_live};
+      8'h0A:   local_rdata = {16'd0, tx_offload};
       default: local_rdata = 32'd0;
     endcase
 
@@ -696,7 +733,6 @@ module host_bridge (
   logic [15:0] tx_crc;
   logic [31:8] send_word;
   logic [31:0] source_word;
-  logic [143:0] live_latch;
   logic [31:0] offload_block;
   logic [7:0]  head_byte, body_byte;
   logic [7:0]  word_index;
@@ -710,11 +746,11 @@ module host_bridge (
       SOURCE_RESPONSE: source_word = response_q;
       SOURCE_LIVE:
         case (word_index[2:0])
-          3'd0:    source_word = {16'd0, live_latch[143:128]};
-          3'd1:    source_word = live_latch[31:0];
-          3'd2:    source_word = live_latch[63:32];
-          3'd3:    source_word = live_latch[95:64];
-          default: source_word = live_latch[127:96];
+          3'd0:    source_word = {16'd0, live_u_data[143:128]};
+          3'd1:    source_word = live_u_data[31:0];
+          3'd2:    source_word = live_u_data[63:32];
+          3'd3:    source_word = live_u_data[95:64];
+          default: source_word = live_u_data[127:96];
         endcase
       default:     source_word = (word_index == 8'd0) ? offload_block : off_u_data;
     endcase
@@ -749,7 +785,8 @@ module host_bridge (
   assign send_start   = (send_state == SEND_IDLE) &&
                         (response_pending || live_u_valid ||
                          (off_u_valid && off_u_count >= OFFLOAD_WORDS));
-  assign live_u_ready = send_start && !response_pending;
+  // The live record stays at the head of its queue until its packet is out.
+  assign live_u_ready = tx_push && send_state == SEND_CRC_HIGH && source == SOURCE_LIVE;
   assign off_u_ready  = tx_push && send_state == SEND_BODY && source == SOURCE_OFFLOAD &&
                         body_word_start && word_index != 8'd0;
   assign response_sent = tx_push && send_state == SEND_CRC_HIGH && source == SOURCE_RESPONSE;
@@ -765,14 +802,13 @@ module host_bridge (
       head_index     <= 3'd0;
       tx_crc         <= 16'hFFFF;
       send_word      <= 24'd0;
-      live_latch     <= 144'd0;
       live_seq       <= 8'd0;
       offload_seq    <= 8'd0;
       offload_block  <= 32'd0;
       response_raddr <= 7'd0;
-      tx_responses   <= 32'd0;
-      tx_live        <= 32'd0;
-      tx_offload     <= 32'd0;
+      tx_responses   <= 16'd0;
+      tx_live        <= 16'd0;
+      tx_offload     <= 16'd0;
     end else begin
       case (send_state)
         SEND_IDLE:
@@ -792,7 +828,6 @@ module host_bridge (
               send_type  <= TYPE_LIVE;
               send_seq   <= live_seq;
               send_len   <= 10'd20;
-              live_latch <= live_u_data;
               live_seq   <= live_seq + 1'b1;
             end else begin
               source      <= SOURCE_OFFLOAD;

@@ -1,11 +1,9 @@
 // Reference monitor: watches REF_IN and PLL_R from clk_mem, which runs from the
-// TCXO, and owns the DCSC select. REF_IN edges are timed to half a clk_mem cycle.
-// Every 16,384 edges (a tick) the interval goes into a ring of 1,024 ticks, and
-// the sums over the last 64 and 1,024 ticks give a short and a long frequency
-// window. The long window gives δ, and the short window is checked against a
-// band around the centre that was qualified at the last switch and has since
-// followed the long window slowly. Any of the four signs drops a qualified
-// reference and selects the TCXO at once.
+// TCXO, and owns the DCSC select. Every 16,384 REF_IN edges (a tick) the
+// interval, timed to half a clk_mem cycle, goes into a ring of 1,024 ticks whose
+// last 64 and last 1,024 entries are summed as a short and a long window. The
+// long window gives δ, the short one is checked against a band around a slowly
+// following centre, and any of the four signs selects the TCXO at once.
 module ref_monitor (
   input  logic        clk_mem,
   input  logic        rst_mem_n,
@@ -44,11 +42,11 @@ module ref_monitor (
   localparam logic [23:0] LONG_NOMINAL     = 24'd7_864_320;  // 335,544,320 less 1,024 x TICK_LOW
   localparam logic [19:0] SHORT_NOMINAL    = 20'd491_520;    // 20,971,520 less 64 x TICK_LOW
 
-  // bands in units of 2^-40, the short one times 20
-  localparam logic [47:0] SHORT_BAND       = 48'd5_497_558;  // 0.25 ppm
+  // bands in units of 2^-40, the short one in sixteenths of a half cycle
+  localparam logic [25:0] SHORT_BAND       = 26'd84;         // 0.25 ppm of 20,971,520
   localparam logic [31:0] WIDE_BAND        = 32'd5_497_558;  // 5 ppm
   localparam logic [31:0] QUALIFY_RANGE    = 32'd3_298_535;  // 3 ppm
-  localparam logic [31:0] CENTRE_SLEW      = 32'd180;        // per tick, 0.1 ppm/s
+  localparam logic [31:0] CENTRE_SLEW      = 32'd360;        // per tick, 0.2 ppm/s
   localparam logic [6:0]  AGREE_TICKS      = 7'd64;
 
   // lookback in samples
@@ -90,13 +88,22 @@ module ref_monitor (
   always_ff @(posedge clk_mem) lock_sync <= {lock_sync[0], pll_r_lock};
 
   logic        edge_seen;
-  logic [31:0] now;
+  logic [31:0] now, last_stamp;
   logic [31:0] stamp;
 
   assign edge_seen = rise_sync & ~rise_last;
+
+  // A reference a few percent off keeps its edge count but not its tick length.
+  logic tick_plausible;
+
+  logic [31:0] tick_length;
+
+  assign tick_length    = stamp - last_stamp;
+  assign tick_plausible = tick_length[31:19] == 13'd0 &&
+                          tick_length[18:0] >= TICK_LOW && tick_length[18:0] <= TICK_HIGH;
   assign stamp     = {now[30:0], 1'b0} - {31'd0, fall_aligned};
 
-  // ---------------------------------------------------------------- signs 1 to 3
+  // ---------------------------------------------------------------- edge and lock signs
 
   logic [7:0]  gap;
   logic [8:0]  window_clock;
@@ -145,12 +152,11 @@ module ref_monitor (
   // ---------------------------------------------------------------- ticks
 
   typedef enum logic [2:0] {
-    TICK_IDLE, TICK_READ_LONG, TICK_READ_SHORT, TICK_UPDATE, TICK_DIVIDE, TICK_CHECK
+    TICK_IDLE, TICK_READ_LONG, TICK_READ_SHORT, TICK_UPDATE, TICK_DIVIDE, TICK_COMPARE, TICK_CHECK
   } tick_state_t;
 
   tick_state_t tick_state;
   logic [13:0] edge_count;
-  logic [31:0] last_stamp;
   logic        armed, dirty_since_tick;
   logic [17:0] interval;
   logic [9:0]  ring_index;
@@ -161,7 +167,7 @@ module ref_monitor (
   logic [9:0]  ring_addr;
   logic [17:0] ring_q, old_long;
   logic        ring_we;
-  logic        tick_valid;
+  logic        tick_valid, tick_wild;
   logic [5:0]  tick_phase;
   logic [31:0] delta_now;
   logic        long_full, short_full;
@@ -199,28 +205,43 @@ module ref_monitor (
   assign remainder_next  = {remainder, divide_shift[43]};
 
   // short window against a centre
-  logic signed [31:0] centre, qualified_value, check_centre;
-  logic signed [47:0] short_deviation;
+  logic signed [31:0] centre, qualified_value;
+  logic signed [19:0] check_centre;
+  logic signed [25:0] short_deviation;
   logic signed [20:0] short_difference;
-  logic signed [36:0] centre_scaled;
-  logic        short_ok, wide_ok, range_ok;
-  logic signed [32:0] wide_difference, slew_difference;
+  logic signed [20:0] centre_scaled;
+  logic        short_ok;
+  logic        short_ok_q, wide_ok_q, range_ok_q, slew_up_q, slew_down_q;
+  logic [1:0]  compare_step;
+  logic signed [31:0] compare_base;
+  logic signed [32:0] compare_difference;
+  logic [31:0] compare_bound;
+  logic        compare_above, compare_below;
 
-  assign check_centre     = ref_qualified ? centre : $signed(delta_now);
+  assign check_centre     = ref_qualified ? centre[31:12] : $signed(delta_now[31:12]);
+
+  // Long-window δ against the qualified value, zero and the centre, one per
+  // cycle through one subtractor.
+  always_comb
+    case (compare_step)
+      2'd0:    begin compare_base = qualified_value; compare_bound = WIDE_BAND;     end
+      2'd1:    begin compare_base = 32'sd0;          compare_bound = QUALIFY_RANGE; end
+      default: begin compare_base = centre;          compare_bound = CENTRE_SLEW;   end
+    endcase
+
+  assign compare_difference = $signed({delta_now[31], delta_now}) - $signed({compare_base[31], compare_base});
+  assign compare_above      = compare_difference > $signed({1'b0, compare_bound});
+  assign compare_below      = compare_difference < -$signed({1'b0, compare_bound});
   assign short_difference = $signed({1'b0, SHORT_NOMINAL}) - $signed({1'b0, short_sum});
-  assign centre_scaled    = ($signed({{5{check_centre[31]}}, check_centre}) <<< 4) +
-                            ($signed({{5{check_centre[31]}}, check_centre}) <<< 2);
-  assign short_deviation  = ($signed({{27{short_difference[20]}}, short_difference}) <<< 20) -
-                            $signed({{11{centre_scaled[36]}}, centre_scaled});
+  // The centre in sixteenths of a half cycle of the short window is
+  // 20,971,520 × 16 × centre × 2^-40 = centre × 20 × 2^-16, formed as two
+  // shifts. Their rounding is below 0.006 ppm.
+  assign centre_scaled    = $signed({check_centre[19], check_centre}) +
+                            $signed({{3{check_centre[19]}}, check_centre[19:2]});
+  assign short_deviation  = ($signed({{5{short_difference[20]}}, short_difference}) <<< 4) -
+                            $signed({{5{centre_scaled[20]}}, centre_scaled});
   assign short_ok         = (short_deviation <= $signed(SHORT_BAND)) &&
                             (short_deviation >= -$signed(SHORT_BAND));
-  assign wide_difference  = $signed({delta_now[31], delta_now}) -
-                            $signed({qualified_value[31], qualified_value});
-  assign wide_ok          = (wide_difference <= $signed({1'b0, WIDE_BAND})) &&
-                            (wide_difference >= -$signed({1'b0, WIDE_BAND}));
-  assign range_ok         = ($signed(delta_now) <= $signed(QUALIFY_RANGE)) &&
-                            ($signed(delta_now) >= -$signed(QUALIFY_RANGE));
-  assign slew_difference  = $signed({delta_now[31], delta_now}) - $signed({centre[31], centre});
 
   // publication of the last good δ
   logic signed [31:0] history_recent, history_older, publish_value;
@@ -228,16 +249,20 @@ module ref_monitor (
   logic        publish_armed;
 
   // tick decisions
-  logic tick_check, band_fail, switch_back, qualify_now;
+  logic tick_check, band_fail, wild_fail, switch_back, qualify_now;
+  logic        fail_now, publish_now;
+  logic [3:0]  fail_now_signs, last_fail_signs;
+  logic [15:0] fail_count;
 
   logic long_check;
 
   assign tick_check  = (tick_state == TICK_CHECK) && tick_valid;
   assign long_check  = tick_check && long_full;
-  assign band_fail   = tick_check && ref_qualified && !dirty && (!short_ok || (long_full && !wide_ok));
-  assign qualify_now = long_check && !ref_qualified && !dirty && short_ok && range_ok &&
+  assign band_fail   = tick_check && ref_qualified && !dirty && (!short_ok_q || (long_full && !wide_ok_q));
+  assign wild_fail   = (tick_state == TICK_UPDATE) && tick_wild && !dirty;
+  assign qualify_now = long_check && !ref_qualified && !dirty && short_ok_q && range_ok_q &&
                        (agree == AGREE_TICKS - 7'd1);
-  assign switch_back = long_check && ref_qualified && !dirty && short_ok && wide_ok &&
+  assign switch_back = long_check && ref_qualified && !dirty && short_ok_q && wide_ok_q &&
                        switch_back_en && dcsc_sel_tcxo && (tick_phase == 6'd32);
 
   always_ff @(posedge clk_mem or negedge rst_mem_n)
@@ -249,6 +274,7 @@ module ref_monitor (
       dirty_since_tick <= 1'b1;
       interval         <= 18'd0;
       tick_valid       <= 1'b0;
+      tick_wild        <= 1'b0;
       ring_index       <= 10'd0;
       clean_ticks      <= 12'd0;
       long_sum         <= 24'd0;
@@ -262,13 +288,21 @@ module ref_monitor (
       divide_negative  <= 1'b0;
       delta_now        <= 32'd0;
       agree            <= 7'd0;
+      short_ok_q       <= 1'b0;
+      wide_ok_q        <= 1'b0;
+      range_ok_q       <= 1'b0;
+      slew_up_q        <= 1'b0;
+      slew_down_q      <= 1'b0;
+      compare_step     <= 2'd0;
       history_recent   <= 32'sd0;
       history_older    <= 32'sd0;
       history_count    <= 2'd0;
       publish_value    <= 32'sd0;
       publish_armed    <= 1'b0;
     end else begin
-      if (dirty) dirty_since_tick <= 1'b1;
+      // A failure of any kind also restarts the windows, so the next
+      // qualification sees none of the failed reference.
+      if (dirty || fail_now) dirty_since_tick <= 1'b1;
 
       if (edge_seen) edge_count <= edge_count + 1'b1;
 
@@ -276,10 +310,9 @@ module ref_monitor (
         TICK_IDLE:
           if (edge_seen && edge_count == 14'h3FFF) begin
             last_stamp <= stamp;
-            interval   <= 18'(stamp - last_stamp - {13'd0, TICK_LOW});
-            tick_valid <= armed && !dirty_since_tick && !dirty &&
-                          (stamp - last_stamp) >= {13'd0, TICK_LOW} &&
-                          (stamp - last_stamp) <= {13'd0, TICK_HIGH};
+            interval   <= 18'(tick_length[18:0] - TICK_LOW);
+            tick_valid <= armed && !dirty_since_tick && !dirty && tick_plausible;
+            tick_wild  <= armed && !dirty_since_tick && !dirty && !tick_plausible;
             tick_state <= TICK_READ_LONG;
           end
 
@@ -316,7 +349,7 @@ module ref_monitor (
         // Without a full long window only the short window is checked.
         TICK_DIVIDE:
           if (!long_full && short_full) begin
-            tick_state <= TICK_CHECK;
+            tick_state <= TICK_COMPARE;
           end else if (!long_full) begin
             tick_state <= TICK_IDLE;
           end else if (divide_count == 6'd0) begin
@@ -338,14 +371,33 @@ module ref_monitor (
           end else begin
             if (quotient[43:31] != 13'd0) delta_now <= divide_negative ? 32'h8000_0001 : 32'h7FFF_FFFF;
             else delta_now <= divide_negative ? -{1'b0, quotient[30:0]} : {1'b0, quotient[30:0]};
-            tick_state <= TICK_CHECK;
+            tick_state <= TICK_COMPARE;
           end
+
+        // The comparisons get cycles of their own, so nothing wide reaches
+        // the decisions that switch the clock.
+        TICK_COMPARE: begin
+          compare_step <= compare_step + 1'b1;
+          case (compare_step)
+            2'd0: begin
+              short_ok_q <= short_ok;
+              wide_ok_q  <= !compare_above && !compare_below;
+            end
+            2'd1: range_ok_q <= !compare_above && !compare_below;
+            default: begin
+              slew_up_q    <= compare_above;
+              slew_down_q  <= compare_below;
+              compare_step <= 2'd0;
+              tick_state   <= TICK_CHECK;
+            end
+          endcase
+        end
 
         TICK_CHECK: begin
           tick_state <= TICK_IDLE;
 
           // qualification run
-          if (!ref_qualified && long_full && !dirty && short_ok && range_ok) agree <= agree + 1'b1;
+          if (!ref_qualified && long_full && !dirty && short_ok_q && range_ok_q) agree <= agree + 1'b1;
           else                                                                agree <= 7'd0;
 
           // δ history, one entry every 64 ticks
@@ -369,15 +421,10 @@ module ref_monitor (
 
   // ---------------------------------------------------------------- decisions
 
-  logic        fail_now;
-  logic [3:0]  fail_now_signs;
-  logic [15:0] fail_count;
-  logic [3:0]  last_fail_signs;
-  logic        publish_now;
 
-  assign fail_now       = (ref_qualified || !dcsc_sel_tcxo) && (dirty || band_fail);
-  assign fail_now_signs = {band_fail, signs_now[2:0]};
-  assign publish_now    = long_check && ref_qualified && !dirty && short_ok && wide_ok &&
+  assign fail_now       = (ref_qualified || !dcsc_sel_tcxo) && (dirty || band_fail || wild_fail);
+  assign fail_now_signs = {band_fail | wild_fail, signs_now[2:0]};
+  assign publish_now    = long_check && ref_qualified && !dirty && short_ok_q && wide_ok_q &&
                           publish_armed && tick_phase == 6'd6;
 
   // Select, δ, the enable and the band state keep their values through a
@@ -405,7 +452,7 @@ module ref_monitor (
         fail_detect     <= 1'b1;
         fail_signs      <= fail_now_signs;
         last_fail_signs <= fail_now_signs;
-        fail_lookback   <= band_fail ? LOOKBACK_BAND : LOOKBACK_EDGE;
+        fail_lookback   <= (band_fail || wild_fail) ? LOOKBACK_BAND : LOOKBACK_EDGE;
         if (fail_count != 16'hFFFF) fail_count <= fail_count + 1'b1;
         ref_qualified   <= 1'b0;
         dcsc_sel_tcxo   <= 1'b1;
@@ -417,9 +464,8 @@ module ref_monitor (
         delta           <= delta_now;
         delta_valid     <= 1'b1;
       end else if (long_check && ref_qualified && !dirty) begin
-        if (slew_difference > $signed({1'b0, CENTRE_SLEW}))       centre <= centre + $signed(CENTRE_SLEW);
-        else if (slew_difference < -$signed({1'b0, CENTRE_SLEW})) centre <= centre - $signed(CENTRE_SLEW);
-        else                                                       centre <= $signed(delta_now);
+        if (slew_up_q || slew_down_q) centre <= centre + (slew_up_q ? $signed(CENTRE_SLEW) : -$signed(CENTRE_SLEW));
+        else                          centre <= $signed(delta_now);
         if (publish_now) delta <= publish_value;
         if (switch_back) begin
           dcsc_sel_tcxo   <= 1'b0;
@@ -454,7 +500,8 @@ module ref_monitor (
       last_band_fail <= 1'b0;
     end else begin
       mreg_rdata <= (mreg_req && !mreg_we && mreg_addr[15:8] == 8'h02) ? read_value : 32'd0;
-      if (tick_check) last_band_fail <= ref_qualified && (!short_ok || (long_full && !wide_ok));
+      if (tick_check)     last_band_fail <= ref_qualified && (!short_ok_q || (long_full && !wide_ok_q));
+      else if (wild_fail) last_band_fail <= 1'b1;
     end
 
 endmodule

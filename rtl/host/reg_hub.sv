@@ -159,7 +159,7 @@ module reg_hub (
   logic [1:0]  core_answer_sync;
   logic        core_request;
   logic        live_enable;
-  logic [31:0] live_drops, live_taken, core_refused, offload_words;
+  logic [15:0] live_drops, live_taken, core_refused, offload_words;
   logic [31:0] local_rdata;
 
   always_ff @(posedge clk_mem or negedge mem_link_reset_n)
@@ -184,10 +184,10 @@ module reg_hub (
     case (access_addr[7:0])
       8'h00:   local_rdata = {31'd0, live_enable};
       8'h01:   local_rdata = {29'd0, recording, mem_link_ok, core_link_ok};
-      8'h02:   local_rdata = live_drops;
-      8'h03:   local_rdata = live_taken;
-      8'h04:   local_rdata = core_refused;
-      8'h05:   local_rdata = offload_words;
+      8'h02:   local_rdata = {16'd0, live_drops};
+      8'h03:   local_rdata = {16'd0, live_taken};
+      8'h04:   local_rdata = {16'd0, core_refused};
+      8'h05:   local_rdata = {16'd0, offload_words};
       default: local_rdata = 32'd0;
     endcase
 
@@ -208,7 +208,7 @@ module reg_hub (
       mem_answer_status <= STATUS_DONE;
       mem_answer_rdata  <= 32'd0;
       live_enable       <= 1'b0;
-      core_refused      <= 32'd0;
+      core_refused      <= 16'd0;
       rst_req_core      <= 1'b0;
       rst_req_mem       <= 1'b0;
       rst_req_usb       <= 1'b0;
@@ -315,7 +315,7 @@ module reg_hub (
     .wr_rst_n (rst_mem_n),
     .wr_valid (live_valid & live_enable),
     .wr_ready (live_fifo_ready),
-    .wr_data  ({live_drops[15:0], live_data}),
+    .wr_data  ({live_drops, live_data}),
     .rd_clk   (usb_clk),
     .rd_rst_n (rst_usb_n),
     .rd_valid (live_u_valid),
@@ -330,8 +330,8 @@ module reg_hub (
 
   always_ff @(posedge clk_mem or negedge rst_mem_n)
     if (!rst_mem_n) begin
-      live_drops <= 32'd0;
-      live_taken <= 32'd0;
+      live_drops <= 16'd0;
+      live_taken <= 16'd0;
     end else if (live_valid && live_enable) begin
       if (live_fifo_ready) live_taken <= live_taken + 1'b1;
       else                 live_drops <= live_drops + 1'b1;
@@ -357,7 +357,7 @@ module reg_hub (
   assign off_ready = off_fifo_ready & ~recording;
 
   always_ff @(posedge clk_mem or negedge rst_mem_n)
-    if (!rst_mem_n)                  offload_words <= 32'd0;
+    if (!rst_mem_n)                  offload_words <= 16'd0;
     else if (off_valid && off_ready) offload_words <= offload_words + 1'b1;
 
 endmodule

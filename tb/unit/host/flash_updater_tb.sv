@@ -61,6 +61,7 @@ module flash_updater_tb;
   logic [7:0]   shift_in_byte, shift_out_byte;
   byte unsigned command_bytes[$];
   int           boot_writes = 0, slot_erases = 0, sector_erases = 0;
+  int           drop_boot_writes = 0;
   int           first_slot_erase_after = -1;
   string        log_line;
 
@@ -136,7 +137,16 @@ module flash_updater_tb;
             target = {address[23:8], 8'(address[7:0] + (i - 4))};
             memory[target] = flash_byte(target) & command_bytes[i];
           end
-          if (address >= 24'h80_0000 && address < 24'h80_1000) boot_writes++;
+          if (address >= 24'h80_0000 && address < 24'h80_1000) begin
+            boot_writes++;
+            if (drop_boot_writes > 0) begin
+              for (int i = 4; i < command_bytes.size(); i++) begin
+                int target;
+                target = {address[23:8], 8'(address[7:0] + (i - 4))};
+                memory[target] = 8'h00;
+              end
+            end
+          end
           if (address < 24'h40_0000) fail("program inside the fallback image");
           write_enabled = 1'b0;
           fork busy_for(20us); join_none
@@ -281,6 +291,16 @@ module flash_updater_tb;
     if (result != 2) fail("program across a page");
     command(4'd4, 1024, 0, result);
     if (result != 3) fail("verify before the first sector");
+    command(4'd1, 24'h40_0000, 0, result);
+    if (result != 2) fail("read of no bytes");
+    command(4'd1, 24'h40_0000, 300, result);
+    if (result != 2) fail("read of 300 bytes");
+    command(4'd2, 0, 65, result);
+    if (result != 2) fail("erase of 65 blocks");
+    command(4'd4, 0, 0, result);
+    if (result != 2) fail("verify of no bytes");
+    command(4'd9, 0, 0, result);
+    if (result != 6) fail("unknown command");
 
     // body first, the first sector last
     for (int offset = 4096; offset < IMAGE_BYTES; offset += 256) begin
@@ -306,9 +326,24 @@ module flash_updater_tb;
     reg_read(16'h0303, status);
     if (result != 0 || status[14:13] != 2'd1 || status[15] != 0) fail($sformatf("verify, status %h", status));
 
+    // a page programmed after VERIFY takes the TRIAL record back
+    program_page(0, 256, result);
+    reg_read(16'h0303, status);
+    if (result != 0 || status[14:13] != 2'd0 || status[18] != 0) fail($sformatf("program after verify, status %h", status));
+    command(4'd4, IMAGE_BYTES, crc32_of_slot(IMAGE_BYTES), result);
+    reg_read(16'h0303, status);
+    if (result != 0 || status[14:13] != 2'd1) fail("verify again");
+
     // the update image cannot be confirmed from the fallback
     command(4'd6, 0, 0, result);
     if (result != 5) fail("confirm in the fallback");
+
+    // a boot record write that the flash drops: START stops before PROGRAMN
+    pulses = programn_pulses;
+    drop_boot_writes = 1;
+    command(4'd5, 0, 0, result);
+    drop_boot_writes = 0;
+    if (result != 7 || programn_pulses != pulses) fail("start after a failed record write");
 
     // trial start: mark first, then PROGRAMN
     pulses = programn_pulses;

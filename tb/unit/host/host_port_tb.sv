@@ -102,6 +102,7 @@ module host_port_tb;
   byte unsigned to_fpga[$];
   byte unsigned from_fpga[$];
   logic         ft_drive = 1'b0;
+  logic         drive_before = 1'b0;
   logic [7:0]   ft_data = 8'h00;
   int           txe_busy_percent = 0;
   int           rxf_gap_percent = 0;
@@ -122,7 +123,11 @@ module host_port_tb;
     take_write = !usb_wr_n && !usb_txe_n;
     bus        = usb_data;
 
-    if (!usb_oe_n && bridge.data_oe_q != 8'h00) fail("bus driven by both sides");
+    // Our drivers must be off for a cycle before OE# goes low, and on for a
+    // cycle before the first WR#.
+    if (rst_usb_n && !usb_oe_n && (bridge.drive_q || drive_before)) fail("bus driven by both sides");
+    if (rst_usb_n && !usb_wr_n && !(bridge.drive_q && drive_before)) fail("WR# without the drivers on");
+    drive_before = bridge.drive_q;
     if (take_write) begin
       if ($isunknown(bus)) fail("unknown byte written");
       from_fpga.push_back(bus);
@@ -378,6 +383,10 @@ module host_port_tb;
     to_fpga.push_back(8'h0C);
     wait_response(seen);
     if (response_type != 8'h8F || response_payload[0] != 4 || response_seq != 8'h0C) fail("timeout report");
+    seen = responses;
+    send_raw(8'h01, 8'd30, '{8'h10, 8'h10, 8'h01, 8'h00, 8'h55, 8'h66}, 1'b0);
+    wait_response(seen);
+    if (response_type != 8'h8F || response_payload[0] != 3) fail("write of a bad length");
     read_words(16'h1010, 1, 8'd12, status, values);
     if (status != 0 || values[0] != 32'h1111_0001) fail("access after errors");
 
@@ -430,6 +439,14 @@ module host_port_tb;
     if (mem_regs[10'h200] != 32'hEFBE_ADDE || mem_regs[10'h201] != 32'h0403_0201 ||
         mem_regs[10'h101] != 32'h0040_0000 || mem_regs[10'h102] != 32'd8 || mem_regs[10'h100] != 32'd3)
       fail("flash packet writes");
+
+    // POLL reads the flash status alone
+    seen = responses;
+    mem_regs[10'h103] = 32'h0000_0F70;
+    send_raw(8'h04, 8'd31, '{}, 1'b0);
+    wait_response(seen);
+    if (response_type != 8'h83 || response_seq != 8'd31 || word_at(response_payload, 4) != 32'h0F70)
+      fail("poll response");
 
     // domain reset request register
     write_words(16'h0106, '{32'h1}, 8'd23, status);

@@ -3,6 +3,9 @@
 // timed in picoseconds. Each fault is checked against its detection time.
 #include "Vref_monitor.h"
 #include "verilated.h"
+#if VM_COVERAGE
+#include "verilated_cov.h"
+#endif
 
 #include <cmath>
 #include <cstdint>
@@ -25,6 +28,7 @@ struct Bench {
   // reference and TCXO state
   double tcxo_ppm = -1.5;       // TCXO offset, so delta is near +1.5 ppm
   double tcxo_drift_ppm_s = 0.0;
+  double drift_start_ps = 0.0;
   double ref_ppm = 0.0;
   double ref_period_ps = 100000.0;
   bool ref_running = true;
@@ -41,9 +45,15 @@ struct Bench {
     std::printf("%.6f s FAIL %s\n", now_ps * 1e-12, message.c_str());
   }
 
-  double clock_half_ps() const {
-    double ppm = tcxo_ppm + tcxo_drift_ppm_s * now_ps * 1e-12;
-    return 5000.0 / (1.0 + ppm * 1e-6);
+  double tcxo_now_ppm() const { return tcxo_ppm + tcxo_drift_ppm_s * (now_ps - drift_start_ps) * 1e-12; }
+
+  double clock_half_ps() const { return 5000.0 / (1.0 + tcxo_now_ppm() * 1e-6); }
+
+  // drift as a ramp from the present value, and back to a constant without a step
+  void set_drift(double ppm_per_s) {
+    tcxo_ppm = tcxo_now_ppm();
+    drift_start_ps = now_ps;
+    tcxo_drift_ppm_s = ppm_per_s;
   }
 
   double ref_half_ps() const { return ref_period_ps / 2.0 / (1.0 + ref_ppm * 1e-6); }
@@ -126,8 +136,7 @@ struct Bench {
   double delta_ppm(uint32_t raw) const { return static_cast<int32_t>(raw) * std::ldexp(1.0, -40) * 1e6; }
 
   double true_delta_ppm() const {
-    double tcxo = tcxo_ppm + tcxo_drift_ppm_s * now_ps * 1e-12;
-    return ((1.0 + ref_ppm * 1e-6) / (1.0 + tcxo * 1e-6) - 1.0) * 1e6;
+    return ((1.0 + ref_ppm * 1e-6) / (1.0 + tcxo_now_ppm() * 1e-6) - 1.0) * 1e6;
   }
 };
 
@@ -175,13 +184,12 @@ int main(int argc, char** argv) {
   if (bench.fail_pulses != 0) bench.fail("failure while qualifying");
 
   // quiet running with TCXO drift: no failure for a while
-  bench.tcxo_drift_ppm_s = 0.05;
+  bench.set_drift(0.1);
   bench.run_for(quick ? 0.2 : 4.0);
   if (bench.fail_pulses != 0) bench.fail("false failure under TCXO drift");
   std::printf("%.6f s quiet run done, delta %.5f ppm, now %.5f, true %.5f\n", bench.now_ps * 1e-12,
               bench.delta_ppm(top.delta), bench.delta_ppm(bench.reg(0x0203)), bench.true_delta_ppm());
-  bench.tcxo_drift_ppm_s = 0.0;
-  bench.tcxo_ppm = -1.5;
+  bench.set_drift(0.0);
 
   // clk_mem reset alone: the select, delta and the enable stay
   {
@@ -208,10 +216,11 @@ int main(int argc, char** argv) {
       {"doubled", [&] { bench.ref_period_ps = 50000.0; }, [&] { bench.ref_period_ps = 100000.0; }, 10.3e-6, 2},
       {"stopped", [&] { bench.ref_running = false; }, [&] { bench.ref_running = true; }, 0.35e-6, 1},
       {"unlocked", [&] { top.pll_r_lock = 0; }, [&] { top.pll_r_lock = 1; }, 0.08e-6, 4},
-      {"stepped 1 ppm", [&] { bench.ref_ppm += 1.0; }, [&] { bench.ref_ppm -= 1.0; }, 43.0e-3, 8},
+      {"stepped 1 ppm", [&] { bench.ref_ppm += 1.0; }, [&] { bench.ref_ppm -= 1.0; }, 47.8e-3, 8},
+      {"off by 3%", [&] { bench.ref_ppm += 30000.0; }, [&] { bench.ref_ppm -= 30000.0; }, 3.3e-3, 8},
   };
 
-  int count = quick ? 2 : 5;
+  int count = quick ? 2 : 6;
   for (int i = 0; i < count; ++i) {
     Fault& fault = faults[i];
     uint32_t delta_before = top.delta;
@@ -242,5 +251,8 @@ int main(int argc, char** argv) {
   if ((status >> 16) != static_cast<uint32_t>(count)) bench.fail("failure count");
 
   std::printf("ref_monitor_tb %s\n", bench.errors == 0 ? "PASS" : "FAIL");
+#if VM_COVERAGE
+  Verilated::threadContextp()->coveragep()->write("ref_monitor_tb.dat");
+#endif
   return bench.errors == 0 ? 0 : 1;
 }

@@ -11,10 +11,22 @@ The first run of the host port testbench answered every packet with an ERROR
 of type 0xA5: the bridge took the sync byte twice. `read_was`, which says that
 RD# was low during the cycle that just ended, was loaded from the value going
 into RD# for the next cycle, so every byte was counted one edge late. It now
-comes from a fabric copy of the value on the pin. The top-level trial pack then
-refused the bus registers as I/O flip-flops, because RD# was read back and the
-tristate register reached the pad through an inverter; the pin registers now
-have no fabric load, no enable and hold the high-impedance sense.
+comes from a fabric copy of the value on the pin.
+
+The top-level trial pack then refused the bus registers as I/O flip-flops,
+because RD# was read back and the eight data enables had become one flip-flop.
+Giving each pin its own enable register was not enough: with the enable as a
+register, whichever sense it holds, Yosys and nextpnr leave an inverter between
+it and the pad's tristate input, and the pack stops:
+
+    ERROR: Failed to pack flipflop 'b.g_data_pin[7].drive_q_TRELLIS_FF_Q' with 'syn_useioff' set into IOLOGIC.
+
+The drive enable now stays a fabric flip-flop, switched a cycle ahead of the
+first WR# and a cycle ahead of OE#, which the bridge testbench checks on every
+cycle. The data, strobe and flag registers have no fabric load, no reset and no
+enable. A wrapper with only host_bridge and the USB pins of
+constraints/adamello.lpf (built in /tmp, not part of the repository) then packed
+with 13 I/O logic cells and routed usb_clk at 117.3 MHz against 60 MHz (seed 1).
 
 The reference monitor failed 100 MHz out of context at 98.7 MHz (seed 1), and
 the top-level trial saw the same path at 95.3 MHz:
@@ -41,13 +53,15 @@ in 10^8. The sums now carry their rounding along.
 | Check | Result |
 |---|---|
 | lint-host: Verilator -Wall, Icarus, read_slang, five units | clean |
-| host_port_tb (bridge model with random RXF# gaps and TXE# stalls) | PASS, 148 packets decoded by tools/host_protocol.py with 0 CRC errors |
+| host_port_tb (bridge model with random RXF# gaps and TXE# stalls) | PASS, 152 packets decoded by tools/host_protocol.py with 0 CRC errors |
 | reg_hub_tb (accesses straight into the hub, 3,000 with random resets of each domain) | PASS, 2,396 done, 505 status 1, 99 unanswered across a clk_usb reset, no wrong data |
 | flash_updater_tb (SPI NOR model, fallback and update image) | PASS, boot sector read back by tools/host_flash.py |
 | host_xcheck_tb (Icarus, four-state, 200 cycles after reset) | PASS |
 | ref_monitor_tb, full size, 18 s simulated | PASS, six faults, figures in the reference monitor section |
 | host tools self-tests | PASS |
-| host-coverage, lines of rtl/host hit by the four testbenches (reference monitor in its short run) | 1,427 of 1,450, 98.4% |
+| host-coverage, lines of rtl/host hit by the four testbenches (reference monitor in its short run), after the area changes | 1,481 of 1,505, 98.4% |
+
+Out of context before the area changes below:
 
 | Unit | Seed 1 | Seed 2 | Seed 3 (MHz, clk_mem unless named) |
 |---|---|---|---|
@@ -57,10 +71,40 @@ in 10^8. The sums now carry their rounding along.
 | reg_hub, clk_mem / usb_clk | 173.1 / 226.5 | 171.6 / 206.3 | 175.8 / 234.3 |
 | reg_hub_core, clk_core | 476.9 | 468.2 | 422.5 |
 
-Synthesis alone gives 4,224 LUT4, 868 CCU2C, 104 LUT RAM cells, 3,145
-flip-flops and 4 block RAMs for the five units, about 6,200 LUTs against the
-2,400 of the estimate. That is a miss and is listed with the resources in the
-host section.
+## Area
+
+A first synthesis gave about 6,150 LUT equivalents, 2.6 times the estimate, so
+we took out what the behaviour does not need. The flash updater checks each boot
+record byte by byte instead of holding all 16 bytes, uses one CRC-32 step for
+the scan, VERIFY and record writes, selects record bytes through one index, and
+keeps its page buffer in a block RAM (a byte now starts two cycles after the one
+before it). The bridge and hub counters are 16 bits, the bridge reads a live
+record straight from the head of its queue, and the reference monitor compares
+its short window in sixteenths of a half cycle and runs its three long-window
+comparisons through one subtractor over three cycles. Every testbench above
+was run again after the change, the full reference monitor run included.
+
+| Unit | LUT equivalents before | after | Flip-flops before | after | Block RAMs after |
+|---|---|---|---|---|---|
+| host_bridge | 1,737 | 1,567 | 1,047 | 791 | 2 |
+| reg_hub | 596 | 471 | 637 | 573 | 1 |
+| reg_hub_core | 41 | 41 | 93 | 93 | 0 |
+| ref_monitor | 1,745 | 1,453 | 627 | 629 | 1 |
+| flash_updater | 2,028 | 1,615 | 749 | 707 | 1 |
+| total | 6,147 | 5,147 | 3,153 | 2,793 | 5 |
+
+The total stays about 2,700 LUTs above the 2,400 of the estimate, which is a miss.
+
+After the change the out-of-context runs gave:
+
+| Unit | Seed 1 | Seed 2 | Seed 3 (MHz) |
+|---|---|---|---|
+| ref_monitor | 123.6 | 121.4 | 117.8 |
+| flash_updater | 106.2 | 111.8 | 111.9 |
+| reg_hub, clk_mem | 187.2 | 199.6 | 190.7 |
+
+The flash updater lost about 20 MHz with the block RAM and now has the least
+margin of the units, a chain of about ten LUTs from its step register.
 
 Each check was seen to fail on a planted fault: the bridge testbench on the
 `read_was` fault above, the flash testbench with the attempt mark ignored at
@@ -76,7 +120,7 @@ flash-busy time-out (2^28 cycles), and a hub access to 0x8000 and above, which
 the bridge never sends.
 
 host_bridge was not placed out of context, because its tristates and I/O
-registers need pads; the top-level trial routed usb_clk at 106 MHz. The USB bus
+registers need pads; it was only placed in the pad wrapper above. The USB bus
 and flash timing budgets rest on assumed device figures and no tool checked
 them. The routed delays of the crossings were not read yet, since that needs the
 whole design. PROGRAMN reconfiguration and the PLL behaviour cannot be
