@@ -1,0 +1,511 @@
+Loop engine
+===========
+
+One engine in clk_core closes the carrier and code loops of all 48 channels. It
+takes each dump record from its own input buffer, loads the channel's state
+from block RAM, runs the discriminators, the loop filters, bit synchronization,
+the lock detectors and the sequencer step of that channel, sends the new
+frequency words to the lane with the commit for epoch k+2, writes one channel
+status word and stores the state back. Between dumps the same engine runs the
+sequencer's housekeeping (search jobs, starts, hand-over and stops, described
+in the sequencer section).
+
+The arithmetic below is exact. Every value is an integer, every width and
+rounding is stated, and the model follows this text bit for bit. The order in
+which the RTL does the work inside one dump is free, because nothing here
+depends on it.
+
+Notation
+--------
+
+``x >>> n`` is an arithmetic shift right, so it rounds towards minus infinity.
+``sat_n(x)`` clamps a signed value to ``[-2^(n-1), 2^(n-1) - 1]`` and
+``satu_n(x)`` clamps to ``[0, 2^n - 1]``. Values said to wrap are kept modulo
+2^n and read as two's complement. ``floor`` and ``ceil`` are exact on integers.
+``sgn(x)`` is 1 when ``x < 0`` and 0 otherwise. The carrier word LSB is
+``40e6 / 2^32 = 0.0093132`` Hz, and 1 Hz is 107.374 word LSB. The front end is
+taken to keep the spectrum upright, as the searcher also assumes, so a higher
+carrier word means a higher Doppler.
+
+Ports
+-----
+
+=====================  ======  =====  ========================================
+Port                   Dir     Width  Meaning
+=====================  ======  =====  ========================================
+clk_core, rst_core_n   in      1      clock and domain reset
+count_now              in      48     published sample count
+dump_valid             in      1      dump stream from the collector
+dump_first, dump_last  in      1      words 0 and 20 of a record
+dump_data              in      32
+dump_ready             out     1      room for a whole record in the buffer
+res_*                  in             search results (sequencer section)
+res_ready              out     1
+job_*                  out            search jobs (sequencer section)
+job_ready              in      1
+sw_valid               in      1      one-cycle switch stamp
+sw_tag                 in      48     tag of the switch
+sw_to_tcxo             in      1      clock now from PLL_T (a level)
+delta                  in      32     last good δ, signed, units of 2^-40
+delta_valid            in      1
+creg_*                 in/out         core register bus, 0x5000-0x5FFF and
+                                      0x6100-0x61FF
+lc_valid, lc_lane,     out            lane command bus, registered
+lc_ctx, lc_addr,
+lc_data
+chs_valid, chs_data    out     1,128  channel status, one word per dump
+loop_busy              out     1      a dump is buffered or being processed
+=====================  ======  =====  ========================================
+
+Dump intake
+-----------
+
+Dumps go first into an input buffer of 1,024 words of 32 bits (two block RAMs),
+which holds 48 whole records. ``dump_ready`` is high whenever at least 21 words
+are free, so the collector is never held for more than the few cycles of one
+record. All 48 dumps of one sample therefore leave the collector in about 1,100
+cycles, far inside the 24,000-sample limit of past-only tag extension. The
+engine processes the records in the order in which they arrived.
+
+Only words 0 to 2, the sums of replicas 1, 2, 3, 5 and 6, and words 18 to 20
+are used. Below, ``T_k`` is the dump's tag, ``I_r`` and ``Q_r`` are the sums of
+replica ``r`` (28 bits, signed), ``psi_k`` is word 18, ``f_k`` word 19 and
+``g_k`` word 20. The prompt is replica 2, early 1 and late 3, and replicas 5
+and 6 are the noise references.
+
+Every channel in pull-in or track is processed on each of its dumps. A dump of
+a channel in any other state (for example one still in the buffer when its
+channel was stopped) is dropped without a status word. After a START the
+channel also drops every dump until the one with the first flag, so a dump
+of the previous run that was still in flight can never reach the new loop.
+
+Epoch length and switch stamp
+-----------------------------
+
+The engine needs the tag of the next epoch's first sample. With ``N`` the epoch
+length in generator chips (channel table, CODE_MODE bits 31:16), the number of
+samples in epoch k is
+
+``L_k = ceil((2N × 2^32 - psi_k) / g_k)``
+
+and ``T_next = T_k + L_k``. This follows from the lane: ``psi_k`` is the code
+phase after the increment of the epoch's first sample, and the epoch ends at
+the sample that makes the ``2N``-th half-chip carry.
+
+Here δ is positive when the external reference runs faster than the TCXO, so
+that on the TCXO every signal appears δ times its carrier frequency higher.
+A switch stamp (``sw_valid``) loads the stamp register with ``S = sw_tag``, the
+direction ``sw_to_tcxo``, ``delta`` and ``delta_valid``, and increments a 4-bit
+stamp number. Each channel keeps the stamp number it last applied, set to the
+current number when it starts. A dump is the channel's switch dump ``e_s`` when
+the channel has not applied the current stamp and ``S < T_next``. The engine
+then marks the stamp applied, sets the exclusion count to 2, sets the settling
+count to the SETTLE register, and adds the correction
+
+``df = (delta × RF) >>> 32``, negated for a switch to the reference, zero when
+``delta_valid`` was low at the stamp,
+
+to the frequency integrator as ``F += df × 2^24``. ``RF`` is the channel's
+RF_CARRIER word. Because the new words of dump ``e_s`` take effect at epoch
+``e_s + 2``, that is the first epoch with the correction. The words already
+sent for epoch ``e_s + 1`` are not rewritten. A dump is excluded while the
+exclusion count is non-zero, and the count then falls by one, so dumps ``e_s``
+(which straddles the switch) and ``e_s + 1`` (made with old words) are excluded
+and ``e_s + 2`` is the first one used again. The code word follows through the
+carrier aiding, which turns ``df`` into the step of δ that every code rate
+sees.
+
+The stamp reaches the engine a few cycles after ``count_now`` passes ``S``,
+while the dump that contains ``S`` cannot be collected before ``count_now``
+passes ``T_next``, so the decision depends on tags alone. Stamps closer
+together than 2 ms are not expected. If one arrives before a channel has used
+the one before, that channel applies only the newer one.
+
+Discriminators
+--------------
+
+An excluded dump gives ``e_p = e_f = e_c = 0``.
+
+**Arctangent.** The table ``A[r] = round(2^16 × atan(r / 256) / (2π))`` for
+``r = 0 .. 255``, rounded half away from zero, holds angles in units of 2^-16
+cycle (``A[0] = 0``, ``A[1] = 41``, ``A[128] = 4836``, ``A[255] = 8172``). For
+signed ``x`` and ``y`` the function ``atan2q(y, x)`` is:
+
+1. ``ax = |x|``, ``ay = |y|``. If both are zero the result is 0.
+2. ``mx = max(ax, ay)``, ``mn = min(ax, ay)``,
+   ``r = min(255, floor(256 × mn / mx))``, ``a = A[r]``.
+3. If ``ay > ax``, ``a = 16384 - a``. If ``x < 0``, ``a = 32768 - a``. If
+   ``y < 0``, ``a = -a``.
+
+The result lies in ``[-32768, 32768]``. The quotient is exact for any operand
+width, so no normalization enters the definition.
+
+**Costas PLL.** ``e_p = atan2q(Q', |I_2|)`` with ``Q' = Q_2`` when ``I_2 >= 0``
+and ``Q' = -Q_2`` otherwise. It lies in ``[-16384, 16384]``, a quarter cycle
+each way, and a positive value means the signal leads the replica.
+
+**FLL.** With the previous dump's prompt ``(I', Q')``,
+
+``cross = I' × Q_2 - Q' × I_2`` and ``dot = I' × I_2 + Q' × Q_2``
+
+are exact (57 bits), and ``e_f = atan2q(cross, dot)`` in units of 2^-16 cycle
+per epoch, which covers ±500 Hz at 1 ms epochs. ``e_f = 0`` when the previous
+dump was excluded or does not exist (first dump after a start), and, once the
+channel has bit synchronization, when this dump starts a bit (bit phase 0),
+because the pair then straddles a possible data transition. Before bit
+synchronization a data transition costs one wrong value in about 40 pairs,
+which the FLL bandwidth absorbs.
+
+**DLL.** The envelope of a replica is
+``amp(I, Q) = mx + (mn >> 2) + (mn >> 3)`` with ``mx`` and ``mn`` the larger
+and smaller of ``|I|`` and ``|Q|``. With ``E = amp(I_1, Q_1)``,
+``L = amp(I_3, Q_3)``, ``d = E + L`` and ``n = |E - L|``, the error is
+``r = min(255, floor(256 × n / d))``, taken positive when ``E >= L`` and
+negative otherwise, and 0 when ``d = 0``. For a triangular correlation and
+early and late replicas half a chip either side of the prompt, ``e_c`` is the
+code error in units of about 1/512 chip, positive when the signal's code is
+ahead of the prompt.
+
+Loop filter and NCO words
+-------------------------
+
+The carrier loop is a third-order Costas PLL with a second-order FLL feeding
+the same two integrators. ``F`` is the frequency integrator (56 bits, wraps,
+carrier word × 2^24) and ``R`` the rate integrator (32 bits, wraps, carrier
+word × 2^24 per epoch). With the coefficient set selected below, for every dump
+in this order:
+
+1. ``R = R + K3 × e_p + F2 × e_f``
+2. ``F = F + R + K2 × e_p + F1 × e_f`` (using the new ``R``), then the switch
+   correction if this is dump ``e_s``
+3. ``f_out = (F + K1 × e_p) >>> 24``, kept to 32 bits
+4. ``D = f_out - IF`` as a signed 32-bit difference, with ``IF`` the channel's
+   CARRIER_IF word
+5. ``g_out = CODE_RATE + ((AID × D) >>> 40) + ((C1 × e_c) >>> 8)``, kept to 32
+   bits, with ``AID`` the channel's CODE_AID word (unsigned)
+
+Excluded dumps run the same steps with zero errors, so the rate integrator
+keeps carrying the vehicle dynamics. The coefficients are unsigned 24-bit
+register values. The set is the channel's pull-in set in pull-in, its settling
+set in track while the settling count is non-zero, and its track set otherwise
+(channel table, CONTROL).
+
+The engine then sends three lane commands to the channel's lane
+(``lane = channel >> 1``, ``ctx = channel & 1``): CARRIER_FREQ with ``f_out``,
+CODE_FREQ with ``g_out`` and COMMIT with ``(epoch_k + 2) mod 256``, where
+``epoch_k`` is the epoch number in word 1 of the dump. Words made from dump k
+therefore govern epoch k+2. A context keeps its words when a commit arrives
+late, and the dump of the epoch that got it carries the late flag, which the
+engine passes on in the status word.
+
+Default coefficient sets
+------------------------
+
+The registers start with the sets below. They follow from the usual
+continuous-time loops with ``T = 1 ms`` and rectangular integration. For a
+third-order PLL of noise bandwidth ``Bn``, ``w0 = Bn / 0.7845``,
+``K1 = 2.4 w0 G``, ``K2 = 1.1 w0^2 T G`` and ``K3 = w0^3 T^2 G``. For a
+second-order FLL of bandwidth ``Bf``, ``wf = Bf / 0.53``,
+``F1 = 1.414 wf G`` and ``F2 = wf^2 T G``. Here ``G = 107.374 × 256`` converts
+Hz per cycle of error into integrator units. The DLL gain for a first-order
+loop of bandwidth ``Bd`` is ``C1 = 8 Bd T / 512 × 2^32 / 40,000 × 256``, so
+``C1 = 429.5 Bd``. Each value is rounded half away from zero.
+
+===  =============  =========  =======  =====  =========  ======  =====
+Set  Use            K1         K2       K3     F1         F2      C1
+===  =============  =========  =======  =====  =========  ======  =====
+0    pull-in        1,513,668  15,918   332    733,354    9,786   859
+1    track          840,927    4,913    57     0          0       429
+2    settling       2,522,780  44,217   0      1,466,707  0       859
+3    spare          840,927    4,913    57     0          0       429
+===  =============  =========  =======  =====  =========  ======  =====
+
+Set 0 is PLL 18 Hz with FLL 10 Hz and DLL 2 Hz. Set 1 is PLL 10 Hz alone and
+DLL 1 Hz, for which the usual thermal jitter estimate at 30 dB-Hz with 1 ms
+epochs gives about 7 degrees rms. Set 2 widens the PLL to 30 Hz with FLL 20 Hz for the
+re-lock after a reference switch, and it leaves ``K3`` and ``F2`` at zero so
+that the rate integrator keeps the value it had before the switch. A wide
+loop that also integrated the rate would hand a noisy rate back to the 10 Hz
+track loop at the end of settling. The FLL is left out of the track set
+because its 1 ms cross product is too noisy at 30 dB-Hz.
+
+Bit synchronization
+-------------------
+
+Each channel has a bit period ``P`` in epochs (channel table, CONTROL), 20 for
+GPS L1 C/A and 10 for the GLONASS meander. Before synchronization the channel
+keeps a histogram of ``P`` six-bit bins and an index ``m`` that counts dumps
+modulo ``P`` from the start. For every included dump whose previous dump was
+also included, if ``sgn(I_2)`` differs from the previous dump's, bin ``m`` is
+incremented. When that makes the bin 24, the histogram is judged:
+
+* if every other bin is at most 12, the channel has bit synchronization and
+  this dump starts a bit;
+* otherwise all bins are cleared and counting starts again.
+
+``m`` then advances. At 45 dB-Hz the winning bin reaches 24 after about 48 bits
+(about one second for GPS) while the others stay near zero. On noise every bin
+grows at the same rate, so the test fails.
+
+With bit synchronization each dump has a bit phase ``b`` (0 to ``P-1``), 0 on
+the dump that starts a bit, and a window index ``w`` (0 to ``W-1``), where
+``W`` is the decision length in epochs (channel table, CONTROL), 20 for 1 ms
+epochs. ``W`` must be a multiple of ``P``. On the dump that declares
+synchronization both are 0 and the lock detector state below is cleared before
+that dump is accumulated. A channel whose table sets sync-at-start, which every
+linked GPS L2 channel does, has bit synchronization from its start with
+``b = w = 0`` on the first dump.
+
+Lock detectors
+--------------
+
+The detectors run only with bit synchronization, so every coherent block is
+aligned to the data. Every value below fits 32 bits. ``sat_32`` clamps to
+``[-2^31, 2^31 - 1]`` and ``satu_31`` to ``[0, 2^31 - 1]``. On each dump, with
+``>>>`` applied to the 28-bit sums:
+
+1. If the dump is included, ``BI += I_2 >>> 1`` and ``BQ += Q_2 >>> 1`` (block
+   sums, which cannot overflow 32 bits in 20 epochs), and
+   ``NW = satu_31(NW + ((i5^2 + q5^2 + i6^2 + q6^2) >> 7))`` with
+   ``i5 = I_5 >>> 10`` and likewise for ``q5``, ``i6``, ``q6``.
+2. If ``b = P - 1`` the block closes: ``u = BI >>> 12``, ``v = BQ >>> 12``,
+   ``DW = sat_32(DW + u^2 - v^2)``, ``PW = satu_31(PW + u^2 + v^2)``, and
+   ``BI = BQ = 0``. A block with no included dump adds zero.
+3. If ``w = W - 1`` a decision is made:
+   ``DF += (DW - DF) >>> 4``, ``PF += (PW - PF) >>> 4``,
+   ``NF += (NW - NF) >>> 4``, the
+   count ``H`` of decisions since the detectors were cleared rises by one and
+   saturates at 31, and ``DW = PW = NW = 0``. Then, unless the settling count
+   is non-zero (which holds both flags at their values), the flags become
+
+   * carrier lock: ``H >= 16`` and ``4 × DF > 3 × PF``,
+   * code lock: ``H >= 16`` and ``PF > 4 × NF``.
+
+4. ``b`` and ``w`` advance modulo ``P`` and ``W``.
+
+The carrier test is the narrow-band estimate ``cos 2φ = DF / PF > 0.75`` over
+coherent blocks of one bit. The code test compares the prompt's block power
+with the noise replicas' power. Both are scaled to ``2^-25`` of the squared
+sums, so the noise in ``PW`` over ``W / P`` blocks and ``NW`` over ``W`` epochs
+have the same expectation, and
+``PF / NF`` is about ``1 + B × C/N0 × 1 ms`` with ``B = P``. At 30 dB-Hz and
+``P = 20`` that ratio is 21, against the threshold of 4. The filter constant of
+1/16 averages about 31 blocks at ``P = 20``, which makes the noise-only
+``cos 2φ`` estimate about 0.18 rms, and the flags are held off for the first 16
+decisions while the filter fills. The filter starts at zero when the detectors
+are cleared, which happens at bit synchronization and at every start.
+
+Noise-only channels must raise either flag on fewer than 0.1% of their 20 ms
+decisions. The model shows it on at least 10,000 decisions with ``H >= 16``,
+taken from 48 channels started on bands without signal, half with ``P = 20``
+and half with ``P = 10``, all with sync-at-start and hold set so that they keep
+running. The test passes when at most 4 decisions raise a flag. For 4 in
+10,000 the one-sided 95% upper confidence bound (Clopper-Pearson) is 0.092%.
+Consecutive decisions of one channel are correlated through the filter, so
+this bound is somewhat optimistic, and the thresholds leave more than four
+standard deviations of the filtered estimate for that reason.
+
+Sequencer step on a dump
+------------------------
+
+The channel states are 0 idle, 1 search, 2 pull-in, 3 track and 4 lost. On
+each dump of a channel in pull-in or track, after the lock detectors:
+
+=========  ========================================================  ========
+From       Condition                                                 To
+=========  ========================================================  ========
+pull-in    a decision with bit sync and code lock                     track
+pull-in    otherwise, the pull-in count reaches PULLIN_LIMIT and      lost
+           hold is clear
+track      the loss count reaches LOSS_LIMIT and hold is clear        lost
+=========  ========================================================  ========
+
+Carrier lock is not needed to enter track. The FLL of the pull-in set keeps
+the phase too noisy for a clean ``cos 2φ`` estimate, and the narrow track set
+then brings carrier lock within a few decisions.
+
+On a decision in track with the settling count at zero, the loss count
+returns to zero when code lock is set and rises by one (saturating at 255)
+when it is clear. The pull-in count counts the dumps of pull-in, including
+this one, and saturates at 65,535. The settling count falls by one at the end
+of every dump while non-zero. A channel that becomes lost gets a STOP command
+at once, and the housekeeping then moves it on (sequencer section). A channel
+whose enable bit has been cleared is stopped and goes to idle.
+
+Channel status
+--------------
+
+One status word leaves on ``chs_valid`` for every dump processed, after all
+its lane commands. The quality monitor takes it on every cycle and has no
+ready.
+
+==========  ==============================================================
+Bits        Content
+==========  ==============================================================
+47:0        tag of the dump's first sample, ``T_k``
+53:48       channel
+55:54       band
+58:56       state after this dump (0 idle ... 4 lost)
+59          carrier lock
+60          code lock
+61          bit synchronization
+62          excluded (the dump was kept from the discriminators and lock
+            detectors around a reference switch)
+63          late (the dump's late flag)
+79:64       Doppler, signed, units of 0.5 Hz
+95:80       code phase of the prompt at ``T_k``, units of 1/32 chip
+100:96      epochs since the last lock decision, 0 to 19
+101         idle-interleaved code (CODE_MODE bit 2)
+102         first dump after a start (the dump's first flag)
+127:103     zero
+==========  ==============================================================
+
+The Doppler is ``sat_16((Dk × 80,000,000 + 2^31) >>> 32)`` with
+``Dk = f_k - IF`` as a signed 32-bit difference. The code phase is
+``(16 × (2N - t) + (psi_k >> 28)) mod 2^16``, where ``t`` is the prompt's
+history tap (TAPS bits 11:8). At the first sample of an epoch the newest
+history entry is chip 0, half 0, and the prompt lags it by ``t`` half-chips, so
+with the default tap of 2 the prompt is in the last chip of the previous epoch.
+The epochs since the last decision are ``(w + 1) mod W`` with ``w`` this dump's
+window index, so the dump that makes a decision reports 0, and the field is 0
+without bit synchronization.
+
+Registers
+---------
+
+The loop engine decodes 0x6100-0x61FF on the core register bus. Unlisted
+addresses read zero and ignore writes. The coefficients hold the default sets
+from configuration and keep what the host wrote through a reset of clk_core,
+like the channel table. The other writable registers are reset by
+``rst_core_n`` to the values shown.
+
+===============  =============  ===========================================
+Address          Reset          Content
+===============  =============  ===========================================
+0x6100 + 8s + 0  default set    set s: K1, bits 23:0
+0x6100 + 8s + 1  default set    set s: K2
+0x6100 + 8s + 2  default set    set s: K3
+0x6100 + 8s + 3  default set    set s: F1
+0x6100 + 8s + 4  default set    set s: F2
+0x6100 + 8s + 5  default set    set s: C1
+0x6120           5,000          PULLIN_LIMIT, dumps, bits 15:0
+0x6121           25             LOSS_LIMIT, decisions, bits 7:0
+0x6122           100            SETTLE, dumps, bits 7:0
+0x6124 + b       53,687         BIN_STEP of band b, carrier word per bin
+0x6128           3,346,727,763  HANDOVER_RATIO, 1227.6 / 1575.42 × 2^32
+0x6130           0              dumps processed, read only, wraps
+0x6131           0              start commands rejected by the window
+                                check, bits 15:0, read only, saturates
+0x6132           0              longest busy interval in cycles, bits
+                                19:0, read only, saturates, a write
+                                clears it
+0x6133           0              stamp number in bits 3:0, direction in
+                                bit 4, read only
+0x6140 + c       0              channel c status, read only: bits 2:0
+                                state, 3 carrier lock, 4 code lock, 5 bit
+                                sync, 6 search job outstanding, 7 start
+                                pending, 8 a start of this channel was
+                                rejected
+===============  =============  ===========================================
+
+Reset
+-----
+
+A reset of clk_core alone flushes the input buffer, clears the stamp register
+and returns every channel to idle. ``dump_ready``, ``res_ready`` and
+``job_valid`` are low and no lane command is sent while the reset is asserted.
+The channel table is block RAM and keeps its contents, so a channel that was
+enabled searches again after the reset. The lanes are reset with the same
+domain, so no context is left running without its loop. The program starts by
+clearing the flags of all 48 channels, which takes about 150 cycles, and a
+status read in that time can return a value from before the reset. The loop
+state RAM is not cleared, because a start writes all ten words of a channel.
+
+Implementation
+--------------
+
+The engine is a small microcoded machine rather than a fixed state machine,
+because a fixed machine gives every step its own adders and multiplexers. An
+early version built that way took about 13,800 LUTs. The program lives in
+``rtl/loop/loop_program.s`` and is assembled by ``tools/loop_asm.py`` into
+``loop_code_pkg.sv``, whose function is read through a register into a
+block RAM. ``make loop-tables-check`` assembles it again and compares.
+
+=====================  ======================================================
+Part                   Content
+=====================  ======================================================
+Program                1,024 words of 36 bits (1,006 used)
+Registers              32 of 64 bits in distributed RAM, two read ports
+Adder                  65 bits, for add, subtract and the branch compares
+Shifter                one 66-bit right shifter, left shifts run on reversed
+                       bits
+Multiplier             33 x 33 bits signed, four 18 x 18 blocks, two stages
+Divider                restoring, one quotient bit a cycle, 8 or 32 bits
+Loop state             block RAM, 10 words of 64 bits a channel
+Flags                  16 bits a channel in distributed RAM (state, locks,
+                       bit sync, job, pending start, rejected, bit edge seen,
+                       first dump awaited, previous dump included)
+=====================  ======================================================
+
+Instructions are fetched two ahead, and the program RAM output is registered
+once more in the fabric, because its clock-to-output alone takes about half a
+cycle at 120 MHz. An instruction takes one cycle, a taken branch three, a load
+from block RAM three, a multiply three and a divide 10 or 34. A register
+written by one instruction is read by the next one without a bypass, because
+the write lands at the end of its own cycle.
+
+Each channel's loop state is kept in ten words: ``F``, ``R`` with the carrier
+word of the last bit edge, the previous prompt, the packed counts (pull-in,
+settling, loss, bit phase, window, decisions, exclusion, stamp number), the
+tag of the last bit edge, its code phase and code word, and four words that
+hold the histogram before bit synchronization, the lock detector sums after
+it, or the pending start while the channel is in search.
+
+Cycle budget
+------------
+
+All 48 dumps of one sample must be processed within 85% of a millisecond
+(68,000 cycles), so at most 1,400 cycles per channel, including the switch
+correction. The figures below come from a simulation of ``loop_top`` with one
+GPS L1 channel from search through bit synchronization and track to a
+reference switch (2,200 dumps, every lane command and status word equal to an
+independent model of this text). They count the cycles that ``loop_busy``
+stays high for one dump, on the RTL of run 7 in the run record.
+
+==========================================  ========
+Dump                                        Cycles
+==========================================  ========
+before bit synchronization                  about 660
+with bit synchronization, no decision       about 790
+decision (every 20th)                       960 to 1,008
+the switch dump ``e_s``                     507
+the dump that declares bit synchronization  1,282
+mean over the run                           733
+==========================================  ========
+
+Taking the worst dump for every channel, 48 dumps need 61,500 cycles, 77% of
+a millisecond, and 48 decision dumps need 48,400 (61%). The burst of 48 dumps
+on one sample was not run here, and the margin to the 85% limit is thin only
+if all 48 channels declare bit synchronization on the same sample.
+
+Resources
+---------
+
+The figures come from nextpnr out of context (``make loop-ooc``, run record
+``runs/loop_engine_ooc.md``). The engine is above the specification's 3,000
+LUTs, and its block RAMs exceed the 4 of the specification by the 2 of the
+input buffer and the 2 of the program. It uses 4 of its 8 multipliers.
+
+=====================  =======
+Resource               Count
+=====================  =======
+TRELLIS_COMB           4,134
+TRELLIS_FF             1,928
+TRELLIS_RAMW           113
+DP16KD                 8
+MULT18X18D             4
+=====================  =======
+
+The main costs are the 64-bit datapath with two register file read ports, the
+66-bit shifter, the input port and result multiplexers, the divider, and the
+register file of the bus side with its counters.
