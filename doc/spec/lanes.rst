@@ -114,6 +114,16 @@ overflow them. A dump carries the sums, the tag of the epoch's first sample,
 the carrier phase and code phase at that sample (``phi`` before its increment,
 ``psi`` after its increment) and the two frequency words that were in effect.
 
+Settings
+--------
+
+The code settings of a context (LFSR initial states, masks and short-cycle
+lengths, combine mode, interleave flag, epoch length, taps, alternating-sign
+flags and band select) are written while the context is stopped and take effect
+at its next start. A write to them while the context runs has no defined effect
+until the next start. The frequency words, the commit and the start and stop
+commands are the only writes made to a running context.
+
 Starting and stopping
 ---------------------
 

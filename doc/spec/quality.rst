@@ -94,8 +94,10 @@ Value          Update at each band statistic
 Here ``NT`` is the number of channels of the band whose last status was track,
 and ``SUMC`` is the sum of their last C/N0 values. ``R`` has entries for ``n`` from
 1 to 48. All averages start from the first statistic after a clk_core reset
-(``GF = GR = g << 8``, ``CF = CR = 0``), so no blockage verdict can be given
-until ``CR`` has climbed past ``BLOCK_MIN_REF``, which takes about 6 s at 45 dB-Hz.
+(``GF = GR = g << 8``, ``CF = CR = 0``). While ``CR`` is 0, the first statistic with
+``NT > 0`` loads both ``CF`` and ``CR`` with ``CM << 8`` instead of filtering, so
+the reference starts at the band's C/N0 rather than climbing from zero, which
+would take about 10 s before a 10 dB fall could reach ``BLOCK_SET``.
 
 For each statistic the steps run in this order, each using the results of the
 steps before it:
@@ -125,9 +127,13 @@ The verdicts have thresholds with hysteresis, all registers:
 
 The gain thresholds are in gain-word units × 256, so the host sets them from the
 VGA slope that the sample path section gives. The C/N0 thresholds are in units
-of 1/16 dB-Hz × 256. The defaults are a 3 dB noise rise for interference (1 dB
-hysteresis) and a 6 dB fall of C/N0 for blockage (2 dB hysteresis) with a
-reference of at least 30 dB-Hz.
+of 1/16 dB-Hz × 256. The defaults are a 2.5 dB gain drop for interference (set
+at 2.5 dB, cleared below 1.5 dB) and a 6 dB fall of C/N0 for blockage (2 dB
+hysteresis) with a reference of at least 30 dB-Hz. The interference threshold
+sits below the 3 dB of the detection figure on purpose. After a noise rise of
+exactly 3 dB the AGC settles 3 dB lower, and the fast gain approaches the
+reference minus 3 dB from above without reaching it, so a 3 dB threshold would
+never fire.
 
 The detection figures that the model must show are:
 
@@ -194,5 +200,6 @@ Offset   Name                Access  Reset     Meaning
 0x0D     STATUS_LOST         R       0         a channel status was lost (sticky)
 =======  ==================  ======  ========  ================================
 
-Offsets are word addresses from 0x7000. INT_SET and INT_CLEAR reset to the values for the
-assumed VGA slope of the sample path section.
+Offsets are word addresses from 0x7000. INT_SET and INT_CLEAR reset to 2.5 dB and 1.5 dB at
+the assumed VGA slope of the sample path section (410 gain-word units per dB),
+262,400 and 157,440.
