@@ -35,8 +35,8 @@ Port                 Dir   Width  Use
 ``dump_first``       out   1      word 0
 ``dump_last``        out   1      word 20
 ``dump_ready``       in    1
-``late_count``       out   16     commits applied late, saturating
-``overrun_count``    out   16     cycles with a lost segment or an unread dump
+``late_count``       out   16     commits applied late, all lanes, saturating
+``overrun_count``    out   16     lost segments and unread dumps, saturating
 ==================== ===== ====== ================================================
 
 Sample tree
@@ -136,7 +136,7 @@ per context                          the shadows
 Sums in registers, narrow side sums  784 and about 476 (2 × 14 × 17)
 until copied
 Bank switch in distributed RAM       none for the sums. Segment sums 112, holds
-                                     144, engine operands 64
+                                     144, engine operands 58
 ==================================== ============================================
 
 The cost is one limit. In the worst case a segment waits eight cycles for the
@@ -222,8 +222,9 @@ ties by rising channel.
 
 To read a dump the collector sends the channel through the branch registers to
 its lane. The lane reads 39 words from its buffer (tag, period and band, info,
-the 28 sum halves, then phases and words) in consecutive cycles and puts them on a chain
-that runs from lane 0 through every lane to lane 23 and into the collector.
+the 28 sum halves, then phases and words) in consecutive cycles and puts them on
+a chain that runs from lane 0 through every lane to lane 23 and into the
+collector.
 Only one lane drives the chain at a time, and each lane adds one register.
 
 The collector builds the 21 record words as the halves arrive, one word per
@@ -250,8 +251,8 @@ which is 43 µs at 80 MHz or 1,720 samples. That is well inside 1 ms and inside
 the 24,000 samples of past-only extension, as long as the loop engine keeps
 ``dump_ready`` high, which its 48-dump input buffer does. The FIFO empties at a
 word per cycle, faster than the 69 cycles a record takes to arrive, so it never
-holds up a read. A simulation of this case (48 contexts with equal code timing,
-four epochs) had the last word out 2,525 cycles after the epoch end.
+holds up a read. In the bank testbench (``make tb-corr``) three groups of 48
+dumps on one sample each left in 2,862 cycles.
 
 The collection time also sets the shortest epoch: all dumps must be read before
 any context ends its next epoch, so epochs must last at least 3,440 cycles
@@ -270,14 +271,14 @@ Limit                                   Value
 code frequency word                     at most 477,218,588 (2^32 / 9)
 epoch length                            4,096 to 41,000 samples
 start tag                               64 to 32,767 samples ahead (issuer's check)
-commit                                  reaches the lane 2 cycles before its target
+commit                                  on ``lc_*`` 2 cycles before its target starts
 dump read                               within 24,000 samples, before the next end
 ====================================== =============================================
 
 Resources
 ---------
 
-The figures come from ``make lane-ooc`` (run 7 of the lane run record). Synthesis
+The figures come from ``make lane-ooc`` (run 11 of the lane run record). Synthesis
 is Yosys ``synth_ecp5 -nowidelut`` of the lane alone, and placement is nextpnr
 out of context on grade 8 at 120 MHz with the lane's share of the tree, whose
 registers (about 220) are counted in the placed column.
@@ -285,20 +286,20 @@ registers (about 220) are counted in the placed column.
 ======================== ============ ============ ==============================
 Per lane                 Synthesis    Placed       Note
 ======================== ============ ============ ==============================
-LUT4                     1,884
-CCU2C                    190                       380 LUT4 equivalents
+LUT4                     1,966
+CCU2C                    193                       386 LUT4 equivalents
 TRELLIS_DPR16X4          42                        sums 28, history rings 14
-COMB cells                            2,645        LUT4, carry, RAM, feed-through
+COMB cells                            2,717        LUT4, carry, RAM, feed-through
 Write slices                          42           one per DPR16X4
-Flip-flops               2,102        2,321
+Flip-flops               2,109        2,328
 DP16KD                   1            1            table and dump buffers
 MULT18X18D               2            2            ``x × C`` and ``x × D``
-Fmax, seeds 1, 2, 3                   125.0, 120.2, 123.6 MHz
+Fmax, seeds 1, 2, 3                   124.8, 131.7, 127.5 MHz
 ======================== ============ ============ ==============================
 
 About a third of the flip-flops hold the two contexts' settings (724 bits). In
 distributed RAM they would save 612 flip-flops but cost about 220 COMB cells
 and 78 write slices (run 5), so they stay in registers, because cells and not
 flip-flops limit the bank. The lane is still far above the plan's 850 LUTs, and
-24 lanes need about 58,000 LUT4 equivalents against the plan's 20,400. This is
+24 lanes need about 60,000 LUT4 equivalents against the plan's 20,400. This is
 open.

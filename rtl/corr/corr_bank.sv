@@ -171,21 +171,31 @@ module corr_bank
   );
 
   // ---------------------------------------------------------------------------
-  // status counters, saturating
+  // status counters, summed over the lanes and saturating
 
-  logic late_any;
-  logic overrun_any;
+  function automatic logic [5:0] count_ones(input logic [NUM_LANES:0] bits);
+    count_ones = '0;
+    for (int i = 0; i <= NUM_LANES; i++) count_ones += 6'(bits[i]);
+  endfunction
+
+  logic [5:0]  late_step;
+  logic [5:0]  overrun_step;
+  logic [16:0] late_sum;
+  logic [16:0] overrun_sum;
+  assign late_sum    = {1'b0, late_count} + {11'd0, late_step};
+  assign overrun_sum = {1'b0, overrun_count} + {11'd0, overrun_step};
+
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) begin
-      late_any      <= 1'b0;
-      overrun_any   <= 1'b0;
+      late_step     <= '0;
+      overrun_step  <= '0;
       late_count    <= '0;
       overrun_count <= '0;
     end else begin
-      late_any    <= |late_pulse;
-      overrun_any <= (|overrun_pulse) | collector_overrun;
-      if (late_any & (late_count != 16'hFFFF))       late_count    <= late_count + 16'd1;
-      if (overrun_any & (overrun_count != 16'hFFFF)) overrun_count <= overrun_count + 16'd1;
+      late_step     <= count_ones({1'b0, late_pulse});
+      overrun_step  <= count_ones({collector_overrun, overrun_pulse});
+      late_count    <= late_sum[16] ? 16'hFFFF : late_sum[15:0];
+      overrun_count <= overrun_sum[16] ? 16'hFFFF : overrun_sum[15:0];
     end
 
 endmodule

@@ -54,29 +54,49 @@ module dump_collector
   logic [5:0]              group_new;
   logic [5:0]              group_head;
 
+  // The choice is pipelined over three registers: candidates of the head
+  // group, then the lowest of them and whether its copy is done, then the
+  // read. Every close event or head change holds decisions for three cycles
+  // until the pipeline has seen it. A read keeps the collector busy for
+  // longer than that, so its own pick has left the pipeline when it ends.
   logic [NUM_CHANNELS-1:0] candidate;
+  logic [NUM_CHANNELS-1:0] lowest;
   logic                    any_candidate;
+  logic                    pick_copied;
   logic [5:0]              pick;
+  logic [1:0]              settle;
 
-  always_comb begin
+  always_ff @(posedge clk_core)
     for (int ch = 0; ch < NUM_CHANNELS; ch++)
-      candidate[ch] = pending[ch] & (group_of[ch] == group_head);
-    any_candidate = |candidate;
-    pick = '0;
-    for (int ch = NUM_CHANNELS - 1; ch >= 0; ch--)
-      if (candidate[ch]) pick = 6'(ch);
+      candidate[ch] <= pending[ch] & (group_of[ch] == group_head);
+
+  assign lowest = candidate & (~candidate + NUM_CHANNELS'(1));
+
+  always_ff @(posedge clk_core) begin
+    any_candidate <= |candidate;
+    pick_copied   <= |(lowest & copied);
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
+      logic hit;
+      hit = 1'b0;
+      for (int ch = 0; ch < NUM_CHANNELS; ch++)
+        if (ch[bit_index]) hit = hit | lowest[ch];
+      pick[bit_index] <= hit;
+    end
   end
 
   // ---------------------------------------------------------------------------
-  // read control and output FIFO
+  // read control
 
   logic       busy;
   logic [5:0] half_count;
   logic [5:0] channel;
   logic [5:0] fifo_count;
   logic       issue;
+  logic       advance;
 
-  assign issue = ~busy & any_candidate & copied[pick] & (fifo_count <= 6'(FIFO_DEPTH - DUMP_WORDS));
+  assign issue   = ~busy & (settle == 2'd0) & any_candidate & pick_copied
+                   & (fifo_count <= 6'(FIFO_DEPTH - DUMP_WORDS));
+  assign advance = ~busy & (settle == 2'd0) & ~any_candidate & (group_head != group_new);
 
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) begin
@@ -84,6 +104,7 @@ module dump_collector
       copied        <= '0;
       group_new     <= '0;
       group_head    <= '0;
+      settle        <= '0;
       overrun_event <= 1'b0;
       read_valid    <= 1'b0;
       read_lane     <= '0;
@@ -94,9 +115,12 @@ module dump_collector
     end else begin
       read_valid    <= 1'b0;
       overrun_event <= |(close_q & pending);
+      if (settle != 2'd0) settle <= settle - 2'd1;
 
-      if (~busy & ~any_candidate & (group_head != group_new))
+      if (advance) begin
         group_head <= group_head + 6'd1;
+        settle     <= 2'd3;
+      end
 
       if (issue) begin
         pending[pick] <= 1'b0;
@@ -113,6 +137,7 @@ module dump_collector
       copied <= (issue ? copied & ~(NUM_CHANNELS'(1) << pick) : copied) | done_q;
       if (|close_q) begin
         group_new <= group_new + 6'd1;
+        settle    <= 2'd3;
         for (int ch = 0; ch < NUM_CHANNELS; ch++)
           if (close_q[ch]) begin
             pending[ch]  <= 1'b1;

@@ -420,7 +420,7 @@ module lane
   // dump header capture
 
   logic [1:0]  header_pending;
-  logic [1:0]  header_taken;
+  logic [1:0]  header_done;
   (* ram_style = "logic" *) logic [15:0] header_tag   [2];
   (* ram_style = "logic" *) logic [31:0] header_phase [2];
   (* ram_style = "logic" *) logic [31:0] header_code  [2];
@@ -456,7 +456,7 @@ module lane
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) header_pending <= '0;
     else begin
-      header_pending <= header_pending & ~header_taken;
+      header_pending <= header_pending & ~header_done;
       if (start_now | close_now) header_pending[ctx] <= 1'b1;
     end
 
@@ -616,11 +616,6 @@ module lane
     end
   end
 
-  // A restart drops what the old run still had in flight for the bank the new
-  // run takes. The closing segment of the old run goes to the other bank.
-  logic        restart;
-  logic        engine_cancel;
-  assign restart = s3_valid & s3_start;
 
   // a finished segment waits here for the accumulator engine
   logic        engine_busy;
@@ -634,6 +629,18 @@ module lane
   (* ram_style = "logic" *) logic [27:0] hold_i     [2];
   (* ram_style = "logic" *) logic [27:0] hold_q     [2];
   (* ram_style = "logic" *) logic [13:0] hold_codes [2];
+
+  // A restart drops what the old run still had in flight for the bank the new
+  // run takes. The closing segment of the old run goes to the other bank.
+  logic        restart;
+  logic        drop_hold;
+  logic        engine_abort;
+  assign restart   = s3_valid & s3_start;
+  assign drop_hold = restart & (hold_bank[s3_ctx] == s3_bank);
+
+  // the engine stops at once when it works on a dropped segment, so the hold
+  // is free for the new run's first segment
+  assign engine_abort = engine_busy & drop_hold & (s3_ctx == engine_ctx);
 
   always_ff @(posedge clk_core)
     if (flush) begin
@@ -650,8 +657,8 @@ module lane
       overrun_pulse <= 1'b0;
     end else begin
       overrun_pulse <= flush & hold_valid[s3_ctx];
-      if (engine_busy & engine_last) hold_valid[engine_ctx] <= 1'b0;
-      if (restart & (hold_bank[s3_ctx] == s3_bank)) hold_valid[s3_ctx] <= 1'b0;
+      if (engine_busy & engine_last & ~engine_abort) hold_valid[engine_ctx] <= 1'b0;
+      if (drop_hold) hold_valid[s3_ctx] <= 1'b0;
       if (flush) begin
         hold_valid[s3_ctx] <= 1'b1;
         hold_close[s3_ctx] <= s3_close;
@@ -677,14 +684,19 @@ module lane
   logic        drain_read;
   logic [4:0]  drain_addr;
 
-  assign engine_addr  = {engine_ctx, hold_bank[engine_ctx], engine_replica};
+  // both read addresses are registers, so the sum read starts the cycle
+  always_ff @(posedge clk_core)
+    if (!engine_busy) engine_addr <= {engine_next_ctx, hold_bank[engine_next_ctx], 3'd0};
+    else              engine_addr <= engine_addr + 5'd1;
 
   // alternate between the contexts when both wait
-  assign engine_start = ~engine_busy & (|hold_valid);
+  logic [1:0] hold_ready;
+  assign hold_ready   = hold_valid & ~({drop_hold & s3_ctx, drop_hold & ~s3_ctx});
+  assign engine_start = ~engine_busy & (|hold_ready);
   always_comb
     if (engine_busy) engine_next_ctx = engine_ctx;
-    else if (hold_valid[0] & (engine_last_ctx | ~hold_valid[1])) engine_next_ctx = 1'b0;
-    else             engine_next_ctx = hold_valid[1];
+    else if (hold_ready[0] & (engine_last_ctx | ~hold_ready[1])) engine_next_ctx = 1'b0;
+    else             engine_next_ctx = hold_ready[1];
   assign read_addr    = engine_busy ? engine_addr : drain_addr;
   assign engine_fresh = fresh[engine_addr];
 
@@ -714,7 +726,7 @@ module lane
   assign term_q = operand_code[1] ? operand_q ^ {28{operand_code[0]}} : 28'd0;
 
   always_ff @(posedge clk_core)
-    if (engine_busy & ~engine_cancel) begin
+    if (engine_busy) begin
       sum_i[engine_addr] <= (engine_fresh ? 28'd0 : read_i) + term_i + 28'(operand_carry);
       sum_q[engine_addr] <= (engine_fresh ? 28'd0 : read_q) + term_q + 28'(operand_carry);
     end
@@ -730,7 +742,6 @@ module lane
       engine_ctx      <= 1'b0;
       engine_replica  <= 3'd0;
       engine_last_ctx <= 1'b1;
-      engine_cancel   <= 1'b0;
       drain_request   <= '0;
       drain_bank      <= '0;
       fresh           <= '1;
@@ -740,12 +751,12 @@ module lane
         engine_ctx     <= engine_next_ctx;
         engine_replica <= 3'd0;
       end else begin
-        if (!engine_cancel) fresh[engine_addr] <= 1'b0;
+        fresh[engine_addr] <= 1'b0;
         engine_replica <= engine_replica + 3'd1;
-        if (restart & (s3_ctx == engine_ctx) & (s3_bank == hold_bank[engine_ctx]))
-          engine_cancel <= 1'b1;
-        if (engine_last) begin
-          engine_cancel   <= 1'b0;
+        if (engine_abort) begin
+          engine_busy     <= 1'b0;
+          engine_last_ctx <= engine_ctx;
+        end else if (engine_last) begin
           engine_busy     <= 1'b0;
           engine_last_ctx <= engine_ctx;
           if (hold_close[engine_ctx]) begin
@@ -783,7 +794,6 @@ module lane
   // drain order follows the record: I0, Q0, I1, Q1 ... I6, Q6
   logic drain_quad;
   assign drain_quad = job_count[0];
-  assign drain_addr = {job_ctx, drain_bank[job_ctx], job_count[3:1]};
   assign drain_read    = (port_state == PORT_DRAIN_READ) & ~engine_busy;
   assign drain_ctx     = job_ctx;
   assign drain_finish  = port_state == PORT_PERIOD;
@@ -795,10 +805,18 @@ module lane
   // served, so they come straight from the *_b registers.
   logic [31:0] job_carrier_freq, job_code_freq;
   logic        header_wait;
+  logic        header_abort;
+  assign header_abort = (port_state == PORT_HEADER) & capture_q & (capture_ctx == job_ctx);
   assign job_carrier_freq = carrier_freq_b;
   assign job_code_freq    = code_freq_b;
   assign header_wait      = (port_state == PORT_HEADER) & (job_count[3] | (job_count[3:1] == 3'd3))
                             & (job_ctx != ctx);
+
+  // a capture in the same cycle keeps its context pending, so the job runs again
+  logic header_last;
+  assign header_last = (port_state == PORT_HEADER) & ~header_wait & ~header_abort
+                       & (job_count == 6'(HEADER_HALVES - 1));
+  assign header_done = {header_last & job_ctx, header_last & ~job_ctx};
 
   logic [15:0] header_half;
   always_comb
@@ -855,19 +873,28 @@ module lane
   always_ff @(posedge clk_core)
     if (drain_read) drain_value <= drain_pick;
 
+  // The copy's read address is a register as well, set up for the sum the
+  // count will point at when the read comes.
+  logic [2:0] drain_next;
+  assign drain_next = (port_state == PORT_DRAIN_HIGH) ? 3'(({1'b0, job_count[3:0]} + 5'd1) >> 1)
+                                                      : job_count[3:1];
+  always_ff @(posedge clk_core)
+    if (port_state == PORT_IDLE)
+      drain_addr <= drain_request[0] ? {1'b0, drain_bank[0], 3'd0} : {1'b1, drain_bank[1], 3'd0};
+    else
+      drain_addr <= {job_ctx, drain_bank[job_ctx], drain_next};
+
 
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) begin
       port_state      <= PORT_IDLE;
       job_ctx         <= 1'b0;
       job_count       <= '0;
-      header_taken    <= '0;
       collect_pending <= '0;
       ready_bank      <= '0;
       collect_valid   <= 1'b0;
       done_mark       <= '0;
     end else begin
-      header_taken  <= '0;
       done_mark     <= '0;
       collect_valid <= port_state == PORT_COLLECT;
       if (read_valid) collect_pending[read_ctx] <= 1'b1;
@@ -875,10 +902,10 @@ module lane
       case (port_state)
         PORT_IDLE: begin
           job_count <= '0;
-          if (header_pending[0] & ~header_taken[0]) begin
+          if (header_pending[0]) begin
             port_state <= PORT_HEADER;
             job_ctx    <= 1'b0;
-          end else if (header_pending[1] & ~header_taken[1]) begin
+          end else if (header_pending[1]) begin
             port_state <= PORT_HEADER;
             job_ctx    <= 1'b1;
           end else if (drain_request[0]) begin
@@ -898,12 +925,11 @@ module lane
           end
         end
 
-        PORT_HEADER: if (!header_wait) begin
+        PORT_HEADER: if (header_abort) begin
+          port_state <= PORT_IDLE;
+        end else if (!header_wait) begin
           job_count <= job_count + 6'd1;
-          if (job_count == 6'(HEADER_HALVES - 1)) begin
-            header_taken[job_ctx] <= 1'b1;
-            port_state <= PORT_IDLE;
-          end
+          if (job_count == 6'(HEADER_HALVES - 1)) port_state <= PORT_IDLE;
         end
 
         PORT_DRAIN_READ: if (drain_read) port_state <= PORT_DRAIN_LOW;

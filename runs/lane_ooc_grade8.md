@@ -23,11 +23,14 @@ the image, so 120 MHz is the target for a unit alone.
 | 6 | history ring, settings in flip-flops | 132.47 | 122.37 | 132.24 | 2,131 | 218 | 42 | 2,941 | 2,305 | 42 |
 | 7 | one replica per cycle, no negators, header phases from the other copy | 125.02 | 120.21 | 123.62 | 1,899 | 190 | 42 | 2,645 | 2,321 | 42 |
 | 8 | registered RAM read addresses (tried, taken back) | 128.25 | 127.71 | not run | 2,070 | 193 | 42 | 2,826 | 2,331 | 42 |
+| 9 | restart fixes, late and overrun counts summed | 121.08 | 122.62 | 116.13 | 1,900 | 190 | 42 | 2,646 | 2,318 | 42 |
+| 10 | engine address registered | 123.67 | 122.64 | 119.86 | 1,998 | 193 | 42 | n/a | 2,323 | 42 |
+| 11 | bank copy address registered as well | 124.83 | 131.65 | 127.50 | 1,961 | 193 | 42 | 2,717 | 2,328 | 42 |
 
 Fmax in MHz. LUT4, CCU2C, DPR16X4 and FF are from synthesis, COMB and RAMW from nextpnr.
 The counts include the wrapper's registers (about 220 flip-flops). Run 7 is the state of
-the RTL that the bank run and corr_bank.rst use. Seed 3 of run 7 ran alone after seeds 1
-and 2, because the bank run held two cores.
+the RTL of the bank run. Run 11 is the RTL as it stands and the one corr_bank.rst quotes.
+From run 7 on, seeds ran one or two at a time because the bank run held two cores.
 
 ## Cause and fix
 
@@ -70,12 +73,31 @@ bank copy's read of the sums:
     total 8.32 ns, logic 2.00, routing 5.93
 
 Run 8 made both RAM read addresses registers. It gained 3 to 7 MHz but cost 74 LUT4 in
-the lane alone (171 in the wrapper run), and since area comes first and run 7 meets the
+the lane alone (171 in the wrapper run), and since area comes first and run 7 met the
 target on all seeds, it was taken back.
+
+Run 9 carries two functional fixes found by restarting 16 running contexts 2 to 17
+samples after an epoch end: a header captured in the last cycle of the previous header
+job was lost, and an engine run on a dropped segment cleared the hold of the new run's
+first segment. The late and overrun counters now add the lanes that report in one cycle.
+Seed 3 then missed at 116.13 MHz on the engine's read-modify-write, whose address went
+through the hold bank selection and the read address multiplexer. Run 10 registered the
+engine address, and seed 3 still missed by 0.14 MHz on the same path started from the bank
+copy's address. Run 11 registered that address too, as in run 8, and met on all seeds:
+
+    0.40 clk-to-q  drain_addr_TRELLIS_FF_Q_3
+    0.18 logic     read_addr_LUT4_Z_2
+    0.18 logic     sum_q.0.7$DPRAM_COMB2
+    0.35 logic     drain_pick_..._CCU2C ...   (fresh select and 28-bit add)
+    total 8.01 ns, logic 1.98, routing 5.63 (seed 1, 124.83 MHz)
+
+This worst path runs from the bank copy's read address to the engine's write, which never
+happen in the same cycle (the copy reads only while the engine is idle). It is timed as it
+stands and no path is excluded.
 
 ## Open
 
-The lane of run 7 alone synthesizes to 1,884 LUT4, 190 CCU2C and 42 DPR16X4, about 2,430
-LUT4 equivalents with 4 per DPR16X4, and 2,102 flip-flops. Seed 2 meets 120 MHz by 0.2 MHz. That is far above the plan's 850 LUTs per lane, so the
+The lane of run 11 alone synthesizes to 1,966 LUT4, 193 CCU2C and 42 DPR16X4, about 2,520
+LUT4 equivalents with 4 per DPR16X4, and 2,109 flip-flops. That is far above the plan's 850 LUTs per lane, so the
 bank alone needs most of the device. Hold timing was not looked at separately here (nextpnr
 reports setup only for this run). No grade 7 run was made.
