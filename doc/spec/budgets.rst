@@ -23,16 +23,26 @@ Storage
 The two eMMC devices are assumed to sustain 40 MB/s of writes each. This is an
 external figure, so it is kept even though it contradicts the recording rate:
 2 × 40 = 80 MB/s is 0.911 MB/s short of 80.911 MB/s. At exactly the assumed rate
-the ring of 64 MiB (67.1 MB) fills at 0.911 MB/s and overflows about 74 s after
-starting empty, after which whole sample frames are dropped and marked.
+the ring of 64 MiB (67.1 MB) would fill at 0.911 MB/s even without overhead,
+after which whole sample frames are dropped and marked.
 
-The design holds indefinitely when each device sustains 40.46 MB/s or more. A
-storage stall of 0.8 s, with both devices stalled, puts 0.8 × 80.911 = 64.7 MB
+Each frame also costs the eMMC controller about 6.6 µs of commands around its
+65,536 bytes (the eMMC section), so a device that sustains a data rate ``R``
+writes frames at an effective ``65,536 / (65,536 / R + 6.6 µs)``. The pair must
+carry 80.911 MB/s, 40.456 MB/s each, so the design holds indefinitely when each
+device sustains 40.62 MB/s or more. At exactly 40 MB/s the effective rate is
+39.84 MB/s per device, and the ring overflows about 54 s after starting empty.
+
+A storage stall of 0.8 s, with both devices stalled, puts 0.8 × 80.911 = 64.7 MB
 into the ring, which fits in 67.1 MB only when the ring was nearly empty before
-it. With each device at 41 MB/s the ring then drains at 1.09 MB/s and is back to
-empty 59 s after the stall. At 40.5 MB/s the drain is 0.089 MB/s and takes about
-12 minutes. The eMMC bus is not the limit, because HS DDR52 with 8 data bits
-carries up to 100 MB/s per device.
+it. With each device at 41 MB/s (40.83 MB/s effective) the ring drains at
+0.75 MB/s and is back to empty 86 s after the stall. The eMMC bus is not the
+limit, because HS DDR52 with 8 data bits carries up to 100 MB/s per device.
+
+The rate of 40.5 MB/s at which the plan expected the design to hold is not
+enough once the command overhead is counted. The memory-side testbench measures
+40.33 MB/s per controller at a device rate of 40.5 MB/s, and that case is kept
+as a listed miss of the assumed device figures, not of the design.
 
 SDRAM
 -----
