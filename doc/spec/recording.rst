@@ -105,7 +105,9 @@ more than the format says.
   reader on the way to the second device, as described under the ring protocol.
 * Bytes 12-15 count the payload bytes in use. A frame closed early, by a tag gap
   or by the end of a recording, is still written as a whole slot, and the bytes
-  after the payload are stale.
+  after the payload are stale. A frame that is still empty when the recording
+  stops is not written and takes no sequence number. Its slot stays out of the
+  free list until the next start builds the list again.
 
 For example, a recording started at tag 807 has its first sample frame at tag
 807, the second at 33,543 and so on. If the sample crossing loses 23 samples
@@ -231,39 +233,57 @@ What the models found, and what we had to decide:
 
 The models leave out the eMMC command sequences, bank timing, burst lengths
 above two, more than three slots, the offload reader and live records, and the
-record frames in the pipeline model.
+record frames in the pipeline model. The RTL also registers three signals that
+the pipeline model computes in the same cycle, for timing: whether a device is
+usable, the read request of a reader, and the return of a confirmed slot to the
+free list. Each of these only delays a step by one cycle, as a slower device or
+a later grant would, and none was checked in the model.
 
 Every counterexample became a scenario file ``tests/cases/rec_*.txt`` for the
 top-level testbench. A scenario file is plain text, one directive per line, with
 ``#`` starting a comment.
 
-========================================  =============================================
-Directive                                 Meaning
-========================================  =============================================
-``name N``                                scenario name
-``origin TEXT``                           model and check it comes from
-``config ring_slots N``                   RING_SLOTS of the build
-``config refresh_interval N``             REFRESH_CYCLES of the build
-``config max_attempts N``                 value written to MAX_ATTEMPTS before start
-``step record start|stop``                write CONTROL
-``step run sample_frames N``              drive samples for N sample frames
-``step drain``                            wait until ``recording`` falls
-``step emmc D fail N block K``            next N writes on device D fail after block K
-``step emmc D stall US``                  next write on device D stays busy US µs
-``step emmc D dead``                      every later write on device D fails
-``expect readback exact``                 every frame read back per the reassembly
-                                          rules matches the samples and records driven
-``expect dead D yes|no``                  left-out flag of device D
-``expect moved N``                        FRAMES_MOVED
-``expect dropped 0|nonzero``              SAMPLE_DROPS plus RECORD_DROPS
-``expect held_frames nonzero``            FRAMES_HELD
-``expect failed_lba D last_command``      FAILED_LBA of D is the LBA of its last write
-``expect gaps_marked``                    every dropped sample frame is counted in the
-                                          next sample header or in SAMPLE_DROPS
-``expect device_order``                   sequence numbers rise with the LBA on each
-                                          device, moved frames aside
-``expect stop_completes``                 ``recording`` falls after stop
-========================================  =============================================
+=======================================  ==============================================
+Directive                                Meaning
+=======================================  ==============================================
+``name N``                               scenario name
+``origin TEXT``                          model and check it comes from
+``config ring_slots N``                  RING_SLOTS of the build
+``config refresh_interval N``            REFRESH_CYCLES of the build
+``config frame_bytes N``                 FRAME_BYTES of the build
+``config max_attempts N``                value written to MAX_ATTEMPTS before start
+``config device_rate R``                 sustained write rate of each device model,
+                                         MB/s
+``config sample_divider N``              clk_core cycles per sample enable
+``step record start|stop``               write CONTROL
+``step run sample_frames N``             drive samples for N sample frames
+``step drain``                           wait until ``recording`` falls
+``step emmc D fail N block K``           next N writes on device D fail after block K
+``step emmc D stall US``                 next write on device D stays busy US µs
+``step emmc D dead``                     every later write on device D fails
+``step reset core|mem AT LEN``           reset of that domain alone, LEN cycles long,
+                                         AT cycles after the last step
+``step live_ready 0|1``                  host takes live records or not
+``expect readback exact``                every frame read back per the reassembly rules
+                                         matches the samples and records driven
+``expect dead D yes|no``                 left-out flag of device D
+``expect moved N``                       FRAMES_MOVED
+``expect dropped 0|nonzero``             SAMPLE_DROPS plus RECORD_DROPS
+``expect held_frames nonzero``           FRAMES_HELD
+``expect failed_lba D last_command``     FAILED_LBA of D is the LBA of its last write
+``expect gaps_marked``                   every dropped sample frame is counted in the
+                                         next sample header or in SAMPLE_DROPS
+``expect device_order``                  sequence numbers rise with the LBA on each
+                                         device, moved frames aside
+``expect stop_completes``                ``recording`` falls after stop
+``expect attempts N``                    the largest write attempt count in bytes 32-35
+                                         of any frame read back
+``expect flag NAME N``                   at least N frames read back carry that header
+                                         flag (gap, stamp, core_reset, mem_reset)
+``expect live_drops nonzero``            LIVE_DROPS counted
+``expect frame_write_rate holds|short``  the devices keep up with the recording, or
+                                         fall short of it
+=======================================  ==============================================
 
 SDRAM
 -----
@@ -355,18 +375,19 @@ Resets
 
 A reset of clk_mem alone stops everything in clk_mem. Both crossings flush and
 show not-ready on the clk_core side, so samples offered meanwhile are lost and
-``rec_ready`` is low. The SDRAM controller initializes again, and every frame in
-the ring that was not yet written is lost, which shows as missing sequence
-numbers before the first frames with flag bit 3. The eMMC controllers are reset
-with the same reset, so a write in flight is abandoned. The recording enable,
-LBA_START, MAX_ATTEMPTS, the sequence number, the device pointers, FAILED_LBA and
-the left-out flags run on the power-on reset and survive. On the first cycle
-after the reset each device pointer goes back to the LBA of its unconfirmed
-write, if it had one, so the next frame on that device covers the partial one.
-The counters restart at zero. If the recording was enabled it resumes by itself
-once the SDRAM (200 µs), the free list (1,024 cycles) and a device are ready.
-The builders' tag check restarts too, so a gap across a clk_mem reset is marked
-by bit 3 alone.
+``rec_ready`` is low. The SDRAM controller precharges all banks at once, because
+a row may have been left open, and initializes again without the power-up pause.
+Every frame in the ring that was not yet written is lost, which shows as missing
+sequence numbers before the first frames with flag bit 3. The eMMC controllers
+are reset with the same reset, so a write in flight is abandoned. The recording
+enable, LBA_START, MAX_ATTEMPTS, the sequence number, the device pointers,
+FAILED_LBA and the left-out flags run on the power-on reset and survive. On the
+first cycle after the reset each device pointer goes back to the LBA of its
+unconfirmed write, if it had one, so the next frame on that device covers the
+partial one. The counters restart at zero. If the recording was enabled it
+resumes by itself once the SDRAM, the free list (1,024 cycles) and a device
+are ready. The builders' tag check restarts too, so a gap across a
+clk_mem reset is marked by bit 3 alone.
 
 A reset of clk_core alone flushes both crossings in the same way and leaves the
 ring, the devices and the registers untouched. The first sample written after
@@ -379,13 +400,37 @@ Either side of a crossing accepts or offers a word only two cycles of its own
 clock after both resets have ended, so an access in the first cycle after a
 reset is refused with ready low.
 
+Clock crossings
+~~~~~~~~~~~~~~~
+
+The recording path has two crossings, both from clk_core into clk_mem, and
+nothing else leaves its clock.
+
+==============  =====================================  ==============================
+Crossing        Signals                                Bound on the routed delay
+==============  =====================================  ==============================
+sample_fifo     10-bit gray write pointer into         skew between pointer bits
+                clk_mem, 10-bit gray read pointer      under one period of the
+                into clk_core, both through two flops  receiving clock (10 ns into
+                                                       clk_mem, 11.1 ns into
+                                                       clk_core)
+record_fifo     the same for the record crossing       the same
+joint reset     ``rst_core_n`` and ``rst_mem_n``       none needed, released
+                asserted into both sides, released     through two flops per side
+                through two flops per side
+==============  =====================================  ==============================
+
+The FIFO storage is a block RAM written on clk_core and read on clk_mem. A word
+is read only after its write pointer has crossed, two clk_mem cycles after the
+write at the earliest, so the RAM's own paths between the clocks need no bound.
+
 Live records and offload
 ------------------------
 
-Every record that leaves the record crossing is offered on the live port in the
-same cycle as it goes to the record builder. If ``live_ready`` is low the record
-is dropped from the live stream and counted in LIVE_DROPS, and the recording
-keeps it. When the image is not recording, records still flow to the live port
+Every record that leaves the record crossing is offered on the live port for
+one cycle, the cycle after it goes to the record builder. If ``live_ready`` is
+low in that cycle the record is dropped from the live stream and counted in
+LIVE_DROPS, and the recording keeps it. When the image is not recording, records still flow to the live port
 and the builder discards them.
 
 Offload runs only while ``recording`` is low, and a start of recording is refused
