@@ -336,22 +336,22 @@ must therefore change its data outputs tAC after its clock edge, never on it.
 Storage and the ring
 --------------------
 
-The Budgets section derives the rates. Seen from the ring, the two assumed
-40 MB/s devices leave the ring filling at 0.911 MB/s. Of the 1,024 slots, the
-two open frames, the two frames being written and the slot kept for records are
-never free for buffering, so 1,019 slots (66.8 MB) absorb a shortfall or a
-stall.
+The Budgets section derives the rates, with the eMMC controller's 6.6 µs of
+commands per frame counted. Of the 1,024 slots, the two open frames, the two
+frames being written and the slot kept for records are never free for
+buffering, so 1,019 slots (66.8 MB) absorb a shortfall or a stall.
 
 ==============================  ==========================  ======================
 Device rate, each               Ring                        0.8 s stall of both
 ==============================  ==========================  ======================
-40 MB/s (assumed)               full 73 s after starting    absorbed only in the
-                                empty, then about one       first 2 s of a
-                                sample frame in 89 dropped  recording
-40.5 MB/s (design holds)        drains at 0.089 MB/s        absorbed from empty,
-                                                            recovered in 12 min
-41 MB/s                         drains at 1.09 MB/s         absorbed from empty,
-                                                            recovered in 59 s
+40 MB/s (assumed)               fills at 1.23 MB/s, full    absorbed only early
+                                54 s after starting empty   in a recording
+40.5 MB/s                       fills at 0.25 MB/s, full    absorbed only early
+                                after about 4.5 minutes     in a recording
+40.62 MB/s (design holds)       steady                      absorbed from empty,
+                                                            not recovered
+41 MB/s                         drains at 0.75 MB/s         absorbed from empty,
+                                                            recovered in 86 s
 ==============================  ==========================  ======================
 
 A 0.8 s stall puts 988 frames into the ring, so it is absorbed from an empty
