@@ -118,6 +118,35 @@ void adm_search_sample(void* search, unsigned long long tag, unsigned int word);
 int adm_search_pop_result(void* search, unsigned int result[10]);
 void adm_search_destroy(void* search);
 
+/* Loop engine and sequencer, one dump at a time. Table words and registers
+ * as in the sequencer and loop engine sections; a channel is started with
+ * adm_loop_start as a detection would start it. adm_loop_dump returns 1 and
+ * the four status words (chs_data bits 31:0 first) when the dump is
+ * processed, and its lane commands wait for adm_loop_pop_command. */
+void* adm_loop_create(void);
+void adm_loop_table_write(void* loop, int channel, int word, unsigned int value);
+void adm_loop_reg_write(void* loop, unsigned int addr, unsigned int data);
+void adm_loop_clock(void* loop, int to_tcxo, int delta, int delta_valid);
+void adm_loop_stamp(void* loop, unsigned long long tag, int to_tcxo, int delta, int delta_valid);
+int adm_loop_start(void* loop, int channel, unsigned long long now,
+                   unsigned long long start_tag, unsigned int carrier,
+                   unsigned int code, unsigned int phase);
+int adm_loop_dump(void* loop, const unsigned int words[21], unsigned long long now,
+                  unsigned int status[4]);
+int adm_loop_pop_command(void* loop, int* lane, int* ctx, int* addr, unsigned int* data);
+void adm_loop_destroy(void* loop);
+
+/* Quality monitor: the dump as observed, then the loop engine's status for
+ * it; band statistics; records wait for adm_quality_pop_record */
+void* adm_quality_create(void);
+void adm_quality_reg_write(void* quality, unsigned int addr, unsigned int data);
+void adm_quality_dump(void* quality, const unsigned int words[21]);
+void adm_quality_status(void* quality, const unsigned int status[4]);
+void adm_quality_band_stat(void* quality, unsigned long long tag, int band, unsigned int gain,
+                           unsigned int magnitude, unsigned int clipped, int at_limit);
+int adm_quality_pop_record(void* quality, unsigned char record[16]);
+void adm_quality_destroy(void* quality);
+
 /* Records and frames, bytes in recording order */
 void adm_record_channel(unsigned long long tag, int band, int channel, int cn0,
                         int state_flags, int since_decision, int doppler,

@@ -11,6 +11,8 @@
 #include "codes.h"
 #include "frontend.h"
 #include "lanes.h"
+#include "loop_engine.h"
+#include "quality_monitor.h"
 #include "records.h"
 #include "scenario.h"
 #include "searcher.h"
@@ -522,5 +524,152 @@ int adm_search_pop_result(void* search, unsigned int result[10]) {
 }
 
 void adm_search_destroy(void* search) { delete static_cast<SearchHandle*>(search); }
+
+}  // extern "C"
+
+// loop engine and quality monitor
+namespace {
+
+struct LoopHandle {
+  LoopEngine engine;
+  std::deque<LaneCommand> commands;
+};
+
+struct QualityHandle {
+  QualityMonitor monitor;
+  size_t next = 0;
+};
+
+}  // namespace
+
+extern "C" {
+
+void* adm_loop_create(void) { return new LoopHandle; }
+
+void adm_loop_table_write(void* loop, int channel, int word, unsigned int value) {
+  if (channel >= 0 && channel < NUM_CHANNELS && word >= 0 && word < 16)
+    static_cast<LoopHandle*>(loop)->engine.table[channel][word] = value;
+}
+
+void adm_loop_reg_write(void* loop, unsigned int addr, unsigned int data) {
+  LoopEngine& e = static_cast<LoopHandle*>(loop)->engine;
+  if (addr >= 0x6100 && addr < 0x6120 && (addr - 0x6100) % 8 < 6)
+    e.coefficients[(addr - 0x6100) / 8][(addr - 0x6100) % 8] = data & 0xffffff;
+  else if (addr == 0x6120)
+    e.pull_in_limit = data & 0xffff;
+  else if (addr == 0x6121)
+    e.loss_limit = data & 0xff;
+  else if (addr == 0x6122)
+    e.settle = data & 0xff;
+  else if (addr >= 0x6124 && addr < 0x6128)
+    e.bin_step[addr - 0x6124] = data;
+  else if (addr == 0x6128)
+    e.handover_ratio = data;
+}
+
+void adm_loop_clock(void* loop, int to_tcxo, int delta, int delta_valid) {
+  LoopEngine& e = static_cast<LoopHandle*>(loop)->engine;
+  e.to_tcxo = to_tcxo;
+  e.delta = delta;
+  e.delta_valid = delta_valid;
+}
+
+void adm_loop_stamp(void* loop, unsigned long long tag, int to_tcxo, int delta, int delta_valid) {
+  static_cast<LoopHandle*>(loop)->engine.stamp(tag, to_tcxo, delta, delta_valid);
+}
+
+int adm_loop_start(void* loop, int channel, unsigned long long now, unsigned long long start_tag,
+                   unsigned int carrier, unsigned int code, unsigned int phase) {
+  auto* h = static_cast<LoopHandle*>(loop);
+  if (channel < 0 || channel >= NUM_CHANNELS)
+    return -1;
+  std::vector<LaneCommand> commands;
+  h->engine.force_start(channel, now, start_tag, carrier, code, phase, commands);
+  h->commands.insert(h->commands.end(), commands.begin(), commands.end());
+  return h->engine.channel(channel).state == STATE_PULL_IN ? 0 : -1;
+}
+
+int adm_loop_dump(void* loop, const unsigned int words[21], unsigned long long now,
+                  unsigned int status[4]) {
+  auto* h = static_cast<LoopHandle*>(loop);
+  std::vector<LaneCommand> commands;
+  ChannelStatus s;
+  Dump d = Dump::from_words(words);
+  if (!h->engine.process(d, now, commands, s))
+    return 0;
+  h->commands.insert(h->commands.end(), commands.begin(), commands.end());
+  auto w = s.words();
+  for (int k = 0; k < 4; k++)
+    status[k] = w[k];
+  return 1;
+}
+
+int adm_loop_pop_command(void* loop, int* lane, int* ctx, int* addr, unsigned int* data) {
+  auto* h = static_cast<LoopHandle*>(loop);
+  if (h->commands.empty())
+    return 0;
+  const LaneCommand& c = h->commands.front();
+  *lane = c.lane;
+  *ctx = c.ctx;
+  *addr = c.addr;
+  *data = c.data;
+  h->commands.pop_front();
+  return 1;
+}
+
+void adm_loop_destroy(void* loop) { delete static_cast<LoopHandle*>(loop); }
+
+void* adm_quality_create(void) { return new QualityHandle; }
+
+void adm_quality_reg_write(void* quality, unsigned int addr, unsigned int data) {
+  QualityMonitor& q = static_cast<QualityHandle*>(quality)->monitor;
+  switch (addr) {
+    case 0x7000: q.cn0_shift = data; break;
+    case 0x7001: q.int_set = data; break;
+    case 0x7002: q.int_clear = data; break;
+    case 0x7003: q.block_set = data; break;
+    case 0x7004: q.block_clear = data; break;
+    case 0x7005: q.block_min_ref = data; break;
+    case 0x7006: q.ref_lookback = data; break;
+    case 0x7007: q.ref_settle = data; break;
+    case 0x7008: q.verdict_lookback = data; break;
+    case 0x700c: q.clip_limit = data; break;
+    default: break;
+  }
+}
+
+void adm_quality_dump(void* quality, const unsigned int words[21]) {
+  static_cast<QualityHandle*>(quality)->monitor.dump(Dump::from_words(words));
+}
+
+void adm_quality_status(void* quality, const unsigned int status[4]) {
+  static_cast<QualityHandle*>(quality)->monitor.status(ChannelStatus::from_words(status));
+}
+
+void adm_quality_band_stat(void* quality, unsigned long long tag, int band, unsigned int gain,
+                           unsigned int magnitude, unsigned int clipped, int at_limit) {
+  BandStat s;
+  s.tag = tag;
+  s.band = band & 3;
+  s.gain = gain;
+  s.magnitude = magnitude;
+  s.clipped = clipped;
+  s.at_limit = at_limit;
+  static_cast<QualityHandle*>(quality)->monitor.band_stat(s);
+}
+
+int adm_quality_pop_record(void* quality, unsigned char record[16]) {
+  auto* h = static_cast<QualityHandle*>(quality);
+  auto& list = h->monitor.records();
+  if (h->next >= list.size()) {
+    list.clear();
+    h->next = 0;
+    return 0;
+  }
+  std::memcpy(record, list[h->next++].data(), 16);
+  return 1;
+}
+
+void adm_quality_destroy(void* quality) { delete static_cast<QualityHandle*>(quality); }
 
 }  // extern "C"

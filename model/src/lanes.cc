@@ -107,10 +107,7 @@ void LaneContext::command(int addr, uint32_t data) {
     case LC_NOISE_BAND: noise_band_reg_ = data; break;
     case LC_START:
       armed_ = true;
-      running_ = false;
       start_tag_ = uint16_t(data);
-      commit_pending_ = false;
-      commit_late_ = false;
       break;
     case LC_STOP:
       armed_ = false;
@@ -188,9 +185,9 @@ void LaneContext::start(uint64_t tag) {
   hist_par_[0] = 0;
   epoch_ = 0;
 
-  // words loaded at the start replace a commit aimed at epoch 0
-  if (commit_pending_ && commit_target_ == 0)
-    commit_pending_ = false;
+  // the start loads both words itself and clears pending commits
+  commit_pending_ = false;
+  commit_late_ = false;
   open_epoch(tag);
   cur_.first = true;
   update_replicas();

@@ -387,8 +387,20 @@ bool SearchBank::pop(SearchResult& result) {
   return true;
 }
 
+bool SearchBank::pop_ready(SearchResult& result, uint64_t now) {
+  for (auto it = results_.begin(); it != results_.end(); ++it) {
+    if (it->ready_tag <= now) {
+      result = *it;
+      results_.erase(it);
+      searchers_[result.searcher].release();
+      return true;
+    }
+  }
+  return false;
+}
+
 int SearchBank::busy() const {
-  int n = 0;
+  int n = int(queue_.size());
   for (auto& s : searchers_)
     n += s.busy();
   return n;

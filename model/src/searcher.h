@@ -124,6 +124,9 @@ class SearchBank {
   void submit_to(int searcher, const SearchJob& job, uint64_t first_tag);
   void feed(const uint16_t* words, uint64_t first_tag, int count);
   bool pop(SearchResult& result);
+  // the oldest result whose model time has come by sample count now
+  bool pop_ready(SearchResult& result, uint64_t now);
+  // searchers holding a job or a result, and jobs waiting for one
   int busy() const;
 
  private:

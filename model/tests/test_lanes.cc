@@ -301,22 +301,22 @@ TEST(sums_against_direct_formula) {
   CHECK_EQ(epoch, size_t(3));
 }
 
-// START stops a running context at once, so no dump ends between the command
-// and the start tag, and a pending commit is dropped
+// START arms a running context, which still ends its epochs until the start
+// tag, and the restart clears a pending commit
 TEST(start_while_running) {
   LaneBank bank(1);
   const uint32_t f0 = carrier_word(9.42e6), f1 = carrier_word(9.42e6 + 900.0);
   start_channel(bank, 10, 11, 0, gps_ca_code(4), f0, ca_code_word, 1000);
-  bank.command({50000, 11, 0, LC_CARRIER_FREQ, f1});
-  bank.command({50000, 11, 0, LC_COMMIT, 3});
-  bank.command({60000, 11, 0, LC_CARRIER_FREQ, f0});
-  bank.command({check::pick(60000ull, 200000ull), 11, 0, LC_START, 80000});
+  bank.command({check::pick(20000ull, 60000ull), 11, 0, LC_COMMIT, 3});
+  bank.command({30000, 11, 0, LC_START, 50000});
+  bank.command({100000, 11, 0, LC_CARRIER_FREQ, f1});
   std::vector<uint16_t> words(280000, 0x0007);
   auto dumps = run(bank, words, 0);
-  CHECK(dumps.size() >= 3);
-  if (dumps.size() >= 3) {
+  CHECK(dumps.size() >= 5);
+  if (dumps.size() >= 5) {
     CHECK_EQ(dumps[0].tag, uint64_t(1000));
-    CHECK_EQ(dumps[1].tag, uint64_t(80000));
+    CHECK(dumps[0].first);
+    CHECK_EQ(dumps[1].tag, uint64_t(50000));
     CHECK(dumps[1].first);
     for (const Dump& d : dumps)
       CHECK_EQ(d.carrier_freq, f0);
