@@ -32,18 +32,19 @@ before and after each change.
 | one-cycle gain update | 90 | 65.6 / - / - | 241.1 / - / - |
 | gain update in six steps | 120 | not kept / 146.8 / 141.5 | not kept / 177.0 / 191.1 |
 | position flags one sample ahead | 120 | 157.2 / 148.0 / 159.2 | 186.8 / 221.6 / 200.7 |
-| with the failure lookback crossing (current) | 120 | 157.2 / 156.2 / 152.9 | 192.9 / 184.6 / 166.1 |
+| with the failure lookback crossing | 120 | 157.2 / 156.2 / 152.9 | 192.9 / 184.6 / 166.1 |
+| one register per encode pin, reset-done fix (current) | 120 | 156.9 / 150.0 / 161.6 | 177.0 / 173.4 / 164.6 |
 
 All figures are nextpnr's post-route fmax. The first run was a single seed.
 
-Utilization of the current run: 2,475 TRELLIS_COMB, 2,025 TRELLIS_FF, 4
+Utilization of the current run: 2,493 TRELLIS_COMB, 2,028 TRELLIS_FF, 4
 MULT18X18D, no block RAM. The plan's estimate for the capture stage is 1,600
 LUTs, and the stage is over it by about half. Most of the excess is the
 register file, the register read multiplexer and the 48-bit tag pipeline.
 
 Crossings in the current run (seed 1): one clk_core to clk_mem endpoint (the
-handshake acknowledge, 1.31 ns) and 89 clk_mem to clk_core endpoints (select
-synchronizer and handshake payload, 3.56 ns at most), all under the 10 ns bound.
+handshake acknowledge, 1.18 ns) and 89 clk_mem to clk_core endpoints (select
+synchronizer and handshake payload, 3.28 ns at most), all under the 10 ns bound.
 
 ## Not checked
 
@@ -51,4 +52,9 @@ The I/O registers were not placed, because there are no pads out of context, so
 the ADC bus budget rests on the assumed I/O register figures of the sample path
 section. nextpnr does not analyse hold on ECP5, and the hold figure in the
 report is our own estimate from the shortest routed register-to-register
-connection (0.84 ns margin on clk_core with an assumed 0.2 ns skew).
+connection (0.84 ns margin on both clocks with an assumed 0.2 ns skew).
+
+The sample path testbench in the build tree also found, after the first runs,
+that a clk_core reset ending on one parity lost its `core_reset_done` pulse,
+because the pending flag could clear in the cycle before the stage counted as
+out of reset. The flag now clears only when both hold.

@@ -1,0 +1,67 @@
+# Whole design, synthesis and packing
+
+Run: `make synth` and then `make pack` on the working tree of this session
+(every unit present, before the first commit of most of them). Synthesis is
+`flow/synth.tcl` (Yosys 0.69 read_slang, synth_ecp5 -nowidelut), the units one
+by one and the whole design, three jobs side by side. Packing is nextpnr-ecp5
+0.11 `--85k --package CABGA554 --speed 8 --lpf constraints/adamello.lpf
+--pack-only`.
+
+## Synthesis
+
+The whole design built in about 21 minutes of wall time together with the
+units. Yosys statistics of the flattened design:
+
+| Cell | Count |
+|---|---|
+| LUT4 | 78,798 |
+| CCU2C | 11,926 |
+| TRELLIS_FF | 80,671 |
+| TRELLIS_DPR16X4 | 1,314 |
+| DP16KD | 134 |
+| MULT18X18D | 76 |
+| EHXPLLL, DCSC, USRMCLK | 3, 1, 1 |
+| ODDRX1F, IDDRX1F | 3, 18 |
+
+The units synthesized alone, against the plan's estimates (from
+`build/top/utilization.md` of the same run):
+
+| Unit | LUTs | FFs | Block RAMs | Multipliers | Estimate LUT/BRAM/MULT |
+|---|---|---|---|---|---|
+| ADC capture, AGC and requantizer | 2,331 | 2,028 | 0 | 4 | 1,600 / 0 / 4 |
+| Tracking lanes, tree and dump collector | 55,664 | 35,334 | 24 | 48 | 20,400 / 24 / 48 |
+| Acquisition searchers | 20,263 | 14,419 | 72 | 16 | 8,000 / 72 / 16 |
+| Loop engine | 4,850 | 2,551 | 10 | 6 | 3,000 / 4 / 8 |
+| Quality monitor and tagger | 4,593 | 2,512 | 9 | 4 | 2,500 / 4 / 8 |
+| Record framer and SDRAM controller | 5,586 | 3,172 | 13 | 0 | 4,000 / 24 / 0 |
+| eMMC controller, two copies | 5,514 | 3,362 | 4 | 0 | 4,000 / 8 / 0 |
+| Host bridge, registers, PPS and reference monitor | 5,960 | 3,144 | 4 | 0 | 2,400 / 6 / 0 |
+| Total | 104,761 | 66,522 | 136 | 78 | 45,900 / 142 / 84 |
+
+## Packing
+
+`make pack` stopped in the I/O packing:
+
+    ERROR: Failed to pack flipflop 'host.data_hiz_q_TRELLIS_FF_Q' with 'syn_useioff' set into IOLOGIC.
+
+A flip-flop that drives a tristate control reaches the buffer through an
+inverter that Yosys adds, whichever sense it holds, so nextpnr cannot put it in
+the I/O cell. We showed this on a two-pin design with both senses. The host
+owner was asked to keep that register in the fabric. With the attribute removed
+from a copy of the netlist, the pack passed, and its table shows that the design
+does not fit:
+
+    TRELLIS_COMB   116406 / 83640      139%
+    TRELLIS_FF      80583 / 83640       96%
+    DP16KD            134 / 208         64%
+    MULT18X18D         76 / 156         49%
+
+nextpnr finishes a pack of a design that is too big without an error, so `make
+pack` now ends with `tools/pnr_pack_check.py`, which fails when any resource is
+over the device. It fails on the table above and passes on the trial of the
+pad-facing units.
+
+## Not run
+
+No placement or routing of the whole design, because it cannot fit. The lanes
+and the searchers are the units to bring down first.
