@@ -1,10 +1,12 @@
 Clock and reset plan
 ====================
 
-This is the hand-off plan of the clocks, their crossings and the resets of the
-recorder image. The settings and the behaviour of each reset are in the
-specification's clocks section, and this plan explains how they fit together
-and where each crossing sits.
+The recorder image runs in three clocks. Two PLLs make clk_core from the
+external reference and from the TCXO, and a glitch-free switch picks one. A
+third PLL makes clk_mem from the TCXO, and the USB bridge brings clk_usb. The
+settings and the behaviour of each reset are in the specification's clocks
+section. Here we show how the clocks, their crossings and the resets fit
+together.
 
 Clock tree
 ----------
@@ -115,8 +117,8 @@ What was run
 
 The capture stage was timed alone with nextpnr on grade 8 at 120 MHz with the
 I/O register attribute removed (``make capture-ooc``, three seeds,
-``--placer static``): clk_core reached 157.2, 156.2 and 152.9 MHz, and its
-crossing paths were 3.6 ns at most. A trial netlist with every pad-facing unit
+``--placer static``): clk_core reached 156.9, 150.0 and 161.6 MHz, and its
+crossing paths were 3.3 ns at most. A trial netlist with every pad-facing unit
 but without the correlator, searcher, loop, quality and recording units was
 packed and routed once with the real LPF. It placed the three PLLs and the
 DCSC, carried the 90 MHz constraint through the switch and met clk_core and

@@ -5,7 +5,7 @@ The image uses 155 of the 259 user balls of the LFE5U-85F in CABGA554, and every
 bank runs at 3.3 V with LVCMOS33. The ADCs and the front end sit on the left
 edge, the SDRAM on the right, the eMMC devices and the USB bridge on the top, so
 the sample inputs are away from the memory and storage buses and their edges.
-The ball of every port bit is in the pin table (``doc/interface/pins.rst``), and
+The ball of every port bit is in the pin table of the interface documents, and
 the LPF holds the same assignment.
 
 Banks
@@ -82,15 +82,16 @@ and ``constraints/clocks.csv`` gives the clock constraints. ``make pins`` runs
 ``tools/pins_assign.py``, which reads the Trellis database, places the fixed
 balls, keeps the clock partners free and gives each interface the free balls of
 its banks nearest to its first fixed ball. It writes ``constraints/adamello.lpf``
-and the pin table, both of which say in their first line that they are
-generated.
+and the pin table, and both say in their first line that they are generated.
 
 ``make pins-check`` runs ``tools/pins_check.py`` on the LPF. It fails when a
 top-level port bit has no ball or no LVCMOS33 standard, when a constrained name
 is not a port bit, when a ball is used twice or is not in the package, when a
-ball is outside its interface's banks, when a clock port is not on a PLL input
-or PCLK ball, or when a clock constraint differs from the clock plan. Before
-that it runs ``pins-check-fail``, which breaks five copies of the LPF (a missing
-standard, the USB clock on a plain ball, an ADC bit in bank 4, a ball used twice
-and clk_core constrained at 80 MHz) and fails unless the check rejects every
-one.
+ball is outside its interface's banks in the plan or off its interface's edge
+in the bank table above (which the check holds apart from the plan file), when a
+clock port is not on a PLL input or PCLK ball, or when a clock constraint differs
+from the clock plan. Before that it runs ``pins-check-fail``, which breaks five
+copies of the LPF (a missing standard, the USB clock on a plain ball, an ADC bit
+in bank 4, a ball used twice and clk_core constrained at 80 MHz) and one of the
+plan (SDRAM data allowed into bank 6 and placed there), and fails unless the
+check rejects every one.

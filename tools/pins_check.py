@@ -12,6 +12,16 @@ IOBUF = re.compile(r'^IOBUF\s+PORT\s+"([^"]+)"((?:\s+\w+=\w+)+)\s*;$')
 FREQUENCY = re.compile(r'^FREQUENCY\s+(PORT|NET)\s+"([^"]+)"\s+([\d.]+)\s+MHZ\s*;$')
 SYSCONFIG = re.compile(r"^SYSCONFIG(\s+\w+=[\w.]+)+\s*;$")
 
+# The edge of each interface, from the bank plan and independent of the pin plan
+# file, so a wrong bank in the plan itself is caught too.
+EDGE_BANKS = [
+    (r"adc_|front_end|reference", {6, 7}),
+    (r"sdram_", {2, 3}),
+    (r"emmc|usb", {0, 1}),
+    (r"board", {4}),
+    (r"flash", {8}),
+]
+
 
 def top_ports(path, module):
     text = open(path).read()
@@ -126,6 +136,12 @@ def main():
         if balls[ball]["bank"] not in allowed:
             errors.append(f"{name}: ball {ball} is in bank {balls[ball]['bank']}, "
                           f"interface {plan[port]['interface']} needs {allowed}")
+        edge = next((banks for pattern, banks in EDGE_BANKS if re.match(pattern, plan[port]["interface"])), None)
+        if edge is None:
+            errors.append(f"{name}: interface {plan[port]['interface']} has no edge in the bank plan")
+        elif balls[ball]["bank"] not in edge:
+            errors.append(f"{name}: ball {ball} in bank {balls[ball]['bank']} is off the edge of "
+                          f"interface {plan[port]['interface']} (banks {sorted(edge)})")
 
     # clocks on clock-capable balls, and constrained
     for port, row in plan.items():

@@ -33,6 +33,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--units", nargs="+", required=True)
     parser.add_argument("--dir", required=True)
+    parser.add_argument("--whole", help="statistics of the whole design, if it was built")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -69,6 +70,11 @@ def main():
                       f"{found['mult']} | {estimate[0]:,} / {estimate[1]} / {estimate[2]} | {state} |\n")
         out.write(f"| Total of built units | | {totals['lut']:,} | {totals['ff']:,} | {totals['bram']} | "
                   f"{totals['mult']} | 45,900 / 142 / 84 | |\n")
+        if args.whole and os.path.exists(args.whole):
+            whole = figures(args.whole)
+            out.write(f"| Whole design, flattened | | {whole['lut']:,} | {whole['ff']:,} | {whole['bram']} | "
+                      f"{whole['mult']} | 45,900 / 142 / 84 | built |\n")
+        out.write(f"| Device LFE5U-85F | | 83,640 | 83,640 | 208 | 156 | | |\n")
         out.write("\nLUTs count every LUT4 and two for each CCU2C carry cell. Each unit is "
                   "synthesized alone, so logic shared across unit boundaries is counted once per unit.\n")
     print(open(args.out).read())

@@ -8,7 +8,7 @@ TOP_TABLE  := doc/interface/pins.rst
 TOP_OWN    := rtl/top/reset_sync.sv rtl/top/reset_ctrl.sv rtl/capture/capture_crossing.sv rtl/capture/capture_top.sv
 
 # unit top modules, each synthesized alone for the utilization table, with the
-# folder that holds it; a unit reads only the shared package and its own folder
+# folder that holds it; a unit reads every package and its own folder
 TOP_UNITS  := capture_top corr_bank search_bank loop_top quality_top \
               record_top emmc_ctrl host_bridge reg_hub reg_hub_core ref_monitor flash_updater
 TOP_DIR_capture_top   := capture
@@ -23,8 +23,7 @@ TOP_DIR_reg_hub       := host
 TOP_DIR_reg_hub_core  := host
 TOP_DIR_ref_monitor   := host
 TOP_DIR_flash_updater := host
-top_unit_files = $(PKG) $(filter rtl/$(TOP_DIR_$1)/%_pkg.sv,$(RTL)) \
-                 $(filter-out %_pkg.sv,$(filter rtl/$(TOP_DIR_$1)/%,$(RTL)))
+top_unit_files = $(filter %_pkg.sv,$(RTL)) $(filter-out %_pkg.sv,$(filter rtl/$(TOP_DIR_$1)/%,$(RTL)))
 
 PNR_SPEED      ?= 8
 PNR_SEEDS      ?= 1 2 3 4
@@ -42,6 +41,9 @@ define top_stamp
 endef
 
 top-force:
+
+# stamps and per-seed results are kept, or make would delete them as intermediates
+.PRECIOUS: $(TOP_BUILD)/units/%.hash $(TOP_BUILD)/units/%.json %/report.json
 
 # lint, own modules and then the whole design
 lint-top:
@@ -83,6 +85,13 @@ pins-check-fail:
 	  if $(TOP_CHECK) --lpf $$lpf; then echo "pins-check-fail: $$lpf was accepted"; exit 1; \
 	  else echo "pins-check-fail: $$lpf rejected as it must be"; fi; \
 	done
+	sed 's/^clk_mem,sdram_data,sdram_dq,32,inout,3,/clk_mem,sdram_data,sdram_dq,32,inout,3 6,/' constraints/pinplan.csv \
+	  > $(TOP_BUILD)/broken/pinplan.csv
+	sed 's/"sdram_dq\[5\]" SITE "[A-Z0-9]*"/"sdram_dq[5]" SITE "T1"/' $(TOP_LPF) > $(TOP_BUILD)/broken/plan_edge.lpf.in
+	@if python3 tools/pins_check.py --top rtl/top/adamello_top.sv --plan $(TOP_BUILD)/broken/pinplan.csv \
+	    --clocks constraints/clocks.csv --iodb $(TOP_IODB) --lpf $(TOP_BUILD)/broken/plan_edge.lpf.in; then \
+	  echo "pins-check-fail: a plan that lets SDRAM data onto the left edge was accepted"; exit 1; \
+	else echo "pins-check-fail: SDRAM data on the left edge rejected as it must be"; fi
 
 # synthesis, each unit alone
 
@@ -120,7 +129,7 @@ synth:
 	@mkdir -p $(TOP_BUILD)/units
 	@$(MAKE) -k -j$(TOP_JOBS) --no-print-directory $(TOP_BUILD)/adamello_top.json $(TOP_UNIT_JSON); built=$$?; \
 	  python3 tools/synth_report.py --units $(TOP_UNITS) --dir $(TOP_BUILD)/units \
-	    --out $(TOP_BUILD)/utilization.md > /dev/null; units=$$?; \
+	    --whole $(TOP_BUILD)/adamello_top.stat.json --out $(TOP_BUILD)/utilization.md > /dev/null; units=$$?; \
 	  cat $(TOP_BUILD)/utilization.md; test $$built -eq 0 && test $$units -eq 0
 
 # packing, for CI
@@ -131,10 +140,13 @@ $(TOP_BUILD)/pack.log: $(TOP_BUILD)/adamello_top.json $(TOP_BUILD)/lpf.hash
 	nextpnr-ecp5 --85k --package CABGA554 --speed $(PNR_SPEED) --json $< --lpf $(TOP_LPF) \
 	  --pack-only --log $@.new && mv $@.new $@
 
+# nextpnr packs a design that is too big without complaint, so check the table
 pack: $(TOP_BUILD)/pack.log
+	python3 tools/pnr_pack_check.py $<
 
-# place and route, one target per seed, run side by side with make -j4 pnr
+# place and route, one target per seed, all seeds side by side
 TOP_PNR_DIR := $(TOP_BUILD)/pnr$(PNR_SPEED)
+TOP_PNR_REPORTS := $(foreach seed,$(PNR_SEEDS),$(TOP_PNR_DIR)/seed$(seed)/report.json)
 
 $(TOP_PNR_DIR)/seed%/report.json: $(TOP_BUILD)/adamello_top.json $(TOP_BUILD)/lpf.hash
 	@mkdir -p $(@D)
@@ -145,7 +157,8 @@ $(TOP_PNR_DIR)/seed%/report.json: $(TOP_BUILD)/adamello_top.json $(TOP_BUILD)/lp
 	  $(if $(filter 1,$(PNR_ALLOW_FAIL)),--timing-allow-fail); status=$$?; \
 	  if [ $$status -eq 0 ]; then mv $@.new $@; else mv -f $@.new $(@D)/failed_report.json 2>/dev/null; fi; exit $$status
 
-pnr: $(foreach seed,$(PNR_SEEDS),$(TOP_PNR_DIR)/seed$(seed)/report.json)
+pnr: $(TOP_BUILD)/adamello_top.json
+	$(MAKE) -k -j$(words $(PNR_SEEDS)) --no-print-directory $(TOP_PNR_REPORTS)
 
 pnr-report:
 	python3 tools/pnr_report.py --dir $(TOP_PNR_DIR) --seeds $(PNR_SEEDS) \

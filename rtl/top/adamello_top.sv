@@ -2,7 +2,7 @@
 // PLL_R locks to REF_IN and PLL_T to the TCXO, and the DCSC picks one of them as
 // clk_core under the power-on-only select of the reference monitor. PLL_M makes
 // clk_mem from the TCXO, and clk_usb comes from the USB bridge. Everything else
-// is the units, wired as the interface list gives them.
+// is the units and the wiring between them.
 module adamello_top
   import gnss_pkg::*;
 #(
