@@ -220,6 +220,12 @@ and, within it, the lowest channel, and it waits for that dump's done mark
 before reading it. This gives the order of the formats section: epoch end order,
 ties by rising channel.
 
+The choice runs over three registers (the candidates of the head group, then
+the lowest candidate found with a carry chain and whether its copy is done,
+then the read), because a plain 48-way priority chain ran at 54 MHz. A close
+event or a change of head group holds the decision for three cycles, so the
+pipeline never acts on a state it has not seen.
+
 To read a dump the collector sends the channel through the branch registers to
 its lane. The lane reads 39 words from its buffer (tag, period and band, info,
 the 28 sum halves, then phases and words) in consecutive cycles and puts them on
@@ -239,15 +245,16 @@ Collection time
 
 A read costs three cycles to reach the lane, one to start, 39 reads, one cycle
 of RAM latency, up to 24 chain registers and one cycle into the FIFO, at most 69
-cycles, and the collector issues the next read when the last half is in. Before
+cycles, and the collector issues the next read when the last half is in and the
+choice has settled, at most four cycles later. Before
 the first read the lanes write two headers (at most 14 cycles each, since the
 frequency words wait for their context's cycle) and copy two banks (about 50
 cycles each, sharing the RAM with the engine). All 48 dumps on one sample
 therefore leave within
 
-``2 × (14 + 50) + 48 × 69 = 3,440 cycles``,
+``2 × (14 + 50) + 48 × (69 + 4) = 3,632 cycles``,
 
-which is 43 µs at 80 MHz or 1,720 samples. That is well inside 1 ms and inside
+which is 45 µs at 80 MHz or 1,816 samples. That is well inside 1 ms and inside
 the 24,000 samples of past-only extension, as long as the loop engine keeps
 ``dump_ready`` high, which its 48-dump input buffer does. The FIFO empties at a
 word per cycle, faster than the 69 cycles a record takes to arrive, so it never
@@ -255,8 +262,8 @@ holds up a read. In the bank testbench (``make tb-corr``) three groups of 48
 dumps on one sample each left in 2,862 cycles.
 
 The collection time also sets the shortest epoch: all dumps must be read before
-any context ends its next epoch, so epochs must last at least 3,440 cycles
-(1,720 samples). We state the limit as 4,096 samples.
+any context ends its next epoch, so epochs must last at least 3,632 cycles
+(1,816 samples). We state the limit as 4,096 samples.
 
 A simulation check in the collector (``ifndef SYNTHESIS``) reports a dump that
 waits more than 24,000 samples after its epoch ended and a context that ends an
@@ -303,3 +310,8 @@ and 78 write slices (run 5), so they stay in registers, because cells and not
 flip-flops limit the bank. The lane is still far above the plan's 850 LUTs, and
 24 lanes need about 60,000 LUT4 equivalents against the plan's 20,400. This is
 open.
+
+The whole bank places out of context at 65,889 COMB cells (78% of the device)
+and 50,642 flip-flops (60%). After placement nextpnr estimates 42 MHz for it,
+far below the 90 MHz of clk_core, and no routed figure exists yet. The bank
+run record gives the figures and what is open.
