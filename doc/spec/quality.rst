@@ -9,8 +9,7 @@ statistics and the band verdicts. Verdict changes, reference switches, failure
 signs and clk_core resets become event records. Records leave through one
 stream into the recording and, beside it, to the host port.
 
-The monitor is a small sequential datapath in clk_core with two multipliers.
-It sees each dump on the dump stream as the loop engine takes it and keeps the
+The monitor is a small sequential datapath in clk_core. It sees each dump on the dump stream as the loop engine takes it and keeps the
 prompt and noise powers of that dump per channel. When the loop engine's channel
 status for the same dump arrives, the monitor folds the powers into the
 channel's averages (unless the dump is excluded around a reference switch),
@@ -56,7 +55,7 @@ reported value, in units of 1/16 dB-Hz, is
 
 ``cn0 = ((D × 771) >>> 10) + 480 + (interleaved ? 48 : 0)``
 
-clamped to 0 ... 65,535, and ``cn0 = 0`` when ``AP <= AN``. The factor 771/1024
+clamped to 0 ... 65,535, and ``cn0 = 0`` when ``AP <= AN`` or ``AN = 0``. The factor 771/1024
 turns 1/64 octave into 1/16 dB (10 log10 2 × 16 / 64 = 0.7526), 480 is the 30 dB
 of a 1 ms integration, and 48 is the 3.01 dB that an idle-interleaved code loses
 by correlating only half of the signal (the CM chips of GPS L2).
@@ -177,6 +176,20 @@ Output
 Records wait in a 512-entry queue in front of the record stream. When the queue
 is full a record is dropped and ``DROPPED`` counts it. Records leave in the order
 they were made.
+
+Timing
+------
+
+Channel statuses wait in a queue of 16 and band statistics in a queue of 8. A
+status that finds its queue full is dropped and sets ``STATUS_LOST``, and a band
+statistic that finds its queue full is dropped. The queues do not fill in
+normal operation, because the datapath runs one bit per cycle where it shifts
+and still takes at most 131 cycles for a channel status and 11 for a band
+statistic. A status is taken from its queue only after the powers of the last
+dump seen on the stream have been stored, which is 8 cycles after its
+word 20. The per-band sums and counts are cleared in the first 4 cycles after a
+clk_core reset, and statuses and statistics that arrive meanwhile wait in their
+queues.
 
 Registers
 ---------

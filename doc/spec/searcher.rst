@@ -111,9 +111,12 @@ Snapshot and tag
 A snapshot is 40,000 consecutive samples of the job's band, the 4-bit code
 ``c`` of each (see Data formats). It starts at a leaf sample enable and takes every
 following one. The tag ``T`` of its first sample is the past-only extension of
-the leaf tag ``t`` against the count ``N_c`` published on the same cycle,
+the leaf tag ``t`` against the published count ``N_c``,
 
 ``T = N_c - ((N_c[15:0] - t) mod 2^16)``.
+
+The searcher registers the leaf on entry and takes ``N_c`` one cycle later, when
+the count can have moved on by one sample at most. That leaves ``T`` unchanged.
 
 The first snapshot of a job starts at the first leaf sample enable after the
 job's setup, which takes at most 140 cycles. ``res_tag`` states where it
@@ -332,7 +335,10 @@ back to back. In the weak mode the next snapshot is captured while the
 correlator works on the current one, so a dwell costs Δ. A weak-mode result
 is offered at most ``Δ + 40,960`` samples after the last snapshot of the job
 started, and a strong-mode result at most ``40,960 + P × Δ`` samples after its
-snapshot started.
+snapshot started. After the last dwell of a pair the pair sum is shifted down to
+the noise one bit a cycle, which takes L + 1 cycles (at most 13), and the
+threshold test takes about 85 cycles, 25 for the product ``t × n`` and 57 to
+compare it with ``p × 2^16`` one bit a cycle.
 
 Search windows
 --------------
@@ -452,19 +458,27 @@ reset.
 Resources
 ---------
 
-A searcher has 18 block RAMs: 10 for the snapshot (ten banks of 4,096 × 4
-bits), 4 for the presums (2,048 × 9 bits for each of I and Q of two bins) and 4
-for the cell store (4,096 × 18 bits). Its four multipliers form the wipe-off
-products of the two bins during replay and the two squares of the cell metric
-during correlation. The table is held in logic as one quarter wave of 128
-entries, and the C and D entries of any index come from it by mirroring the
-address and setting the sign by quadrant.
+A searcher has 19 block RAMs: 10 for the snapshot (ten banks of 4,096 × 4
+bits), 4 for the presums (2,048 × 9 bits for each of I and Q of two bins), 4
+for the cell store (4,096 × 18 bits) and one for the carrier table. The table
+is the lanes' table of 512 words with C and D side by side, and the two bins
+read it on the two ports. Its four multipliers form the wipe-off products of
+the two bins during replay and the two squares of the cell metric during
+correlation.
 
-Placed and routed alone (run r8 of the searcher's out-of-context record in
-runs/), one searcher needs 5,275 LUT4 cells including carry logic and 3,609
-flip-flops. It runs at 147 MHz or better on grade 8 and 124 MHz or better on
-grade 7, on three seeds each. The plan estimated 2,000 LUTs per searcher. The
-40 accumulators of the correlator with their operand select and drain take
-about 1,600 cells, and the three carrier and code NCOs, the two code advance
-NCOs, the presum sums, the tag, the serial multiplier and the control take most
+Each of the 40 correlator accumulators is one carry chain of eleven CCU2C cells
+(``acq_accumulator``). The replica value of the phase picks add, subtract or
+hold inside the LUTs of the chain, and the chain's first half cell makes the
+carry-in of a subtraction, so no logic sits in front of the adders. Simulation
+uses a behavioural description of the same sum. The two descriptions were
+compared over one million random steps under Yosys's CCU2C cell model, and the
+searcher's area record in runs/ gives the figures.
+
+Placed and routed alone (``make acq-ooc``, 120 MHz, grade 8, seeds 1 to 3), one
+searcher needs 4,203 LUT4 cells including carry logic and 3,206 flip-flops and
+runs at 143.5, 138.3 and 146.6 MHz. The same files on grade 7 run at 127.3,
+128.7 and 126.8 MHz. The plan estimated 2,000 LUTs per searcher. The
+accumulators take 880 cells, the one-hot drain of their top 12 bits about 350,
+and the three carrier and code NCOs, the two code advance NCOs, the presum
+sums, the tag, the serial multiplier, the cell pipeline and the control most
 of the rest.

@@ -1,24 +1,20 @@
-# Acquisition searchers: lint, table check, synthesis and out-of-context timing
+# Acquisition searchers: lint, synthesis and out-of-context timing
 ACQ_BUILD := $(BUILD)/acq
-ACQ_CORE  := rtl/acq/searcher_cos_rom.sv rtl/acq/searcher.sv
+ACQ_CORE  := rtl/corr/carrier_table_pkg.sv rtl/acq/acq_accumulator.sv rtl/acq/searcher.sv
 ACQ_RTL   := $(ACQ_CORE) rtl/acq/search_bank.sv
 ACQ_SEEDS ?= 1 2 3
 
-.PHONY: lint-acq acq-rom-check synth-acq acq-ooc
+.PHONY: lint-acq synth-acq acq-ooc
 
 lint: lint-acq
 
-lint-acq: acq-rom-check
+lint-acq:
+	@mkdir -p $(ACQ_BUILD)
 	verilator --lint-only -Wall $(ACQ_CORE) --top-module searcher
+	verilator --lint-only -Wall -DSYNTHESIS rtl/acq/acq_accumulator.sv --top-module acq_accumulator
 	verilator --lint-only -Wall $(ACQ_RTL) --top-module search_bank
 	iverilog -g2012 -s search_bank -o $(ACQ_BUILD)/lint.vvp $(ACQ_RTL)
 	yosys -q -p "read_slang $(ACQ_RTL) --top search_bank; hierarchy -check -top search_bank"
-
-# The committed table must be what its generator writes.
-acq-rom-check:
-	@mkdir -p $(ACQ_BUILD)
-	python3 tools/acq_cos_rom.py $(ACQ_BUILD)/searcher_cos_rom.sv
-	cmp $(ACQ_BUILD)/searcher_cos_rom.sv rtl/acq/searcher_cos_rom.sv
 
 synth-acq: $(ACQ_BUILD)/search_bank.json
 

@@ -3,7 +3,9 @@
 // Doppler bins into half-chip presums, and a 20-replica correlator sweeps every
 // code phase of both bins. Cell powers are summed over dwells in the cell
 // store, and the peak and noise of each pair decide the result.
-module searcher (
+module searcher
+  import carrier_table_pkg::*;
+(
   input  logic        clk_core,
   input  logic        rst_core_n,
 
@@ -67,8 +69,9 @@ module searcher (
   logic [5:0]  channel_q;
   logic [1:0]  band_q;
   logic        weak_q;
-  logic [26:0] lfsr1_init_q, lfsr1_mask_q, lfsr1_len_q;
-  logic [26:0] lfsr2_init_q, lfsr2_mask_q, lfsr2_len_q;
+  logic [26:0] lfsr1_init_q, lfsr1_mask_q;
+  logic [26:0] lfsr2_init_q, lfsr2_mask_q;
+  logic [10:0] lfsr1_len_q, lfsr2_len_q;
   logic [2:0]  code_mode_q;
   logic [10:0] two_n;
   logic [31:0] code_freq_q, centre_q, step_q, threshold_q;
@@ -82,6 +85,13 @@ module searcher (
     if (len > 16'd1023) return 10'd1023;
     if (len < 16'd10) return 10'd10;
     return len[9:0];
+  endfunction
+
+  // A period has at most 1,023 chips, so an LFSR steps at most 1,022 times
+  // before the period restarts it. A length above 1,023 can never be reached
+  // and is kept as 2,047, which an 11-bit step count never reaches either.
+  function automatic logic [10:0] short_length(input logic [26:0] len);
+    return (len[26:10] != '0) ? 11'h7ff : {1'b0, len[9:0]};
   endfunction
 
   function automatic logic [3:0] bit_length(input logic [11:0] value);
@@ -105,7 +115,7 @@ module searcher (
 
   typedef enum logic [3:0] {
     S_IDLE, S_SETUP, S_MUL, S_WAIT_CAPTURE, S_REPLAY, S_CORRELATE,
-    S_DWELL_END, S_PAIR_BEST, S_PAIR_END, S_RESULT
+    S_DWELL_END, S_NOISE, S_PAIR_BEST, S_PAIR_END, S_RESULT
   } state_t;
 
   typedef enum logic [1:0] {MUL_FIRST, MUL_NEXT, MUL_TEST} mul_use_t;
@@ -119,7 +129,7 @@ module searcher (
   logic [11:0] setup_phase;
   logic [17:0] setup_work;
   logic        setup_end;
-  logic [47:0] pair_tag;
+  logic [47:0] pair_tag, tag_count;
   logic [10:0] advance_up, advance_low;
   logic        first_dwell, last_dwell;
 
@@ -141,7 +151,6 @@ module searcher (
   logic        capture_arm, capture_immediate, capture_new_pair;
   logic [31:0] capture_freq_up, capture_freq_low;
   logic        capture_done, capture_take, capture_abort;
-  logic [47:0] capture_tag;
   logic [10:0] capture_advance_up, capture_advance_low;
   logic        replay_request, replay_start, replay_done;
   logic        corr_request, corr_start, corr_done;
@@ -149,14 +158,14 @@ module searcher (
   logic        replay_pending;
   logic [31:0] mul_in_a;
   logic [24:0] mul_in_b;
-  logic [56:0] mul_product;
 
   // pair peak and noise from the cell pipeline
   logic [FINAL_W-1:0] pair_peak;
   logic [10:0]        pair_peak_phase;
   logic               pair_peak_low;
   logic [SUM_W-1:0]   pair_sum;
-  logic [FINAL_W-1:0] pair_noise;
+  logic [3:0]         noise_left;
+  wire  [FINAL_W-1:0] pair_noise = pair_sum[FINAL_W-1:0];
 
   // best pair of the job
   logic [FINAL_W-1:0] best_peak, best_noise;
@@ -165,14 +174,15 @@ module searcher (
   logic [31:0]        best_carrier;
   logic [47:0]        best_tag;
   logic               found;
+  logic               pair_better;
 
   wire [FINAL_W-1:0] test_peak  = weak_q ? pair_peak  : best_peak;
-  wire [40:0]        test_scaled = {test_peak, 16'd0};
+  wire               test_noise = weak_q ? (pair_noise != '0) : (best_noise != '0);
   logic              test_pass;
   wire [7:0]         pair_bin   = pair_peak_low ? ~{2'b00, pair} : {2'b00, pair};
   wire [31:0]        pair_carrier = pair_peak_low ? word_low : word_up;
   wire [31:0]        next_offset = offset + step_q;
-  wire [23:0]        code_doppler = mul_product[47:24];
+  wire [23:0]        code_doppler;
 
   // job sequence
 
@@ -249,8 +259,11 @@ module searcher (
             dwell <= dwell + 16'd1;
             state <= S_WAIT_CAPTURE;
           end else begin
-            state <= S_PAIR_BEST;
+            state <= S_NOISE;
           end
+
+        S_NOISE:
+          if (noise_left == 4'd0) state <= S_PAIR_BEST;
 
         S_PAIR_BEST:
           state <= S_PAIR_END;
@@ -281,10 +294,10 @@ module searcher (
       weak_q       <= job_weak;
       lfsr1_init_q <= job_lfsr1_init;
       lfsr1_mask_q <= job_lfsr1_mask;
-      lfsr1_len_q  <= job_lfsr1_len;
+      lfsr1_len_q  <= short_length(job_lfsr1_len);
       lfsr2_init_q <= job_lfsr2_init;
       lfsr2_mask_q <= job_lfsr2_mask;
-      lfsr2_len_q  <= job_lfsr2_len;
+      lfsr2_len_q  <= short_length(job_lfsr2_len);
       code_mode_q  <= job_code_mode;
       two_n        <= {clamp_code_len(job_code_len), 1'b0};
       code_freq_q  <= job_code_freq;
@@ -318,7 +331,7 @@ module searcher (
       offset <= next_offset;
 
     if (capture_take) begin
-      if (dwell == 16'd0) pair_tag <= capture_tag;
+      if (dwell == 16'd0) pair_tag <= tag_count;
       advance_up  <= capture_advance_up;
       advance_low <= capture_advance_low;
     end
@@ -328,10 +341,15 @@ module searcher (
       last_dwell  <= !more_dwells;
     end
 
-    if (state == S_DWELL_END)
-      pair_noise <= FINAL_W'(pair_sum >> noise_shift);
+    // The pair sum is shifted down one bit a cycle into the noise.
+    if (state == S_DWELL_END) noise_left <= noise_shift;
+    else if (noise_left != 4'd0) noise_left <= noise_left - 4'd1;
 
-    if (state == S_PAIR_BEST && (pair == 6'd0 || pair_peak > best_peak)) begin
+    // Both peaks hold still through the noise shift, so the compare is
+    // registered there and the best-pair enables see a flag.
+    pair_better <= (pair == 6'd0) || (pair_peak > best_peak);
+
+    if (state == S_PAIR_BEST && pair_better) begin
       best_peak    <= pair_peak;
       best_noise   <= pair_noise;
       best_phase   <= pair_peak_phase;
@@ -376,6 +394,7 @@ module searcher (
           end else begin
             capture_arm       = 1'b1;
             capture_immediate = 1'b1;
+            capture_new_pair  = 1'b1;
           end
         end
 
@@ -439,30 +458,45 @@ module searcher (
   logic [31:0] mul_high;
   logic [24:0] mul_low;
   logic [4:0]  mul_step;
-  wire  [32:0] mul_sum = {1'b0, mul_high} + (mul_low[0] ? {1'b0, mul_a} : 33'd0);
+  logic        mul_compare;
+  logic [5:0]  compare_bit;
+  logic        compare_borrow;
+  wire  [32:0] mul_sum = {1'b0, mul_high} + ((mul_low[0] && !mul_compare) ? {1'b0, mul_a} : 33'd0);
 
-  // The done pulse comes a cycle after the last step, so the threshold test
-  // can compare the finished product in a register of its own.
+  // The threshold test compares p x 2^16 with the product t x n one bit per
+  // cycle, LSB first, as the product keeps shifting out of mul_low. The borrow
+  // of t x n - p x 2^16 at bit 56 is the test.
+  wire [4:0] peak_bit = compare_bit[4:0] - 5'd16;
+  wire       compare_x = (compare_bit >= 6'd16) && (compare_bit <= 6'd40) && test_peak[peak_bit];
+  wire       compare_y = mul_low[0];
+  wire       borrow_next = (!compare_y && compare_x) || (!(compare_x ^ compare_y) && compare_borrow);
+
   logic mul_last;
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      mul_busy <= 1'b0;
-      mul_last <= 1'b0;
-      mul_done <= 1'b0;
+      mul_busy    <= 1'b0;
+      mul_compare <= 1'b0;
+      mul_last    <= 1'b0;
+      mul_done    <= 1'b0;
     end else begin
       mul_last <= 1'b0;
       mul_done <= mul_last;
       if (mul_start) begin
         mul_busy <= 1'b1;
-      end else if (mul_busy && mul_step == 5'd24) begin
-        mul_busy <= 1'b0;
-        mul_last <= 1'b1;
+      end else if (mul_busy && !mul_compare && mul_step == 5'd24) begin
+        if (mul_use == MUL_TEST) begin
+          mul_compare <= 1'b1;
+        end else begin
+          mul_busy <= 1'b0;
+          mul_last <= 1'b1;
+        end
+      end else if (mul_compare && compare_bit == 6'd56) begin
+        mul_compare <= 1'b0;
+        mul_busy    <= 1'b0;
+        mul_last    <= 1'b1;
       end
     end
   end
-
-  always_ff @(posedge clk_core)
-    test_pass <= {16'd0, test_scaled} > mul_product;
 
   always_ff @(posedge clk_core) begin
     if (mul_start) begin
@@ -473,19 +507,28 @@ module searcher (
     end else if (mul_busy) begin
       mul_high <= mul_sum[32:1];
       mul_low  <= {mul_sum[0], mul_low[24:1]};
-      mul_step <= mul_step + 5'd1;
+      if (!mul_compare) mul_step <= mul_step + 5'd1;
+    end
+
+    if (!mul_compare) begin
+      compare_bit    <= '0;
+      compare_borrow <= 1'b0;
+    end else begin
+      compare_bit    <= compare_bit + 6'd1;
+      compare_borrow <= borrow_next;
+      if (compare_bit == 6'd56) test_pass <= test_noise && borrow_next;
     end
   end
 
-  assign mul_product = {mul_high, mul_low};
+  // product bits 47:24
+  assign code_doppler = {mul_high[22:0], mul_low[24]};
 
   // snapshot capture, tag and code advance
 
-  // The leaf and the count are registered together on entry, so their
-  // relation is kept and the far end of the sample tree sees no logic.
+  // The leaf is registered on entry, so the far end of the sample tree
+  // drives no logic here.
   logic        leaf_en;
   logic [15:0] leaf_word, leaf_tag;
-  logic [47:0] leaf_count;
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) leaf_en <= 1'b0;
     else leaf_en <= sample_en;
@@ -493,18 +536,17 @@ module searcher (
   always_ff @(posedge clk_core) begin
     leaf_word  <= sample_word;
     leaf_tag   <= sample_tag;
-    leaf_count <= count_now;
   end
 
   logic        cap_armed, cap_immediate, cap_new_pair, cap_active;
   logic [15:0] cap_index;
   logic [17:0] sched_left;
   logic        sched_due;
-  logic [31:0] arm_freq_up, arm_freq_low, run_freq_up, run_freq_low;
+  logic [31:0] run_freq_up, run_freq_low;
   logic [31:0] nco_frac_up, nco_frac_low;
   logic [10:0] nco_count_up, nco_count_low;
-  logic [15:0] tag_back;
-  logic [47:0] tag_count;
+  logic [15:0] tag_low;
+  logic        tag_extend;
 
   wire cap_start = leaf_en && cap_armed && (cap_immediate || sched_due);
   wire [3:0] band_sample = leaf_word[4*band_q +: 4];
@@ -538,11 +580,15 @@ module searcher (
   end
 
   always_ff @(posedge clk_core) begin
+    // The words of a new pair can be loaded at the arm, because the last
+    // dwell of the previous pair has taken its advance by then.
     if (capture_arm) begin
       cap_immediate <= capture_immediate;
       cap_new_pair  <= capture_new_pair;
-      arm_freq_up   <= capture_freq_up;
-      arm_freq_low  <= capture_freq_low;
+      if (capture_new_pair) begin
+        run_freq_up  <= capture_freq_up;
+        run_freq_low <= capture_freq_low;
+      end
     end
 
     if (cap_start) cap_index <= 16'd1;
@@ -564,8 +610,6 @@ module searcher (
       nco_frac_low        <= 32'h8000_0000;
       nco_count_up        <= '0;
       nco_count_low       <= '0;
-      run_freq_up         <= arm_freq_up;
-      run_freq_low        <= arm_freq_low;
       capture_advance_up  <= '0;
       capture_advance_low <= '0;
     end else if (leaf_en) begin
@@ -579,12 +623,16 @@ module searcher (
       end
     end
 
-    // past-only extension of the first sample's tag
+    // past-only extension of the first sample's tag, a cycle after the start
+    tag_extend <= cap_start;
+    // The count is taken a cycle after the leaf. It can only have moved on by
+    // one sample, which leaves the past-only extension unchanged.
     if (cap_start) begin
-      tag_back  <= leaf_count[15:0] - leaf_tag;
-      tag_count <= leaf_count;
+      tag_low   <= leaf_tag;
+      tag_count <= count_now;
+    end else if (tag_extend) begin
+      tag_count <= {tag_count[47:16] - {31'd0, tag_low > tag_count[15:0]}, tag_low};
     end
-    capture_tag <= tag_count - {32'd0, tag_back};
   end
 
   // Snapshot RAM in ten banks of 4,096 samples. Each bank output is
@@ -640,37 +688,23 @@ module searcher (
   logic [2:0]  rp_drain;
   logic [31:0] phase_up, phase_low, code_phase;
   logic [10:0] half_chip;
+  logic        half_step;
   wire  [32:0] code_phase_next = {1'b0, code_phase} + {1'b0, code_freq_q};
 
   logic        rp_v1, rp_v2, rp_v3, rp_v4, rp_v5;
   logic [8:0]  index_up1, index_low1;
-  logic [10:0] rp_h1, rp_h2, rp_h3, rp_h4, rp_h5;
-  logic [7:0]        cos_up2, sin_up2, cos_low2, sin_low2;
+  logic        rp_s1, rp_s2, rp_s3, rp_s4;
   logic signed [7:0] cos_up3, sin_up3, cos_low3, sin_low3;
 
-  // carrier table, one quarter wave
-  logic [6:0] rom_up_a, rom_up_b, rom_low_a, rom_low_b;
-  searcher_cos_rom rom_up_direct  (.addr(index_up1[6:0]),   .magnitude(rom_up_a));
-  searcher_cos_rom rom_up_mirror  (.addr(~index_up1[6:0]),  .magnitude(rom_up_b));
-  searcher_cos_rom rom_low_direct (.addr(index_low1[6:0]),  .magnitude(rom_low_a));
-  searcher_cos_rom rom_low_mirror (.addr(~index_low1[6:0]), .magnitude(rom_low_b));
+  // carrier table of the lanes, C in 15:8 and D in 7:0, one port per bin
+  logic [15:0] carrier_table [512];
+  initial for (int i = 0; i < 512; i++) carrier_table[i] = CARRIER_TABLE[16*i +: 16];
 
-  // Entries are kept as sign and magnitude for a cycle, and the sign is
-  // applied in the next stage to keep the table lookup alone in its cycle.
-  function automatic logic signed [7:0] signed_entry(input logic [7:0] entry);
-    return entry[7] ? -$signed({1'b0, entry[6:0]}) : $signed({1'b0, entry[6:0]});
-  endfunction
-
-  // C = cos, D = -sin, quadrant from the top two index bits
-  function automatic logic [7:0] table_cos(input logic [1:0] quadrant,
-                                           input logic [6:0] direct, input logic [6:0] mirror);
-    return {quadrant[1] ^ quadrant[0], quadrant[0] ? mirror : direct};
-  endfunction
-
-  function automatic logic [7:0] table_sin(input logic [1:0] quadrant,
-                                           input logic [6:0] direct, input logic [6:0] mirror);
-    return {!quadrant[1], quadrant[0] ? direct : mirror};
-  endfunction
+  logic [15:0] table_up2, table_low2;
+  always_ff @(posedge clk_core) begin
+    table_up2  <= carrier_table[index_up1];
+    table_low2 <= carrier_table[index_low1];
+  end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -707,12 +741,14 @@ module searcher (
         phase_low  <= '0;
         code_phase <= '0;
         half_chip  <= '0;
+        half_step  <= 1'b0;
       end
       R_ISSUE: begin
         rp_index   <= rp_index + 16'd1;
         phase_up   <= phase_up + word_up;
         phase_low  <= phase_low + word_low;
         code_phase <= code_phase_next[31:0];
+        half_step  <= code_phase_next[32] && half_chip != two_n;
         if (code_phase_next[32] && half_chip != two_n) half_chip <= half_chip + 11'd1;
       end
       default: ;
@@ -724,25 +760,20 @@ module searcher (
     snap_raddr <= rp_index;
     index_up1  <= phase_up[31:23];
     index_low1 <= phase_low[31:23];
-    rp_h1      <= half_chip;
+    rp_s1      <= half_step;
 
-    // stage 2: table entries as sign and magnitude, snapshot read
-    cos_up2  <= table_cos(index_up1[8:7], rom_up_a, rom_up_b);
-    sin_up2  <= table_sin(index_up1[8:7], rom_up_a, rom_up_b);
-    cos_low2 <= table_cos(index_low1[8:7], rom_low_a, rom_low_b);
-    sin_low2 <= table_sin(index_low1[8:7], rom_low_a, rom_low_b);
-    rp_h2    <= rp_h1;
+    // stage 2: table and snapshot read
+    rp_s2 <= rp_s1;
 
-    // stage 3: signed table entries, snapshot banks held in the fabric
-    cos_up3  <= signed_entry(cos_up2);
-    sin_up3  <= signed_entry(sin_up2);
-    cos_low3 <= signed_entry(cos_low2);
-    sin_low3 <= signed_entry(sin_low2);
-    rp_h3    <= rp_h2;
+    // stage 3: table entries and snapshot banks held in the fabric
+    cos_up3  <= table_up2[15:8];
+    sin_up3  <= table_up2[7:0];
+    cos_low3 <= table_low2[15:8];
+    sin_low3 <= table_low2[7:0];
+    rp_s3    <= rp_s2;
 
     // stages 4 and 5 are the multiplier operands and products
-    rp_h4 <= rp_h3;
-    rp_h5 <= rp_h4;
+    rp_s4 <= rp_s3;
   end
 
   // presum sums and writes
@@ -757,43 +788,39 @@ module searcher (
     return shifted[8:0];
   endfunction
 
-  wire presum_close = (rp_v5 && rp_h5 != presum_h)
-                   || (rp_state == R_FLUSH && rp_drain == 3'd0 && presum_h < two_n);
+  // A half-chip step flag travels with each sample, and the sum of a
+  // half-chip is written with the last sample's product, which is known a stage
+  // ahead from the next sample's flag. Products are zero outside the replay, so
+  // the flush that follows writes zeros up to 2N.
+  wire presum_last  = rp_v5 && (rp_s4 || !rp_v4);
+  wire presum_flush = (rp_state == R_FLUSH) && rp_drain == 3'd0 && presum_h < two_n;
+
+  wire signed [27:0] next_i_up  = sum_i_up  + 28'(mul_p[0]);
+  wire signed [27:0] next_q_up  = sum_q_up  + 28'(mul_p[1]);
+  wire signed [27:0] next_i_low = sum_i_low + 28'(mul_p[2]);
+  wire signed [27:0] next_q_low = sum_q_low + 28'(mul_p[3]);
 
   always_ff @(posedge clk_core) begin
-    presum_we      <= presum_close && presum_h < two_n;
+    presum_we      <= (presum_last || presum_flush) && presum_h < two_n;
     presum_waddr   <= presum_h;
-    presum_i_up_w  <= presum_of(sum_i_up[27:6]);
-    presum_q_up_w  <= presum_of(sum_q_up[27:6]);
-    presum_i_low_w <= presum_of(sum_i_low[27:6]);
-    presum_q_low_w <= presum_of(sum_q_low[27:6]);
+    presum_i_up_w  <= presum_of(next_i_up[27:6]);
+    presum_q_up_w  <= presum_of(next_q_up[27:6]);
+    presum_i_low_w <= presum_of(next_i_low[27:6]);
+    presum_q_low_w <= presum_of(next_q_low[27:6]);
 
-    if (rp_state == R_PREP) begin
-      presum_h  <= '0;
+    if (rp_state == R_PREP) presum_h <= '0;
+    else if (presum_last || presum_flush) presum_h <= presum_h + 11'd1;
+
+    if (rp_state == R_PREP || presum_last) begin
       sum_i_up  <= '0;
       sum_q_up  <= '0;
       sum_i_low <= '0;
       sum_q_low <= '0;
     end else if (rp_v5) begin
-      if (presum_close) begin
-        presum_h  <= rp_h5;
-        sum_i_up  <= 28'(mul_p[0]);
-        sum_q_up  <= 28'(mul_p[1]);
-        sum_i_low <= 28'(mul_p[2]);
-        sum_q_low <= 28'(mul_p[3]);
-      end else begin
-        sum_i_up  <= sum_i_up  + 28'(mul_p[0]);
-        sum_q_up  <= sum_q_up  + 28'(mul_p[1]);
-        sum_i_low <= sum_i_low + 28'(mul_p[2]);
-        sum_q_low <= sum_q_low + 28'(mul_p[3]);
-      end
-    end else if (presum_close) begin
-      // after the last sample: close the open half-chip, then zeros up to 2N
-      presum_h  <= presum_h + 11'd1;
-      sum_i_up  <= '0;
-      sum_q_up  <= '0;
-      sum_i_low <= '0;
-      sum_q_low <= '0;
+      sum_i_up  <= next_i_up;
+      sum_q_up  <= next_q_up;
+      sum_i_low <= next_i_low;
+      sum_q_low <= next_q_low;
     end
   end
 
@@ -820,7 +847,8 @@ module searcher (
 
   // local code generator
 
-  logic [26:0] lfsr1, lfsr2, steps1, steps2;
+  logic [26:0] lfsr1, lfsr2;
+  logic [10:0] steps1, steps2;
   logic        reload1, reload2, last_chip;
   logic [9:0]  chip;
   logic        half;
@@ -837,8 +865,8 @@ module searcher (
   // Reload flags are registered a cycle ahead. A chip lasts two half-chips,
   // so no LFSR steps on two consecutive cycles.
   always_ff @(posedge clk_core) begin
-    reload1   <= (steps1 + 27'd1 == lfsr1_len_q);
-    reload2   <= (steps2 + 27'd1 == lfsr2_len_q);
+    reload1   <= (steps1 + 11'd1 == lfsr1_len_q);
+    reload2   <= (steps2 + 11'd1 == lfsr2_len_q);
     last_chip <= ({chip, 1'b0} == two_n - 11'd2);
 
     if (gen_reset) begin
@@ -862,8 +890,8 @@ module searcher (
           if (!chip_idle) begin
             lfsr1  <= reload1 ? lfsr1_init_q : lfsr_step(lfsr1, lfsr1_mask_q);
             lfsr2  <= reload2 ? lfsr2_init_q : lfsr_step(lfsr2, lfsr2_mask_q);
-            steps1 <= reload1 ? 27'd0 : steps1 + 27'd1;
-            steps2 <= reload2 ? 27'd0 : steps2 + 27'd1;
+            steps1 <= reload1 ? 11'd0 : steps1 + 11'd1;
+            steps2 <= reload2 ? 11'd0 : steps2 + 11'd1;
           end
         end
       end
@@ -971,7 +999,7 @@ module searcher (
   logic       ca1, ca2, ca3, ca4;
   logic [1:0] code1, code2, code3;
   logic [8:0] sel_i3, sel_q3;
-  logic signed [9:0] p_i4, n_i4, p_q4, n_q4;
+  logic signed [8:0] presum_i4, presum_q4;
   logic [1:0] replica [PHASES];
 
   always_ff @(posedge clk_core) begin
@@ -991,10 +1019,8 @@ module searcher (
     sel_q3 <= co_low ? presum_q_low_r : presum_q_up_r;
 
     ca4  <= ca3 && cv3;
-    p_i4 <= 10'($signed(sel_i3));
-    n_i4 <= -10'($signed(sel_i3));
-    p_q4 <= 10'($signed(sel_q3));
-    n_q4 <= -10'($signed(sel_q3));
+    presum_i4 <= sel_i3;
+    presum_q4 <= sel_q3;
     if (cv3) begin
       replica[0] <= code3;
       for (int j = 1; j < PHASES; j++) replica[j] <= replica[j-1];
@@ -1005,39 +1031,28 @@ module searcher (
   logic signed [ACC_W-1:0] acc_i [PHASES];
   logic signed [ACC_W-1:0] acc_q [PHASES];
 
-  function automatic logic signed [ACC_W-1:0] term(input logic [1:0] code,
-                                                   input logic signed [9:0] plus,
-                                                   input logic signed [9:0] minus);
-    if (!code[0]) return '0;
-    return ACC_W'(code[1] ? minus : plus);
-  endfunction
-
-  always_ff @(posedge clk_core)
-    for (int j = 0; j < PHASES; j++) begin
-      if (co_clear) begin
-        acc_i[j] <= '0;
-        acc_q[j] <= '0;
-      end else if (ca4) begin
-        acc_i[j] <= acc_i[j] + term(replica[j], p_i4, n_i4);
-        acc_q[j] <= acc_q[j] + term(replica[j], p_q4, n_q4);
-      end
+  genvar p;
+  generate
+    for (p = 0; p < PHASES; p++) begin : phase
+      acq_accumulator unit_i (.clk(clk_core), .clear(co_clear), .enable(ca4), .code(replica[p]),
+                              .presum(presum_i4), .sum(acc_i[p]));
+      acq_accumulator unit_q (.clk(clk_core), .clear(co_clear), .enable(ca4), .code(replica[p]),
+                              .presum(presum_q4), .sum(acc_q[p]));
     end
+  endgenerate
 
   // cell metric, cell store, peak and noise
 
-  logic               d_valid, c2_valid, c3_valid, c4_valid, c5_valid, c6_valid;
-  logic [11:0]        d_phase;
-  logic               d_low, c2_low, c3_low, c4_low, c5_low, c6_low;
-  logic [11:0]        c2_phase;
-  logic [10:0]        c3_phase, c4_phase, c5_phase, c6_phase;
-  logic [METRIC_W-1:0] c3_metric, c4_metric, c5_metric;
-  logic [CELL_W-1:0]  c5_old;
-  logic [FINAL_W-1:0] c6_final;
+  logic               d_valid, c2_valid, c3_valid, c4_valid;
+  logic               d_low, c2_low, c3_low, c4_low;
+  logic [10:0]        d_ref, c2_ref, c3_ref, c4_ref;
+  logic [11:0]        group_sum;
+  logic [10:0]        group_ref;
+  logic [METRIC_W-1:0] c3_metric;
+  logic [CELL_W-1:0]  c3_old;
+  logic [FINAL_W-1:0] c4_final;
   logic [CELL_W-1:0]  cell_store [4096];
-  logic [11:0]        cell_raddr;
   logic [CELL_W-1:0]  cell_rdata;
-
-  wire [10:0] c2_wrapped = (c2_phase >= {1'b0, two_n}) ? 11'(c2_phase - {1'b0, two_n}) : c2_phase[10:0];
 
   // drain select, one-hot over the phases of the group
   logic [PHASES-1:0]  drain_select;
@@ -1056,45 +1071,42 @@ module searcher (
     end
   end
 
+  // The reference phase of the group's first cell is ready before the
+  // drain, because co_base and co_low hold still through the pass and the wait.
   always_ff @(posedge clk_core) begin
-    // drain: one phase of the group per cycle
-    d_valid <= (co_state == C_DRAIN) && ({1'b0, co_base} + 12'(co_index) < {1'b0, two_n});
-    d_phase <= {1'b0, co_base} + 12'(co_index);
-    d_low   <= co_low;
-
-    // squares in mul_p, reference phase
-    c2_valid <= d_valid;
-    c2_low   <= d_low;
-    c2_phase <= d_phase + {1'b0, d_low ? advance_low : advance_up};
-
-    c3_valid   <= c2_valid;
-    c3_low     <= c2_low;
-    c3_phase   <= c2_wrapped;
-    c3_metric  <= METRIC_W'(mul_p[0]) + METRIC_W'(mul_p[1]);
-    cell_raddr <= {c2_low, c2_wrapped};
-
-    c4_valid  <= c3_valid;
-    c4_low    <= c3_low;
-    c4_phase  <= c3_phase;
-    c4_metric <= c3_metric;
-
-    c5_valid  <= c4_valid;
-    c5_low    <= c4_low;
-    c5_phase  <= c4_phase;
-    c5_metric <= c4_metric;
-    c5_old    <= first_dwell ? '0 : cell_rdata;
-
-    c6_valid <= c5_valid;
-    c6_low   <= c5_low;
-    c6_phase <= c5_phase;
-    c6_final <= FINAL_W'(c5_old) + FINAL_W'(c5_metric);
+    group_sum <= {1'b0, co_base} + {1'b0, co_low ? advance_low : advance_up};
+    group_ref <= (group_sum >= {1'b0, two_n}) ? 11'(group_sum - {1'b0, two_n}) : group_sum[10:0];
   end
 
   always_ff @(posedge clk_core) begin
-    cell_rdata <= cell_store[cell_raddr];
-    if (c6_valid)
-      cell_store[{c6_low, c6_phase}] <= (c6_final > FINAL_W'({CELL_W{1'b1}})) ? {CELL_W{1'b1}}
-                                                                      : c6_final[CELL_W-1:0];
+    // drain: one phase of the group per cycle, with its cell address
+    d_valid <= (co_state == C_DRAIN) && ({1'b0, co_base} + 12'(co_index) < {1'b0, two_n});
+    d_low   <= co_low;
+    if (co_index == 5'd0) d_ref <= group_ref;
+    else d_ref <= (d_ref == two_n - 11'd1) ? 11'd0 : d_ref + 11'd1;
+
+    // squares in mul_p, old cell value read
+    c2_valid <= d_valid;
+    c2_low   <= d_low;
+    c2_ref   <= d_ref;
+
+    c3_valid  <= c2_valid;
+    c3_low    <= c2_low;
+    c3_ref    <= c2_ref;
+    c3_metric <= METRIC_W'(mul_p[0]) + METRIC_W'(mul_p[1]);
+    c3_old    <= first_dwell ? '0 : cell_rdata;
+
+    c4_valid <= c3_valid;
+    c4_low   <= c3_low;
+    c4_ref   <= c3_ref;
+    c4_final <= FINAL_W'(c3_old) + FINAL_W'(c3_metric);
+  end
+
+  always_ff @(posedge clk_core) begin
+    cell_rdata <= cell_store[{d_low, d_ref}];
+    if (c4_valid)
+      cell_store[{c4_low, c4_ref}] <= (c4_final > FINAL_W'({CELL_W{1'b1}})) ? {CELL_W{1'b1}}
+                                                                      : c4_final[CELL_W-1:0];
   end
 
   logic pair_peak_seen;
@@ -1102,12 +1114,14 @@ module searcher (
     if (corr_start) begin
       pair_sum       <= '0;
       pair_peak_seen <= 1'b0;
-    end else if (c6_valid && last_dwell) begin
-      pair_sum <= pair_sum + SUM_W'(c6_final);
-      if (!pair_peak_seen || c6_final > pair_peak) begin
-        pair_peak       <= c6_final;
-        pair_peak_phase <= c6_phase;
-        pair_peak_low   <= c6_low;
+    end else if (state == S_NOISE && noise_left != 4'd0) begin
+      pair_sum <= pair_sum >> 1;
+    end else if (c4_valid && last_dwell) begin
+      pair_sum <= pair_sum + SUM_W'(c4_final);
+      if (!pair_peak_seen || c4_final > pair_peak) begin
+        pair_peak       <= c4_final;
+        pair_peak_phase <= c4_ref;
+        pair_peak_low   <= c4_low;
         pair_peak_seen  <= 1'b1;
       end
     end
@@ -1115,7 +1129,7 @@ module searcher (
 
   // Multiplier operands are registered: the level x = 2c + 1 and the table
   // entries during replay, the drained sums for the squares during correlation.
-  wire signed [11:0] level = 12'($signed({bank_hold[bank3], 1'b1}));
+  wire signed [11:0] level = rp_v3 ? 12'($signed({bank_hold[bank3], 1'b1})) : 12'sd0;
   always_ff @(posedge clk_core) begin
     mul_x[0] <= corr_active ? drain_i : level;
     mul_y[0] <= corr_active ? drain_i : 12'(cos_up3);
@@ -1159,7 +1173,7 @@ module searcher (
   // Registered flags must agree with their sources wherever they are used.
   always @(posedge clk_core) begin
     if (alive && gen_advance && half && !gen_reset
-        && (reload1 != (steps1 + 27'd1 == lfsr1_len_q) || reload2 != (steps2 + 27'd1 == lfsr2_len_q)
+        && (reload1 != (steps1 + 11'd1 == lfsr1_len_q) || reload2 != (steps2 + 11'd1 == lfsr2_len_q)
             || last_chip != ({chip, 1'b0} == two_n - 11'd2)))
       $error("searcher: code generator flag out of date");
     if (alive && co_state == C_DRAIN && co_index == 5'(PHASES - 1)

@@ -14,10 +14,11 @@ each run. The last row is `make quality-ooc` on the file as it stands.
 | before | 0fe7fd030ba8 | | 4,593 | 5,197 | 2,512 | 71 | 9 | 4 | 62.9 (seed 1 only) |
 | a | 6ebcad7b68df | serial shift and logarithm, band state in distributed RAM | 3,139 | 3,831 | 2,371 | 85 | 9 | 4 | 87.9 / 90.7 / 93.5 |
 | b | cbceea43a40c | band averages and counts split, mean operands registered | 2,997 | 3,727 | 2,289 | 86 | 9 | 4 | 88.7 / 85.1 / 88.0 |
-| c | 6e7e02fb19e2 | block RAM outputs registered before arithmetic | | 3,725 | 2,389 | 86 | 9 | 4 | 114.3 / 123.9 / 111.0 |
-| d | e258e7d9891f | blockage decided a cycle before the write | | 3,718 | 2,394 | 86 | 9 | 4 | 129.3 / 125.6 / 125.8 |
+| c | 6e7e02fb19e2 | block RAM outputs registered before arithmetic | 3,035 | 3,725 | 2,389 | 86 | 9 | 4 | 114.3 / 123.9 / 111.0 |
+| d | e258e7d9891f | blockage decided a cycle before the write | 3,028 | 3,718 | 2,394 | 86 | 9 | 4 | 129.3 / 125.6 / 125.8 |
 | e | 88eb7ab52b7a | new INT_SET and INT_CLEAR defaults, CR and CF loaded at the first tracked statistic | 3,090 | 3,780 | 2,393 | 86 | 9 | 4 | 130.2 / 128.0 / 126.2 |
-| final | same as e | `make quality-ooc` | 3,090 | 3,780 | 2,393 | 86 | 9 | 4 | 130.2 / 128.0 / 126.2 |
+| e' | same as e | `make quality-ooc` | 3,090 | 3,780 | 2,393 | 86 | 9 | 4 | 130.2 / 128.0 / 126.2 |
+| final | 7dddffa59a9f | larger lookback registered, `make quality-ooc` | 3,106 | 3,796 | 2,425 | 86 | 9 | 4 | 143.8 / 147.0 / 135.4 |
 
 ## Cause and fix
 
@@ -42,13 +43,15 @@ and the membership of the channel's last status share one block RAM word, and
 the six reduced sums of a dump pass through one shift chain into the squarer,
 whose prompt and noise sums share one adder. Runs c and d then registered the
 block RAM outputs, the mean operands, the C/N0 product and the blockage verdict
-before they feed further arithmetic. Critical path of run e, seed 1 (7.68 ns),
-from the status flags through an event tag subtraction into the record
-register:
+before they feed further arithmetic. Run e was limited (7.68 ns on seed 1, and
+106.8 MHz on grade 7) by the compare of the two lookbacks followed by the event
+tag subtraction into the record register, so the larger lookback is now
+registered. The slowest path of the final run (seed 3, 7.39 ns) is the band
+mean, from its registered operands through the multiplier:
 
-    clk-to-q  0.40  0.40 Source status_carrier_..._CCU2C_COUT_CI
+    clk-to-q  0.40  0.40 Source mean_scale_TRELLIS_FF_Q.Q
     ...
-    setup     0.00  7.68 Source push_data_TRELLIS_FF_Q_86.DI
+    setup     0.00  7.39 Source mean_product_TRELLIS_FF_Q_15.DI
 
 A channel status now takes at most 131 cycles and a band statistic 11.
 
@@ -71,13 +74,13 @@ statistics, one item or one burst at a time, and compares every record in
 order. It covers random sums from 2^4 to 2^27, first, excluded and interleaved
 statuses, every state, bursts of eight statuses, back pressure on the dump
 stream and on the record stream, several values of K, and thresholds that let
-both verdicts move. The model has no event records in its C interface, so the bench
-checks the switch, failure and reset events against the event table of the
-section.
+both verdicts move. The model has no event records in its C interface, so the
+bench checks the switch, failure and reset events against the event table of
+the section.
 
 | RTL | Records compared | Channel | Band | Event | Band records blocked / with interference | Errors |
 |---|---|---|---|---|---|---|
-| run e | 5,848 | 3,797 | 1,988 | 63 | 143 / 666 | 0 |
+| final | 5,848 | 3,797 | 1,988 | 63 | 143 / 666 | 0 |
 | before | 5,842 | 3,797 | 1,986 | 59 | 141 / 665 | 3,157 |
 
 Runs a to c matched the model as it stood before its band step changed. The
@@ -88,9 +91,21 @@ Icarus, Yosys read_slang with a hierarchy check).
 
 ## Not met or not checked
 
-The goal was about 2,800 LUT-equivalents. We reached 3,090. What is left is
+The goal was about 2,800 LUT-equivalents. We reached 3,106. What is left is
 mostly the record assembly with the event tag arithmetic (about 590, from a
 synthesis with the records tied off) and the register read multiplexer (about
-280 LUT4). The distributed RAM went from 71 to 86 cells. Queue overflow, the status
-queue full flag and resets in mid-traffic were not run in the bench. The bench
-is in the build tree and is not committed.
+280 LUT4). The distributed RAM went from 71 to 86 cells. Queue overflow, the
+status queue full flag and resets in mid-traffic were not run in the bench. The
+bench is in the build tree and is not committed.
+
+## Grade 7
+
+The same script with speed 7 on the final file gives 125.1, 119.1 and 128.9 MHz,
+so seed 2 misses 120 MHz. Its path runs from the hold RAM output through the
+prompt or noise select into the operand register (8.40 ns, with a 5.05 ns block
+RAM clock-to-output on grade 7). A variant that read both channel RAMs through
+one more register stage was synthesized but not placed. Yosys kept that stage in
+the fabric rather than in the block RAM output register, at a cost of 180
+flip-flops and 34 LUTs, so it was dropped. Run e had given 114.2, 106.8 and
+107.6 MHz on grade 7.
+
