@@ -243,6 +243,8 @@ incremented. When that makes the bin 24, the histogram is judged:
   this dump starts a bit;
 * otherwise all bins are cleared and counting starts again.
 
+``P`` is at most 20, because the bins are kept in two 64-bit words.
+
 ``m`` then advances. At 45 dB-Hz the winning bin reaches 24 after about 48 bits
 (about one second for GPS) while the others stay near zero. On noise every bin
 grows at the same rate, so the test fails.
@@ -429,14 +431,18 @@ because a fixed machine gives every step its own adders and multiplexers. An
 early version built that way took about 13,800 LUTs. The program lives in
 ``rtl/loop/loop_program.s`` and is assembled by ``tools/loop_asm.py`` into
 ``loop_code_pkg.sv``, whose function is read through a register into a
-block RAM. ``make loop-tables-check`` assembles it again and compares.
+block RAM. The assembler also reorders the program to suit the pipeline
+(below). ``make loop-tables-check`` assembles it again and compares.
 
 =====================  ======================================================
 Part                   Content
 =====================  ======================================================
-Program                1,024 words of 36 bits (1,006 used)
-Registers              32 of 64 bits in distributed RAM, two read ports
-Adder                  65 bits, for add, subtract and the branch compares
+Program                1,024 words of 36 bits (1,001 used)
+Registers              32 of 64 bits in distributed RAM, two read ports,
+                       written at the end of the execute stage
+Adder                  64 bits, for add and subtract
+Branch compare         65 bits in the read stage, equality and signed or
+                       unsigned order
 Shifter                one 66-bit right shifter, left shifts run on reversed
                        bits
 Multiplier             33 x 33 bits signed, four 18 x 18 blocks, two stages
@@ -447,12 +453,46 @@ Flags                  16 bits a channel in distributed RAM (state, locks,
                        first dump awaited, previous dump included)
 =====================  ======================================================
 
-Instructions are fetched two ahead, and the program RAM output is registered
-once more in the fabric, because its clock-to-output alone takes about half a
-cycle at 120 MHz. An instruction takes one cycle, a taken branch three, a load
-from block RAM three, a multiply three and a divide 10 or 34. A register
-written by one instruction is read by the next one without a bypass, because
-the write lands at the end of its own cycle.
+Instructions pass a read stage, which loads both source registers into
+operand registers, and an execute stage, which writes its result into the
+register file at the end of its cycle. The program RAM output is registered
+once more in the fabric before the read stage, because its clock-to-output
+alone takes about half a cycle at 120 MHz. Every block RAM read (dump buffer,
+channel table, loop state) takes its address straight from the execute stage,
+and the data is registered in the fabric before it is used.
+
+An instruction takes one cycle, a shift two, a load from block RAM three, a
+multiply three and a divide 10 or 34. A taken branch costs four cycles. A
+jump, call or return costs three, because the fetch turns to its target
+while it is still in the read stage. The result of a load or shift is
+forwarded into the operand registers of the next instruction in its last
+cycle. The engine holds an instruction in the read stage for one cycle, and
+sends a bubble through the execute stage, when
+
+* it reads the result of an add, subtract, logic, immediate or input port
+  instruction just ahead of it,
+* it is a branch or an input port read and reads the result of a load or
+  shift just ahead of it, because a branch compares its operands and a port
+  read fetches its coefficient, bin step or flags word in the read stage,
+* it is an input port read right behind a flags write.
+
+``tools/loop_asm.py`` reorders the program inside each basic block to avoid
+these holds. It moves only instructions without side effects (add, subtract,
+logic, immediates and shifts), keeps every other instruction in program
+order, respects every register dependence and leaves the branch that ends a
+block last. The assembler prints the holds left in the program text, 230 in
+program order and 163 after reordering. For example, in
+
+.. code-block:: text
+
+    ADD  t1, t1, t3
+    SHR  t3, t2, t1
+    ANDI t3, t3, 63
+    LI   t0, 23
+    BEQ  t3, t0, hist_full
+
+the ``LI`` moves up between the ``ADD`` and the ``SHR``, so the ``SHR`` finds
+``t1`` written. The ``ANDI`` still holds the ``BEQ`` for a cycle.
 
 Each channel's loop state is kept in ten words: ``F``, ``R`` with the carrier
 word of the last bit edge, the previous prompt, the packed counts (pull-in,
@@ -466,46 +506,52 @@ Cycle budget
 
 All 48 dumps of one sample must be processed within 85% of a millisecond
 (68,000 cycles), so at most 1,400 cycles per channel, including the switch
-correction. The figures below come from a simulation of ``loop_top`` with one
-GPS L1 channel from search through bit synchronization and track to a
-reference switch (2,200 dumps, every lane command and status word equal to an
-independent model of this text). They count the cycles that ``loop_busy``
-stays high for one dump, on the RTL of run 7 in the run record.
+correction. The figures below come from a replay testbench that drives
+``loop_top`` with a recorded stream of dumps, search results and a switch
+stamp, taken from a closed-loop simulation of one GPS L1 channel from search
+through bit synchronization and track to a reference switch. The stream is
+replayed for six channels (13,200 dumps, with the hand-over of a linked GPS L2
+channel) and for all 48 channels with their dumps on the same samples
+(105,600 dumps). The figures count the cycles that ``loop_busy`` stays high.
+The replay testbench is not part of the repository.
 
 ==========================================  ========
 Dump                                        Cycles
 ==========================================  ========
-before bit synchronization                  about 660
-with bit synchronization, no decision       about 790
-decision (every 20th)                       960 to 1,008
-the switch dump ``e_s``                     507
-the dump that declares bit synchronization  1,282
-mean over the run                           733
+before bit synchronization                  637 to 775
+with bit synchronization, no decision       515 to 894
+decision (every 20th)                       1,058 to 1,121
+the switch dump ``e_s``                     567 to 576
+the dump that declares bit synchronization  1,190 to 1,202
+mean over the six-channel run               821
 ==========================================  ========
 
-Taking the worst dump for every channel, 48 dumps need 61,500 cycles, 77% of
-a millisecond, and 48 decision dumps need 48,400 (61%). The burst of 48 dumps
-on one sample was not run here, and the margin to the 85% limit is thin only
-if all 48 channels declare bit synchronization on the same sample.
+With all 48 dumps on one sample, the longest busy interval was 55,798 cycles
+(70% of a millisecond), on the sample where all 48 channels declared bit
+synchronization. The mean over the 2,200 bursts of that run was 40,010 cycles
+(50%). Taking the worst dump for every channel, 48 dumps need 57,700 cycles,
+72% of a millisecond.
 
 Resources
 ---------
 
-The figures come from nextpnr out of context (``make loop-ooc``, run record
-``runs/loop_engine_ooc.md``). The engine is above the specification's 3,000
-LUTs, and its block RAMs exceed the 4 of the specification by the 2 of the
-input buffer and the 2 of the program. It uses 4 of its 8 multipliers.
+The figures come from nextpnr out of context (``make loop-ooc``, three seeds,
+run record ``runs/loop_engine_ooc.md``), where the engine reaches 123.8 to
+128.3 MHz on grade 8. The engine is above the specification's 3,000 LUTs, and
+its block RAMs exceed the 4 of the specification by the 2 of the input buffer
+and the 2 of the program. It uses 4 of its 8 multipliers.
 
 =====================  =======
 Resource               Count
 =====================  =======
-TRELLIS_COMB           4,134
-TRELLIS_FF             1,928
+TRELLIS_COMB           4,496
+TRELLIS_FF             2,187
 TRELLIS_RAMW           113
 DP16KD                 8
 MULT18X18D             4
 =====================  =======
 
 The main costs are the 64-bit datapath with two register file read ports, the
-66-bit shifter, the input port and result multiplexers, the divider, and the
-register file of the bus side with its counters.
+66-bit shifter, the input port and result multiplexers, the forwarding
+multiplexers and the compares of the read stage, the divider, and the register
+file of the bus side with its counters.

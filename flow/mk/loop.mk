@@ -1,7 +1,7 @@
 # Loop engine and sequencer: lint, generated tables, synthesis and out-of-context timing
 LOOP_BUILD := $(BUILD)/loop
 LOOP_RTL   := rtl/common/gnss_pkg.sv $(sort $(wildcard rtl/loop/*.sv))
-LOOP_SEEDS ?= 1
+LOOP_SEEDS ?= 1 2 3
 
 .PHONY: lint-loop loop-tables-check synth-loop loop-ooc
 
@@ -27,6 +27,6 @@ $(LOOP_BUILD)/loop_top.json: $(LOOP_RTL) flow/synth.tcl
 	SYNTH_TOP=loop_top SYNTH_FILES="$(LOOP_RTL)" SYNTH_JSON=$@ SYNTH_STAT=$(LOOP_BUILD)/loop_top.stat.json \
 	  yosys -q -l $(LOOP_BUILD)/loop_top.synth.log -c flow/synth.tcl
 
-# the whole loop engine alone at 120 MHz on grade 8
+# the whole loop engine alone at 120 MHz on grade 8, three seeds side by side
 loop-ooc:
 	flow/ooc/run_ooc.sh loop_top $(LOOP_BUILD)/ooc 120 8 "$(LOOP_SEEDS)" $(LOOP_RTL)

@@ -1,11 +1,11 @@
 // Microcoded loop engine and channel sequencer for all 48 channels.
 // A small program in block RAM runs every step of a dump and of the channel
-// housekeeping on one 64-bit datapath: a register file in distributed RAM,
-// an adder, a shifter, the shared multiplier and divider, and load and store
-// ports to the dump buffer, the channel table, the loop state RAM and the
-// per-channel flags. Instructions are fetched two ahead through a fabric
-// register behind the block RAM, so an instruction takes one cycle, a taken
-// branch three, and a load, multiply or divide adds its wait.
+// housekeeping on one 64-bit datapath with the shared multiplier, divider and
+// load and store ports. Instructions pass fetch, register read into operand
+// registers and execute, which writes the register file at its end, one per
+// cycle. A load or shift result is forwarded into the operands of the next
+// instruction, an adder or logic result only reaches the one after, and a
+// taken branch costs four cycles, a jump three.
 module loop_engine (
   input  logic         clk,
   input  logic         rst_n,
@@ -104,6 +104,7 @@ module loop_engine (
   localparam logic [4:0] OP_MUL   = 5'd10;
   localparam logic [4:0] OP_MFP   = 5'd11;
   localparam logic [4:0] OP_DIV   = 5'd12;
+  localparam logic [4:0] OP_NOP   = 5'd13;
   localparam logic [4:0] OP_LDD   = 5'd14;
   localparam logic [4:0] OP_LDT   = 5'd15;
   localparam logic [4:0] OP_LDS   = 5'd16;
@@ -120,99 +121,196 @@ module loop_engine (
   localparam logic [4:0] OP_RET   = 5'd28;
 
   typedef enum logic [3:0] {
-    P_REFILL1, P_REFILL2, P_EXEC, P_SHIFT, P_START, P_MEM1, P_MEM2, P_MUL, P_DIV, P_JOB
+    P_REFILL1, P_REFILL2, P_REFILL3, P_EXEC, P_SHIFT, P_START, P_MEM1, P_MEM2, P_MUL, P_DIV, P_JOB
   } phase_t;
 
   phase_t      phase;
   logic [9:0]  pc, link, fetch_pc;
   logic [35:0] rom_q, ir;
   logic [1:0]  mul_wait;
-  logic        redirect;
-  logic [9:0]  redirect_pc;
+  logic [9:0]  jump_pc;
 
-  // Program ROM in block RAM. Its output is registered again in the fabric
-  // (ir), because the block RAM clock-to-output alone takes half a cycle.
-  // The fetch runs on in every executed cycle, even behind a taken branch,
-  // so that the branch compare only reaches the program counters.
-  wire fetch = phase == P_EXEC || phase == P_REFILL1 || phase == P_REFILL2;
-
-  always_ff @(posedge clk)
-    if (fetch) rom_q <= program_word(fetch_pc);
-
+  // read stage
   wire [4:0]  ir_op  = ir[35:31];
-  wire [4:0]  ir_d   = ir[30:26];
   wire [4:0]  ir_a   = ir[25:21];
   wire [4:0]  ir_b   = ir[20:16];
   wire [15:0] ir_imm = ir[15:0];
 
-  // shifter and multiplier results
-  logic signed [65:0] multiply_product;
-  logic [65:0] shift_in, shift_coarse, shift_coarse_q, shift_fine;
-  logic [5:0]  shift_amount;
-  logic [2:0]  shift_rest;
-  logic        shift_reverse;
-  logic [63:0] ra_reversed, shift_result;
+  // execute stage
+  logic [4:0]  x_op, x_d, x_a, x_b;
+  logic [15:0] x_imm;
+  logic        x_reads_b, x_subtract;
+  logic        x_equal, x_less, x_if_equal, x_if_not_equal, x_if_less, x_if_not_less;
+  logic [63:0] opa, opb;
+  logic [31:0] x_register;
+  logic [15:0] x_flags;
 
-  // start window of the lane command issuer, checked one cycle after the
-  // instruction from a registered start tag
-  logic [47:0] start_tag;
-  wire  [47:0] start_lead = start_tag - count_now;
-  wire         window_ok  = (start_lead >= 48'd64) && (start_lead < 48'd32768);
+  // An instruction that reads the destination of a one-cycle instruction just
+  // ahead of it is held for a cycle while a bubble goes on, so that its read
+  // follows the write. Load and shift results are forwarded instead, except
+  // to a branch, which compares its operands while it reads them, and to a
+  // port read. Only the opcode takes the bubble, which keeps the hold off the
+  // enables of the operand registers.
+  logic x_valid, x_writes, x_writes_late;
+  wire  hazard  = ((x_writes || (x_writes_late && (ir_op == OP_BR || ir_op == OP_IN)))
+                   && (ir_a == x_d || ir_b == x_d))
+                || (x_op == OP_STF && ir_op == OP_IN);
+  wire  load_x  = phase == P_EXEC || phase == P_REFILL3;
+  wire  advance = (phase == P_EXEC && !hazard) || phase == P_REFILL3;
 
-  // register file, two read ports; a result is written at the end of its
-  // own cycle, so the next instruction reads it without a bypass
+  // Program ROM in block RAM. Its output is registered again in the fabric
+  // (ir), because the block RAM clock-to-output alone takes half a cycle.
+  // The fetch runs on behind a taken branch, whose refill overwrites it, so
+  // that the branch compare only reaches the program counters. A jump, call
+  // or return already turns the fetch to its target while it is read, which
+  // saves it a refill cycle.
+  wire fetch = advance || phase == P_REFILL1 || phase == P_REFILL2;
+
+  wire       ir_jump   = (ir_op == OP_BR && (ir_imm[12:10] == 3'd0 || ir_imm[12:10] == 3'd7))
+                       || ir_op == OP_RET;
+  wire [9:0] ir_target = (ir_op == OP_RET) ? link : ir_imm[9:0];
+  logic      x_jump;
+
+  always_ff @(posedge clk)
+    if (fetch) rom_q <= program_word(fetch_pc);
+
+  // register file, two read ports, written at the end of the execute stage
   logic [63:0] registers [0:31];
-  logic        exec_writes;
-  logic [63:0] exec_result;
-  logic [4:0]  load_index;
-  logic [63:0] load_value;
+  logic        write_enable;
+  logic [4:0]  write_index;
+  logic [63:0] write_value;
 
   initial
     for (int i = 0; i < 32; i++) registers[i] = 64'd0;
 
-
   always_ff @(posedge clk)
-    if (phase == P_EXEC && exec_writes) registers[ir_d] <= exec_result;
-    else if (phase == P_MEM2)           registers[load_index] <= load_value;
-    else if (phase == P_SHIFT)          registers[load_index] <= shift_result;
-    else if (phase == P_START)          registers[load_index] <= {63'd0, window_ok};
+    if (write_enable) registers[write_index] <= write_value;
 
-  wire [63:0] ra = registers[ir_a];
-  wire [63:0] rb = registers[ir_b];
+  wire [63:0] read_a = registers[ir_a];
+  wire [63:0] read_b = registers[ir_b];
+
+  function automatic logic one_cycle_write(input logic [4:0] op);
+    case (op)
+      OP_ADD, OP_SUB, OP_ADDI, OP_AND, OP_OR, OP_ANDI, OP_LIH, OP_IN:
+        one_cycle_write = 1'b1;
+      default:
+        one_cycle_write = 1'b0;
+    endcase
+  endfunction
+
+  function automatic logic late_write(input logic [4:0] op);
+    case (op)
+      OP_SHL, OP_SHR, OP_SRA, OP_MFP, OP_LDD, OP_LDT, OP_LDS, OP_LCS:
+        late_write = 1'b1;
+      default:
+        late_write = 1'b0;
+    endcase
+  endfunction
+
+  // execute stage opcode, a bubble on a hold
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      x_op          <= OP_NOP;
+      x_valid       <= 1'b0;
+      x_jump        <= 1'b0;
+      x_writes      <= 1'b0;
+      x_writes_late <= 1'b0;
+    end else if (load_x) begin
+      x_op          <= advance ? ir_op : OP_NOP;
+      x_valid       <= advance;
+      x_jump        <= advance && ir_jump;
+      x_writes      <= advance && one_cycle_write(ir_op);
+      x_writes_late <= advance && late_write(ir_op);
+    end
+
+  // result of a shift, load or start check, in its last cycle
+  logic [63:0] late_result;
+  logic [4:0]  load_index;
+  wire         late_valid = phase == P_SHIFT || phase == P_START || phase == P_MEM2;
+  wire         forward_a  = late_valid && x_a == load_index;
+  wire         forward_b  = late_valid && x_b == load_index && x_reads_b;
+
+  // A branch compares its operands here, both for equality and for order,
+  // so that the execute stage only picks the outcome. The subtrahend of a
+  // subtract is inverted here too.
+  wire        ir_subtract = ir_op == OP_SUB;
+  wire        ir_signed   = ir_imm[12:10] == 3'd3 || ir_imm[12:10] == 3'd4;
+  wire        ir_less     = $signed({ir_signed & read_a[63], read_a})
+                          < $signed({ir_signed & read_b[63], read_b});
+  wire [63:0] ir_b_value  = ir_op == OP_ADDI ? 64'(signed'(ir_imm))
+                          : ir_op == OP_ANDI ? {48'd0, ir_imm}
+                          : read_b;
 
   // per-channel flags in distributed RAM
   logic [15:0] flags [0:63];
 
   always_ff @(posedge clk)
-    if (phase == P_EXEC && ir_op == OP_STF) flags[ra[5:0]] <= rb[15:0];
+    if (phase == P_EXEC && x_op == OP_STF) flags[opa[5:0]] <= opb[15:0];
 
   assign status_flags = flags[status_chan][8:0];
 
-  // adder for add, subtract and compare
-  wire        use_imm   = (ir_op == OP_ADDI);
-  wire        subtract  = (ir_op == OP_SUB) || (ir_op == OP_BR);
-  wire        signed_cmp = (ir_imm[12:10] == 3'd3) || (ir_imm[12:10] == 3'd4);
-  wire [63:0] operand_b = use_imm ? 64'(signed'(ir_imm)) : rb;
-  wire [63:0] logic_operand = (ir_op == OP_ANDI) ? {48'd0, ir_imm} : rb;
-  wire [64:0] sum = {signed_cmp & ra[63], ra}
-                  + (subtract ? ~{signed_cmp & operand_b[63], operand_b}
-                              : {1'b0, operand_b})
-                  + {64'd0, subtract};
-  wire        less  = sum[64];
-  wire        equal = (ra == rb);
+  // operand registers
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      x_d        <= '0;
+      x_a        <= '0;
+      x_b        <= '0;
+      x_imm      <= '0;
+      x_equal    <= 1'b0;
+      x_if_equal <= 1'b0;
+      x_if_not_equal <= 1'b0;
+      x_if_less  <= 1'b0;
+      x_if_not_less <= 1'b0;
+      x_reads_b  <= 1'b0;
+      x_subtract <= 1'b0;
+      x_less     <= 1'b0;
+      opa        <= '0;
+      opb        <= '0;
+      x_register <= '0;
+      x_flags    <= '0;
+    end else if (load_x) begin
+      x_d        <= ir[30:26];
+      x_a        <= ir_a;
+      x_b        <= ir_b;
+      x_imm      <= ir_imm;
+      x_equal    <= read_a == read_b;
+      x_if_equal <= ir_op == OP_BR && ir_imm[12:10] == 3'd1;
+      x_if_not_equal <= ir_op == OP_BR && ir_imm[12:10] == 3'd2;
+      x_if_less  <= ir_op == OP_BR && (ir_imm[12:10] == 3'd3 || ir_imm[12:10] == 3'd5);
+      x_if_not_less <= ir_op == OP_BR && (ir_imm[12:10] == 3'd4 || ir_imm[12:10] == 3'd6);
+      x_reads_b  <= ir_op != OP_ADDI && ir_op != OP_ANDI;
+      x_subtract <= ir_subtract;
+      x_less     <= ir_less;
+      opa        <= read_a;
+      opb        <= ir_subtract ? ~ir_b_value : ir_b_value;
+      x_register <= register_value;
+      x_flags    <= flags[read_a[5:0]];
+    end else begin
+      if (forward_a) opa <= late_result;
+      if (forward_b) opb <= x_subtract ? ~late_result : late_result;
+    end
+
+  // adder, opb holding the inverted subtrahend of a subtract
+  wire [63:0] sum = opa + opb + {63'd0, x_subtract};
 
   // One right shifter serves all shifts, and a left shift runs on reversed
   // bits. The shift by whole bytes happens in the instruction's own cycle and
   // the rest in the next one, to keep either half short.
+  logic signed [65:0] multiply_product;
+  logic [65:0] shift_in, shift_coarse, shift_coarse_q, shift_fine;
+  logic [5:0]  shift_amount;
+  logic [2:0]  shift_rest;
+  logic        shift_reverse;
+  logic [63:0] opa_reversed, shift_result;
 
   always @(*) begin
-    for (int i = 0; i < 64; i++) ra_reversed[i] = ra[63 - i];
-    shift_amount = ir_imm[6] ? rb[5:0] : ir_imm[5:0];
-    case (ir_op)
-      OP_SHL:  shift_in = {2'b00, ra_reversed};
-      OP_SHR:  shift_in = {2'b00, ra};
+    for (int i = 0; i < 64; i++) opa_reversed[i] = opa[63 - i];
+    shift_amount = x_imm[6] ? opb[5:0] : x_imm[5:0];
+    case (x_op)
+      OP_SHL:  shift_in = {2'b00, opa_reversed};
+      OP_SHR:  shift_in = {2'b00, opa};
       OP_MFP:  shift_in = multiply_product;
-      default: shift_in = {{2{ra[63]}}, ra};
+      default: shift_in = {{2{opa[63]}}, opa};
     endcase
     shift_coarse = 66'(signed'(shift_in) >>> {shift_amount[5:3], 3'd0});
     shift_fine   = 66'(signed'(shift_coarse_q) >>> shift_rest);
@@ -228,31 +326,41 @@ module loop_engine (
   loop_multiplier multiplier (.clk(clk), .a(mul_a), .b(mul_b), .product(multiply_product));
 
   // shared divider
-  wire        div_start = (phase == P_EXEC) && (ir_op == OP_DIV);
-  logic       div_busy;
+  wire         div_start = (phase == P_EXEC) && (x_op == OP_DIV);
+  logic        div_busy;
   logic [31:0] div_quotient;
 
   loop_divider divider (
     .clk(clk), .rst_n(rst_n), .start(div_start),
-    .remainder_init(ir_imm[0] ? {32'd0, ra[63:32]} : ra),
-    .dividend_low(ir_imm[0] ? ra[31:0] : 32'd0),
-    .iterations(ir_imm[0] ? 6'd32 : 6'd8),
-    .divisor(rb),
+    .remainder_init(x_imm[0] ? {32'd0, opa[63:32]} : opa),
+    .dividend_low(x_imm[0] ? opa[31:0] : 32'd0),
+    .iterations(x_imm[0] ? 6'd32 : 6'd8),
+    .divisor(opb),
     .busy(div_busy), .quotient(div_quotient)
   );
 
+  // Start window of the lane command issuer. The lead is taken against the
+  // count of the instruction's cycle and compared in the next one, when the
+  // command leaves, and the count moves by at most one sample in between.
+  logic [47:0] start_lead;
+  wire         window_ok = start_lead[47:15] == '0 && start_lead[14:0] >= 15'd64;
+
+  // Every block RAM takes its address straight from the execute stage, so the
+  // read happens at the end of the instruction's own cycle and the data can
+  // be registered in the fabric before it is used.
+  assign read_word     = x_imm[4:0];
+  assign table_address = x_imm[15] ? 10'd768 + {2'd0, opa[7:0]} : {opa[5:0], x_imm[3:0]};
+
   // loop state RAM, ten words a channel
   logic [63:0] state_memory [0:511];
-  logic [8:0]  state_address;
-  logic [63:0] state_rdata, state_wdata;
-  logic        state_write;
+  logic [63:0] state_rdata;
+  wire  [8:0]  state_address = 9'({opa[5:0], 3'd0}) + 9'({opa[5:0], 1'b0}) + 9'(x_imm[3:0]);
+  wire         state_write   = phase == P_EXEC && x_op == OP_STS;
 
   always_ff @(posedge clk) begin
-    if (state_write) state_memory[state_address] <= state_wdata;
+    if (state_write) state_memory[state_address] <= opb;
     state_rdata <= state_memory[state_address];
   end
-
-  wire [8:0] state_index = 9'({ra[5:0], 3'd0}) + 9'({ra[5:0], 1'b0}) + 9'(ir_imm[3:0]);
 
   // stamp register
   logic [47:0] stamp_tag;
@@ -274,12 +382,14 @@ module loop_engine (
       stamp_number      <= stamp_number + 4'd1;
     end
 
-  // input ports
+  // Input ports. A coefficient, bin step or flags word is read while its
+  // instruction reads its index, so an index from a load or shift, or a
+  // flags read right behind a flags write, costs a cycle.
   logic [63:0] port_value;
-  assign register_select = {ir_imm[3:0] == 4'd10, ra[4:0]};
+  assign register_select = {ir_imm[3:0] == 4'd10, read_a[4:0]};
 
   always @(*)
-    case (ir_imm[3:0])
+    case (x_imm[3:0])
       4'd0:  port_value = {16'd0, count_now};
       4'd1:  port_value = {16'd0, stamp_tag};
       4'd2:  port_value = {58'd0, stamp_delta_valid, stamp_to_tcxo, stamp_number};
@@ -288,58 +398,71 @@ module loop_engine (
       4'd5:  port_value = {res_carrier, res_code_phase, 9'd0, res_found, res_channel};
       4'd6:  port_value = {59'd0, delta_valid, sw_to_tcxo, job_ready, res_valid, record_ready};
       4'd7:  port_value = 64'(signed'(delta));
-      4'd8:  port_value = {32'd0, register_value};
+      4'd8:  port_value = {32'd0, x_register};
       4'd9:  port_value = {32'd0, settle_length, loss_limit, pullin_limit};
-      4'd10: port_value = {32'd0, register_value};
+      4'd10: port_value = {32'd0, x_register};
       4'd11: port_value = {32'd0, handover_ratio};
-      4'd12: port_value = {48'd0, flags[ra[5:0]]};
+      4'd12: port_value = {48'd0, x_flags};
       4'd13: port_value = {32'd0, div_quotient};
       default: port_value = 64'd0;
     endcase
 
-  // branch condition
-  logic take_branch;
-
-  always @(*)
-    case (ir_imm[12:10])
-      3'd0:    take_branch = 1'b1;
-      3'd1:    take_branch = equal;
-      3'd2:    take_branch = !equal;
-      3'd3:    take_branch = less;
-      3'd4:    take_branch = !less;
-      3'd5:    take_branch = less;
-      3'd6:    take_branch = !less;
-      default: take_branch = 1'b1;
-    endcase
+  // taken conditional branch
+  wire taken_on_equal    = x_equal ? x_if_equal : x_if_not_equal;
+  wire taken_if_less     = phase == P_EXEC && x_valid && (taken_on_equal || x_if_less);
+  wire taken_if_not_less = phase == P_EXEC && x_valid && (taken_on_equal || x_if_not_less);
+  wire branch_taken      = x_less ? taken_if_less : taken_if_not_less;
 
   // result of a one-cycle instruction
+  logic [63:0] exec_result;
+  logic        exec_writes;
 
   always @(*) begin
     exec_result = 64'd0;
     exec_writes = 1'b1;
-    case (ir_op)
-      OP_ADD, OP_SUB, OP_ADDI: exec_result = sum[63:0];
-      OP_AND, OP_ANDI: exec_result = ra & logic_operand;
-      OP_OR:   exec_result = ra | rb;
-      OP_LIH:  exec_result = {ra[47:0], ir_imm};
+    case (x_op)
+      OP_ADD, OP_SUB, OP_ADDI: exec_result = sum;
+      OP_AND, OP_ANDI: exec_result = opa & opb;
+      OP_OR:   exec_result = opa | opb;
+      OP_LIH:  exec_result = {opa[47:0], x_imm};
       OP_IN:   exec_result = port_value;
       default: exec_writes = 1'b0;
     endcase
   end
 
-  // load data after the read wait
-  logic [1:0] load_source;
-  logic       load_extend;
+  // Load data is registered as it leaves the block RAMs and selected in the
+  // next cycle, because their clock-to-output takes half a cycle.
+  logic [63:0] load_value, state_word;
+  logic [31:0] dump_word, table_word;
+  logic [1:0]  load_source;
+  logic        load_extend;
+
+  always_ff @(posedge clk)
+    if (phase == P_MEM1) begin
+      dump_word  <= read_data;
+      table_word <= table_data;
+      state_word <= state_rdata;
+    end
 
   always @(*)
     case (load_source)
-      2'd0:    load_value = load_extend ? 64'(signed'(read_data[27:0])) : {32'd0, read_data};
-      2'd1:    load_value = {32'd0, table_data};
-      default: load_value = state_rdata;
+      2'd0:    load_value = load_extend ? 64'(signed'(dump_word[27:0])) : {32'd0, dump_word};
+      2'd1:    load_value = {32'd0, table_word};
+      default: load_value = state_word;
     endcase
 
-  assign redirect    = (ir_op == OP_BR && take_branch) || ir_op == OP_RET;
-  assign redirect_pc = (ir_op == OP_RET) ? link : ir_imm[9:0];
+  always @(*)
+    case (phase)
+      P_SHIFT: late_result = shift_result;
+      P_START: late_result = {63'd0, window_ok};
+      default: late_result = load_value;
+    endcase
+
+  assign write_enable = phase == P_EXEC ? exec_writes : late_valid;
+  assign write_index  = phase == P_EXEC ? x_d : load_index;
+  assign write_value  = phase == P_EXEC ? exec_result : late_result;
+
+  assign jump_pc = (x_op == OP_RET) ? link : x_imm[9:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -355,12 +478,7 @@ module loop_engine (
       shift_coarse_q <= '0;
       shift_rest     <= '0;
       shift_reverse  <= 1'b0;
-      start_tag      <= '0;
-      read_word      <= '0;
-      table_address  <= '0;
-      state_address  <= '0;
-      state_wdata    <= '0;
-      state_write    <= 1'b0;
+      start_lead     <= '0;
       load_source    <= '0;
       load_extend    <= 1'b0;
       release_record <= 1'b0;
@@ -394,7 +512,6 @@ module loop_engine (
       start_rejected <= 1'b0;
       in_dump        <= 1'b0;
     end else begin
-      state_write    <= 1'b0;
       release_record <= 1'b0;
       res_ready      <= 1'b0;
       lc_valid       <= 1'b0;
@@ -402,109 +519,106 @@ module loop_engine (
       dump_done      <= 1'b0;
       start_rejected <= 1'b0;
 
+      // fetch and read stages
+      if (advance && ir_jump && !(phase == P_EXEC && x_jump))
+        fetch_pc <= ir_target;
+      else if (fetch)
+        fetch_pc <= fetch_pc + 10'd1;
+      if (advance) begin
+        ir <= rom_q;
+        pc <= pc + 10'd1;
+      end
+
       case (phase)
         P_REFILL1: begin
-          fetch_pc <= fetch_pc + 10'd1;
-          phase    <= P_REFILL2;
+          pc    <= fetch_pc;
+          phase <= P_REFILL2;
         end
 
         P_REFILL2: begin
-          ir       <= rom_q;
-          fetch_pc <= fetch_pc + 10'd1;
-          phase    <= P_EXEC;
+          ir    <= rom_q;
+          phase <= P_REFILL3;
         end
 
+        P_REFILL3: phase <= P_EXEC;
+
         P_EXEC: begin
-          load_index <= ir_d;
-          ir         <= rom_q;
-          if (redirect) begin
-            pc       <= redirect_pc;
-            fetch_pc <= redirect_pc;
-            phase    <= P_REFILL1;
-          end else begin
-            pc       <= pc + 10'd1;
-            fetch_pc <= fetch_pc + 10'd1;
+          load_index <= x_d;
+          if (x_jump) begin
+            pc    <= jump_pc;
+            phase <= P_REFILL2;
           end
 
-          case (ir_op)
+          case (x_op)
             // second shifter step next cycle
             OP_SHL, OP_SHR, OP_SRA, OP_MFP: begin
               shift_coarse_q <= shift_coarse;
               shift_rest     <= shift_amount[2:0];
-              shift_reverse  <= (ir_op == OP_SHL);
+              shift_reverse  <= (x_op == OP_SHL);
               phase          <= P_SHIFT;
             end
             OP_MUL: begin
-              mul_a    <= ra[32:0];
-              mul_b    <= rb[32:0];
+              mul_a    <= opa[32:0];
+              mul_b    <= opb[32:0];
               mul_wait <= 2'd2;
               phase    <= P_MUL;
             end
             OP_DIV: phase <= P_DIV;
             OP_LDD: begin
-              read_word   <= ir_imm[4:0];
               load_source <= 2'd0;
-              load_extend <= ir_imm[5];
+              load_extend <= x_imm[5];
               phase       <= P_MEM1;
             end
             OP_LDT: begin
-              table_address <= ir_imm[15] ? 10'd768 + {2'd0, ra[7:0]}
-                                          : 10'({ra[5:0], 4'd0}) + 10'(ir_imm[3:0]);
-              load_source   <= 2'd1;
-              phase         <= P_MEM1;
+              load_source <= 2'd1;
+              phase       <= P_MEM1;
             end
             OP_LDS: begin
-              state_address <= state_index;
-              load_source   <= 2'd2;
-              phase         <= P_MEM1;
-            end
-            OP_STS: begin
-              state_address <= state_index;
-              state_wdata   <= rb;
-              state_write   <= 1'b1;
+              load_source <= 2'd2;
+              phase       <= P_MEM1;
             end
             OP_LC: begin
               lc_valid <= 1'b1;
-              lc_lane  <= ra[5:1];
-              lc_ctx   <= ra[0];
-              lc_addr  <= ir_imm[3:0];
-              lc_data  <= rb[31:0];
+              lc_lane  <= opa[5:1];
+              lc_ctx   <= opa[0];
+              lc_addr  <= x_imm[3:0];
+              lc_data  <= opb[31:0];
             end
             OP_LCS: begin
-              start_tag <= rb[47:0];
-              lc_lane   <= ra[5:1];
-              lc_ctx    <= ra[0];
+              start_lead <= opb[47:0] - count_now;
+              lc_lane   <= opa[5:1];
+              lc_ctx    <= opa[0];
               lc_addr   <= LC_START;
-              lc_data   <= {16'd0, rb[15:0]};
+              lc_data   <= {16'd0, opb[15:0]};
               phase     <= P_START;
             end
             OP_CHS: begin
               chs_valid <= 1'b1;
-              chs_data  <= {rb, ra};
+              chs_data  <= {opb, opa};
             end
             OP_JOBW: begin
-              case (ir_imm[3:0])
+              case (x_imm[3:0])
                 4'd0: begin
-                  job_channel <= ra[5:0];
-                  job_band    <= ra[7:6];
-                  job_weak    <= ra[8];
+                  job_channel <= opa[5:0];
+                  job_band    <= opa[7:6];
+                  job_weak    <= opa[8];
                 end
-                4'd1: job_lfsr1_init <= ra[26:0];
-                4'd2: job_lfsr1_mask <= ra[26:0];
-                4'd3: job_lfsr2_init <= ra[26:0];
-                4'd4: job_lfsr2_mask <= ra[26:0];
-                4'd5: job_lfsr1_len  <= ra[26:0];
-                4'd6: job_lfsr2_len  <= ra[26:0];
+                4'd1: job_lfsr1_init <= opa[26:0];
+                4'd2: job_lfsr1_mask <= opa[26:0];
+                4'd3: job_lfsr2_init <= opa[26:0];
+                4'd4: job_lfsr2_mask <= opa[26:0];
+                4'd5: job_lfsr1_len  <= opa[26:0];
+                4'd6: job_lfsr2_len  <= opa[26:0];
                 4'd7: begin
-                  job_code_mode <= ra[2:0];
-                  job_code_len  <= ra[31:16];
+                  job_code_mode <= opa[2:0];
+                  job_code_len  <= opa[31:16];
                 end
-                4'd8:  job_code_freq      <= ra[31:0];
-                4'd9:  job_carrier_centre <= ra[31:0];
-                4'd10: job_bin_step       <= ra[31:0];
-                4'd11: job_bin_pairs      <= ra[5:0];
-                4'd12: job_dwells         <= ra[15:0];
-                4'd13: job_threshold      <= ra[31:0];
+                4'd8:  job_code_freq      <= opa[31:0];
+                4'd9:  job_carrier_centre <= opa[31:0];
+                4'd10: job_bin_step       <= opa[31:0];
+                4'd11: job_bin_pairs      <= opa[5:0];
+                4'd12: job_dwells         <= opa[15:0];
+                4'd13: job_threshold      <= opa[31:0];
                 default: ;
               endcase
             end
@@ -513,14 +627,14 @@ module loop_engine (
               phase     <= P_JOB;
             end
             OP_CTL: begin
-              release_record <= ir_imm[0];
-              res_ready      <= ir_imm[1];
-              dump_done      <= ir_imm[2];
-              if (ir_imm[3]) in_dump <= 1'b1;
-              if (ir_imm[4]) in_dump <= 1'b0;
+              release_record <= x_imm[0];
+              res_ready      <= x_imm[1];
+              dump_done      <= x_imm[2];
+              if (x_imm[3]) in_dump <= 1'b1;
+              if (x_imm[4]) in_dump <= 1'b0;
             end
             OP_BR:
-              if (ir_imm[12:10] == 3'd7) link <= pc + 10'd1;
+              if (x_imm[12:10] == 3'd7) link <= pc;
             default: ;
           endcase
         end
@@ -553,6 +667,11 @@ module loop_engine (
 
         default: phase <= P_REFILL1;
       endcase
+
+      if (branch_taken) begin
+        fetch_pc <= x_imm[9:0];
+        phase    <= P_REFILL1;
+      end
     end
   end
 

@@ -361,27 +361,24 @@ hist_word:
 hist_high:
     MOV z1, t2
     B hist_advance
+; With one bin full the channel synchronizes unless another bin holds more
+; than 12. The zone word shifts down a bin at a time, and z1 takes over at
+; bin 10.
 hist_full:
     LI t0, 0
+    MOV t2, z0
+    LI t1, 12
 hist_check:
     BGEU t0, t6, hist_sync
+    ANDI t3, t2, 63
     BEQ t0, t5, hist_next
-    LI t1, 10
-    MOV t2, z0
-    MOV t3, t0
-    BLTU t0, t1, hist_bin
-    MOV t2, z1
-    SUB t3, t0, t1
-hist_bin:
-    SHL t1, t3, 2
-    SHL t3, t3, 1
-    ADD t3, t3, t1
-    SHR t2, t2, t3
-    ANDI t2, t2, 63
-    LI t1, 12
-    BLTU t1, t2, hist_clear
+    BLTU t1, t3, hist_clear
 hist_next:
+    ADDI t3, t0, -9
     ADDI t0, t0, 1
+    SHR t2, t2, 6
+    BNE t3, r0, hist_check
+    MOV t2, z1
     B hist_check
 hist_clear:
     LI z0, 0

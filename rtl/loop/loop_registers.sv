@@ -85,9 +85,7 @@ module loop_registers (
   logic [15:0] starts_rejected;
   logic [19:0] busy_count, busy_longest;
 
-  // busy cycles so far, this one included, saturating
-  wire [19:0] busy_next = !busy ? 20'd0 : (busy_count == 20'hFFFFF) ? busy_count : busy_count + 20'd1;
-  logic        table_read, busy_clear;
+  logic        table_read, busy_clear, busy_q;
   logic [31:0] register_read;
 
   assign busy_clear = creg_req && creg_we && loop_hit && offset == 8'h32;
@@ -127,14 +125,20 @@ module loop_registers (
     if (!rst_n) begin
       dumps_processed <= '0;
       starts_rejected <= '0;
+      busy_q          <= 1'b0;
       busy_count      <= '0;
       busy_longest    <= '0;
     end else begin
       if (dump_done) dumps_processed <= dumps_processed + 32'd1;
       if (start_rejected && starts_rejected != 16'hFFFF) starts_rejected <= starts_rejected + 16'd1;
-      busy_count <= busy_next;
+
+      // The busy run is counted two cycles late, to keep the comparison
+      // off the engine's paths.
+      busy_q <= busy;
+      if (!busy_q) busy_count <= '0;
+      else if (busy_count != 20'hFFFFF) busy_count <= busy_count + 20'd1;
       if (busy_clear) busy_longest <= '0;
-      else if (busy_next > busy_longest) busy_longest <= busy_next;
+      else if (busy_count > busy_longest) busy_longest <= busy_count;
     end
 
   // read data, registered one cycle after the request

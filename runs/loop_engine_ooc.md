@@ -1,13 +1,19 @@
 # Loop engine alone at 120 MHz, grade 8
 
-Run: `make loop-ooc` (one seed), which calls `flow/ooc/run_ooc.sh loop_top
-build/loop/ooc 120 8 "1"` on `rtl/common/gnss_pkg.sv` and `rtl/loop/*.sv`
+Run: `make loop-ooc`, which calls `flow/ooc/run_ooc.sh loop_top
+build/loop/ooc 120 8 "1 2 3"` on `rtl/common/gnss_pkg.sv` and `rtl/loop/*.sv`
 (Yosys `synth_ecp5 -nowidelut`, nextpnr-ecp5 `--85k --package CABGA554 --speed
 8 --out-of-context --placer static --freq 120`). Every run used the working
 tree of rtl/loop before its first commit. Runs 1 to 5 used seed 1 only. Runs 6
 and 7 used seeds 1 to 3 (seeds 2 and 3 through `flow/ooc/run_ooc.sh` directly,
-same arguments). The last run is on `loop_engine.sv` with SHA-256 prefix
+same arguments). Run 7 is on `loop_engine.sv` with SHA-256 prefix
 1b3dea0d83e7 and `loop_code_pkg.sv` 4e9ae9de28ac.
+
+Runs 8 to 19 are on the pipelined engine described below, all on three seeds,
+on the working tree of rtl/loop after its commit 69ed2ce. Runs 8 to 11 went
+through `make loop-ooc`, the later ones through `flow/ooc/run_ooc.sh` with the
+same arguments and a separate output folder. Run 19 was repeated through
+`make loop-ooc` (below).
 
 ## Cause and fix
 
@@ -54,13 +60,135 @@ input port multiplexer, 2.02 ns of logic and 8.49 ns of routing:
 Run 7 uses 4,134 TRELLIS_COMB, 1,928 TRELLIS_FF, 113 TRELLIS_RAMW, 8 DP16KD and
 4 MULT18X18D.
 
+## Pipelined engine
+
+Run 7 still executed each instruction in one cycle, from the register file
+through the adder, shifter or port multiplexer back into the register file,
+and a core unit must reach 120 MHz alone. We gave the engine a read stage with
+operand registers and an execute stage that writes the register file at its
+end, and let `tools/loop_asm.py` reorder the program around the new latency.
+The program fills 1,001 of its 1,024 words, so there was no room for NOPs. The
+engine holds a dependent instruction for a cycle instead, and the assembler
+moves independent instructions into those slots where a basic block allows it.
+
+The first pipeline (run 8) held every instruction that read the result just
+ahead of it and cost too many cycles (worst dump 1,655). Forwarding load and
+shift results into the operand registers (run 9) and the reordering took the
+worst dump to 1,462. Rewriting the bit synchronization check, which scanned
+the histogram with a multiply by six and two branches per bin, into a
+running shift of the zone word took it to 1,202. A jump, call or return turns
+the fetch to its target in the read stage and saves a refill cycle.
+
+The timing limits then moved from one place to the next, each fixed in turn:
+
+* the block RAM clock-to-output of loads (4.26 ns) ahead of the forwarding
+  multiplexer, fixed by addressing the RAMs from the execute stage and
+  registering the data (run 10), then the raw data of each RAM (run 19),
+* the 65-bit compare of branches ahead of the program counters, fixed by
+  moving both compares of a branch into the read stage, so that the execute
+  stage only picks the outcome, and making the taken branch the last
+  multiplexer in front of `fetch_pc` (runs 11 to 13, 17, 18),
+* the hold signal, whose enable reached every operand register, fixed by
+  letting only the opcode take the bubble (run 16),
+* the coefficient and flags RAM reads in front of the port multiplexer, fixed
+  by reading them in the read stage (run 15),
+* the busy counter of the register block, now counted from a registered busy
+  flag (run 13).
+
+The new histogram scan entered with run 14.
+
+Run 12 decided the hold a cycle ahead from the fetched word, but that put the
+program RAM clock-to-output in front of it and cost 8 MHz on seed 2. Run 16
+went back to comparing the stage registers.
+
+| Run | Change | Fmax, seeds 1, 2, 3 (MHz) | TRELLIS_COMB | Worst dump (cycles) |
+|---|---|---|---|---|
+| 7 | one-cycle engine, before | 95.18, 96.01, 97.68 | 4,134 | 1,282 |
+| 8 | read and execute stages, hold on every dependence | 109.54, 109.10, 104.93 | 4,385 | 1,655 |
+| 9 | load and shift results forwarded, reordering | 120.13, 114.84, 117.87 | 4,511 | 1,462 |
+| 10 | RAM addresses from the execute stage | 121.49, 116.43, 119.56 | 4,595 | 1,462 |
+| 11 | equality in the read stage, start window split | 119.98, 116.78, 116.05 | 4,492 | 1,462 |
+| 12 | hold decided ahead, jumps turned early | 113.57, 107.84, 116.17 | 4,546 | 1,423 |
+| 13 | taken branch last, busy counter registered | 111.74, 112.55, 115.23 | 4,496 | 1,423 |
+| 14 | histogram scan, no result register, file written by execute | 119.59, 122.23, 114.92 | 4,354 | 1,202 |
+| 15 | coefficient and flags read in the read stage | 117.62, 117.51, 112.41 | 4,369 | 1,202 |
+| 16 | hold from stage registers, bubble in the opcode only | 131.46, 120.25, 119.93 | 4,337 | 1,202 |
+| 17 | equality registered alone | 126.53, 129.74, 119.29 | 4,416 | 1,202 |
+| 18 | order compare in the read stage too | 130.26, 124.70, 115.57 | 4,484 | 1,202 |
+| 19 | raw load data registered per RAM | 123.81, 128.29, 127.40 | 4,496 | 1,202 |
+
+    Info: Max frequency for clock 'clk_core': 123.81 MHz (PASS at 120.00 MHz)
+    Info: Max frequency for clock 'clk_core': 128.29 MHz (PASS at 120.00 MHz)
+    Info: Max frequency for clock 'clk_core': 127.40 MHz (PASS at 120.00 MHz)
+
+The worst path of seed 1 (8.08 ns) now runs from an operand register through
+the 64-bit adder and the result multiplexers into the register file:
+
+    clk-to-q  0.40  0.40 Source engine.opa_TRELLIS_FF_Q.Q
+    ...
+    setup     0.00  8.08 Source engine.registers.1.10$DPRAM_COMB3.WD
+
+`make loop-ooc` on the final tree gave the same three figures and resource
+counts. Run 19 meets 120 MHz on all three seeds, with 4,496 TRELLIS_COMB, 2,187
+TRELLIS_FF, 113 TRELLIS_RAMW, 8 DP16KD and 4 MULT18X18D. Its RTL is
+`loop_engine.sv` with SHA-256 prefix 04054180b8b4 and `loop_code_pkg.sv`
+3fb8c7b89f9b.
+
+The worst dump is the one that declares bit synchronization. The cycle
+figures come from the replay testbench (below), and the loop engine section of
+the specification lists them by kind of dump.
+
+| Busy cycles (`loop_busy`) | Run 7 | Run 19 |
+|---|---|---|
+| worst dump, six-channel replay | 1,282 | 1,202 |
+| mean dump, six-channel replay | 733.6 | 820.8 |
+| longest burst, 48 dumps on one sample | 58,562 (73%) | 55,798 (70%) |
+| mean burst, 48 dumps on one sample | 35,672 (45%) | 40,010 (50%) |
+
+The percentages are of the 80,000 cycles of a millisecond, against the
+specification's limit of 85%.
+
+## Equivalence
+
+Before the change we built a Verilator replay testbench around `loop_top`
+(kept in the build folder, not in the repository). It reads a stimulus of
+register writes, search results, dump records and a switch stamp, each at a
+given sample count, and logs every lane command, search job and channel status
+word with its channel. A script compares the logs channel by channel, in
+order, so the cycle at which an output leaves does not matter. The stimulus
+comes from the recorded closed-loop run of one GPS L1 channel (2,200 dumps,
+search, start, pull-in, bit synchronization, track, a +1 ppm switch to the
+TCXO and the start of a linked GPS L2 channel), replayed for six channels:
+the recorded one, one on the same samples, one with its sums negated, one with
+Q negated, one with added noise and one 20,011 samples later. A second
+stimulus puts the dumps of all 48 channels on the same samples.
+
+| Stimulus | Dumps | Output lines | Before vs after |
+|---|---|---|---|
+| six channels and the L2 hand-over | 13,200 | 52,911 | equal on every channel |
+| 48 channels on one sample | 105,600 | 423,168 | equal on every channel |
+| six channels, wrong program | 13,200 | 52,911 | differs on all six channels |
+
+The wrong program reads the multiplier product before the multiply in the
+FLL filter, assembled and replayed on the RTL of run 19. The comparison fails at the sixteenth output of each channel,
+the first carrier word after the start:
+
+    channel  0: differs at line 16 of 8816/8816
+      reference: LC 0 1073850625
+      candidate: LC 0 1073850624
+
+The RTL of every run from 8 to 19 except 15 and 17 was replayed with the
+six-channel stimulus and matched. The replay of run 15 was stopped unfinished when run 16
+replaced it, and that of run 17 when run 18 replaced it. The 48-channel
+stimulus was replayed on runs 7, 16 and 19.
+
 ## Open
 
-The engine meets the 90 MHz constraint of clk_core on all three seeds of run
-7, by 5 to 8 MHz, but misses the 120 MHz that a core unit should reach alone.
-It is about 1,100 LUTs above the specification's 3,000, and its 8 block RAMs
-include the input buffer (2) and the program (2). Grade 7 was not run. The
-cycle counts behind the busy-time figures in the loop engine section were
-taken again on the RTL of run 7 (a taken branch and a shift each cost one
-more cycle than in run 1), from a one-channel simulation that is not part of
-the repository.
+Grade 7 was not run. The area grew by 362 TRELLIS_COMB (9%) over run 7, for
+the forwarding multiplexers, the immediate and subtrahend selection in the
+read stage and the second compare there, so the aim of no growth is missed.
+The engine stays about 1,500 LUTs above the specification's 3,000. The
+replay covers GPS L1 channels only, so the GLONASS meander, the loss of lock, a rejected
+start and the register readback were not replayed. The histogram scan now
+relies on a bit period of at most 20 epochs, which the loop engine section
+states. The worst-case busy time is measured, not proved.
