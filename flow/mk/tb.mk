@@ -1,0 +1,119 @@
+# Testbenches of the core domain and the top level
+TB_BUILD  := $(BUILD)/tb
+TB_VFLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY \
+             -Itb/unit -Itb/top -Itb/models flow/lint/top.vlt
+TB_LINK   := -LDFLAGS -pthread
+
+.PHONY: tb-unit tb-clock tb-corr tb-search tb-loop tb-quality tb-top tb-top-short tb-icarus
+
+# Every bench runs as it stands and must pass, then on its planted wrong
+# input, where it must fail.
+tb-unit: tb-clock tb-corr tb-search tb-loop tb-quality
+
+# correlator bank against the model
+TB_CORR_BIN := $(TB_BUILD)/corr/Vcorr_bank_tb
+$(TB_CORR_BIN): tb/unit/corr/corr_bank_tb.sv tb/unit/adm_model_dpi.svh $(CORR_RTL) $(MODEL_LIB)
+	@mkdir -p $(@D)
+	verilator $(TB_VFLAGS) --top-module corr_bank_tb --Mdir $(@D) \
+	  $(CORR_RTL) tb/unit/corr/corr_bank_tb.sv $(abspath $(MODEL_LIB)) $(TB_LINK)
+
+tb-corr: $(TB_CORR_BIN)
+	set -o pipefail; $(TB_CORR_BIN) | tee $(TB_BUILD)/corr/run.log
+	! $(TB_CORR_BIN) +wrong > $(TB_BUILD)/corr/wrong.log 2>&1
+	grep -q "FAIL" $(TB_BUILD)/corr/wrong.log
+
+# search bank against the model
+TB_SEARCH_BIN := $(TB_BUILD)/search/Vsearch_bank_tb
+$(TB_SEARCH_BIN): tb/unit/acq/search_bank_tb.sv tb/unit/adm_model_dpi.svh $(ACQ_RTL) $(MODEL_LIB)
+	@mkdir -p $(@D)
+	verilator $(TB_VFLAGS) --top-module search_bank_tb --Mdir $(@D) \
+	  $(PKG) $(ACQ_RTL) tb/unit/acq/search_bank_tb.sv $(abspath $(MODEL_LIB)) $(TB_LINK)
+
+tb-search: $(TB_SEARCH_BIN)
+	set -o pipefail; $(TB_SEARCH_BIN) | tee $(TB_BUILD)/search/run.log
+	! $(TB_SEARCH_BIN) +wrong > $(TB_BUILD)/search/wrong.log 2>&1
+	grep -q "FAIL" $(TB_BUILD)/search/wrong.log
+
+# top-level harness around adamello_top with the device models
+TB_TOP_MODELS := tb/models/clock_primitives_model.sv tb/models/clock_source_model.sv \
+                 tb/models/pps_model.sv tb/models/adc_model.sv tb/models/sdram_model.sv \
+                 tb/models/emmc_model.sv tb/models/usb_host_model.sv tb/models/spi_flash_model.sv
+TB_TOP_BIN    := $(TB_BUILD)/top/Vtb_top
+$(TB_TOP_BIN): tb/top/tb_top.sv $(TB_TOP_MODELS) tb/unit/adm_model_dpi.svh $(RTL) $(MODEL_LIB)
+	@mkdir -p $(@D)
+	verilator $(TB_VFLAGS) -Wno-PINMISSING --top-module tb_top --Mdir $(@D) \
+	  $(RTL) $(TB_TOP_MODELS) tb/top/tb_top.sv $(abspath $(MODEL_LIB)) $(TB_LINK)
+
+# loop engine against the model, with the lanes model closing the loop
+LOOP_RTL_FILES := $(filter rtl/loop/%,$(RTL))
+TB_LOOP_BIN := $(TB_BUILD)/loop/Vloop_top_tb
+TB_CFLAGS   := -CFLAGS "-std=c++17 -I$(abspath model/src) -I$(abspath model/include)"
+$(TB_LOOP_BIN): tb/unit/loop/loop_top_tb.sv tb/unit/loop/loop_model_dpi.cc tb/unit/adm_model_dpi.svh \
+                $(LOOP_RTL_FILES) $(MODEL_LIB)
+	@mkdir -p $(@D)
+	verilator $(TB_VFLAGS) --top-module loop_top_tb --Mdir $(@D) $(TB_CFLAGS) \
+	  $(PKG) $(LOOP_RTL_FILES) tb/unit/loop/loop_top_tb.sv $(abspath tb/unit/loop/loop_model_dpi.cc) \
+	  $(abspath $(MODEL_LIB)) $(TB_LINK)
+
+tb-loop: $(TB_LOOP_BIN)
+	set -o pipefail; $(TB_LOOP_BIN) | tee $(TB_BUILD)/loop/run.log
+	! $(TB_LOOP_BIN) +wrong > $(TB_BUILD)/loop/wrong.log 2>&1
+	grep -q "FAIL" $(TB_BUILD)/loop/wrong.log
+
+# Short frames for CI: the capture, dump, PPS, acquisition, live record and
+# reset checks in about 26 ms of image time; the wrong run shifts the tags.
+tb-top-short: $(TB_TOP_BIN)
+	@mkdir -p $(TB_BUILD)/top
+	set -o pipefail; $(TB_TOP_BIN) | tee $(TB_BUILD)/top/short.log
+	! $(TB_TOP_BIN) +wrong +ms=4 +resets=0 > $(TB_BUILD)/top/wrong.log 2>&1
+	grep -q "FAIL" $(TB_BUILD)/top/wrong.log
+
+# The full runs, outside CI: lock and the hand-over to GPS L2 need about
+# 0.45 s of image time, and 48 channels on one satellite give the loop
+# engine all 48 dumps within a few samples after about 0.1 s.
+tb-top: $(TB_TOP_BIN)
+	@mkdir -p $(TB_BUILD)/top
+	set -o pipefail; $(TB_TOP_BIN) +scenario=tests/cases/tb_top_long.txt +ms=450 +long | tee $(TB_BUILD)/top/long.log
+	set -o pipefail; $(TB_TOP_BIN) +scenario=tests/cases/tb_top_long.txt +ms=115 +burst | tee $(TB_BUILD)/top/burst.log
+
+# quality monitor against the model
+QUALITY_RTL_FILES := $(filter rtl/quality/%,$(RTL))
+TB_QUALITY_BIN := $(TB_BUILD)/quality/Vquality_top_tb
+$(TB_QUALITY_BIN): tb/unit/quality/quality_top_tb.sv tb/unit/quality/quality_model_dpi.cc \
+                   tb/unit/loop/loop_model_dpi.cc tb/unit/adm_model_dpi.svh $(QUALITY_RTL_FILES) $(MODEL_LIB)
+	@mkdir -p $(@D)
+	verilator $(TB_VFLAGS) --top-module quality_top_tb --Mdir $(@D) $(TB_CFLAGS) \
+	  $(PKG) $(QUALITY_RTL_FILES) tb/unit/quality/quality_top_tb.sv \
+	  $(abspath tb/unit/quality/quality_model_dpi.cc) $(abspath tb/unit/loop/loop_model_dpi.cc) \
+	  $(abspath $(MODEL_LIB)) $(TB_LINK)
+
+tb-quality: $(TB_QUALITY_BIN)
+	set -o pipefail; $(TB_QUALITY_BIN) | tee $(TB_BUILD)/quality/run.log
+	! $(TB_QUALITY_BIN) +wrong +samples=400000 > $(TB_BUILD)/quality/wrong.log 2>&1
+	grep -q "FAIL" $(TB_BUILD)/quality/wrong.log
+
+# Four-state run under Icarus: no unknown control output after reset. The
+# wrong run starts checking at time 0 and must fail.
+TB_ICARUS_VVP := $(TB_BUILD)/icarus/tb_icarus.vvp
+$(TB_ICARUS_VVP): tb/top/tb_icarus.sv tb/models/clock_primitives_model.sv tb/models/clock_source_model.sv $(RTL)
+	@mkdir -p $(@D)
+	iverilog -g2012 -o $@ -s tb_icarus $(RTL) tb/models/clock_primitives_model.sv \
+	  tb/models/clock_source_model.sv tb/top/tb_icarus.sv 2> $(TB_BUILD)/icarus/build.log
+
+tb-icarus: $(TB_ICARUS_VVP)
+	set -o pipefail; vvp -n $(TB_ICARUS_VVP) | tee $(TB_BUILD)/icarus/run.log
+	grep -q "tb_icarus: PASS" $(TB_BUILD)/icarus/run.log
+	! vvp -n $(TB_ICARUS_VVP) +wrong > $(TB_BUILD)/icarus/wrong.log 2>&1
+	grep -q "FAIL" $(TB_BUILD)/icarus/wrong.log
+
+# oscillator, PLL and clock switch models
+TB_CLOCK_BIN := $(TB_BUILD)/clock/Vclock_models_tb
+$(TB_CLOCK_BIN): tb/unit/clock/clock_models_tb.sv tb/models/clock_primitives_model.sv tb/models/clock_source_model.sv
+	@mkdir -p $(@D)
+	verilator $(TB_VFLAGS) --top-module clock_models_tb --Mdir $(@D) \
+	  tb/models/clock_primitives_model.sv tb/models/clock_source_model.sv tb/unit/clock/clock_models_tb.sv
+
+tb-clock: $(TB_CLOCK_BIN)
+	set -o pipefail; $(TB_CLOCK_BIN) | tee $(TB_BUILD)/clock/run.log
+	! $(TB_CLOCK_BIN) +wrong > $(TB_BUILD)/clock/wrong.log 2>&1
+	grep -q "FAIL" $(TB_BUILD)/clock/wrong.log

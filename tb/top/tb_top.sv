@@ -1,0 +1,548 @@
+// Top-level testbench of the recorder image
+`timescale 1ns/1fs
+module tb_top;
+  import gnss_pkg::*;
+  `include "adm_model_dpi.svh"
+
+  // pins
+  wire  [15:0] adc_a_data, adc_b_data;
+  wire  [1:0]  adc_a_otr, adc_b_otr, adc_a_enc, adc_b_enc;
+  wire         adc_a_mode, adc_b_mode;
+  wire  [3:0]  vga_sd;
+  wire         vga_en, ref_in, tcxo_in, ref_out;
+  logic        pps_in;
+  wire         sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+  wire  [1:0]  sdram_ba;
+  wire  [12:0] sdram_a;
+  wire  [3:0]  sdram_dqm;
+  wire  [31:0] sdram_dq;
+  wire         emmc0_clk, emmc0_cmd, emmc0_rst_n, emmc1_clk, emmc1_cmd, emmc1_rst_n;
+  wire  [7:0]  emmc0_dat, emmc1_dat;
+  wire         usb_clk, usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n;
+  wire  [7:0]  usb_data;
+  wire         flash_cs_n, flash_mosi, flash_miso, flash_wp_n, flash_hold_n, programn_n;
+  wire  [3:0]  led;
+
+  pullup (emmc0_cmd);
+  pullup (emmc1_cmd);
+  for (genvar line = 0; line < 8; line++) begin : emmc_pullups
+    pullup (emmc0_dat[line]);
+    pullup (emmc1_dat[line]);
+  end
+
+  adamello_top dut (
+    .adc_a_data, .adc_a_otr, .adc_a_enc, .adc_a_mode,
+    .adc_b_data, .adc_b_otr, .adc_b_enc, .adc_b_mode,
+    .vga_sd, .vga_en, .ref_in, .tcxo_in, .pps_in, .ref_out,
+    .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
+    .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq,
+    .emmc0_clk, .emmc0_cmd, .emmc0_dat, .emmc0_rst_n,
+    .emmc1_clk, .emmc1_cmd, .emmc1_dat, .emmc1_rst_n,
+    .usb_clk, .usb_data, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
+    .flash_cs_n, .flash_mosi, .flash_miso, .flash_wp_n, .flash_hold_n,
+    .programn_n, .led
+  );
+
+  // device models
+  // The reference runs 0.7 ppm fast and the TCXO drifts at 5 ppm/s, so
+  // clk_core and clk_mem move against each other through the run. Tags and
+  // words count samples, so the model comparison does not depend on them.
+  clock_source_model #(.NOMINAL_HZ(10.0e6), .OFFSET_PPM(0.7)) reference (.clk(ref_in));
+  clock_source_model #(.NOMINAL_HZ(20.0e6)) tcxo (.clk(tcxo_in));
+  initial tcxo.set_drift(5.0);
+  pps_model pps (.pps(pps_in));
+
+  adc_model adc (
+    .enc({adc_b_enc, adc_a_enc}), .vga_sd,
+    .a_data(adc_a_data), .a_otr(adc_a_otr), .b_data(adc_b_data), .b_otr(adc_b_otr)
+  );
+
+  sdram_model sdram (
+    .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
+    .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq
+  );
+
+  emmc_model #(.DEVICE(0)) emmc0 (.emmc_clk(emmc0_clk), .emmc_rst_n(emmc0_rst_n),
+                                  .emmc_cmd(emmc0_cmd), .emmc_dat(emmc0_dat));
+  emmc_model #(.DEVICE(1)) emmc1 (.emmc_clk(emmc1_clk), .emmc_rst_n(emmc1_rst_n),
+                                  .emmc_cmd(emmc1_cmd), .emmc_dat(emmc1_dat));
+
+  usb_host_model host (
+    .usb_clk, .usb_data, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n
+  );
+
+  // The flash clock leaves through USRMCLK, which has no pin in simulation.
+  spi_flash_model flash (
+    .flash_sck(dut.flash.flash_sck), .flash_cs_n, .flash_mosi, .flash_miso, .flash_wp_n,
+    .flash_hold_n
+  );
+
+  bit wrong;
+  int errors = 0;
+  initial wrong = $test$plusargs("wrong");
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 30) $display("ERROR at %0.3f us: %s", $realtime / 1000.0, message);
+  endfunction
+
+  // ------------------------------------------------------------ capture stage
+
+  // Every sample word is checked against the model's capture stage, fed with
+  // the codes that the ADC model converted at the encode edge of the word's
+  // tag. A tag one sample off shows up here.
+  chandle frontend = null;
+  longint unsigned samples_checked = 0;
+  longint unsigned last_tag = 0;
+  bit              have_tag = 1'b0;
+
+  typedef struct {
+    longint unsigned tag;
+    int              band;
+    int unsigned     gain, magnitude, clipped;
+    int              at_limit;
+  } band_stat_t;
+
+  band_stat_t rtl_stats[$];
+  band_stat_t seen_stats[$];
+  int         stats_checked = 0;
+
+  function automatic void compare_stats();
+    band_stat_t model;
+    while (rtl_stats.size() != 0 &&
+           adm_frontend_band_stat(frontend, model.tag, model.band, model.gain, model.magnitude,
+                                  model.clipped, model.at_limit) != 0) begin
+      band_stat_t rtl = rtl_stats.pop_front();
+      if (rtl != model)
+        fail($sformatf("band %0d statistic at %0d: gain %0d mag %0d clip %0d limit %0d, model band %0d at %0d gain %0d mag %0d clip %0d limit %0d",
+                       rtl.band, rtl.tag, rtl.gain, rtl.magnitude, rtl.clipped, rtl.at_limit,
+                       model.band, model.tag, model.gain, model.magnitude, model.clipped, model.at_limit));
+      stats_checked++;
+    end
+  endfunction
+
+  always @(posedge dut.clk_core) begin
+    if (!dut.rst_core_n) begin
+      frontend = null;
+      have_tag = 1'b0;
+      rtl_stats.delete();
+    end else begin
+      if (dut.band_stat_valid) begin
+        band_stat_t stat;
+        stat.tag = dut.band_stat_tag;
+        stat.band = int'(dut.band_stat_band);
+        stat.gain = dut.band_stat_gain;
+        stat.magnitude = dut.band_stat_mag;
+        stat.clipped = dut.band_stat_clip;
+        stat.at_limit = int'(dut.band_stat_agc_limit);
+        rtl_stats.push_back(stat);
+        seen_stats.push_back(stat);
+      end
+      if (dut.sample_en) begin
+        longint unsigned tag;
+        int unsigned codes[4], overs[4];
+        int unsigned want;
+        int slot;
+        tag = dut.rec_tag;
+        slot = int'((wrong ? tag + 1 : tag) % 65536);
+        if (have_tag && tag != last_tag + 1)
+          fail($sformatf("tag %0d follows %0d", tag, last_tag));
+        if (dut.sample_tag != tag[15:0]) fail("sample_tag differs from rec_tag");
+        if (frontend == null) frontend = adm_frontend_create(tag);
+        for (int b = 0; b < 4; b++) begin
+          codes[b] = adc.code_history[slot][8 * b +: 8];
+          overs[b] = adc.over_history[slot][b];
+        end
+        want = adm_frontend_sample(frontend, tag, codes, overs);
+        if (want[15:0] != dut.sample_word)
+          fail($sformatf("sample word of tag %0d is %04x, model %04x", tag, dut.sample_word,
+                         want[15:0]));
+        last_tag = tag;
+        have_tag = 1'b1;
+        samples_checked++;
+      end
+      if (frontend != null) compare_stats();
+    end
+  end
+
+  // ------------------------------------------------------------ dumps
+
+  // The lanes model sees the sample words at the corr_bank inputs and every
+  // lane command with the tag of the first sample that it reaches.
+  typedef struct {
+    int          lane, ctx, addr;
+    int unsigned data;
+  } command_t;
+
+  chandle   lanes = null;
+  command_t pending[$];
+  int unsigned dump_words[21];
+  int       dump_index = 0;
+  int       dumps_checked = 0;
+  int       late_flags = 0;
+  int       first_dumps[48];
+  longint unsigned start_issued[48];
+
+  always @(posedge dut.clk_core) begin
+    if (!dut.rst_core_n) begin
+      lanes = null;
+      pending.delete();
+      dump_index = 0;
+    end else begin
+      if (lanes == null) lanes = adm_lanes_create(1);
+      if (dut.sample_en) begin
+        foreach (pending[i])
+          adm_lanes_command(lanes, dut.rec_tag, pending[i].lane, pending[i].ctx, pending[i].addr,
+                            pending[i].data);
+        pending.delete();
+        adm_lanes_sample(lanes, dut.rec_tag, 32'(dut.sample_word));
+      end
+      if (dut.lc_valid) begin
+        command_t command;
+        command.lane = int'(dut.lc_lane);
+        command.ctx = int'(dut.lc_ctx);
+        command.addr = int'(dut.lc_addr);
+        command.data = dut.lc_data;
+        pending.push_back(command);
+        if (command.addr == 14) check_start(2 * command.lane + command.ctx, command.data[15:0]);
+      end
+      if (dut.dump_valid && dut.dump_ready) begin
+        if (dut.dump_first != (dump_index == 0)) fail("dump_first out of place");
+        if (dut.dump_last != (dump_index == 20)) fail("dump_last out of place");
+        dump_words[dump_index] = dut.dump_data;
+        dump_index++;
+        if (dump_index == 21) begin
+          dump_index = 0;
+          check_dump();
+        end
+      end
+    end
+  end
+
+  task automatic check_dump();
+    int unsigned want[21];
+    int channel = int'(dump_words[1][21:16]);
+    longint unsigned tag = {dump_words[1][15:0], dump_words[0]};
+    if (adm_lanes_pop_dump(lanes, want) == 0) begin
+      fail($sformatf("dump of channel %0d at %0d has no model dump", channel, tag));
+      return;
+    end
+    for (int k = 0; k < 21; k++)
+      if (dump_words[k] !== want[k])
+        fail($sformatf("dump of channel %0d at %0d, word %0d: rtl %08x model %08x", channel, tag, k,
+                       dump_words[k], want[k]));
+    dumps_checked++;
+    if (dump_words[2][0]) late_flags++;
+    if (dump_words[2][1]) first_dumps[channel]++;
+  endtask
+
+  // A start tag must lie 64 to 32,767 samples ahead of the count when the
+  // START command is issued.
+  int starts_seen = 0;
+  longint unsigned snapshot_of[48];
+  longint unsigned snapshot_to_start[48];
+
+  always @(posedge dut.clk_core)
+    if (dut.rst_core_n && dut.res_valid && dut.res_ready && dut.res_found)
+      snapshot_of[dut.res_channel] = dut.res_tag;
+
+  function automatic void check_start(input int channel, input logic [15:0] tag16);
+    longint unsigned now = dut.count_now;
+    longint unsigned ahead = longint'(16'(tag16 - now[15:0]));
+    starts_seen++;
+    start_issued[channel] = now;
+    if (snapshot_of[channel] != 0) snapshot_to_start[channel] = now + ahead - snapshot_of[channel];
+    if (ahead < 64)
+      fail($sformatf("start of channel %0d only %0d samples ahead", channel, ahead));
+  endfunction
+
+  // ------------------------------------------------------------ loop engine
+
+  typedef struct {
+    longint unsigned tag;
+    int              channel, band, state;
+    logic [127:0]    data;
+  } status_t;
+
+  status_t statuses[$];
+  int      state_reached[48][5];
+  int      locked_dumps[48];
+  longint unsigned busy_run = 0, busy_longest = 0;
+
+  always @(posedge dut.clk_core)
+    if (dut.rst_core_n) begin
+      if (dut.loop_busy) busy_run++;
+      else busy_run = 0;
+      if (busy_run > busy_longest) busy_longest = busy_run;
+      if (dut.chs_valid) begin
+        status_t status;
+        status.data = dut.chs_data;
+        status.tag = dut.chs_data[47:0];
+        status.channel = int'(dut.chs_data[53:48]);
+        status.band = int'(dut.chs_data[55:54]);
+        status.state = int'(dut.chs_data[58:56]);
+        statuses.push_back(status);
+        if (status.state <= 4) state_reached[status.channel][status.state]++;
+        if (dut.chs_data[59] && dut.chs_data[60]) locked_dumps[status.channel]++;
+      end
+    end
+
+  // ------------------------------------------------------------ live records
+
+  int live_channel_records = 0, live_band_records = 0, live_event_records = 0;
+
+  function automatic void check_live(input logic [127:0] record);
+    logic [7:0] bytes[16];
+    longint unsigned tag;
+    int kind;
+    bit matched = 1'b0;
+    for (int i = 0; i < 16; i++) bytes[i] = record[8 * i +: 8];
+    tag = record[47:0];
+    kind = int'(bytes[6][3:0]);
+    case (kind)
+      1: begin
+        live_channel_records++;
+        foreach (statuses[i])
+          if (statuses[i].tag == tag && statuses[i].channel == int'(bytes[7])) begin
+            logic [127:0] s = statuses[i].data;
+            matched = 1'b1;
+            if (bytes[6][5:4] != s[55:54]) fail("live channel record band");
+            if (bytes[10] != {s[63:59], s[58:56]}) fail($sformatf("live channel record state %02x, status %02x", bytes[10], {s[63:59], s[58:56]}));
+            if (bytes[11] != {3'd0, s[100:96]}) fail("live channel record decision count");
+            if ({bytes[13], bytes[12]} != s[79:64]) fail("live channel record Doppler");
+            if ({bytes[15], bytes[14]} != s[95:80]) fail("live channel record code phase");
+          end
+        if (!matched) fail($sformatf("live channel record of channel %0d at %0d has no status", bytes[7], tag));
+      end
+      2: begin
+        live_band_records++;
+        foreach (seen_stats[i])
+          if (seen_stats[i].tag == tag && seen_stats[i].band == int'(bytes[6][5:4])) begin
+            matched = 1'b1;
+            if ({bytes[9], bytes[8]} != 16'(seen_stats[i].gain)) fail("live band record gain");
+            if ({bytes[11], bytes[10]} != 16'(seen_stats[i].magnitude)) fail("live band record magnitude");
+            if ({bytes[13], bytes[12]} != 16'(seen_stats[i].clipped)) fail("live band record clipping");
+          end
+        if (!matched) fail($sformatf("live band record of band %0d at %0d has no statistic", bytes[6][5:4], tag));
+      end
+      3: live_event_records++;
+      default: fail($sformatf("live record of type %0d", kind));
+    endcase
+  endfunction
+
+  always @(posedge usb_clk)
+    while (host.live_records.size() != 0) check_live(host.live_records.pop_front());
+
+  // ------------------------------------------------------------ clk_core resets
+
+  // The phase of a reset's end is the encode pin level at the first clk_core
+  // edge with rst_core_n high. Both phases must be seen.
+  int  core_resets = 0;
+  int  release_phase[2];
+  logic core_reset_before = 1'b0;
+
+  always @(posedge dut.clk_core) begin
+    if (dut.rst_core_n && !core_reset_before && dut.por_core_n && samples_checked != 0) begin
+      release_phase[adc_a_enc[0]]++;
+      core_resets++;
+    end
+    core_reset_before <= dut.rst_core_n;
+  end
+
+  // ------------------------------------------------------------ host access
+
+  task automatic write_register(input logic [15:0] address, input int unsigned value);
+    int unsigned values[$];
+    int status;
+    values = '{value};
+    host.write_words(address, values, status);
+    if (status != 0) fail($sformatf("write of 0x%04x: status %0d", address, status));
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output int unsigned value);
+    int unsigned values[$];
+    int status;
+    host.read_words(address, 1, values, status);
+    value = (values.size() != 0) ? values[0] : 32'hDEAD_BEEF;
+    if (status != 0) fail($sformatf("read of 0x%04x: status %0d", address, status));
+  endtask
+
+  // channel table of one channel
+  task automatic setup_channel(input int channel, input int system, input int band,
+                               input int prn, input real intermediate, input real carrier_hz,
+                               input int bit_period, input int unsigned control_extra);
+    int unsigned regs[7];
+    int unsigned words[16];
+    int unsigned values[$];
+    int status;
+    real chip_rate = (system == 0) ? 1.023e6 : 0.511e6;
+    if (system == 0) void'(adm_code_gps_ca(prn, regs));
+    else if (system == 1) void'(adm_code_glonass(regs));
+    else void'(adm_code_gps_l2cm('o742417664, regs));
+    words[0] = 32'h0000_0801 | (band << 1) | (2 << 17) | (1 << 15) | (bit_period << 19) | (20 << 24) |
+               control_extra;
+    for (int k = 0; k < 7; k++) words[1 + k] = regs[k];
+    words[8] = 32'h0A24_3210;
+    words[9] = 32'h60;
+    words[10] = int'(longint'(intermediate / 40.0e6 * 4294967296.0 + 0.5));
+    words[11] = int'(longint'(2.0 * chip_rate / 40.0e6 * 4294967296.0 + 0.5));
+    words[12] = int'(longint'(2.0 * chip_rate / carrier_hz * 1099511627776.0 + 0.5));
+    words[13] = int'(longint'(carrier_hz / 40.0e6 * 16777216.0 + 0.5));
+    words[14] = 1 | (1 << 16);
+    words[15] = 1190789;
+    // enable last, once the other words are in
+    values = {};
+    for (int k = 1; k < 16; k++) values.push_back(words[k]);
+    host.write_words(16'h5000 + 16'(64 * channel) + 16'd1, values, status);
+    if (status != 0) fail($sformatf("channel table %0d: status %0d", channel, status));
+    write_register(16'h5000 + 16'(64 * channel), words[0]);
+  endtask
+
+  // ------------------------------------------------------------ sequence
+
+  task automatic wait_until(input real when);
+    if (when > $realtime) #(when - $realtime);
+  endtask
+
+  // a wait that never ends is a failure, not a hang
+  initial begin
+    #(1.0e6);
+    forever begin
+      #(1.0e6);
+      $display("tb_top: %0.0f ms, %0d samples, %0d dumps, %0d status words", $realtime / 1.0e6,
+               samples_checked, dumps_checked, statuses.size());
+      $fflush();
+      if ($realtime > (real'(run_ms) + 2.0) * 1.0e6) $fatal(1, "tb_top: FAIL, time-out");
+    end
+  end
+
+  string scenario = "tests/cases/tb_top_short.txt";
+  int    run_ms = 26;
+  int    resets = 4;
+  bit    long_run = 1'b0;
+  bit    burst_run = 1'b0;
+
+  initial begin
+    int unsigned value, pps_lo, pps_hi;
+    longint unsigned pps_expected;
+
+    void'($value$plusargs("scenario=%s", scenario));
+    void'($value$plusargs("ms=%d", run_ms));
+    void'($value$plusargs("resets=%d", resets));
+    long_run = $test$plusargs("long");
+    burst_run = $test$plusargs("burst");
+    if (long_run || burst_run) resets = 0;
+    adc.open(scenario);
+    $display("tb_top: scenario %s, %0d ms", scenario, run_ms);
+
+    // power-on and the first samples
+    wait (dut.rst_core_n && dut.rst_mem_n && dut.rst_usb_n);
+    #(20000.0);
+    write_register(16'h0100, 1);
+
+    // PPS between two clk_core edges, latched as the last sample before it
+    @(posedge dut.clk_core);
+    #(3.0);
+    fork pps.pulse_at($realtime); join_none
+    #(0.001);
+    pps_expected = adc.conversions - 1;
+    #(2000.0);
+    read_register(16'h4004, pps_lo);
+    read_register(16'h4005, pps_hi);
+    if ({pps_hi[15:0], pps_lo} != (wrong ? pps_expected + 1 : pps_expected))
+      fail($sformatf("PPS tag %0d, the last sample before the edge is %0d", {pps_hi[15:0], pps_lo},
+                     pps_expected));
+    else
+      $display("tb_top: PPS latched tag %0d", {pps_hi[15:0], pps_lo});
+
+    // The reference monitor needs 1.78 s to qualify δ, far beyond these runs,
+    // so the TCXO runs without offset and the search stays at zero Doppler.
+    // The long run starts the detectors at once (sync at start), so lock can
+    // come within its length, and adds GPS L2 linked to the L1 channel.
+    setup_channel(0, 0, 0, 1, 9.42e6, 1575.42e6, 20, long_run ? 32'h1000 : 32'h0);
+    if (!burst_run)
+      setup_channel(2, 1, 1, 0, 10.0e6 - 3 * 0.5625e6, 1602.0e6 - 3 * 0.5625e6, 10,
+                    long_run ? 32'h1000 : 32'h0);
+    if (long_run) setup_channel(1, 2, 2, 0, 9.60e6, 1227.60e6, 20, 32'h1010);
+
+    // The burst run puts all 48 channels on the GPS satellite. Every start
+    // then falls on one of its code period starts, so all 48 epochs end
+    // within a few samples of each other.
+    if (burst_run)
+      for (int c = 1; c < 48; c++) setup_channel(c, 0, 0, 1, 9.42e6, 1575.42e6, 20, 32'h0);
+
+    // clk_core resets from the host, each one clk_core cycle later in its
+    // millisecond than the one before
+    wait_until(real'(run_ms - resets - 1) * 1.0e6);
+    read_register(16'h6132, value);
+    for (int i = 0; i < resets; i++) begin
+      wait_until(real'(run_ms - resets + i) * 1.0e6 + 12.5 * i);
+      write_register(16'h0106, 1);
+    end
+    wait_until(real'(run_ms) * 1.0e6);
+
+    // results
+    if (samples_checked < 1000) fail($sformatf("only %0d samples checked", samples_checked));
+    if (stats_checked < 4) fail($sformatf("only %0d band statistics checked", stats_checked));
+    for (int c = 0; c <= 2; c += 2) begin
+      if (first_dumps[c] == 0) fail($sformatf("channel %0d never started", c));
+      if (state_reached[c][2] == 0) fail($sformatf("channel %0d never in pull-in", c));
+    end
+    if (late_flags != 0 || dut.late_count != 0)
+      fail($sformatf("%0d late flags, late_count %0d", late_flags, dut.late_count));
+    if (dut.overrun_count != 0) fail($sformatf("overrun_count %0d", dut.overrun_count));
+    if (live_channel_records == 0) fail("no live channel record");
+    if (long_run) begin
+      if (state_reached[0][3] == 0) fail("GPS L1 channel 0 never in track");
+      if (state_reached[2][3] == 0) fail("GLONASS L1 channel 2 never in track");
+      if (first_dumps[1] == 0) fail("GPS L2 channel 1 was never handed over");
+      if (locked_dumps[0] == 0 || locked_dumps[2] == 0)
+        fail($sformatf("carrier and code lock on %0d and %0d dumps of channels 0 and 2",
+                       locked_dumps[0], locked_dumps[2]));
+    end
+    if (burst_run) begin
+      longint unsigned tags[$];
+      int widest = 0;
+      foreach (statuses[i]) tags.push_back(statuses[i].tag);
+      tags.sort();
+      for (int i = 0, j = 0; i < tags.size(); i++) begin
+        while (tags[i] - tags[j] > 128) j++;
+        if (i - j + 1 > widest) widest = i - j + 1;
+      end
+      $display("tb_top: at most %0d dumps within 128 samples, longest loop busy %0d cycles", widest,
+               busy_longest);
+      if (widest < 48) fail($sformatf("only %0d dumps end together", widest));
+      if (busy_longest > 68000) fail($sformatf("loop busy for %0d cycles", busy_longest));
+    end
+    if (core_resets != resets) fail($sformatf("%0d clk_core resets seen, %0d made", core_resets, resets));
+    if (resets >= 2 && (release_phase[0] == 0 || release_phase[1] == 0))
+      fail($sformatf("clk_core resets ended %0d times on phase 0 and %0d times on phase 1",
+                     release_phase[0], release_phase[1]));
+    if (live_band_records == 0) fail("no live band record");
+    if (adc.errors != 0 || host.errors != 0 || sdram.errors != 0 || emmc0.errors != 0 ||
+        emmc1.errors != 0 || flash.errors != 0)
+      fail($sformatf("model errors: adc %0d host %0d sdram %0d emmc %0d %0d flash %0d", adc.errors,
+                     host.errors, sdram.errors, emmc0.errors, emmc1.errors, flash.errors));
+
+    $display("tb_top: %0d samples and %0d band statistics against the model", samples_checked,
+             stats_checked);
+    $display("tb_top: %0d dumps against the model, %0d starts, %0d status words", dumps_checked,
+             starts_seen, statuses.size());
+    $display("tb_top: dumps per state (idle, search, pull-in, track, lost): channel 0 %p, channel 1 %p, channel 2 %p",
+             state_reached[0], state_reached[1], state_reached[2]);
+    $display("tb_top: locked dumps: channel 0 %0d, channel 1 %0d, channel 2 %0d", locked_dumps[0],
+             locked_dumps[1], locked_dumps[2]);
+    foreach (snapshot_to_start[c])
+      if (snapshot_to_start[c] != 0)
+        $display("tb_top: channel %0d started %0d samples (%0.1f wraps of the 16-bit tag) after its snapshot",
+                 c, snapshot_to_start[c], real'(snapshot_to_start[c]) / 65536.0);
+    $display("tb_top: live records %0d channel, %0d band, %0d event", live_channel_records,
+             live_band_records, live_event_records);
+    $display("tb_top: longest loop busy %0d cycles (register 0x6132 reads %0d)", busy_longest, value);
+    $display("tb_top: %0d clk_core resets, ending %0d times on phase 0 and %0d on phase 1", core_resets,
+             release_phase[0], release_phase[1]);
+    if (errors != 0) $fatal(1, "tb_top: FAIL, %0d errors", errors);
+    $display("tb_top: PASS");
+    $finish;
+  end
+endmodule

@@ -1,0 +1,255 @@
+// Search bank against the bit-exact model, result for result
+`timescale 1ns/1ps
+module search_bank_tb;
+  import gnss_pkg::*;
+  `include "adm_model_dpi.svh"
+
+  localparam longint unsigned FIRST_TAG  = 64'h0000_1234_5000;
+  localparam int unsigned COUNT_LEAD     = 6;
+  localparam int unsigned GPS_CODE       = 219687577;
+  localparam int unsigned GLO_CODE       = 109736414;
+  localparam int unsigned BIN_STEP       = 53687;
+  localparam int unsigned STRONG_RATIO   = 1190789;
+  localparam int unsigned WEAK_RATIO     = 6 << 16;
+  localparam int          SETUP_SAMPLES  = 71;
+  localparam int          JOBS           = 6;
+  localparam longint unsigned LAST_TAG   = FIRST_TAG + 1150000;
+
+  logic        clk_core = 1'b0;
+  logic        rst_core_n = 1'b0;
+  logic [47:0] count_now = '0;
+  logic [3:0]  srch_sample_en = '0;
+  logic [63:0] srch_sample_word = '0, srch_sample_tag = '0;
+  logic        job_valid = 1'b0, job_ready;
+  logic [5:0]  job_channel = '0;
+  logic [1:0]  job_band = '0;
+  logic        job_weak = 1'b0;
+  logic [26:0] job_lfsr1_init = '0, job_lfsr1_mask = '0, job_lfsr2_init = '0, job_lfsr2_mask = '0;
+  logic [26:0] job_lfsr1_len = '0, job_lfsr2_len = '0;
+  logic [2:0]  job_code_mode = '0;
+  logic [15:0] job_code_len = '0;
+  logic [31:0] job_code_freq = '0, job_carrier_centre = '0, job_bin_step = '0;
+  logic [5:0]  job_bin_pairs = '0;
+  logic [15:0] job_dwells = '0;
+  logic [31:0] job_threshold = '0;
+  logic        res_valid, res_ready = 1'b1;
+  logic [5:0]  res_channel;
+  logic        res_found;
+  logic [1:0]  res_searcher;
+  logic [47:0] res_tag;
+  logic [15:0] res_code_phase;
+  logic [31:0] res_carrier;
+  logic [7:0]  res_bin;
+  logic [31:0] res_peak, res_noise;
+  logic        creg_req = 1'b0, creg_we = 1'b0;
+  logic [15:0] creg_addr = '0;
+  logic [31:0] creg_wdata = '0;
+  logic [31:0] creg_rdata;
+  logic [3:0]  search_busy;
+
+  always #6.25 clk_core = ~clk_core;
+
+  search_bank dut (
+    .clk_core, .rst_core_n, .count_now, .srch_sample_en, .srch_sample_word, .srch_sample_tag,
+    .job_valid, .job_ready, .job_channel, .job_band, .job_weak,
+    .job_lfsr1_init, .job_lfsr1_mask, .job_lfsr2_init, .job_lfsr2_mask,
+    .job_lfsr1_len, .job_lfsr2_len, .job_code_mode, .job_code_len, .job_code_freq,
+    .job_carrier_centre, .job_bin_step, .job_bin_pairs, .job_dwells, .job_threshold,
+    .res_valid, .res_ready, .res_channel, .res_found, .res_searcher, .res_tag,
+    .res_code_phase, .res_carrier, .res_bin, .res_peak, .res_noise,
+    .creg_req, .creg_we, .creg_addr, .creg_wdata, .creg_rdata, .search_busy
+  );
+
+  // what each job expects of its result
+  typedef struct {
+    int unsigned     fields[17];
+    bit              expect_found;
+    int              expect_bin;
+    int              searcher;
+    longint unsigned accepted;
+    bit              done;
+  } job_t;
+
+  job_t   jobs[JOBS];
+  chandle scenario, capture;
+  bit     wrong;
+  int     errors = 0;
+  int     results = 0;
+  int     found_count = 0;
+  longint unsigned current_tag = FIRST_TAG;
+  int unsigned words[];
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 20)
+      $display("ERROR at tag %0d: %s", current_tag, message);
+  endtask
+
+  // system 0 GPS C/A, 1 GLONASS
+  function automatic void make_job(input int index, input int channel, input int band,
+                                   input int system, input int prn, input bit weak_mode,
+                                   input int unsigned centre, input int pairs, input int dwells,
+                                   input bit expect_found, input int expect_bin);
+    int unsigned regs[7];
+    if (system == 0) void'(adm_code_gps_ca(prn, regs));
+    else void'(adm_code_glonass(regs));
+    jobs[index].fields = '{channel, band, weak_mode, regs[0], regs[1], regs[2], regs[3], regs[4], regs[5],
+                           regs[6] & 7, (system == 0) ? 1023 : 511,
+                           (system == 0) ? GPS_CODE : GLO_CODE, centre, BIN_STEP, pairs, dwells,
+                           weak_mode ? WEAK_RATIO : STRONG_RATIO};
+    jobs[index].expect_found = expect_found;
+    jobs[index].expect_bin = expect_bin;
+    jobs[index].done = 1'b0;
+  endfunction
+
+  task automatic offer(input int index);
+    int unsigned f[17];
+    f = jobs[index].fields;
+    job_valid <= 1'b1;
+    job_channel <= 6'(f[0]);
+    job_band <= 2'(f[1]);
+    job_weak <= f[2][0];
+    job_lfsr1_init <= 27'(f[3]);
+    job_lfsr1_mask <= 27'(f[4]);
+    job_lfsr2_init <= 27'(f[5]);
+    job_lfsr2_mask <= 27'(f[6]);
+    job_lfsr1_len <= 27'(f[7]);
+    job_lfsr2_len <= 27'(f[8]);
+    job_code_mode <= 3'(f[9]);
+    job_code_len <= 16'(f[10]);
+    job_code_freq <= f[11];
+    job_carrier_centre <= f[12];
+    job_bin_step <= f[13];
+    job_bin_pairs <= 6'(f[14]);
+    job_dwells <= 16'(f[15]);
+    job_threshold <= f[16];
+    offered = index;
+    taken = 1'b0;
+    wait (taken);
+    job_valid <= 1'b0;
+  endtask
+
+  // the job goes to the lowest searcher that is free at the transfer
+  int offered = 0;
+  bit taken = 1'b0;
+  always @(posedge clk_core)
+    if (job_valid && job_ready && !taken) begin
+      jobs[offered].searcher = -1;
+      for (int s = 3; s >= 0; s--)
+        if (!search_busy[s]) jobs[offered].searcher = s;
+      jobs[offered].accepted = current_tag;
+      taken <= 1'b1;
+    end
+
+  // the model runs the job from the tag that the RTL reports, after the
+  // tag itself has been checked against the setup bound
+  task automatic check_result();
+    int unsigned got[10];
+    int unsigned want[10];
+    int unsigned job[17];
+    chandle search;
+    int index = -1;
+    int bin = int'($signed(res_bin));
+    int pair = (bin >= 0) ? bin : -bin - 1;
+    longint unsigned first_tag;
+    longint unsigned delta;
+
+    got = '{res_channel, res_found, res_searcher, res_tag[31:0], res_tag[47:32], res_code_phase,
+            res_carrier, {24'd0, res_bin}, res_peak, res_noise};
+    for (int j = 0; j < JOBS; j++)
+      if (!jobs[j].done && jobs[j].fields[0] == res_channel && jobs[j].searcher == int'(res_searcher))
+        index = j;
+    if (index < 0) begin
+      fail($sformatf("result of channel %0d on searcher %0d matches no job", res_channel,
+                     res_searcher));
+      return;
+    end
+    jobs[index].done = 1'b1;
+    results++;
+    if (res_found) found_count++;
+
+    job = jobs[index].fields;
+    first_tag = res_tag;
+    if (job[2] != 0) begin
+      delta = 20480 + ((2 * job[10] + 19) / 20 * (2 * job[10] + 32) > 40960 ?
+                       (2 * job[10] + 19) / 20 * (2 * job[10] + 32) : 40960);
+      first_tag = res_tag - longint'(pair) * job[15] * delta;
+    end
+    if (first_tag <= jobs[index].accepted || first_tag > jobs[index].accepted + SETUP_SAMPLES)
+      fail($sformatf("job %0d: first snapshot at %0d, taken at %0d", index, first_tag,
+                     jobs[index].accepted));
+    if (res_found != jobs[index].expect_found)
+      fail($sformatf("job %0d: found %0d", index, res_found));
+    if (jobs[index].expect_found && bin != jobs[index].expect_bin)
+      fail($sformatf("job %0d: bin %0d, the satellite is in bin %0d", index, bin,
+                     jobs[index].expect_bin));
+
+    if (wrong) job[12] = job[12] + BIN_STEP / 4;
+    search = adm_search_create();
+    void'(adm_search_job(search, int'(res_searcher), first_tag, job));
+    for (longint unsigned t = first_tag; t <= current_tag; t++)
+      adm_search_sample(search, t, words[t - FIRST_TAG]);
+    if (adm_search_pop_result(search, want) == 0)
+      fail($sformatf("job %0d: the model has no result", index));
+    else begin
+      // the C interface gives the bin as its 8-bit code
+      want[7] = want[7] & 32'hff;
+      for (int k = 0; k < 10; k++)
+        if (got[k] != want[k])
+          fail($sformatf("job %0d field %0d: rtl %0d model %0d", index, k, got[k], want[k]));
+    end
+    adm_search_destroy(search);
+    $display("search_bank_tb: job %0d on searcher %0d, found %0d, bin %0d, tag %0d, phase %0d, peak %0d, noise %0d",
+             index, res_searcher, res_found, bin, res_tag, res_code_phase, res_peak, res_noise);
+  endtask
+
+  always @(posedge clk_core)
+    if (res_valid && res_ready) check_result();
+
+  // one sample every second cycle, the same on every leaf
+  initial begin
+    int word;
+    wrong = $test$plusargs("wrong");
+    scenario = adm_scenario_open("tests/cases/tb_search.txt");
+    if (scenario == null) $fatal(1, "scenario: %s", adm_last_error());
+    capture = adm_capture_open(scenario, FIRST_TAG);
+    words = new[int'(LAST_TAG - FIRST_TAG) + 1];
+
+    repeat (8) @(posedge clk_core);
+    rst_core_n <= 1'b1;
+    for (current_tag = FIRST_TAG; current_tag <= LAST_TAG && results < JOBS; current_tag++) begin
+      word = adm_capture_next(capture);
+      if (word < 0) $fatal(1, "scenario ended at tag %0d", current_tag);
+      words[current_tag - FIRST_TAG] = word;
+      @(posedge clk_core);
+      srch_sample_en <= 4'hF;
+      srch_sample_word <= {4{word[15:0]}};
+      srch_sample_tag <= {4{current_tag[15:0]}};
+      count_now <= 48'(current_tag + COUNT_LEAD);
+      @(posedge clk_core);
+      srch_sample_en <= 4'h0;
+    end
+    if (results != JOBS) fail($sformatf("%0d of %0d results", results, JOBS));
+    $display("search_bank_tb: %0d results compared, %0d found", results, found_count);
+    if (errors != 0) $fatal(1, "search_bank_tb: FAIL, %0d errors", errors);
+    $display("search_bank_tb: PASS");
+    $finish;
+  end
+
+  // jobs: four at once, then two more on whichever searchers come free
+  initial begin
+    make_job(0, 1, BAND_GPS_L1, 0, 3, 1'b0, 1011464798, 2, 1, 1'b1, 1);
+    make_job(1, 2, BAND_GLO_L1, 1, 0, 1'b0, 1194537779, 2, 1, 1'b1, -1);
+    make_job(2, 3, BAND_GPS_L1, 0, 7, 1'b1, 1011464798, 1, 4, 1'b1, -1);
+    make_job(3, 4, BAND_GLO_L2, 1, 0, 1'b0, 1167694234, 1, 1, 1'b1, -1);
+    make_job(4, 5, BAND_GPS_L1, 0, 3, 1'b0, 1011464798, 2, 1, 1'b1, 1);
+    make_job(5, 6, BAND_GPS_L1, 0, 20, 1'b0, 1011464798, 1, 1, 1'b0, 0);
+    wait (rst_core_n);
+    repeat (400) @(posedge clk_core);
+    for (int j = 0; j < 4; j++) offer(j);
+    wait (jobs[3].done);
+    offer(5);
+    wait (jobs[1].done);
+    offer(4);
+  end
+endmodule

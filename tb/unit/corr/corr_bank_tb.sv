@@ -1,0 +1,360 @@
+// Correlator bank against the bit-exact model, dump for dump
+`timescale 1ns/1ps
+module corr_bank_tb;
+  import gnss_pkg::*;
+  `include "adm_model_dpi.svh"
+
+  // The first tag sits 65,536 below 2^33, so dump tags cross a 32-bit word
+  // boundary. Channel 0 restarts at 2^33 + 100,000, whose dump is collected
+  // about 40,000 samples later, where a window of ±32,768 would pick the tag
+  // 65,536 ahead.
+  localparam longint unsigned FIRST_TAG   = 64'h0001_FFFF_0000;
+  localparam longint unsigned EXAMPLE_TAG = 64'h0002_0000_0000 + 100000;
+  localparam int unsigned COUNT_LEAD   = 6;
+  localparam int unsigned GPS_CODE     = 219687577;
+  localparam int unsigned GLO_CODE     = 109736414;
+  localparam int unsigned PHASE1_PSI   = 32'h4000_0000;
+  localparam int unsigned CM_INIT      = 'o742417664;
+  localparam int          COLLECT_LIMIT = 3632 + 3;
+
+  logic        clk_core = 1'b0;
+  logic        rst_core_n = 1'b0;
+  logic        sample_en = 1'b0;
+  logic [15:0] sample_word = '0;
+  logic [15:0] sample_tag = '0;
+  logic [47:0] count_now = '0;
+  logic        lc_valid = 1'b0;
+  logic [4:0]  lc_lane = '0;
+  logic        lc_ctx = 1'b0;
+  logic [3:0]  lc_addr = '0;
+  logic [31:0] lc_data = '0;
+  logic [3:0]  srch_sample_en;
+  logic [63:0] srch_sample_word, srch_sample_tag;
+  logic        dump_valid, dump_first, dump_last;
+  logic [31:0] dump_data;
+  logic        dump_ready = 1'b1;
+  logic [15:0] late_count, overrun_count;
+
+  always #6.25 clk_core = ~clk_core;
+
+  corr_bank dut (
+    .clk_core, .rst_core_n, .sample_en, .sample_word, .sample_tag, .count_now,
+    .lc_valid, .lc_lane, .lc_ctx, .lc_addr, .lc_data,
+    .srch_sample_en, .srch_sample_word, .srch_sample_tag,
+    .dump_valid, .dump_data, .dump_first, .dump_last, .dump_ready,
+    .late_count, .overrun_count
+  );
+
+  typedef struct {
+    longint unsigned tag;
+    bit              slot_b;
+    int              channel;
+    int              addr;
+    int unsigned     data;
+  } command_t;
+
+  // general commands go out in order once their tag allows; directed ones
+  // must leave in exactly the named slot
+  command_t general[$];
+  command_t directed[$];
+
+  chandle scenario, capture, lanes;
+  bit     wrong;
+  int     errors = 0;
+  longint unsigned cycle = 0;
+  longint unsigned current_tag;
+  longint unsigned drive_cycle[longint unsigned];
+  longint unsigned epoch_start[16];
+  bit     stall = 1'b0;
+
+  int unsigned code_regs[48][7];
+  int unsigned channel_carrier[48];
+
+  int     dumps_checked = 0;
+  int     late_seen = 0;
+  int     group_count[16];
+  int     group_last_channel[16];
+  int     group_latency[16];
+  int     restart_dumps = 0;
+  int     quick_restarts = 0;
+  int     interleaved_dumps = 0;
+  int     period_flags = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 20)
+      $display("ERROR at tag %0d: %s", current_tag, message);
+  endtask
+
+  function automatic int unsigned if_word(input real hz);
+    return int'(longint'(hz / 40.0e6 * 4294967296.0 + 0.5));
+  endfunction
+
+  // first sample of epoch e of a context started at tag start with code
+  // phase psi and a fixed code word
+  function automatic longint unsigned epoch_first(input longint unsigned start,
+                                                  input int unsigned psi, input int unsigned word,
+                                                  input int chips, input int e);
+    longint unsigned need = longint'(2 * chips * e) << 32;
+    if (e == 0) return start;
+    return start + (need - longint'(psi) + longint'(word) - 1) / longint'(word);
+  endfunction
+
+  // directed commands must be pushed in tag and slot order
+  function automatic void push(input bit is_directed, input longint unsigned tag, input bit slot_b,
+                               input int channel, input int addr, input int unsigned data);
+    command_t command;
+    command.tag = tag;
+    command.slot_b = slot_b;
+    command.channel = channel;
+    command.addr = addr;
+    command.data = data;
+    if (is_directed) directed.push_back(command);
+    else general.push_back(command);
+  endfunction
+
+  function automatic void configure(input longint unsigned after, input int channel, input int kind,
+                                    input int band, input int unsigned code_word, input int unsigned psi,
+                                    input int unsigned phi, input longint unsigned start,
+                                    input bit phase1_epoch);
+    int unsigned regs[7];
+    case (kind)
+      0: void'(adm_code_gps_ca(channel / 4 + 1, regs));
+      1: void'(adm_code_glonass(regs));
+      default: void'(adm_code_gps_l2cm(CM_INIT, regs));
+    endcase
+    if (phase1_epoch)
+      regs[6] = {16'd1023, regs[6][15:0]};
+    for (int k = 0; k < 7; k++)
+      push(0, after, 0, channel, 5 + k, regs[k]);
+    push(0, after, 0, channel, LC_CARRIER_FREQ, channel_carrier[channel]);
+    push(0, after, 0, channel, LC_CODE_FREQ, code_word);
+    push(0, after, 0, channel, LC_CARRIER_PHASE, phi);
+    push(0, after, 0, channel, LC_CODE_PHASE, psi);
+    push(0, after, 0, channel, LC_TAPS, 32'h0A24_3210);
+    push(0, after, 0, channel, LC_NOISE_BAND, {22'd0, 2'(band), 8'h60});
+    push(0, after, 0, channel, LC_START, {16'd0, start[15:0]});
+  endfunction
+
+  // commands that leave in this slot, applied to the sample with next_tag
+  task automatic issue(input longint unsigned next_tag, input bit slot_b);
+    command_t command;
+    bit       send = 1'b0;
+    int unsigned model_data;
+    if (directed.size() != 0 && directed[0].tag < next_tag) begin
+      fail($sformatf("directed command for tag %0d missed its slot", directed[0].tag));
+      void'(directed.pop_front());
+    end
+    if (directed.size() != 0 && directed[0].tag == next_tag && directed[0].slot_b == slot_b) begin
+      command = directed.pop_front();
+      send = 1'b1;
+    end else if (general.size() != 0 && general[0].tag <= next_tag) begin
+      command = general.pop_front();
+      send = 1'b1;
+    end
+    lc_valid <= send;
+    if (send) begin
+      lc_lane <= 5'(command.channel / 2);
+      lc_ctx <= 1'(command.channel % 2);
+      lc_addr <= 4'(command.addr);
+      lc_data <= command.data;
+      model_data = command.data;
+      if (wrong && command.channel == 9 && command.addr == LC_CODE_PHASE)
+        model_data = model_data + 1;
+      adm_lanes_command(lanes, next_tag, command.channel / 2, command.channel % 2, command.addr,
+                        model_data);
+    end
+  endtask
+
+  // dumps leaving the bank
+  int unsigned got[21];
+  int          word_index = 0;
+  longint unsigned dump_tag;
+
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+    dump_ready <= stall ? ($urandom_range(3) != 0) : 1'b1;
+    if (dump_valid && dump_ready) begin
+      if (dump_first != (word_index == 0)) fail("dump_first out of place");
+      if (dump_last != (word_index == 20)) fail("dump_last out of place");
+      got[word_index] = dump_data;
+      word_index = word_index + 1;
+      if (word_index == 21) begin
+        word_index = 0;
+        check_dump();
+      end
+    end
+  end
+
+  task automatic check_dump();
+    int unsigned want[21];
+    int channel = int'(got[1][21:16]);
+    int epoch = int'(got[1][31:24]);
+    dump_tag = {got[1][15:0], got[0]};
+    if (adm_lanes_pop_dump(lanes, want) == 0) begin
+      fail($sformatf("dump of channel %0d tag %0d has no model dump", channel, dump_tag));
+      return;
+    end
+    for (int k = 0; k < 21; k++)
+      if (got[k] !== want[k])
+        fail($sformatf("channel %0d epoch %0d tag %0d word %0d: rtl %08x model %08x",
+                       channel, epoch, dump_tag, k, got[k], want[k]));
+    dumps_checked++;
+    if (got[2][0]) late_seen++;
+    if (got[2][2]) period_flags++;
+    if (channel % 4 == 2) interleaved_dumps++;
+    if (dump_tag == EXAMPLE_TAG) restart_dumps++;
+    if (dump_tag >= epoch_start[7] + 2 && dump_tag <= epoch_start[7] + 17 && got[2][1])
+      quick_restarts++;
+
+    // groups of phase 1, all contexts ending on one sample
+    for (int e = 0; e < 4; e++)
+      if (dump_tag == epoch_start[e]) begin
+        if (group_count[e] != 0 && channel <= group_last_channel[e])
+          fail($sformatf("channel %0d after channel %0d in one group", channel,
+                         group_last_channel[e]));
+        group_last_channel[e] = channel;
+        group_count[e]++;
+        if (group_count[e] == 48)
+          group_latency[e] = int'(cycle - drive_cycle[epoch_start[e + 1]]);
+      end
+
+    // loop-like updates, k+2 commits on every dump
+    if (channel >= 2 && channel <= 5 && dump_tag >= epoch_start[3]) begin
+      push(0, 0, 0, channel, LC_CARRIER_FREQ, got[19] + 32'h0001_0000 * 32'(epoch % 3));
+      push(0, 0, 0, channel, LC_CODE_FREQ, got[20] + ((epoch % 2) != 0 ? 32'd4000 : -32'd2500));
+      push(0, 0, 0, channel, LC_COMMIT, 32'(epoch + 2) & 32'hff);
+    end
+  endtask
+
+  longint unsigned end_tag;
+  int unsigned word;
+
+  initial begin
+    wrong = $test$plusargs("wrong");
+    scenario = adm_scenario_open("tests/cases/tb_lanes.txt");
+    if (scenario == null) $fatal(1, "scenario: %s", adm_last_error());
+    capture = adm_capture_open(scenario, FIRST_TAG);
+    lanes = adm_lanes_create(1);
+
+    // carrier words by band, GLONASS at k = -3
+    for (int c = 0; c < 48; c++)
+      case (c % 4)
+        0: channel_carrier[c] = if_word(9.42e6 + 25.0 * c);
+        1: channel_carrier[c] = if_word(10.0e6 - 3 * 0.5625e6);
+        2: channel_carrier[c] = if_word(9.60e6);
+        default: channel_carrier[c] = if_word(10.0e6 - 3 * 0.4375e6);
+      endcase
+
+    // phase 1: every context on one code word and 1023-chip epochs
+    epoch_start[0] = FIRST_TAG + 2000;
+    for (int e = 1; e < 16; e++)
+      epoch_start[e] = epoch_first(epoch_start[0], PHASE1_PSI, GPS_CODE, 1023, e);
+    for (int c = 0; c < 48; c++)
+      configure(0, c, (c % 2 == 1) ? 1 : ((c % 4 == 2) ? 2 : 0), c % 4, GPS_CODE, PHASE1_PSI,
+                32'h0512_3457 * c, epoch_start[0], 1'b1);
+
+    // restart while running on the example tag
+    push(0, EXAMPLE_TAG - 3000, 0, 0, LC_CARRIER_PHASE, 32'h7700_0000);
+    push(0, EXAMPLE_TAG - 3000, 0, 0, LC_CODE_PHASE, 32'h1234_5678);
+    push(0, EXAMPLE_TAG - 3000, 0, 0, LC_START, {16'd0, EXAMPLE_TAG[15:0]});
+
+    // commits of epoch 5 around its first sample, on both slots
+    for (int c = 6; c <= 11; c++) begin
+      push(0, epoch_start[4] + 1000, 0, c, LC_CARRIER_FREQ, channel_carrier[c] + 32'd5000 * c);
+      push(0, epoch_start[4] + 1000, 0, c, LC_CODE_FREQ, GPS_CODE + 32'd700 * c);
+    end
+    push(1, epoch_start[5] - 1, 0, 6, LC_COMMIT, 5);
+    push(1, epoch_start[5], 0, 9, LC_COMMIT, 5);
+    push(1, epoch_start[5], 1, 7, LC_COMMIT, 5);
+    push(1, epoch_start[5] + 1, 0, 8, LC_COMMIT, 5);
+    push(1, epoch_start[5] + 1, 1, 10, LC_COMMIT, 5);
+    push(0, epoch_start[4] + 5000, 0, 11, LC_COMMIT, 3);
+
+    // stops: mid-epoch, on the first sample of an epoch, one sample after it
+    push(0, epoch_start[4] + 20000, 0, 12, LC_STOP, 0);
+    push(1, epoch_start[6], 0, 13, LC_STOP, 0);
+    push(1, epoch_start[6] + 1, 1, 1, LC_STOP, 0);
+
+    // channel 12 back as GLONASS at its own rate
+    channel_carrier[12] = if_word(10.0e6 - 3 * 0.5625e6);
+    configure(epoch_start[5] + 1000, 12, 1, 1, GLO_CODE, 32'h0, 32'h1000_0000,
+              epoch_start[5] + 3000, 1'b0);
+
+    // channels 14 and 15 restarted while running as GLONASS
+    for (int c = 14; c <= 15; c++)
+      configure(epoch_start[6], c, 1, 2 * c - 27, GLO_CODE, 32'h8000_0000, 32'h0, epoch_start[6] + 10000, 1'b0);
+
+    // channel 20 restarted on the sample that ends its epoch 6
+    push(0, epoch_start[5] + 100, 0, 20, LC_CARRIER_PHASE, 32'h2000_0000);
+    push(0, epoch_start[5] + 100, 0, 20, LC_START, {16'd0, epoch_start[6][15:0]});
+
+    // sixteen restarts 2 to 17 samples after the end of epoch 7, while the
+    // other contexts' dumps are being collected
+    for (int c = 21; c <= 36; c++) begin
+      push(0, epoch_start[6] + 1000, 0, c, LC_CARRIER_PHASE, 32'h3000_0000 + c);
+      push(0, epoch_start[6] + 1000, 0, c, LC_START, {16'd0, 16'(epoch_start[7] + c - 19)});
+    end
+
+    // stop everything at the end
+    end_tag = epoch_start[9] + 5000;
+    for (int c = 0; c < 48; c++)
+      push(0, end_tag, 0, c, LC_STOP, 0);
+    end_tag = end_tag + 8000;
+
+    // reset, then one sample every second cycle
+    repeat (8) @(posedge clk_core);
+    rst_core_n <= 1'b1;
+    repeat (4) @(posedge clk_core);
+    for (current_tag = FIRST_TAG; current_tag < end_tag; current_tag++) begin
+      if (current_tag == epoch_start[4]) stall = 1'b1;
+      word = int'(adm_capture_next(capture));
+      if (int'(word) < 0) $fatal(1, "scenario ended at tag %0d", current_tag);
+      @(posedge clk_core);
+      sample_en <= 1'b1;
+      sample_word <= word[15:0];
+      sample_tag <= current_tag[15:0];
+      count_now <= 48'(current_tag + COUNT_LEAD);
+      drive_cycle[current_tag] = cycle;
+      adm_lanes_sample(lanes, current_tag, word);
+      issue(current_tag + 1, 1'b0);
+      @(posedge clk_core);
+      sample_en <= 1'b0;
+      issue(current_tag + 1, 1'b1);
+    end
+    stall = 1'b0;
+    repeat (20000) @(posedge clk_core);
+
+    // closing checks
+    begin
+      int unsigned want[21];
+      int left = 0;
+      while (adm_lanes_pop_dump(lanes, want) != 0) begin
+        left++;
+        if (left <= 5)
+          fail($sformatf("model dump of channel %0d tag %0d never left the bank",
+                         int'(want[1][21:16]), {want[1][15:0], want[0]}));
+      end
+    end
+    if (general.size() != 0 || directed.size() != 0) fail("commands left unsent");
+    for (int e = 0; e < 3; e++) begin
+      if (group_count[e] != 48) fail($sformatf("group %0d has %0d dumps", e, group_count[e]));
+      else if (group_latency[e] > COLLECT_LIMIT)
+        fail($sformatf("group %0d took %0d cycles", e, group_latency[e]));
+    end
+    if (late_seen != 3) fail($sformatf("%0d late flags, expected 3", late_seen));
+    if (int'(late_count) != late_seen) fail($sformatf("late_count %0d", late_count));
+    if (overrun_count != 0) fail($sformatf("overrun_count %0d", overrun_count));
+    if (restart_dumps != 1) fail("no dump from the restart on the example tag");
+    if (quick_restarts != 16)
+      fail($sformatf("%0d first dumps of the 16 restarts after epoch 7", quick_restarts));
+
+    $display("corr_bank_tb: %0d dumps compared, %0d interleaved, %0d with the period flag, %0d late",
+             dumps_checked, interleaved_dumps, period_flags, late_seen);
+    $display("corr_bank_tb: 48-dump groups left in %0d, %0d, %0d cycles (limit %0d)",
+             group_latency[0], group_latency[1], group_latency[2], COLLECT_LIMIT);
+    if (errors != 0) $fatal(1, "corr_bank_tb: FAIL, %0d errors", errors);
+    $display("corr_bank_tb: PASS");
+    $finish;
+  end
+endmodule
