@@ -4,13 +4,13 @@ Bit-exact model
 The model in ``model/`` is a C++17 library with a C interface. It computes
 what the image computes from the ADC codes onwards, bit for bit: the capture
 stage (requantizer, interval statistics, AGC and sigma-delta), the lanes with
-their dump records and collector order, the searchers, the tag rules and the
-record and frame formats. In front of that it synthesizes four-band IF at the
-VGA inputs and holds the VGA and ADC device models that the testbench shares,
-so a scenario runs through the same integer arithmetic in the model and in
-the testbench. The loop engine, sequencer and quality monitor are added in
-their own files beside it (``model/src/loop_*.cc``, ``model/src/quality_*.cc``)
-and build with the library without changes to the parts described here.
+their dump records and collector order, the searchers, the loop engine with
+the channel sequencer, the quality monitor, the tag rules and the record and
+frame formats. In front of that it synthesizes four-band IF at the VGA inputs
+and holds the VGA and ADC device models that the testbench shares, so a
+scenario runs through the same integer arithmetic in the model and in the
+testbench. Closed around all of it, the model runs the whole receiver and
+gives the figures of the requirements.
 
 Everything that is bit-exact is integer arithmetic. Floating point is used
 only where the image has none, in the signal synthesis and in the tables that
@@ -33,6 +33,11 @@ File                            Content
 ``src/synth.cc``
 ``src/records.*``               channel, band and event records, frame headers and
                                 whole frames, tag extension and the start window
+``src/loop_engine.*``           per-dump arithmetic of the loop engine
+``src/sequencer_*.cc``          housekeeping of the channel sequencer
+``src/quality_monitor.*``       C/N0, records, verdicts and events
+``src/receiver_chain.*``        the receiver in closed loop, the host's channel setup
+``figures/``                    figure programs, run by ``make figures``
 ``src/capi.cc``                 the C interface over these classes
 ``tools/``                      ``adm_scenario``, ``adm_replay``, ``adm_lanes_run``
 ``tests/``                      unit tests, run by ``make model-test``
@@ -148,9 +153,9 @@ lane RTL must take the same:
   of the dump.
 * The pending words are read when their epoch starts, not when COMMIT
   arrives. A late commit sets the late flag of the epoch whose words it sets.
-* START stops the context at once, drops the open epoch and any pending
-  commit, and arms it, as the correlator bank section states. STOP does the
-  same without arming.
+* START arms the context, which keeps running and may still end epochs
+  until the sample with the start tag. The restart there drops the open epoch
+  and clears pending commits. STOP clears the context at once.
 * The period flag is set when LFSR 1 reloads on any chip step of the epoch,
   including the step that begins it.
 * Code registers, TAPS and NOISE_BAND act at once. The band of a dump is the
@@ -278,6 +283,10 @@ Functions                                Use
 ``_pop_dump``                            commands, dumps in collector order
 ``adm_search_job``, ``_sample``,         one searcher from sample words and the
 ``_pop_result``                          tag of the job's first snapshot
+``adm_loop_table_write``, ``_start``,    loop engine from dumps, status words
+``_dump``, ``_pop_command``              and lane commands
+``adm_quality_dump``, ``_status``,       quality monitor from dumps, status
+``_band_stat``, ``_pop_record``          words and band statistics, records
 ``adm_record_channel``, ``adm_crc32``,   record and frame header encoders and
 ``adm_frame_header``, ``_check``         checks
 =======================================  =====================================
@@ -324,7 +333,8 @@ Test                                   Checks
 ``rotation_sign``                      +100 Hz turns +36 degrees per ms
 ``commit_rule_and_late_flag``          k+2 commit and the late flag
 ``stop_and_restart``                   no dumps after STOP, restart at a tag
-``start_while_running``                START stops at once and drops a commit
+``start_while_running``                epochs end until the start tag, and the
+                                       restart clears a pending commit
 ``dump_order``                         equal end samples leave by channel
 ``dump_record_words``                  every field of the 21 words
 ``sums_against_direct_formula``        three epochs of sums against a direct
@@ -357,6 +367,17 @@ Test                                   Checks
 ``vga_and_adc_devices``                ADC codes and clipping, 1 dB per 410 words,
                                        filter settling
 ``capture_loop_settles``               noise alone settles at the setpoint
+``loop_atan_entries_and_quadrants``    the arctangent entries of the loop
+                                       section, every quadrant, wide operands
+``loop_envelope_and_control_word``     the DLL envelope and the CONTROL example
+``sequencer_start_example``            the start from a detection of the
+                                       sequencer section, to the sample
+``quality_log_and_cn0``                logarithm entries, 30 and 60 dB-Hz
+``quality_interference_hysteresis``    a 4 dB gain drop sets interference on
+                                       the eighth statistic, the return clears
+                                       it
+``quality_reference_start``            the C/N0 reference starts at the band's
+                                       C/N0 with the first channel in track
 =====================================  ===========================================
 
 The tests take about 3 s, and the Verilator build of ``model-dpi`` about 15 s
@@ -370,8 +391,100 @@ Ten seconds of ``scen_four_band_45`` through the closed capture loop and all
 about ten (the speed record in ``runs/``). The figure runs add the loop engine and
 quality monitor, which are not measured yet.
 
+Receiver in closed loop
+-----------------------
+
+The loop engine, the sequencer and the quality monitor are modelled in
+``src/loop_engine.*``, ``src/sequencer_housekeeping.cc`` and
+``src/quality_monitor.*``, each following its section. ``Receiver`` in
+``src/receiver_chain.*`` closes the loop around the signal side. It works in
+blocks of 4,000 samples (0.1 ms), and in each block it
+
+1. runs the capture loop and passes the band statistics to the quality monitor,
+2. loads every switch stamp that falls in the block,
+3. runs the lanes and the searchers on the block's sample words,
+4. gives every dump to the quality monitor and the loop engine, and the
+   resulting channel status back to the quality monitor,
+5. runs one round of housekeeping, which visits every channel once, and
+6. hands all lane commands to the lanes with the tag of the block's end.
+
+Words made from dump ``k`` therefore reach the lane at most 0.1 ms after the
+epoch ended, well before epoch ``k + 2``. The cycle timing of the RTL is not
+modelled, so closed-loop runs agree with the RTL in their arithmetic but not
+in which sample a start or a job happens on. Where the two sections leave a
+choice, the model reads them as follows:
+
+* The discriminators of the dump that declares bit synchronization see the
+  channel as not yet synchronized, so its FLL error is computed normally.
+* The histogram counts a dump only when it and the dump before were
+  included. The block and noise sums skip excluded dumps, while blocks close,
+  decisions happen and ``b`` and ``w`` advance on every dump.
+* The loss count changes only on dumps of a channel that was already in
+  track.
+* A stale detection leaves the channel in search for a new job, and a stale
+  hand-over returns a linked channel to idle.
+* A recomputed start is sent in the same visit when it passes, where the RTL
+  sends it on a later visit. The model's round of visits is 0.1 ms, longer
+  than the 2,048 samples of margin in a start, so a later visit would miss
+  every recomputed start. This is model timing only.
+
+``write_channel`` fills the channel table as a host would: the code registers
+of the lane section, ``CARRIER_IF`` from the band plan, ``CODE_RATE`` of twice
+the chip rate, ``CODE_AID = 2 f_chip / f_carrier × 2^40``, ``RF_CARRIER =
+f_carrier / 40 MHz × 2^24``, bin pairs for ±5.5 kHz at GPS L1 scaled by the
+carrier, further pairs for a TCXO tolerance of ±2.5 ppm, and the CONTROL word
+with sets 0, 1 and 2, a bit period of 20 (10 for GLONASS) and 20-epoch
+decisions. A GPS L2 channel is linked to the L1 channel of its satellite.
+
 Figures
 -------
 
-``make figures`` runs the figure targets that other make includes add to
-``MODEL_FIGURES``, and fails while there are none.
+``make figures`` builds the programs in ``model/figures/``, runs each one and
+writes its record to ``runs/figure-*.md``. The target fails when any figure
+misses, after all have run. The programs use eight threads.
+
+========================  ====================================================
+Program                   Figure
+========================  ====================================================
+``fig_lock45``            lock within 10 s and C/N0 within 1 dB at 45 dB-Hz,
+                          on the reference and from a cold TCXO start
+``fig_weak30``            acquisition and hold at 30 dB-Hz with the
+                          acquisition time
+``fig_noise_only``        lock flags of noise-only channels on their decisions
+``fig_switch``            re-lock after a reference switch, and the search
+                          centre on each clock with a TCXO offset of each sign
+``fig_verdicts``          blocked-antenna and interference verdicts, and none
+                          in 60 s of nominal signals
+========================  ====================================================
+
+The last full run of ``make figures`` (model sources of commit 6e56f8f, about
+21 minutes on eight threads at a machine load near 20) gave the results below.
+The switch figure was then run again alone with a proposed settling set.
+
+======================  =========  ===================================================
+Figure                  Result     Figures
+======================  =========  ===================================================
+Lock and C/N0 at        missed     24 of 25 signals locked in 0.7 to 1.7 s with C/N0
+45 dB-Hz                           -0.2 to -0.8 dB off, GLONASS L1 k = -7 in track
+                                   without carrier lock, TCXO cold start met
+30 dB-Hz                missed     all acquired in 2.7 to 8.2 s (mean 4.5 s), none held
+Noise-only lock flags   met        0 flagged in 13,632 decisions, 95% bound 0.022%
+Reference switch        missed     with the section's settling set re-lock took
+                                   213 to 1,495 ms, with a proposed second-order set
+                                   of 50 Hz 46 to 98 ms on six of seven channels and
+                                   267 ms on one, search centre met on both clocks
+                                   with both TCXO signs
+Verdicts                met        blockage in 270 ms, interference in 25 ms (3 dB)
+                                   and 11 ms (4 dB), none in 60 s of nominal signals
+======================  =========  ===================================================
+
+Each record in ``runs/`` gives the cause of its misses, and the first run of
+the switch figure is kept beside the current one. All three lie in the loop
+engine section as written: the track rule on code lock alone, the
+four-quadrant FLL of the pull-in set at low C/N0, and the settling set, whose
+proposed replacement the switch figure writes as a host would until the
+section takes it. The loop engine part of the model was compared dump
+by dump with a separate reference implementation of that section, kept outside
+the repository, on GPS L1 traces through acquisition, tracking and a switch
+(7,466 dumps), with no difference in any lane command or status word, so the
+misses are the section's behaviour rather than the model's.

@@ -12,8 +12,13 @@ $(FIGURE_BUILD)/%: model/figures/%.cc model/figures/figure_common.h $(BUILD)/mod
 .PHONY: figures figures-build
 figures-build: $(FIGURE_BIN)
 
+# The records name the commit of the model sources they were made from.
 figures: figures-build
-	@missed=""; \
+	@tree=$$(git rev-parse --short HEAD 2>/dev/null || echo unknown); \
+	if [ -n "$$(git status --porcelain -- model flow/mk/figures.mk tests/cases 2>/dev/null)" ]; then \
+	  tree="$$tree with uncommitted changes to the model"; fi; \
+	export FIGURE_TREE="$$tree"; \
+	missed=""; \
 	for f in $(FIGURE_BIN); do \
 	  name=$$(basename $$f | sed 's/^fig_//; s/_/-/g'); \
 	  echo "== $$name"; \

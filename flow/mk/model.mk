@@ -56,9 +56,3 @@ model-dpi: $(MODEL_DPI_BIN)
 	! $(MODEL_DPI_BIN) +wrong
 
 -include $(MODEL_OBJ:.o=.d) $(MODEL_TEST_OBJ:.o=.d)
-
-# Figure runs are added as targets in MODEL_FIGURES by their own make include,
-# which sorts before this file. With none defined the target fails.
-.PHONY: figures
-figures: $(MODEL_FIGURES)
-	@test -n "$(strip $(MODEL_FIGURES))" || { echo "figures: no figure run is defined yet" >&2; exit 1; }

@@ -2,6 +2,7 @@
 #pragma once
 
 #include <chrono>
+#include <cstdlib>
 #include <cstdio>
 #include <fstream>
 #include <sstream>
@@ -19,6 +20,8 @@ class RunRecord {
  public:
   RunRecord(const std::string& path, const std::string& title) : path_(path) {
     text_ << "# " << title << "\n\n";
+    if (const char* tree = std::getenv("FIGURE_TREE"))
+      text_ << "Model sources of commit " << tree << ".\n\n";
   }
   // The cause of a miss is analysis, not output, so it is kept by hand in
   // model/figures/notes/<record name> and appended when that file exists.

@@ -1,5 +1,7 @@
 # Figure: lock and C/N0 at 45 dB-Hz
 
+Model sources of commit 6e56f8f.
+
 The requirement is that at 45 dB-Hz every satellite in all four bands is locked within 10 s and its C/N0 is reported within 1 dB, under vehicle acceleration, also from a cold start on the TCXO at its tolerance limit. Written by `make figures` (`build/model/figures/fig_lock45`) from the closed-loop model: capture loop, lanes, searchers, loop engine, sequencer and quality monitor, with the default registers and one channel per signal of the scenario. Locked means a status in track with carrier and code lock, and the C/N0 is the mean of the channel records in track over the last 2 s.
 
 ## scen_four_band_45.txt
@@ -63,6 +65,9 @@ lock and C/N0 but never gets carrier lock (DF near -1e5 against PF 1.8e6). Its
 pull-in had swung from +280 Hz through -66 Hz because the four-quadrant FLL
 discriminator takes a 0.5-cycle error from every meander or data transition
 before bit synchronization, which for GLONASS is about one dump pair in 10 to 13.
-An earlier run of this figure, with carrier lock also required for track, had
-every signal locked within 1.73 s. The fix belongs to the loop engine section:
+The search and the start were right: the channel started 280 Hz off, inside its
+500 Hz bin, as the other GLONASS channels did, so neither the frequency-channel
+arithmetic at k = -7 nor the search window is at fault.
+An earlier run of this figure with carrier lock also required for track
+(runs/figure-lock45-carrier-rule.md) had every signal locked within 1.73 s. The fix belongs to the loop engine section:
 require carrier lock for track again, or use a two-quadrant FLL discriminator.

@@ -1,6 +1,8 @@
 # Figure: acquisition and hold at 30 dB-Hz
 
-The requirement is that satellites at 30 dB-Hz are acquired and held, and the figure gives the acquisition time. Written by `make figures` (`build/model/figures/fig_weak30`). The closed-loop model runs `tests/cases/scen_weak_30.txt`, four GPS L1 and two GLONASS L1 satellites at 30 dB-Hz for 40 s, on the external reference with a valid delta. Each has one channel with weak-signal searches of 200 dwells and the threshold of the searcher section (94,700), and the default loop registers. Acquired means the first dump after a start from a detection, and held means in track from its first track status to the end without a loss. Run time 298 s.
+Model sources of commit 6e56f8f.
+
+The requirement is that satellites at 30 dB-Hz are acquired and held, and the figure gives the acquisition time. Written by `make figures` (`build/model/figures/fig_weak30`). The closed-loop model runs `tests/cases/scen_weak_30.txt`, four GPS L1 and two GLONASS L1 satellites at 30 dB-Hz for 40 s, on the external reference with a valid delta. Each has one channel with weak-signal searches of 200 dwells and the threshold of the searcher section (94,700), and the default loop registers. Acquired means the first dump after a start from a detection, and held means in track from its first track status to the end without a loss. Run time 314 s.
 
 | Channel | Band | Signal | Starts | Acquired at (s) | In track from (s) | Last lost at (s) | C/N0 over the last 5 s (dB-Hz) | Met |
 |---|---|---|---|---|---|---|---|---|
@@ -26,5 +28,14 @@ for the track set. In pull-in it keeps the NCO of a GPS L1 channel wandering by
 so the PLL never holds, the bit-synchronization histogram never wins, and no lock
 decision is made. Each GPS L1 channel runs into the pull-in limit of 5,000 dumps,
 is lost and searched again. The GLONASS channels, with a wider meander window in
-the histogram, reach track once but are lost again near 38.8 s. The fix belongs
-to the loop engine section (a pull-in set whose FLL suits 30 dB-Hz).
+the histogram, reach track once but are lost again near 38.8 s.
+
+Two changes of the pull-in loop were tried in the model. A pull-in FLL of 2 Hz
+(F1 146,670, F2 391) pulls a GPS L1 channel from 232 Hz to within about 10 Hz in
+0.9 s, but its 20 Hz of rms frequency noise (159 x sqrt(8 Bf / 1000) Hz at 1 ms
+and 30 dB-Hz) still keeps the 18 Hz PLL from holding. A second stage after 1,500
+pull-in dumps with a 15 Hz third-order PLL alone and a pull-in limit of 15,000
+dumps did not reach track in 30 s either. No coefficient set was found that
+both pulls in the 250 Hz left by a search bin and holds at 30 dB-Hz with the
+1 ms discriminators, so the fix needs longer coherent sums for the frequency
+discriminator in the loop engine section.

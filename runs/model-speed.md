@@ -47,5 +47,6 @@ lane section now alternates their sign on a parity of the non-idle chips, and
 the second run reads 39.4 to 40.8 dB-Hz, which is the 3.01 dB of CL plus about
 the same drift as GPS L1.
 
-Not checked here: the loop engine and quality monitor parts of the model,
-which are not written yet, so the speed of a closed-loop run is unknown.
+This run has no loop engine, sequencer or quality monitor. With them, the
+closed-loop figure run of the same ten-second scenario took 130 s on
+eight threads at a load near 20 (runs/figure-lock45.md).

@@ -1,19 +1,32 @@
-## Cause of the misses
+## Cause and fix
 
-The correction by delta works as the loop engine section intends. On GPS L1 PRN 5
-the carrier word moves from 1,534 Hz to 5,394 Hz of Doppler at epoch e_s + 2
-against 5,472 Hz in the signal, two dumps are excluded, and the FLL of the
-settling set closes most of the remaining 78 Hz within about 50 ms. The loop
-then holds a static Costas error of 30 to 50 degrees for the rest of the 100
-settling dumps. Once the phase is held, f_out = F + K1 e_p equals the signal, so
-the FLL sees no error while F is still about 8 Hz low, and only K2 removes it.
-Set 2 has K3 = 0 with the K1 and K2 of a third-order design, which makes an
-overdamped second-order loop with a slow pole near 24 rad/s (about 42 ms). When
-settling ends, the track set has a third of K1, needs 70 to 80 degrees to hold
-the same offset, and the carrier lock flag drops at its first decision while R
-winds up over the next 0.3 to 0.5 s. No channel left track.
+With the section's default settling set (kept in runs/figure-switch-first-sets.md)
+re-lock took 213 to 1,495 ms. The delta correction worked, but the loop then held
+a static Costas error of 30 to 50 degrees for the rest of the settling dumps. Set
+2 had K3 = 0 with the K1 and K2 of a third-order design, which makes an
+overdamped second-order loop (natural frequency sqrt(1.1) w0 = 40 rad/s, damping
+1.14, slow pole near 24 rad/s, about 42 ms). Once the phase is held, the FLL sees
+no frequency error while F is still some hertz off, so only that slow pole
+removes the rest, and the track set with a third of K1 then needs 70 to 80
+degrees to carry the same offset.
 
-A single trial with K2 of set 2 raised to 115,000 re-locked five channels in 75
-to 134 ms but two still took about 250 ms, so the coefficient sets need a design
-change by their owner, which has the numbers. The search-centre half of the
-figure is met.
+The proposed settling set is a second-order PLL designed as one: w0 = Bn / 0.53
+with Bn = 50 Hz (94.3 rad/s, damping 0.707), K1 = 1.414 w0 G = 3,666,761 and
+K2 = w0^2 T G = 244,640, K3 = 0 so that R keeps the dynamics of before the
+switch, with the 20 Hz first-order FLL and the DLL of set 2 unchanged. It settles
+in about 4 / (0.707 w0) = 60 ms after the FLL has pulled the residual of delta
+(79 Hz at GPS L1, about 20 ms at F1 = 1,466,707). The thermal jitter at 45 dB-Hz
+stays near 2 degrees. Bandwidths of 40 and 60 Hz were tried as well: 40 Hz left
+four channels above 100 ms, and 60 Hz lost the GPS L2 channel, whose loop has
+the two-epoch delay of the commit as well.
+
+Where a channel still misses, its phase error had come within 15 degrees before
+the end of settling and grew again when the set fell back to the track set,
+because K1 drops from 3,666,761 to 840,927 in one dump while F still lacks the
+part of the frequency that K1 times the residual error carried. Two trials in a
+copy of the model did not remove it: moving that part into F on the last
+settling dump with one dump's error made three channels worse, because that
+error is mostly noise, and a settling count of 200 dumps gave 46 to 141 ms with
+five of seven channels within 100 ms. A hand-back with the mean error of the
+last dumps has not been tried, and it would be a change to the loop engine
+section rather than a coefficient.
