@@ -205,29 +205,38 @@ The registers start with the sets below. They follow from the usual
 continuous-time loops with ``T = 1 ms`` and rectangular integration. For a
 third-order PLL of noise bandwidth ``Bn``, ``w0 = Bn / 0.7845``,
 ``K1 = 2.4 w0 G``, ``K2 = 1.1 w0^2 T G`` and ``K3 = w0^3 T^2 G``. For a
-second-order FLL of bandwidth ``Bf``, ``wf = Bf / 0.53``,
-``F1 = 1.414 wf G`` and ``F2 = wf^2 T G``. Here ``G = 107.374 × 256`` converts
-Hz per cycle of error into integrator units. The DLL gain for a first-order
-loop of bandwidth ``Bd`` is ``C1 = 8 Bd T / 512 × 2^32 / 40,000 × 256``, so
-``C1 = 429.5 Bd``. Each value is rounded half away from zero.
+second-order PLL with damping 0.707, ``w0 = Bn / 0.53``, ``K1 = 1.414 w0 G``,
+``K2 = w0^2 T G`` and ``K3 = 0``. For a second-order FLL of bandwidth ``Bf``,
+``wf = Bf / 0.53``, ``F1 = 1.414 wf G`` and ``F2 = wf^2 T G``. Here
+``G = 107.374 × 256`` converts Hz per cycle of error into integrator units.
+The DLL gain for a first-order loop of bandwidth ``Bd`` is
+``C1 = 8 Bd T / 512 × 2^32 / 40,000 × 256``, so ``C1 = 429.5 Bd``. Each value is rounded half away from zero.
 
 ===  =============  =========  =======  =====  =========  ======  =====
 Set  Use            K1         K2       K3     F1         F2      C1
 ===  =============  =========  =======  =====  =========  ======  =====
 0    pull-in        1,513,668  15,918   332    733,354    9,786   859
 1    track          840,927    4,913    57     0          0       429
-2    settling       2,522,780  44,217   0      1,466,707  0       859
+2    settling       3,666,761  244,640  0      1,466,707  0       859
 3    spare          840,927    4,913    57     0          0       429
 ===  =============  =========  =======  =====  =========  ======  =====
 
 Set 0 is PLL 18 Hz with FLL 10 Hz and DLL 2 Hz. Set 1 is PLL 10 Hz alone and
 DLL 1 Hz, for which the usual thermal jitter estimate at 30 dB-Hz with 1 ms
-epochs gives about 7 degrees rms. Set 2 widens the PLL to 30 Hz with FLL 20 Hz for the
-re-lock after a reference switch, and it leaves ``K3`` and ``F2`` at zero so
-that the rate integrator keeps the value it had before the switch. A wide
-loop that also integrated the rate would hand a noisy rate back to the 10 Hz
-track loop at the end of settling. The FLL is left out of the track set
+epochs gives about 7 degrees rms. The FLL is left out of the track set
 because its 1 ms cross product is too noisy at 30 dB-Hz.
+
+Set 2 serves the re-lock after a reference switch. It is a second-order PLL
+of 50 Hz (``w0 = 94.3`` rad/s, damping 0.707) with FLL 20 Hz and DLL 2 Hz. It
+leaves ``K3`` and ``F2`` at zero so that the rate integrator keeps the value it
+had before the switch, because a wide loop that also integrated the rate would
+hand a noisy rate back to the 10 Hz track loop at the end of settling. The
+gains must come from the second-order design. Third-order gains with ``K3``
+taken out make an overdamped loop (damping 1.14, slow pole near 24 rad/s) that
+still holds a static phase error of 30 to 50 degrees when settling ends. With
+the second-order gains the loop settles in about ``4 / (0.707 w0) = 60`` ms
+once the FLL has pulled in the residual of δ (79 Hz at GPS L1 for a δ that is
+0.05 ppm off), and its thermal jitter at 45 dB-Hz is about 2 degrees.
 
 Bit synchronization
 -------------------
@@ -316,15 +325,19 @@ each dump of a channel in pull-in or track, after the lock detectors:
 =========  ========================================================  ========
 From       Condition                                                 To
 =========  ========================================================  ========
-pull-in    a decision with bit sync and code lock                     track
+pull-in    a decision with bit sync, carrier lock and code lock       track
 pull-in    otherwise, the pull-in count reaches PULLIN_LIMIT and      lost
            hold is clear
 track      the loss count reaches LOSS_LIMIT and hold is clear        lost
 =========  ========================================================  ========
 
-Carrier lock is not needed to enter track. The FLL of the pull-in set keeps
-the phase too noisy for a clean ``cos 2φ`` estimate, and the narrow track set
-then brings carrier lock within a few decisions.
+Code lock alone is not enough to enter track. Before bit synchronization the
+four-quadrant FLL takes a wrong half cycle from every data or meander
+transition, so a channel can gain code lock while its carrier word is still
+tens of hertz off. The track set, a 10 Hz PLL without FLL, cannot pull such an
+offset in, and the channel would stay in track without carrier lock. In the
+model a GLONASS L1 channel at ``k = -7`` did this, 20 to 60 Hz off,
+when the rule asked for code lock only.
 
 On a decision in track with the settling count at zero, the loss count
 returns to zero when code lock is set and rises by one (saturating at 255)
@@ -432,7 +445,11 @@ early version built that way took about 13,800 LUTs. The program lives in
 ``rtl/loop/loop_program.s`` and is assembled by ``tools/loop_asm.py`` into
 ``loop_code_pkg.sv``, whose function is read through a register into a
 block RAM. The assembler also reorders the program to suit the pipeline
-(below). ``make loop-tables-check`` assembles it again and compares.
+(below). ``make loop-tables-check`` assembles it again and compares. The
+arctangent table and the default coefficient sets are constant vectors read
+in an initial loop. Note that Yosys with read_slang gave such RAMs the wrong
+contents when the loop called a case function, while both simulators got
+them right.
 
 =====================  ======================================================
 Part                   Content
@@ -536,15 +553,15 @@ Resources
 ---------
 
 The figures come from nextpnr out of context (``make loop-ooc``, three seeds,
-run record ``runs/loop_engine_ooc.md``), where the engine reaches 123.8 to
-128.3 MHz on grade 8. The engine is above the specification's 3,000 LUTs, and
+run record "Loop engine alone at 120 MHz, grade 8"), where the engine reaches
+122.1 to 130.4 MHz on grade 8. The engine is above the specification's 3,000 LUTs, and
 its block RAMs exceed the 4 of the specification by the 2 of the input buffer
 and the 2 of the program. It uses 4 of its 8 multipliers.
 
 =====================  =======
 Resource               Count
 =====================  =======
-TRELLIS_COMB           4,496
+TRELLIS_COMB           4,506
 TRELLIS_FF             2,187
 TRELLIS_RAMW           113
 DP16KD                 8

@@ -6,7 +6,9 @@ channels does. It holds the channel table that the host writes, gives search
 jobs to the search bank, turns a detection into a lane start, starts GPS L2
 channels from their L1 channel, and is the only writer on the lane command
 bus. It shares the engine's datapath and runs whenever no dump is waiting,
-so dumps always come first.
+so dumps always come first. The state changes made on a dump (pull-in to
+track once bit synchronization, carrier lock and code lock are all set, and
+track or pull-in to lost) are given with the loop engine.
 
 Channel table
 -------------

@@ -42,11 +42,12 @@ int main(int argc, char** argv) {
   for (size_t c = 0; c < setups.size(); c++)
     write_channel(rx.engine, int(c), setups[c]);
 
-  // the host writes the proposed settling set: a second-order PLL of 50 Hz
-  // (w0 = 50 / 0.53, K1 = 1.414 w0 G, K2 = w0^2 T G) and the 20 Hz FLL
-  const uint32_t settling[6] = {3666761, 244640, 0, 1466707, 0, 859};
+  // settling set as the registers hold it after reset
+  std::string settling;
+  const char* names[6] = {"K1", "K2", "K3", "F1", "F2", "C1"};
   for (int k = 0; k < 6; k++)
-    rx.engine.coefficients[2][k] = settling[k];
+    settling += std::string(k ? ", " : "") + names[k] + " " +
+                std::to_string(rx.engine.coefficients[2][k]);
   uint64_t stamp = rx.synthesizer().stamps().at(0).tag;
   std::vector<SwitchResult> results(setups.size());
   std::vector<int> run_of_good(setups.size(), 0);
@@ -89,10 +90,9 @@ int main(int argc, char** argv) {
       "`tests/cases/scen_switch.txt`: the channels lock on the external reference, and at 4 s "
       "clk_core moves to a TCXO 2.5 ppm low with a time step of 7.5 ns and a 90 degree carrier "
       "step, while the reference monitor reports delta as 2.45 ppm, so 0.05 ppm (79 Hz at GPS L1) "
-      "is left for the loops. The host writes the proposed settling set (set 2: K1 3,666,761, "
-      "K2 244,640, K3 0, F1 1,466,707, F2 0, C1 859), a second-order PLL of 50 Hz with the "
-      "20 Hz FLL, in place of the section's default. Re-lock is taken as the start of the first run of 20 dumps, not "
-      "excluded, whose Costas phase error stays within 15 degrees, counted from the stamp. Run "
+      "is left for the loops. The settling set is the reset default of the loop engine "
+      "section and is not written by the host (set 2: " + settling + "). Re-lock is taken "
+      "as the start of the first run of 20 dumps, not excluded, whose Costas phase error stays within 15 degrees, counted from the stamp. Run "
       "time " + format("%.0f", watch.seconds()) + " s.");
   record.line("| Channel | Band | Signal | Re-lock (ms) | Largest error after it (deg) | "
               "Excluded dumps | Track throughout | Locked at the end | Met |");

@@ -36,7 +36,7 @@ int64_t clamp(int64_t v, int64_t lo, int64_t hi) { return std::min(hi, std::max(
 const uint32_t default_sets[4][6] = {
     {1513668, 15918, 332, 733354, 9786, 859},
     {840927, 4913, 57, 0, 0, 429},
-    {2522780, 44217, 0, 1466707, 0, 859},
+    {3666761, 244640, 0, 1466707, 0, 859},
     {840927, 4913, 57, 0, 0, 429},
 };
 
@@ -287,7 +287,7 @@ bool LoopEngine::process(const Dump& dump, uint64_t now, std::vector<LaneCommand
 
   // sequencer step
   if (state_before == STATE_PULL_IN) {
-    if (decision && ch.synced && ch.code_lock) {
+    if (decision && ch.synced && ch.carrier_lock && ch.code_lock) {
       ch.state = STATE_TRACK;
     } else {
       ch.pull_in_count = std::min<uint32_t>(65535, ch.pull_in_count + 1);

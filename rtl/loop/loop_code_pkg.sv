@@ -437,8 +437,8 @@ package loop_code_pkg;
       10'd430: program_word = 36'h142000001;  // ADDI t0, t0, 1
       10'd431: program_word = 36'h2c7c00008;  // ANDI t1, dfl, 8
       10'd432: program_word = 36'hd822005b9;  // BEQ t1, r0, seq_pull_limit
-      10'd433: program_word = 36'h2c4600030;  // ANDI t1, fl, F_SYNC + F_KLOCK
-      10'd434: program_word = 36'h148000030;  // ADDI t2, r0, 48
+      10'd433: program_word = 36'h2c4600038;  // ANDI t1, fl, F_SYNC + F_KLOCK + F_CLOCK
+      10'd434: program_word = 36'h148000038;  // ADDI t2, r0, 56
       10'd435: program_word = 36'hd823209b9;  // BNE t1, t2, seq_pull_limit
       10'd436: program_word = 36'h10c600001;  // ADDI fl, fl, 1
       10'd437: program_word = 36'h140000018;  // ADDI t0, r0, 24

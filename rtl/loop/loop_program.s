@@ -570,8 +570,8 @@ sequence:
 seq_pull:
     ANDI t1, dfl, 8
     BEQ t1, r0, seq_pull_limit
-    ANDI t1, fl, F_SYNC + F_KLOCK
-    LI t2, F_SYNC + F_KLOCK
+    ANDI t1, fl, F_SYNC + F_KLOCK + F_CLOCK
+    LI t2, F_SYNC + F_KLOCK + F_CLOCK
     BNE t1, t2, seq_pull_limit
     ADDI fl, fl, 1
     LI t0, 24

@@ -32,35 +32,13 @@ module loop_registers (
   input  logic         busy
 );
 
-  // default loop filter sets: pull-in, track, settling, spare
-  function automatic logic [23:0] default_coefficient(input int index);
-    case (index)
-      0:  default_coefficient = 24'd1513668;
-      1:  default_coefficient = 24'd15918;
-      2:  default_coefficient = 24'd332;
-      3:  default_coefficient = 24'd733354;
-      4:  default_coefficient = 24'd9786;
-      5:  default_coefficient = 24'd859;
-      6:  default_coefficient = 24'd840927;
-      7:  default_coefficient = 24'd4913;
-      8:  default_coefficient = 24'd57;
-      9:  default_coefficient = 24'd0;
-      10: default_coefficient = 24'd0;
-      11: default_coefficient = 24'd429;
-      12: default_coefficient = 24'd2522780;
-      13: default_coefficient = 24'd44217;
-      14: default_coefficient = 24'd0;
-      15: default_coefficient = 24'd1466707;
-      16: default_coefficient = 24'd0;
-      17: default_coefficient = 24'd859;
-      18: default_coefficient = 24'd840927;
-      19: default_coefficient = 24'd4913;
-      20: default_coefficient = 24'd57;
-      21: default_coefficient = 24'd0;
-      22: default_coefficient = 24'd0;
-      default: default_coefficient = 24'd429;
-    endcase
-  endfunction
+  // default loop filter sets, K1 K2 K3 F1 F2 C1 each
+  localparam logic [24*24-1:0] DEFAULT_COEFFICIENTS = {
+    24'd1513668, 24'd15918,  24'd332, 24'd733354,  24'd9786, 24'd859,  // pull-in
+    24'd840927,  24'd4913,   24'd57,  24'd0,       24'd0,    24'd429,  // track
+    24'd3666761, 24'd244640, 24'd0,   24'd1466707, 24'd0,    24'd859,  // settling
+    24'd840927,  24'd4913,   24'd57,  24'd0,       24'd0,    24'd429   // spare
+  };
 
   localparam logic [31:0] BIN_STEP_500HZ = 32'd53687;
 
@@ -91,9 +69,11 @@ module loop_registers (
   assign busy_clear = creg_req && creg_we && loop_hit && offset == 8'h32;
 
   // Coefficients sit in distributed RAM, so they take their defaults at
-  // configuration and keep host values through a clk_core reset.
+  // configuration and keep host values through a clk_core reset. Keep the
+  // defaults in a constant vector, because with a case function read_slang gave
+  // every word the default branch and the netlist came up with 429 throughout.
   initial
-    for (int i = 0; i < 24; i++) coefficient[i] = default_coefficient(i);
+    for (int i = 0; i < 24; i++) coefficient[i] = DEFAULT_COEFFICIENTS[24*(23-i) +: 24];
 
   always_ff @(posedge clk)
     if (creg_req && creg_we && coefficient_hit) coefficient[coefficient_index] <= creg_wdata[23:0];

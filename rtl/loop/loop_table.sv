@@ -17,9 +17,11 @@ module loop_table (
   (* no_rw_check *)
   logic [31:0] memory [0:1023];
 
+  // The entries come from a constant vector because read_slang left the whole
+  // memory at zero when they came from a case function.
   initial
     for (int i = 0; i < 1024; i++)
-      memory[i] = (i >= 768) ? {18'd0, loop_atan_pkg::atan_entry(8'(i - 768))} : 32'd0;
+      memory[i] = (i >= 768) ? {18'd0, loop_atan_pkg::ATAN_TABLE[14*(1023-i) +: 14]} : 32'd0;
 
   always_ff @(posedge clk)
     if (host_enable) begin

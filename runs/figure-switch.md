@@ -1,18 +1,18 @@
 # Figure: re-lock after a reference switch, and the search centre
 
-Model sources of commit 6e56f8f with the proposed settling set in the figure program.
+Model sources of commit 117b796 with uncommitted changes to the model.
 
-The requirement is re-lock within 100 ms after a reference switch with a 90 degree carrier step and the residual of delta. Written by `make figures` (`build/model/figures/fig_switch`). The closed-loop model runs `tests/cases/scen_switch.txt`: the channels lock on the external reference, and at 4 s clk_core moves to a TCXO 2.5 ppm low with a time step of 7.5 ns and a 90 degree carrier step, while the reference monitor reports delta as 2.45 ppm, so 0.05 ppm (79 Hz at GPS L1) is left for the loops. The host writes the proposed settling set (set 2: K1 3,666,761, K2 244,640, K3 0, F1 1,466,707, F2 0, C1 859), a second-order PLL of 50 Hz with the 20 Hz FLL, in place of the section's default. Re-lock is taken as the start of the first run of 20 dumps, not excluded, whose Costas phase error stays within 15 degrees, counted from the stamp. Run time 60 s.
+The requirement is re-lock within 100 ms after a reference switch with a 90 degree carrier step and the residual of delta. Written by `make figures` (`build/model/figures/fig_switch`). The closed-loop model runs `tests/cases/scen_switch.txt`: the channels lock on the external reference, and at 4 s clk_core moves to a TCXO 2.5 ppm low with a time step of 7.5 ns and a 90 degree carrier step, while the reference monitor reports delta as 2.45 ppm, so 0.05 ppm (79 Hz at GPS L1) is left for the loops. The settling set is the reset default of the loop engine section and is not written by the host (set 2: K1 3666761, K2 244640, K3 0, F1 1466707, F2 0, C1 859). Re-lock is taken as the start of the first run of 20 dumps, not excluded, whose Costas phase error stays within 15 degrees, counted from the stamp. Run time 76 s.
 
 | Channel | Band | Signal | Re-lock (ms) | Largest error after it (deg) | Excluded dumps | Track throughout | Locked at the end | Met |
 |---|---|---|---|---|---|---|---|---|
-| 0 | GPS L1 | PRN 5 | 84 | 30.8 | 2 | yes | yes | yes |
+| 0 | GPS L1 | PRN 5 | 84 | 31.0 | 2 | yes | yes | yes |
 | 1 | GPS L2 | PRN 5 | 47 | 45.6 | 2 | yes | yes | yes |
 | 2 | GPS L1 | PRN 13 | 70 | 52.7 | 2 | yes | yes | yes |
-| 3 | GLONASS L1 | slot 2, k = 0 | 98 | 32.6 | 2 | yes | yes | yes |
-| 4 | GLONASS L2 | slot 2, k = 0 | 46 | 31.0 | 2 | yes | yes | yes |
-| 5 | GLONASS L1 | slot 6, k = -2 | 97 | 29.7 | 2 | yes | yes | yes |
-| 6 | GLONASS L2 | slot 6, k = -2 | 267 | 50.0 | 2 | yes | yes | **no** |
+| 3 | GLONASS L1 | slot 2, k = 0 | 98 | 32.4 | 2 | yes | yes | yes |
+| 4 | GLONASS L2 | slot 2, k = 0 | 46 | 30.9 | 2 | yes | yes | yes |
+| 5 | GLONASS L1 | slot 6, k = -2 | 97 | 29.8 | 2 | yes | yes | yes |
+| 6 | GLONASS L2 | slot 6, k = -2 | 267 | 50.6 | 2 | yes | yes | **no** |
 
 ## Search centre
 
@@ -33,9 +33,9 @@ Result: missed (1 rows).
 
 ## Cause and fix
 
-With the section's default settling set (kept in runs/figure-switch-first-sets.md)
-re-lock took 213 to 1,495 ms. The delta correction worked, but the loop then held
-a static Costas error of 30 to 50 degrees for the rest of the settling dumps. Set
+The first default settling set (runs/figure-switch-first-sets.md) took 239
+to 1,495 ms to re-lock. The delta correction worked, but the loop then held a
+static Costas error of 30 to 50 degrees for the rest of the settling dumps. Set
 2 had K3 = 0 with the K1 and K2 of a third-order design, which makes an
 overdamped second-order loop (natural frequency sqrt(1.1) w0 = 40 rad/s, damping
 1.14, slow pole near 24 rad/s, about 42 ms). Once the phase is held, the FLL sees
@@ -43,18 +43,33 @@ no frequency error while F is still some hertz off, so only that slow pole
 removes the rest, and the track set with a third of K1 then needs 70 to 80
 degrees to carry the same offset.
 
-The proposed settling set is a second-order PLL designed as one: w0 = Bn / 0.53
-with Bn = 50 Hz (94.3 rad/s, damping 0.707), K1 = 1.414 w0 G = 3,666,761 and
-K2 = w0^2 T G = 244,640, K3 = 0 so that R keeps the dynamics of before the
-switch, with the 20 Hz first-order FLL and the DLL of set 2 unchanged. It settles
-in about 4 / (0.707 w0) = 60 ms after the FLL has pulled the residual of delta
-(79 Hz at GPS L1, about 20 ms at F1 = 1,466,707). The thermal jitter at 45 dB-Hz
-stays near 2 degrees. Bandwidths of 40 and 60 Hz were tried as well: 40 Hz left
-four channels above 100 ms, and 60 Hz lost the GPS L2 channel, whose loop has
-the two-epoch delay of the commit as well.
+Set 2 is now a second-order PLL designed as one: w0 = Bn / 0.53 with Bn = 50 Hz
+(94.3 rad/s, damping 0.707), K1 = 1.414 w0 G = 3,666,761 and K2 = w0^2 T G =
+244,640, K3 = 0 so that R keeps the dynamics of before the switch, with the
+20 Hz first-order FLL and the DLL unchanged. It settles in about 4 / (0.707 w0)
+= 60 ms after the FLL has pulled the residual of delta (79 Hz at GPS L1, about
+20 ms at F1 = 1,466,707). These words are the reset default of the RTL and the
+model, and the figure program no longer writes them. Bandwidths of 40 and 60 Hz
+were tried as well: 40 Hz left four channels above 100 ms, and 60 Hz lost the
+GPS L2 channel, whose loop has the two-epoch delay of the commit as well.
 
-Where a channel still misses, its phase error had come within 15 degrees before
-the end of settling and grew again when the set fell back to the track set,
+| Channel | First default set (ms) | Set written by the host (ms) | New default set (ms) |
+|---|---|---|---|
+| 0, GPS L1 PRN 5 | 268 | 84 | 84 |
+| 1, GPS L2 PRN 5 | 1,495 | 47 | 47 |
+| 2, GPS L1 PRN 13 | 239 | 70 | 70 |
+| 3, GLONASS L1 k = 0 | 628 | 98 | 98 |
+| 4, GLONASS L2 k = 0 | 261 | 46 | 46 |
+| 5, GLONASS L1 k = -2 | 638 | 97 | 97 |
+| 6, GLONASS L2 k = -2 | 264 | 267 | 267 |
+
+The run with the new default gives the same re-lock times as the run in which
+the host wrote the set, so the reset default carries it. The largest errors
+after re-lock differ by up to 0.6 degrees, because pull-in before the switch
+now also waits for carrier lock.
+
+GLONASS L2 k = -2 still misses. Its phase error comes within 15 degrees before
+the end of settling and grows again when the set falls back to the track set,
 because K1 drops from 3,666,761 to 840,927 in one dump while F still lacks the
 part of the frequency that K1 times the residual error carried. Two trials in a
 copy of the model did not remove it: moving that part into F on the last

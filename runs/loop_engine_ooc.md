@@ -182,6 +182,78 @@ six-channel stimulus and matched. The replay of run 15 was stopped unfinished wh
 replaced it, and that of run 17 when run 18 replaced it. The 48-channel
 stimulus was replayed on runs 7, 16 and 19.
 
+## Settling defaults, track rule and table contents
+
+Runs 20 and 21 are on the working tree after commit 117b796. Run 20 has two
+changes. The reset defaults of coefficient set 2 became K1 3,666,761 and K2
+244,640 (the second-order settling loop of the loop engine section), and the
+pull-in branch of `loop_program.s` now tests bit synchronization, carrier lock
+and code lock before it moves a channel to track. The assembler reported the
+same 1,001 words, 230 holds in program order and 163 after scheduling. Two
+program words changed, the mask and the compare value of that test (0x30 to
+0x38). `make loop-ooc` gave the figures of run 19 on all three seeds.
+
+To check that the new defaults reach the netlist, we simulated the routed
+design's netlist (`write_verilog` of `loop_top.json`, Icarus with the Yosys
+ECP5 cell models and the multipliers left undriven) and read the coefficients
+back over the register bus. Every coefficient word read 429. Yosys had given
+the coefficient RAM the default branch of the `default_coefficient` case
+function for all 24 words, and the channel table block RAM had no arctangent
+entries at all (no bit set in its INITVAL). Verilator and Icarus run the same
+initial loops correctly from the RTL, so no testbench had seen it. In the
+image, every loop would have started with coefficients of 429 and a zero
+arctangent table. Run 21 takes both tables from constant vectors
+(`DEFAULT_COEFFICIENTS` in `loop_registers.sv`, `ATAN_TABLE` written by
+`tools/gen_loop_atan.py`), the form the lane and searcher tables already use.
+
+| Netlist check | Run 20 | Run 21 |
+|---|---|---|
+| 0x6110 (set 2 K1), 0x6111 (K2) | 429, 429 | 3,666,761, 244,640 |
+| 0x6113 (set 2 F1), 0x6100 (set 0 K1) | 429, 429 | 1,466,707, 1,513,668 |
+| arctangent words 768 to 1023 of the channel table | all zero | equal to the section's table |
+| same readback expecting the old set 2 | | fails on K1 and K2 |
+
+The arctangent row was read from the INITVAL of the block RAM in the routed
+netlist (1,699 bits set, as in the table). Run 21 in `make loop-ooc`:
+
+    Info: Max frequency for clock 'clk_core': 122.07 MHz (PASS at 120.00 MHz)
+    Info: Max frequency for clock 'clk_core': 125.28 MHz (PASS at 120.00 MHz)
+    Info: Max frequency for clock 'clk_core': 130.41 MHz (PASS at 120.00 MHz)
+
+| Run | Fmax, seeds 1, 2, 3 (MHz) | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD |
+|---|---|---|---|---|---|
+| 19 | 123.81, 128.29, 127.40 | 4,496 | 2,187 | 113 | 8 |
+| 20 | 123.81, 128.29, 127.40 | 4,496 | 2,187 | 113 | 8 |
+| 21 | 122.07, 125.28, 130.41 | 4,506 | 2,187 | 113 | 8 |
+
+The worst path of seed 1 in run 21 runs from the lane command address register
+into the shift amount of the engine. Run 21 is on `loop_engine.sv`
+04054180b8b4, `loop_code_pkg.sv` 60ebadca38e2, `loop_registers.sv`
+d233be993f15 (4cb472518f6c after a later change to one comment), `loop_table.sv` 3bb230f2a84c and `loop_atan_pkg.sv` b172a3fb974f.
+
+`make lint-loop` (with the table check) and `make tb-loop` passed on run 21,
+and the wrong run of `tb-loop` failed with 28 errors. The bench compares 1,296
+dumps and 4,613 lane commands with the model, and its longest burst of 48 dumps
+took 52,094 cycles. Its 38 ms of image time reach no lock decision, and at its
+switch stamp every channel is still in pull-in, where set 0 applies, so it
+exercises neither loop change. Both were checked with the closed-loop
+testbench that recorded the stimulus of the equivalence runs above (one GPS L1
+channel, 3,000 epochs, a +1 ppm switch at epoch 2,400, kept in the build
+folder). Its log was compared with the section's arithmetic in a Python
+reference, updated in the same way:
+
+| Reference | Dumps | Errors | First difference |
+|---|---|---|---|
+| new set 2 and new track rule | 3,000 | 0 | none |
+| old set 2, new track rule | 3,000 | 910 | first carrier word made with set 2 after the switch |
+| new set 2, old track rule | 3,000 | 3,616 | status of the first decision with code lock, pull-in against track |
+
+Counting dumps from zero, the channel now enters track on dump 1,579, the
+first decision with carrier lock. Under the old rule the reference moves it on
+the decision of dump 1,319, 260 ms earlier. These three rows were run on the
+RTL of run 20. The RTL of run 21 gave a log identical to that of run 20 and
+matched the new reference on all 3,000 dumps.
+
 ## Open
 
 Grade 7 was not run. The area grew by 362 TRELLIS_COMB (9%) over run 7, for
@@ -191,4 +263,8 @@ The engine stays about 1,500 LUTs above the specification's 3,000. The
 replay covers GPS L1 channels only, so the GLONASS meander, the loss of lock, a rejected
 start and the register readback were not replayed. The histogram scan now
 relies on a bit period of at most 20 epochs, which the loop engine section
-states. The worst-case busy time is measured, not proved.
+states. The worst-case busy time is measured, not proved. The netlist of run
+21 was checked only by reading back four coefficient words and by decoding the
+arctangent words of the block RAM. No gate-level run of the engine's arithmetic
+was made, and the replays of runs 8 to 19 ran on the RTL, so they could not see
+the table contents that Yosys had lost.
