@@ -12,43 +12,43 @@ planted wrong input, and its make target does that run as well.
 Checks
 ------
 
-=====================  =====  ==========================================================
-Target                 CI     What it checks
-=====================  =====  ==========================================================
-``lint``               yes    the whole design and each unit in Verilator ``-Wall``,
-                              Icarus and Yosys read_slang
-``model-test``         yes    44 model unit tests, each also on its wrong input
-``test-host``          yes    host bridge, register hub, flash updater (unit benches)
-``tb-capture``         yes    capture stage: every word and tag, AGC, sigma-delta, PPS,
-                              crossings, clk_core resets ending on both parities
-``tb-reset``           yes    reset controller
-``tb-unit``            yes    corr_bank, search_bank, loop_top and quality_top against
-                              the model through DPI
-``tb-top-short``       yes    adamello_top for 26 ms with ADC, SDRAM, eMMC, USB and
-                              flash models against the model
-``tb-icarus``          yes    four-state run of adamello_top, no unknown control output
-``tb-mem-short``       yes    SDRAM, eMMC and host benches and the seven ring scenarios
-``synth``, ``pack``    yes    whole-design synthesis, nextpnr packing and a check of
-                              the packed cells against the device
-``pins-check``         yes    every port has its ball and I/O standard, banks, clock
-                              pins, the 90 MHz clk_core constraint
-``mutations``          yes    planted faults (below)
-``tb-top``             no     450 ms of the whole image: lock and the GPS L2 hand-over
-``tb-mem``             no     all memory-side scenarios, ``tb-mem-full`` full-size frames
-``test-host-reference`` no    the reference monitor at full size (8 minutes)
-``model``              no     the Murphi models of the frame ring
-``figures``            no     the model's performance figures
-``pnr``                no     place and route of the whole design, four seeds
-=====================  =====  ==========================================================
+=======================  =====  ==========================================================
+Target                   CI     What it checks
+=======================  =====  ==========================================================
+``lint``                 yes    the whole design and each unit in Verilator ``-Wall``,
+                                Icarus and Yosys read_slang
+``model-test``           yes    44 model unit tests, each also on its wrong input
+``test-host``            yes    host bridge, register hub, flash updater (unit benches)
+``tb-capture``           yes    capture stage: every word and tag, AGC, sigma-delta, PPS,
+                                crossings, clk_core resets ending on both parities
+``tb-reset``             yes    reset controller
+``tb-unit``              yes    corr_bank, search_bank, loop_top and quality_top against
+                                the model through DPI
+``tb-top-short``         yes    adamello_top for 26 ms with ADC, SDRAM, eMMC, USB and
+                                flash models against the model
+``tb-icarus``            yes    four-state run of adamello_top, no unknown control output
+``tb-mem-short``         yes    SDRAM, eMMC and host benches and the seven ring scenarios
+``synth``, ``pack``      yes    whole-design synthesis, nextpnr packing and a check of
+                                the packed cells against the device
+``pins-check``           yes    every port has its ball and I/O standard, banks, clock
+                                pins, the 90 MHz clk_core constraint
+``mutations``            yes    planted faults (below)
+``tb-top``               no     450 ms of the whole image: lock and the GPS L2 hand-over
+``tb-mem``               no     all memory-side scenarios, ``tb-mem-full`` full-size frames
+``test-host-reference``  no     the reference monitor at full size (8 minutes)
+``model``                no     the Murphi models of the frame ring
+``figures``              no     the model's performance figures
+``pnr``                  no     place and route of the whole design, four seeds
+=======================  =====  ==========================================================
 
 Planted faults
 --------------
 
-``tools/mutate.py`` draws lines from the design and the constraints and picks
+``tools/mutate.py`` d  raws lines from the design and the constraints and picks
 each one's fault from a fixed list of operators (inverted condition, swapped
 operator, constant plus one, a register assignment forced to zero, a dropped
 constraint line, a halved clock constraint). Each row of
-``tests/mutations.csv`` names the check that must catch it. The table was
+``tests/mutations.csv  `` names the check that must catch it. The table was
 committed before any run, rows are only added, and a row leaves it only when
 its line is gone or the mutant does not build. A fault shown to be equivalent
 stays listed with its reason, and another is drawn. ``make mutations`` copies

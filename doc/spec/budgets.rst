@@ -77,21 +77,21 @@ Resources
 The table holds the plan's estimates. Synthesis fills in the measured columns,
 and each figure names the run that made it.
 
-=====================================  =====  =======  =====  ======  =====
-Unit                                   Count  LUTs     FFs    BRAMs   MULTs
-=====================================  =====  =======  =====  ======  =====
-ADC capture, AGC and requantizer       4      1,600    n/a    0       4
-Tracking lane, two contexts            24     20,400   30,000 24      48
-Acquisition searcher                   4      8,000    n/a    72      16
-Loop engine and sequencer              1      3,000    n/a    6       8
-Quality monitor and tagger             1      2,500    n/a    4       8
-Record framer and SDRAM controller     1      4,000    n/a    24      0
-eMMC controller                        2      4,000    n/a    8       0
-Host bridge, registers, PPS and        1      2,400    n/a    6       0
+=====================================  =====  =======  ======  ======  =====
+Unit                                   Count  LUTs     FFs     BRAMs   MULTs
+=====================================  =====  =======  ======  ======  =====
+ADC capture, AGC and requantizer       4      1,600    n/a     0       4
+Tracking lane, two contexts            24     20,400   30,000  24      48
+Acquisition searcher                   4      8,000    n/a     72      16
+Loop engine and sequencer              1      3,000    n/a     6       8
+Quality monitor and tagger             1      2,500    n/a     4       8
+Record framer and SDRAM controller     1      4,000    n/a     24      0
+eMMC controller                        2      4,000    n/a     8       0
+Host bridge, registers, PPS and        1      2,400    n/a     6       0
 reference monitor
-Total, estimated                              45,900          144     84
-Device                                        83,640   83,640 208     156
-=====================================  =====  =======  =====  ======  =====
+Total, estimated                              45,900           144     84
+Device                                        83,640   83,640  208     156
+=====================================  =====  =======  ======  ======  =====
 
 The loop engine's count includes the 48-dump input buffer (two block RAMs more
 than the plan), which keeps the dump collector from stalling.

@@ -42,17 +42,17 @@ is set and the entry's sign parity is odd. The alternating sign turns a replica 
 a code that is nearly orthogonal to the signal's own at every offset, which is
 what the noise replicas need. The assignment of the seven replicas is:
 
-=======  =====================  ==========  =============
-Replica  Use                    Default tap Alternating
-=======  =====================  ==========  =============
-0        very early             0           no
-1        early                  1           no
-2        prompt                 2           no
-3        late                   3           no
-4        very late              4           no
-5        noise reference 1      2           yes
-6        noise reference 2      10          yes
-=======  =====================  ==========  =============
+=======  =====================  ===========  =============
+Replica  Use                    Default tap  Alternating
+=======  =====================  ===========  =============
+0        very early             0            no
+1        early                  1            no
+2        prompt                 2            no
+3        late                   3            no
+4        very late              4            no
+5        noise reference 1      2            yes
+6        noise reference 2      10           yes
+=======  =====================  ===========  =============
 
 With these taps the spacing is half a chip, and the prompt lags ``H[0]`` by one
 chip.

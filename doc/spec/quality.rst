@@ -194,25 +194,25 @@ queues.
 Registers
 ---------
 
-=======  ==================  ======  ========  ================================
-Offset   Name                Access  Reset     Meaning
-=======  ==================  ======  ========  ================================
-0x00     CN0_SHIFT           RW      7         channel average shift K (1..12)
-0x01     INT_SET             RW      see text  interference set threshold
-0x02     INT_CLEAR           RW      see text  interference clear threshold
-0x03     BLOCK_SET           RW      24,576    blockage set threshold (6 dB)
-0x04     BLOCK_CLEAR         RW      16,384    blockage clear threshold (4 dB)
-0x05     BLOCK_MIN_REF       RW      122,880   minimum reference (30 dB-Hz)
-0x06     REF_LOOKBACK        RW      400       samples before a stamp
-0x07     REF_SETTLE          RW      4,000,000 samples after a stamp (100 ms)
-0x08     VERDICT_LOOKBACK    RW      4,000,000 samples before a verdict change
-0x09     VERDICTS            R       0         current verdicts, 2 bits a band
-0x0A     DROPPED             R       0         records dropped at the queue
-0x0B     RECORDS             R       0         records written, modulo 2^32
-0x0C     CLIP_LIMIT          RW      400       clip count for verdict bit 3
-0x0D     STATUS_LOST         R       0         a channel status was lost (sticky)
-=======  ==================  ======  ========  ================================
+=======  ==================  ======  =========  ==================================
+Offset   Name                Access  Reset      Meaning
+=======  ==================  ======  =========  ==================================
+0x00     CN0_SHIFT           RW      7          channel average shift K (1..12)
+0x01     INT_SET             RW      262,400    interference set threshold
+0x02     INT_CLEAR           RW      157,440    interference clear threshold
+0x03     BLOCK_SET           RW      24,576     blockage set threshold (6 dB)
+0x04     BLOCK_CLEAR         RW      16,384     blockage clear threshold (4 dB)
+0x05     BLOCK_MIN_REF       RW      122,880    minimum reference (30 dB-Hz)
+0x06     REF_LOOKBACK        RW      400        samples before a stamp
+0x07     REF_SETTLE          RW      4,000,000  samples after a stamp (100 ms)
+0x08     VERDICT_LOOKBACK    RW      4,000,000  samples before a verdict change
+0x09     VERDICTS            R       0          current verdicts, 2 bits a band
+0x0A     DROPPED             R       0          records dropped at the queue
+0x0B     RECORDS             R       0          records written, modulo 2^32
+0x0C     CLIP_LIMIT          RW      400        clip count for verdict bit 3
+0x0D     STATUS_LOST         R       0          a channel status was lost (sticky)
+=======  ==================  ======  =========  ==================================
 
-Offsets are word addresses from 0x7000. INT_SET and INT_CLEAR reset to 2.5 dB and 1.5 dB at
-the assumed VGA slope of the sample path section (410 gain-word units per dB),
-262,400 and 157,440.
+Offsets are word addresses from 0x7000. INT_SET and INT_CLEAR reset to 2.5 dB
+and 1.5 dB at the assumed VGA slope of the sample path section (410 gain-word
+units per dB).
