@@ -122,7 +122,8 @@ the reassembly rules of the interface specification:
 * a sample frame that does not continue the previous one has flag bit 0, 2 or
   3, and after counted drops its tag is exactly the dropped frames further on,
 * the frame holding the first sample after a switch stamp has flag bit 1,
-* flag bits 4 and 5 and the δ in bytes 28 to 31 as driven,
+* flag bits 4 and 5 and the δ in bytes 28 to 31 equal to a reference state
+  that was driven, never to one older than that of an earlier frame,
 * the records in record frames are the records taken, in order, and the LIVE
   stream is the same sequence less the records counted as live drops.
 
@@ -144,8 +145,9 @@ controller breaks it. In the host bench they are a register changed behind the
 host, a damaged LIVE record, a damaged offload word, and an attempt mark that
 never reaches the flash, which must show up as the endless reload of case S1
 of the design review. The scoreboard gets a wrong sample, a wrong record, two
-frames out of order, a frame left unread, a gap flag removed and a sample
-marked as offered in reset.
+frames out of order, a frame left unread, a gap flag removed, a sample
+marked as offered in reset, a reference state left out and a damaged word
+of an offload from a device.
 
 Scenario files
 --------------
@@ -162,8 +164,12 @@ Directive                              Meaning
 ``step reset core|mem AFTER CYCLES``   reset one domain for CYCLES of its clock, AFTER
                                        samples into the next run
 ``step live_ready 0|1``                host takes live records or not
+``step reference tcxo|ref valid|invalid D``  change the reference state and δ
 ``step wait US``                       wait
 ``expect attempts N``                  most write attempts in any header
+``expect offload D N``                 offload N blocks from LBA_START of device D and
+                                       compare them with the device, off_last on every
+                                       128th word
 ``expect live_drops 0|nonzero``        LIVE_DROPS
 ``expect flag NAME N``                 at least N frames with the flag (``gap``,
                                        ``stamp``, ``core_reset``, ``mem_reset``,
@@ -189,13 +195,14 @@ Running
 Target             What it runs
 =================  ==============================================================
 ``tb-mem``         the four groups below
+``tb-mem-short``   the same with only the protocol scenarios, for CI
 ``tb-mem-sdram``   the SDRAM model's rules, each broken once
 ``tb-mem-emmc``    one controller against the eMMC model
 ``tb-mem-record``  every short scenario against record_top, both controllers and
                    the models
 ``tb-mem-host``    the host port from the USB bus: protocol, resets, flash updates
 ``tb-mem-fail``    planted faults, each of which must make its bench fail
-``tb-mem-full``    full-size frames at 40 and 40.5 MB/s, outside CI
+``tb-mem-full``    full-size frames at 40, 40.5 and 40.7 MB/s, outside CI
 =================  ==============================================================
 
 Results are in the run record ``runs/tbmem-benches.md``.

@@ -3,11 +3,15 @@ TBMEM_BUILD := $(BUILD)/tbmem
 TBMEM_FLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps
 TBMEM_SHORT := $(sort $(wildcard tests/cases/rec_*.txt)) \
                $(filter-out tests/cases/mem_full_size%,$(sort $(wildcard tests/cases/mem_*.txt)))
-TBMEM_FULL  := tests/cases/mem_full_size_40.txt tests/cases/mem_full_size_40_5.txt
+TBMEM_FULL  := tests/cases/mem_full_size_40.txt tests/cases/mem_full_size_40_5.txt tests/cases/mem_full_size_40_7.txt
 
-.PHONY: tb-mem tb-mem-sdram tb-mem-emmc tb-mem-record tb-mem-host tb-mem-fail tb-mem-full
+.PHONY: tb-mem tb-mem-short tb-mem-sdram tb-mem-emmc tb-mem-record tb-mem-record-short tb-mem-host tb-mem-fail \
+        tb-mem-full
 
 tb-mem: tb-mem-sdram tb-mem-emmc tb-mem-record tb-mem-host
+
+# the CI set: the recording runs only the protocol scenarios of the ring
+tb-mem-short: tb-mem-sdram tb-mem-emmc tb-mem-record-short tb-mem-host
 
 # The SDRAM model alone: a legal sequence, then every timing rule broken once.
 TBMEM_SDRAM_BIN := $(TBMEM_BUILD)/sdram/Vmem_sdram_model_tb
@@ -33,7 +37,11 @@ tb-mem-emmc: $(TBMEM_EMMC_BIN)
 tb-mem-record:
 	python3 tools/tb_mem.py $(TBMEM_SHORT) --build $(TBMEM_BUILD) --summary $(TBMEM_BUILD)/record_summary.txt
 
-# Full-size frames at 40 and 40.5 MB/s per device; outside CI, about ten minutes.
+tb-mem-record-short:
+	python3 tools/tb_mem.py $(sort $(wildcard tests/cases/rec_*.txt)) --build $(TBMEM_BUILD) \
+	  --summary $(TBMEM_BUILD)/record_short_summary.txt
+
+# Full-size frames at 40, 40.5 and 40.7 MB/s per device, outside CI.
 tb-mem-full:
 	python3 tools/tb_mem.py $(TBMEM_FULL) --build $(TBMEM_BUILD) --summary $(TBMEM_BUILD)/full_summary.txt
 
@@ -68,8 +76,9 @@ tb-mem-fail: $(TBMEM_EMMC_BIN) $(TBMEM_HOST_BIN)
 	     grep -q "^host_system_tb $$test PASS" $(TBMEM_BUILD)/host.$$plant.log; then \
 	    echo "host plant $$plant NOT CAUGHT"; fail=1; else echo "host plant $$plant caught"; fi; \
 	done; \
-	for plant in sample record order lost refused; do \
+	for plant in sample record order lost refused offload; do \
 	  python3 tools/tb_mem.py tests/cases/mem_full_rate.txt --build $(TBMEM_BUILD) --plant $$plant || fail=1; \
 	done; \
 	python3 tools/tb_mem.py tests/cases/mem_stall_overflow.txt --build $(TBMEM_BUILD) --plant gap || fail=1; \
+	python3 tools/tb_mem.py tests/cases/mem_reference_change.txt --build $(TBMEM_BUILD) --plant reference || fail=1; \
 	exit $$fail

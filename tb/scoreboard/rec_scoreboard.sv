@@ -193,8 +193,8 @@ module rec_scoreboard #(
   longint exp_frames_held;
   longint exp_seq_first;
   longint exp_seq_next;
-  int     exp_flags_ref;
-  int     exp_delta;
+  // reference states in the order they were driven, flag bits 5:4 above the δ
+  longint exp_reference [$];
   longint exp_live_drops;
   bit     allow_resets;
   bit     allow_record_loss;
@@ -260,12 +260,25 @@ module rec_scoreboard #(
       end
     end
 
-    // header flags that follow the reference state
-    foreach (ordered[i]) begin
-      if ((ordered[i].flags & 8'h30) != exp_flags_ref || ordered[i].delta != exp_delta)
-        report($sformatf("seq %0d: reference flags 0x%02h and delta %0d, 0x%02h and %0d expected",
-                         ordered[i].number, ordered[i].flags & 8'h30, ordered[i].delta, exp_flags_ref,
-                         exp_delta));
+    // header flags and δ follow the reference state, which never goes back
+    begin
+      int state_index;
+      state_index = 0;
+      foreach (ordered[i]) begin
+        longint state;
+        int     found;
+        state = {24'd0, 8'(ordered[i].flags & 8'h30), 32'(ordered[i].delta)};
+        found = -1;
+        for (int k = state_index; k < exp_reference.size(); k++)
+          if (exp_reference[k] == state) begin
+            found = k;
+            break;
+          end
+        if (found < 0)
+          report($sformatf("seq %0d: reference flags 0x%02h and delta %0d were not driven at or after state %0d",
+                           ordered[i].number, ordered[i].flags & 8'h30, ordered[i].delta, state_index));
+        else state_index = found;
+      end
     end
 
     // sample frames: every word against the sample driven at its tag, and every gap marked

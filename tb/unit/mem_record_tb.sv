@@ -266,6 +266,20 @@ module mem_record_tb #(
 
   // ---------------------------------------------------------------- scenario steps
 
+  longint reference_states [$];
+
+  function automatic longint reference_state();
+    return {24'd0, 2'b00, ref_delta_valid, ref_tcxo, 4'd0, ref_delta};
+  endfunction
+
+  task automatic set_reference(input bit tcxo, input bit valid, input int delta);
+    @(negedge clk_mem);
+    ref_tcxo        = tcxo;
+    ref_delta_valid = valid;
+    ref_delta       = 32'(delta);
+    reference_states.push_back(reference_state());
+  endtask
+
   logic [31:0] seq_before = '0;
   logic [31:0] lba_start [2] = '{32'd0, 32'd4096};
   bit          stopped_in_time = 1'b1;
@@ -364,6 +378,42 @@ module mem_record_tb #(
     end
   endtask
 
+  // offload read of one device through its controller and the recording unit
+  int offload_lasts [$];
+  always @(posedge clk_mem) if (off_valid && off_ready && off_last) offload_lasts.push_back(offload_words.size());
+
+  task automatic offload_device(input int d, input int blocks);
+    logic [31:0] value;
+    realtime     start;
+    int          wrong;
+    offload_words.delete();
+    offload_lasts.delete();
+    reg_write(16'h1021, lba_start[d]);
+    reg_write(16'h1022, 32'(blocks));
+    reg_write(16'h1020, 32'(1 + 2 * d));
+    start = $realtime;
+    forever begin
+      reg_read(16'h1020, value);
+      if (!value[0] || $realtime - start > 5.0e6) break;
+    end
+    check(!value[0] && !value[1] && !value[2] && offload_words.size() == blocks * 128,
+          $sformatf("offload of %0d blocks from device %0d: OFF_CONTROL 0x%0h, %0d words", blocks, d, value,
+                    offload_words.size()));
+    if (plant == "offload") offload_words[5] ^= 32'h1;
+    wrong = 0;
+    foreach (offload_words[w]) begin
+      logic [4095:0] block;
+      block = d == 0 ? g_emmc[0].device.read_block(lba_start[d] + 32'(w / 128))
+                     : g_emmc[1].device.read_block(lba_start[d] + 32'(w / 128));
+      if (offload_words[w] != block[32*(w % 128) +: 32]) wrong++;
+    end
+    check(wrong == 0, $sformatf("offload from device %0d: %0d words differ from the device", d, wrong));
+    check(offload_lasts.size() == blocks, $sformatf("offload from device %0d: off_last %0d times for %0d blocks", d,
+                                                   offload_lasts.size(), blocks));
+    foreach (offload_lasts[i])
+      check(offload_lasts[i] == 128 * (i + 1), $sformatf("off_last after word %0d", offload_lasts[i]));
+  endtask
+
   task automatic read_back();
     logic [31:0] status, value, lba_next [2], failed_lba [2];
     reg_read(STATUS, status);
@@ -401,8 +451,7 @@ module mem_record_tb #(
     reg_read(SEQ_NEXT, value);
     scoreboard.exp_seq_first = longint'(seq_before);
     scoreboard.exp_seq_next = longint'(value);
-    scoreboard.exp_flags_ref = (ref_tcxo ? 8'h10 : 8'h00) | (ref_delta_valid ? 8'h20 : 8'h00);
-    scoreboard.exp_delta = int'(ref_delta);
+    scoreboard.exp_reference = reference_states;
     scoreboard.allow_resets = core_resets + mem_resets > 0;
     scoreboard.allow_record_loss = core_resets + mem_resets > 0;
     reg_read(LIVE_DROPS, value);
@@ -413,6 +462,7 @@ module mem_record_tb #(
     if (plant == "gap")
       foreach (scoreboard.frames[i]) if (scoreboard.frames[i].dropped != 0) scoreboard.frames[i].flags &= ~8'h01;
     if (plant == "refused") refused_tags.push_back(scoreboard.first_driven + 5000);
+    if (plant == "reference") void'(scoreboard.exp_reference.pop_back());
     if (plant == "order") begin
       scoreboard.frames[1].lba = scoreboard.frames[0].lba - 8;
       scoreboard.frames[1].device = scoreboard.frames[0].device;
@@ -513,6 +563,7 @@ module mem_record_tb #(
             end
           end
           "live_ready": live_ready = word[2] == "1";
+          "reference": set_reference(word[2] == "tcxo", word[3] == "valid", word[4].atoi());
           "emmc": begin
             int d;
             d = word[2].atoi();
@@ -567,6 +618,7 @@ module mem_record_tb #(
             check(longint'(value) == last, $sformatf("FAILED_LBA%0d is %0d, last write at %0d", d, value, last));
           end
           "stop_completes": check(stopped_in_time, "recording did not finish after stop");
+          "offload": offload_device(word[2].atoi(), word[3].atoi());
           "live_drops": expect_counter(LIVE_DROPS, "LIVE_DROPS", word[2]);
           "attempts": begin
             int most;
@@ -618,6 +670,7 @@ module mem_record_tb #(
     end
     void'($value$plusargs("plant=%s", plant));
     void'($value$plusargs("sample_divider=%d", sample_divider));
+    reference_states.push_back(reference_state());
 
     repeat (10) @(negedge clk_mem);
     por_mem_n = 1'b1;
