@@ -155,28 +155,28 @@ Scenario files
 The recording bench runs the scenario files of the recording specification. We
 add these directives for our own cases (``tests/cases/mem_*.txt``):
 
-=====================================  ================================================
-Directive                              Meaning
-=====================================  ================================================
-``config frame_bytes N``               FRAME_BYTES of the build
-``config device_rate R``               sustained rate of both eMMC models in MB/s
-``config sample_divider N``            one sample every N clk_core cycles (2 is 40 Msps)
-``step reset core|mem AFTER CYCLES``   reset one domain for CYCLES of its clock, AFTER
-                                       samples into the next run
-``step live_ready 0|1``                host takes live records or not
-``step reference tcxo|ref valid|invalid D``  change the reference state and δ
-``step wait US``                       wait
-``expect attempts N``                  most write attempts in any header
-``expect offload D N``                 offload N blocks from LBA_START of device D and
-                                       compare them with the device, off_last on every
-                                       128th word
-``expect live_drops 0|nonzero``        LIVE_DROPS
-``expect flag NAME N``                 at least N frames with the flag (``gap``,
-                                       ``stamp``, ``core_reset``, ``mem_reset``,
-                                       ``moved``)
-``expect frame_write_rate holds|short``  the two devices' frame write rate against
-                                       the 80.911 MB/s of the recording
-=====================================  ================================================
+==============================================  ================================================
+Directive                                       Meaning
+==============================================  ================================================
+``config frame_bytes N``                        FRAME_BYTES of the build
+``config device_rate R``                        sustained rate of both eMMC models in MB/s
+``config sample_divider N``                     one sample every N clk_core cycles (2 is 40 Msps)
+``step reset core|mem AFTER CYCLES``            reset one domain for CYCLES of its clock, AFTER
+                                                samples into the next run
+``step live_ready 0|1``                         host takes live records or not
+``step reference tcxo|ref valid|invalid D``     change the reference state and δ
+``step wait US``                                wait
+``expect attempts N``                           most write attempts in any header
+``expect offload D N``                          offload N blocks from LBA_START of device D and
+                                                compare them with the device, off_last on every
+                                                128th word
+``expect live_drops 0|nonzero``                 LIVE_DROPS
+``expect flag NAME N``                          at least N frames with the flag (``gap``,
+                                                ``stamp``, ``core_reset``, ``mem_reset``,
+                                                ``moved``)
+``expect frame_write_rate holds|short``         the two devices' frame write rate against
+                                                the 80.911 MB/s of the recording
+==============================================  ================================================
 
 The protocol scenarios of the recording specification name no rate, and they
 use rings of 4 to 6 slots. A sample frame needs two free slots, and a frame
