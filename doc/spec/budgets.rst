@@ -26,11 +26,13 @@ external figure, so it is kept even though it contradicts the recording rate:
 the ring of 64 MiB (67.1 MB) would fill at 0.911 MB/s even without overhead,
 after which whole sample frames are dropped and marked.
 
-Each frame also costs the eMMC controller about 6.6 µs of commands around its
-65,536 bytes (the eMMC section), so a device that sustains a data rate ``R``
-writes frames at an effective ``65,536 / (65,536 / R + 6.6 µs)``. The pair must
-carry 80.911 MB/s, 40.456 MB/s each, so the design holds indefinitely when each
-device sustains 40.62 MB/s or more. At exactly 40 MB/s the effective rate is
+Each frame also costs the eMMC controller about 6.8 µs of commands around its
+65,536 bytes (6.6 µs derived in the eMMC section, 6.8 µs measured by the
+memory-side testbench), so a device that sustains a data rate ``R`` writes
+frames at an effective ``65,536 / (65,536 / R + 6.8 µs)``. The pair must carry
+80.911 MB/s, 40.456 MB/s each, so the design holds indefinitely when each
+device sustains 40.63 MB/s or more. The testbench shows it holding at
+40.7 MB/s. At exactly 40 MB/s the effective rate is
 39.84 MB/s per device, and the ring overflows about 54 s after starting empty.
 
 A storage stall of 0.8 s, with both devices stalled, puts 0.8 × 80.911 = 64.7 MB

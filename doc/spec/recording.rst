@@ -348,7 +348,7 @@ Device rate, each               Ring                        0.8 s stall of both
                                 54 s after starting empty   in a recording
 40.5 MB/s                       fills at 0.25 MB/s, full    absorbed only early
                                 after about 4.5 minutes     in a recording
-40.62 MB/s (design holds)       steady                      absorbed from empty,
+40.63 MB/s (design holds)       steady                      absorbed from empty,
                                                             not recovered
 41 MB/s                         drains at 0.75 MB/s         absorbed from empty,
                                                             recovered in 86 s
