@@ -135,14 +135,42 @@ def copy_tree(root):
     os.makedirs(os.path.join(root, "build"), exist_ok=True)
 
 
+def run_check(root, check, log, timeout):
+    with open(log, "w") as handle:
+        try:
+            result = subprocess.run(["make", "-C", root, check], stdout=handle,
+                                    stderr=subprocess.STDOUT, timeout=timeout)
+            return result.returncode
+        except subprocess.TimeoutExpired:
+            return None
+
+
+def baselines(rows, workdir, timeout):
+    # A check that fails on the clean tree, or cannot run at all, catches nothing.
+    status = {}
+    for check in sorted({row["check"] for row in rows if row["status"] not in ("equivalent", "removed")}):
+        root = os.path.join(workdir, "clean")
+        copy_tree(root)
+        code = run_check(root, check, os.path.join(workdir, f"clean-{check}.log"), timeout)
+        status[check] = code
+        print(f"check '{check}' on the clean tree: {'passes' if code == 0 else 'FAILS'}")
+        shutil.rmtree(root, ignore_errors=True)
+    return status
+
+
 def run(rows_wanted, workdir, timeout):
     rows = read_table()
     failures = 0
+    clean = baselines([row for row in rows if not rows_wanted or row["id"] in rows_wanted], workdir, timeout)
     for row in rows:
         if rows_wanted and row["id"] not in rows_wanted:
             continue
         if row["status"] in ("equivalent", "removed"):
             print(f"row {row['id']}: {row['status']} ({row['note']}), not run")
+            continue
+        if clean.get(row["check"]) != 0:
+            print(f"row {row['id']}: FAIL, check '{row['check']}' does not pass on the clean tree")
+            failures += 1
             continue
         root = os.path.join(workdir, f"mutant{row['id']}")
         copy_tree(root)
@@ -154,13 +182,7 @@ def run(rows_wanted, workdir, timeout):
             continue
         digest = hashlib.sha1((row["file"] + row["line"] + row["mutated"]).encode()).hexdigest()[:8]
         log = os.path.join(workdir, f"mutant{row['id']}-{digest}.log")
-        with open(log, "w") as handle:
-            try:
-                result = subprocess.run(["make", "-C", root, row["check"]], stdout=handle,
-                                        stderr=subprocess.STDOUT, timeout=timeout)
-                code = result.returncode
-            except subprocess.TimeoutExpired:
-                code = None
+        code = run_check(root, row["check"], log, timeout)
         if code is None:
             print(f"row {row['id']}: FAIL, check '{row['check']}' timed out ({log})")
             failures += 1
