@@ -48,11 +48,18 @@ drives six lanes and one searcher, and every leaf is three registers from the
 The enable travels every cycle, while the word and the tag load only on the
 enable of the level above. A leaf therefore holds its word and tag in the
 enable cycle and the cycle after it, which are exactly the two cycles in which
-a lane serves its two contexts. Synthesis is told to keep every copy (``keep``),
-because merging equal registers would undo the tree.
+a lane serves its two contexts. Every register of the tree carries ``keep`` on
+its ``always_ff`` block, and every copy is a variable of its own generate block.
+Yosys merges equal flip-flops, and neither ``keep`` on the declaration nor on the
+elements of an unpacked array stops it. A bank synthesized that way had one leaf
+driving all 24 lanes. ``flow/ooc/check_lane_fanout.py`` fails when two lanes or
+two branch copies share a net in the synthesized bank, and ``make corr-place``
+runs it before placement.
 
 The command bus and the collector's read requests use the same shape with a root
-and four branch registers, and every lane registers its own command. A command
+and four branch registers, and every lane registers its own command. The lane's
+command register loads only when the command names that lane, which keeps the
+24 copies apart as well. A command
 on ``lc_*`` in cycle ``u`` is in effect, for both contexts, for every sample
 whose ``sample_en`` reaches ``corr_bank`` in cycle ``u + 1`` or later. A START
 must be on the bus two cycles before the ``sample_en`` of the sample it names,
@@ -98,11 +105,15 @@ Segment sums and the accumulator engine
 
 Between two half-chip steps the code history does not change, so all seven
 replicas are constant. The segment stage therefore sums only ``a`` and ``b``
-over the samples since the last step (two 28-bit sums per context). At a step
+over the samples since the last step (two 18-bit sums per context). At a step
 the finished segment, with the replica codes and the bank it belongs to, is
 placed in a hold register of its context, and the next segment starts with the
-current sample. Since a segment never crosses an epoch end, 28 bits are enough
-and overflow behaves exactly as in the sums themselves.
+current sample. We require a code frequency word of at least 2^26, so a segment
+has at most 64 samples and its sums stay within 64 × 1,905 = 121,920, inside the
+±131,072 of 18 bits. The engine sign-extends a held sum to 28 bits, so the sums
+are exactly those of the lane section. GLONASS, the slowest code, uses about
+1.6 times the lowest word. A simulation check in the lane reports a word below
+the limit when it is loaded at a start or a commit.
 
 The accumulator engine adds a held segment into the fourteen sums, one replica
 per cycle with one adder for I and one for Q, so a segment takes one cycle to
@@ -135,8 +146,8 @@ Sums in registers, shadow register   784 for the sums and 784 (2 × 14 × 28) fo
 per context                          the shadows
 Sums in registers, narrow side sums  784 and about 476 (2 × 14 × 17)
 until copied
-Bank switch in distributed RAM       none for the sums. Segment sums 112, holds
-                                     144, engine operands 58
+Bank switch in distributed RAM       none for the sums. Segment sums 72, holds
+                                     104, engine operands 38
 ==================================== ============================================
 
 The cost is one limit. In the worst case a segment waits eight cycles for the
@@ -226,12 +237,20 @@ then the read), because a plain 48-way priority chain ran at 54 MHz. A close
 event or a change of head group holds the decision for three cycles, so the
 pipeline never acts on a state it has not seen.
 
-To read a dump the collector sends the channel through the branch registers to
-its lane. The lane reads 39 words from its buffer (tag, period and band, info,
+To read a dump the collector sends the channel through a root and a branch
+register to its lane. The lane reads 39 words from its buffer (tag, period and band, info,
 the 28 sum halves, then phases and words) in consecutive cycles and puts them on
 a chain that runs from lane 0 through every lane to lane 23 and into the
 collector.
 Only one lane drives the chain at a time, and each lane adds one register.
+
+Every link between the lanes and the collector has a register at both ends and
+one more near its branch, because the placer spreads the 24 lanes over the whole
+die. The close and done marks pass a register per branch, and since every mark
+is delayed alike, the order of ends and copies is kept. The chain has one more
+register where it enters the next branch and one in front of the collector. The
+late and overrun pulses are counted per branch into a register, and the four
+branch counts are added in the next cycle.
 
 The collector builds the 21 record words as the halves arrive, one word per
 cycle at most, and queues them in a 32-word FIFO in front of a registered
@@ -243,27 +262,28 @@ a cycle before, the result is ``{N[47:16], t}`` when ``t <= N[15:0]`` and
 Collection time
 ~~~~~~~~~~~~~~~
 
-A read costs three cycles to reach the lane, one to start, 39 reads, one cycle
-of RAM latency, up to 24 chain registers and one cycle into the FIFO, at most 69
-cycles, and the collector issues the next read when the last half is in and the
-choice has settled, at most four cycles later. Before
-the first read the lanes write two headers (at most 14 cycles each, since the
-frequency words wait for their context's cycle) and copy two banks (about 50
-cycles each, sharing the RAM with the engine). All 48 dumps on one sample
+A read costs four cycles to reach the lane, one to start, 39 reads, one cycle
+of RAM latency, up to 24 lane registers and four link registers on the chain and
+one cycle into the FIFO, at most 74 cycles, and the collector issues the next
+read when the last half is in and the choice has settled, at most four cycles
+later. Before the first read the lanes write two headers (at most 14 cycles
+each, since the frequency words wait for their context's cycle) and copy two
+banks (about 50 cycles each, sharing the RAM with the engine), and the done mark
+takes one cycle through its branch register. All 48 dumps on one sample
 therefore leave within
 
-``2 × (14 + 50) + 48 × (69 + 4) = 3,632 cycles``,
+``2 × (14 + 50) + 1 + 48 × (74 + 4) = 3,873 cycles``,
 
-which is 45 µs at 80 MHz or 1,816 samples. That is well inside 1 ms and inside
+which is 48 µs at 80 MHz or 1,937 samples. That is well inside 1 ms and inside
 the 24,000 samples of past-only extension, as long as the loop engine keeps
 ``dump_ready`` high, which its 48-dump input buffer does. The FIFO empties at a
-word per cycle, faster than the 69 cycles a record takes to arrive, so it never
+word per cycle, faster than the 74 cycles a record takes to arrive, so it never
 holds up a read. In the bank testbench (``make tb-corr``) three groups of 48
-dumps on one sample each left in 2,862 cycles.
+dumps on one sample each left in 3,029 cycles.
 
 The collection time also sets the shortest epoch: all dumps must be read before
-any context ends its next epoch, so epochs must last at least 3,632 cycles
-(1,816 samples). We state the limit as 4,096 samples.
+any context ends its next epoch, so epochs must last at least 3,873 cycles
+(1,937 samples). We state the limit as 4,096 samples.
 
 A simulation check in the collector (``ifndef SYNTHESIS``) reports a dump that
 waits more than 24,000 samples after its epoch ended and a context that ends an
@@ -275,7 +295,7 @@ Limits
 ====================================== =============================================
 Limit                                   Value
 ====================================== =============================================
-code frequency word                     at most 477,218,588 (2^32 / 9)
+code frequency word                     67,108,864 (2^26) to 477,218,588 (2^32 / 9)
 epoch length                            4,096 to 41,000 samples
 start tag                               64 to 32,767 samples ahead (issuer's check)
 commit                                  on ``lc_*`` 2 cycles before its target starts
@@ -285,7 +305,7 @@ dump read                               within 24,000 samples, before the next e
 Resources
 ---------
 
-The figures come from ``make lane-ooc`` (run 11 of the lane run record). Synthesis
+The figures come from ``make lane-ooc`` (run 12 of the lane run record). Synthesis
 is Yosys ``synth_ecp5 -nowidelut`` of the lane alone, and placement is nextpnr
 out of context on grade 8 at 120 MHz with the lane's share of the tree, whose
 registers (about 220) are counted in the placed column.
@@ -293,25 +313,26 @@ registers (about 220) are counted in the placed column.
 ======================== ============ ============ ==============================
 Per lane                 Synthesis    Placed       Note
 ======================== ============ ============ ==============================
-LUT4                     1,966
-CCU2C                    193                       386 LUT4 equivalents
+LUT4                     1,930
+CCU2C                    183                       366 LUT4 equivalents
 TRELLIS_DPR16X4          42                        sums 28, history rings 14
-COMB cells                            2,717        LUT4, carry, RAM, feed-through
+COMB cells                            2,613        LUT4, carry, RAM, feed-through
 Write slices                          42           one per DPR16X4
-Flip-flops               2,109        2,328
+Flip-flops               2,009        2,228
 DP16KD                   1            1            table and dump buffers
 MULT18X18D               2            2            ``x × C`` and ``x × D``
-Fmax, seeds 1, 2, 3                   124.8, 131.7, 127.5 MHz
+Fmax, seeds 1, 2                      128.4, 128.3 MHz
 ======================== ============ ============ ==============================
 
 About a third of the flip-flops hold the two contexts' settings (724 bits). In
 distributed RAM they would save 612 flip-flops but cost about 220 COMB cells
 and 78 write slices (run 5), so they stay in registers, because cells and not
 flip-flops limit the bank. The lane is still far above the plan's 850 LUTs, and
-24 lanes need about 60,000 LUT4 equivalents against the plan's 20,400. This is
+24 lanes need about 59,000 LUT4 equivalents against the plan's 20,400. This is
 open.
 
-The whole bank places out of context at 65,889 COMB cells (78% of the device)
-and 50,642 flip-flops (60%). After placement nextpnr estimates 42 MHz for it,
-far below the 90 MHz of clk_core, and no routed figure exists yet. The bank
-run record gives the figures and what is open.
+The whole bank places out of context at 63,496 COMB cells (75% of the device)
+and 50,518 flip-flops (60%). After placement nextpnr estimates 92.4, 94.5 and
+94.5 MHz on seeds 1 to 3, above the 90 MHz of clk_core and below the 120 MHz
+for a unit alone. No routed figure exists yet. The bank run record gives the
+figures and what is open.

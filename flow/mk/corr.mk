@@ -6,7 +6,7 @@ CORR_SEEDS ?= 1 2 3
 CORR_FREQ  ?= 120
 CORR_SPEED ?= 8
 
-.PHONY: lint-corr lane-ooc corr-ooc corr-table
+.PHONY: lint-corr lane-ooc corr-ooc corr-place corr-table
 lint: lint-corr
 
 lint-corr: corr-table
@@ -27,3 +27,18 @@ lane-ooc:
 
 corr-ooc:
 	flow/ooc/run_ooc.sh corr_bank $(CORR_BUILD)/corr_ooc $(CORR_FREQ) $(CORR_SPEED) "$(CORR_SEEDS)" $(CORR_RTL)
+
+# Whole bank placed but not routed, one seed. The fan-out check runs on the
+# netlist first and fails if synthesis merged registers of different lanes.
+CORR_PLACE_SEED ?= 1
+CORR_PLACE      := $(CORR_BUILD)/corr_place
+
+corr-place:
+	@mkdir -p $(CORR_PLACE)
+	yosys -q -l $(CORR_PLACE)/synth.log -p "read_slang $(CORR_RTL) --top corr_bank; \
+	  synth_ecp5 -nowidelut -top corr_bank -json $(CORR_PLACE)/corr_bank.json; tee -o $(CORR_PLACE)/stat.txt stat"
+	python3 flow/ooc/check_lane_fanout.py $(CORR_PLACE)/corr_bank.json
+	nextpnr-ecp5 --85k --package CABGA554 --speed $(CORR_SPEED) --json $(CORR_PLACE)/corr_bank.json \
+	  --out-of-context --placer static --freq $(CORR_FREQ) --seed $(CORR_PLACE_SEED) --no-route \
+	  --report $(CORR_PLACE)/report_seed$(CORR_PLACE_SEED).json --log $(CORR_PLACE)/pnr_seed$(CORR_PLACE_SEED).log
+	grep "Max frequency" $(CORR_PLACE)/pnr_seed$(CORR_PLACE_SEED).log

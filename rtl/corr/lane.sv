@@ -68,11 +68,16 @@ module lane
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) cmd_v <= 1'b0;
     else             cmd_v <= cmd_valid;
-  always_ff @(posedge clk_core) begin
-    cmd_c <= cmd_ctx;
-    cmd_a <= cmd_addr;
-    cmd_d <= cmd_data;
-  end
+
+  // Loading only on the lane's own command keeps the 24 copies apart. Loaded
+  // on every cycle they are equal, and synthesis merged them into one register
+  // that drove the settings of every lane.
+  always_ff @(posedge clk_core)
+    if (cmd_valid) begin
+      cmd_c <= cmd_ctx;
+      cmd_a <= cmd_addr;
+      cmd_d <= cmd_data;
+    end
 
   // Two-entry context arrays are kept in flip-flops. As distributed RAM each
   // one also takes a write slice, which costs more area than the registers.
@@ -331,6 +336,13 @@ module lane
     end
   end
 
+  // lowest code word the segment sums allow
+`ifndef SYNTHESIS
+  always @(posedge clk_core)
+    if ((start_now | apply_now) && code_freq_pend[ctx] < 32'h0400_0000)
+      $error("lane: code frequency word %0d below 2^26, segment sums can wrap", code_freq_pend[ctx]);
+`endif
+
   // The history is a ring of 16 entries per context, one copy per replica so
   // that every replica has its own read port. Entries older than the count of
   // entries written since the start read as idle, which clears the history.
@@ -586,10 +598,12 @@ module lane
     s3_q     <= $signed(s2_level) * $signed(table_r[7:0]);
   end
 
-  // Segment sums. A segment never spans an epoch end, so they need no more
-  // width than the sums themselves and wrap the same way.
-  logic [27:0] seg_i_a, seg_i_b;
-  logic [27:0] seg_q_a, seg_q_b;
+  // Segment sums. With the code word at least 2^26 a segment has at most 64
+  // samples of at most 1,905 each, so 18 bits hold it without wrapping. The
+  // engine sign-extends it to the 28 bits of the sums.
+  localparam int SEG_BITS = 18;
+  logic [SEG_BITS-1:0] seg_i_a, seg_i_b;
+  logic [SEG_BITS-1:0] seg_q_a, seg_q_b;
   logic [13:0] seg_codes_a, seg_codes_b;
   logic        seg_bank_a,  seg_bank_b;
   logic        seg_new;
@@ -609,8 +623,8 @@ module lane
     seg_codes_a <= seg_codes_b;
     seg_bank_a  <= seg_bank_b;
     if (s3_valid) begin
-      seg_i_a     <= (seg_new ? 28'd0 : seg_i_b) + 28'(s3_i);
-      seg_q_a     <= (seg_new ? 28'd0 : seg_q_b) + 28'(s3_q);
+      seg_i_a     <= (seg_new ? '0 : seg_i_b) + SEG_BITS'(s3_i);
+      seg_q_a     <= (seg_new ? '0 : seg_q_b) + SEG_BITS'(s3_q);
       seg_codes_a <= s3_codes;
       seg_bank_a  <= s3_bank;
     end
@@ -626,8 +640,8 @@ module lane
   logic [1:0]  hold_valid;
   logic [1:0]  hold_close;
   logic [1:0]  hold_bank;
-  (* ram_style = "logic" *) logic [27:0] hold_i     [2];
-  (* ram_style = "logic" *) logic [27:0] hold_q     [2];
+  (* ram_style = "logic" *) logic [SEG_BITS-1:0] hold_i [2];
+  (* ram_style = "logic" *) logic [SEG_BITS-1:0] hold_q [2];
   (* ram_style = "logic" *) logic [13:0] hold_codes [2];
 
   // A restart drops what the old run still had in flight for the bank the new
@@ -711,7 +725,7 @@ module lane
   assign term_replica = engine_busy ? engine_replica + 3'd1 : 3'd0;
   assign use_codes    = hold_codes[engine_next_ctx];
 
-  logic [27:0] operand_i, operand_q;
+  logic [SEG_BITS-1:0] operand_i, operand_q;
   logic [1:0]  operand_code;
   always_ff @(posedge clk_core) begin
     operand_i    <= hold_i[engine_next_ctx];
@@ -722,8 +736,8 @@ module lane
   logic        operand_carry;
   logic [27:0] term_i, term_q;
   assign operand_carry = operand_code[1] & operand_code[0];
-  assign term_i = operand_code[1] ? operand_i ^ {28{operand_code[0]}} : 28'd0;
-  assign term_q = operand_code[1] ? operand_q ^ {28{operand_code[0]}} : 28'd0;
+  assign term_i = operand_code[1] ? 28'($signed(operand_i)) ^ {28{operand_code[0]}} : 28'd0;
+  assign term_q = operand_code[1] ? 28'($signed(operand_q)) ^ {28{operand_code[0]}} : 28'd0;
 
   always_ff @(posedge clk_core)
     if (engine_busy) begin

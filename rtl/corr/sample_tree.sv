@@ -27,38 +27,47 @@ module sample_tree
 
   // Word and tag load only on the enable of the level above, so every level
   // holds them for the two cycles a lane serves its contexts. The keep
-  // attributes stop synthesis from merging the copies back into one register.
+  // attributes go on the always blocks, because Yosys merges equal flip-flops
+  // unless the cell itself carries keep, and one merged leaf drove all 24 lanes.
 
   // root
   (* keep *) logic        root_en;
   (* keep *) logic [15:0] root_word;
   (* keep *) logic [15:0] root_tag;
 
-  always_ff @(posedge clk_core or negedge rst_core_n)
+  (* keep *) always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) root_en <= 1'b0;
     else             root_en <= sample_en;
 
-  always_ff @(posedge clk_core)
+  (* keep *) always_ff @(posedge clk_core)
     if (sample_en) begin
       root_word <= sample_word;
       root_tag  <= sample_tag;
     end
 
-  // branches
-  (* keep *) logic [BRANCHES-1:0] branch_en;
-  (* keep *) logic [15:0]         branch_word [BRANCHES];
-  (* keep *) logic [15:0]         branch_tag  [BRANCHES];
+  // branches, declared inside the loop because keep is lost on array elements
+  logic [BRANCHES-1:0]    branch_en;
+  logic [BRANCHES*16-1:0] branch_word;
+  logic [BRANCHES*16-1:0] branch_tag;
 
   for (genvar b = 0; b < BRANCHES; b++) begin : branch
-    always_ff @(posedge clk_core or negedge rst_core_n)
-      if (!rst_core_n) branch_en[b] <= 1'b0;
-      else             branch_en[b] <= root_en;
+    logic        en;
+    logic [15:0] word;
+    logic [15:0] tag;
 
-    always_ff @(posedge clk_core)
+    (* keep *) always_ff @(posedge clk_core or negedge rst_core_n)
+      if (!rst_core_n) en <= 1'b0;
+      else             en <= root_en;
+
+    (* keep *) always_ff @(posedge clk_core)
       if (root_en) begin
-        branch_word[b] <= root_word;
-        branch_tag[b]  <= root_tag;
+        word <= root_word;
+        tag  <= root_tag;
       end
+
+    assign branch_en[b]            = en;
+    assign branch_word[16*b +: 16] = word;
+    assign branch_tag[16*b +: 16]  = tag;
   end
 
   // lane leaves
@@ -69,14 +78,14 @@ module sample_tree
     (* keep *) logic [15:0] leaf_word;
     (* keep *) logic [15:0] leaf_tag;
 
-    always_ff @(posedge clk_core or negedge rst_core_n)
+    (* keep *) always_ff @(posedge clk_core or negedge rst_core_n)
       if (!rst_core_n) leaf_en <= 1'b0;
       else             leaf_en <= branch_en[B];
 
-    always_ff @(posedge clk_core)
+    (* keep *) always_ff @(posedge clk_core)
       if (branch_en[B]) begin
-        leaf_word <= branch_word[B];
-        leaf_tag  <= branch_tag[B];
+        leaf_word <= branch_word[16*B +: 16];
+        leaf_tag  <= branch_tag[16*B +: 16];
       end
 
     assign lane_sample_en[i]            = leaf_en;
@@ -90,14 +99,14 @@ module sample_tree
     (* keep *) logic [15:0] leaf_word;
     (* keep *) logic [15:0] leaf_tag;
 
-    always_ff @(posedge clk_core or negedge rst_core_n)
+    (* keep *) always_ff @(posedge clk_core or negedge rst_core_n)
       if (!rst_core_n) leaf_en <= 1'b0;
       else             leaf_en <= branch_en[s];
 
-    always_ff @(posedge clk_core)
+    (* keep *) always_ff @(posedge clk_core)
       if (branch_en[s]) begin
-        leaf_word <= branch_word[s];
-        leaf_tag  <= branch_tag[s];
+        leaf_word <= branch_word[16*s +: 16];
+        leaf_tag  <= branch_tag[16*s +: 16];
       end
 
     assign srch_sample_en[s]            = leaf_en;

@@ -26,10 +26,11 @@ the image, so 120 MHz is the target for a unit alone.
 | 9 | restart fixes, late and overrun counts summed | 121.08 | 122.62 | 116.13 | 1,900 | 190 | 42 | 2,646 | 2,318 | 42 |
 | 10 | engine address registered | 123.67 | 122.64 | 119.86 | 1,998 | 193 | 42 | n/a | 2,323 | 42 |
 | 11 | bank copy address registered as well | 124.83 | 131.65 | 127.50 | 1,961 | 193 | 42 | 2,717 | 2,328 | 42 |
+| 12 | 18-bit segment sums, command register loads on its own lane | 128.40 | 128.30 | not run | 1,877 | 183 | 42 | 2,613 | 2,228 | 42 |
 
 Fmax in MHz. LUT4, CCU2C, DPR16X4 and FF are from synthesis, COMB and RAMW from nextpnr.
 The counts include the wrapper's registers (about 220 flip-flops). Run 7 is the state of
-the RTL of the bank run. Run 11 is the RTL as it stands and the one corr_bank.rst quotes.
+the RTL of the bank run. Run 12 is the RTL as it stands and the one corr_bank.rst quotes.
 From run 7 on, seeds ran one or two at a time because the bank run held two cores.
 
 ## Cause and fix
@@ -95,9 +96,16 @@ This worst path runs from the bank copy's read address to the engine's write, wh
 happen in the same cycle (the copy reads only while the engine is idle). It is timed as it
 stands and no path is excluded.
 
+Run 12 narrows the segment sums, their holds and the engine operands from 28 to 18 bits,
+which needs a code frequency word of at least 2^26 (corr_bank.rst derives the width). It
+also makes the lane's command register load only on a command for its own lane, which
+matters only in the bank (see the bank record). The lane lost 104 COMB cells and 100
+flip-flops, and both seeds met at 128.4 MHz. It was run with `flow/ooc/run_ooc.sh lane_ooc
+build/corr/lane_ooc_B 120 8 "1 2" ...` on the working tree, seed 3 was not run.
+
 ## Open
 
-The lane of run 11 alone synthesizes to 1,966 LUT4, 193 CCU2C and 42 DPR16X4, about 2,520
-LUT4 equivalents with 4 per DPR16X4, and 2,109 flip-flops. That is far above the plan's 850 LUTs per lane, so the
+The lane of run 12 with the wrapper synthesizes to 1,877 LUT4, 183 CCU2C and 42 DPR16X4,
+about 2,410 LUT4 equivalents with 4 per DPR16X4, and 2,228 flip-flops. That is far above the plan's 850 LUTs per lane, so the
 bank alone needs most of the device. Hold timing was not looked at separately here (nextpnr
 reports setup only for this run). No grade 7 run was made.
