@@ -148,3 +148,15 @@ A commit that reaches the lane after its target epoch has started is late, which
 the lane sees as ``(target - current epoch) mod 256`` being 0 or at least 128. The
 lane applies it at the start of the next epoch and sets the late flag in the
 dump of that epoch. A context that receives no commit keeps its words.
+
+Operating limits
+----------------
+
+The lane relies on these limits, which every code the image tracks meets with a
+wide margin (GPS C/A and GPS L2 use a code word near 2^27.7):
+
+* the code frequency word lies between 2^26 and 2^32 / 9, so a half-chip
+  segment holds between 9 and 64 samples;
+* an epoch lasts at least 4,096 samples;
+* a commit reaches the lane command bus at least 2 cycles before the sample
+  enable of the first sample of its target epoch, otherwise it is late.
