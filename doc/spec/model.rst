@@ -458,32 +458,32 @@ Program                   Figure
 ========================  ====================================================
 
 The last full run of ``make figures`` (model sources of commit 6e56f8f, about
-21 minutes on eight threads at a machine load near 20) gave the results below.
-The switch figure was then run again alone with a proposed settling set.
+21 minutes on eight threads at a machine load near 20) gave the first results
+below. The lock and switch figures were then run again on the sources of commit
+ca6c05f, which take the section's new settling set and require carrier lock
+before track, and the table gives those.
 
 ======================  =========  ===================================================
 Figure                  Result     Figures
 ======================  =========  ===================================================
-Lock and C/N0 at        missed     24 of 25 signals locked in 0.7 to 1.7 s with C/N0
-45 dB-Hz                           -0.2 to -0.8 dB off, GLONASS L1 k = -7 in track
-                                   without carrier lock, TCXO cold start met
+Lock and C/N0 at        met        25 of 25 signals locked in 0.99 to 2.04 s with C/N0
+45 dB-Hz                           0.16 to 0.81 dB low, TCXO cold start locked in
+                                   0.71 to 1.62 s
 30 dB-Hz                missed     all acquired in 2.7 to 8.2 s (mean 4.5 s), none held
 Noise-only lock flags   met        0 flagged in 13,632 decisions, 95% bound 0.022%
-Reference switch        missed     with the section's settling set re-lock took
-                                   213 to 1,495 ms, with a proposed second-order set
-                                   of 50 Hz 46 to 98 ms on six of seven channels and
-                                   267 ms on one, search centre met on both clocks
-                                   with both TCXO signs
+Reference switch        missed     six of seven channels re-lock in 46 to 98 ms,
+                                   GLONASS L2 k = -2 in 267 ms; search centre met on
+                                   both clocks with both TCXO signs
 Verdicts                met        blockage in 270 ms, interference in 25 ms (3 dB)
                                    and 11 ms (4 dB), none in 60 s of nominal signals
 ======================  =========  ===================================================
 
-Each record in ``runs/`` gives the cause of its misses, and the first run of
-the switch figure is kept beside the current one. All three lie in the loop
-engine section as written: the track rule on code lock alone, the
-four-quadrant FLL of the pull-in set at low C/N0, and the settling set, whose
-proposed replacement the switch figure writes as a host would until the
-section takes it. The loop engine part of the model was compared dump
+Each record in ``runs/`` gives the cause of its misses, and the earlier runs are
+kept beside the current ones. The 30 dB-Hz miss lies in the pull-in set of the
+loop engine section: a frequency discriminator on 1 ms sums is too noisy there,
+and no single set both holds and follows the figure's dynamics. The remaining
+switch miss comes from the step in loop gain when settling hands back to the
+track set. The loop engine part of the model was compared dump
 by dump with a separate reference implementation of that section, kept outside
 the repository, on GPS L1 traces through acquisition, tracking and a switch
 (7,466 dumps), with no difference in any lane command or status word, so the
