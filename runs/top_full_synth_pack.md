@@ -52,14 +52,47 @@ from a copy of the netlist, the pack passed, and its table shows that the design
 does not fit:
 
     TRELLIS_COMB   116406 / 83640      139%
-    TRELLIS_FF      80583 / 83640       96%
-    DP16KD            134 / 208         64%
-    MULT18X18D         76 / 156         49%
+      TRELLIS_FF    80583 / 83640       96%
+          DP16KD      134 / 208         64%
+      MULT18X18D       76 / 156         49%
 
 nextpnr finishes a pack of a design that is too big without an error, so `make
 pack` now ends with `tools/pnr_pack_check.py`, which fails when any resource is
 over the device. It fails on the table above and passes on the trial of the
 pad-facing units.
+
+## Second pack, after the host fix
+
+The host bridge now keeps its tristate control in the fabric. A new `make pack`
+(16:48, with a fresh whole-design synthesis) passed nextpnr's packing and
+stopped in the utilization check:
+
+      TRELLIS_FF    79174 / 83640       95%
+    TRELLIS_COMB   109902 / 83640      131%
+          DP16KD      139 / 208         67%
+      MULT18X18D       76 / 156         49%
+    pnr_pack_check: TRELLIS_COMB needs 109902 of 83640
+
+## Third pack, after the area work (commit 7c5f00b)
+
+The searchers, the quality monitor, the loop engine and the host port came down,
+and the correlator bank lost its merged registers. `make synth` and `make pack`
+on a clean clone of commit 7c5f00b gave:
+
+| Resource | Used | Device | Share |
+|---|---|---|---|
+| TRELLIS_COMB | 107,661 | 83,640 | 129% |
+| TRELLIS_FF | 79,278 | 83,640 | 95% |
+| DP16KD | 139 | 208 | 67% |
+| MULT18X18D | 76 | 156 | 49% |
+| TRELLIS_RAMW | 1,265 | 10,455 | 12% |
+| TRELLIS_IO | 155 | 365 | 42% |
+
+The whole design synthesizes to 94,087 LUT-equivalents (LUT4 plus two per
+CCU2C), and the packed COMB count adds the distributed-RAM cells. The
+correlator bank is 54,498 of them against the plan's 20,400, so the image is
+still about 24,000 COMB cells over the device, and `pnr_pack_check` stops the
+flow as it must.
 
 ## Not run
 
