@@ -76,24 +76,41 @@ less time, so every figure above holds there as well.
 Resources
 ---------
 
-The table holds the plan's estimates. Synthesis fills in the measured columns,
-and each figure names the run that made it.
+The table sets the plan's estimates beside the figures of synthesis, each unit
+synthesized alone, from ``make synth`` on a clean clone of commit 7c5f00b (the
+run record of the whole-design synthesis and pack). LUTs count every LUT4 and
+two for each CCU2C carry cell. The counts are as measured, neither padded nor
+cut to match.
 
-=====================================  =====  =======  ======  ======  =====
-Unit                                   Count  LUTs     FFs     BRAMs   MULTs
-=====================================  =====  =======  ======  ======  =====
-ADC capture, AGC and requantizer       4      1,600    n/a     0       4
-Tracking lane, two contexts            24     20,400   30,000  24      48
-Acquisition searcher                   4      8,000    n/a     72      16
-Loop engine and sequencer              1      3,000    n/a     6       8
-Quality monitor and tagger             1      2,500    n/a     4       8
-Record framer and SDRAM controller     1      4,000    n/a     24      0
-eMMC controller                        2      4,000    n/a     8       0
-Host bridge, registers, PPS and        1      2,400    n/a     6       0
-reference monitor
-Total, estimated                              45,900           144     84
-Device                                        83,640   83,640  208     156
-=====================================  =====  =======  ======  ======  =====
+====================================  =====  =======  =======  =======  =====  =====  =====  =====
+Unit                                  Count  LUTs     LUTs     FFs      BRAMs  BRAMs  MULTs  MULTs
+                                             plan     built    built    plan   built  plan   built
+====================================  =====  =======  =======  =======  =====  =====  =====  =====
+ADC capture, AGC and requantizer      4      1,600    2,331    2,028    0      0      4      4
+Tracking lanes, tree and collector    24     20,400   54,498   50,518   24     24     48     48
+Acquisition searchers                 4      8,000    15,904   12,951   72     76     16     16
+Loop engine and sequencer             1      3,000    3,738    2,187    4      8      8      4
+Quality monitor and tagger            1      2,500    3,106    2,425    4      9      8      4
+Record framer and SDRAM controller    1      4,000    5,542    3,386    24     13     0      0
+eMMC controllers                      2      4,000    5,514    3,362    8      4      0      0
+Host bridge, registers, reference     1      2,400    5,067    2,793    6      5      0      0
+monitor and flash updater
+Total of the units                           45,900   95,700   79,650   142    139    84     76
+Whole design, flattened                               94,087   79,366          139           76
+Device LFE5U-85F                             83,640            83,640   208           156
+====================================  =====  =======  =======  =======  =====  =====  =====  =====
 
-The loop engine's count includes the 48-dump input buffer (two block RAMs more
-than the plan), which keeps the dump collector from stalling.
+The image does not fit. Packing needs 107,661 COMB cells (the LUTs above plus
+the distributed-RAM cells) against the device's 83,640, while flip-flops
+(95%), block RAMs (67%) and multipliers (49%) fit. The lanes are the cause: a
+lane synthesizes to about 2,270 LUT-equivalents and 2,100 flip-flops against
+the plan's 850 LUTs, because its two contexts of settings, NCOs and code
+generators sit in flip-flops with their context multiplexers, and the
+accumulate path needs segment sums, holds and a flush engine beside the
+distributed-RAM sums. The next step is to move the code settings into the lane
+block RAM (the lane section allows it) with one chip generator shared by both
+contexts; every unit was also above its estimate, by 1.2 to 2.1 times.
+
+The loop engine's block RAMs include the 48-dump input buffer (two more than
+the plan), which keeps the dump collector from stalling. The searchers read the
+lanes' carrier table from a block RAM of their own, 19 each.
