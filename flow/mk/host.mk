@@ -29,13 +29,16 @@ synth-host: $(addprefix $(HOST_BUILD)/,$(addsuffix .json,$(HOST_UNITS)))
 HOST_TB_FLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style
 
 $(HOST_BUILD)/tb_port/Vhost_port_tb: tb/unit/host/host_port_tb.sv $(HOST_RTL)
+	@mkdir -p $(@D)
 	verilator $(HOST_TB_FLAGS) --top-module host_port_tb -Mdir $(@D) $^
 
 $(HOST_BUILD)/tb_hub/Vreg_hub_tb: tb/unit/host/reg_hub_tb.sv rtl/host/reg_hub.sv rtl/host/reg_hub_core.sv \
                                   rtl/host/host_async_fifo.sv rtl/host/host_reset_join.sv
+	@mkdir -p $(@D)
 	verilator $(HOST_TB_FLAGS) --top-module reg_hub_tb -Mdir $(@D) $^
 
 $(HOST_BUILD)/tb_flash/Vflash_updater_tb: tb/unit/host/flash_updater_tb.sv rtl/host/flash_updater.sv
+	@mkdir -p $(@D)
 	verilator $(HOST_TB_FLAGS) --top-module flash_updater_tb -Mdir $(@D) $^
 
 $(HOST_BUILD)/tb_ref/ref_monitor_tb: tb/unit/host/ref_monitor_tb.cpp rtl/host/ref_monitor.sv
