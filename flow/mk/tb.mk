@@ -10,6 +10,18 @@ TB_LINK   := -LDFLAGS -pthread
 # input, where it must fail.
 tb-unit: tb-clock tb-corr tb-search tb-loop tb-quality
 
+# oscillator, PLL and clock switch models
+TB_CLOCK_BIN := $(TB_BUILD)/clock/Vclock_models_tb
+$(TB_CLOCK_BIN): tb/unit/clock/clock_models_tb.sv tb/models/clock_primitives_model.sv tb/models/clock_source_model.sv
+	@mkdir -p $(@D)
+	verilator $(TB_VFLAGS) --top-module clock_models_tb --Mdir $(@D) \
+	  tb/models/clock_primitives_model.sv tb/models/clock_source_model.sv tb/unit/clock/clock_models_tb.sv
+
+tb-clock: $(TB_CLOCK_BIN)
+	set -o pipefail; $(TB_CLOCK_BIN) | tee $(TB_BUILD)/clock/run.log
+	! $(TB_CLOCK_BIN) +wrong > $(TB_BUILD)/clock/wrong.log 2>&1
+	grep -q "FAIL" $(TB_BUILD)/clock/wrong.log
+
 # correlator bank against the model
 TB_CORR_BIN := $(TB_BUILD)/corr/Vcorr_bank_tb
 $(TB_CORR_BIN): tb/unit/corr/corr_bank_tb.sv tb/unit/adm_model_dpi.svh $(CORR_RTL) $(MODEL_LIB)
@@ -34,16 +46,6 @@ tb-search: $(TB_SEARCH_BIN)
 	! $(TB_SEARCH_BIN) +wrong > $(TB_BUILD)/search/wrong.log 2>&1
 	grep -q "FAIL" $(TB_BUILD)/search/wrong.log
 
-# top-level harness around adamello_top with the device models
-TB_TOP_MODELS := tb/models/clock_primitives_model.sv tb/models/clock_source_model.sv \
-                 tb/models/pps_model.sv tb/models/adc_model.sv tb/models/sdram_model.sv \
-                 tb/models/emmc_model.sv tb/models/usb_host_model.sv tb/models/spi_flash_model.sv
-TB_TOP_BIN    := $(TB_BUILD)/top/Vtb_top
-$(TB_TOP_BIN): tb/top/tb_top.sv $(TB_TOP_MODELS) tb/unit/adm_model_dpi.svh $(RTL) $(MODEL_LIB)
-	@mkdir -p $(@D)
-	verilator $(TB_VFLAGS) -Wno-PINMISSING --top-module tb_top --Mdir $(@D) \
-	  $(RTL) $(TB_TOP_MODELS) tb/top/tb_top.sv $(abspath $(MODEL_LIB)) $(TB_LINK)
-
 # loop engine against the model, with the lanes model closing the loop
 LOOP_RTL_FILES := $(filter rtl/loop/%,$(RTL))
 TB_LOOP_BIN := $(TB_BUILD)/loop/Vloop_top_tb
@@ -59,22 +61,6 @@ tb-loop: $(TB_LOOP_BIN)
 	set -o pipefail; $(TB_LOOP_BIN) | tee $(TB_BUILD)/loop/run.log
 	! $(TB_LOOP_BIN) +wrong > $(TB_BUILD)/loop/wrong.log 2>&1
 	grep -q "FAIL" $(TB_BUILD)/loop/wrong.log
-
-# Short frames for CI: the capture, dump, PPS, acquisition, live record and
-# reset checks in about 26 ms of image time; the wrong run shifts the tags.
-tb-top-short: $(TB_TOP_BIN)
-	@mkdir -p $(TB_BUILD)/top
-	set -o pipefail; $(TB_TOP_BIN) | tee $(TB_BUILD)/top/short.log
-	! $(TB_TOP_BIN) +wrong +ms=4 +resets=0 > $(TB_BUILD)/top/wrong.log 2>&1
-	grep -q "FAIL" $(TB_BUILD)/top/wrong.log
-
-# The full runs, outside CI: lock and the hand-over to GPS L2 need about
-# 0.45 s of image time, and 48 channels on one satellite give the loop
-# engine all 48 dumps within a few samples after about 0.1 s.
-tb-top: $(TB_TOP_BIN)
-	@mkdir -p $(TB_BUILD)/top
-	set -o pipefail; $(TB_TOP_BIN) +scenario=tests/cases/tb_top_long.txt +ms=450 +long | tee $(TB_BUILD)/top/long.log
-	set -o pipefail; $(TB_TOP_BIN) +scenario=tests/cases/tb_top_long.txt +ms=115 +burst | tee $(TB_BUILD)/top/burst.log
 
 # quality monitor against the model
 QUALITY_RTL_FILES := $(filter rtl/quality/%,$(RTL))
@@ -92,6 +78,32 @@ tb-quality: $(TB_QUALITY_BIN)
 	! $(TB_QUALITY_BIN) +wrong +samples=400000 > $(TB_BUILD)/quality/wrong.log 2>&1
 	grep -q "FAIL" $(TB_BUILD)/quality/wrong.log
 
+# top-level harness around adamello_top with the device models
+TB_TOP_MODELS := tb/models/clock_primitives_model.sv tb/models/clock_source_model.sv \
+                 tb/models/pps_model.sv tb/models/adc_model.sv tb/models/sdram_model.sv \
+                 tb/models/emmc_model.sv tb/models/usb_host_model.sv tb/models/spi_flash_model.sv
+TB_TOP_BIN    := $(TB_BUILD)/top/Vtb_top
+$(TB_TOP_BIN): tb/top/tb_top.sv $(TB_TOP_MODELS) tb/unit/adm_model_dpi.svh $(RTL) $(MODEL_LIB)
+	@mkdir -p $(@D)
+	verilator $(TB_VFLAGS) -Wno-PINMISSING --top-module tb_top --Mdir $(@D) \
+	  $(RTL) $(TB_TOP_MODELS) tb/top/tb_top.sv $(abspath $(MODEL_LIB)) $(TB_LINK)
+
+# The CI run: capture, dump, PPS, acquisition, live record and reset checks
+# in 26 ms of image time. The wrong run shifts the tags by one sample.
+tb-top-short: $(TB_TOP_BIN)
+	@mkdir -p $(TB_BUILD)/top
+	set -o pipefail; $(TB_TOP_BIN) | tee $(TB_BUILD)/top/short.log
+	! $(TB_TOP_BIN) +wrong +ms=4 +resets=0 > $(TB_BUILD)/top/wrong.log 2>&1
+	grep -q "FAIL" $(TB_BUILD)/top/wrong.log
+
+# The full runs, outside CI: lock and the hand-over to GPS L2 need about
+# 0.45 s of image time, and 48 channels on one satellite give the loop
+# engine all 48 dumps within a few samples after about 0.1 s.
+tb-top: $(TB_TOP_BIN)
+	@mkdir -p $(TB_BUILD)/top
+	set -o pipefail; $(TB_TOP_BIN) +scenario=tests/cases/tb_top_long.txt +ms=450 +long | tee $(TB_BUILD)/top/long.log
+	set -o pipefail; $(TB_TOP_BIN) +scenario=tests/cases/tb_top_long.txt +ms=115 +burst | tee $(TB_BUILD)/top/burst.log
+
 # Four-state run under Icarus: no unknown control output after reset. The
 # wrong run starts checking at time 0 and must fail.
 TB_ICARUS_VVP := $(TB_BUILD)/icarus/tb_icarus.vvp
@@ -105,15 +117,3 @@ tb-icarus: $(TB_ICARUS_VVP)
 	grep -q "tb_icarus: PASS" $(TB_BUILD)/icarus/run.log
 	! vvp -n $(TB_ICARUS_VVP) +wrong > $(TB_BUILD)/icarus/wrong.log 2>&1
 	grep -q "FAIL" $(TB_BUILD)/icarus/wrong.log
-
-# oscillator, PLL and clock switch models
-TB_CLOCK_BIN := $(TB_BUILD)/clock/Vclock_models_tb
-$(TB_CLOCK_BIN): tb/unit/clock/clock_models_tb.sv tb/models/clock_primitives_model.sv tb/models/clock_source_model.sv
-	@mkdir -p $(@D)
-	verilator $(TB_VFLAGS) --top-module clock_models_tb --Mdir $(@D) \
-	  tb/models/clock_primitives_model.sv tb/models/clock_source_model.sv tb/unit/clock/clock_models_tb.sv
-
-tb-clock: $(TB_CLOCK_BIN)
-	set -o pipefail; $(TB_CLOCK_BIN) | tee $(TB_BUILD)/clock/run.log
-	! $(TB_CLOCK_BIN) +wrong > $(TB_BUILD)/clock/wrong.log 2>&1
-	grep -q "FAIL" $(TB_BUILD)/clock/wrong.log

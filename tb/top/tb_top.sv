@@ -375,7 +375,7 @@ module tb_top;
     int unsigned words[16];
     int unsigned values[$];
     int status;
-    real chip_rate = (system == 0) ? 1.023e6 : 0.511e6;
+    real chip_rate = (system == 1) ? 0.511e6 : 1.023e6;
     if (system == 0) void'(adm_code_gps_ca(prn, regs));
     else if (system == 1) void'(adm_code_glonass(regs));
     else void'(adm_code_gps_l2cm('o742417664, regs));
@@ -423,7 +423,8 @@ module tb_top;
   bit    burst_run = 1'b0;
 
   initial begin
-    int unsigned value, pps_lo, pps_hi;
+    int unsigned value, pps_lo, pps_hi, live_drops, record_drops, monitor_records;
+    int          live_total;
     longint unsigned pps_expected;
 
     void'($value$plusargs("scenario=%s", scenario));
@@ -456,7 +457,8 @@ module tb_top;
       $display("tb_top: PPS latched tag %0d", {pps_hi[15:0], pps_lo});
 
     // The reference monitor needs 1.78 s to qualify δ, far beyond these runs,
-    // so the TCXO runs without offset and the search stays at zero Doppler.
+    // so the search stays at zero Doppler. The scenarios give their clocks no
+    // offset, which puts the satellites there as well.
     // The long run starts the detectors at once (sync at start), so lock can
     // come within its length, and adds GPS L2 linked to the L1 channel.
     setup_channel(0, 0, 0, 1, 9.42e6, 1575.42e6, 20, long_run ? 32'h1000 : 32'h0);
@@ -475,6 +477,14 @@ module tb_top;
     // millisecond than the one before
     wait_until(real'(run_ms - resets - 1) * 1.0e6);
     read_register(16'h6132, value);
+
+    // Every record that the monitor wrote reached the USB port or was counted
+    // as dropped on its way, apart from the few still in flight. This is taken
+    // before the clk_core resets, which clear the monitor's count.
+    read_register(16'h700B, monitor_records);
+    read_register(16'h1007, record_drops);
+    read_register(16'h0102, live_drops);
+    live_total = live_channel_records + live_band_records + live_event_records;
     for (int i = 0; i < resets; i++) begin
       wait_until(real'(run_ms - resets + i) * 1.0e6 + 12.5 * i);
       write_register(16'h0106, 1);
@@ -492,6 +502,10 @@ module tb_top;
       fail($sformatf("%0d late flags, late_count %0d", late_flags, dut.late_count));
     if (dut.overrun_count != 0) fail($sformatf("overrun_count %0d", dut.overrun_count));
     if (live_channel_records == 0) fail("no live channel record");
+    if (live_total + int'(live_drops + record_drops) + 16 < int'(monitor_records) ||
+        live_total + int'(live_drops + record_drops) > int'(monitor_records) + 16)
+      fail($sformatf("%0d live records and %0d + %0d drops for %0d records written", live_total,
+                     record_drops, live_drops, monitor_records));
     if (long_run) begin
       if (state_reached[0][3] == 0) fail("GPS L1 channel 0 never in track");
       if (state_reached[2][3] == 0) fail("GLONASS L1 channel 2 never in track");
@@ -536,8 +550,9 @@ module tb_top;
       if (snapshot_to_start[c] != 0)
         $display("tb_top: channel %0d started %0d samples (%0.1f wraps of the 16-bit tag) after its snapshot",
                  c, snapshot_to_start[c], real'(snapshot_to_start[c]) / 65536.0);
-    $display("tb_top: live records %0d channel, %0d band, %0d event", live_channel_records,
-             live_band_records, live_event_records);
+    $display("tb_top: live records %0d channel, %0d band, %0d event; before the resets %0d of %0d records written reached the port, %0d + %0d dropped",
+             live_channel_records, live_band_records, live_event_records, live_total,
+             monitor_records, record_drops, live_drops);
     $display("tb_top: longest loop busy %0d cycles (register 0x6132 reads %0d)", busy_longest, value);
     $display("tb_top: %0d clk_core resets, ending %0d times on phase 0 and %0d on phase 1", core_resets,
              release_phase[0], release_phase[1]);

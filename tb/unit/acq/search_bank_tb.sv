@@ -12,8 +12,8 @@ module search_bank_tb;
   localparam int unsigned STRONG_RATIO   = 1190789;
   localparam int unsigned WEAK_RATIO     = 6 << 16;
   localparam int          SETUP_SAMPLES  = 71;
-  localparam int          JOBS           = 6;
-  localparam longint unsigned LAST_TAG   = FIRST_TAG + 1150000;
+  localparam int          JOBS           = 9;
+  localparam longint unsigned LAST_TAG   = FIRST_TAG + 2300000;
 
   logic        clk_core = 1'b0;
   logic        rst_core_n = 1'b0;
@@ -178,6 +178,8 @@ module search_bank_tb;
     if (first_tag <= jobs[index].accepted || first_tag > jobs[index].accepted + SETUP_SAMPLES)
       fail($sformatf("job %0d: first snapshot at %0d, taken at %0d", index, first_tag,
                      jobs[index].accepted));
+    if (index == 7 && jobs[7].searcher != jobs[6].searcher)
+      fail("the strong job did not follow the weak one on its searcher");
     if (res_found != jobs[index].expect_found)
       fail($sformatf("job %0d: found %0d", index, res_found));
     if (jobs[index].expect_found && bin != jobs[index].expect_bin)
@@ -244,6 +246,13 @@ module search_bank_tb;
     make_job(3, 4, BAND_GLO_L2, 1, 0, 1'b0, 1167694234, 1, 1, 1'b1, -1);
     make_job(4, 5, BAND_GPS_L1, 0, 3, 1'b0, 1011464798, 2, 1, 1'b1, 1);
     make_job(5, 6, BAND_GPS_L1, 0, 20, 1'b0, 1011464798, 1, 1, 1'b0, 0);
+    make_job(6, 7, BAND_GLO_L1, 1, 0, 1'b1, 1194537779, 1, 2, 1'b1, -1);
+    make_job(7, 8, BAND_GPS_L1, 0, 3, 1'b0, 1011464798, 2, 1, 1'b1, 1);
+    make_job(8, 9, BAND_GPS_L1, 0, 1, 1'b0, 1011464798, 1, 1, 1'b0, 0);
+
+    // a six-chip interleaved code, whose cells all stay zero
+    jobs[8].fields[9] = 5;
+    jobs[8].fields[10] = 6;
     wait (rst_core_n);
     repeat (400) @(posedge clk_core);
     for (int j = 0; j < 4; j++) offer(j);
@@ -251,5 +260,13 @@ module search_bank_tb;
     offer(5);
     wait (jobs[1].done);
     offer(4);
+
+    // a strong job on the searcher that has just run a weak one, alone
+    wait (jobs[0].done && jobs[2].done && jobs[3].done && jobs[4].done && jobs[5].done);
+    offer(6);
+    wait (jobs[6].done);
+    offer(7);
+    wait (jobs[7].done);
+    offer(8);
   end
 endmodule

@@ -15,7 +15,7 @@ module corr_bank_tb;
   localparam int unsigned GLO_CODE     = 109736414;
   localparam int unsigned PHASE1_PSI   = 32'h4000_0000;
   localparam int unsigned CM_INIT      = 'o742417664;
-  localparam int          COLLECT_LIMIT = 3632 + 3;
+  localparam int          COLLECT_LIMIT = 3873 + 3;
 
   logic        clk_core = 1'b0;
   logic        rst_core_n = 1'b0;
