@@ -79,13 +79,15 @@ multiplexer picks a context. The slot logic writes ``_a`` from ``_b``. The NCO
 additions run in the following cycle on the ``_a`` copy while the other context
 is served, which gives each 32-bit carry chain a cycle of its own. The carry out
 of the code NCO is registered and is the half-chip step of the next sample.
-Settings written by the command bus (frequency words, phases, LFSR values, mode,
-taps, flags, band) are two-entry arrays read with the served context.
+Settings that the slot needs at once (frequency words, start phases, start tag,
+combine mode, taps, flags, band) are two-entry arrays of flip-flops read with the
+served context. The LFSR states, the counters and the code settings behind them
+are kept in RAM, as described under the code generator below.
 
-Every comparison that the slot needs is taken one cycle earlier from the ``_a``
-copy, so the slot sees single bits: last chip of the epoch, LFSR reload and the
-start match. The start match compares the tag of the current sample plus one
-with the start tag, since tags are consecutive.
+Every comparison that the slot needs is made ahead of it, so the slot sees
+single bits: the last chip of the epoch and the LFSR reloads from the code
+generator, and the start match. The start match compares the tag of the current
+sample plus one with the start tag, since tags are consecutive.
 
 A sample passes four stages: the slot (code step, history, epoch end, table
 address), the table read with the replica codes formed from the new history,
@@ -99,6 +101,63 @@ shifts. Replica ``r`` reads the entry ``tap_r`` places behind the pointer. A
 count of the entries written since the start (saturating at 16) makes older
 entries read as idle, which is how a start clears the history. An entry holds
 the idle bit, the sign of the chip and the sign parity.
+
+Code settings and the code generator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every command that reaches a lane is also written into a second block RAM of
+the lane, the settings RAM, at the address formed by the context and the
+register number. The command bus owns its write port and the code generator its
+read port, which is 34 bits wide. Bits 33 and 32 hold whether bits 31:16 and
+26:0 of the command equal 1, which spares the generator a compare behind the
+slow RAM output. The first block RAM could not take the commands, because its
+port B is 16 bits wide and busy with dumps, while the bus may bring a 32-bit
+command every cycle with no back pressure. A write queue for the longest burst
+to one lane (28 commands when both contexts are set up) would need more
+flip-flops than the settings themselves.
+
+The two LFSR states, their step counters and the chips-left counter of the
+epoch of both contexts are ten words in a distributed RAM of 16 words by 27 bits.
+The slot does not read them. A chip step takes its chip bits, the two reload
+flags and the epoch end from five flags per context that the generator prepared
+after the previous step:
+
+========================= =====================================================
+Flag                      Meaning for the next chip step
+========================= =====================================================
+``next_bit1``,            bit 0 of the LFSR state after a plain step, that is
+``next_bit2``             ``S[1] ^ (S[0] & M[0])``
+``next_reload1``,         the step counter reads 1, so the step reloads the
+``next_reload2``          initial state, whose bit 0 is kept in a flip-flop
+``next_last``             the chips-left counter reads 1, so the step ends the
+                          epoch
+========================= =====================================================
+
+Bit 0 of each mask and initial state is kept in flip-flops for these flags. The
+chip step then orders the generator to bring the words up to date: each LFSR is
+shifted and gets its mask when bit 0 was set, or takes its initial state at a
+reload, each counter counts down or takes its length, and the chips-left counter
+counts down or takes the epoch length at an epoch end. A start orders all five
+words loaded. An idle chip of an interleaved code orders only the chips-left
+counter.
+
+The generator takes one word per cycle, and the contexts take turns. A word is
+read from the settings RAM, registered once more in the fabric because the RAM
+output is slow, and in the next cycle the state word is read, stepped and
+written back together with its flag, so a word takes three cycles and a context
+gets a new word every second cycle. The five words of a context are done within
+six samples. Half-chip steps of a context are at least nine samples apart, so
+chip steps are at least 18 samples apart, and the first chip step after a start
+comes no sooner than sample 10. The flags are therefore ready before a step reads
+them. A start drops the word in flight for its context. A simulation check in
+the lane reports a chip step that comes while a word of its context is still
+open.
+
+Because the lengths, masks and initial states are read at every step, a write
+to them while the context runs can take effect before the next start, which the
+lane section allows. For the same reason the settings RAM is marked
+``no_rw_check``, so synthesis adds no logic for a read that meets a write to the
+same word.
 
 Segment sums and the accumulator engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -161,10 +220,10 @@ is still full is lost and counted in ``overrun_count``.
 Dump buffer and block RAM
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The lane's DP16KD is used as 1,024 words of 16 bits. Port A reads the carrier
-table (words 0 to 511, entry ``i`` holding ``C[i]`` in bits 15:8 and ``D[i]`` in
-bits 7:0, generated by ``tools/gen_carrier_table.py``). Port B serves the dump
-buffers from word 512: context ``c`` and bank ``k`` own 64 words from
+The lane's first DP16KD is used as 1,024 words of 16 bits. Port A reads the
+carrier table (words 0 to 511, entry ``i`` holding ``C[i]`` in bits 15:8 and
+``D[i]`` in bits 7:0, generated by ``tools/gen_carrier_table.py``). Port B
+serves the dump buffers from word 512: context ``c`` and bank ``k`` own 64 words from
 ``512 + 128c + 64k``. The bank of an epoch is also its buffer.
 
 ====== ===============================================================
@@ -201,9 +260,8 @@ the start. A STOP clears the context at once, and a dump whose epoch had already
 ended is still delivered.
 
 The replica settings (taps, alternating-sign flags, band) come out of reset as
-taps ``0x0A243210``, flags ``0x60`` and band 0. Every setting acts at once, also
-while the context runs, and the band in a dump is the band at the end of the
-epoch.
+taps ``0x0A243210``, flags ``0x60`` and band 0. They act at once, also while the
+context runs, and the band in a dump is the band at the end of the epoch.
 
 A commit is checked against the epoch register of its context when it reaches
 the lane. It is late when its target minus the current epoch is 0 or at least
@@ -218,7 +276,9 @@ leaves about a millisecond, so this does not happen in normal operation.
 The LFSRs step when the generator moves to a chip that carries a code chip, that
 is every chip without interleave and every even-parity chip with it, and the
 chip bit is taken from the new states. Chip 0 after a start comes from the
-initial states. An epoch length of 0 stands for 65,536 chips.
+initial states. The chips-left counter is loaded with the epoch length and the
+epoch ends at the chip step where it reads 1, so an epoch length of 0 stands for
+65,536 chips.
 
 Dump collector
 --------------
@@ -305,7 +365,7 @@ dump read                               within 24,000 samples, before the next e
 Resources
 ---------
 
-The figures come from ``make lane-ooc`` (run 12 of the lane run record). Synthesis
+The figures come from ``make lane-ooc`` (see the lane area run record). Synthesis
 is Yosys ``synth_ecp5 -nowidelut`` of the lane alone, and placement is nextpnr
 out of context on grade 8 at 120 MHz with the lane's share of the tree, whose
 registers (about 220) are counted in the placed column.
@@ -313,26 +373,35 @@ registers (about 220) are counted in the placed column.
 ======================== ============ ============ ==============================
 Per lane                 Synthesis    Placed       Note
 ======================== ============ ============ ==============================
-LUT4                     1,930
-CCU2C                    183                       366 LUT4 equivalents
-TRELLIS_DPR16X4          42                        sums 28, history rings 14
-COMB cells                            2,613        LUT4, carry, RAM, feed-through
-Write slices                          42           one per DPR16X4
-Flip-flops               2,009        2,228
-DP16KD                   1            1            table and dump buffers
+LUT4                     1,640
+CCU2C                    153                       306 LUT4 equivalents
+TRELLIS_DPR16X4          49                        sums 28, history rings 14,
+                                                   generator state 7
+COMB cells                            2,346        LUT4, carry, RAM, feed-through
+Write slices                          49           one per DPR16X4
+Flip-flops               1,482        1,701
+DP16KD                   2            2            table and dump buffers,
+                                                   settings
 MULT18X18D               2            2            ``x × C`` and ``x × D``
-Fmax, seeds 1, 2                      128.4, 128.3 MHz
+Fmax (MHz), seeds 1-3                 130.0,       placed at 120 MHz
+                                      128.0, 127.8
 ======================== ============ ============ ==============================
 
-About a third of the flip-flops hold the two contexts' settings (724 bits). In
-distributed RAM they would save 612 flip-flops but cost about 220 COMB cells
-and 78 write slices (run 5), so they stay in registers, because cells and not
-flip-flops limit the bank. The lane is still far above the plan's 850 LUTs, and
-24 lanes need about 59,000 LUT4 equivalents against the plan's 20,400. This is
-open.
+Against the lane with every setting in registers and the LFSRs in two-slow
+pairs, the settings RAM and the shared generator saved 290 LUT4, 30 CCU2C and
+527 flip-flops per lane, for 7 more DPR16X4 and one more DP16KD, so 24 more for
+the bank. The start phases, the pending frequency words and the start tag (144
+bits per context) stay in registers, because a start needs both phases and both
+words in the same slot and the settings RAM has one read port. The lane is
+still far above the plan's 850 LUTs, and 24 lanes need about 51,000 LUT4
+equivalents against the plan's 20,400. This is open.
 
-The whole bank places out of context at 63,496 COMB cells (75% of the device)
-and 50,518 flip-flops (60%). After placement nextpnr estimates 92.4, 94.5 and
-94.5 MHz on seeds 1 to 3, above the 90 MHz of clk_core and below the 120 MHz
-for a unit alone. No routed figure exists yet. The bank run record gives the
-figures and what is open.
+With this lane the whole bank synthesizes to 39,730 LUT4, 3,765 CCU2C and
+1,194 DPR16X4 with 37,870 flip-flops, 48 DP16KD and 48 MULT18X18D, and nextpnr
+packs it out of context into about 57,000 COMB cells (68% of the device).
+After placement nextpnr estimates 100.4 MHz on seed 1, above the 90 MHz of
+clk_core and below the 120 MHz for a unit alone. The bank with every setting in
+registers packed into 63,496 COMB cells (75%) and 50,518 flip-flops (60%), with
+estimates of 92.4, 94.5 and 94.5 MHz on seeds 1 to 3. No routed figure exists
+yet. The bank run record and the lane area record give the figures and what is
+open.

@@ -85,14 +85,9 @@ module lane
   (* ram_style = "logic" *) logic [31:0] code_freq_pend     [2];
   (* ram_style = "logic" *) logic [31:0] carrier_phase_init [2];
   (* ram_style = "logic" *) logic [31:0] code_phase_init    [2];
-  (* ram_style = "logic" *) logic [26:0] lfsr1_init [2];
-  (* ram_style = "logic" *) logic [26:0] lfsr1_mask [2];
-  (* ram_style = "logic" *) logic [26:0] lfsr2_init [2];
-  (* ram_style = "logic" *) logic [26:0] lfsr2_mask [2];
-  (* ram_style = "logic" *) logic [26:0] lfsr1_len  [2];
-  (* ram_style = "logic" *) logic [26:0] lfsr2_len  [2];
+  logic [1:0]  init1_lsb, init2_lsb;
+  logic [1:0]  mask1_lsb, mask2_lsb;
   (* ram_style = "logic" *) logic [2:0]  code_mode  [2];
-  (* ram_style = "logic" *) logic [15:0] epoch_len  [2];
   logic [27:0] taps     [2];
   logic [6:0]  alt_sign [2];
   logic [1:0]  band     [2];
@@ -105,16 +100,11 @@ module lane
         LC_CODE_FREQ:     code_freq_pend[cmd_c]     <= cmd_d;
         LC_CARRIER_PHASE: carrier_phase_init[cmd_c] <= cmd_d;
         LC_CODE_PHASE:    code_phase_init[cmd_c]    <= cmd_d;
-        LC_LFSR1_INIT:    lfsr1_init[cmd_c] <= cmd_d[26:0];
-        LC_LFSR1_MASK:    lfsr1_mask[cmd_c] <= cmd_d[26:0];
-        LC_LFSR2_INIT:    lfsr2_init[cmd_c] <= cmd_d[26:0];
-        LC_LFSR2_MASK:    lfsr2_mask[cmd_c] <= cmd_d[26:0];
-        LC_LFSR1_LEN:     lfsr1_len[cmd_c]  <= cmd_d[26:0];
-        LC_LFSR2_LEN:     lfsr2_len[cmd_c]  <= cmd_d[26:0];
-        LC_CODE_MODE: begin
-          code_mode[cmd_c] <= cmd_d[2:0];
-          epoch_len[cmd_c] <= cmd_d[31:16];
-        end
+        LC_LFSR1_INIT:    init1_lsb[cmd_c] <= cmd_d[0];
+        LC_LFSR1_MASK:    mask1_lsb[cmd_c] <= cmd_d[0];
+        LC_LFSR2_INIT:    init2_lsb[cmd_c] <= cmd_d[0];
+        LC_LFSR2_MASK:    mask2_lsb[cmd_c] <= cmd_d[0];
+        LC_CODE_MODE:     code_mode[cmd_c] <= cmd_d[2:0];
         LC_START:         start_tag[cmd_c] <= cmd_d[15:0];
         default: ;
       endcase
@@ -136,6 +126,22 @@ module lane
       end
     end
 
+  // Every command is written to a settings RAM addressed {context, register},
+  // which the code generator below reads for initial states, masks and lengths.
+  // The tests for a length of 1 are made on the way in and stored in bits
+  // 33:32. The read is registered once more in the fabric, because the RAM's
+  // own output is too slow for the generator's step logic.
+  (* ram_style = "block", no_rw_check *) logic [33:0] settings [32];
+  logic [4:0]  fetch_addr;
+  logic [33:0] fetch_q;
+  logic [33:0] fetch_r;
+
+  always_ff @(posedge clk_core) begin
+    if (cmd_v) settings[{cmd_c, cmd_a}] <= {cmd_d[31:16] == 16'd1, cmd_d[26:0] == 27'd1, cmd_d};
+    fetch_q <= settings[fetch_addr];
+    fetch_r <= fetch_q;
+  end
+
   // ---------------------------------------------------------------------------
   // two-slow state: *_b holds the context served in this cycle, *_a the other
 
@@ -143,13 +149,6 @@ module lane
   logic [31:0] code_phase_a,    code_phase_b;
   logic [31:0] carrier_freq_a,  carrier_freq_b;
   logic [31:0] code_freq_a,     code_freq_b;
-  logic [26:0] lfsr1_a, lfsr1_b;
-  logic [26:0] lfsr2_a, lfsr2_b;
-  logic [26:0] count1_a, count1_b;
-  logic [26:0] count2_a, count2_b;
-  logic [15:0] chips_left_a, chips_left_b;
-  logic        last_chip_b;
-  logic        reload1_b, reload2_b;
   logic        half_a, half_b;
   logic        parity_a, parity_b;
   logic        sign_a, sign_b;
@@ -172,14 +171,6 @@ module lane
     code_phase_b    <= code_sum[31:0];
     carrier_freq_b  <= carrier_freq_a;
     code_freq_b     <= code_freq_a;
-    lfsr1_b         <= lfsr1_a;
-    lfsr2_b         <= lfsr2_a;
-    count1_b        <= count1_a;
-    count2_b        <= count2_a;
-    chips_left_b    <= chips_left_a;
-    last_chip_b     <= chips_left_a == 16'd0;
-    reload1_b       <= count1_a == 27'd1;
-    reload2_b       <= count2_a == 27'd1;
     half_b          <= half_a;
     parity_b        <= parity_a;
     sign_b          <= sign_a;
@@ -229,9 +220,10 @@ module lane
   logic idle_chip;
   logic lfsr_step;
   logic reload1, reload2;
-  logic [26:0] lfsr1_next, lfsr2_next;
-  logic [26:0] count1_next, count2_next;
   logic lfsr1_out, lfsr2_out;
+  logic [1:0] next_bit1, next_bit2;
+  logic [1:0] next_reload1, next_reload2;
+  logic [1:0] next_last;
   logic chip_bit;
   logic [2:0] entry_new;
   logic close_now;
@@ -241,7 +233,7 @@ module lane
   assign step        = run_now & step_q;
   assign chip_step   = step & half_b;
   assign parity_next = ~parity_b;
-  assign wrap        = last_chip_b;
+  assign wrap        = next_last[ctx];
   assign idle_chip   = code_mode[ctx][2] & parity_next;
   assign sign_next   = sign_b ^ ~idle_chip;
   assign lfsr_step   = chip_step & ~idle_chip;
@@ -249,19 +241,13 @@ module lane
   assign epoch_next  = epoch[ctx] + 8'd1;
   assign apply_now   = close_now & apply_ready[ctx];
 
-  assign reload1     = reload1_b;
-  assign reload2     = reload2_b;
-  assign lfsr1_next  = reload1 ? lfsr1_init[ctx]
-                               : ({1'b0, lfsr1_b[26:1]} ^ (lfsr1_b[0] ? lfsr1_mask[ctx] : 27'd0));
-  assign lfsr2_next  = reload2 ? lfsr2_init[ctx]
-                               : ({1'b0, lfsr2_b[26:1]} ^ (lfsr2_b[0] ? lfsr2_mask[ctx] : 27'd0));
-  assign count1_next = reload1 ? lfsr1_len[ctx] : count1_b - 27'd1;
-  assign count2_next = reload2 ? lfsr2_len[ctx] : count2_b - 27'd1;
+  assign reload1     = next_reload1[ctx];
+  assign reload2     = next_reload2[ctx];
 
   // chip 0 at a start comes from the initial states without a step
   always_comb begin
-    lfsr1_out = start_now ? lfsr1_init[ctx][0] : lfsr1_next[0];
-    lfsr2_out = start_now ? lfsr2_init[ctx][0] : lfsr2_next[0];
+    lfsr1_out = (start_now | reload1) ? init1_lsb[ctx] : next_bit1[ctx];
+    lfsr2_out = (start_now | reload2) ? init2_lsb[ctx] : next_bit2[ctx];
     case (code_mode[ctx][1:0])
       2'd0:    chip_bit = lfsr1_out ^ lfsr2_out;
       2'd1:    chip_bit = lfsr1_out;
@@ -278,11 +264,6 @@ module lane
     code_phase_a    <= code_phase_b;
     carrier_freq_a  <= carrier_freq_b;
     code_freq_a     <= code_freq_b;
-    lfsr1_a         <= lfsr1_b;
-    lfsr2_a         <= lfsr2_b;
-    count1_a        <= count1_b;
-    count2_a        <= count2_b;
-    chips_left_a    <= chips_left_b;
     half_a          <= half_b;
     parity_a        <= parity_b;
     sign_a          <= sign_b;
@@ -296,11 +277,6 @@ module lane
       code_phase_a    <= code_phase_init[ctx];
       carrier_freq_a  <= carrier_freq_pend[ctx];
       code_freq_a     <= code_freq_pend[ctx];
-      lfsr1_a         <= lfsr1_init[ctx];
-      lfsr2_a         <= lfsr2_init[ctx];
-      count1_a        <= lfsr1_len[ctx];
-      count2_a        <= lfsr2_len[ctx];
-      chips_left_a    <= epoch_len[ctx] - 16'd1;
       half_a          <= 1'b0;
       parity_a        <= 1'b0;
       sign_a          <= 1'b0;
@@ -316,13 +292,6 @@ module lane
       if (chip_step) begin
         parity_a     <= parity_next;
         sign_a       <= sign_next;
-        chips_left_a <= wrap ? epoch_len[ctx] - 16'd1 : chips_left_b - 16'd1;
-        if (lfsr_step) begin
-          lfsr1_a  <= lfsr1_next;
-          lfsr2_a  <= lfsr2_next;
-          count1_a <= count1_next;
-          count2_a <= count2_next;
-        end
         if (close_now) begin
           period_a <= lfsr_step & reload1;
         end else begin
@@ -335,6 +304,137 @@ module lane
       end
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // code generator
+
+  // The LFSR states and counters of both contexts live in distributed RAM. A
+  // chip step takes its chip bits, reload flags and epoch end from flags that
+  // the generator prepared, and orders the generator to step the state words,
+  // one every second cycle. Chip steps of one context are at least 18 samples
+  // apart and the generator needs at most six samples, so the flags are ready
+  // before the next step reads them.
+  localparam logic [2:0] WORD_LFSR1  = 3'd0;
+  localparam logic [2:0] WORD_COUNT1 = 3'd1;
+  localparam logic [2:0] WORD_LFSR2  = 3'd2;
+  localparam logic [2:0] WORD_COUNT2 = 3'd3;
+  localparam logic [2:0] WORD_CHIPS  = 3'd4;
+
+  (* ram_style = "distributed" *) logic [26:0] state_ram [16];
+
+  logic [4:0] gen_need [2];
+  logic [2:0] gen_load [2];
+  logic       gen_ctx;
+  logic       gen_any;
+  logic [2:0] gen_word;
+  logic [3:0] gen_reg;
+  logic       gen_valid_q, gen_valid;
+  logic       gen_ctx_q,   gen_ctx_r;
+  logic [2:0] gen_word_q,  gen_word_r;
+  logic       gen_load_q,  gen_load_r;
+
+  // the contexts take turns, one word every second cycle each
+  assign gen_ctx = ~ctx;
+  assign gen_any = |gen_need[gen_ctx];
+
+  // word order: LFSR 1, count 1, LFSR 2, count 2, chips left
+  always_comb begin
+    if (gen_need[gen_ctx][0])      gen_word = WORD_LFSR1;
+    else if (gen_need[gen_ctx][1]) gen_word = WORD_COUNT1;
+    else if (gen_need[gen_ctx][2]) gen_word = WORD_LFSR2;
+    else if (gen_need[gen_ctx][3]) gen_word = WORD_COUNT2;
+    else                           gen_word = WORD_CHIPS;
+    case (gen_word)
+      WORD_LFSR1:  gen_reg = gen_load[gen_ctx][0] ? LC_LFSR1_INIT : LC_LFSR1_MASK;
+      WORD_COUNT1: gen_reg = LC_LFSR1_LEN;
+      WORD_LFSR2:  gen_reg = gen_load[gen_ctx][1] ? LC_LFSR2_INIT : LC_LFSR2_MASK;
+      WORD_COUNT2: gen_reg = LC_LFSR2_LEN;
+      default:     gen_reg = LC_CODE_MODE;
+    endcase
+  end
+  assign fetch_addr = {gen_ctx, gen_reg};
+
+  always_ff @(posedge clk_core) begin
+    gen_ctx_q  <= gen_ctx;
+    gen_word_q <= gen_word;
+    case (gen_word)
+      WORD_LFSR1, WORD_COUNT1: gen_load_q <= gen_load[gen_ctx][0];
+      WORD_LFSR2, WORD_COUNT2: gen_load_q <= gen_load[gen_ctx][1];
+      default:                 gen_load_q <= gen_load[gen_ctx][2];
+    endcase
+    gen_ctx_r  <= gen_ctx_q;
+    gen_word_r <= gen_word_q;
+    gen_load_r <= gen_load_q;
+  end
+
+  // step of one word: a load takes the setting, an LFSR shifts and adds the
+  // mask when its bit 0 was set, a counter counts down
+  logic [26:0] word_now;
+  logic [26:0] word_less;
+  logic [26:0] word_new;
+  logic        word_lfsr;
+  logic        word_last;
+  assign word_now  = state_ram[{gen_ctx_r, gen_word_r}];
+  assign word_less = word_now - 27'd1;
+  assign word_lfsr = ~gen_word_r[0] & ~gen_word_r[2];
+
+  always_comb begin
+    if (gen_word_r == WORD_CHIPS) begin
+      word_new  = gen_load_r ? {11'd0, fetch_r[31:16]} : {11'd0, word_less[15:0]};
+      word_last = gen_load_r ? fetch_r[33] : word_now[15:0] == 16'd2;
+    end else if (word_lfsr) begin
+      word_new  = gen_load_r ? fetch_r[26:0]
+                             : {1'b0, word_now[26:1]} ^ (word_now[0] ? fetch_r[26:0] : 27'd0);
+      word_last = 1'b0;
+    end else begin
+      word_new  = gen_load_r ? fetch_r[26:0] : word_less;
+      word_last = gen_load_r ? fetch_r[32] : word_now == 27'd2;
+    end
+  end
+
+  always_ff @(posedge clk_core)
+    if (gen_valid) state_ram[{gen_ctx_r, gen_word_r}] <= word_new;
+
+  // flags for the next chip step of the context
+  always_ff @(posedge clk_core)
+    if (gen_valid)
+      case (gen_word_r)
+        WORD_LFSR1:  next_bit1[gen_ctx_r]    <= word_new[1] ^ (word_new[0] & mask1_lsb[gen_ctx_r]);
+        WORD_COUNT1: next_reload1[gen_ctx_r] <= word_last;
+        WORD_LFSR2:  next_bit2[gen_ctx_r]    <= word_new[1] ^ (word_new[0] & mask2_lsb[gen_ctx_r]);
+        WORD_COUNT2: next_reload2[gen_ctx_r] <= word_last;
+        default:     next_last[gen_ctx_r]    <= word_last;
+      endcase
+
+  // A start drops the word in flight for its context and orders every word
+  // loaded. Because the contexts alternate, the first stage always holds the
+  // word of the context served in this cycle.
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) begin
+      gen_valid_q <= 1'b0;
+      gen_valid   <= 1'b0;
+      gen_need[0] <= '0;
+      gen_need[1] <= '0;
+      gen_load[0] <= '0;
+      gen_load[1] <= '0;
+    end else begin
+      gen_valid_q <= gen_any;
+      gen_valid   <= gen_valid_q & ~start_now;
+      if (gen_any) gen_need[gen_ctx][gen_word] <= 1'b0;
+      if (start_now) begin
+        gen_need[ctx] <= 5'b11111;
+        gen_load[ctx] <= 3'b111;
+      end else if (chip_step) begin
+        gen_need[ctx] <= {1'b1, {4{lfsr_step}}};
+        gen_load[ctx] <= {wrap, reload2, reload1};
+      end
+    end
+
+`ifndef SYNTHESIS
+  always @(posedge clk_core)
+    if (chip_step && ((|gen_need[ctx]) || gen_valid_q))
+      $error("lane: chip step of context %0d before its code generator finished", ctx);
+`endif
 
   // lowest code word the segment sums allow
 `ifndef SYNTHESIS
