@@ -152,9 +152,9 @@ First review
      - Dump buffers in registers bring a lane to about 1,700 flip-flops.
      - Dump buffers go in the lane block RAM, and the resource table has a
        flip-flop column.
-     - Synthesis: a lane holds 2,109 flip-flops, against about 1,250
-       expected. The buffers are in block RAM, but the fix did not bring
-       the lane to its estimate (listed).
+     - Synthesis: a lane holds 1,482 flip-flops with its code settings in a
+       second block RAM (2,109 before), against about 1,250 expected; the
+       sums sit in distributed RAM. Listed as above the estimate.
    * - R17
      - minor
      - 80 and 100 MHz from one PLL force its VCO to 400 or 800 MHz.
