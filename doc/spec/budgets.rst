@@ -77,7 +77,7 @@ Resources
 ---------
 
 The table sets the plan's estimates beside the figures of synthesis, each unit
-synthesized alone, from ``make synth`` on a clean clone of commit 7c5f00b (the
+synthesized alone, from ``make synth`` on a clean clone of commit 339951f (the
 run record of the whole-design synthesis and pack). LUTs count every LUT4 and
 two for each CCU2C carry cell. The counts are as measured, neither padded nor
 cut to match.
@@ -87,7 +87,7 @@ Unit                                  Count  LUTs     LUTs     FFs      BRAMs  B
                                              plan     built    built    plan   built  plan   built
 ====================================  =====  =======  =======  =======  =====  =====  =====  =====
 ADC capture, AGC and requantizer      4      1,600    2,331    2,028    0      0      4      4
-Tracking lanes, tree and collector    24     20,400   54,498   50,518   24     24     48     48
+Tracking lanes, tree and collector    24     20,400   47,260   37,870   24     48     48     48
 Acquisition searchers                 4      8,000    15,904   12,951   72     76     16     16
 Loop engine and sequencer             1      3,000    3,738    2,187    4      8      8      4
 Quality monitor and tagger            1      2,500    3,106    2,425    4      9      8      4
@@ -95,21 +95,20 @@ Record framer and SDRAM controller    1      4,000    5,542    3,386    24     1
 eMMC controllers                      2      4,000    5,514    3,362    8      4      0      0
 Host bridge, registers, reference     1      2,400    5,067    2,793    6      5      0      0
 monitor and flash updater
-Total of the units                           45,900   95,700   79,650   142    139    84     76
-Whole design, flattened                               94,087   79,366          139           76
+Total of the units                           45,900   88,462   67,002   142    163    84     76
+Whole design, flattened                               86,958   66,733          163           76
 Device LFE5U-85F                             83,640            83,640   208           156
 ====================================  =====  =======  =======  =======  =====  =====  =====  =====
 
-The image does not fit. Packing needs 107,661 COMB cells (the LUTs above plus
+The image does not fit. Packing needs 101,318 COMB cells (the LUTs above plus
 the distributed-RAM cells) against the device's 83,640, while flip-flops
-(95%), block RAMs (67%) and multipliers (49%) fit. The lanes are the cause: a
-lane synthesizes to about 2,270 LUT-equivalents and 2,100 flip-flops against
-the plan's 850 LUTs, because its two contexts of settings, NCOs and code
-generators sit in flip-flops with their context multiplexers, and the
-accumulate path needs segment sums, holds and a flush engine beside the
-distributed-RAM sums. The next step is to move the code settings into the lane
-block RAM (the lane section allows it) with one chip generator shared by both
-contexts; every unit was also above its estimate, by 1.2 to 2.1 times.
+(80%), block RAMs (78%) and multipliers (49%) fit. The lanes are the main
+cause: a lane still takes about 2,140 LUT-equivalents and 1,480 flip-flops
+against the plan's 850 LUTs, after its code settings moved into a second
+block RAM. Most of what is left is the accumulate path (segment sums, holds
+and the flush engine beside the distributed-RAM sums), the dump header path
+into the block RAM and the start multiplexers of the four 32-bit NCO words.
+Every other unit is also above its estimate, by 1.2 to 2.1 times.
 
 The loop engine's block RAMs include the 48-dump input buffer (two more than
 the plan), which keeps the dump collector from stalling. The searchers read the

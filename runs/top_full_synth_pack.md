@@ -94,6 +94,24 @@ correlator bank is 54,498 of them against the plan's 20,400, so the image is
 still about 24,000 COMB cells over the device, and `pnr_pack_check` stops the
 flow as it must.
 
+## Fourth pack, lane settings in block RAM (commit 339951f)
+
+The lanes moved their code settings into a second block RAM and share one code
+generator between their contexts (runs/lane_area.md). `make synth` and `make
+pack` on a clean clone of commit 339951f:
+
+| Resource | Third pack | Fourth pack | Device | Share |
+|---|---|---|---|---|
+| TRELLIS_COMB | 107,661 | 101,318 | 83,640 | 121% |
+| TRELLIS_FF | 79,278 | 66,645 | 83,640 | 80% |
+| DP16KD | 139 | 163 | 208 | 78% |
+| MULT18X18D | 76 | 76 | 156 | 49% |
+| TRELLIS_RAMW | 1,265 | 1,436 | 10,455 | 14% |
+
+The whole design synthesizes to 86,958 LUT-equivalents (94,087 before), the
+correlator bank to 47,260 (54,498). About 17,700 COMB cells are still over the
+device, and the check stops the flow.
+
 ## Not run
 
 No placement or routing of the whole design, because it cannot fit. The lanes
