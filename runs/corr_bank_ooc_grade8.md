@@ -123,3 +123,18 @@ No routed figure exists. Routing of steps 1 and 2 was started and stopped when t
 ready, and routing of seed 1 of step 3 was still running at the end of this work (build/corr/bank_fix3).
 The nextpnr figures above are placement estimates, which for the lane alone were about 10% below the
 routed result (112.2 against 124.8 MHz, lane run 11, seed 1). Hold timing and grade 7 were not looked at.
+
+## Routing of step 3
+
+Two seeds of the step 3 netlist were routed alone at 120 MHz
+(`nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer
+static --freq 120`, seeds 1 and 2) and stopped after 70 minutes, when the lanes
+had changed again (runs/lane_area.md). Router1 had not converged: seed 1 still
+had 104 arcs to route after 2,756 s, with batches of over 500 s, and seed 2
+1,418 arcs after 2,549 s.
+
+    Info:     379000 |    62808     310292 |  513   471 |       104|     528.98    2755.92|
+
+A bank of 75% of the device alone is near what this router closes in an hour,
+so a routed figure of the bank needs either the smaller lanes or a floorplan
+that keeps each branch's lanes together. Neither routed figure exists yet.
