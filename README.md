@@ -40,7 +40,7 @@ and Yosys, the model's unit tests, the host, capture and reset benches, the
 core-domain unit benches against the model, the short top-level testbench, the
 four-state Icarus run, the short memory-side benches, whole-design synthesis
 with nextpnr packing and a utilization check, the pin check and the planted
-faults. A clean run took about 18 minutes here.
+faults. A clean run took 18 to 21 minutes here.
 
 ## Full-size targets (outside CI)
 
@@ -66,7 +66,7 @@ Figures below come from commit 339951f and the runs named in runs/.
 and width, but the whole design packs to 101,318 COMB cells against 83,640
 (121%), so no place and route of the whole image has been run, and `make ci`
 fails at its utilization check after `pack`; every other CI step passes (a
-clean clone with an empty HOME took 18 minutes). Flip-flops (80%), block RAMs
+clean clone of commit b82337e with an empty HOME took 21 minutes). Flip-flops (80%), block RAMs
 (78%) and multipliers (49%) fit. The 24 lanes take 47,260 LUT-equivalents
 against the plan's 20,400, and every other unit is 1.2 to 2.1 times its
 estimate (`doc/spec/budgets.rst`, `runs/top_full_synth_pack.md`).
