@@ -117,6 +117,6 @@ carries flag bit 3. A clk_usb reset stops the host bridge only.
 
 Every crossing between two domains flushes and reports not-ready to the other
 side while either side is in reset, so no port accepts a transfer while the
-logic behind it is in reset. The owner of each crossing states its behaviour in
-its own section. The capture stage's select synchronizer and δ handshake are
+logic behind it is in reset. Each crossing's behaviour is stated in the section
+of its unit. The capture stage's select synchronizer and δ handshake are
 reset by power-on only on both sides (sample path section).

@@ -47,6 +47,6 @@ the same offset, and the carrier lock flag drops at its first decision while R
 winds up over the next 0.3 to 0.5 s. No channel left track.
 
 A single trial with K2 of set 2 raised to 115,000 re-locked five channels in 75
-to 134 ms but two still took about 250 ms, so the coefficient sets need a design
-change by their owner, which has the numbers. The search-centre half of the
+to 134 ms but two still took about 250 ms, so the coefficient sets needed a design
+change in the loop engine section (made later, see the current switch record). The search-centre half of the
 figure is met.

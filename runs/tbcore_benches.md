@@ -33,7 +33,7 @@ below come from slightly different RTL states of one afternoon.
 ## Found and fixed by their owners
 
 The corr_bank bench found `late_count` counting one where two lanes applied a late commit in
-the same cycle (2 for 3). The lane owner now adds the lanes reporting in a cycle, and the
+the same cycle (2 for 3). The collector now adds the lanes reporting in a cycle, and the
 bench passes.
 
 The quality monitor bench first ran (RTL and model as of 16:24) with 29 band records and one

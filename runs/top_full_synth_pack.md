@@ -47,7 +47,7 @@ The units synthesized alone, against the plan's estimates (from
 A flip-flop that drives a tristate control reaches the buffer through an
 inverter that Yosys adds, whichever sense it holds, so nextpnr cannot put it in
 the I/O cell. We showed this on a two-pin design with both senses. The host
-owner was asked to keep that register in the fabric. With the attribute removed
+bridge now keeps that register in the fabric. With the attribute removed
 from a copy of the netlist, the pack passed, and its table shows that the design
 does not fit:
 

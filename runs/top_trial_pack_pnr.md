@@ -28,7 +28,7 @@ through yosys-slang. `flow/synth.tcl` now sets `keep` on every flip-flop that
 drives a `syn_useioff` wire, and the capture stage gives each encode pin its
 own register. After that the capture and eMMC registers pack. The two host
 registers fail for other reasons (one also feeds fabric logic, the other
-reaches the tristate input through an inverter), which went to the host owner.
+reaches the tristate input through an inverter), which the host bridge then fixed.
 With `syn_useioff` removed from the host registers in the trial netlist only,
 the pack passed with 66 I/O registers, the PLLs at EHXPLL_UL (PLL_R), EHXPLL_LL
 (PLL_T) and EHXPLL_LR (PLL_M), one DCSC, and globals for clk_core, clk_mem and
@@ -47,7 +47,7 @@ usb_clk.
 | usb_clk | 60 | 106.1 |
 
 The clk_mem path (10.49 ns) runs from a counter compare in the reference
-monitor through its failure-sign logic, and went to its owner. Crossings found
+monitor through its failure-sign logic, and was fixed there later (runs/host_units.md). Crossings found
 by `tools/pnr_report.py`, all under the 10 ns bound:
 
 | From | To | Endpoints | Longest (ns) |
