@@ -1,9 +1,10 @@
 Design review
 =============
 
-The architecture was reviewed twice against the requirements before design
-work. Each review worked concrete cases through the plan by hand and kept only
-faults it could show. The table below holds every finding with its failing case,
+The architecture was reviewed against the requirements before design work, and
+a second set of cases worked from the plan followed while the design was being
+built. Both worked concrete cases through the plan by hand and kept only faults
+they could show. The table below holds every finding with its failing case,
 its severity, what was changed and the test or run that covers it. The last
 column says what was run and its result, and says plainly where nothing was
 run yet.
