@@ -185,9 +185,17 @@ status that finds its queue full is dropped and sets ``STATUS_LOST``, and a band
 statistic that finds its queue full is dropped. The queues do not fill in
 normal operation, because the datapath runs one bit per cycle where it shifts
 and still takes at most 131 cycles for a channel status and 11 for a band
-statistic. A status is taken from its queue only after the powers of the last
-dump seen on the stream have been stored, which is 8 cycles after its
-word 20. The per-band sums and counts are cleared in the first 4 cycles after a
+statistic, while statistics come four per 80,000 cycles.
+
+Both queues are block RAMs whose head is read on every cycle. A status or
+statistic that arrives at an idle monitor in cycle ``c`` therefore starts its
+processing in cycle ``c + 3``. A status is taken from its queue only after the
+powers of the last dump seen on the stream have been stored, which is 8 cycles
+after its word 20. Both powers of the status are read once, right after it is
+taken, so the two averages of a status always come from one dump, even if
+another dump of the same channel is stored while the status is being processed.
+
+The per-band sums and counts are cleared in the first 4 cycles after a
 clk_core reset, and statuses and statistics that arrive meanwhile wait in their
 queues.
 
@@ -216,3 +224,33 @@ Offset   Name                Access  Reset      Meaning
 Offsets are word addresses from 0x7000. INT_SET and INT_CLEAR reset to 2.5 dB
 and 1.5 dB at the assumed VGA slope of the sample path section (410 gain-word
 units per dB).
+
+Resources
+---------
+
+The monitor alone packs into the cells below (Yosys ``synth_ecp5 -nowidelut``,
+then ``nextpnr-ecp5 --pack-only``, which ``make quality-pack`` runs) and reaches
+145.7, 140.8 and 154.8 MHz on grade 8 (``make quality-ooc``, seeds 1 to 3, 120
+MHz asked).
+
+=====  =====  ===============  ============  ==========  ======  ==========
+LUT4   CCU2C  TRELLIS_DPR16X4  TRELLIS_COMB  TRELLIS_FF  DP16KD  MULT18X18D
+=====  =====  ===============  ============  ==========  ======  ==========
+1,623  443    18               2,779         2,127       15      4
+=====  =====  ===============  ============  ==========  ======  ==========
+
+Four block RAMs hold the output queue, three the status queue and three the
+statistic queue. Three hold the channel averages and membership, with the band
+averages ``GF``, ``GR``, ``CF`` and ``CR`` in words 64 to 67, and two the powers
+of each channel, with the reciprocals ``R[n]`` of the band mean in words 64 to
+112, which are loaded with the configuration. The queues are read on every
+cycle and their heads are used only once good, and the other two memories are
+read only in states that no write can meet, so none of them needs
+read-before-write logic. The multipliers form the squares of the reduced sums,
+the band mean and the C/N0 scale. The band mean takes two of them, and its two
+halves are added in the next state.
+
+Distributed RAM holds the band sums and counts and a read copy of the 32-bit
+settings. The settings themselves stay in flip-flops, because the band step
+compares several of them in one cycle. The copy serves register reads only,
+and a word of it reads its reset value until the host writes it after a reset.

@@ -291,11 +291,37 @@ ignored. Read data is registered on the cycle after the request.
 Resets
 ------
 
-A clk_core reset clears the registers above to their reset values, the interval
-sums, the sigma-delta accumulators and the PPS and switch latches, and returns
-every gain word to 16,384. It leaves the divider, the encode clocks, REF_OUT,
-the sample counter, the interval alignment, the capture pipeline, the select
-synchronizer and the δ handshake running, so the sample stream and its tags do
-not stop. ``core_reset_done`` pulses on the first sample enable after the reset
+A clk_core reset clears the registers above to their reset values, the
+sigma-delta accumulators and the PPS and switch latches, and returns every gain
+word to 16,384. The interval that the reset cuts makes no statistic, and the
+interval sums start again from zero with the next interval. The reset leaves
+the divider, the encode clocks, REF_OUT, the sample counter, the interval
+alignment, the capture pipeline, the select synchronizer and the δ handshake
+running, so the sample stream and its tags do not stop. ``core_reset_done`` pulses on the first sample enable after the reset
 ends. A clk_mem reset alone stops no part of the capture stage. Failure signs
 are not taken while clk_mem is in reset.
+
+Resources
+---------
+
+The capture stage alone packs into the cells below (Yosys ``synth_ecp5
+-nowidelut``, then ``nextpnr-ecp5 --pack-only``, which ``make capture-pack``
+runs). Placed and routed alone
+(``make capture-ooc``, 120 MHz asked, grade 8, seeds 1 to 3) clk_core reaches
+167.6, 154.9 and 158.3 MHz and clk_mem 201.3, 209.1 and 162.7 MHz.
+
+=====  =====  ===============  ============  ==========  ==========
+LUT4   CCU2C  TRELLIS_DPR16X4  TRELLIS_COMB  TRELLIS_FF  MULT18X18D
+=====  =====  ===============  ============  ==========  ==========
+1,149  285    8                1,893         2,025       4
+=====  =====  ===============  ============  ==========  ==========
+
+The interval sums are cleared through the flip-flops' own set and reset input
+on the idle cycle before each interval's first sample, where the engine takes
+the finished sums, so no logic sits in front of their adders. The mean
+magnitude takes 14 steps, each of which adds the sum when its bit of 13,422 is
+set and then halves, so the low product bits drop out as they appear. The band settings
+that only the host writes (``AGC_SETPOINT``, ``AGC_LIMITS``, ``REQ_SCALE``) are
+read back through a distributed RAM copy, and a word of it reads its reset
+value until the host writes it after a reset. The settings themselves stay in
+flip-flops for the requantizer and the engine.

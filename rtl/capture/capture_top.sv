@@ -117,11 +117,17 @@ module capture_top
 
   // encode edge counter, power-on only
   // Starts at all ones, so the first encode edge after power-on has count 0.
-  logic [47:0] encode_count;
+  // encode_previous trails it by one for the PPS latch, which saves a subtractor.
+  logic [47:0] encode_count, encode_previous;
 
   always_ff @(posedge clk_core or negedge por_core_n)
-    if (!por_core_n)      encode_count <= '1;
-    else if (divider[0])  encode_count <= encode_count + 48'd1;
+    if (!por_core_n) begin
+      encode_count    <= '1;
+      encode_previous <= 48'hFFFF_FFFF_FFFE;
+    end else if (divider[0]) begin
+      encode_count    <= encode_count + 48'd1;
+      encode_previous <= encode_count;
+    end
 
   // ADC input registers, every edge
   (* syn_useioff *) logic [31:0] adc_q;
@@ -148,7 +154,7 @@ module capture_top
       raw1  <= adc_q;
       otr1  <= otr_q;
       tag1  <= encode_count - TAG_LAG;
-      if (encode_count == TAG_LAG) live1 <= 1'b1;
+      if (encode_count[7:0] == TAG_LAG[7:0]) live1 <= 1'b1;
     end
 
   // stage 2: odd levels, magnitudes and clip flags
@@ -296,28 +302,38 @@ module capture_top
     end
 
   wire interval_first = step && live2 && at_first;
-  wire interval_last  = step && live2 && at_last;
   wire gain_apply     = step && live2 && at_apply;
 
   // interval sums
+  // The sums are cleared on the idle cycle before each interval's first
+  // sample, where the engine takes the finished ones. The clear maps onto the
+  // flip-flops' own set/reset input, so it costs no LUT in front of the adders.
+  // The sums need no domain reset, because only an interval that began after
+  // the reset (interval_clean) makes a statistic.
   logic [23:0] mag_sum   [NUM_BANDS];
   logic [15:0] clip_sum  [NUM_BANDS];
   logic [47:0] interval_tag;
   logic        interval_clean;
+  wire         interval_restart = !step && at_first;
 
-  always_ff @(posedge clk_core or negedge rst_core_n)
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core)
+    if (interval_restart) begin
       for (int b = 0; b < NUM_BANDS; b++) begin
         mag_sum[b]  <= '0;
         clip_sum[b] <= '0;
       end
+    end else if (step && live2) begin
+      for (int b = 0; b < NUM_BANDS; b++) begin
+        mag_sum[b]  <= mag_sum[b] + 24'(mag2[b]);
+        clip_sum[b] <= clip_sum[b] + 16'(clip2[b]);
+      end
+    end
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) begin
       interval_tag   <= '0;
       interval_clean <= 1'b0;
     end else if (step && live2) begin
-      for (int b = 0; b < NUM_BANDS; b++) begin
-        mag_sum[b]  <= (interval_first ? 24'd0 : mag_sum[b]) + 24'(mag2[b]);
-        clip_sum[b] <= (interval_first ? 16'd0 : clip_sum[b]) + 16'(clip2[b]);
-      end
       if (interval_first) begin
         interval_tag   <= tag2;
         interval_clean <= 1'b1;
@@ -325,7 +341,8 @@ module capture_top
     end
 
   // band statistics engine
-  // One band at a time: a 14-step shift-add product for the mean magnitude, then
+  // One band at a time: a 14-step shift-add product for the mean magnitude
+  // (the sum times one factor bit, then halved, so the low bits drop out), then
   // the gain update in six registered steps. The pass over four bands takes
   // 80 cycles, far inside the 512 samples before the new words are applied.
   typedef enum logic [2:0] {
@@ -336,9 +353,7 @@ module capture_top
   engine_state_t      engine_state;
   logic [1:0]         engine_band;
   logic [3:0]         engine_bit;
-  logic [37:0]        multiplicand;
-  logic [37:0]        mag_product;
-  logic [13:0]        multiplier;
+  logic [24:0]        mag_product;
   logic [23:0]        done_mag   [NUM_BANDS];
   logic [15:0]        done_clip  [NUM_BANDS];
   logic [47:0]        done_tag;
@@ -349,8 +364,10 @@ module capture_top
   logic signed [16:0] work_error;
   logic signed [18:0] work_sum;
   logic [15:0]        work_gain;
+  logic               at_min, at_max;
 
-  wire [15:0] mean_mag   = mag_product[37:22];
+  wire [15:0] mean_mag   = mag_product[23:8];
+  wire [23:0] band_sum   = done_mag[engine_band];
   wire [15:0] band_min   = gain_min[engine_band];
   wire [15:0] band_max   = gain_max[engine_band];
   wire        band_on    = agc_on[engine_band];
@@ -361,15 +378,15 @@ module capture_top
       engine_state <= ENGINE_IDLE;
       engine_band  <= '0;
       engine_bit   <= '0;
-      multiplicand <= '0;
       mag_product  <= '0;
-      multiplier   <= '0;
       done_tag     <= '0;
       pending      <= '0;
       work_mag     <= '0;
       work_error   <= '0;
       work_sum     <= '0;
       work_gain    <= '0;
+      at_min       <= 1'b0;
+      at_max       <= 1'b0;
       for (int b = 0; b < NUM_BANDS; b++) begin
         done_mag[b]     <= '0;
         done_clip[b]    <= '0;
@@ -403,24 +420,23 @@ module capture_top
 
       case (engine_state)
         ENGINE_IDLE:
-          if (interval_last && interval_clean) begin
+          if (interval_restart && interval_clean) begin
             for (int b = 0; b < NUM_BANDS; b++) begin
-              done_mag[b]  <= mag_sum[b] + 24'(mag2[b]);
-              done_clip[b] <= clip_sum[b] + 16'(clip2[b]);
+              done_mag[b]  <= mag_sum[b];
+              done_clip[b] <= clip_sum[b];
             end
+            // This is one cycle after the last sample. Bit 0 of the factor is
+            // zero, so band 0 starts at bit 1 and keeps the old pass timing.
             done_tag     <= interval_tag;
             engine_band  <= 2'd0;
-            engine_bit   <= '0;
+            engine_bit   <= 4'd1;
             mag_product  <= '0;
-            multiplicand <= 38'(mag_sum[0] + 24'(mag2[0]));
-            multiplier   <= MAG_FACTOR;
             engine_state <= ENGINE_MULTIPLY;
           end
 
         ENGINE_MULTIPLY: begin
-          if (multiplier[0]) mag_product <= mag_product + multiplicand;
-          multiplicand <= multiplicand << 1;
-          multiplier   <= multiplier >> 1;
+          if (MAG_FACTOR[engine_bit]) mag_product <= (mag_product + 25'(band_sum)) >> 1;
+          else                        mag_product <= mag_product >> 1;
           engine_bit   <= engine_bit + 4'd1;
           if (engine_bit == 4'd13) engine_state <= ENGINE_ERROR;
         end
@@ -442,13 +458,17 @@ module capture_top
         end
 
         ENGINE_CLAMP_LOW: begin
-          if (work_sum < $signed({3'b000, band_min})) work_sum <= $signed({3'b000, band_min});
+          // The limit flag comes from the clamp compares, with a clamp to a
+          // value equal to the limit, so G' at a limit needs no compare of its own.
+          at_min <= (work_sum <= $signed({3'b000, band_min}));
+          if (work_sum <= $signed({3'b000, band_min})) work_sum <= $signed({3'b000, band_min});
           engine_state <= ENGINE_CLAMP_HIGH;
         end
 
         ENGINE_CLAMP_HIGH: begin
+          at_max <= (work_sum >= $signed({3'b000, band_max}));
           if (!band_on)                                 work_gain <= gain_active[engine_band];
-          else if (work_sum > $signed({3'b000, band_max})) work_gain <= band_max;
+          else if (work_sum >= $signed({3'b000, band_max})) work_gain <= band_max;
           else                                          work_gain <= work_sum[15:0];
           engine_state <= ENGINE_EMIT;
         end
@@ -463,15 +483,13 @@ module capture_top
           band_stat_gain      <= work_gain;
           band_stat_mag       <= work_mag;
           band_stat_clip      <= done_clip[engine_band];
-          band_stat_agc_limit <= band_on && (work_gain == band_min || work_gain == band_max);
+          band_stat_agc_limit <= band_on && (at_min || at_max);
 
           if (engine_band == 2'd3) engine_state <= ENGINE_IDLE;
           else begin
             engine_band  <= engine_band + 2'd1;
             engine_bit   <= '0;
             mag_product  <= '0;
-            multiplicand <= 38'(done_mag[engine_band + 2'd1]);
-            multiplier   <= MAG_FACTOR;
             engine_state <= ENGINE_MULTIPLY;
           end
         end
@@ -539,7 +557,7 @@ module capture_top
       pps_edges  <= '0;
       pps_toggle <= 1'b0;
     end else if (pps_rise) begin
-      pps_tag    <= encode_count - 48'd1;
+      pps_tag    <= encode_previous;
       pps_seen   <= 1'b1;
       pps_edges  <= pps_edges + 32'd1;
       pps_toggle <= ~pps_toggle;
@@ -610,40 +628,67 @@ module capture_top
   assign sw_to_tcxo = sel_previous;
 
   // register reads
+  // The band settings that only the host writes are read back through a
+  // distributed RAM copy, which takes most of them out of the read
+  // multiplexer. The copy has no reset, so a word reads its reset value until
+  // it is first written after a reset.
   logic [15:0] count_high;
+  logic [31:0] read_word [32];
+  logic [31:0] read_value;
+  logic [31:0] setting_copy [16];
+  logic [15:0] setting_written;
+  logic [31:0] setting_value;
+  wire  [3:0]  setting_index = creg_addr[3:0];
+  wire         setting_word  = (creg_addr[7:4] == 4'h1) && (creg_addr[1:0] != 2'd2);
+
+  always_ff @(posedge clk_core)
+    if (reg_write && setting_word) setting_copy[setting_index] <= creg_wdata;
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n)                  setting_written <= '0;
+    else if (reg_write && setting_word) setting_written[setting_index] <= 1'b1;
+
+  // reset values and the bits each word keeps
+  always_comb begin
+    setting_value = setting_copy[setting_index];
+    case (setting_index[1:0])
+      2'd0:    setting_value = setting_written[setting_index] ? {16'd0, setting_value[15:0]} : 32'd4864;
+      2'd1:    setting_value = setting_written[setting_index] ? setting_value : 32'h7000_1000;
+      default: setting_value = setting_written[setting_index]
+                               ? {12'd0, setting_value[19:16], 4'd0, setting_value[11:0]} : 32'h0002_0200;
+    endcase
+  end
+
+  always_comb begin
+    for (int w = 0; w < 32; w++) read_word[w] = '0;
+    read_word[0]  = {20'd0, agc_on, 2'b00, mode_bits, 3'b000, vga_enable};
+    read_word[1]  = {29'd0, delta_valid, sw_to_tcxo, live4};
+    read_word[2]  = count_now[31:0];
+    read_word[3]  = {16'd0, count_high};
+    read_word[4]  = pps_tag[31:0];
+    read_word[5]  = {pps_seen, 15'd0, pps_tag[47:32]};
+    read_word[6]  = pps_edges;
+    read_word[7]  = sw_tag[31:0];
+    read_word[8]  = {sw_to_tcxo, 15'd0, sw_tag[47:32]};
+    read_word[9]  = switch_count;
+    read_word[10] = delta;
+    read_word[11] = {fail_count[27:0], fail_signs};
+    for (int b = 0; b < NUM_BANDS; b++) read_word[18 + 4*b] = {15'd0, pending[b], gain_active[b]};
+    read_value = setting_word ? setting_value : 32'd0;
+    for (int w = 0; w < 32; w++)
+      read_value = read_value | (read_word[w] & {32{creg_addr[7:0] == 8'(w)}});
+  end
+
+  // The read data clears itself on the first clock of a reset, when the hub
+  // sends no request, so the clear needs no logic in front of the register.
+  always_ff @(posedge clk_core)
+    creg_rdata <= (reg_hit && !creg_we) ? read_value : 32'd0;
 
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) begin
-      creg_rdata <= '0;
       count_high <= '0;
     end else begin
-      creg_rdata <= '0;
-      if (reg_hit && !creg_we) begin
-        case (creg_addr[7:0])
-          8'h00: creg_rdata <= {20'd0, agc_on, 2'b00, mode_bits, 3'b000, vga_enable};
-          8'h01: creg_rdata <= {29'd0, delta_valid, sw_to_tcxo, live4};
-          8'h02: begin
-            creg_rdata <= count_now[31:0];
-            count_high <= count_now[47:32];
-          end
-          8'h03: creg_rdata <= {16'd0, count_high};
-          8'h04: creg_rdata <= pps_tag[31:0];
-          8'h05: creg_rdata <= {pps_seen, 15'd0, pps_tag[47:32]};
-          8'h06: creg_rdata <= pps_edges;
-          8'h07: creg_rdata <= sw_tag[31:0];
-          8'h08: creg_rdata <= {sw_to_tcxo, 15'd0, sw_tag[47:32]};
-          8'h09: creg_rdata <= switch_count;
-          8'h0A: creg_rdata <= delta;
-          8'h0B: creg_rdata <= {fail_count[27:0], fail_signs};
-          default: ;
-        endcase
-        for (int b = 0; b < NUM_BANDS; b++) begin
-          if (creg_addr[7:0] == 8'(8'h10 + 4*b)) creg_rdata <= {16'd0, setpoint[b]};
-          if (creg_addr[7:0] == 8'(8'h11 + 4*b)) creg_rdata <= {gain_max[b], gain_min[b]};
-          if (creg_addr[7:0] == 8'(8'h12 + 4*b)) creg_rdata <= {15'd0, pending[b], gain_active[b]};
-          if (creg_addr[7:0] == 8'(8'h13 + 4*b)) creg_rdata <= {12'd0, agc_shift[b], 4'd0, req_scale[b]};
-        end
-      end
+      if (reg_hit && !creg_we && creg_addr[7:0] == 8'h02) count_high <= count_now[47:32];
     end
 
 endmodule

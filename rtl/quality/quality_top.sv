@@ -3,10 +3,9 @@
 // channel. When the loop engine's channel status for that dump arrives, one
 // sequential datapath folds the powers into the channel's averages, computes
 // C/N0 with a leading-one logarithm and writes the channel record. Shifts and
-// the leading-one search run one bit per cycle, and the per-band state sits in
-// distributed RAM behind one band index. Band statistics from the capture stage
-// drive the per-band averages and verdicts, and switches, failure signs, resets
-// and verdict changes become event records.
+// the leading-one search run one bit per cycle. Band statistics from the
+// capture stage drive the per-band averages and verdicts, and switches, failure
+// signs, resets and verdict changes become event records.
 module quality_top
   import gnss_pkg::*;
   import quality_pkg::*;
@@ -95,29 +94,55 @@ module quality_top
     end
   end
 
+  // Read copy of the 32-bit settings
+  // The settings are read through a distributed RAM copy, which replaces most
+  // of a 14-way read multiplexer. The RAM has no reset, so a word reads its
+  // reset value until it is first written after a reset.
+  logic [31:0] setting_copy [16];
+  logic [15:0] setting_written;
+  logic [31:0] setting_default;
+  wire  [3:0]  reg_word    = creg_addr[3:0];
+  wire         reg_low     = (creg_addr[7:4] == 4'h0);
+  wire         reg_setting = (reg_word >= 4'h1 && reg_word <= 4'h8) || reg_word == 4'hC;
+
+  always_ff @(posedge clk)
+    if (reg_hit && creg_we && reg_low) setting_copy[reg_word] <= creg_wdata;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)                        setting_written <= '0;
+    else if (reg_hit && creg_we && reg_low) setting_written[reg_word] <= 1'b1;
+
+  always_comb
+    case (reg_word)
+      4'h1:    setting_default = 32'd262400;
+      4'h2:    setting_default = 32'd157440;
+      4'h3:    setting_default = 32'd24576;
+      4'h4:    setting_default = 32'd16384;
+      4'h5:    setting_default = 32'd122880;
+      4'h6:    setting_default = 32'd400;
+      4'h7:    setting_default = 32'd4000000;
+      4'h8:    setting_default = 32'd4000000;
+      4'hC:    setting_default = 32'd400;
+      default: setting_default = 32'd0;
+    endcase
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       creg_rdata <= 32'd0;
     end else begin
       creg_rdata <= 32'd0;
-      if (reg_hit && !creg_we) begin
-        case (creg_addr[7:0])
-          8'h00: creg_rdata <= {28'd0, cn0_shift};
-          8'h01: creg_rdata <= int_set;
-          8'h02: creg_rdata <= int_clear;
-          8'h03: creg_rdata <= block_set;
-          8'h04: creg_rdata <= block_clear;
-          8'h05: creg_rdata <= block_min_ref;
-          8'h06: creg_rdata <= ref_lookback;
-          8'h07: creg_rdata <= ref_settle;
-          8'h08: creg_rdata <= verdict_lookback;
-          8'h09: creg_rdata <= {24'd0, verdict[3], verdict[2], verdict[1], verdict[0]};
-          8'h0A: creg_rdata <= dropped;
-          8'h0B: creg_rdata <= records;
-          8'h0C: creg_rdata <= clip_limit;
-          8'h0D: creg_rdata <= {31'd0, status_lost};
-          default: creg_rdata <= 32'd0;
-        endcase
+      if (reg_hit && !creg_we && reg_low) begin
+        if (reg_setting)
+          creg_rdata <= setting_written[reg_word] ? setting_copy[reg_word] : setting_default;
+        else
+          case (reg_word)
+            4'h0: creg_rdata <= {28'd0, cn0_shift};
+            4'h9: creg_rdata <= {24'd0, verdict[3], verdict[2], verdict[1], verdict[0]};
+            4'hA: creg_rdata <= dropped;
+            4'hB: creg_rdata <= records;
+            4'hD: creg_rdata <= {31'd0, status_lost};
+            default: creg_rdata <= 32'd0;
+          endcase
       end
     end
   end
@@ -192,28 +217,50 @@ module quality_top
       if (square_step == 3'd2) power_p <= power_sum[35:0];
     end
 
-  logic [71:0] hold_mem [64];
+  // Powers of each channel, and in words 64 to 112 the reciprocals R[n] of the
+  // band mean, in block RAM depth that the powers leave unused. This RAM and
+  // the channel RAM are read only in states that no write can meet, so Yosys
+  // needs no read-before-write logic around them.
+  logic        hold_read_enable, channel_read_enable;
+  (* no_rw_check *) logic [71:0] hold_mem [128];
   logic [71:0] hold_read;
-  logic [5:0]  hold_addr;
+  logic [6:0]  hold_addr;
+
+  // R[n] = round(65536 / n) for n from 1 to 48, else 0. It is written out
+  // here because Yosys loses the table function's values in an initial block.
+  initial
+    for (int n = 0; n < 64; n++) begin
+      int value;
+      value = (n >= 1 && n <= NUM_CHANNELS) ? (65536 + n / 2) / n : 0;
+      hold_mem[64 + n] = 72'(value);
+    end
 
   always_ff @(posedge clk) begin
-    if (hold_we) hold_mem[power_channel] <= {power_p, power_sum[36:1]};
-    hold_read <= hold_mem[hold_addr];
+    if (hold_we) hold_mem[{1'b0, power_channel}] <= {power_p, power_sum[36:1]};
+    if (hold_read_enable) hold_read <= hold_mem[hold_addr];
   end
 
   // channel status queue
-  logic [102:0] status_mem [16];
+  // Both queues sit in block RAM and read their head on every cycle. The head
+  // is good one cycle after its queue was not empty and its read pointer held,
+  // so an entry written into an empty queue is never taken from a read that met
+  // its write. IDLE copies both heads into the status and statistic registers.
+  (* no_rw_check, ram_style = "block" *) logic [102:0] status_mem [16];
+  logic [102:0] status_head;
+  logic         status_head_good;
   logic [4:0]   status_wr, status_rd;
-  wire  [102:0] status_head  = status_mem[status_rd[3:0]];
   wire          status_empty = (status_wr == status_rd);
   wire          status_full  = (status_wr - status_rd == 5'd16);
 
   always_ff @(posedge clk) begin
     if (chs_valid && !status_full) status_mem[status_wr[3:0]] <= chs_data[102:0];
+    status_head <= status_mem[status_rd[3:0]];
   end
 
   // band statistic queue
-  logic [98:0] band_mem [8];
+  (* no_rw_check, ram_style = "block" *) logic [98:0] band_mem [8];
+  logic [98:0] band_head;
+  logic        band_head_good;
   logic [3:0]  band_wr, band_rd;
   wire         band_empty = (band_wr == band_rd);
   wire         band_full  = (band_wr - band_rd == 4'd8);
@@ -222,6 +269,7 @@ module quality_top
     if (band_stat_valid && !band_full)
       band_mem[band_wr[2:0]] <= {band_stat_agc_limit, band_stat_clip, band_stat_mag,
                                  band_stat_gain, band_stat_tag, band_stat_band};
+    band_head <= band_mem[band_rd[2:0]];
   end
 
   // pending events
@@ -233,35 +281,34 @@ module quality_top
 
   // Per-channel averages and band membership share one block RAM word:
   // AP in 107:64, AN in 63:20, and the last track, lock, band and C/N0 below.
-  logic [107:0] channel_mem [64];
+  // Words 64 to 67 hold the band averages GF, GR, CF and CR in 107:10, which
+  // change only with a band statistic.
+  (* no_rw_check *) logic [107:0] channel_mem [68];
   logic [107:0] channel_read;
-  logic [5:0]   channel_addr;
+  logic [6:0]   channel_addr;
   logic         channel_we;
   logic [107:0] channel_write;
 
   always_ff @(posedge clk) begin
     if (channel_we) channel_mem[channel_addr] <= channel_write;
-    channel_read <= channel_mem[channel_addr];
+    if (channel_read_enable) channel_read <= channel_mem[channel_addr];
   end
 
   logic [NUM_CHANNELS-1:0] member_valid;
 
-  // Per-band state in distributed RAM, read at band_index without a clock.
-  // The averages GF, GR, CF and CR change only with a band statistic. The
-  // channel sum and counts of the band and its last verdict byte change with
-  // every status, read and written back in one cycle.
-  logic [97:0] band_average [NUM_BANDS];
+  // The channel sum and counts of each band and its last verdict byte change
+  // with every status, so they sit in distributed RAM, read at band_index
+  // without a clock and written back in the same cycle.
   logic [37:0] band_count [NUM_BANDS];
   logic [1:0]  band_index;
   logic        count_we;
   logic [37:0] count_write;
-  wire  [97:0] average_read = band_average[band_index];
   wire  [37:0] count_read   = band_count[band_index];
 
-  wire [23:0] read_gf     = average_read[97:74];
-  wire [23:0] read_gr     = average_read[73:50];
-  wire [24:0] read_cf     = average_read[49:25];
-  wire [24:0] read_cr     = average_read[24:0];
+  wire [23:0] read_gf     = channel_read[107:84];
+  wire [23:0] read_gr     = channel_read[83:60];
+  wire [24:0] read_cf     = channel_read[59:35];
+  wire [24:0] read_cr     = channel_read[34:10];
   wire [21:0] read_sum    = count_read[37:16];
   wire [5:0]  read_track  = count_read[15:10];
   wire [5:0]  read_locked = count_read[9:4];
@@ -273,6 +320,7 @@ module quality_top
   logic [127:0] out_mem [512];
   logic [9:0]   out_wr, out_rd;
   logic         push;
+  logic [1:0]   push_kind;
   logic [127:0] push_data;
   wire  [9:0]   out_count = out_wr - out_rd;
   wire          out_full  = (out_count == 10'd512);
@@ -308,7 +356,7 @@ module quality_top
   assign rec_valid = head_valid;
   assign rec_data  = head_data;
 
-  // record builders
+  // records
   function automatic logic [127:0] make_record(input logic [47:0] tag, input logic [3:0] kind,
                                                input logic [1:0] band, input logic [7:0] byte7,
                                                input logic [63:0] rest);
@@ -319,8 +367,10 @@ module quality_top
   // follow the compare in one cycle. An event is written a cycle or more
   // after its input arrives.
   logic [31:0] lookback;
+  wire         fail_larger = (ref_lookback[31:23] == 9'd0) && (fail_lookback > ref_lookback[22:0]);
+
   always_ff @(posedge clk)
-    lookback <= ({9'd0, fail_lookback} > ref_lookback) ? {9'd0, fail_lookback} : ref_lookback;
+    lookback <= {ref_lookback[31:23], fail_larger ? fail_lookback : ref_lookback[22:0]};
 
   // main sequencer
   typedef enum logic [4:0] {
@@ -333,6 +383,12 @@ module quality_top
 
   state_t state;
 
+  // A power write follows word 20 of a dump by at least seven cycles, and a
+  // status is read only when no dump is in flight, so CH_WAIT never meets a
+  // hold write. The reciprocals sit above every written address.
+  assign hold_read_enable    = (state == CH_WAIT) || (state == BD_LOAD);
+  assign channel_read_enable = (state == CH_WAIT) || (state == BD_LOAD);
+
   /* verilator lint_off UNUSEDSIGNAL */
   logic [102:0] status;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -341,12 +397,12 @@ module quality_top
   logic signed [44:0] average_step;
   logic [3:0]   shift_left;
   logic [43:0]  signal_excess;
+  logic         cn0_zero;
   logic [43:0]  log_norm;
   logic [5:0]   log_exponent;
   logic [12:0]  log_signal, log_noise;
   logic signed [13:0] log_diff;
   logic signed [24:0] cn0_scaled;
-  logic         cn0_zero;
   logic [15:0]  cn0;
 
   logic [98:0]  band_entry;
@@ -357,11 +413,16 @@ module quality_top
   logic [23:0]  work_gf, work_gr;
   logic [21:0]  mean_sum;
   logic [16:0]  mean_scale;
+  logic [33:0]  mean_low;
+  logic [21:0]  mean_high;
   logic [24:0]  work_cf, work_cr;
   logic         interference_now, blocked_now;
   logic         clip_over, reference_load;
   wire  [3:0]   verdict_byte = {clip_over, stat_limit, interference_now, blocked_now};
-  logic signed [32:0] gain_drop;
+  logic signed [25:0] gain_drop;
+  logic [25:0]  block_limit;
+  logic         block_limit_ok;
+  wire  [31:0]  block_threshold = verdict[stat_band][0] ? block_clear : block_set;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [38:0]  mean_product;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -385,11 +446,10 @@ module quality_top
   // operands of the average step, prompt pass then noise pass
   wire [43:0] average_old    = average_pass ? average_p : average_n;
   wire [43:0] average_sample = average_pass ? {hold_read[71:36], 8'd0} : {hold_read[35:0], 8'd0};
-  wire [43:0] average_new    = status_first   ? operand_sample :
-                               status_exclude ? operand_old :
-                               44'($signed({1'b0, operand_old}) + average_step);
+  wire [43:0] average_new    = 44'($signed({1'b0, operand_old}) + average_step);
 
-  wire [12:0] log_value = {1'b0, log_exponent, 6'd0} + {7'd0, log_fraction(log_norm[42:37])};
+  // 64 e + T[m] with T[m] below 64 is a plain concatenation
+  wire [12:0] log_value = {1'b0, log_exponent, log_fraction(log_norm[42:37])};
 
   // The power stage runs from word 20 of a dump until its hold write.
   wire dump_in_flight = power_busy || square_valid || hold_we || (dump_take && this_word == 5'd20);
@@ -402,6 +462,8 @@ module quality_top
       log_pass          <= 1'b0;
       status_wr         <= 5'd0;
       status_rd         <= 5'd0;
+      status_head_good  <= 1'b0;
+      band_head_good    <= 1'b0;
       status_lost       <= 1'b0;
       band_wr           <= 4'd0;
       band_rd           <= 4'd0;
@@ -418,7 +480,7 @@ module quality_top
       dropped           <= 32'd0;
       records           <= 32'd0;
       push              <= 1'b0;
-      push_data         <= 128'd0;
+      push_kind         <= REC_CHANNEL[1:0];
       channel_we        <= 1'b0;
       for (int b = 0; b < NUM_BANDS; b++) verdict[b] <= 2'b00;
       verdict_old_bits  <= 4'd0;
@@ -438,6 +500,8 @@ module quality_top
       push <= 1'b0;
 
       // input queues
+      status_head_good <= !status_empty && state != CH_READ;
+      band_head_good   <= !band_empty && state != BD_READ;
       if (chs_valid) begin
         if (status_full) status_lost <= 1'b1;
         else status_wr <= status_wr + 5'd1;
@@ -466,45 +530,45 @@ module quality_top
           if (band_index == 2'd3) state <= IDLE;
         end
 
+        // Both queue heads are taken on every IDLE cycle, whether or not their
+        // queue is chosen, so the 202 enables wait for no queue decision.
         IDLE: begin
+          status     <= status_head;
+          band_entry <= band_head;
+          band_index <= band_head[1:0];
           if (sw_pending)         state <= EV_SWITCH;
           else if (reset_pending) state <= EV_RESET;
           else if (fail_pending)  state <= EV_FAIL;
-          else if (!status_empty && !dump_in_flight) state <= CH_READ;
-          else if (!band_empty)   state <= BD_READ;
+          else if (status_head_good && !dump_in_flight) state <= CH_READ;
+          else if (band_head_good) state <= BD_READ;
         end
 
         EV_SWITCH: begin
           push      <= 1'b1;
-          push_data <= make_record(sw_pending_tag - {16'd0, lookback}, REC_EVENT, 2'd0,
-                                   sw_pending_tcxo ? 8'd1 : 8'd2,
-                                   {12'd0, fail_signs, sw_pending_tag + {16'd0, ref_settle}});
+          push_kind <= REC_EVENT[1:0];
           if (!sw_valid) sw_pending <= 1'b0;
           state <= IDLE;
         end
 
         EV_RESET: begin
           push      <= 1'b1;
-          push_data <= make_record(reset_pending_tag, REC_EVENT, 2'd0, 8'd3,
-                                   {16'd0, reset_pending_tag});
+          push_kind <= REC_EVENT[1:0];
           if (!core_reset_done) reset_pending <= 1'b0;
           state <= IDLE;
         end
 
         EV_FAIL: begin
           push      <= 1'b1;
-          push_data <= make_record(fail_pending_tag - {16'd0, lookback}, REC_EVENT, 2'd0, 8'd5,
-                                   {12'd0, fail_signs, fail_pending_tag});
+          push_kind <= REC_EVENT[1:0];
           if (!fail_detect) fail_pending <= 1'b0;
           state <= IDLE;
         end
 
         // channel status
         CH_READ: begin
-          status       <= status_head;
           status_rd    <= status_rd + 5'd1;
-          channel_addr <= status_head[53:48];
-          hold_addr    <= status_head[53:48];
+          channel_addr <= {1'b0, status[53:48]};
+          hold_addr    <= {1'b0, status[53:48]};
           average_pass <= 1'b1;
           state        <= CH_WAIT;
         end
@@ -513,7 +577,7 @@ module quality_top
 
         // The block RAM outputs are registered before any arithmetic.
         CH_OPERAND: begin
-          operand_old    <= average_old;
+          operand_old    <= status_first ? 44'd0 : average_old;
           operand_sample <= average_sample;
           old_member     <= member_valid[status_channel];
           old_track      <= channel_read[19];
@@ -523,8 +587,11 @@ module quality_top
         end
 
         // A = A + (((x << 8) - A) >>> K), the shift one bit per cycle
+        // A first dump loads the sample with the old value taken as zero and no
+        // shift, and an excluded dump adds a zero step.
         CH_SUB: begin
-          average_step <= $signed({1'b0, operand_sample}) - $signed({1'b0, operand_old});
+          if (status_exclude && !status_first) average_step <= '0;
+          else average_step <= $signed({1'b0, operand_sample}) - $signed({1'b0, operand_old});
           shift_left <= cn0_shift;
           state      <= CH_SHIFT;
         end
@@ -533,7 +600,7 @@ module quality_top
           if (shift_left == 4'd0) begin
             state <= CH_ADD;
           end else begin
-            average_step <= average_step >>> 1;
+            if (!status_first) average_step <= average_step >>> 1;
             shift_left <= shift_left - 4'd1;
           end
         end
@@ -611,18 +678,16 @@ module quality_top
           channel_write <= {new_p, new_n, status_state == 3'd3, status_carrier, status_band, cn0};
           member_valid[status_channel] <= 1'b1;
           push      <= 1'b1;
-          push_data <= make_record(status[47:0], REC_CHANNEL, status_band, {2'b00, status_channel},
-                                   {status[95:80], status[79:64], 3'd0, status[100:96],
-                                    status[63], status[62], status[61], status[60], status[59],
-                                    status_state, cn0});
+          push_kind <= REC_CHANNEL[1:0];
           state <= IDLE;
         end
 
         // band statistic
         BD_READ: begin
-          band_entry <= band_mem[band_rd[2:0]];
-          band_rd    <= band_rd + 4'd1;
-          state      <= BD_LOAD;
+          hold_addr    <= {1'b1, read_track};
+          channel_addr <= {5'b10000, band_entry[1:0]};
+          band_rd      <= band_rd + 4'd1;
+          state        <= BD_LOAD;
         end
 
         BD_LOAD: begin
@@ -632,7 +697,6 @@ module quality_top
           stat_mag   <= band_entry[81:66];
           stat_clip  <= band_entry[97:82];
           stat_limit <= band_entry[98];
-          band_index <= band_entry[1:0];
           state      <= BD_GAIN;
         end
 
@@ -652,22 +716,27 @@ module quality_top
             work_cr <= read_cr;
           end
           mean_sum   <= read_sum;
-          mean_scale <= reciprocal(read_track);
+          mean_scale <= hold_read[16:0];
           state      <= BD_STEP;
         end
 
+        // The band mean's product is formed in two halves here and added in
+        // the next cycle, which keeps the adder behind the multipliers out of
+        // their cycle.
         BD_STEP: begin
-          work_gf <= gain_step(work_gf, stat_gain, 4'd3);
+          mean_low  <= {17'd0, mean_sum[16:0]} * {17'd0, mean_scale};
+          mean_high <= {17'd0, 5'(mean_sum[21:17])} * {5'd0, mean_scale};
+          work_gf   <= gain_step(work_gf, stat_gain, 4'd3);
           if (!verdict[stat_band][1]) work_gr <= gain_step(work_gr, stat_gain, 4'd12);
           state <= BD_INTERFERENCE;
         end
 
         BD_INTERFERENCE: begin
           if (verdict[stat_band][1])
-            interference_now <= !(gain_drop < $signed({1'b0, int_clear}));
+            interference_now <= at_least(gain_drop, int_clear);
           else
-            interference_now <= gain_drop >= $signed({1'b0, int_set});
-          mean_product <= {17'd0, mean_sum} * {22'd0, mean_scale};
+            interference_now <= at_least(gain_drop, int_set);
+          mean_product <= {5'd0, mean_low} + {mean_high, 17'd0};
           state <= BD_MEAN;
         end
 
@@ -684,15 +753,19 @@ module quality_top
           state <= BD_CN0;
         end
 
+        // CR - CF >= T is decided as CR >= CF + T, with CF + T formed here
+        // while CR takes its step, so no subtraction precedes the compare.
         BD_CN0: begin
           if (verdict[stat_band] == 2'b00 && !reference_load)
             work_cr <= cn0_step(work_cr, work_cf, 4'd12);
+          block_limit    <= {1'b0, work_cf} + {1'b0, block_threshold[24:0]};
+          block_limit_ok <= (block_threshold[31:25] == 7'd0);
           state <= BD_DECIDE;
         end
 
         BD_DECIDE: begin
-          blocked_now  <= blocked_next(verdict[stat_band][0], interference_now, work_cr, work_cf);
-          clip_over    <= {16'd0, stat_clip} > clip_limit;
+          blocked_now  <= blocked_next(verdict[stat_band][0], interference_now, work_cr);
+          clip_over    <= (clip_limit[31:16] == 16'd0) && (stat_clip > clip_limit[15:0]);
           state <= BD_BLOCK;
         end
 
@@ -701,17 +774,16 @@ module quality_top
           verdict_old_bits   <= read_byte;
           verdict_new_bits   <= verdict_byte;
           push       <= 1'b1;
-          push_data  <= make_record(stat_tag, REC_BAND, stat_band, {4'd0, verdict_byte},
-                                    {2'd0, read_locked, 2'd0, read_track,
-                                     stat_clip, stat_mag, stat_gain});
+          push_kind  <= REC_BAND[1:0];
+          channel_we    <= 1'b1;
+          channel_write <= {work_gf, work_gr, work_cf, work_cr, 10'd0};
           if (verdict[stat_band] != {interference_now, blocked_now}) state <= BD_EVENT;
           else state <= IDLE;
         end
 
         BD_EVENT: begin
           push      <= 1'b1;
-          push_data <= make_record(stat_tag - {16'd0, verdict_lookback}, REC_EVENT, 2'd0, 8'd4,
-                                   {6'd0, stat_band, verdict_old_bits, verdict_new_bits, stat_tag});
+          push_kind <= REC_EVENT[1:0];
           state <= IDLE;
         end
 
@@ -720,7 +792,7 @@ module quality_top
     end
   end
 
-  assign gain_drop = $signed({9'd0, work_gr}) - $signed({9'd0, work_gf});
+  assign gain_drop = $signed({2'b00, work_gr}) - $signed({2'b00, work_gf});
 
   // band state writes: the channel's last status leaves its band, then this
   // status joins its own band, and a band statistic writes the averages back
@@ -757,22 +829,100 @@ module quality_top
 
   always_ff @(posedge clk) begin
     if (count_we) band_count[band_index] <= count_write;
-    if (state == BD_BLOCK) band_average[band_index] <= {work_gf, work_gr, work_cf, work_cr};
   end
+
+  // Band and event records are assembled in one set of registers, loaded by
+  // BD_BLOCK and by the event states, and the record is written from them on
+  // the next cycle. Channel records are written from the status register.
+  // Event tags come from one subtractor and one adder.
+  logic [47:0] event_base, record_tag, record_last;
+  logic [31:0] event_before, event_after;
+  logic [7:0]  record_byte7;
+  logic [15:0] record_detail;
+  logic [3:0]  record_kind;
+  logic [1:0]  record_band;
+
+  always_comb begin
+    event_base   = stat_tag;
+    event_before = 32'd0;
+    event_after  = 32'd0;
+    case (state)
+      EV_SWITCH: begin
+        event_base   = sw_pending_tag;
+        event_before = lookback;
+        event_after  = ref_settle;
+      end
+      EV_RESET:  event_base = reset_pending_tag;
+      EV_FAIL: begin
+        event_base   = fail_pending_tag;
+        event_before = lookback;
+      end
+      BD_EVENT:  event_before = verdict_lookback;
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    record_tag  <= event_base - {16'd0, event_before};
+    record_last <= event_base + {16'd0, event_after};
+    record_kind <= REC_EVENT;
+    record_band <= 2'd0;
+    case (state)
+      EV_SWITCH: begin
+        record_byte7  <= sw_pending_tcxo ? 8'd1 : 8'd2;
+        record_detail <= {12'd0, fail_signs};
+      end
+      EV_RESET: begin
+        record_byte7  <= 8'd3;
+        record_detail <= 16'd0;
+      end
+      EV_FAIL: begin
+        record_byte7  <= 8'd5;
+        record_detail <= {12'd0, fail_signs};
+      end
+      BD_BLOCK: begin
+        record_last   <= {stat_clip, stat_mag, stat_gain};
+        record_kind   <= REC_BAND;
+        record_band   <= stat_band;
+        record_byte7  <= {4'd0, verdict_byte};
+        record_detail <= {2'd0, read_locked, 2'd0, read_track};
+      end
+      default: begin
+        record_byte7  <= 8'd4;
+        record_detail <= {6'd0, stat_band, verdict_old_bits, verdict_new_bits};
+      end
+    endcase
+  end
+
+  assign push_data = push_kind == REC_CHANNEL[1:0]
+                   ? make_record(status[47:0], REC_CHANNEL, status_band, {2'b00, status_channel},
+                                 {status[95:80], status[79:64], 3'd0, status[100:96], status[63:59],
+                                  status_state, cn0})
+                   : make_record(record_tag, record_kind, record_band, record_byte7,
+                                 {record_detail, record_last});
 
   // verdict byte of the band record
 
   // An interference verdict keeps a new blockage from being set, but it does
   // not clear one already set.
   function automatic logic blocked_next(input logic was, input logic interference,
-                                        input logic [24:0] reference, input logic [24:0] fast);
-    logic signed [33:0] fall;
-    fall = $signed({9'd0, reference}) - $signed({9'd0, fast});
+                                        input logic [24:0] reference);
+    logic fallen;
+    fallen = block_limit_ok && ({1'b0, reference} >= block_limit);
     if (was)
-      blocked_next = !(fall < $signed({2'b00, block_clear}));
+      blocked_next = fallen;
     else
-      blocked_next = !interference && {7'd0, reference} >= block_min_ref
-                     && fall >= $signed({2'b00, block_set});
+      blocked_next = !interference && reference_enough(reference) && fallen;
+  endfunction
+
+  // value >= threshold for a signed value and an unsigned 32-bit register;
+  // no value reaches 2^25, so the high threshold bits only need a zero test
+  function automatic logic at_least(input logic signed [25:0] value, input logic [31:0] threshold);
+    at_least = (threshold[31:25] == 7'd0) && (value >= $signed({1'b0, threshold[24:0]}));
+  endfunction
+
+  function automatic logic reference_enough(input logic [24:0] reference);
+    reference_enough = (block_min_ref[31:25] == 7'd0) && (reference >= block_min_ref[24:0]);
   endfunction
 
   function automatic logic [23:0] gain_step(input logic [23:0] average, input logic [15:0] gain,

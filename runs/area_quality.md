@@ -67,45 +67,39 @@ where the model reports 0. All four follow the section and the model now.
 
 ## Checks
 
-There is no open-loop bench of the monitor in tb/ yet, so we wrote one in the
-build tree. It drives `quality_top` and the model's quality monitor
-(libadamello_model.a through DPI) with the same dumps, statuses and band
-statistics, one item or one burst at a time, and compares every record in
-order. It covers random sums from 2^4 to 2^27, first, excluded and interleaved
-statuses, every state, bursts of eight statuses, back pressure on the dump
-stream and on the record stream, several values of K, and thresholds that let
-both verdicts move. The model has no event records in its C interface, so the
-bench checks the switch, failure and reset events against the event table of
-the section.
+| Check | Result |
+|---|---|
+| `make tb-quality` on step 13 (model, 3,160 channel, 1,588 band, 4 event records) | PASS, wrong input FAIL (36 errors) |
+| `make lint-quality` | clean |
+| lockstep bench against the 2f81ef4 copy, cycle by cycle, step 12, 3M cycles each on seeds 1 to 5 and 10M on seed 6 | 0 differences (about 4,700 channel, 2,300 band and 2,000 event records for 3M cycles) |
+| lockstep bench, record streams per type, step 13, 3M cycles each on seeds 1 to 6 | 0 differences (about 3,000 channel, 1,000 band and 750 event records a seed) |
+| planted fault: verdict event lookback from REF_LOOKBACK | FAIL, 685 differences on step 12, 333 on step 13 (seed 1) |
+| planted fault: CR updated while one verdict is set | step 12: FAIL on seeds 2 and 4 (4,937 and 725 differences), passes on 1, 3 and 5, because CR reaches a record only when it flips a verdict; step 13: FAIL on seeds 1 to 4 |
+| `make tb-top-short` with step 12 in the tree | PASS (20 channel, 60 band and 4 event live records, scoreboard 165 frames without error) |
+| `make tb-top-short` with step 13 in the tree | PASS (20 channel, 60 band and 4 event live records, scoreboard 165 frames without error) |
+| `make quality-ooc`, grade 8, 120 MHz, seeds 1 / 2 / 3 | step 13: 145.7 / 140.8 / 154.8 MHz (step 8: 134.8 / 133.8 / 132.7, step 12: 145.7 / 141.6 / 153.5) |
 
-| RTL | Records compared | Channel | Band | Event | Band records blocked / with interference | Errors |
-|---|---|---|---|---|---|---|
-| final | 5,848 | 3,797 | 1,988 | 63 | 143 / 666 | 0 |
-| before | 5,842 | 3,797 | 1,986 | 59 | 141 / 665 | 3,157 |
-
-Runs a to c matched the model as it stood before its band step changed. The
-same bench read back the INT_SET, INT_CLEAR, CN0_SHIFT and BLOCK_MIN_REF reset
-values and the RECORDS count. The longest sequences it saw were 106 cycles for
-a status and 11 for a statistic. `make lint-quality` is clean (Verilator -Wall,
-Icarus, Yosys read_slang with a hierarchy check).
+The lockstep bench drives the new and the committed monitor side by side with
+random dumps, statuses, band statistics, events, register traffic, record back
+pressure that fills the output queue, and domain resets. Up to step 12 it
+compares every record and every read cycle by cycle. It keeps a dump of a
+channel out while a status of that channel is queued or in process (the case
+above). Step 13 starts each item a cycle later, so the bench then compares the
+records of each type in order and leaves out what depends on the exact cycle:
+status and statistic bursts that overflow a queue, dense event bursts, setting
+writes while either unit works on an item, output queue overflow, and reads of
+the counters and verdicts. It is in the build tree and is not committed.
 
 ## Not met or not checked
 
-The goal was about 2,800 LUT-equivalents. We reached 3,106. What is left is
-mostly the record assembly with the event tag arithmetic (about 590, from a
-synthesis with the records tied off) and the register read multiplexer (about
-280 LUT4). The distributed RAM went from 71 to 86 cells. Queue overflow, the
-status queue full flag and resets in mid-traffic were not run in the bench. The
-bench is in the build tree and is not committed.
+The target of 2,900 COMB is met at step 13, which takes six more block RAMs
+than before. Without them the unit ends at step 12, 3,097 COMB. What is left is mostly the band filters and verdict compares (about 600
+LUT-equivalents), the event tag arithmetic (about 300) and the channel path
+(about 550). There is no gate-level simulation.
 
-## Grade 7
-
-The same script with speed 7 on the final file gives 125.1, 119.1 and 128.9 MHz,
-so seed 2 misses 120 MHz. Its path runs from the hold RAM output through the
-prompt or noise select into the operand register (8.40 ns, with a 5.05 ns block
-RAM clock-to-output on grade 7). A variant that read both channel RAMs through
-one more register stage was synthesized but not placed. Yosys kept that stage in
-the fabric rather than in the block RAM output register, at a cost of 180
-flip-flops and 34 LUTs, so it was dropped. Run e had given 114.2, 106.8 and
-107.6 MHz on grade 7.
-
+On grade 7 (`flow/ooc/run_ooc.sh` with speed 7) step 13 reaches 134.6 and 120.6
+MHz on seeds 1 and 2, and step 12 reached 130.5, 117.2 and 128.8 MHz on seeds 1
+to 3. The slowest step 13 path runs from the statistic queue's block RAM output
+(4.85 ns clock to output on grade 7) into `band_index` (8.29 ns), and the
+slowest step 12 path was the band count update of a channel status (8.54 ns, of
+which 6.49 ns routing). Grade 7 is not a target of this pass.

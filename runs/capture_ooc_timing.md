@@ -58,3 +58,54 @@ The sample path testbench in the build tree also found, after the first runs,
 that a clk_core reset ending on one parity lost its `core_reset_done` pulse,
 because the pending flag could clear in the cycle before the stage counted as
 out of reset. The flag now clears only when both hold.
+
+# Second area pass
+
+The capture stage packed to 2,491 COMB at 2f81ef4 against a share of 1,900.
+Every sample word, tag, band statistic and register read had to stay exactly as
+it was. Each step was packed alone (`synth_ecp5 -nowidelut`, `syn_useioff`
+removed, `nextpnr-ecp5 --pack-only`), and `make capture-pack` gives the last row.
+
+| Step | Change | COMB | LUT4 | CCU2C | DPR16X4 | FF |
+|---|---|---|---|---|---|---|
+| before | 2f81ef4 | 2,491 | 1,537 | 396 | 0 | 2,025 |
+| 1 | interval sums cleared through the flip-flop reset input on the idle cycle before an interval, taken there without a final add, and the PPS tag from a copy of the count one behind | 2,091 | 1,383 | 291 | 0 | 2,073 |
+| 2 | mean product by add-and-halve on a 25-bit sum, live flag from the low count bits | 2,001 | 1,305 | 285 | 0 | 2,007 |
+| 3 | host-only band settings read back through a distributed RAM copy, read data cleared by its own reset input, AGC limit flag from the clamp compares | 1,893 | 1,149 | 285 | 8 | 2,025 |
+
+The sums used to be restarted by a multiplexer in front of each adder and then
+finished by a second add of the last sample. Those two, with the PPS
+subtractor, are the 400 COMB of step 1. The sums are now cleared one cycle
+after the last sample, where the engine starts one cycle later than before.
+Bit 0 of 13,422 is zero, so the first band skips that multiply step and every
+statistic leaves at the same cycle as before.
+
+The read multiplexer was about 500 LUTs (measured with the read data tied off).
+Step 3 takes 263 of its 608 source bits out by reading the setpoint, limit and
+scale words from a RAM copy, with a written flag a word for the reset values.
+The limit flag now comes from the two clamp compares (a sum equal to a limit is
+clamped to it, which changes nothing), so it uses the limits that the clamp
+used.
+
+One try was dropped: fetching the engine's band settings through the read
+multiplexer during the multiply, with host writes copied in, grew the unit to
+2,058.
+
+| Run | Target | clk_core seeds 1 / 2 / 3 (MHz) | clk_mem seeds 1 / 2 / 3 (MHz) |
+|---|---|---|---|
+| step 2 (`make capture-ooc`) | 120 | 154.9 / 164.2 / 160.4 | not kept |
+| step 3 (`make capture-ooc`) | 120 | 167.6 / 154.9 / 158.3 | 201.3 / 209.1 / 162.7 |
+
+Checks on step 3: `make tb-capture` PASS (80,592 words, 100 sigma-delta bits,
+0 errors), `make tb-capture-fail` rejects the wrong latency, `make tb-reset`
+PASS, `make lint-top` clean, and `make tb-top-short` PASS with this unit in the
+tree (20 channel, 60 band and 4 event live records). A lockstep bench in the
+build tree (not committed) ran the new and the 2f81ef4 stage side by side for
+3M clk_core cycles on each of four seeds and 10M on a fifth, with random ADC
+data, PPS, reference events, register traffic and resets of both domains, and
+found no difference on any output in any cycle. It masks the read data while
+clk_core is in reset, where the hub does not look at it. A planted fault (limit
+flag with AND for OR) made it fail.
+
+On grade 7 (`make capture-ooc PNR_SPEED=7`, seeds 1 and 2) clk_core reaches
+146.4 and 143.2 MHz and clk_mem 158.6 and 155.6 MHz.
