@@ -340,6 +340,11 @@ the noise one bit a cycle, which takes L + 1 cycles (at most 13), and the
 threshold test takes about 85 cycles, 25 for the product ``t × n`` and 57 to
 compare it with ``p × 2^16`` one bit a cycle.
 
+The strong mode tests every pair on its own peak and noise while the next pair
+is replayed, and keeps the outcome of the best pair so far. Only the last pair's
+test holds up the result, so the result comes at the same cycle as a single
+test of the best pair after the last pair, and with the same outcome.
+
 Search windows
 --------------
 
@@ -460,25 +465,48 @@ Resources
 
 A searcher has 19 block RAMs: 10 for the snapshot (ten banks of 4,096 × 4
 bits), 4 for the presums (2,048 × 9 bits for each of I and Q of two bins), 4
-for the cell store (4,096 × 18 bits) and one for the carrier table. The table
-is the lanes' table of 512 words with C and D side by side, and the two bins
-read it on the two ports. Its four multipliers form the wipe-off products of
-the two bins during replay and the two squares of the cell metric during
-correlation.
+for the cell store (two stores of 4,096 × 9 bits) and one for the carrier
+table. The table is the lanes' table of 512 words with C and D side by side,
+and the two bins read it on the two ports. Its four multipliers form the
+wipe-off products of the two bins during replay and the two squares of the cell
+metric during correlation.
 
-Each of the 40 correlator accumulators is one carry chain of eleven CCU2C cells
-(``acq_accumulator``). The replica value of the phase picks add, subtract or
-hold inside the LUTs of the chain, and the chain's first half cell makes the
-carry-in of a subtraction, so no logic sits in front of the adders. Simulation
-uses a behavioural description of the same sum. The two descriptions were
-compared over one million random steps under Yosys's CCU2C cell model, and the
-searcher's area record in runs/ gives the figures.
+The 40 correlator accumulators sit in five carry chains, I and Q of four phases
+in each (``acq_accumulator``). The replica value of the phase picks add,
+subtract or hold inside the LUTs of the chain, and each sum starts with a half
+cell that blocks the carry of the sum below and makes the carry-in of a
+subtraction. The placer adds a start and an end cell to every carry chain, so
+sharing one chain among eight sums saves those cells seven times. The drain
+reads the top 12 bits of one phase a cycle through a tree of 2:1 LUTs and the
+slice multiplexers (``acq_drain``). The serial multiplier's gated adder, the
+add and subtract that make both bins' code words and carrier words, and the
+peak compares are carry chains with the select inside their LUTs as well. The
+carrier words and the code words of the two bins take turns on one adder, one
+cycle apart, because the words change at least four cycles before they are
+used.
 
-Placed and routed alone (``make acq-ooc``, 120 MHz, grade 8, seeds 1 to 3), one
-searcher needs 4,203 LUT4 cells including carry logic and 3,206 flip-flops and
-runs at 143.5, 138.3 and 146.6 MHz. The same files on grade 7 run at 127.3,
-128.7 and 126.8 MHz. The plan estimated 2,000 LUTs per searcher. The
-accumulators take 880 cells, the one-hot drain of their top 12 bits about 350,
-and the three carrier and code NCOs, the two code advance NCOs, the presum
-sums, the tag, the serial multiplier, the cell pipeline and the control most
-of the rest.
+Every one of these modules has a behavioural branch that simulation uses, and
+``make acq-cells-check`` proves each synthesis branch equal to it with Yosys's
+SAT solver on Yosys's cell models (the accumulators by induction over their
+registers). The same check with one cell function changed must fail.
+
+The job values that every searcher would derive alike (the clamped N, N - 1,
+2N + 32, the noise shift L, the LFSR step limits, the band ratio, the clamped
+pair and dwell counts and the LFSR feed below) are formed once in
+``search_bank``. Each LFSR
+is kept as its state XOR its initial state, so a reload is a clear and a step
+adds the constant ``(init >> 1) ^ (init[0] ? mask : 0) ^ init``. The RAMs are
+marked so that synthesis adds no logic for a read and a write of one address
+in one cycle, which never happen (a drained cell is read three phases before it
+is written, and capture, replay and correlation do not overlap on one store).
+
+Placed and routed alone (``flow/ooc/run_ooc.sh``, as ``make acq-ooc``, 120 MHz,
+grade 8, seeds 1 to 3), one searcher packs into 3,225 LUT4 cells including carry
+logic and 3,040 flip-flops and runs at 140.2, 138.3 and 139.9 MHz, and on grade
+7 at 121.8 and 127.3 MHz (seeds 1 and 2). Its slowest paths run through an
+accumulator chain. The whole bank (``make synth-acq``, packed alone) needs
+13,774 cells and 12,247 flip-flops. The plan estimated 2,000 LUTs per searcher. The accumulators with
+their chain cells take 860 cells, the drain 264, and the NCOs, the presum
+sums and their saturation, the tag, the serial multiplier, the cell pipeline,
+the two LFSRs and the control most of the rest. The searcher's area record in
+runs/ has the steps and the checks.

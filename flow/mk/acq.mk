@@ -1,20 +1,41 @@
 # Acquisition searchers: lint, synthesis and out-of-context timing
 ACQ_BUILD := $(BUILD)/acq
-ACQ_CORE  := rtl/corr/carrier_table_pkg.sv rtl/acq/acq_accumulator.sv rtl/acq/searcher.sv
+ACQ_CORE  := rtl/corr/carrier_table_pkg.sv rtl/acq/acq_accumulator.sv rtl/acq/acq_drain.sv rtl/acq/searcher.sv
 ACQ_RTL   := $(ACQ_CORE) rtl/acq/search_bank.sv
 ACQ_SEEDS ?= 1 2 3
 
-.PHONY: lint-acq synth-acq acq-ooc
+.PHONY: lint-acq acq-cells-check synth-acq acq-ooc
 
 lint: lint-acq
 
-lint-acq:
+lint-acq: acq-cells-check
 	@mkdir -p $(ACQ_BUILD)
 	verilator --lint-only -Wall $(ACQ_CORE) --top-module searcher
 	verilator --lint-only -Wall -DSYNTHESIS rtl/acq/acq_accumulator.sv --top-module acq_accumulator
+	verilator --lint-only -Wall -DSYNTHESIS rtl/acq/acq_accumulator.sv --top-module acq_adder
+	verilator --lint-only -Wall -DSYNTHESIS rtl/acq/acq_accumulator.sv --top-module acq_compare
+	verilator --lint-only -Wall -DSYNTHESIS rtl/acq/acq_accumulator.sv --top-module acq_addsub
+	verilator --lint-only -Wall -DSYNTHESIS rtl/acq/acq_drain.sv --top-module acq_drain
 	verilator --lint-only -Wall $(ACQ_RTL) --top-module search_bank
 	iverilog -g2012 -s search_bank -o $(ACQ_BUILD)/lint.vvp $(ACQ_RTL)
 	yosys -q -p "read_slang $(ACQ_RTL) --top search_bank; hierarchy -check -top search_bank"
+
+# The carry-cell and slice-mux modules against their behavioural branch, then
+# once with a changed cell function, where the proof must fail.
+ACQ_CELLS := $(ACQ_BUILD)/cells
+
+acq-cells-check:
+	@mkdir -p $(ACQ_CELLS)/wrong
+	flow/ooc/check_acq_cells.sh rtl/acq/acq_accumulator.sv rtl/acq/acq_accumulator.sv acq_accumulator $(ACQ_CELLS)
+	flow/ooc/check_acq_cells.sh rtl/acq/acq_accumulator.sv rtl/acq/acq_accumulator.sv acq_adder $(ACQ_CELLS)
+	flow/ooc/check_acq_cells.sh rtl/acq/acq_accumulator.sv rtl/acq/acq_accumulator.sv acq_compare $(ACQ_CELLS)
+	flow/ooc/check_acq_cells.sh rtl/acq/acq_accumulator.sv rtl/acq/acq_accumulator.sv acq_addsub $(ACQ_CELLS)
+	flow/ooc/check_acq_cells.sh rtl/acq/acq_drain.sv rtl/acq/acq_drain.sv acq_drain $(ACQ_CELLS)
+	sed "s/START_INIT = 16'h0008/START_INIT = 16'h000A/" rtl/acq/acq_accumulator.sv > $(ACQ_CELLS)/wrong/acq_accumulator.sv
+	grep -q "START_INIT = 16'h000A" $(ACQ_CELLS)/wrong/acq_accumulator.sv
+	! flow/ooc/check_acq_cells.sh $(ACQ_CELLS)/wrong/acq_accumulator.sv rtl/acq/acq_accumulator.sv acq_accumulator \
+	  $(ACQ_CELLS)/wrong > $(ACQ_CELLS)/wrong.log 2>&1
+	grep -q "FAIL" $(ACQ_CELLS)/wrong/check_acq_accumulator.log
 
 synth-acq: $(ACQ_BUILD)/search_bank.json
 

@@ -69,6 +69,51 @@ module search_bank (
   logic [5:0]  pair      [COUNT];
   logic [15:0] dwell     [COUNT];
 
+  // job values derived once for all searchers
+
+  function automatic logic [9:0] clamp_code_len(input logic [15:0] len);
+    if (len[15:10] != '0) return 10'd1023;
+    if (len[9:4] == '0 && (len[3] == 1'b0 || len[2:1] == 2'b00)) return 10'd10;
+    return len[9:0];
+  endfunction
+
+  // A period has at most 1,023 chips, so an LFSR steps at most 1,022 times
+  // before the period restarts it. A length above 1,023 can never be reached
+  // and is kept as 2,047, which an 11-bit step count never reaches either.
+  function automatic logic [10:0] short_length(input logic [26:0] len);
+    return (len[26:10] != '0) ? 11'h7ff : {1'b0, len[9:0]};
+  endfunction
+
+  function automatic logic [14:0] ratio_of_band(input logic [1:0] band_select);
+    case (band_select)
+      2'd0:    return 15'd21789;
+      2'd1:    return 15'd10703;
+      2'd2:    return 15'd27962;
+      default: return 15'd13761;
+    endcase
+  endfunction
+
+  // The searchers keep each LFSR as its state XOR its initial state, which
+  // steps with this constant feed.
+  function automatic logic [26:0] lfsr_feed(input logic [26:0] init, input logic [26:0] mask);
+    return (init >> 1) ^ (init[0] ? mask : 27'd0) ^ init;
+  endfunction
+
+  // smallest L with 2^L >= 4N, from N - 1, which is at least 9
+  function automatic logic [3:0] noise_shift_of(input logic [9:0] last);
+    logic [3:0] length;
+    length = 4'd0;
+    for (int b = 0; b < 10; b++)
+      if (last[b]) length = 4'(b + 3);
+    return length;
+  endfunction
+
+  wire [9:0]  job_chips       = clamp_code_len(job_code_len);
+  wire [9:0]  job_chips_last  = job_chips - 10'd1;
+  wire [11:0] job_group_work  = {1'b0, job_chips, 1'b0} + 12'd32;
+  wire [5:0]  job_pairs       = (job_bin_pairs == 6'd0) ? 6'd1 : job_bin_pairs;
+  wire [15:0] job_dwell_count = (!job_weak || job_dwells == 16'd0) ? 16'd1 : job_dwells;
+
   // lowest free searcher takes the job
   logic [1:0] take_index;
   always_comb begin
@@ -96,19 +141,25 @@ module search_bank (
         .job_channel        (job_channel),
         .job_band           (job_band),
         .job_weak           (job_weak),
-        .job_lfsr1_init     (job_lfsr1_init),
+        .job_lfsr1_first    (job_lfsr1_init[0]),
+        .job_lfsr1_feed     (lfsr_feed(job_lfsr1_init, job_lfsr1_mask)),
         .job_lfsr1_mask     (job_lfsr1_mask),
-        .job_lfsr2_init     (job_lfsr2_init),
+        .job_lfsr2_first    (job_lfsr2_init[0]),
+        .job_lfsr2_feed     (lfsr_feed(job_lfsr2_init, job_lfsr2_mask)),
         .job_lfsr2_mask     (job_lfsr2_mask),
-        .job_lfsr1_len      (job_lfsr1_len),
-        .job_lfsr2_len      (job_lfsr2_len),
+        .job_lfsr1_steps    (short_length(job_lfsr1_len)),
+        .job_lfsr2_steps    (short_length(job_lfsr2_len)),
         .job_code_mode      (job_code_mode),
-        .job_code_len       (job_code_len),
+        .job_chips          (job_chips),
+        .job_chips_last     (job_chips_last),
+        .job_group_work     (job_group_work),
+        .job_noise_shift    (noise_shift_of(job_chips_last)),
         .job_code_freq      (job_code_freq),
         .job_carrier_centre (job_carrier_centre),
         .job_bin_step       (job_bin_step),
-        .job_bin_pairs      (job_bin_pairs),
-        .job_dwells         (job_dwells),
+        .job_pairs          (job_pairs),
+        .job_dwell_count    (job_dwell_count),
+        .job_ratio          (ratio_of_band(job_band)),
         .job_threshold      (job_threshold),
         .res_valid          (done[s]),
         .res_ready          (taken[s]),

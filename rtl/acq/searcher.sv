@@ -2,7 +2,8 @@
 // replays it one sample per cycle through the carrier wipe-off of a pair of
 // Doppler bins into half-chip presums, and a 20-replica correlator sweeps every
 // code phase of both bins. Cell powers are summed over dwells in the cell
-// store, and the peak and noise of each pair decide the result.
+// store, and the peak and noise of each pair decide the result. The job
+// values that every searcher would derive alike come ready from search_bank.
 module searcher
   import carrier_table_pkg::*;
 (
@@ -21,19 +22,25 @@ module searcher
   input  logic [5:0]  job_channel,
   input  logic [1:0]  job_band,
   input  logic        job_weak,
-  input  logic [26:0] job_lfsr1_init,
+  input  logic        job_lfsr1_first,
+  input  logic [26:0] job_lfsr1_feed,
   input  logic [26:0] job_lfsr1_mask,
-  input  logic [26:0] job_lfsr2_init,
+  input  logic        job_lfsr2_first,
+  input  logic [26:0] job_lfsr2_feed,
   input  logic [26:0] job_lfsr2_mask,
-  input  logic [26:0] job_lfsr1_len,
-  input  logic [26:0] job_lfsr2_len,
+  input  logic [10:0] job_lfsr1_steps,
+  input  logic [10:0] job_lfsr2_steps,
   input  logic [2:0]  job_code_mode,
-  input  logic [15:0] job_code_len,
+  input  logic [9:0]  job_chips,
+  input  logic [9:0]  job_chips_last,
+  input  logic [11:0] job_group_work,
+  input  logic [3:0]  job_noise_shift,
   input  logic [31:0] job_code_freq,
   input  logic [31:0] job_carrier_centre,
   input  logic [31:0] job_bin_step,
-  input  logic [5:0]  job_bin_pairs,
-  input  logic [15:0] job_dwells,
+  input  logic [5:0]  job_pairs,
+  input  logic [15:0] job_dwell_count,
+  input  logic [14:0] job_ratio,
   input  logic [31:0] job_threshold,
 
   // result
@@ -69,47 +76,19 @@ module searcher
   logic [5:0]  channel_q;
   logic [1:0]  band_q;
   logic        weak_q;
-  logic [26:0] lfsr1_init_q, lfsr1_mask_q;
-  logic [26:0] lfsr2_init_q, lfsr2_mask_q;
+  logic [26:0] lfsr1_feed_q, lfsr1_mask_q;
+  logic [26:0] lfsr2_feed_q, lfsr2_mask_q;
+  logic        lfsr1_first_q, lfsr2_first_q;
   logic [10:0] lfsr1_len_q, lfsr2_len_q;
   logic [2:0]  code_mode_q;
   logic [10:0] two_n;
+  logic [9:0]  n_last;
   logic [31:0] code_freq_q, centre_q, step_q, threshold_q;
   logic [5:0]  pairs_q;
   logic [15:0] dwells_q;
   logic [3:0]  noise_shift;
   logic [14:0] band_ratio;
   logic [17:0] delta;
-
-  function automatic logic [9:0] clamp_code_len(input logic [15:0] len);
-    if (len > 16'd1023) return 10'd1023;
-    if (len < 16'd10) return 10'd10;
-    return len[9:0];
-  endfunction
-
-  // A period has at most 1,023 chips, so an LFSR steps at most 1,022 times
-  // before the period restarts it. A length above 1,023 can never be reached
-  // and is kept as 2,047, which an 11-bit step count never reaches either.
-  function automatic logic [10:0] short_length(input logic [26:0] len);
-    return (len[26:10] != '0) ? 11'h7ff : {1'b0, len[9:0]};
-  endfunction
-
-  function automatic logic [3:0] bit_length(input logic [11:0] value);
-    logic [3:0] length;
-    length = 4'd0;
-    for (int b = 0; b < 12; b++)
-      if (value[b]) length = 4'(b + 1);
-    return length;
-  endfunction
-
-  function automatic logic [14:0] ratio_of_band(input logic [1:0] band);
-    case (band)
-      2'd0:    return 15'd21789;
-      2'd1:    return 15'd10703;
-      2'd2:    return 15'd27962;
-      default: return 15'd13761;
-    endcase
-  endfunction
 
   // control state
 
@@ -119,37 +98,40 @@ module searcher
   } state_t;
 
   typedef enum logic [1:0] {MUL_FIRST, MUL_NEXT, MUL_TEST} mul_use_t;
+  typedef enum logic [1:0] {R_IDLE, R_PREP, R_ISSUE, R_FLUSH} replay_t;
 
   state_t      state;
   mul_use_t    mul_use;
+  replay_t     rp_state;
   logic        alive;
   logic [5:0]  pair;
   logic [15:0] dwell;
   logic [31:0] offset;
-  logic [11:0] setup_phase;
+  logic signed [11:0] setup_left;
+  logic [11:0] work_step;
   logic [17:0] setup_work;
   logic        setup_end;
   logic [47:0] pair_tag, tag_count;
+  logic [15:0] tag_low;
+
+  // past-only extension of the first sample's tag, whose low bits are tag_low
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire  [47:0] tag_back = tag_count - {32'd0, tag_low};
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [10:0] advance_up, advance_low;
   logic        first_dwell, last_dwell;
 
   // Both flags lag the counters by a cycle, which no state needs sooner.
   logic more_dwells, more_pairs;
   always_ff @(posedge clk_core) begin
-    more_dwells <= weak_q && (dwell != dwells_q - 16'd1);
-    more_pairs  <= (pair != pairs_q - 6'd1);
-  end
-
-  // carrier words of the current pair
-  logic [31:0] word_up, word_low;
-  always_ff @(posedge clk_core) begin
-    word_up  <= centre_q + offset;
-    word_low <= centre_q - offset;
+    more_dwells <= weak_q && (dwell + 16'd1 != dwells_q);
+    more_pairs  <= (pair + 6'd1 != pairs_q);
   end
 
   // handshakes between the control and the datapath blocks
   logic        capture_arm, capture_immediate, capture_new_pair;
-  logic [31:0] capture_freq_up, capture_freq_low;
+  logic [31:0] capture_freq;
+  logic        capture_low_load;
   logic        capture_done, capture_take, capture_abort;
   logic [10:0] capture_advance_up, capture_advance_low;
   logic        replay_request, replay_start, replay_done;
@@ -158,6 +140,34 @@ module searcher
   logic        replay_pending;
   logic [31:0] mul_in_a;
   logic [24:0] mul_in_b;
+
+  // Carrier words of the current pair, the upper and the lower bin on
+  // alternate cycles from one adder. The offset moves at least four cycles
+  // before a replay uses the words. In the weak mode it moves on to the next
+  // pair when the last dwell's replay starts, so that the code Doppler of
+  // the next pair is taken from the offset alone, and the words are held
+  // until the pair has been tested.
+  logic [31:0] word_up, word_low, word_sum;
+  logic        word_phase, word_hold;
+  wire         offset_early = capture_take && weak_q && !more_dwells && more_pairs;
+
+  acq_addsub #(.WIDTH(32)) word_adder (.a(centre_q), .b(offset), .subtract(word_phase), .sum(word_sum));
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) begin
+      word_phase <= 1'b0;
+      word_hold  <= 1'b0;
+    end else begin
+      word_phase <= !word_phase;
+      if (offset_early) word_hold <= 1'b1;
+      else if (state == S_IDLE || (state == S_MUL && mul_done && mul_use == MUL_TEST)) word_hold <= 1'b0;
+    end
+
+  always_ff @(posedge clk_core)
+    if (!word_hold) begin
+      if (word_phase) word_low <= word_sum;
+      else word_up <= word_sum;
+    end
 
   // pair peak and noise from the cell pipeline
   logic [FINAL_W-1:0] pair_peak;
@@ -174,15 +184,19 @@ module searcher
   logic [31:0]        best_carrier;
   logic [47:0]        best_tag;
   logic               found;
-  logic               pair_better;
+  logic               pair_better, latest_best, best_found;
+  logic               pair_above_best;
 
-  wire [FINAL_W-1:0] test_peak  = weak_q ? pair_peak  : best_peak;
-  wire               test_noise = weak_q ? (pair_noise != '0) : (best_noise != '0);
+  // Every pair is tested on its own peak and noise. In the strong mode the
+  // test runs during the next pair's replay, and the best pair keeps its
+  // outcome in best_found.
   logic              test_pass;
   wire [7:0]         pair_bin   = pair_peak_low ? ~{2'b00, pair} : {2'b00, pair};
   wire [31:0]        pair_carrier = pair_peak_low ? word_low : word_up;
   wire [31:0]        next_offset = offset + step_q;
   wire [23:0]        code_doppler;
+
+  acq_compare #(.WIDTH(FINAL_W)) best_compare (.a(pair_peak), .b(best_peak), .greater(pair_above_best));
 
   // job sequence
 
@@ -223,7 +237,7 @@ module searcher
               MUL_NEXT:  state <= S_CORRELATE;
               default:
                 if (!weak_q) begin
-                  found <= test_pass;
+                  found <= latest_best ? test_pass : best_found;
                   state <= S_RESULT;
                 end else if (test_pass) begin
                   found <= 1'b1;
@@ -268,14 +282,15 @@ module searcher
         S_PAIR_BEST:
           state <= S_PAIR_END;
 
-        S_PAIR_END:
+        S_PAIR_END: begin
+          mul_use <= MUL_TEST;
           if (!weak_q && more_pairs) begin
             pair  <= pair + 6'd1;
             state <= S_REPLAY;
           end else begin
-            mul_use <= MUL_TEST;
-            state   <= S_MUL;
+            state <= S_MUL;
           end
+        end
 
         S_RESULT:
           if (res_ready) state <= S_IDLE;
@@ -292,46 +307,50 @@ module searcher
       channel_q    <= job_channel;
       band_q       <= job_band;
       weak_q       <= job_weak;
-      lfsr1_init_q <= job_lfsr1_init;
-      lfsr1_mask_q <= job_lfsr1_mask;
-      lfsr1_len_q  <= short_length(job_lfsr1_len);
-      lfsr2_init_q <= job_lfsr2_init;
-      lfsr2_mask_q <= job_lfsr2_mask;
-      lfsr2_len_q  <= short_length(job_lfsr2_len);
+      lfsr1_first_q <= job_lfsr1_first;
+      lfsr1_feed_q  <= job_lfsr1_feed;
+      lfsr1_mask_q  <= job_lfsr1_mask;
+      lfsr1_len_q   <= job_lfsr1_steps;
+      lfsr2_first_q <= job_lfsr2_first;
+      lfsr2_feed_q  <= job_lfsr2_feed;
+      lfsr2_mask_q  <= job_lfsr2_mask;
+      lfsr2_len_q   <= job_lfsr2_steps;
       code_mode_q  <= job_code_mode;
-      two_n        <= {clamp_code_len(job_code_len), 1'b0};
+      two_n        <= {job_chips, 1'b0};
+      n_last       <= job_chips_last;
+      work_step    <= job_group_work;
+      noise_shift  <= job_noise_shift;
       code_freq_q  <= job_code_freq;
       centre_q     <= job_carrier_centre;
       step_q       <= job_bin_step;
-      pairs_q      <= (job_bin_pairs == 6'd0) ? 6'd1 : job_bin_pairs;
-      dwells_q     <= (!job_weak || job_dwells == 16'd0) ? 16'd1 : job_dwells;
+      pairs_q      <= job_pairs;
+      dwells_q     <= job_dwell_count;
       threshold_q  <= job_threshold;
-      band_ratio   <= ratio_of_band(job_band);
+      band_ratio   <= job_ratio;
       offset       <= job_bin_step >> 1;
-      setup_phase  <= '0;
-      setup_work   <= '0;
+      setup_left   <= {1'b0, job_chips, 1'b0};
+      setup_work   <= 18'd20480;
       setup_end    <= 1'b0;
     end
 
-    // Snapshot distance, 20,480 + max(40,960, groups x (2N + 32)). The end of
-    // setup is registered with it, a cycle after the last group.
+    // Snapshot distance, max(61,440, 20,480 + groups x (2N + 32)). The end
+    // of setup is registered with it, a cycle after the last group.
     if (state == S_SETUP) begin
-      noise_shift <= bit_length({two_n, 1'b0} - 12'd1);
-      setup_end   <= (setup_phase >= {1'b0, two_n});
-      if (setup_phase < {1'b0, two_n}) begin
-        setup_phase <= setup_phase + 12'(PHASES);
-        setup_work  <= setup_work + 18'(two_n) + 18'd32;
+      setup_end   <= setup_left[11] || setup_left == '0;
+      if (!setup_left[11] && setup_left != '0) begin
+        setup_left <= setup_left - 12'sd20;
+        setup_work <= setup_work + 18'(work_step);
       end else begin
-        delta <= 18'd20480 + ((setup_work > 18'd40960) ? setup_work : 18'd40960);
+        delta <= (setup_work[17:16] != '0 || (setup_work[15:12] == 4'hf && setup_work[11:0] != '0))
+                 ? setup_work : 18'd61440;
       end
     end
 
-    if ((state == S_PAIR_END && !weak_q && more_pairs)
-        || (state == S_MUL && mul_done && mul_use == MUL_TEST && weak_q && !test_pass))
+    if ((state == S_PAIR_END && !weak_q && more_pairs) || offset_early)
       offset <= next_offset;
 
     if (capture_take) begin
-      if (dwell == 16'd0) pair_tag <= tag_count;
+      if (dwell == 16'd0) pair_tag <= {tag_back[47:16], tag_low};
       advance_up  <= capture_advance_up;
       advance_low <= capture_advance_low;
     end
@@ -347,7 +366,10 @@ module searcher
 
     // Both peaks hold still through the noise shift, so the compare is
     // registered there and the best-pair enables see a flag.
-    pair_better <= (pair == 6'd0) || (pair_peak > best_peak);
+    pair_better <= (pair == 6'd0) || pair_above_best;
+
+    if (state == S_PAIR_BEST) latest_best <= pair_better;
+    if (mul_done && mul_use == MUL_TEST && latest_best) best_found <= test_pass;
 
     if (state == S_PAIR_BEST && pair_better) begin
       best_peak    <= pair_peak;
@@ -374,15 +396,13 @@ module searcher
     capture_arm       = 1'b0;
     capture_immediate = 1'b0;
     capture_new_pair  = 1'b0;
-    capture_freq_up   = code_freq_q + 32'(code_doppler);
-    capture_freq_low  = code_freq_q - 32'(code_doppler);
     capture_take      = 1'b0;
     capture_abort     = (state == S_IDLE) || (state == S_RESULT);
     replay_request    = 1'b0;
     corr_request      = 1'b0;
     mul_start         = 1'b0;
     mul_in_a          = threshold_q;
-    mul_in_b          = weak_q ? pair_noise : best_noise;
+    mul_in_b          = pair_noise;
 
     case (state)
       S_SETUP:
@@ -422,7 +442,7 @@ module searcher
             corr_request = 1'b1;
           end else if (weak_q && more_pairs) begin
             mul_start = 1'b1;
-            mul_in_a  = next_offset;
+            mul_in_a  = offset;
             mul_in_b  = 25'(band_ratio);
           end else begin
             corr_request = 1'b1;
@@ -430,7 +450,7 @@ module searcher
         end
 
       S_PAIR_END:
-        if (weak_q || !more_pairs) mul_start = 1'b1;
+        mul_start = 1'b1;
 
       default: ;
     endcase
@@ -461,13 +481,17 @@ module searcher
   logic        mul_compare;
   logic [5:0]  compare_bit;
   logic        compare_borrow;
-  wire  [32:0] mul_sum = {1'b0, mul_high} + ((mul_low[0] && !mul_compare) ? {1'b0, mul_a} : 33'd0);
+  wire  [32:0] mul_sum;
+
+  acq_adder #(.WIDTH(32)) mul_adder (
+    .a(mul_high), .b(mul_a), .gate(mul_low[0] && !mul_compare), .sum(mul_sum)
+  );
 
   // The threshold test compares p x 2^16 with the product t x n one bit per
   // cycle, LSB first, as the product keeps shifting out of mul_low. The borrow
   // of t x n - p x 2^16 at bit 56 is the test.
   wire [4:0] peak_bit = compare_bit[4:0] - 5'd16;
-  wire       compare_x = (compare_bit >= 6'd16) && (compare_bit <= 6'd40) && test_peak[peak_bit];
+  wire       compare_x = (compare_bit >= 6'd16) && (compare_bit <= 6'd40) && pair_peak[peak_bit];
   wire       compare_y = mul_low[0];
   wire       borrow_next = (!compare_y && compare_x) || (!(compare_x ^ compare_y) && compare_borrow);
 
@@ -516,7 +540,7 @@ module searcher
     end else begin
       compare_bit    <= compare_bit + 6'd1;
       compare_borrow <= borrow_next;
-      if (compare_bit == 6'd56) test_pass <= test_noise && borrow_next;
+      if (compare_bit == 6'd56) test_pass <= (pair_noise != '0) && borrow_next;
     end
   end
 
@@ -539,22 +563,27 @@ module searcher
   end
 
   logic        cap_armed, cap_immediate, cap_new_pair, cap_active;
-  logic [15:0] cap_index;
+  logic [15:0] snap_index;
   logic [17:0] sched_left;
   logic        sched_due;
   logic [31:0] run_freq_up, run_freq_low;
   logic [31:0] nco_frac_up, nco_frac_low;
   logic [10:0] nco_count_up, nco_count_low;
-  logic [15:0] tag_low;
-  logic        tag_extend;
 
   wire cap_start = leaf_en && cap_armed && (cap_immediate || sched_due);
+  wire snap_last = (snap_index == 16'(SNAP_LEN - 1));
+
+  // code words of the pair's two bins, centre plus and minus the code Doppler
+  acq_addsub #(.WIDTH(32)) freq_adder (
+    .a(code_freq_q), .b(32'(code_doppler)), .subtract(capture_low_load), .sum(capture_freq)
+  );
   wire [3:0] band_sample = leaf_word[4*band_q +: 4];
 
   wire [32:0] nco_next_up  = {1'b0, nco_frac_up}  + {1'b0, run_freq_up};
   wire [32:0] nco_next_low = {1'b0, nco_frac_low} + {1'b0, run_freq_low};
-  wire [10:0] count_up_inc  = (nco_count_up  == two_n - 11'd1) ? 11'd0 : nco_count_up  + 11'd1;
-  wire [10:0] count_low_inc = (nco_count_low == two_n - 11'd1) ? 11'd0 : nco_count_low + 11'd1;
+  wire [10:0] two_n_last    = {n_last, 1'b1};
+  wire [10:0] count_up_inc  = (nco_count_up  == two_n_last) ? 11'd0 : nco_count_up  + 11'd1;
+  wire [10:0] count_low_inc = (nco_count_low == two_n_last) ? 11'd0 : nco_count_low + 11'd1;
   wire [10:0] count_up_next  = nco_next_up[32]  ? count_up_inc  : nco_count_up;
   wire [10:0] count_low_next = nco_next_low[32] ? count_low_inc : nco_count_low;
 
@@ -572,35 +601,40 @@ module searcher
       else if (cap_start) cap_armed <= 1'b0;
 
       if (cap_start) cap_active <= 1'b1;
-      else if (leaf_en && cap_active && cap_index == 16'(SNAP_LEN - 1)) cap_active <= 1'b0;
+      else if (leaf_en && cap_active && snap_last) cap_active <= 1'b0;
 
-      if (leaf_en && cap_active && cap_index == 16'(SNAP_LEN - 1)) capture_done <= 1'b1;
+      if (leaf_en && cap_active && snap_last) capture_done <= 1'b1;
       else if (capture_take) capture_done <= 1'b0;
     end
   end
 
   always_ff @(posedge clk_core) begin
     // The words of a new pair can be loaded at the arm, because the last
-    // dwell of the previous pair has taken its advance by then.
+    // dwell of the previous pair has taken its advance by then. The lower
+    // bin's word follows a cycle later from the same adder, and it is first
+    // used two cycles after the snapshot starts.
     if (capture_arm) begin
       cap_immediate <= capture_immediate;
       cap_new_pair  <= capture_new_pair;
-      if (capture_new_pair) begin
-        run_freq_up  <= capture_freq_up;
-        run_freq_low <= capture_freq_low;
-      end
+      if (capture_new_pair) run_freq_up <= capture_freq;
     end
+    capture_low_load <= capture_arm && capture_new_pair;
+    if (capture_low_load) run_freq_low <= capture_freq;
 
-    if (cap_start) cap_index <= 16'd1;
-    else if (leaf_en && cap_active) cap_index <= cap_index + 16'd1;
+    // The capture and the replay share one sample index, because a replay
+    // starts only after its capture is done and a capture only after the
+    // replay before it.
+    if (cap_start) snap_index <= 16'd1;
+    else if (rp_state == R_PREP) snap_index <= '0;
+    else if ((leaf_en && cap_active) || rp_state == R_ISSUE) snap_index <= snap_index + 16'd1;
 
-    // samples left to the next scheduled snapshot, due when it reaches zero
+    // samples left to the next scheduled snapshot plus one, due at one
     if (cap_start) begin
-      sched_left <= delta - 18'd1;
+      sched_left <= delta;
       sched_due  <= 1'b0;
     end else if (leaf_en) begin
-      if (sched_left != '0) sched_left <= sched_left - 18'd1;
-      sched_due <= (sched_left <= 18'd1);
+      if (sched_left != 18'd1) sched_left <= sched_left - 18'd1;
+      sched_due <= (sched_left[17:2] == '0 && sched_left[1:0] != 2'b11);
     end
 
     // The bin's code NCO restarts at 2^31 on the pair's first sample, which
@@ -623,50 +657,52 @@ module searcher
       end
     end
 
-    // past-only extension of the first sample's tag, a cycle after the start
-    tag_extend <= cap_start;
     // The count is taken a cycle after the leaf. It can only have moved on by
     // one sample, which leaves the past-only extension unchanged.
     if (cap_start) begin
       tag_low   <= leaf_tag;
       tag_count <= count_now;
-    end else if (tag_extend) begin
-      tag_count <= {tag_count[47:16] - {31'd0, tag_low > tag_count[15:0]}, tag_low};
     end
   end
 
   // Snapshot RAM in ten banks of 4,096 samples. Each bank output is
   // registered in the fabric before the bank select, because the block RAM
-  // clock-to-output leaves no room for the mux in the same cycle.
+  // clock-to-output leaves no room for it in the same cycle. The register of
+  // a bank that is not addressed is cleared, so the select is an OR.
   localparam int BANKS = 10;
   logic        snap_we;
   logic [15:0] snap_waddr, snap_raddr;
   logic [3:0]  snap_wdata;
   logic [3:0]  bank_data [BANKS];
   logic [3:0]  bank_hold [BANKS];
-  logic [3:0]  bank2, bank3;
+  logic [3:0]  snap_sample;
+  logic [BANKS-1:0] bank_read;
 
   always_ff @(posedge clk_core) begin
     snap_we    <= leaf_en && (cap_start || cap_active);
-    snap_waddr <= cap_start ? 16'd0 : cap_index;
+    snap_waddr <= cap_start ? 16'd0 : snap_index;
     snap_wdata <= band_sample;
   end
 
   genvar b;
   generate
     for (b = 0; b < BANKS; b++) begin : bank
-      logic [3:0] memory [4096];
-      always_ff @(posedge clk_core) begin
+      (* no_rw_check *) logic [3:0] memory [4096];
+      // A read that meets a write on one address is never used, so the RAM
+      // needs no collision logic.
+      always_ff @(posedge clk_core)
         if (snap_we && snap_waddr[15:12] == 4'(b)) memory[snap_waddr[11:0]] <= snap_wdata;
+      always_ff @(posedge clk_core) begin
         bank_data[b] <= memory[snap_raddr[11:0]];
-        bank_hold[b] <= bank_data[b];
+        bank_read[b] <= (snap_raddr[15:12] == 4'(b));
+        bank_hold[b] <= bank_read[b] ? bank_data[b] : 4'd0;
       end
     end
   endgenerate
 
-  always_ff @(posedge clk_core) begin
-    bank2 <= snap_raddr[15:12];
-    bank3 <= bank2;
+  always_comb begin
+    snap_sample = '0;
+    for (int k = 0; k < BANKS; k++) snap_sample = snap_sample | bank_hold[k];
   end
 
   // shared multipliers
@@ -681,13 +717,12 @@ module searcher
 
   // replay, carrier wipe-off and presum
 
-  typedef enum logic [1:0] {R_IDLE, R_PREP, R_ISSUE, R_FLUSH} replay_t;
-  replay_t     rp_state;
   logic [10:0] presum_h;
-  logic [15:0] rp_index;
+  logic        presum_full;
   logic [2:0]  rp_drain;
   logic [31:0] phase_up, phase_low, code_phase;
   logic [10:0] half_chip;
+  logic        half_full;
   logic        half_step;
   wire  [32:0] code_phase_next = {1'b0, code_phase} + {1'b0, code_freq_q};
 
@@ -721,13 +756,13 @@ module searcher
       rp_v3 <= rp_v2;
       rp_v4 <= rp_v3;
       rp_v5 <= rp_v4;
-      replay_done <= (rp_state == R_FLUSH) && rp_drain == 3'd0 && presum_h >= two_n;
+      replay_done <= (rp_state == R_FLUSH) && rp_drain == 3'd0 && presum_full;
 
       case (rp_state)
         R_IDLE:  if (replay_start) rp_state <= R_PREP;
         R_PREP:  rp_state <= R_ISSUE;
-        R_ISSUE: if (rp_index == 16'(SNAP_LEN - 1)) rp_state <= R_FLUSH;
-        R_FLUSH: if (rp_drain == 3'd0 && presum_h >= two_n) rp_state <= R_IDLE;
+        R_ISSUE: if (snap_last) rp_state <= R_FLUSH;
+        R_FLUSH: if (rp_drain == 3'd0 && presum_full) rp_state <= R_IDLE;
         default: rp_state <= R_IDLE;
       endcase
     end
@@ -736,20 +771,23 @@ module searcher
   always_ff @(posedge clk_core) begin
     case (rp_state)
       R_PREP: begin
-        rp_index   <= '0;
         phase_up   <= '0;
         phase_low  <= '0;
         code_phase <= '0;
         half_chip  <= '0;
+        half_full  <= 1'b0;
         half_step  <= 1'b0;
       end
       R_ISSUE: begin
-        rp_index   <= rp_index + 16'd1;
         phase_up   <= phase_up + word_up;
         phase_low  <= phase_low + word_low;
         code_phase <= code_phase_next[31:0];
-        half_step  <= code_phase_next[32] && half_chip != two_n;
-        if (code_phase_next[32] && half_chip != two_n) half_chip <= half_chip + 11'd1;
+        // half_full is half_chip == 2N
+        half_step <= code_phase_next[32] && !half_full;
+        if (code_phase_next[32] && !half_full) begin
+          half_chip <= half_chip + 11'd1;
+          half_full <= (half_chip == two_n_last);
+        end
       end
       default: ;
     endcase
@@ -757,7 +795,7 @@ module searcher
     rp_drain <= (rp_state == R_FLUSH) ? ((rp_drain == 3'd0) ? 3'd0 : rp_drain - 3'd1) : 3'd6;
 
     // stage 1: snapshot address, table index
-    snap_raddr <= rp_index;
+    snap_raddr <= snap_index;
     index_up1  <= phase_up[31:23];
     index_low1 <= phase_low[31:23];
     rp_s1      <= half_step;
@@ -793,7 +831,7 @@ module searcher
   // ahead from the next sample's flag. Products are zero outside the replay, so
   // the flush that follows writes zeros up to 2N.
   wire presum_last  = rp_v5 && (rp_s4 || !rp_v4);
-  wire presum_flush = (rp_state == R_FLUSH) && rp_drain == 3'd0 && presum_h < two_n;
+  wire presum_flush = (rp_state == R_FLUSH) && rp_drain == 3'd0 && !presum_full;
 
   wire signed [27:0] next_i_up  = sum_i_up  + 28'(mul_p[0]);
   wire signed [27:0] next_q_up  = sum_q_up  + 28'(mul_p[1]);
@@ -801,15 +839,21 @@ module searcher
   wire signed [27:0] next_q_low = sum_q_low + 28'(mul_p[3]);
 
   always_ff @(posedge clk_core) begin
-    presum_we      <= (presum_last || presum_flush) && presum_h < two_n;
+    presum_we      <= (presum_last || presum_flush) && !presum_full;
     presum_waddr   <= presum_h;
     presum_i_up_w  <= presum_of(next_i_up[27:6]);
     presum_q_up_w  <= presum_of(next_q_up[27:6]);
     presum_i_low_w <= presum_of(next_i_low[27:6]);
     presum_q_low_w <= presum_of(next_q_low[27:6]);
 
-    if (rp_state == R_PREP) presum_h <= '0;
-    else if (presum_last || presum_flush) presum_h <= presum_h + 11'd1;
+    // presum_full is presum_h >= 2N, and presum_h grows by one at a time
+    if (rp_state == R_PREP) begin
+      presum_h    <= '0;
+      presum_full <= 1'b0;
+    end else if (presum_last || presum_flush) begin
+      presum_h    <= presum_h + 11'd1;
+      presum_full <= presum_full || presum_h == two_n_last;
+    end
 
     if (rp_state == R_PREP || presum_last) begin
       sum_i_up  <= '0;
@@ -825,10 +869,10 @@ module searcher
   end
 
   // presum RAMs, I and Q of both bins
-  logic [8:0] presum_i_up [2048];
-  logic [8:0] presum_q_up [2048];
-  logic [8:0] presum_i_low [2048];
-  logic [8:0] presum_q_low [2048];
+  (* no_rw_check *) logic [8:0] presum_i_up [2048];
+  (* no_rw_check *) logic [8:0] presum_q_up [2048];
+  (* no_rw_check *) logic [8:0] presum_i_low [2048];
+  (* no_rw_check *) logic [8:0] presum_q_low [2048];
   logic [10:0] presum_raddr;
   logic [8:0]  presum_i_up_r, presum_q_up_r, presum_i_low_r, presum_q_low_r;
 
@@ -839,6 +883,9 @@ module searcher
       presum_i_low[presum_waddr] <= presum_i_low_w;
       presum_q_low[presum_waddr] <= presum_q_low_w;
     end
+  end
+
+  always_ff @(posedge clk_core) begin
     presum_i_up_r  <= presum_i_up[presum_raddr];
     presum_q_up_r  <= presum_q_up[presum_raddr];
     presum_i_low_r <= presum_i_low[presum_raddr];
@@ -847,6 +894,9 @@ module searcher
 
   // local code generator
 
+  // Each LFSR is kept as its state XOR its initial state, so a reload is a
+  // clear and a step adds a constant feed that search_bank forms from the
+  // initial state and the mask.
   logic [26:0] lfsr1, lfsr2;
   logic [10:0] steps1, steps2;
   logic        reload1, reload2, last_chip;
@@ -855,25 +905,26 @@ module searcher
   logic        gen_reset, gen_advance;
 
   wire chip_idle = code_mode_q[2] & chip[0];
-  wire chip_bit  = (code_mode_q[1:0] == 2'd0) ? lfsr1[0] ^ lfsr2[0]
-                 : (code_mode_q[1:0] == 2'd1) ? lfsr1[0] : 1'b0;
+  wire out1      = lfsr1[0] ^ lfsr1_first_q;
+  wire out2      = lfsr2[0] ^ lfsr2_first_q;
+  wire chip_bit  = (code_mode_q[1:0] == 2'd0) ? out1 ^ out2
+                 : (code_mode_q[1:0] == 2'd1) ? out1 : 1'b0;
 
-  function automatic logic [26:0] lfsr_step(input logic [26:0] value, input logic [26:0] mask);
-    return value[0] ? ((value >> 1) ^ mask) : (value >> 1);
+  function automatic logic [26:0] lfsr_step(input logic [26:0] value, input logic [26:0] mask,
+                                            input logic [26:0] feed);
+    return (value[0] ? ((value >> 1) ^ mask) : (value >> 1)) ^ feed;
   endfunction
 
   // Reload flags are registered a cycle ahead. A chip lasts two half-chips,
   // so no LFSR steps on two consecutive cycles.
   always_ff @(posedge clk_core) begin
-    reload1   <= (steps1 + 11'd1 == lfsr1_len_q);
-    reload2   <= (steps2 + 11'd1 == lfsr2_len_q);
-    last_chip <= ({chip, 1'b0} == two_n - 11'd2);
+    reload1   <= (steps1 == lfsr1_len_q);
+    reload2   <= (steps2 == lfsr2_len_q);
+    last_chip <= (chip == n_last);
 
     if (gen_reset) begin
-      lfsr1  <= lfsr1_init_q;
-      lfsr2  <= lfsr2_init_q;
-      steps1 <= '0;
-      steps2 <= '0;
+      steps1 <= 11'd1;
+      steps2 <= 11'd1;
       chip   <= '0;
       half   <= 1'b0;
     end else if (gen_advance) begin
@@ -881,46 +932,48 @@ module searcher
       if (half) begin
         if (last_chip) begin
           chip   <= '0;
-          lfsr1  <= lfsr1_init_q;
-          lfsr2  <= lfsr2_init_q;
-          steps1 <= '0;
-          steps2 <= '0;
+          steps1 <= 11'd1;
+          steps2 <= 11'd1;
         end else begin
           chip <= chip + 10'd1;
           if (!chip_idle) begin
-            lfsr1  <= reload1 ? lfsr1_init_q : lfsr_step(lfsr1, lfsr1_mask_q);
-            lfsr2  <= reload2 ? lfsr2_init_q : lfsr_step(lfsr2, lfsr2_mask_q);
-            steps1 <= reload1 ? 11'd0 : steps1 + 11'd1;
-            steps2 <= reload2 ? 11'd0 : steps2 + 11'd1;
+            steps1 <= reload1 ? 11'd1 : steps1 + 11'd1;
+            steps2 <= reload2 ? 11'd1 : steps2 + 11'd1;
           end
         end
       end
     end
   end
 
+  // Every reload of an LFSR is one clear, so it maps onto the flip-flops'
+  // own reset and a step is one LUT a bit.
+  wire lfsr_restart = gen_reset || (gen_advance && half && last_chip);
+  wire lfsr_step_on = gen_advance && half && !last_chip && !chip_idle;
+
+  always_ff @(posedge clk_core) begin
+    if (lfsr_restart || (lfsr_step_on && reload1)) lfsr1 <= '0;
+    else if (lfsr_step_on) lfsr1 <= lfsr_step(lfsr1, lfsr1_mask_q, lfsr1_feed_q);
+
+    if (lfsr_restart || (lfsr_step_on && reload2)) lfsr2 <= '0;
+    else if (lfsr_step_on) lfsr2 <= lfsr_step(lfsr2, lfsr2_mask_q, lfsr2_feed_q);
+  end
+
   // 20-replica correlator
 
   typedef enum logic [2:0] {C_IDLE, C_PREFILL, C_PASS, C_WAIT, C_DRAIN, C_FLUSH} corr_t;
   corr_t       co_state;
-  logic        co_low;
-  logic [10:0] co_base;
+  logic        co_low, first_group;
   logic [10:0] co_h;
   logic [10:0] co_count;
   logic [4:0]  co_index;
   logic        co_clear;
 
-  wire [10:0] h_plus_one    = (co_h == two_n - 11'd1) ? 11'd0 : co_h + 11'd1;
-  wire [11:0] h_plus_group  = {1'b0, co_h} + 12'(PHASES);
+  wire [10:0] h_plus_one = (co_h == two_n_last) ? 11'd0 : co_h + 11'd1;
 
-  // Both are registered a cycle behind co_h and co_base, which hold still
-  // through the wait and the drain before they are used.
-  logic [10:0] h_next_group;
-  logic        groups_left;
-  always_ff @(posedge clk_core) begin
-    h_next_group <= (h_plus_group >= {1'b0, two_n}) ? 11'(h_plus_group - {1'b0, two_n})
-                                                    : h_plus_group[10:0];
-    groups_left  <= ({1'b0, co_base} + 12'(PHASES)) < {1'b0, two_n};
-  end
+  // Phases of the bin not yet drained, 2N - 20 x group - co_index in the drain.
+  // Another group follows when more than one is left at its last phase.
+  logic [10:0] phases_left;
+  wire         groups_left = (phases_left[10:1] != '0);
 
   assign gen_reset   = corr_start;
   assign gen_advance = (co_state == C_PREFILL) || (co_state == C_PASS);
@@ -949,14 +1002,20 @@ module searcher
 
   assign corr_done = (co_state == C_FLUSH) && (co_count == 11'd1);
 
+  always_ff @(posedge clk_core)
+    if (corr_start || (co_state == C_DRAIN && co_index == 5'(PHASES - 1) && !groups_left && !co_low))
+      phases_left <= two_n;
+    else if (co_state == C_DRAIN && phases_left != '0)
+      phases_left <= phases_left - 11'd1;
+
   always_ff @(posedge clk_core) begin
     case (co_state)
       C_IDLE:
         if (corr_start) begin
-          co_low   <= 1'b0;
-          co_base  <= '0;
-          co_h     <= '0;
-          co_count <= 11'(PHASES - 1);
+          co_low      <= 1'b0;
+          first_group <= 1'b1;
+          co_h        <= '0;
+          co_count    <= 11'(PHASES - 1);
         end
       C_PREFILL: begin
         co_h     <= h_plus_one;
@@ -970,20 +1029,21 @@ module searcher
       end
       C_WAIT:
         co_count <= co_count - 11'd1;
+      // The presum address moves on through the 20 drain cycles, which puts
+      // it at the start of the next group.
       C_DRAIN: begin
         co_index <= co_index + 5'd1;
+        co_h     <= h_plus_one;
         if (co_index == 5'(PHASES - 1)) begin
-          co_count <= two_n;
-          if (groups_left) begin
-            co_base <= co_base + 11'(PHASES);
-            co_h    <= h_next_group;
-          end else if (!co_low) begin
+          co_count    <= two_n;
+          first_group <= 1'b0;
+          if (!groups_left && !co_low) begin
             // The generator has made whole periods since the prefill, so the
             // first group of the low bin starts at presum 19 as well.
-            co_low  <= 1'b1;
-            co_base <= '0;
-            co_h    <= 11'(PHASES - 1);
-          end else begin
+            co_low      <= 1'b1;
+            first_group <= 1'b1;
+            co_h        <= 11'(PHASES - 1);
+          end else if (!groups_left) begin
             co_count <= 11'd8;
           end
         end
@@ -1031,13 +1091,27 @@ module searcher
   logic signed [ACC_W-1:0] acc_i [PHASES];
   logic signed [ACC_W-1:0] acc_q [PHASES];
 
+  // I and Q of CHAIN_PHASES phases share one carry chain
+  localparam int CHAIN_PHASES = 4;
+
   genvar p;
   generate
-    for (p = 0; p < PHASES; p++) begin : phase
-      acq_accumulator unit_i (.clk(clk_core), .clear(co_clear), .enable(ca4), .code(replica[p]),
-                              .presum(presum_i4), .sum(acc_i[p]));
-      acq_accumulator unit_q (.clk(clk_core), .clear(co_clear), .enable(ca4), .code(replica[p]),
-                              .presum(presum_q4), .sum(acc_q[p]));
+    for (p = 0; p < PHASES; p += CHAIN_PHASES) begin : phase
+      logic [4*CHAIN_PHASES-1:0]  chain_code;
+      logic [18*CHAIN_PHASES-1:0] chain_presum;
+      logic [40*CHAIN_PHASES-1:0] chain_sum;
+
+      for (genvar k = 0; k < CHAIN_PHASES; k++) begin : member
+        assign chain_code[4*k +: 4]     = {replica[p+k], replica[p+k]};
+        assign chain_presum[18*k +: 18] = {presum_q4, presum_i4};
+        assign acc_i[p+k] = chain_sum[40*k +: 20];
+        assign acc_q[p+k] = chain_sum[40*k+20 +: 20];
+      end
+
+      acq_accumulator #(.COUNT(2 * CHAIN_PHASES)) chain (
+        .clk(clk_core), .clear(co_clear), .enable(ca4),
+        .code(chain_code), .presum(chain_presum), .sum(chain_sum)
+      );
     end
   endgenerate
 
@@ -1046,44 +1120,37 @@ module searcher
   logic               d_valid, c2_valid, c3_valid, c4_valid;
   logic               d_low, c2_low, c3_low, c4_low;
   logic [10:0]        d_ref, c2_ref, c3_ref, c4_ref;
-  logic [11:0]        group_sum;
-  logic [10:0]        group_ref;
   logic [METRIC_W-1:0] c3_metric;
   logic [CELL_W-1:0]  c3_old;
   logic [FINAL_W-1:0] c4_final;
-  logic [CELL_W-1:0]  cell_store [4096];
-  logic [CELL_W-1:0]  cell_rdata;
+  // The cell store is two stores of 9 bits, so that each maps onto two
+  // 2,048 x 9 block RAMs with a 2:1 read select rather than a 4:1 one.
+  (* no_rw_check *) logic [8:0] cell_store_low [4096];
+  (* no_rw_check *) logic [8:0] cell_store_high [4096];
+  logic [CELL_W-1:0]  cell_rdata, cell_wdata;
 
-  // drain select, one-hot over the phases of the group
-  logic [PHASES-1:0]  drain_select;
-  logic signed [11:0] drain_i, drain_q;
+  // drain select, phase co_index of the group
+  logic [12*PHASES-1:0] drain_all_i, drain_all_q;
+  logic signed [11:0]   drain_i, drain_q;
 
-  always_ff @(posedge clk_core)
-    if (co_state == C_DRAIN) drain_select <= {drain_select[PHASES-2:0], 1'b0};
-    else drain_select <= {{(PHASES-1){1'b0}}, 1'b1};
-
-  always_comb begin
-    drain_i = '0;
-    drain_q = '0;
+  always_comb
     for (int j = 0; j < PHASES; j++) begin
-      drain_i = drain_i | (acc_i[j][ACC_W-1:8] & {12{drain_select[j]}});
-      drain_q = drain_q | (acc_q[j][ACC_W-1:8] & {12{drain_select[j]}});
+      drain_all_i[12*j +: 12] = acc_i[j][ACC_W-1:8];
+      drain_all_q[12*j +: 12] = acc_q[j][ACC_W-1:8];
     end
-  end
 
-  // The reference phase of the group's first cell is ready before the
-  // drain, because co_base and co_low hold still through the pass and the wait.
-  always_ff @(posedge clk_core) begin
-    group_sum <= {1'b0, co_base} + {1'b0, co_low ? advance_low : advance_up};
-    group_ref <= (group_sum >= {1'b0, two_n}) ? 11'(group_sum - {1'b0, two_n}) : group_sum[10:0];
-  end
+  acq_drain #(.WIDTH(12)) drain_unit_i (.data(drain_all_i), .index(co_index), .word(drain_i));
+  acq_drain #(.WIDTH(12)) drain_unit_q (.data(drain_all_q), .index(co_index), .word(drain_q));
 
   always_ff @(posedge clk_core) begin
-    // drain: one phase of the group per cycle, with its cell address
-    d_valid <= (co_state == C_DRAIN) && ({1'b0, co_base} + 12'(co_index) < {1'b0, two_n});
+    // drain: one phase of the group per cycle, with its cell address. The
+    // reference phase starts at the advance and counts on across the groups.
+    d_valid <= (co_state == C_DRAIN) && (phases_left != '0);
     d_low   <= co_low;
-    if (co_index == 5'd0) d_ref <= group_ref;
-    else d_ref <= (d_ref == two_n - 11'd1) ? 11'd0 : d_ref + 11'd1;
+    if (co_state == C_DRAIN) begin
+      if (co_index == 5'd0 && first_group) d_ref <= co_low ? advance_low : advance_up;
+      else d_ref <= (d_ref == two_n_last) ? 11'd0 : d_ref + 11'd1;
+    end
 
     // squares in mul_p, old cell value read
     c2_valid <= d_valid;
@@ -1102,14 +1169,22 @@ module searcher
     c4_final <= FINAL_W'(c3_old) + FINAL_W'(c3_metric);
   end
 
-  always_ff @(posedge clk_core) begin
-    cell_rdata <= cell_store[{d_low, d_ref}];
-    if (c4_valid)
-      cell_store[{c4_low, c4_ref}] <= (c4_final > FINAL_W'({CELL_W{1'b1}})) ? {CELL_W{1'b1}}
-                                                                      : c4_final[CELL_W-1:0];
-  end
+  // A cell is read three phases before it is written, never in the same cycle.
+  always_ff @(posedge clk_core)
+    cell_rdata <= {cell_store_high[{d_low, d_ref}], cell_store_low[{d_low, d_ref}]};
 
-  logic pair_peak_seen;
+  assign cell_wdata = (c4_final[FINAL_W-1:CELL_W] != '0) ? {CELL_W{1'b1}} : c4_final[CELL_W-1:0];
+
+  always_ff @(posedge clk_core)
+    if (c4_valid) begin
+      cell_store_low[{c4_low, c4_ref}]  <= cell_wdata[8:0];
+      cell_store_high[{c4_low, c4_ref}] <= cell_wdata[17:9];
+    end
+
+  logic pair_peak_seen, final_above_peak;
+
+  acq_compare #(.WIDTH(FINAL_W)) peak_compare (.a(c4_final), .b(pair_peak), .greater(final_above_peak));
+
   always_ff @(posedge clk_core) begin
     if (corr_start) begin
       pair_sum       <= '0;
@@ -1118,7 +1193,7 @@ module searcher
       pair_sum <= pair_sum >> 1;
     end else if (c4_valid && last_dwell) begin
       pair_sum <= pair_sum + SUM_W'(c4_final);
-      if (!pair_peak_seen || c4_final > pair_peak) begin
+      if (!pair_peak_seen || final_above_peak) begin
         pair_peak       <= c4_final;
         pair_peak_phase <= c4_ref;
         pair_peak_low   <= c4_low;
@@ -1129,7 +1204,7 @@ module searcher
 
   // Multiplier operands are registered: the level x = 2c + 1 and the table
   // entries during replay, the drained sums for the squares during correlation.
-  wire signed [11:0] level = rp_v3 ? 12'($signed({bank_hold[bank3], 1'b1})) : 12'sd0;
+  wire signed [11:0] level = rp_v3 ? 12'($signed({snap_sample, 1'b1})) : 12'sd0;
   always_ff @(posedge clk_core) begin
     mul_x[0] <= corr_active ? drain_i : level;
     mul_y[0] <= corr_active ? drain_i : 12'(cos_up3);
@@ -1173,23 +1248,37 @@ module searcher
   // Registered flags must agree with their sources wherever they are used.
   always @(posedge clk_core) begin
     if (alive && gen_advance && half && !gen_reset
-        && (reload1 != (steps1 + 11'd1 == lfsr1_len_q) || reload2 != (steps2 + 11'd1 == lfsr2_len_q)
-            || last_chip != ({chip, 1'b0} == two_n - 11'd2)))
+        && (reload1 != (steps1 == lfsr1_len_q) || reload2 != (steps2 == lfsr2_len_q)
+            || last_chip != (chip == n_last)))
       $error("searcher: code generator flag out of date");
-    if (alive && co_state == C_DRAIN && co_index == 5'(PHASES - 1)
-        && (groups_left != (({1'b0, co_base} + 12'(PHASES)) < {1'b0, two_n})
-            || h_next_group != ((h_plus_group >= {1'b0, two_n}) ? 11'(h_plus_group - {1'b0, two_n})
-                                                                 : h_plus_group[10:0])))
-      $error("searcher: group flags out of date");
     if (alive && (replay_done || corr_done || mul_done || state == S_DWELL_END || state == S_PAIR_END)
         && (more_dwells != (weak_q && (dwell != dwells_q - 16'd1)) || more_pairs != (pair != pairs_q - 6'd1)))
       $error("searcher: dwell or pair flags out of date");
   end
 
+  // A drained cell sits at (phase + advance) mod 2N of its bin.
+  logic [11:0] check_phase, check_prev;
+  logic        check_low;
+  always @(posedge clk_core) begin
+    if (corr_start) check_phase <= '0;
+    else if (co_state == C_DRAIN)
+      check_phase <= (co_index == 5'(PHASES - 1) && !groups_left) ? 12'd0 : check_phase + 12'd1;
+    check_prev <= check_phase;
+    check_low  <= co_low;
+    if (alive && d_valid
+        && {1'b0, d_ref} != (check_prev + {1'b0, check_low ? advance_low : advance_up}) % {1'b0, two_n})
+      $error("searcher: drained cell out of place");
+    if (alive && d_valid && check_prev >= {1'b0, two_n})
+      $error("searcher: phase beyond 2N drained");
+  end
+
   // The snapshot RAM must not be written while it is replayed.
-  always @(posedge clk_core)
+  always @(posedge clk_core) begin
     if (alive && cap_start && rp_state != R_IDLE)
       $error("searcher: snapshot started during replay");
+    if (alive && rp_state == R_PREP && (cap_active || cap_start))
+      $error("searcher: replay started during a capture");
+  end
 `endif
 
 endmodule

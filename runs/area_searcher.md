@@ -117,3 +117,121 @@ The same script with speed 7 (`flow/ooc/run_ooc.sh searcher <dir> 120 7 "1 2 3"
 ...`) on run c' missed 120 MHz on seed 1 (117.6, 129.2 and 123.8 MHz) through
 the best-pair compare. On the final files it meets 120 MHz on all three seeds,
 at 127.3, 128.7 and 126.8 MHz.
+
+## Second pass
+
+The whole image still packed to 121% of the COMB cells, and the target for a
+searcher became 3,300 packed COMB cells with at most 3,300 flip-flops, with
+every result field and every cycle of a job unchanged. The figure we used is
+nextpnr's packed TRELLIS_COMB of one searcher,
+`nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --pack-only`
+on the Yosys netlist of `flow/ooc/run_ooc.sh` (`synth_ecp5 -nowidelut`). Timing
+came from `flow/ooc/run_ooc.sh searcher <dir> 120 8 "1 2"`, two seeds at a time,
+and seed 3 and grade 7 for the last row. The SHA-256 prefixes of the final files
+are searcher.sv 06832d6f3177, search_bank.sv ca5e40555f59, acq_accumulator.sv
+94a74c767565 and acq_drain.sv 8f30729a029e.
+
+| Step | Change | COMB | FF | clk_core seeds 1 / 2 / 3 (MHz) |
+|---|---|---|---|---|
+| before | c93f874e0760, a8b464a08412 | 4,203 | 3,206 | 143.5 / 138.3 / 146.6 |
+| 1 | I and Q of two phases share one accumulator carry chain | 4,046 | 3,206 | 146.9 / 134.1 |
+| 2 | tag extended by one subtraction, N - 1 kept, no collision logic between RAM ports, strong-mode test of every pair during the next replay, four phases per chain, gated adder of the serial multiplier in carry cells | 3,810 | 3,236 | 139.2 / 144.2 |
+| 3 | drain through slice multiplexers, carry-chain peak compares | 3,679 | 3,218 | 140.3 / 139.7 |
+| 4 | one add/sub for both bins' code words, presum address and reference phase carried through the drain | 3,547 | 3,176 | 132.0 / 128.9 |
+| 5 | one add/sub for both carrier words, half-chip stop flag, one snapshot index, RAMs marked free of collisions, cell store as two 9-bit stores | 3,377 | 3,027 | 143.9 / 141.0 |
+| 6 | weak-mode offset moved at the last dwell, LFSRs kept as offsets from their initial states, job values formed once in search_bank | 3,281 | 3,040 | 136.3 / 144.3 / 139.6 |
+| 7 | noise shift also formed in search_bank | 3,273 | 3,040 | 144.2 / 140.6 / 137.8 |
+| final | every LFSR reload a single clear, so it uses the flip-flops' reset | 3,225 | 3,040 | 140.2 / 138.3 / 139.9 |
+
+On grade 7 the files of step 6 run at 124.4 and 123.9 MHz (seeds 1 and 2), those
+of step 7 at 127.3 and 124.8 MHz, and the final files at 121.8 and 127.3 MHz. The
+whole bank (`make synth-acq`, then the same pack-only run) went from 17,320 COMB
+cells and 12,951 flip-flops (the files before the pass, run the same way) to
+13,774 COMB cells, with 6,418 LUT4, 3,349 CCU2C, 480 PFUMX, 288 L6MUX21, 12,247
+flip-flops, 76 DP16KD and 16 MULT18X18D.
+
+### Cause and fix
+
+A tenth of the cells were not logic at all. The packer puts a start cell and an
+end cell on every carry chain, and the searcher had 99 chains, so 396 of its
+4,203 cells were chain ends. The accumulators now run eight to a chain, each sum
+opened by a half cell whose propagate is always low, which blocks the carry of
+the sum below and generates the +1 of a subtraction. Many small compares that
+Yosys had built as chains became registered flags or equalities (the end of
+setup, the presum and half-chip counts, the snapshot schedule, the reload and
+last-chip flags), and three modular sums of the correlator disappeared once
+the presum address and the cell reference phase simply count on through the
+20 drain cycles, which lands both on the next group.
+
+Yosys had also kept a bypass for every read port that could meet a write on
+the same address, 135 flip-flops and their multiplexers. No store is ever read
+and written at one address in one cycle, so the RAMs carry `no_rw_check`. The
+4:1 read select of the 4,096 × 18 cell store became a 2:1 select by storing the
+two 9-bit halves apart.
+
+The largest block of plain LUTs was the drain, a one-hot AND-OR of 20 phases for
+24 bits. It is now a tree of 2:1 LUTs, PFUMX and L6MUX21 cells driven by the
+phase index, 11 LUTs a bit instead of about 14. Muxes and gates in front of
+adders went into the carry LUTs (the serial multiplier's gated addend, the
+add/subtract of the code words and carrier words), and the two words of a pair
+now come from one adder on alternate cycles.
+
+The strong mode tested only the best pair after the last one, through a 25-bit
+select between the pair's and the best pair's registers. Each pair is now tested
+on its own registers while the next pair is replayed, and the best pair keeps
+its outcome, so the test costs no cycles and needs no select. In the weak mode
+the offset moves to the next pair when the last dwell's replay starts, and the
+words are held until the pair is tested, so the code Doppler multiplies the
+offset itself. Each LFSR is kept as its state XOR its initial state, so a
+reload is a synchronous clear and a step is one LUT a bit. The job values that
+every searcher derived alike are formed once in search_bank.
+
+The slowest path of the final files runs from the replica or presum register
+through the 84 carry cells of one accumulator chain on every seed, 7.23 ns at
+most on grade 8 and 8.21 ns on grade 7. The carry passes the blocking half
+cells in timing analysis although no carry can cross them, and nextpnr cannot
+be told so. Two phases to a chain would shorten the path by 42 carry cells and
+cost about 40 cells.
+
+    clk-to-q  0.46  0.46 Source presum_i4_TRELLIS_FF_Q_6.Q
+    ...
+    setup     0.00  8.21 Source phase[16].chain.sum_TRELLIS_FF_Q_159.DI
+
+### Checks
+
+`make tb-search` passed on steps 1, 2, 6, 7 and the final files and failed on
+`+wrong` (22 errors on step 6). A longer bench in the build tree, against the same model
+through DPI, ran eleven jobs one after another on searcher 0 and printed every
+result field and the cycle of every result and every job hand-over. The output
+of every step was identical to the file before the pass. Two jobs were added for
+this pass: a strong GPS L1 job with three pairs that no pair passes, and a weak
+GLONASS L1 job with four dwells and a bin step of 2^30, whose two bins' code
+advances differ. Two broken copies were caught: the strong result taken from the
+last pair's test alone (job 7, found 0 against the model's 1), the lower bin
+starting its reference phase at the upper bin's advance, which fired the new
+assertion on the drained cell's place, and LFSR 1 without its short-cycle
+reload (job 5, code phase 93 against 94).
+
+`make acq-cells-check`, now part of `make lint-acq`, proves the accumulator
+chain (eight sums, by induction), the gated adder, the add/sub, the compare and
+the drain tree equal to their behavioural branches, and fails as it must with
+the start cell's function changed. Each proof was also seen to fail with one
+INIT value changed. `make lint-acq`, `make lint-full`, `make tb-icarus` and
+`make doc-check` passed on the final files, and `make lint-corr` (whose lane
+adders read the same CCU2C blackbox) with the final acq_accumulator.sv. The short top-level bench
+(`tb_top` with its default 20 ms, built in the build tree from the working
+tree of every unit) passed on step 7 and on the final files, with two channels
+started from search results 2 and 4.5 tag wraps after their snapshots.
+
+### Not met or not checked
+
+The target is met on the searcher alone, 3,225 against 3,300 cells. The bank
+figure includes the job values formed once for all four searchers. Packed cell
+counts move by up to 40 from one netlist to the next without any change in the
+logic that moved, because ABC maps the same logic differently, so a step of
+less than that is not a measured saving. No gate-level simulation was run,
+hold is not analysed by nextpnr on ECP5, and grade 7 ran on two seeds only,
+with about 1.5% of margin over 120 MHz.
+The long bench and its scenario are in the build tree and are not committed,
+and the acquisition figures of the model were not rerun, because no result
+changed.
