@@ -367,23 +367,44 @@ high for 90 ns between commands.
 Resources
 ---------
 
-Each unit was synthesized alone with ``make synth-host`` (Yosys ``synth_ecp5
--nowidelut``). A CCU2C is a pair of LUTs with their carry chain, and a
-TRELLIS_DPR16X4 is 16 × 4 bits of LUT RAM. LUT equivalents count each of both as
-two LUTs.
+The figure we count is the packed TRELLIS_COMB of each unit alone, which
+``make host-area`` reports (Yosys ``synth_ecp5 -nowidelut``, then nextpnr-ecp5
+``--pack-only`` out of context). A CCU2C packs as two COMB cells and a
+TRELLIS_DPR16X4 (16 × 4 bits of LUT RAM) as six. The bridge is synthesized
+without its I/O register attribute, because out of context its registers have no
+pads.
 
-=============  =====  =====  ===============  ==========  ==========  ===============
-Unit           LUT4   CCU2C  TRELLIS_DPR16X4  Flip-flops  Block RAMs  LUT equivalents
-=============  =====  =====  ===============  ==========  ==========  ===============
-host_bridge    1,189  185    4                791         2           1,567
-reg_hub        293    53     36               573         1           471
-reg_hub_core   41     0      0                93          0           41
-ref_monitor    849    302    0                629         1           1,453
-flash_updater  1,391  112    0                707         1           1,615
-total          3,763  652    40               2,793       5           5,147
-=============  =====  =====  ===============  ==========  ==========  ===============
+=============  =====  =====  ===============  ==========  ==========  =====
+Unit           LUT4   CCU2C  TRELLIS_DPR16X4  Flip-flops  Block RAMs  COMB
+=============  =====  =====  ===============  ==========  ==========  =====
+host_bridge    1,021  154    4                745         2           1,467
+reg_hub        245    53     36               573         1           605
+reg_hub_core   41     0      0                93          0           43
+ref_monitor    684    216    0                581         1           1,230
+flash_updater  1,137  72     0                611         1           1,327
+total          3,128  495    40               2,603       5           4,672
+=============  =====  =====  ===============  ==========  ==========  =====
 
-The host port takes about 5,100 LUTs against the 2,400 of the estimate, which also
-covers the PPS latch, and five of its six block RAMs. The largest parts left are
-the flash updater's command sequencer, whose transaction registers are loaded
-from many steps, and the per-tick arithmetic of the reference monitor.
+The host port takes 4,672 COMB cells against the 2,400 LUTs of the estimate,
+which also covers the PPS latch, and five of its six block RAMs. What is left is
+mostly read multiplexers of the register maps (130 to 150 cells in each of the
+bridge, the reference monitor and the flash updater), the 16-bit counters the
+register maps ask for, the two CRC-16 and one CRC-32 networks, the word select
+of the live record in the bridge (about 130 cells) and the live queue's LUT RAM
+(216 cells).
+
+The arithmetic of the reference monitor is shared or narrowed where it runs once
+a tick. The tick length comes from one cycle count that restarts at each tick,
+each band is checked through the sign of one sum, and δ is divided without a
+magnitude or a negation. The flash updater derives the opcode, address and
+length of a transaction from its kind, builds the boot record bytes from their
+fields as they go out, and decides the slot, erased-block and first-sector checks
+of a PROGRAM from its start address, since a PROGRAM never leaves its page.
+
+Registers that their own state machine restarts before every use (CRCs, byte
+and word positions, timers, the bridge's operation counts) have no reset, so
+their restart goes into the flip-flop's synchronous reset input at no LUT cost.
+The read registers on the memory-side bus, the hub's read data toward the
+bridge and the windows of the reference monitor clear the same way, with the
+domain reset as one of the clear terms, so they read zero from the first clock
+edge of a reset.

@@ -56,8 +56,11 @@ long          1,024 ticks, 2^24       335,544,320     δ, every tick
 
 δ comes from the long window ``M`` as ``(M0 - M) / M0`` with ``M0`` = 335,544,320,
 which differs from the exact ``M0 / M - 1`` by δ², less than 10^-11 within the
-range of interest. In units of 2^-40 this is ``(M0 - M) × 2^14 / 5``, formed by a
-serial division by five after each tick. One half cycle in the long window is
+range of interest. In units of 2^-40 this is ``(M0 - M) × 2^14 / 5``, rounded
+toward zero and formed by a serial division by five after each tick. A negative
+difference ``d`` is divided as ``d × 2^14 + 4 + 5 × 2^38``, whose quotient is δ +
+2^38, so the low 32 bits of the quotient are δ and no negation is needed. A δ
+beyond ±(2^31 - 1) is held at that limit. One half cycle in the long window is
 0.003 ppm, and a sum of intervals telescopes to the time between its first and
 last tick, so a reading is within two half cycles, ±0.006 ppm, of the true value
 over its 1.678 s gate. δ is new every 1.64 ms.

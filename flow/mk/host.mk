@@ -113,3 +113,29 @@ host-coverage:
 	verilator_coverage --write-info $(HOST_COV)/host.info $(HOST_COV)/port.dat $(HOST_COV)/hub.dat \
 	  $(HOST_COV)/flash.dat $(HOST_COV)/ref_monitor_tb.dat
 	python3 tools/host_coverage.py $(HOST_COV)/host.info
+
+# Packed area of each unit alone (nextpnr --pack-only), the figure the area
+# budget counts. The bridge's I/O register attribute is dropped here, because
+# out of context its registers have no pads to go into.
+HOST_AREA := $(HOST_BUILD)/area
+
+.PHONY: host-area
+
+$(HOST_AREA)/%.json: $(HOST_RTL)
+	@mkdir -p $(@D)
+	yosys -q -l $(HOST_AREA)/$*.synth.log -p "read_slang -v $(HOST_CELLS) $(PKG) $(HOST_RTL) --top $*; \
+	  attrmap -remove syn_useioff; synth_ecp5 -nowidelut -top $*; tee -q -o $(HOST_AREA)/$*.stat.json stat -json; \
+	  write_json $@"
+
+$(HOST_AREA)/%.pack.log: $(HOST_AREA)/%.json
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --pack-only --json $< --log $@.new > /dev/null 2>&1
+	mv $@.new $@
+
+# A pack log without its cell lines fails the target.
+host-area: $(addprefix $(HOST_AREA)/,$(addsuffix .pack.log,$(HOST_UNITS)))
+	@total=0; for unit in $(HOST_UNITS); do \
+	  comb=$$(sed -n 's/.*TRELLIS_COMB: *\([0-9]*\)\/.*/\1/p' $(HOST_AREA)/$$unit.pack.log | tail -1); \
+	  flops=$$(sed -n 's/.*TRELLIS_FF: *\([0-9]*\)\/.*/\1/p' $(HOST_AREA)/$$unit.pack.log | tail -1); \
+	  test -n "$$comb" -a -n "$$flops" || { echo "$$unit: no cell counts in its pack log"; exit 1; }; \
+	  printf '%-14s COMB %6d  FF %6d\n' $$unit $$comb $$flops; total=$$((total + comb)); \
+	done; printf '%-14s COMB %6d\n' total $$total

@@ -27,7 +27,6 @@ module flash_updater #(
 
   // flash layout
   localparam logic [23:0] SLOT_BASE     = 24'h40_0000;
-  localparam logic [23:0] HEAD_END      = 24'h40_1000;
   localparam logic [23:0] BOOT_BASE     = 24'h80_0000;
   localparam logic [6:0]  SLOT_BLOCKS   = 7'd64;
   localparam logic [31:0] BOOT_MAGIC    = 32'h3142_4741;
@@ -151,13 +150,23 @@ module flash_updater #(
     DATA_SCAN_IN, DATA_COMPARE_IN, DATA_STATUS_IN, DATA_ID_IN
   } data_mode_t;
 
+  // Every transaction is one of a few kinds, and its opcode, address, length
+  // and data mode follow from the kind. The address and length sources hold
+  // still while a transaction runs.
+  typedef enum logic [3:0] {
+    KIND_ENABLE, KIND_STATUS, KIND_ID, KIND_READ, KIND_VERIFY, KIND_SCAN,
+    KIND_BLOCK, KIND_SECTOR, KIND_PAGE, KIND_RECORD, KIND_READBACK
+  } kind_t;
+
   xfer_state_t xfer_state;
-  data_mode_t  xfer_mode;
+  kind_t       xfer_kind;
+  data_mode_t  xfer_mode, kind_mode;
   logic        xfer_start, xfer_done;
   logic [7:0]  xfer_opcode;
-  logic        xfer_addressed;
-  logic [23:0] xfer_address;
-  logic [22:0] xfer_length, xfer_count;
+  logic        xfer_addressed, xfer_has_data;
+  logic [22:0] xfer_length, xfer_remaining;
+  logic [7:0]  xfer_count;
+  logic [7:0]  address_out;
   logic [1:0]  address_byte;
   logic [3:0]  wait_count;
   logic        rx_strobe, rx_last;
@@ -168,7 +177,6 @@ module flash_updater #(
 
   logic [31:0] buffer_mem [64];
   logic [31:0] buffer_q;
-  logic [127:0] entry_bits;
 
   logic [3:0]   entry_index;
   logic [7:0]   entry_byte;
@@ -194,11 +202,7 @@ module flash_updater #(
         end
         XFER_ADDRESS: begin
           shift_start = 1'b1;
-          case (address_byte)
-            2'd0:    shift_tx = xfer_address[23:16];
-            2'd1:    shift_tx = xfer_address[15:8];
-            default: shift_tx = xfer_address[7:0];
-          endcase
+          shift_tx    = address_out;
         end
         XFER_DATA: begin
           shift_start = 1'b1;
@@ -214,7 +218,8 @@ module flash_updater #(
       xfer_done    <= 1'b0;
       flash_cs_n   <= 1'b1;
       address_byte <= 2'd0;
-      xfer_count   <= 23'd0;
+      xfer_count   <= 8'd0;
+      xfer_remaining <= 23'd0;
       wait_count   <= 4'd0;
       byte_pending <= 1'b0;
       byte_settle  <= 1'b0;
@@ -231,6 +236,7 @@ module flash_updater #(
       case (xfer_state)
         XFER_IDLE:
           if (xfer_start) begin
+            xfer_remaining <= xfer_length;
             flash_cs_n <= 1'b0;
             wait_count <= 4'd0;
             xfer_state <= XFER_SELECT;
@@ -245,10 +251,10 @@ module flash_updater #(
           if (shift_done) begin
             byte_pending <= 1'b0;
             address_byte <= 2'd0;
-            xfer_count   <= 23'd0;
-            if (xfer_addressed)          xfer_state <= XFER_ADDRESS;
-            else if (xfer_length != '0)  xfer_state <= XFER_DATA;
-            else                         xfer_state <= XFER_RELEASE;
+            xfer_count   <= 8'd0;
+            if (xfer_addressed)     xfer_state <= XFER_ADDRESS;
+            else if (xfer_has_data) xfer_state <= XFER_DATA;
+            else                    xfer_state <= XFER_RELEASE;
             wait_count <= 4'd0;
           end
 
@@ -257,8 +263,8 @@ module flash_updater #(
             byte_pending <= 1'b0;
             address_byte <= address_byte + 1'b1;
             if (address_byte == 2'd2) begin
-              if (xfer_length != '0) xfer_state <= XFER_DATA;
-              else                   xfer_state <= XFER_RELEASE;
+              if (xfer_has_data) xfer_state <= XFER_DATA;
+              else               xfer_state <= XFER_RELEASE;
             end
             wait_count <= 4'd0;
           end
@@ -267,11 +273,12 @@ module flash_updater #(
           if (shift_done) begin
             byte_pending <= 1'b0;
             rx_strobe    <= 1'b1;
-            rx_index     <= xfer_count[7:0];
-            rx_last      <= (xfer_count == xfer_length - 1'b1);
+            rx_index     <= xfer_count;
+            rx_last      <= (xfer_remaining == 23'd1);
             rx_byte      <= shift_in;
             xfer_count   <= xfer_count + 1'b1;
-            if (xfer_count == xfer_length - 1'b1) xfer_state <= XFER_RELEASE;
+            xfer_remaining <= xfer_remaining - 1'b1;
+            if (xfer_remaining == 23'd1) xfer_state <= XFER_RELEASE;
             wait_count <= 4'd0;
           end
 
@@ -319,6 +326,7 @@ module flash_updater #(
   logic [6:0]  erased_blocks, block_index;
   logic        head_started, verified, mismatch;
   logic [3:0]  crc_index;
+  logic [7:0]  crc_byte;
   logic [7:0]  programn_count;
   logic        busy;
 
@@ -360,29 +368,104 @@ module flash_updater #(
 
   // one byte of the boot record for the CRC, the page write and the read-back
   always_comb begin
-    if (entry_crc_step)                    entry_index = crc_index;
+    if (entry_crc_step)                    entry_index = crc_index + 1'b1;
     else if (xfer_mode == DATA_ENTRY_OUT)  entry_index = xfer_count[3:0];
     else                                   entry_index = rx_index[3:0];
   end
 
-  assign entry_byte     = entry_bits[8*entry_index +: 8];
+  // The record's CRC stays in crc_value from its calculation until the
+  // read-back, because no transaction of an append feeds the CRC.
+  always_comb
+    case (entry_index)
+      4'd0:    entry_byte = BOOT_MAGIC[7:0];
+      4'd1:    entry_byte = BOOT_MAGIC[15:8];
+      4'd2:    entry_byte = BOOT_MAGIC[23:16];
+      4'd3:    entry_byte = BOOT_MAGIC[31:24];
+      4'd4:    entry_byte = {6'd0, entry_state};
+      4'd5:    entry_byte = {7'd0, entry_attempt};
+      4'd8:    entry_byte = entry_digest[7:0];
+      4'd9:    entry_byte = entry_digest[15:8];
+      4'd10:   entry_byte = entry_digest[23:16];
+      4'd11:   entry_byte = entry_digest[31:24];
+      4'd12:   entry_byte = ~crc_value[7:0];
+      4'd13:   entry_byte = ~crc_value[15:8];
+      4'd14:   entry_byte = ~crc_value[23:16];
+      4'd15:   entry_byte = ~crc_value[31:24];
+      default: entry_byte = 8'h00;
+    endcase
   assign entry_crc_step = (step == STEP_APPEND_CRC);
-  assign crc_in         = entry_crc_step ? entry_byte : rx_byte;
+  // The record bytes reach the CRC through a register, one byte ahead, which
+  // keeps the byte select out of the CRC path.
+  assign crc_in         = entry_crc_step ? crc_byte : rx_byte;
   assign crc_next       = crc32_step(crc_value, crc_in);
 
   // command checks
+  // A PROGRAM of 1 to 256 bytes that stays inside its page also stays inside
+  // the page's 4 KB sector and 64 KB block, so the slot, the erased blocks and
+  // the first sector are decided from the start address alone.
   logic        host_command;
-  logic [23:0] program_end;
   logic        program_in_slot, program_erased, program_in_page, program_head;
 
   assign host_command    = mreg_req && mreg_we && mreg_addr == 16'h0300;
-  assign program_end     = flash_address + flash_argument[23:0];
-  assign program_in_slot = flash_address >= SLOT_BASE && program_end <= SLOT_BASE + 24'h40_0000;
-  assign program_erased  = program_end <= SLOT_BASE + {erased_blocks[6:0], 16'h0000};
+  assign program_in_slot = flash_address[23:22] == SLOT_BASE[23:22];
+  assign program_erased  = {1'b0, flash_address[21:16]} < erased_blocks;
   assign program_in_page = {1'b0, flash_address[7:0]} + flash_argument[8:0] <= 9'h100;
-  assign program_head    = flash_address < HEAD_END;
+  assign program_head    = flash_address[21:12] == 10'd0;
 
   assign busy = (step != STEP_IDLE) || !scanned;
+
+  // transaction kinds
+  always_comb begin
+    xfer_opcode    = SPI_READ;
+    xfer_addressed = 1'b1;
+    xfer_has_data  = 1'b1;
+    kind_mode      = DATA_NONE;
+    xfer_length    = 23'd16;
+    case (xfer_kind)
+      KIND_ENABLE:   begin xfer_opcode = SPI_ENABLE; xfer_addressed = 1'b0; xfer_has_data = 1'b0; end
+      KIND_STATUS:   begin xfer_opcode = SPI_STATUS; xfer_addressed = 1'b0; kind_mode = DATA_STATUS_IN;
+                           xfer_length = 23'd1; end
+      KIND_ID:       begin xfer_opcode = SPI_ID; xfer_addressed = 1'b0; kind_mode = DATA_ID_IN;
+                           xfer_length = 23'd3; end
+      KIND_READ:     begin kind_mode = DATA_BUFFER_IN; xfer_length = flash_argument[22:0]; end
+      KIND_VERIFY:   begin kind_mode = DATA_CRC_IN; xfer_length = flash_address[22:0]; end
+      KIND_SCAN:     begin kind_mode = DATA_SCAN_IN; xfer_length = 23'd4096; end
+      KIND_BLOCK:    begin xfer_opcode = SPI_BLOCK; xfer_has_data = 1'b0; end
+      KIND_SECTOR:   begin xfer_opcode = SPI_SECTOR; xfer_has_data = 1'b0; end
+      KIND_PAGE:     begin xfer_opcode = SPI_PAGE; kind_mode = DATA_BUFFER_OUT;
+                           xfer_length = flash_argument[22:0]; end
+      KIND_RECORD:   begin xfer_opcode = SPI_PAGE; kind_mode = DATA_ENTRY_OUT; end
+      KIND_READBACK: kind_mode = DATA_COMPARE_IN;
+      default:       begin xfer_opcode = SPI_ENABLE; xfer_addressed = 1'b0; xfer_has_data = 1'b0; end
+    endcase
+  end
+
+  // The data mode is registered, because it steers the CRC and the buffer.
+  // It changes only at the start of a transaction, long after the last byte
+  // of the one before.
+  always_ff @(posedge clk_mem or negedge rst_mem_n)
+    if (!rst_mem_n) xfer_mode <= DATA_NONE;
+    else            xfer_mode <= kind_mode;
+
+  // address bytes, high byte first
+  always_comb
+    case ({xfer_kind == KIND_READ || xfer_kind == KIND_PAGE,
+           xfer_kind == KIND_RECORD || xfer_kind == KIND_READBACK, address_byte})
+      4'b10_00: address_out = flash_address[23:16];
+      4'b10_01: address_out = flash_address[15:8];
+      4'b10_10: address_out = flash_address[7:0];
+      4'b01_00: address_out = BOOT_BASE[23:16];
+      4'b01_01: address_out = {4'd0, next_free[7:4]};
+      4'b01_10: address_out = {next_free[3:0], 4'd0};
+      4'b00_00:
+        case (xfer_kind)
+          KIND_SCAN, KIND_SECTOR: address_out = BOOT_BASE[23:16];
+          // an erase covers at most 64 blocks, so the block index never reaches bit 6
+          KIND_BLOCK:             address_out = SLOT_BASE[23:16] | {1'b0, block_index};
+          default:                address_out = SLOT_BASE[23:16];
+        endcase
+      default:  address_out = 8'h00;
+    endcase
 
   always_ff @(posedge clk_mem or negedge rst_mem_n)
     if (!rst_mem_n) begin
@@ -391,27 +474,21 @@ module flash_updater #(
       poll_return    <= STEP_IDLE;
       append_return  <= STEP_IDLE;
       xfer_start     <= 1'b0;
-      xfer_mode      <= DATA_NONE;
-      xfer_opcode    <= 8'd0;
-      xfer_addressed <= 1'b0;
-      xfer_address   <= 24'd0;
-      xfer_length    <= 23'd0;
+      xfer_kind      <= KIND_ENABLE;
       command        <= 4'd0;
       result         <= RESULT_NONE;
       flash_address  <= 24'd0;
       flash_argument <= 32'd0;
       digest         <= 32'd0;
-      crc_value      <= 32'hFFFF_FFFF;
       flash_id       <= 24'd0;
       write_in_progress <= 1'b0;
-      poll_timer     <= 29'd0;
       erased_blocks  <= 7'd0;
       block_index    <= 7'd0;
       head_started   <= 1'b0;
       verified       <= 1'b0;
       mismatch       <= 1'b0;
       crc_index      <= 4'd0;
-      programn_count <= 8'd0;
+      crc_byte       <= 8'd0;
       programn_n     <= 1'b1;
       record_valid   <= 1'b0;
       record_state   <= STATE_EMPTY;
@@ -421,7 +498,6 @@ module flash_updater #(
       entry_state    <= STATE_EMPTY;
       entry_attempt  <= 1'b0;
       entry_digest   <= 32'd0;
-      entry_bits     <= 128'd0;
       scan_offset    <= 4'd0;
       scan_entry     <= 8'd0;
       scan_blank     <= 1'b1;
@@ -441,17 +517,12 @@ module flash_updater #(
       // incoming data bytes
       if (rx_strobe)
         case (xfer_mode)
-          DATA_CRC_IN:     crc_value   <= crc_next;
           DATA_COMPARE_IN: if (rx_byte != entry_byte) mismatch <= 1'b1;
           DATA_STATUS_IN:  write_in_progress <= rx_byte[0];
           DATA_ID_IN:      flash_id <= {flash_id[15:0], rx_byte};
           DATA_SCAN_IN: begin
             scan_offset <= scan_offset + 1'b1;
             if (rx_byte != 8'hFF) scan_blank <= 1'b0;
-
-            // bytes 0 to 11 go through the CRC, 12 to 15 are compared with it
-            if (scan_offset < 4'd12) crc_value <= crc_next;
-            else                     crc_value <= {8'hFF, crc_value[31:8]};
 
             case (scan_offset)
               4'd0, 4'd1, 4'd2, 4'd3:
@@ -474,7 +545,6 @@ module flash_updater #(
 
             if (scan_offset == 4'd15) begin
               scan_entry <= scan_entry + 1'b1;
-              crc_value  <= 32'hFFFF_FFFF;
               scan_blank <= 1'b1;
               scan_good  <= 1'b1;
               if (!(scan_blank && rx_byte == 8'hFF)) next_free <= {1'b0, scan_entry} + 9'd1;
@@ -496,16 +566,11 @@ module flash_updater #(
             // scan the boot sector after every clk_mem reset
             scan_offset    <= 4'd0;
             scan_entry     <= 8'd0;
-            crc_value      <= 32'hFFFF_FFFF;
             scan_blank     <= 1'b1;
             scan_good      <= 1'b1;
             record_valid   <= 1'b0;
             next_free      <= 9'd0;
-            xfer_opcode    <= SPI_READ;
-            xfer_addressed <= 1'b1;
-            xfer_address   <= BOOT_BASE;
-            xfer_length    <= 23'd4096;
-            xfer_mode      <= DATA_SCAN_IN;
+            xfer_kind      <= KIND_SCAN;
             xfer_start     <= 1'b1;
             xfer_next      <= STEP_SCAN_DONE;
             step           <= STEP_XFER;
@@ -517,11 +582,7 @@ module flash_updater #(
                 if (flash_argument == 32'd0 || flash_argument > 32'd256) begin
                   result <= RESULT_RANGE;
                 end else begin
-                  xfer_opcode    <= SPI_READ;
-                  xfer_addressed <= 1'b1;
-                  xfer_address   <= flash_address;
-                  xfer_length    <= flash_argument[22:0];
-                  xfer_mode      <= DATA_BUFFER_IN;
+                  xfer_kind      <= KIND_READ;
                   xfer_start     <= 1'b1;
                   xfer_next      <= STEP_FINISH;
                   step           <= STEP_XFER;
@@ -553,12 +614,7 @@ module flash_updater #(
                 end else if (!head_started) begin
                   result <= RESULT_ORDER;
                 end else begin
-                  crc_value      <= 32'hFFFF_FFFF;
-                  xfer_opcode    <= SPI_READ;
-                  xfer_addressed <= 1'b1;
-                  xfer_address   <= SLOT_BASE;
-                  xfer_length    <= flash_address[22:0];
-                  xfer_mode      <= DATA_CRC_IN;
+                  xfer_kind      <= KIND_VERIFY;
                   xfer_start     <= 1'b1;
                   xfer_next      <= STEP_VERIFY_DONE;
                   step           <= STEP_XFER;
@@ -593,10 +649,7 @@ module flash_updater #(
                 step          <= STEP_APPEND;
               end
               OP_ID: begin
-                xfer_opcode    <= SPI_ID;
-                xfer_addressed <= 1'b0;
-                xfer_length    <= 23'd3;
-                xfer_mode      <= DATA_ID_IN;
+                xfer_kind      <= KIND_ID;
                 xfer_start     <= 1'b1;
                 xfer_next      <= STEP_FINISH;
                 step           <= STEP_XFER;
@@ -611,10 +664,7 @@ module flash_updater #(
 
         // ---- wait for the flash to finish an erase or program
         STEP_POLL: begin
-          xfer_opcode    <= SPI_STATUS;
-          xfer_addressed <= 1'b0;
-          xfer_length    <= 23'd1;
-          xfer_mode      <= DATA_STATUS_IN;
+          xfer_kind      <= KIND_STATUS;
           xfer_start     <= 1'b1;
           xfer_next      <= STEP_POLL_CHECK;
           step           <= STEP_XFER;
@@ -665,25 +715,17 @@ module flash_updater #(
           end
 
         STEP_ERASE_ENABLE: begin
-          xfer_opcode    <= SPI_ENABLE;
-          xfer_addressed <= 1'b0;
-          xfer_length    <= 23'd0;
-          xfer_mode      <= DATA_NONE;
+          xfer_kind      <= KIND_ENABLE;
           xfer_start     <= 1'b1;
           xfer_next      <= STEP_ERASE_BLOCK;
           step           <= STEP_XFER;
         end
 
         STEP_ERASE_BLOCK: begin
-          xfer_opcode    <= SPI_BLOCK;
-          xfer_addressed <= 1'b1;
-          xfer_address   <= SLOT_BASE + {1'b0, block_index, 16'h0000};
-          xfer_length    <= 23'd0;
-          xfer_mode      <= DATA_NONE;
+          xfer_kind      <= KIND_BLOCK;
           xfer_start     <= 1'b1;
           xfer_next      <= STEP_POLL;
           poll_return    <= STEP_ERASE_NEXT;
-          poll_timer     <= 29'd0;
           step           <= STEP_XFER;
         end
 
@@ -707,25 +749,17 @@ module flash_updater #(
           end
 
         STEP_PROGRAM_ENABLE: begin
-          xfer_opcode    <= SPI_ENABLE;
-          xfer_addressed <= 1'b0;
-          xfer_length    <= 23'd0;
-          xfer_mode      <= DATA_NONE;
+          xfer_kind      <= KIND_ENABLE;
           xfer_start     <= 1'b1;
           xfer_next      <= STEP_PROGRAM_PAGE;
           step           <= STEP_XFER;
         end
 
         STEP_PROGRAM_PAGE: begin
-          xfer_opcode    <= SPI_PAGE;
-          xfer_addressed <= 1'b1;
-          xfer_address   <= flash_address;
-          xfer_length    <= flash_argument[22:0];
-          xfer_mode      <= DATA_BUFFER_OUT;
+          xfer_kind      <= KIND_PAGE;
           xfer_start     <= 1'b1;
           xfer_next      <= STEP_POLL;
           poll_return    <= STEP_FINISH;
-          poll_timer     <= 29'd0;
           step           <= STEP_XFER;
         end
 
@@ -749,14 +783,12 @@ module flash_updater #(
         STEP_START_MARKED:
           if (result == RESULT_OK) begin
             programn_n     <= 1'b0;
-            programn_count <= 8'd0;
             step           <= STEP_PROGRAMN;
           end else begin
             step <= STEP_FINISH;
           end
 
         STEP_PROGRAMN: begin
-          programn_count <= programn_count + 1'b1;
           if (programn_count == PROGRAMN_CYCLES) begin
             programn_n <= 1'b1;
             step       <= STEP_FINISH;
@@ -766,71 +798,49 @@ module flash_updater #(
         // ---- append one boot record
         STEP_APPEND:
           if (next_free == 9'd256) begin
-            xfer_opcode    <= SPI_ENABLE;
-            xfer_addressed <= 1'b0;
-            xfer_length    <= 23'd0;
-            xfer_mode      <= DATA_NONE;
+            xfer_kind      <= KIND_ENABLE;
             xfer_start     <= 1'b1;
             xfer_next      <= STEP_APPEND_SECTOR;
             step           <= STEP_XFER;
           end else begin
-            entry_bits <= {32'd0, entry_digest, 16'd0, 7'd0, entry_attempt, 6'd0, entry_state, BOOT_MAGIC};
-            crc_value  <= 32'hFFFF_FFFF;
             crc_index  <= 4'd0;
+            crc_byte   <= BOOT_MAGIC[7:0];
             step       <= STEP_APPEND_CRC;
           end
 
         STEP_APPEND_SECTOR: begin
           next_free      <= 9'd0;
-          xfer_opcode    <= SPI_SECTOR;
-          xfer_addressed <= 1'b1;
-          xfer_address   <= BOOT_BASE;
-          xfer_length    <= 23'd0;
-          xfer_mode      <= DATA_NONE;
+          xfer_kind      <= KIND_SECTOR;
           xfer_start     <= 1'b1;
           xfer_next      <= STEP_POLL;
           poll_return    <= STEP_APPEND;
-          poll_timer     <= 29'd0;
           step           <= STEP_XFER;
         end
 
         STEP_APPEND_CRC: begin
-          crc_value <= crc_next;
           crc_index <= crc_index + 1'b1;
+          crc_byte  <= entry_byte;
           if (crc_index == 4'd11) step <= STEP_APPEND_ENABLE;
         end
 
         STEP_APPEND_ENABLE: begin
-          entry_bits[127:96] <= ~crc_value;
-          xfer_opcode    <= SPI_ENABLE;
-          xfer_addressed <= 1'b0;
-          xfer_length    <= 23'd0;
-          xfer_mode      <= DATA_NONE;
+          xfer_kind      <= KIND_ENABLE;
           xfer_start     <= 1'b1;
           xfer_next      <= STEP_APPEND_PAGE;
           step           <= STEP_XFER;
         end
 
         STEP_APPEND_PAGE: begin
-          xfer_opcode    <= SPI_PAGE;
-          xfer_addressed <= 1'b1;
-          xfer_address   <= BOOT_BASE + {11'd0, next_free[7:0], 4'd0};
-          xfer_length    <= 23'd16;
-          xfer_mode      <= DATA_ENTRY_OUT;
+          xfer_kind      <= KIND_RECORD;
           xfer_start     <= 1'b1;
           xfer_next      <= STEP_POLL;
           poll_return    <= STEP_APPEND_READBACK;
-          poll_timer     <= 29'd0;
           step           <= STEP_XFER;
         end
 
         STEP_APPEND_READBACK: begin
           mismatch       <= 1'b0;
-          xfer_opcode    <= SPI_READ;
-          xfer_addressed <= 1'b1;
-          xfer_address   <= BOOT_BASE + {11'd0, next_free[7:0], 4'd0};
-          xfer_length    <= 23'd16;
-          xfer_mode      <= DATA_COMPARE_IN;
+          xfer_kind      <= KIND_READBACK;
           xfer_start     <= 1'b1;
           xfer_next      <= STEP_APPEND_DONE;
           step           <= STEP_XFER;
@@ -855,13 +865,38 @@ module flash_updater #(
         default: step <= STEP_IDLE;
       endcase
 
-      if (step == STEP_POLL_CHECK || step == STEP_POLL ||
-          (step == STEP_XFER && xfer_next == STEP_POLL_CHECK))
-        poll_timer <= poll_timer + 1'b1;
 
       // a command while busy is refused and leaves the running one alone
       if (host_command && busy) result <= RESULT_BUSY;
     end
+
+  // CRC, poll timer and PROGRAMN count
+  // These restart at the start of every use, so they need no reset, and the
+  // restart goes into the flip-flops' own reset inputs. The CRC is not needed
+  // while idle. In a scan, bytes 0 to 11 of a record go through the CRC and
+  // bytes 12 to 15 are compared with it.
+  logic scan_strobe;
+
+  assign scan_strobe = rx_strobe && xfer_mode == DATA_SCAN_IN;
+
+  always_ff @(posedge clk_mem) begin
+    if (step == STEP_IDLE || step == STEP_APPEND || (scan_strobe && scan_offset == 4'd15))
+      crc_value <= 32'hFFFF_FFFF;
+    else if ((rx_strobe && xfer_mode == DATA_CRC_IN) || (scan_strobe && scan_offset < 4'd12) ||
+             step == STEP_APPEND_CRC)
+      crc_value <= crc_next;
+    else if (scan_strobe)
+      crc_value <= {8'hFF, crc_value[31:8]};
+
+    if (step == STEP_ERASE_BLOCK || step == STEP_PROGRAM_PAGE || step == STEP_APPEND_SECTOR ||
+        step == STEP_APPEND_PAGE)
+      poll_timer <= 29'd0;
+    else if (step == STEP_POLL_CHECK || step == STEP_POLL || (step == STEP_XFER && xfer_next == STEP_POLL_CHECK))
+      poll_timer <= poll_timer + 1'b1;
+
+    if (step == STEP_START_MARKED) programn_count <= 8'd0;
+    else if (step == STEP_PROGRAMN) programn_count <= programn_count + 1'b1;
+  end
 
   // The boot decision is made once per power-on. The scan after a later clk_mem
   // reset only refreshes the cached record.
@@ -941,14 +976,18 @@ module flash_updater #(
   logic [31:0] register_q;
   logic        buffer_hit_q;
 
+  // The read register clears through the flip-flop's own synchronous reset
+  // input, which also takes rst_mem_n, so a unit held in reset drives zero
+  // from the first clock edge on. rst_mem_n is released in step with clk_mem,
+  // so it is an ordinary timed input here.
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk_mem)
+    register_q <= (rst_mem_n && mreg_req && !mreg_we && mreg_addr[15:8] == 8'h03) ? read_value : 32'd0;
+  /* verilator lint_on SYNCASYNCNET */
+
   always_ff @(posedge clk_mem or negedge rst_mem_n)
-    if (!rst_mem_n) begin
-      register_q   <= 32'd0;
-      buffer_hit_q <= 1'b0;
-    end else begin
-      register_q   <= (mreg_req && !mreg_we && mreg_addr[15:8] == 8'h03) ? read_value : 32'd0;
-      buffer_hit_q <= mreg_req && !mreg_we && mreg_addr[15:6] == 10'b0000_0100_00;
-    end
+    if (!rst_mem_n) buffer_hit_q <= 1'b0;
+    else            buffer_hit_q <= mreg_req && !mreg_we && mreg_addr[15:6] == 10'b0000_0100_00;
 
   assign mreg_rdata = buffer_hit_q ? buffer_q : register_q;
 

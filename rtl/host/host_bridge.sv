@@ -262,7 +262,6 @@ module host_bridge (
       read_was      <= 1'b0;
       held_valid    <= 1'b0;
       last_was_read <= 1'b0;
-      burst         <= 7'd0;
     end else begin
       bus_state <= bus_next;
       read_was  <= read_shadow;
@@ -271,9 +270,12 @@ module host_bridge (
       if (bus_state == BUS_READ && bus_next != BUS_READ)      last_was_read <= 1'b1;
       if (bus_state != BUS_IDLE && bus_next == BUS_IDLE && bus_state != BUS_TURN)
         last_was_read <= 1'b0;
-      if (bus_state == BUS_IDLE)                               burst <= 7'd0;
-      else if ((read_next || show_byte) && burst != 7'h7F)    burst <= burst + 1'b1;
     end
+
+  // cleared in every idle cycle, so no reset
+  always_ff @(posedge usb_clk)
+    if (bus_state == BUS_IDLE)                             burst <= 7'd0;
+    else if ((read_next || show_byte) && burst != 7'h7F)  burst <= burst + 1'b1;
 
   // A byte is taken on an edge where RD# was low and RXF# was low.
   assign rx_push = read_was & ~rxf_n_q;
@@ -320,7 +322,9 @@ module host_bridge (
 
   parse_state_t parse_state;
   logic [7:0]   packet_type, packet_seq, crc_low, error_code;
-  logic [15:0]  packet_len, body_index, rx_crc, length_word;
+  logic [15:0]  rx_crc, length_word;
+  // a length that passes its check is at most 264
+  logic [8:0]   packet_len, body_index;
   logic [31:0]  word_acc, head_word;
   logic [15:0]  idle_count;
   logic         payload_we;
@@ -370,7 +374,7 @@ module host_bridge (
     endcase
   end
 
-  assign body_last     = (body_index == packet_len - 16'd1);
+  assign body_last     = (body_index == packet_len - 9'd1);
   assign payload_we    = rx_take && parse_state == PARSE_BODY && (body_index[1:0] == 2'd3 || body_last);
   assign payload_waddr = body_index[8:2];
   assign payload_wdata = word_next;
@@ -379,57 +383,61 @@ module host_bridge (
   logic        response_pending, response_sent;
   logic        error_write;
 
+  // Every packet restarts these registers before they are used, so they need
+  // no reset, and the restart goes into the flip-flops' own reset inputs.
+  always_ff @(posedge usb_clk) begin
+    if (parse_state == PARSE_HUNT)
+      rx_crc <= 16'hFFFF;
+    else if (rx_take && parse_state != PARSE_CRC_LOW && parse_state != PARSE_CRC_HIGH)
+      rx_crc <= crc16_step(rx_crc, rx_data);
+
+    if (parse_state != PARSE_BODY) body_index <= 9'd0;
+    else if (rx_take)              body_index <= body_index + 1'b1;
+
+    if (rx_take || !parse_accepts || parse_state == PARSE_HUNT) idle_count <= 16'd0;
+    else                                                          idle_count <= idle_count + 1'b1;
+
+    if (parse_state == PARSE_HUNT)                      packet_seq <= 8'd0;
+    else if (rx_take && parse_state == PARSE_SEQ)       packet_seq <= rx_data;
+
+    if (rx_take && parse_state == PARSE_LEN_HIGH)                           head_word <= 32'd0;
+    else if (rx_take && parse_state == PARSE_BODY && body_index[8:2] == 7'd0) head_word <= word_next;
+  end
+
   always_ff @(posedge usb_clk or negedge rst_usb_n)
     if (!rst_usb_n) begin
       parse_state      <= PARSE_HUNT;
       packet_type      <= 8'd0;
-      packet_seq       <= 8'd0;
-      packet_len       <= 16'd0;
-      body_index       <= 16'd0;
-      rx_crc           <= 16'hFFFF;
+      packet_len       <= 9'd0;
       crc_low          <= 8'd0;
       word_acc         <= 32'd0;
-      head_word        <= 32'd0;
-      idle_count       <= 16'd0;
       error_code       <= 8'd0;
       rx_good          <= 16'd0;
       rx_crc_errors    <= 16'd0;
       rx_format_errors <= 16'd0;
       rx_junk          <= 16'd0;
     end else begin
-      if (rx_take || !parse_accepts || parse_state == PARSE_HUNT) idle_count <= 16'd0;
-      else                                                          idle_count <= idle_count + 1'b1;
-
       if (rx_take) begin
         case (parse_state)
           PARSE_HUNT:
             if (rx_data == SYNC_BYTE) begin
-              rx_crc      <= 16'hFFFF;
-              packet_seq  <= 8'd0;
               parse_state <= PARSE_TYPE;
             end else begin
               rx_junk <= rx_junk + 1'b1;
             end
           PARSE_TYPE: begin
             packet_type <= rx_data;
-            rx_crc      <= crc16_step(rx_crc, rx_data);
             parse_state <= PARSE_SEQ;
           end
           PARSE_SEQ: begin
-            packet_seq  <= rx_data;
-            rx_crc      <= crc16_step(rx_crc, rx_data);
             parse_state <= PARSE_LEN_LOW;
           end
           PARSE_LEN_LOW: begin
             packet_len[7:0] <= rx_data;
-            rx_crc          <= crc16_step(rx_crc, rx_data);
             parse_state     <= PARSE_LEN_HIGH;
           end
           PARSE_LEN_HIGH: begin
-            packet_len  <= length_word;
-            rx_crc      <= crc16_step(rx_crc, rx_data);
-            body_index  <= 16'd0;
-            head_word   <= 32'd0;
+            packet_len  <= length_word[8:0];
             if (!type_known) begin
               error_code  <= ERROR_TYPE;
               parse_state <= PARSE_ERROR;
@@ -443,10 +451,7 @@ module host_bridge (
             end
           end
           PARSE_BODY: begin
-            rx_crc     <= crc16_step(rx_crc, rx_data);
             word_acc   <= word_next;
-            body_index <= body_index + 1'b1;
-            if (body_index[15:2] == 14'd0) head_word <= word_next;
             if (body_last) parse_state <= PARSE_CRC_LOW;
           end
           PARSE_CRC_LOW: begin
@@ -508,7 +513,10 @@ module host_bridge (
   logic [31:0] op_wdata, op_rdata;
   logic [1:0]  result_status;
   logic [31:0] local_rdata, scratch;
-  logic [15:0] tx_responses, tx_live, tx_offload;
+  // A packet once started is always finished, so the live and offload
+  // sequence numbers and TX_OFFLOAD are the low bits of the packet counts.
+  logic [15:0] tx_responses, tx_live;
+  logic [31:0] offload_block;
   logic        response_we;
   logic [6:0]  response_waddr;
   logic [31:0] response_wdata;
@@ -523,6 +531,14 @@ module host_bridge (
   assign data_words     = packet_len[8:2] - 7'd2;
   assign op_count_field = head_word[22:16];
 
+  // operation sources
+  logic flash_buffer, load_payload, load_address, load_command;
+
+  assign flash_buffer = is_flash && op_index < data_words;
+  assign load_payload = is_write || flash_buffer || (is_flash && op_index == data_words + 7'd1);
+  assign load_address = is_flash && op_index == data_words;
+  assign load_command = is_flash && op_index == data_words + 7'd2;
+
   // payload word for each operation
   always_comb begin
     payload_raddr = 7'd0;
@@ -532,20 +548,25 @@ module host_bridge (
   end
 
   // bridge registers
+  // Addresses past 0x000A read zero through the clear of op_rdata, so the
+  // select looks at the low four address bits alone.
+  logic local_known;
+
+  assign local_known = op_addr[7:4] == 4'd0 && op_addr[3:0] <= 4'hA;
+
   always_comb
-    case (op_addr[7:0])
-      8'h00:   local_rdata = 32'h3148_4741;
-      8'h01:   local_rdata = 32'd1;
-      8'h02:   local_rdata = scratch;
-      8'h03:   local_rdata = {31'd0, mem_side_ready};
-      8'h04:   local_rdata = {16'd0, rx_good};
-      8'h05:   local_rdata = {16'd0, rx_crc_errors};
-      8'h06:   local_rdata = {16'd0, rx_format_errors};
-      8'h07:   local_rdata = {16'd0, rx_junk};
-      8'h08:   local_rdata = {16'd0, tx_responses};
-      8'h09:   local_rdata = {16'd0, tx_live};
-      8'h0A:   local_rdata = {16'd0, tx_offload};
-      default: local_rdata = 32'd0;
+    case (op_addr[3:0])
+      4'h0:    local_rdata = 32'h3148_4741;
+      4'h1:    local_rdata = 32'd1;
+      4'h3:    local_rdata = {31'd0, mem_side_ready};
+      4'h4:    local_rdata = {16'd0, rx_good};
+      4'h5:    local_rdata = {16'd0, rx_crc_errors};
+      4'h6:    local_rdata = {16'd0, rx_format_errors};
+      4'h7:    local_rdata = {16'd0, rx_junk};
+      4'h8:    local_rdata = {16'd0, tx_responses};
+      4'h9:    local_rdata = {16'd0, tx_live};
+      4'hA:    local_rdata = {16'd0, offload_block[15:0]};
+      default: local_rdata = scratch;
     endcase
 
   assign hreq_valid = (exec_state == EXEC_REQUEST) && op_addr[15:8] != 8'h00 && !op_addr[15];
@@ -556,23 +577,16 @@ module host_bridge (
   always_ff @(posedge usb_clk or negedge rst_usb_n)
     if (!rst_usb_n) begin
       exec_state    <= EXEC_START;
-      op_index      <= 7'd0;
       op_total      <= 7'd0;
-      op_done       <= 7'd0;
-      op_status     <= STATUS_DONE;
       op_we         <= 1'b0;
       op_addr       <= 16'd0;
       op_wdata      <= 32'd0;
-      op_rdata      <= 32'd0;
       result_status <= STATUS_DONE;
       scratch       <= 32'd0;
     end else begin
       case (exec_state)
         EXEC_START:
           if (parse_state == PARSE_EXEC && !response_pending) begin
-            op_index  <= 7'd0;
-            op_done   <= 7'd0;
-            op_status <= STATUS_DONE;
             case (packet_type)
               TYPE_WRITE: op_total <= packet_len[8:2] - 7'd1;
               TYPE_READ:  op_total <= op_count_field;
@@ -586,45 +600,24 @@ module host_bridge (
 
         EXEC_LOAD: begin
           exec_state <= EXEC_REQUEST;
-          if (is_write) begin
-            op_we    <= 1'b1;
-            op_addr  <= head_word[15:0] + {9'd0, op_index};
-            op_wdata <= payload_q;
-          end else if (is_read) begin
-            op_we    <= 1'b0;
-            op_addr  <= head_word[15:0] + {9'd0, op_index};
-            op_wdata <= 32'd0;
-          end else if (is_flash && op_index < data_words) begin
-            op_we    <= 1'b1;
-            op_addr  <= FLASH_BUFFER + {9'd0, op_index};
-            op_wdata <= payload_q;
-          end else if (is_flash && op_index == data_words) begin
-            op_we    <= 1'b1;
-            op_addr  <= FLASH_ADDRESS;
-            op_wdata <= {8'd0, head_word[31:8]};
-          end else if (is_flash && op_index == data_words + 7'd1) begin
-            op_we    <= 1'b1;
-            op_addr  <= FLASH_ARGUMENT;
-            op_wdata <= payload_q;
-          end else if (is_flash && op_index == data_words + 7'd2) begin
-            op_we    <= 1'b1;
-            op_addr  <= FLASH_COMMAND;
-            op_wdata <= {24'd0, head_word[7:0]};
-          end else begin
-            op_we    <= 1'b0;
-            op_addr  <= FLASH_STATUS;
-            op_wdata <= 32'd0;
-          end
+          op_we      <= load_payload | load_address | load_command;
+          op_wdata   <= (load_payload ? payload_q : 32'd0) |
+                        (load_address ? {8'd0, head_word[31:8]} : 32'd0) |
+                        (load_command ? {24'd0, head_word[7:0]} : 32'd0);
+          if (is_write || is_read)                            op_addr <= head_word[15:0] + {9'd0, op_index};
+          else if (flash_buffer)                              op_addr <= FLASH_BUFFER + {9'd0, op_index};
+          else if (load_address)                              op_addr <= FLASH_ADDRESS;
+          else if (is_flash && op_index == data_words + 7'd1) op_addr <= FLASH_ARGUMENT;
+          else if (load_command)                              op_addr <= FLASH_COMMAND;
+          else                                                op_addr <= FLASH_STATUS;
         end
 
         EXEC_REQUEST:
           if (op_addr[15]) begin
             result_status <= STATUS_NONE;
-            op_rdata      <= 32'd0;
             exec_state    <= EXEC_RESULT;
           end else if (op_addr[15:8] == 8'h00) begin
             result_status <= STATUS_DONE;
-            op_rdata      <= op_we ? 32'd0 : local_rdata;
             if (op_we && op_addr[7:0] == 8'h02) scratch <= op_wdata;
             exec_state <= EXEC_RESULT;
           end else if (hreq_ready) begin
@@ -634,17 +627,13 @@ module host_bridge (
         EXEC_WAIT:
           if (hrsp_valid) begin
             result_status <= hrsp_status;
-            op_rdata      <= hrsp_rdata;
             exec_state    <= EXEC_RESULT;
           end
 
         EXEC_RESULT:
           if (result_status != STATUS_DONE) begin
-            op_status  <= result_status;
             exec_state <= EXEC_FINISH;
           end else begin
-            op_done  <= op_done + 1'b1;
-            op_index <= op_index + 1'b1;
             if (op_index + 7'd1 == op_total) exec_state <= EXEC_FINISH;
             else                             exec_state <= EXEC_FETCH;
           end
@@ -656,6 +645,28 @@ module host_bridge (
     end
 
   assign exec_done = (exec_state == EXEC_FINISH);
+
+  // operation counts, restarted while the executor waits
+  always_ff @(posedge usb_clk)
+    if (exec_state == EXEC_START) begin
+      op_index  <= 7'd0;
+      op_done   <= 7'd0;
+      op_status <= STATUS_DONE;
+    end else if (exec_state == EXEC_RESULT) begin
+      if (result_status != STATUS_DONE) begin
+        op_status <= result_status;
+      end else begin
+        op_done  <= op_done + 1'b1;
+        op_index <= op_index + 1'b1;
+      end
+    end
+
+  // Read data goes into a response only for a read that ended with status 0,
+  // so it is loaded without a reset or a clear.
+  always_ff @(posedge usb_clk)
+    if (exec_state == EXEC_REQUEST && !local_known) op_rdata <= 32'd0;
+    else if (exec_state == EXEC_REQUEST)            op_rdata <= local_rdata;
+    else if (exec_state == EXEC_WAIT && hrsp_valid) op_rdata <= hrsp_rdata;
 
   // response words
   // Word 0 is the header and is written last. Read data goes to word 1 on.
@@ -727,13 +738,12 @@ module host_bridge (
 
   send_state_t send_state;
   source_t     source;
-  logic [7:0]  send_type, send_seq, live_seq, offload_seq;
+  logic [7:0]  send_type, send_seq;
   logic [9:0]  send_len, send_index;
   logic [2:0]  head_index;
   logic [15:0] tx_crc;
   logic [31:8] send_word;
   logic [31:0] source_word;
-  logic [31:0] offload_block;
   logic [7:0]  head_byte, body_byte;
   logic [7:0]  word_index;
   logic        send_start, body_word_start;
@@ -791,6 +801,25 @@ module host_bridge (
                         body_word_start && word_index != 8'd0;
   assign response_sent = tx_push && send_state == SEND_CRC_HIGH && source == SOURCE_RESPONSE;
 
+  // Restarted by every packet start, so no reset
+  always_ff @(posedge usb_clk)
+    if (send_state == SEND_IDLE) begin
+      head_index     <= 3'd0;
+      send_index     <= 10'd0;
+      tx_crc         <= 16'hFFFF;
+      response_raddr <= 7'd0;
+    end else if (tx_push) begin
+      if (send_state == SEND_HEAD) begin
+        if (head_index != 3'd0) tx_crc <= crc16_step(tx_crc, tx_byte);
+        head_index <= head_index + 1'b1;
+      end
+      if (send_state == SEND_BODY) begin
+        tx_crc     <= crc16_step(tx_crc, tx_byte);
+        send_index <= send_index + 1'b1;
+        if (body_word_start) response_raddr <= word_index[6:0] + 7'd1;
+      end
+    end
+
   always_ff @(posedge usb_clk or negedge rst_usb_n)
     if (!rst_usb_n) begin
       send_state     <= SEND_IDLE;
@@ -798,25 +827,14 @@ module host_bridge (
       send_type      <= 8'd0;
       send_seq       <= 8'd0;
       send_len       <= 10'd0;
-      send_index     <= 10'd0;
-      head_index     <= 3'd0;
-      tx_crc         <= 16'hFFFF;
       send_word      <= 24'd0;
-      live_seq       <= 8'd0;
-      offload_seq    <= 8'd0;
       offload_block  <= 32'd0;
-      response_raddr <= 7'd0;
       tx_responses   <= 16'd0;
       tx_live        <= 16'd0;
-      tx_offload     <= 16'd0;
     end else begin
       case (send_state)
         SEND_IDLE:
           if (send_start) begin
-            head_index     <= 3'd0;
-            send_index     <= 10'd0;
-            tx_crc         <= 16'hFFFF;
-            response_raddr <= 7'd0;
             send_state     <= SEND_HEAD;
             if (response_pending) begin
               source    <= SOURCE_RESPONSE;
@@ -826,34 +844,25 @@ module host_bridge (
             end else if (live_u_valid) begin
               source     <= SOURCE_LIVE;
               send_type  <= TYPE_LIVE;
-              send_seq   <= live_seq;
+              send_seq   <= tx_live[7:0];
               send_len   <= 10'd20;
-              live_seq   <= live_seq + 1'b1;
             end else begin
               source      <= SOURCE_OFFLOAD;
               send_type   <= TYPE_OFFLOAD;
-              send_seq    <= offload_seq;
+              send_seq    <= offload_block[7:0];
               send_len    <= 10'd516;
-              offload_seq <= offload_seq + 1'b1;
             end
           end
 
         SEND_HEAD:
           if (tx_push) begin
-            if (head_index != 3'd0) tx_crc <= crc16_step(tx_crc, tx_byte);
-            head_index <= head_index + 1'b1;
             if (head_index == 3'd4 && send_len == 10'd0) send_state <= SEND_CRC_LOW;
             else if (head_index == 3'd4)                 send_state <= SEND_BODY;
           end
 
         SEND_BODY:
           if (tx_push) begin
-            tx_crc     <= crc16_step(tx_crc, tx_byte);
-            send_index <= send_index + 1'b1;
-            if (body_word_start) begin
-              send_word      <= source_word[31:8];
-              response_raddr <= word_index[6:0] + 7'd1;
-            end
+            if (body_word_start) send_word <= source_word[31:8];
             if (send_index == send_len - 10'd1) send_state <= SEND_CRC_LOW;
           end
 
@@ -867,7 +876,6 @@ module host_bridge (
               SOURCE_RESPONSE: tx_responses <= tx_responses + 1'b1;
               SOURCE_LIVE:     tx_live      <= tx_live + 1'b1;
               default: begin
-                tx_offload    <= tx_offload + 1'b1;
                 offload_block <= offload_block + 1'b1;
               end
             endcase

@@ -87,21 +87,24 @@ module ref_monitor (
 
   always_ff @(posedge clk_mem) lock_sync <= {lock_sync[0], pll_r_lock};
 
-  logic        edge_seen;
-  logic [31:0] now, last_stamp;
-  logic [31:0] stamp;
+  logic edge_seen;
 
   assign edge_seen = rise_sync & ~rise_last;
 
-  // A reference a few percent off keeps its edge count but not its tick length.
-  logic tick_plausible;
+  // tick length
+  // The tick length in half cycles is twice the cycles between the two tick
+  // edges, corrected by the falling-edge samples at both ends. The cycle count
+  // runs offset by TICK_LOW / 2, so the interval less TICK_LOW comes out of one
+  // small adder. A tick without any sign has edges less than 30 cycles apart,
+  // so the count stays below 2^19 and never wraps.
+  logic signed [20:0] tick_cycles;
+  logic               tick_fall;
+  logic signed [21:0] tick_excess;
+  logic               tick_plausible;
 
-  logic [31:0] tick_length;
-
-  assign tick_length    = stamp - last_stamp;
-  assign tick_plausible = tick_length[31:19] == 13'd0 &&
-                          tick_length[18:0] >= TICK_LOW && tick_length[18:0] <= TICK_HIGH;
-  assign stamp     = {now[30:0], 1'b0} - {31'd0, fall_aligned};
+  assign tick_excess    = {tick_cycles, 1'b0} + 22'(signed'({1'b0, tick_fall})) - 22'(signed'({1'b0, fall_aligned}));
+  // a reference a few percent off keeps its edge count but not its tick length
+  assign tick_plausible = tick_excess[21:14] == 8'd0 && tick_excess[13:0] <= 14'(TICK_HIGH - TICK_LOW);
 
   // ---------------------------------------------------------------- edge and lock signs
 
@@ -116,7 +119,6 @@ module ref_monitor (
 
   always_ff @(posedge clk_mem or negedge rst_mem_n)
     if (!rst_mem_n) begin
-      now               <= 32'd0;
       gap               <= 8'd0;
       window_clock      <= 9'd0;
       window_edges      <= 8'd0;
@@ -124,8 +126,6 @@ module ref_monitor (
       count_bad         <= 1'b0;
       unlocked          <= 3'd0;
     end else begin
-      now <= now + 1'b1;
-
       if (edge_seen)            gap <= 8'd0;
       else if (gap != 8'hFF)    gap <= gap + 1'b1;
 
@@ -173,6 +173,20 @@ module ref_monitor (
   logic        long_full, short_full;
   logic [6:0]  agree;
 
+  logic tick_start;
+
+  assign tick_start = tick_state == TICK_IDLE && edge_seen && edge_count == 14'h3FFF;
+
+  // The first tick after a reset is never used, so the cycle count needs no
+  // reset, and its restart goes into the flip-flops' own reset inputs.
+  always_ff @(posedge clk_mem)
+    if (tick_start) begin
+      tick_cycles <= 21'sd1 - 21'(TICK_LOW / 2);
+      tick_fall   <= fall_aligned;
+    end else begin
+      tick_cycles <= tick_cycles + 21'sd1;
+    end
+
   assign long_full  = (clean_ticks >= 12'd1024);
   assign short_full = (clean_ticks >= 12'd64);
 
@@ -189,20 +203,28 @@ module ref_monitor (
   assign ring_we = (tick_state == TICK_UPDATE) && tick_valid;
 
   // δ from the long window
-  // δ × 2^40 = (LONG_NOMINAL - long_sum) × 2^14 / 5, formed by a restoring
-  // division by five one bit per cycle.
-  logic [43:0] divide_shift;
-  logic [43:0] quotient;
+  // δ × 2^40 = d × 2^14 / 5 with d = LONG_NOMINAL - long_sum, rounded toward
+  // zero, formed by a restoring division by five, one dividend bit per cycle
+  // over 44 cycles. A negative d is divided as d × 2^14 + 4 + 5 × 2^38, whose
+  // quotient is δ + 2^38, so the low 32 quotient bits are δ itself and no
+  // magnitude or negation is needed. For a negative d that dividend is d[23:0]
+  // with bits 40 and 2 set, and |d| < 2^24 keeps every quotient below 2^38.
+  logic [29:0] divide_shift;
+  logic [37:0] quotient;
   logic [2:0]  remainder;
   logic [5:0]  divide_count;
-  logic        divide_negative;
+  logic        divide_negative, divide_bit, quotient_over;
   logic [24:0] long_difference;
   logic [3:0]  remainder_next;
-  logic [23:0] long_magnitude;
 
   assign long_difference = {1'b0, LONG_NOMINAL} - {1'b0, long_sum};
-  assign long_magnitude  = long_difference[24] ? -long_difference[23:0] : long_difference[23:0];
-  assign remainder_next  = {remainder, divide_shift[43]};
+  assign divide_bit      = divide_shift[29] | (divide_negative && divide_count == 6'd42);
+  assign remainder_next  = {remainder, divide_bit};
+
+  // |δ| must stay below 2^31, so bits 37:31 are all zero, or all one with
+  // a nonzero rest for a negative d.
+  assign quotient_over   = divide_negative ? (quotient[37:31] != 7'h7F || quotient[30:0] == 31'd0)
+                                           : (quotient[37:31] != 7'h00);
 
   // short window against a centre
   logic signed [31:0] centre, qualified_value;
@@ -229,19 +251,28 @@ module ref_monitor (
       default: begin compare_base = centre;          compare_bound = CENTRE_SLEW;   end
     endcase
 
+  // Each bound is checked through the sign of one sum, so no bound is negated.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [33:0] above_sum, below_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   assign compare_difference = $signed({delta_now[31], delta_now}) - $signed({compare_base[31], compare_base});
-  assign compare_above      = compare_difference > $signed({1'b0, compare_bound});
-  assign compare_below      = compare_difference < -$signed({1'b0, compare_bound});
-  assign short_difference = $signed({1'b0, SHORT_NOMINAL}) - $signed({1'b0, short_sum});
+  assign above_sum          = $signed({2'b00, compare_bound}) - $signed({compare_difference[32], compare_difference});
+  assign below_sum          = $signed({compare_difference[32], compare_difference}) + $signed({2'b00, compare_bound});
+  assign compare_above      = above_sum[33];
+  assign compare_below      = below_sum[33];
+
   // The centre in sixteenths of a half cycle of the short window is
   // 20,971,520 × 16 × centre × 2^-40 = centre × 20 × 2^-16, formed as two
   // shifts. Their rounding is below 0.006 ppm.
+  assign short_difference = $signed({1'b0, SHORT_NOMINAL + 20'd5}) - $signed({1'b0, short_sum});
   assign centre_scaled    = $signed({check_centre[19], check_centre}) +
                             $signed({{3{check_centre[19]}}, check_centre[19:2]});
-  assign short_deviation  = ($signed({{5{short_difference[20]}}, short_difference}) <<< 4) -
-                            $signed({{5{centre_scaled[20]}}, centre_scaled});
-  assign short_ok         = (short_deviation <= $signed(SHORT_BAND)) &&
-                            (short_deviation >= -$signed(SHORT_BAND));
+
+  // The half width of the band (84 = 5 × 16 + 4) is added on the way, so the
+  // band is one unsigned range from 0 to 168.
+  assign short_deviation  = $signed({short_difference, 4'd4}) - $signed({{5{centre_scaled[20]}}, centre_scaled});
+  assign short_ok         = short_deviation[25:8] == 18'd0 && short_deviation[7:0] <= 8'(2 * SHORT_BAND);
 
   // publication of the last good δ
   logic signed [31:0] history_recent, history_older, publish_value;
@@ -269,25 +300,20 @@ module ref_monitor (
     if (!rst_mem_n) begin
       tick_state       <= TICK_IDLE;
       edge_count       <= 14'd0;
-      last_stamp       <= 32'd0;
       armed            <= 1'b0;
       dirty_since_tick <= 1'b1;
       interval         <= 18'd0;
       tick_valid       <= 1'b0;
       tick_wild        <= 1'b0;
       ring_index       <= 10'd0;
-      clean_ticks      <= 12'd0;
-      long_sum         <= 24'd0;
-      short_sum        <= 20'd0;
       old_long         <= 18'd0;
       tick_phase       <= 6'd0;
-      divide_shift     <= 44'd0;
-      quotient         <= 44'd0;
+      divide_shift     <= 30'd0;
+      quotient         <= 38'd0;
       remainder        <= 3'd0;
       divide_count     <= 6'd0;
       divide_negative  <= 1'b0;
       delta_now        <= 32'd0;
-      agree            <= 7'd0;
       short_ok_q       <= 1'b0;
       wide_ok_q        <= 1'b0;
       range_ok_q       <= 1'b0;
@@ -308,9 +334,8 @@ module ref_monitor (
 
       case (tick_state)
         TICK_IDLE:
-          if (edge_seen && edge_count == 14'h3FFF) begin
-            last_stamp <= stamp;
-            interval   <= 18'(tick_length[18:0] - TICK_LOW);
+          if (tick_start) begin
+            interval   <= tick_excess[17:0];
             tick_valid <= armed && !dirty_since_tick && !dirty && tick_plausible;
             tick_wild  <= armed && !dirty_since_tick && !dirty && !tick_plausible;
             tick_state <= TICK_READ_LONG;
@@ -328,19 +353,12 @@ module ref_monitor (
           armed            <= 1'b1;
           dirty_since_tick <= 1'b0;
           if (!tick_valid) begin
-            clean_ticks   <= 12'd0;
-            long_sum      <= 24'd0;
-            short_sum     <= 20'd0;
-            agree         <= 7'd0;
             history_count <= 2'd0;
             publish_armed <= 1'b0;
             tick_state    <= TICK_IDLE;
           end else begin
             ring_index <= ring_index + 1'b1;
             tick_phase <= tick_phase + 1'b1;
-            if (clean_ticks != 12'hFFF) clean_ticks <= clean_ticks + 1'b1;
-            long_sum  <= long_sum + {6'd0, interval} - (long_full ? {6'd0, old_long} : 24'd0);
-            short_sum <= short_sum + {2'd0, interval} - (short_full ? {2'd0, ring_q} : 20'd0);
             tick_state <= TICK_DIVIDE;
             divide_count <= 6'd0;
           end
@@ -354,23 +372,22 @@ module ref_monitor (
             tick_state <= TICK_IDLE;
           end else if (divide_count == 6'd0) begin
             divide_negative <= long_difference[24];
-            divide_shift    <= {6'd0, long_magnitude, 14'd0};
+            divide_shift    <= {3'd0, long_difference[24], 2'd0, long_difference[23:0]};
             remainder       <= 3'd0;
-            quotient        <= 44'd0;
             divide_count    <= 6'd1;
           end else if (divide_count <= 6'd44) begin
-            divide_shift <= {divide_shift[42:0], 1'b0};
+            divide_shift <= {divide_shift[28:0], 1'b0};
             if (remainder_next >= 4'd5) begin
               remainder <= 3'(remainder_next - 4'd5);
-              quotient  <= {quotient[42:0], 1'b1};
+              quotient  <= {quotient[36:0], 1'b1};
             end else begin
               remainder <= remainder_next[2:0];
-              quotient  <= {quotient[42:0], 1'b0};
+              quotient  <= {quotient[36:0], 1'b0};
             end
             divide_count <= divide_count + 1'b1;
           end else begin
-            if (quotient[43:31] != 13'd0) delta_now <= divide_negative ? 32'h8000_0001 : 32'h7FFF_FFFF;
-            else delta_now <= divide_negative ? -{1'b0, quotient[30:0]} : {1'b0, quotient[30:0]};
+            if (quotient_over) delta_now <= divide_negative ? 32'h8000_0001 : 32'h7FFF_FFFF;
+            else               delta_now <= quotient[31:0];
             tick_state <= TICK_COMPARE;
           end
 
@@ -396,10 +413,6 @@ module ref_monitor (
         TICK_CHECK: begin
           tick_state <= TICK_IDLE;
 
-          // qualification run
-          if (!ref_qualified && long_full && !dirty && short_ok_q && range_ok_q) agree <= agree + 1'b1;
-          else                                                                agree <= 7'd0;
-
           // δ history, one entry every 64 ticks
           if (!long_full) begin
             history_count <= 2'd0;
@@ -418,6 +431,33 @@ module ref_monitor (
         default: tick_state <= TICK_IDLE;
       endcase
     end
+
+  // windows and the qualification run
+  // They clear through the flip-flops' own synchronous reset inputs, with
+  // rst_mem_n as one of the clear terms, so they read zero from the first
+  // clock edge of a reset. rst_mem_n is released in step with clk_mem, so it
+  // is an ordinary timed input here.
+  logic window_restart, agree_step;
+
+  assign window_restart = tick_state == TICK_UPDATE && !tick_valid;
+  assign agree_step     = !ref_qualified && long_full && !dirty && short_ok_q && range_ok_q;
+
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk_mem) begin
+    if (!rst_mem_n || window_restart) begin
+      clean_ticks <= 12'd0;
+      long_sum    <= 24'd0;
+      short_sum   <= 20'd0;
+    end else if (tick_state == TICK_UPDATE) begin
+      if (clean_ticks != 12'hFFF) clean_ticks <= clean_ticks + 1'b1;
+      long_sum  <= long_sum + {6'd0, interval} - (long_full ? {6'd0, old_long} : 24'd0);
+      short_sum <= short_sum + {2'd0, interval} - (short_full ? {2'd0, ring_q} : 20'd0);
+    end
+
+    if (!rst_mem_n || window_restart || (tick_state == TICK_CHECK && !agree_step)) agree <= 7'd0;
+    else if (tick_state == TICK_CHECK)                                               agree <= agree + 1'b1;
+  end
+  /* verilator lint_on SYNCASYNCNET */
 
   // ---------------------------------------------------------------- decisions
 
@@ -494,12 +534,19 @@ module ref_monitor (
       default: read_value = 32'd0;
     endcase
 
+  // The read register clears through the flip-flop's own synchronous reset
+  // input, which also takes rst_mem_n, so a unit held in reset drives zero
+  // from the first clock edge on. rst_mem_n is released in step with clk_mem,
+  // so it is an ordinary timed input here.
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk_mem)
+    mreg_rdata <= (rst_mem_n && mreg_req && !mreg_we && mreg_addr[15:8] == 8'h02) ? read_value : 32'd0;
+  /* verilator lint_on SYNCASYNCNET */
+
   always_ff @(posedge clk_mem or negedge rst_mem_n)
     if (!rst_mem_n) begin
-      mreg_rdata     <= 32'd0;
       last_band_fail <= 1'b0;
     end else begin
-      mreg_rdata <= (mreg_req && !mreg_we && mreg_addr[15:8] == 8'h02) ? read_value : 32'd0;
       if (tick_check)     last_band_fail <= ref_qualified && (!short_ok_q || (long_full && !wide_ok_q));
       else if (wild_fail) last_band_fail <= 1'b1;
     end

@@ -117,7 +117,6 @@ module reg_hub (
       usb_held_wdata <= 32'd0;
       hrsp_valid     <= 1'b0;
       hrsp_status    <= STATUS_DONE;
-      hrsp_rdata     <= 32'd0;
     end else begin
       hrsp_valid <= 1'b0;
       if (!usb_waiting) begin
@@ -130,21 +129,32 @@ module reg_hub (
           end else begin
             hrsp_valid  <= 1'b1;
             hrsp_status <= STATUS_RESET;
-            hrsp_rdata  <= 32'd0;
           end
         end
       end else if (!usb_link_ok) begin
         usb_waiting <= 1'b0;
         hrsp_valid  <= 1'b1;
         hrsp_status <= STATUS_RESET;
-        hrsp_rdata  <= 32'd0;
       end else if (usb_answer_sync[1] == usb_request) begin
         usb_waiting <= 1'b0;
         hrsp_valid  <= 1'b1;
         hrsp_status <= mem_answer_status;
-        hrsp_rdata  <= mem_answer_rdata;
       end
     end
+
+  // The read data clears through the flip-flops' own synchronous reset input,
+  // for status 1 and while clk_usb is in reset. rst_usb_n is released in step
+  // with clk_usb, so it is an ordinary timed input here.
+  logic usb_refused, usb_answered;
+
+  assign usb_refused  = usb_waiting ? !usb_link_ok : hreq_valid && !usb_link_ok;
+  assign usb_answered = usb_waiting && usb_link_ok && usb_answer_sync[1] == usb_request;
+
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge usb_clk)
+    if (!rst_usb_n || usb_refused) hrsp_rdata <= 32'd0;
+    else if (usb_answered)         hrsp_rdata <= mem_answer_rdata;
+  /* verilator lint_on SYNCASYNCNET */
 
   // ---------------------------------------------------------------- clk_mem
 

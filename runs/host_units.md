@@ -125,3 +125,122 @@ and flash timing budgets rest on assumed device figures and no tool checked
 them. The routed delays of the crossings were not read yet, since that needs the
 whole design. PROGRAMN reconfiguration and the PLL behaviour cannot be
 simulated.
+
+## Second area pass
+
+The five host units packed into 5,669 COMB cells at commit 2f81ef4 and the
+budget asks for 4,000. We now count the packed figure of each unit alone with
+the new `make host-area` (Yosys `synth_ecp5 -nowidelut`, nextpnr-ecp5
+`--pack-only`). The units stand at 4,672, 18% less. The target is not met.
+
+| Unit | COMB before | after | LUT4 | CCU2C | DPR16X4 | FF before | after |
+|---|---|---|---|---|---|---|---|
+| host_bridge | 1,713 | 1,467 | 1,189 → 1,021 | 185 → 154 | 4 | 791 | 745 |
+| reg_hub | 653 | 605 | 293 → 245 | 53 | 36 | 573 | 573 |
+| reg_hub_core | 43 | 43 | 41 | 0 | 0 | 93 | 93 |
+| ref_monitor | 1,587 | 1,230 | 849 → 684 | 302 → 216 | 0 | 629 | 581 |
+| flash_updater | 1,673 | 1,327 | 1,391 → 1,137 | 112 → 72 | 0 | 707 | 611 |
+| total | 5,669 | 4,672 | 3,763 → 3,128 | 652 → 495 | 40 | 2,793 | 2,603 |
+
+What changed:
+
+- Reference monitor. The 32-bit cycle stamp, the stored stamp and three
+  subtractors gave way to one cycle count that restarts at each tick, offset by
+  TICK_LOW / 2, so one small adder gives the interval less TICK_LOW. The band of
+  the short window became one unsigned range, and each bound of the long window
+  is checked through the sign of one sum instead of a negated bound and a compare.
+  The division now takes a negative difference with an offset of 5 × 2^38, which
+  leaves δ in the low 32 quotient bits, so the 24-bit magnitude and the 32-bit
+  negation are gone. A Python model of the old and new division agreed on
+  300,017 differences, all edges of the saturation included.
+- Flash updater. A transaction is one of eleven kinds, and its opcode, address
+  bytes, length and data mode follow from the kind. A down-count replaces the
+  23-bit length compare. The boot record bytes come from their fields and the
+  CRC register, not from a 128-bit copy. The PROGRAM checks use the start address
+  alone, because a PROGRAM of 1 to 256 bytes never leaves its page.
+- Host bridge. Length and byte index are 9 bits. TX_OFFLOAD and both packet
+  sequence numbers are the low bits of the packet counts, because a packet once
+  started is always finished. The write data of an access is an AND-OR of its
+  sources, and local addresses past 0x000A read zero through the clear of the
+  read data register.
+- All units. A register that its own state machine restarts before every use
+  (the CRCs, byte and word positions, the poll timer, operation counts) lost its
+  asynchronous reset, so the restart goes into the flip-flop's synchronous reset
+  input instead of a LUT. The read registers on the memory-side bus, the hub's
+  read data toward the bridge and the window sums of the reference monitor clear
+  the same way with the domain reset as one clear term. This step alone gave
+  about 350 cells.
+
+The PROGRAM check had a fault. The end address was formed in 24 bits, so a
+PROGRAM that ended exactly at the top of the flash (start in 0xFFFF00 to
+0xFFFFFF) wrapped to zero and passed as inside the slot. It is now refused with
+result 2. No testbench has this case yet.
+
+## Cause and fix, second pass
+
+The first version of the read registers had no reset at all. `make tb-mem-host`
+then timed out in its flash test after 15 minutes:
+
+    50006360000 FAIL: flash updater busy for 50 ms
+    host_system_tb FAIL time-out
+
+The system bench holds the image that is not loaded in reset on the shared
+read bus, and that image kept answering with busy set. The clear now also takes
+rst_mem_n, so a unit in reset drives zero from its first clock edge. Verilator
+flags a reset used as data (SYNCASYNCNET). The domain resets are released in
+step with their clocks, so the warning is waived at those registers. The hub's
+read data toward the bridge first had no clear in reset either, and the
+four-state check failed on it (`unknown read data`), so it takes rst_usb_n the
+same way.
+
+The flash updater lost timing out of context, 92.8 to 100.0 MHz against 106.2
+to 111.9 before. The record byte select sat in front of the CRC-32 network, about
+twelve LUTs from the step register to crc_value. The record byte now reaches
+the CRC through a register loaded one byte ahead, and the data mode is a
+register beside the kind.
+
+Several attempts were dropped. Writing payload bytes straight into their byte
+lanes made Yosys split the payload buffer into 9 DP16KD. Clearing the ring
+output register for entries outside their window, restarting the flash byte
+positions without a reset, narrowing the read selects of the reference monitor
+and the flash updater, and FSM encoding `none` saved nothing. Comparing the
+scanned CRC by byte select grew the flash updater by 110 cells. Packed counts
+move by tens of cells with small changes, so every step was measured.
+
+## Checks of the second pass
+
+| Check | Result |
+|---|---|
+| lint-host, five units in Verilator -Wall, Icarus and read_slang | clean |
+| test-host (port, hub, flash, four-state check, host tools) | PASS, port capture and log identical to the old RTL |
+| test-host-reference, full size, 18 s | PASS, detections 0.280 µs, 5.305 µs, 3.460 µs, 0.070 µs, 25.82 ms, 1.205 ms, the same as the old RTL |
+| tb-mem-host (protocol, resets, flash) | PASS, protocol and resets logs identical to the old RTL |
+| host-area | 4,672 COMB, fails on a pack log without its cell lines (tried) |
+
+Beside the benches, the changed reference monitor and flash updater ran side by
+side with the old RTL in a wrapper that drove both from the same bench, read every
+register of the unit on every idle cycle and compared every output on every
+cycle after reset. The reference monitor's full 18 s run and the flash updater's
+unit and system benches gave no mismatch. A planted difference in one register
+gave mismatches in the first cycles. With random initial values (Verilator
+`--x-initial unique`, seeds 1 to 3) the flash updater and the port bench still
+matched the old RTL, capture and log alike. The wrapper is not in the
+repository. With random initial values the reference monitor bench reports false
+failures in the old and the new RTL alike, which we did not look into.
+
+Out of context on grade 8 at 100 MHz (`make host-ooc` targets, seeds 1 to 3):
+
+| Unit | Seed 1 | Seed 2 | Seed 3 (MHz) | Before |
+|---|---|---|---|---|
+| ref_monitor, clk_mem | 135.8 | 132.3 | 135.4 | 123.6 / 121.4 / 117.8 |
+| flash_updater, clk_mem | 113.2 | 112.1 | 113.8 | 106.2 / 111.8 / 111.9 |
+| reg_hub, clk_mem | 193.7 | 196.0 | 194.6 | 187.2 / 199.6 / 190.7 |
+| reg_hub, usb_clk | 229.4 | 205.9 | 211.1 | 226.5 / 206.3 / 234.3 |
+
+The reference monitor reaches the 133 MHz margin on two seeds of three, the
+flash updater on none. The host bridge, with its tristate data pins opened into
+separate ports in a build-only copy, placed at 120.4 and 122.9 MHz against 123.0
+and 124.2 MHz before (seeds 1 and 2, usb_clk, target 80 MHz). reg_hub_core did not change
+and was not placed again. Line coverage by the unit benches (`make
+host-coverage`, reference monitor in its short run) is 1,443 of 1,468 lines of
+rtl/host, 98.3%.
