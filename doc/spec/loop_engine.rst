@@ -457,18 +457,30 @@ Part                   Content
 Program                1,024 words of 36 bits (1,001 used)
 Registers              32 of 64 bits in distributed RAM, two read ports,
                        written at the end of the execute stage
-Adder                  64 bits, for add and subtract
+Adder                  one 64-bit carry chain for add, subtract, and, or
 Branch compare         65 bits in the read stage, equality and signed or
                        unsigned order
 Shifter                one 66-bit right shifter, left shifts run on reversed
                        bits
 Multiplier             33 x 33 bits signed, four 18 x 18 blocks, two stages
-Divider                restoring, one quotient bit a cycle, 8 or 32 bits
+Divider                non-restoring, one quotient bit a cycle, 8 or 32 bits
 Loop state             block RAM, 10 words of 64 bits a channel
-Flags                  16 bits a channel in distributed RAM (state, locks,
-                       bit sync, job, pending start, rejected, bit edge seen,
-                       first dump awaited, previous dump included)
+Flags                  16 bits for each of the 48 channels in distributed RAM
+                       (state, locks, bit sync, job, pending start, rejected,
+                       bit edge seen, first dump awaited, previous dump
+                       included)
+Parameters             coefficients and bin steps in distributed RAM, one
+                       read port for the engine and one for the host
 =====================  ======================================================
+
+The adder and the divider are carry chains of CCU2C cells in synthesis, and
+the operation is chosen inside the chain's own LUTs, so neither needs a
+multiplexer in front. In simulation they are plain arithmetic. The divider
+keeps a negative partial remainder and adds the divisor in the next step, so
+each quotient bit is the sign of a step, exactly as in restoring division. A
+bin step lives in the same RAM as the coefficients and reads as its reset
+value until the host writes it after a reset, so it behaves as the register
+table below states.
 
 Instructions pass a read stage, which loads both source registers into
 operand registers, and an execute stage, which writes its result into the
@@ -536,16 +548,16 @@ The replay testbench is not part of the repository.
 Dump                                        Cycles
 ==========================================  ========
 before bit synchronization                  637 to 775
-with bit synchronization, no decision       515 to 894
-decision (every 20th)                       1,058 to 1,121
-the switch dump ``e_s``                     567 to 576
-the dump that declares bit synchronization  1,190 to 1,202
-mean over the six-channel run               821
+with bit synchronization, no decision       521 to 894
+decision (every 20th)                       1,062 to 1,091
+the switch dump ``e_s``                     573 to 582
+the dump that declares bit synchronization  1,194 to 1,202
+mean over the six-channel run               822
 ==========================================  ========
 
 With all 48 dumps on one sample, the longest busy interval was 55,798 cycles
 (70% of a millisecond), on the sample where all 48 channels declared bit
-synchronization. The mean over the 2,200 bursts of that run was 40,010 cycles
+synchronization. The mean over the 2,200 bursts of that run was 40,078 cycles
 (50%). Taking the worst dump for every channel, 48 dumps need 57,700 cycles,
 72% of a millisecond.
 
@@ -554,21 +566,23 @@ Resources
 
 The figures come from nextpnr out of context (``make loop-ooc``, three seeds,
 run record "Loop engine alone at 120 MHz, grade 8"), where the engine reaches
-122.1 to 130.4 MHz on grade 8. The engine is above the specification's 3,000 LUTs, and
-its block RAMs exceed the 4 of the specification by the 2 of the input buffer
-and the 2 of the program. It uses 4 of its 8 multipliers.
+124.5 to 138.2 MHz on grade 8. An area pass took the engine from 4,506 to
+3,842 TRELLIS_COMB without changing any cycle count, output or register
+value, but it is still above the specification's 3,000 LUTs. Its block RAMs
+exceed the 4 of the specification by the 2 of the input buffer and the 2 of
+the program. It uses 4 of its 8 multipliers.
 
 =====================  =======
 Resource               Count
 =====================  =======
-TRELLIS_COMB           4,506
-TRELLIS_FF             2,187
+TRELLIS_COMB           3,842
+TRELLIS_FF             2,024
 TRELLIS_RAMW           113
 DP16KD                 8
 MULT18X18D             4
 =====================  =======
 
-The main costs are the 64-bit datapath with two register file read ports, the
-66-bit shifter, the input port and result multiplexers, the forwarding
-multiplexers and the compares of the read stage, the divider, and the register
-file of the bus side with its counters.
+The main costs are the register file (64 of the 113 distributed RAM cells and
+their bank multiplexers, about 700 cells), the 66-bit shifter (about 600),
+the input port and result multiplexers, the forwarding multiplexers and the
+compares of the read stage.

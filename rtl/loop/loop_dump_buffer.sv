@@ -19,22 +19,24 @@ module loop_dump_buffer (
   logic [31:0] memory [0:1023];
   logic [9:0]  write_pointer;
   logic [9:0]  record_base;
-  logic [10:0] used_words;
   logic [5:0]  records;
   logic        in_record;
 
-  wire take = dump_valid && dump_ready;
+  wire take     = dump_valid && dump_ready;
+  wire complete = take && dump_last;
 
-  // Ready stays up inside a record, because a record is only begun with
-  // room for all of it.
+  // Ready stays up inside a record, because a record is only begun with room
+  // for all of it. Between records the buffer holds whole records only, so
+  // room for one more means at most 47 held, counting one completed now but
+  // not one released now.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       dump_ready <= 1'b0;
       in_record  <= 1'b0;
     end else begin
       if (take) in_record <= !dump_last;
-      dump_ready <= (take && !dump_last) || (in_record && !(take && dump_last))
-                 || (11'd1024 - used_words - {10'd0, take} >= 11'(RECORD_WORDS));
+      dump_ready <= (take && !dump_last) || (in_record && !complete)
+                 || (records + {5'd0, complete} <= 6'd47);
     end
 
   always_ff @(posedge clk)
@@ -48,14 +50,11 @@ module loop_dump_buffer (
     if (!rst_n) begin
       write_pointer <= '0;
       record_base   <= '0;
-      used_words    <= '0;
       records       <= '0;
     end else begin
       if (take) write_pointer <= write_pointer + 10'd1;
       if (release_record) record_base <= record_base + 10'(RECORD_WORDS);
-      used_words <= used_words + {10'd0, take}
-                  - (release_record ? 11'(RECORD_WORDS) : 11'd0);
-      records    <= records + {5'd0, take && dump_last} - {5'd0, release_record};
+      records <= records + {5'd0, complete} - {5'd0, release_record};
     end
 
   assign record_ready = (records != 6'd0);

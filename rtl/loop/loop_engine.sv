@@ -139,7 +139,8 @@ module loop_engine (
   // execute stage
   logic [4:0]  x_op, x_d, x_a, x_b;
   logic [15:0] x_imm;
-  logic        x_reads_b, x_subtract;
+  logic        x_reads_b;
+  logic [1:0]  x_mode;
   logic        x_equal, x_less, x_if_equal, x_if_not_equal, x_if_less, x_if_not_less;
   logic [63:0] opa, opb;
   logic [31:0] x_register;
@@ -231,18 +232,18 @@ module loop_engine (
   wire         forward_b  = late_valid && x_b == load_index && x_reads_b;
 
   // A branch compares its operands here, both for equality and for order,
-  // so that the execute stage only picks the outcome. The subtrahend of a
-  // subtract is inverted here too.
-  wire        ir_subtract = ir_op == OP_SUB;
-  wire        ir_signed   = ir_imm[12:10] == 3'd3 || ir_imm[12:10] == 3'd4;
+  // so that the execute stage only picks the outcome.
+  wire        ir_logic_and = ir_op == OP_AND || ir_op == OP_ANDI;
+  wire        ir_signed    = ir_imm[12:10] == 3'd3 || ir_imm[12:10] == 3'd4;
   wire        ir_less     = $signed({ir_signed & read_a[63], read_a})
                           < $signed({ir_signed & read_b[63], read_b});
   wire [63:0] ir_b_value  = ir_op == OP_ADDI ? 64'(signed'(ir_imm))
                           : ir_op == OP_ANDI ? {48'd0, ir_imm}
                           : read_b;
 
-  // per-channel flags in distributed RAM
-  logic [15:0] flags [0:63];
+  // Per-channel flags in distributed RAM. The program reads and writes only
+  // channels 0 to 47, so the words above are left out.
+  logic [15:0] flags [0:47];
 
   always_ff @(posedge clk)
     if (phase == P_EXEC && x_op == OP_STF) flags[opa[5:0]] <= opb[15:0];
@@ -262,7 +263,7 @@ module loop_engine (
       x_if_less  <= 1'b0;
       x_if_not_less <= 1'b0;
       x_reads_b  <= 1'b0;
-      x_subtract <= 1'b0;
+      x_mode     <= '0;
       x_less     <= 1'b0;
       opa        <= '0;
       opb        <= '0;
@@ -279,19 +280,21 @@ module loop_engine (
       x_if_less  <= ir_op == OP_BR && (ir_imm[12:10] == 3'd3 || ir_imm[12:10] == 3'd5);
       x_if_not_less <= ir_op == OP_BR && (ir_imm[12:10] == 3'd4 || ir_imm[12:10] == 3'd6);
       x_reads_b  <= ir_op != OP_ADDI && ir_op != OP_ANDI;
-      x_subtract <= ir_subtract;
+      x_mode     <= {ir_op == OP_OR || ir_logic_and, ir_op == OP_SUB || ir_logic_and};
       x_less     <= ir_less;
       opa        <= read_a;
-      opb        <= ir_subtract ? ~ir_b_value : ir_b_value;
+      opb        <= ir_b_value;
       x_register <= register_value;
       x_flags    <= flags[read_a[5:0]];
     end else begin
       if (forward_a) opa <= late_result;
-      if (forward_b) opb <= x_subtract ? ~late_result : late_result;
+      if (forward_b) opb <= late_result;
     end
 
-  // adder, opb holding the inverted subtrahend of a subtract
-  wire [63:0] sum = opa + opb + {63'd0, x_subtract};
+  // adder and logic unit
+  logic [63:0] sum;
+
+  loop_adder adder (.a(opa), .b(opb), .mode(x_mode), .result(sum));
 
   // One right shifter serves all shifts, and a left shift runs on reversed
   // bits. The shift by whole bytes happens in the instruction's own cycle and
@@ -421,42 +424,33 @@ module loop_engine (
     exec_result = 64'd0;
     exec_writes = 1'b1;
     case (x_op)
-      OP_ADD, OP_SUB, OP_ADDI: exec_result = sum;
-      OP_AND, OP_ANDI: exec_result = opa & opb;
-      OP_OR:   exec_result = opa | opb;
+      OP_ADD, OP_SUB, OP_ADDI, OP_AND, OP_ANDI, OP_OR: exec_result = sum;
       OP_LIH:  exec_result = {opa[47:0], x_imm};
       OP_IN:   exec_result = port_value;
       default: exec_writes = 1'b0;
     endcase
   end
 
-  // Load data is registered as it leaves the block RAMs and selected in the
-  // next cycle, because their clock-to-output takes half a cycle.
+  // Load data is registered as it leaves the block RAMs and used in the next
+  // cycle, because their clock-to-output takes half a cycle. Only the word of
+  // the RAM being read is kept, and only for the last cycle of its load, so
+  // the three words and the start check can be ORed.
   logic [63:0] load_value, state_word;
   logic [31:0] dump_word, table_word;
   logic [1:0]  load_source;
   logic        load_extend;
 
-  always_ff @(posedge clk)
-    if (phase == P_MEM1) begin
-      dump_word  <= read_data;
-      table_word <= table_data;
-      state_word <= state_rdata;
-    end
+  always_ff @(posedge clk) begin
+    dump_word  <= phase == P_MEM1 && load_source == 2'd0 ? read_data : 32'd0;
+    table_word <= phase == P_MEM1 && load_source == 2'd1 ? table_data : 32'd0;
+    state_word <= phase == P_MEM1 && load_source == 2'd2 ? state_rdata : 64'd0;
+  end
 
-  always @(*)
-    case (load_source)
-      2'd0:    load_value = load_extend ? 64'(signed'(dump_word[27:0])) : {32'd0, dump_word};
-      2'd1:    load_value = {32'd0, table_word};
-      default: load_value = state_word;
-    endcase
+  assign load_value = (load_extend ? 64'(signed'(dump_word[27:0])) : {32'd0, dump_word})
+                    | {32'd0, table_word} | state_word;
 
-  always @(*)
-    case (phase)
-      P_SHIFT: late_result = shift_result;
-      P_START: late_result = {63'd0, window_ok};
-      default: late_result = load_value;
-    endcase
+  assign late_result = phase == P_SHIFT ? shift_result
+                     : load_value | {63'd0, phase == P_START && window_ok};
 
   assign write_enable = phase == P_EXEC ? exec_writes : late_valid;
   assign write_index  = phase == P_EXEC ? x_d : load_index;

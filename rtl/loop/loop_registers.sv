@@ -49,34 +49,64 @@ module loop_registers (
   wire [7:0]  offset      = creg_addr[7:0];
   wire        coefficient_hit = loop_hit && offset[7:5] == 3'd0 && offset[2:0] < 3'd6;
   wire [4:0]  coefficient_index = {offset[4:3], 2'd0} + {1'b0, offset[4:3], 1'b0} + {2'd0, offset[2:0]};
+  wire        bin_hit     = loop_hit && offset[7:2] == 6'h09;
   wire        status_hit  = loop_hit && offset >= 8'h40 && offset < 8'h70;
-  assign status_chan = 6'(offset - 8'h40);
+  assign status_chan = offset[5:0];
 
   assign host_enable  = creg_req && table_store;
   assign host_write   = creg_we;
   assign host_address = 10'({table_chan, 4'd0}) + 10'(creg_addr[3:0]);
   assign host_wdata   = creg_wdata;
 
-  logic [23:0] coefficient [0:23];
-  logic [31:0] bin_step [0:3];
+  wire write  = creg_req && creg_we && loop_hit;
+
+  // Coefficients (words 0 to 23) and bin steps (words 24 to 27) share
+  // distributed RAM with a read port each for the engine and the host. Words
+  // 0 to 15 hold only coefficients, so they need no top byte, and the
+  // program asks only for coefficients 0 to 23, so the engine port masks
+  // nothing. Coefficients take their defaults at configuration and keep host
+  // values through a clk_core reset. A bin step reads as its default until
+  // it is written after a reset, which makes it behave as a register with a
+  // reset. Keep the defaults in a constant vector, because with a case
+  // function read_slang gave every word the default branch and the netlist
+  // came up with 429 throughout.
+  logic [23:0] parameters_low [0:15];
+  logic [31:0] parameters_high [0:15];
+  logic [3:0]  bin_written;
+
+  initial
+    for (int i = 0; i < 16; i++) begin
+      parameters_low[i]  = DEFAULT_COEFFICIENTS[24*(23-i) +: 24];
+      parameters_high[i] = (i < 8) ? {8'd0, DEFAULT_COEFFICIENTS[24*(7-i) +: 24]} : 32'd0;
+    end
+
+  wire [4:0] host_word = bin_hit ? {3'b110, offset[1:0]} : coefficient_index;
+  wire       parameter_write = write && (coefficient_hit || bin_hit);
+
+  always_ff @(posedge clk) begin
+    if (parameter_write && !host_word[4]) parameters_low[host_word[3:0]] <= creg_wdata[23:0];
+    if (parameter_write && host_word[4])
+      parameters_high[host_word[3:0]] <= {bin_hit ? creg_wdata[31:24] : 8'd0, creg_wdata[23:0]};
+  end
+
+  wire [4:0]  engine_word  = engine_select[5] ? {3'b110, engine_select[1:0]} : engine_select[4:0];
+  wire        engine_reset = engine_select[5] && !bin_written[engine_select[1:0]];
+  wire        host_reset   = bin_hit && !bin_written[offset[1:0]];
+  wire [31:0] engine_word_value = engine_word[4] ? parameters_high[engine_word[3:0]]
+                                                 : {8'd0, parameters_low[engine_word[3:0]]};
+  wire [31:0] host_word_value   = host_word[4] ? parameters_high[host_word[3:0]]
+                                               : {8'd0, parameters_low[host_word[3:0]]};
+  assign engine_value = engine_reset ? BIN_STEP_500HZ : engine_word_value;
+  wire [31:0] host_value = host_reset ? BIN_STEP_500HZ : host_word_value;
+
   logic [31:0] dumps_processed;
   logic [15:0] starts_rejected;
   logic [19:0] busy_count, busy_longest;
+  logic        table_read, busy_q, busy_ahead;
 
-  logic        table_read, busy_clear, busy_q;
-  logic [31:0] register_read;
+  wire busy_full = &busy_count;
 
-  assign busy_clear = creg_req && creg_we && loop_hit && offset == 8'h32;
-
-  // Coefficients sit in distributed RAM, so they take their defaults at
-  // configuration and keep host values through a clk_core reset. Keep the
-  // defaults in a constant vector, because with a case function read_slang gave
-  // every word the default branch and the netlist came up with 429 throughout.
-  initial
-    for (int i = 0; i < 24; i++) coefficient[i] = DEFAULT_COEFFICIENTS[24*(23-i) +: 24];
-
-  always_ff @(posedge clk)
-    if (creg_req && creg_we && coefficient_hit) coefficient[coefficient_index] <= creg_wdata[23:0];
+  wire busy_clear = write && offset == 8'h32;
 
   // writable registers
   always_ff @(posedge clk or negedge rst_n)
@@ -84,17 +114,17 @@ module loop_registers (
       pullin_limit   <= 16'd5000;
       loss_limit     <= 8'd25;
       settle_length  <= 8'd100;
-      for (int b = 0; b < 4; b++) bin_step[b] <= BIN_STEP_500HZ;
+      bin_written    <= '0;
       handover_ratio <= 32'd3346727763;
-    end else if (creg_req && creg_we && loop_hit) begin
+    end else if (write) begin
       case (offset)
         8'h20: pullin_limit   <= creg_wdata[15:0];
         8'h21: loss_limit     <= creg_wdata[7:0];
         8'h22: settle_length  <= creg_wdata[7:0];
-        8'h24: bin_step[0] <= creg_wdata;
-        8'h25: bin_step[1] <= creg_wdata;
-        8'h26: bin_step[2] <= creg_wdata;
-        8'h27: bin_step[3] <= creg_wdata;
+        8'h24: bin_written[0] <= 1'b1;
+        8'h25: bin_written[1] <= 1'b1;
+        8'h26: bin_written[2] <= 1'b1;
+        8'h27: bin_written[3] <= 1'b1;
         8'h28: handover_ratio <= creg_wdata;
         default: ;
       endcase
@@ -108,43 +138,35 @@ module loop_registers (
       busy_q          <= 1'b0;
       busy_count      <= '0;
       busy_longest    <= '0;
+      busy_ahead      <= 1'b0;
     end else begin
       if (dump_done) dumps_processed <= dumps_processed + 32'd1;
       if (start_rejected && starts_rejected != 16'hFFFF) starts_rejected <= starts_rejected + 16'd1;
 
       // The busy run is counted two cycles late, to keep the comparison
-      // off the engine's paths.
+      // off the engine's paths. The longest run follows the count once the
+      // count has passed it, which needs only an equality test.
       busy_q <= busy;
       if (!busy_q) busy_count <= '0;
-      else if (busy_count != 20'hFFFFF) busy_count <= busy_count + 20'd1;
+      else if (!busy_full) busy_count <= busy_count + 20'd1;
       if (busy_clear) busy_longest <= '0;
-      else if (busy_count > busy_longest) busy_longest <= busy_count;
+      else if (busy_ahead) busy_longest <= busy_count;
+      busy_ahead <= busy_q && (busy_clear || (!busy_full && (busy_ahead || busy_count == busy_longest)));
     end
 
   // read data, registered one cycle after the request
-  always @(*) begin
-    register_read = 32'd0;
-    if (coefficient_hit)
-      register_read = {8'd0, coefficient[coefficient_index]};
-    else if (status_hit)
-      register_read = {23'd0, status_flags};
-    else
-      case (offset)
-        8'h20: register_read = {16'd0, pullin_limit};
-        8'h21: register_read = {24'd0, loss_limit};
-        8'h22: register_read = {24'd0, settle_length};
-        8'h24: register_read = bin_step[0];
-        8'h25: register_read = bin_step[1];
-        8'h26: register_read = bin_step[2];
-        8'h27: register_read = bin_step[3];
-        8'h28: register_read = handover_ratio;
-        8'h30: register_read = dumps_processed;
-        8'h31: register_read = {16'd0, starts_rejected};
-        8'h32: register_read = {12'd0, busy_longest};
-        8'h33: register_read = {27'd0, stamp_to_tcxo, stamp_number};
-        default: register_read = 32'd0;
-      endcase
-  end
+  wire read = creg_req && !creg_we && loop_hit;
+  wire [31:0] register_read =
+      ({32{coefficient_hit || bin_hit}} & host_value)
+    | ({32{status_hit}} & {23'd0, status_flags})
+    | ({32{offset == 8'h20}} & {16'd0, pullin_limit})
+    | ({32{offset == 8'h21}} & {24'd0, loss_limit})
+    | ({32{offset == 8'h22}} & {24'd0, settle_length})
+    | ({32{offset == 8'h28}} & handover_ratio)
+    | ({32{offset == 8'h30}} & dumps_processed)
+    | ({32{offset == 8'h31}} & {16'd0, starts_rejected})
+    | ({32{offset == 8'h32}} & {12'd0, busy_longest})
+    | ({32{offset == 8'h33}} & {27'd0, stamp_to_tcxo, stamp_number});
 
   logic [31:0] register_read_q;
 
@@ -154,14 +176,9 @@ module loop_registers (
       register_read_q <= '0;
     end else begin
       table_read      <= creg_req && !creg_we && table_store;
-      register_read_q <= (creg_req && !creg_we && loop_hit) ? register_read : 32'd0;
+      register_read_q <= read ? register_read : 32'd0;
     end
 
   assign creg_rdata = table_read ? host_rdata : register_read_q;
-
-  // the engine reads one coefficient or bin step at a time
-  assign engine_value = engine_select[5] ? bin_step[engine_select[1:0]]
-                      : (engine_select[4:0] < 5'd24) ? {8'd0, coefficient[engine_select[4:0]]}
-                      : 32'd0;
 
 endmodule

@@ -268,3 +268,183 @@ states. The worst-case busy time is measured, not proved. The netlist of run
 arctangent words of the block RAM. No gate-level run of the engine's arithmetic
 was made, and the replays of runs 8 to 19 ran on the RTL, so they could not see
 the table contents that Yosys had lost.
+
+## Area pass
+
+Run 22 is on the working tree after commit 2f81ef4. The engine packed to
+4,506 TRELLIS_COMB in run 21, about a quarter more than its share of the
+device. We cut it without touching the program, the instruction timing or any
+output, so every cycle count is that of run 21. Counts below are nextpnr
+`--pack-only` on the Yosys netlist of `loop_top`, taken after each step.
+
+| Step | Change | TRELLIS_COMB |
+|---|---|---|
+| run 21 | before | 4,506 |
+| a | register block, input buffer ready, non-restoring divider | 4,276 |
+| b | and, or, add in one carry chain | 4,106 |
+| c | load words kept only in their own cycle and ORed | 4,022 |
+| d | multiplier sum as two adders | 3,981 |
+| e | subtract chosen inside the carry chain | 3,919 |
+| f | coefficient RAM without a top byte in its lower half | 3,903 |
+| g | flags RAM cut to the 48 channels | 3,842 |
+
+The register block held its coefficients in one distributed RAM and four bin
+steps in flip-flops, each read through a 4:1 multiplexer for the engine and
+another for the host, and read data came out of a priority chain. The bin
+steps now share the coefficient RAM. Each reads as 53,687 until the host
+writes it after a reset, which keeps the reset behaviour of a register. Read
+data is an AND-OR of one-hot selects, and the longest busy run follows the
+count once the count has passed it, so only an equality test is needed
+instead of a 20-bit compare. The input buffer derives `dump_ready` from the
+count of whole records (at most 47 held between records) instead of an 11-bit
+word count.
+
+The divider keeps a negative partial remainder and adds the divisor in the
+next step, which gives the same quotient bits as restoring division, and its
+dividend bits leave the quotient register as the quotient bits enter. The add
+or subtract choice sits in the LUTs of its CCU2C chain, which Yosys never does
+by itself, so the chain is instantiated under `SYNTHESIS`. The adder does the
+same for add, subtract, and, or: with the operation on the B and D inputs and
+the second operand on C, the entries with C = D = 0 equal A in every mode,
+and in the logic modes every carry stays at the carry-in, so the sum bit is
+the LUT output or its inverse. This removed the logic unit from the result
+multiplexer and the inversion of a subtrahend from the operand and forwarding
+paths. The multiplier adds its cross terms first, then places the high and
+low products side by side, since they do not overlap, and needs one more
+adder instead of a 66-bit sum of four.
+
+The engine never reads or writes a flags word above channel 47, so the flags
+RAM lost a quarter of its cells.
+
+| Resource | Run 21 | Run 22 |
+|---|---|---|
+| TRELLIS_COMB | 4,506 | 3,842 |
+| LUT4 | 3,220 | 2,578 |
+| CCU2C | 259 | 250 |
+| TRELLIS_DPR16X4 (RAMW) | 113 | 113 |
+| TRELLIS_FF | 2,187 | 2,024 |
+| DP16KD | 8 | 8 |
+| MULT18X18D | 4 | 4 |
+
+The RAMW count is unchanged because the 24 coefficient cells became 28
+parameter cells and the flags lost 7.
+
+### Equivalence
+
+A lockstep testbench in the build tree runs the committed `rtl/loop` (its
+modules renamed) and the new one side by side on the replay stimuli of runs 8
+to 19 and compares every output port on every cycle. It adds random core
+register traffic (reads anywhere in 0x5000-0x5FFF and 0x6100-0x61FF, writes
+to the busy clear, the spare coefficient set, bin steps, unlisted addresses
+and unused channel table words) and random `job_ready` stalls.
+
+| Stimulus | Cycles | Lane commands | Status words | Bus accesses | Mismatches |
+|---|---|---|---|---|---|
+| six channels and the L2 hand-over | 176,691,794 | 39,705 | 13,200 | 4,415,285 | 0 |
+| 48 channels on one sample | 176,651,772 | 317,520 | 105,600 | 7,063,887 | 0 |
+| six channels, clk_core reset at count 30,000,000 | 176,691,794 | 13,518 | 4,476 | 4,413,489 | 0 |
+
+With the host's bin step default changed by one it reported a mismatch at
+cycle 1,619. Three random unit benches compared the new blocks with the
+committed ones: the register block (3,000,000 cycles of random bus, busy,
+reset and engine selects, and 4,000,000 cycles with busy runs of 1,200,000
+cycles that saturate the busy count, 0 errors, 101 and 69 errors with two
+planted faults), the divider (200,000 divisions with the remainder at most the
+divisor, both on the behavioural branch and on the CCU2C branch with Yosys's
+cell models, 0 errors, 18,651 of 20,000 wrong with one INIT bit flipped) and
+the multiplier (1,000,000 products, 0 errors). The adder's CCU2C branch
+matched plain arithmetic on 1,000,000 random operand pairs in all four modes
+and failed with one INIT bit flipped. The lockstep runs above used the
+behavioural branches. On the synthesis branch with the cell models the
+six-channel stimulus was compared for its first 20,000,000 samples only (2,976
+status words, 9,018 lane commands, 0 mismatches).
+
+`make tb-loop` passed (1,296 dumps, 1,296 status words, 4,613 lane commands
+against the model, longest burst 52,094 cycles as in run 21) and its wrong
+run failed with 28 errors. `make tb-top-short` passed and its wrong run
+failed. `make lint-loop` is clean, now also with Verilator on the synthesis
+branch.
+
+We read the registers back from a simulation of the netlist of `make
+synth-loop` (Icarus with Yosys's ECP5 cell models, multipliers tied to zero):
+all 24 coefficients, the four bin steps, HANDOVER_RATIO and PULLIN_LIMIT read
+their defaults, a written bin step and coefficient read back, and after a
+clk_core reset the bin step read 53,687 again while the coefficient kept its
+value (36 checks, 0 errors, and 1 error with set 2 K2 expected one higher).
+The channel status read returns X in this simulation for the committed
+netlist as well, so it was left out.
+
+### Timing
+
+`make loop-ooc` with the build folder and seeds overridden (seeds 1 and 2,
+then 3):
+
+    Info: Max frequency for clock 'clk_core': 138.24 MHz (PASS at 120.00 MHz)
+    Info: Max frequency for clock 'clk_core': 132.17 MHz (PASS at 120.00 MHz)
+    Info: Max frequency for clock 'clk_core': 124.47 MHz (PASS at 120.00 MHz)
+
+| Run | Fmax, seeds 1, 2, 3 (MHz) | TRELLIS_COMB |
+|---|---|---|
+| 21 | 122.07, 125.28, 130.41 | 4,506 |
+| 22 | 138.24, 132.17, 124.47 | 3,842 |
+
+The worst path of seed 2 runs from a decoded opcode register through the
+coarse shifter into an operand register.
+
+### Cycle table
+
+The cycle table of the loop engine section still showed the replay of run
+19, from before the track rule of run 20. We replayed run 22, which is cycle
+for cycle the same as run 21, and took the table from it: worst dump 1,202,
+mean 822.2, decisions 1,062 to 1,091, switch dumps 573 to 582, longest burst
+of 48 dumps 55,798 cycles and mean burst 40,078.
+
+### Flags in block RAM, not kept
+
+We also moved the flags into one DP16KD, the engine on one port and the
+host's status reads on the other. It packed to 3,714 TRELLIS_COMB with 9
+DP16KD and matched the committed RTL in the lockstep runs of both stimuli,
+but reached only 118.18 and 107.42 MHz on seeds 1 and 2. The block RAM output
+now enters the input port multiplexer in the execute stage:
+
+    clk-to-q  4.10  4.10 Source engine.flags.0.0.DOA3
+    ...
+    setup     0.00  9.31 Source engine.registers.1.16$DPRAM_COMB3.WD
+
+Putting that word on the last multiplexer level in front of the register
+file would cost about as many cells as the RAM saves, and the coefficients
+would meet the same path, so the engine keeps its distributed RAM.
+
+### Without forwarding, not kept
+
+Run 23 is run 22 with the forwarding of load and shift results removed, so a
+dependent instruction is held for a cycle instead. It packs to 3,681
+TRELLIS_COMB and reaches 130.36, 132.89 and 121.91 MHz on seeds 1 to 3. Its
+outputs equal those of run 22 channel by channel on both replay stimuli, and
+`make tb-loop` passes with it (built from its own files), but the cycle
+counts grow:
+
+| Busy cycles | Run 22 | Run 23 |
+|---|---|---|
+| worst dump, six-channel replay | 1,202 | 1,295 |
+| mean dump, six-channel replay | 822.2 | 897.7 |
+| longest burst, 48 dumps on one sample | 55,798 (70%) | 60,222 (75%) |
+| mean burst, 48 dumps on one sample | 40,078 | 43,702 |
+| longest burst in `make tb-loop` | 52,094 | 57,583 |
+
+Both stay inside the limits of the specification, but the loop engine
+section's cycle table would change, so run 22 stays in place.
+
+### Not met
+
+The aim was 3,400 TRELLIS_COMB and run 22 has 3,842. What is left is mostly
+distributed RAM and wide multiplexers that the instruction set needs: the
+register file with its bank multiplexers (taking it from 32 to 16 words saves
+369 cells, measured), the 66-bit shifter (about 690 cells with its input
+multiplexer), the input port multiplexer and the forwarding paths (161
+cells, run 23).
+
+On grade 7 (`flow/ooc/run_ooc.sh` with speed 7, seeds 1 and 2 only) run 22
+reaches 115.77 and 114.00 MHz against 110.82 and 109.21 MHz for run 21, so
+both meet the 90 MHz constraint of clk_core but not the 120 MHz aim of a unit
+alone.
