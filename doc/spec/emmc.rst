@@ -33,7 +33,7 @@ Module             Role
 ``emmc_timing``    device clock ticks, receive sample selection
 ``emmc_cmd``       CMD line, one command and its response
 ``emmc_dat``       DAT lines, DDR write and read blocks, EXT_CSD read, busy
-``emmc_fifo``      write and read FIFOs, one block RAM each, with commit
+``emmc_fifo``      data FIFO in one block RAM, with commit, for writes and reads
 ``emmc_io``        ODDRX1F, IDDRX1F and the output registers at the pins
 ``emmc_bus_pkg``   command arguments, status bits, error codes, CRC steps
 =================  ============================================================
@@ -301,22 +301,24 @@ anything else (``101`` is a CRC error) fails the write. DAT0 then stays low
 while the device programs. The controller ignores DAT0 for the 2 clocks after
 the token's end bit and then waits for DAT0 high, for at most the data timeout.
 It sends the next start bit after at least 2 more idle clocks (NWR), and only
-when a whole block is waiting in its write FIFO, so a block never stalls on the
+when a whole block is waiting in its FIFO, so a block never stalls on the
 bus.
 
 Read blocks have the same layout, sent by the device. The controller finds the
 start bit as an all-zero byte taken on a rising edge, takes the next byte as
-the second half of the start bit, and then 512 data bytes and 32 CRC beats. It
-runs the received CRC bits through each of the sixteen CRC16s, which leaves
-zero when they match. The block counts as good only if all sixteen are zero and
-both end-bit beats read ``0xFF``. A good block is committed to the read FIFO at
-once. A bad one is dropped from it and fails the read.
+the second half of the start bit, and then 512 data bytes and 32 CRC beats.
+During the CRC beats each CRC16 is shifted out MSB first, as on a write, and
+compared with the bit that arrives for it. The block counts as good only if no
+bit differs and both end-bit beats read ``0xFF``. A good block is committed to
+the FIFO at once. A bad one is dropped from it and fails the read.
 
-The read FIFO holds 512 words (four blocks). While the controller waits for a
-start bit and fewer than 136 words are free, it stops the device clock, and it
-restarts it when room is back. The decision is registered, so the clock stops
-one clk_mem cycle after the condition. Inside a block it stops the clock only if fewer
-than 8 words are free, which happens only when a start bit arrived in the few
+One FIFO of 512 words (four blocks) carries the data of writes and of reads,
+because a command either writes or reads and the FIFO is empty before the next
+command is taken. While the controller waits for a read start bit and fewer
+than 136 words are free, it stops the device clock, and it restarts it when
+room is back. The decision is registered, so the clock stops one clk_mem cycle
+after the condition. Inside a block it stops the clock only if fewer than 8
+words are free, which happens only when a start bit arrived in the few
 clocks already under way when the first rule stopped the clock. The device is
 assumed to tolerate a clock held at any point of a read, as the standard allows
 for host flow control. The data timeout does not run while the clock is
@@ -324,13 +326,13 @@ stopped.
 
 The EXT_CSD block of bring-up is read at 50 MHz in 1-bit SDR mode: start bit on
 DAT0, 4,096 data bits (each byte MSB first), one CRC16 over them and the end
-bit.
+bit. Its CRC is checked bit by bit in the same way.
 
 Frame header bytes
 ------------------
 
 A write command carries one frame. As word 8 of the command (header bytes 32 to
-35) enters the write FIFO, the controller replaces it with its own value:
+35) enters the FIFO, the controller replaces it with its own value:
 
 =======  ===========================================================
 Bits     Value
@@ -604,30 +606,30 @@ record of the place and route has the history of these figures.
 =====================  ======================================================
 Figure                 Result
 =====================  ======================================================
-LUT4                   1,957
-CCU2C (two LUTs each)  400
-flip-flops             1,681
-block RAMs             2 (DP16KD)
+LUT4                   1,751
+CCU2C (two LUTs each)  266
+flip-flops             1,574
+block RAMs             1 (DP16KD)
+packed cells           2,518 TRELLIS_COMB with the harness (about 30 of them
+                       the harness)
 I/O cells              9 IDDRX1F, 1 ODDRX1F, 9 output registers
-clk_mem, grade 8       129.2, 127.9 and 120.0 MHz (seeds 1 to 3), 100 MHz needed
-clk_mem, grade 7       104.5, 107.1 and 105.7 MHz (seeds 1 to 3)
+clk_mem, grade 8       146.8, 149.5 and 151.6 MHz (seeds 1 to 3), 100 MHz needed
+clk_mem, grade 7       132.2 MHz (seed 1)
 =====================  ======================================================
 
-The budget section allows 4,000 LUTs for the two controllers, 2,000 each. The LUT4
-count meets it, and counting each carry cell as two LUTs the controller uses
-2,757, which is 38% over the estimate. The sixteen CRC16s of a DDR block, the
-statistics counters and the 24-bit timers are most of it.
+The budget section allows 4,000 LUTs for the two controllers, 2,000 each.
+Counting each carry cell as two LUTs the controller uses 2,283, which is 14%
+over the estimate. These counts come from the present ``flow/synth.tcl``,
+which maps adders of up to 8 bits to LUTs. The statistics counters and the
+register read multiplexer are about 570 of them.
 
 What has been run
 -----------------
 
 The RTL is lint-clean under Verilator ``-Wall`` and Icarus and is read by Yosys
-``read_slang`` (``make lint-emmc``). A local Icarus check against a simple
-device model of our own, with the board delays above, ran bring-up, writes of 1
-to 4 blocks, reads at 25 MHz, a negative CRC token with a second attempt of the
-slot, a read CRC error, a busy period that never ends, the dead state, a
-restart, and a clk_mem reset in the middle of a write followed by a command in
-the first ready cycle, with no error. The same check failed on a copy of the RTL
-with a wrong CRC16 polynomial. It is not a committed test. The tests and the
-device model described above are not yet written, hold times are not reported
-by nextpnr, and nothing of the I/O timing has been measured on a board.
+``read_slang`` (``make lint-emmc``). ``make tb-mem-emmc`` runs one controller
+against the eMMC device model of the memory-side testbenches, and the recording
+bench runs both controllers behind ``record_top``. Their cases and planted
+faults are listed in the memory testbench document. Hold times are not
+reported by nextpnr, and nothing of the I/O timing has been measured on a
+board.

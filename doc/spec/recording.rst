@@ -10,10 +10,12 @@ clk_mem.
 Two frame builders, one for sample frames and one for record frames, each hold
 one open frame in a ring slot. A builder fills the payload, writes it to SDRAM in
 512-byte bursts, then numbers the frame, puts the header in front and queues the
-slot. The ring manager hands each queued frame to whichever device is free and
+slot. The header CRC is computed a byte per cycle, 33 cycles before the header
+burst. The ring manager hands each queued frame to whichever device is free and
 returns the slot to the free list only when the device confirms the write. A
-frame reader per device streams the slot out of SDRAM to the eMMC controller. A
-third reader streams ring slots to the host port for offload.
+frame reader per device streams the slot out of SDRAM to the eMMC controller.
+Offload runs only while nothing is recorded, so the reader of device 0 also
+streams ring slots to the host port.
 
 With a 65,536-byte frame the ring has 1,024 slots, a slot ``s`` occupying bytes
 ``s × 65,536`` upward. A frame is 128 blocks of 512 bytes, the unit of every
@@ -96,6 +98,10 @@ more than the format says.
 * The tag in bytes 16-21 is the tag of the first sample in the frame. Sample
   words follow in tag order with no gap inside a frame, because the builder
   closes a frame early when the next sample's tag is not the one expected.
+  Tags reach the sample crossing one after the other, so a tag gap is exactly a
+  sample that the crossing refused. The crossing marks the next sample written
+  after a refusal, and after a clk_core reset, and the builder takes the mark
+  as the gap.
 * Flag bit 0 is set on the first sample frame after a tag gap or a dropped sample
   frame. Bit 1 is set on the frame that holds the first sample written after
   a switch stamp (``sw_valid``). Bit 2 is set on the frame that starts with the
@@ -233,11 +239,13 @@ What the models found, and what we had to decide:
 
 The models leave out the eMMC command sequences, bank timing, burst lengths
 above two, more than three slots, the offload reader and live records, and the
-record frames in the pipeline model. The RTL also registers three signals that
+record frames in the pipeline model. The RTL also registers four signals that
 the pipeline model computes in the same cycle, for timing: whether a device is
-usable, the read request of a reader, and the return of a confirmed slot to the
-free list. Each of these only delays a step by one cycle, as a slower device or
-a later grant would, and none was checked in the model.
+usable, the read request of a reader, the return of a confirmed slot to the
+free list, and the grant that adds a burst to a reader's words in flight. Each
+of these only delays a step by one cycle, as a slower device or a later grant
+would, and none was checked in the model. A reader makes no request and does
+not stop while such a grant is on its way.
 
 Every counterexample became a scenario file ``tests/cases/rec_*.txt`` for the
 top-level testbench. A scenario file is plain text, one directive per line, with
@@ -384,7 +392,8 @@ enable, LBA_START, MAX_ATTEMPTS, the sequence number, the device pointers,
 FAILED_LBA and the left-out flags run on the power-on reset and survive. On the
 first cycle after the reset each device pointer goes back to the LBA of its
 unconfirmed write, if it had one, so the next frame on that device covers the
-partial one. The counters restart at zero. If the recording was enabled it
+partial one. The counters restart at zero, and SDRAM_CYCLES counts from the
+second cycle after the reset. If the recording was enabled it
 resumes by itself once the SDRAM, the free list (1,024 cycles) and a device
 are ready. The builders' tag check restarts too, so a gap across a
 clk_mem reset is marked by bit 3 alone.
@@ -424,6 +433,11 @@ The FIFO storage is a block RAM written on clk_core and read on clk_mem. A word
 is read only after its write pointer has crossed, two clk_mem cycles after the
 write at the earliest, so the RAM's own paths between the clocks need no bound.
 
+Behind each crossing a one-word register slice passes a word at most every
+second clk_mem cycle, 50 million a second. That is enough for the sample
+stream, 45 million a second even with clk_core at its constrained 90 MHz, and
+the FIFO of 512 words takes up what arrives while a builder closes a frame.
+
 Live records and offload
 ------------------------
 
@@ -438,3 +452,34 @@ while an offload runs. An offload either reads blocks from one eMMC device,
 passing its data to ``off_*`` with ``off_last`` on every 128th word, or streams
 one ring slot out of SDRAM, which is how frames held when both devices were out
 can be saved.
+
+Resources and timing
+--------------------
+
+``make synth-record`` synthesizes ``record_top`` alone at full size, and
+``make record-ooc`` places and routes it out of context through
+``flow/ooc/run_ooc.sh``. Its wrapper ``flow/ooc/record_ooc.sv`` turns the
+SDRAM data bus into an input and a monitor output, because nextpnr takes no
+inout port out of context. The run record of the recording RTL has the history
+of these figures.
+
+=====================  ======================================================
+Figure                 Result
+=====================  ======================================================
+LUT4                   3,010
+CCU2C (two LUTs each)  445
+flip-flops             2,586
+block RAMs             12 (DP16KD)
+packed cells           4,114 TRELLIS_COMB
+clk_mem, grade 8       137.8, 141.8 and 137.9 MHz (seeds 1 to 3, placed for
+                       133 MHz), 100 MHz needed
+clk_core, grade 8      174.5 MHz or more on the same runs
+clk_mem, grade 7       123.0 MHz (seed 1, placed for 100 MHz)
+=====================  ======================================================
+
+The block RAMs are the two builder buffers, the two reader buffers, the free
+list and the ready queue (one each), two for the sample crossing and four for
+the 128-bit record crossing. Counting each carry cell as two LUTs the unit uses
+3,900, within the 4,000 of the plan for the framer and the SDRAM controller.
+The cell counts come from the present ``flow/synth.tcl``, which maps adders of
+up to 8 bits to LUTs.

@@ -37,3 +37,15 @@ $(MEM_BUILD)/record_top.json: $(PKG) $(REC_RTL) flow/synth.tcl
 	@mkdir -p $(@D)
 	SYNTH_TOP=record_top SYNTH_FILES="$(PKG) $(REC_RTL)" SYNTH_JSON=$@ SYNTH_STAT=$(MEM_BUILD)/record_top.stat.json \
 	  yosys -q -l $(MEM_BUILD)/record_top.synth.log -c flow/synth.tcl
+
+# record_top alone, out of context, seeds side by side. Any seed below REC_FREQ
+# fails the target. The unit margin is checked with REC_FREQ=133.
+REC_SEEDS ?= 1 2 3
+REC_FREQ  ?= 100
+REC_SPEED ?= 8
+
+.PHONY: record-ooc
+
+record-ooc:
+	flow/ooc/run_ooc.sh record_ooc $(MEM_BUILD)/ooc $(REC_FREQ) $(REC_SPEED) "$(REC_SEEDS)" \
+	  $(PKG) $(REC_RTL) flow/ooc/record_ooc.sv

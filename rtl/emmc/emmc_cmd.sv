@@ -42,6 +42,7 @@ module emmc_cmd (
 
   state_t      state;
   logic [39:0] frame;
+  logic [5:0]  frame_bit;
   logic [5:0]  sent;
   logic [6:0]  waited;
   logic [7:0]  received;
@@ -74,13 +75,15 @@ module emmc_cmd (
   assign r3_ok     = shift[47:40] == 8'h3F && shift[7:0] == 8'hFF;
   assign format_ok = kind_q == RESP_R2 ? r2_ok : kind_q == RESP_R3 ? r3_ok : r1_ok;
 
-  // frame bits, then CRC, then the end bit
-  assign send_bit = sent < 6'd40 ? frame[39] : sent < 6'd47 ? crc[6] : 1'b1;
+  // Frame bits, then CRC, then the end bit. The sequencer holds index and
+  // argument for the whole command, so the bits are picked from them.
+  assign frame     = {2'b01, index, argument};
+  assign frame_bit = 6'd39 - sent;
+  assign send_bit  = sent < 6'd40 ? frame[frame_bit] : sent < 6'd47 ? crc[6] : 1'b1;
 
   always_ff @(posedge clk_mem or negedge rst_mem_n) begin
     if (!rst_mem_n) begin
       state     <= IDLE;
-      frame     <= '0;
       sent      <= '0;
       waited    <= '0;
       received  <= '0;
@@ -104,7 +107,6 @@ module emmc_cmd (
       case (state)
         IDLE: begin
           if (start) begin
-            frame     <= {2'b01, index, argument};
             kind_q    <= kind;
             index_q   <= index;
             sent      <= '0;
@@ -119,7 +121,6 @@ module emmc_cmd (
           if (tick_fall) begin
             cmd_out <= send_bit;
             cmd_oe  <= 1'b1;
-            frame   <= {frame[38:0], 1'b0};
             sent    <= sent + 6'd1;
             if (sent < 6'd47) crc <= crc7_step(crc, send_bit);
             if (sent == 6'd47) state <= RELEASE;
@@ -143,7 +144,8 @@ module emmc_cmd (
         LISTEN: begin
           if (sdr_valid && !sdr_cmd_own) begin
             if (!sdr_cmd) begin
-              shift    <= '0;
+              // the start bit is shifted in like any other response bit
+              shift    <= {shift[46:0], sdr_cmd};
               received <= 8'd1;
               crc      <= crc7_step(crc, 1'b0);
               state    <= RECEIVE;

@@ -290,47 +290,51 @@ module emmc_ctrl #(
   logic        write_push;
   logic [31:0] write_push_data;
   logic        write_flush;
-  logic [9:0]  write_free;
   logic        write_valid;
   logic [31:0] write_data;
   logic        write_take;
-  logic [9:0]  write_words;
 
   logic        read_push;
   logic [31:0] read_data;
   logic        read_commit;
   logic        read_rollback;
-  logic [9:0]  read_free;
-  logic [9:0]  read_words;
 
-  emmc_fifo write_fifo (
+  logic        writing;
+
+  // One FIFO serves both directions, because a command either writes or
+  // reads and the FIFO is empty again before the next one is taken. Written
+  // words are committed one by one, read blocks only when their CRC passed.
+  logic        buffer_push;
+  logic [31:0] buffer_push_data;
+  logic        buffer_valid;
+  logic        buffer_ready;
+  logic [9:0]  buffer_free;
+  logic        buffer_full;
+  logic [9:0]  buffer_words;
+  logic        buffer_empty;
+
+  assign buffer_push      = write_push || read_push;
+  assign buffer_push_data = read_push ? read_data : write_push_data;
+  assign buffer_ready     = writing ? write_take : emmc_rd_ready;
+  assign write_valid      = buffer_valid && writing;
+  assign emmc_rd_valid    = buffer_valid && !writing;
+  assign write_data       = emmc_rd_data;
+
+  emmc_fifo buffer (
     .clk_mem     (clk_mem),
     .rst_mem_n   (rst_mem_n),
     .flush       (write_flush),
-    .push        (write_push),
-    .push_data   (write_push_data),
-    .commit      (write_push),
-    .rollback    (1'b0),
-    .free_words  (write_free),
-    .out_valid   (write_valid),
-    .out_data    (write_data),
-    .out_ready   (write_take),
-    .ready_words (write_words)
-  );
-
-  emmc_fifo read_fifo (
-    .clk_mem     (clk_mem),
-    .rst_mem_n   (rst_mem_n),
-    .flush       (1'b0),
-    .push        (read_push),
-    .push_data   (read_data),
-    .commit      (read_commit),
+    .push        (buffer_push),
+    .push_data   (buffer_push_data),
+    .commit      (write_push || read_commit),
     .rollback    (read_rollback),
-    .free_words  (read_free),
-    .out_valid   (emmc_rd_valid),
+    .free_words  (buffer_free),
+    .full        (buffer_full),
+    .out_valid   (buffer_valid),
     .out_data    (emmc_rd_data),
-    .out_ready   (emmc_rd_ready),
-    .ready_words (read_words)
+    .out_ready   (buffer_ready),
+    .ready_words (buffer_words),
+    .empty       (buffer_empty)
   );
 
   emmc_dat data (
@@ -359,12 +363,12 @@ module emmc_ctrl #(
     .write_valid   (write_valid),
     .write_data    (write_data),
     .write_take    (write_take),
-    .write_words   (write_words),
+    .write_words   (buffer_words),
     .read_push     (read_push),
     .read_data     (read_data),
     .read_commit   (read_commit),
     .read_rollback (read_rollback),
-    .read_free     (read_free),
+    .read_free     (buffer_free),
     .ext_valid     (ext_valid),
     .ext_index     (ext_index),
     .ext_byte      (ext_byte),
@@ -376,7 +380,6 @@ module emmc_ctrl #(
   // command from the ring and write data intake
 
   logic        active;
-  logic        writing;
   logic [15:0] slot;
   logic [31:0] lba;
   logic [15:0] blocks;
@@ -396,7 +399,7 @@ module emmc_ctrl #(
 
   assign emmc_cmd_ready = phase == P_READY && !restart_request;
   assign accept         = emmc_cmd_valid && emmc_cmd_ready;
-  assign frame_ready    = active && writing && words_left != '0 && (draining || write_free != '0);
+  assign frame_ready    = active && writing && words_left != '0 && (draining || !buffer_full);
   assign frame_take     = frame_valid && frame_ready;
 
   // header bytes 32 to 35 ride in word 8 of the frame
@@ -413,7 +416,8 @@ module emmc_ctrl #(
   logic        step_retry;
   logic        step_busy;
   logic        step_quiet;
-  logic [23:0] wait_us;
+  // wait_us times only the reset and OCR poll waits, 1,000 µs at most
+  logic [9:0]  wait_us;
   logic [23:0] long_us;
   logic        wait_restart;
   logic        long_restart;
@@ -440,10 +444,10 @@ module emmc_ctrl #(
   logic bring_up_event;
 
   assign finishing      = phase == P_COMPLETE
-                          && (writing ? words_left == '0 : (read_words == '0 && dat_idle));
+                          && (writing ? words_left == '0 : (buffer_empty && dat_idle));
   assign retry_event    = phase == P_RESPONSE && cmd_done && (cmd_timeout || cmd_bad)
                           && step_retry && retries_left != 4'd0;
-  assign bring_up_event = phase == P_RESET_WAIT && returned && wait_us >= RESET_WAIT_US;
+  assign bring_up_event = phase == P_RESET_WAIT && returned && wait_us >= 10'(RESET_WAIT_US);
 
   assign status_state = cmd_response[12:9];
   assign status_clean = (cmd_response & STATUS_ERRORS) == 32'd0;
@@ -561,7 +565,7 @@ module emmc_ctrl #(
           ddr_bus     <= 1'b0;
           if (!returned) begin
             returned <= 1'b1;
-          end else if (wait_us >= RESET_LOW_US) begin
+          end else if (wait_us >= 10'(RESET_LOW_US)) begin
             phase    <= P_RESET_WAIT;
             returned <= 1'b0;
           end
@@ -570,7 +574,7 @@ module emmc_ctrl #(
         P_RESET_WAIT: begin
           if (!returned) begin
             returned <= 1'b1;
-          end else if (wait_us >= RESET_WAIT_US) begin
+          end else if (wait_us >= 10'(RESET_WAIT_US)) begin
             clocks     <= '0;
             phase      <= P_POWER_CLOCKS;
             returned   <= 1'b0;
@@ -637,7 +641,7 @@ module emmc_ctrl #(
         P_OCR_WAIT: begin
           if (!returned) begin
             returned <= 1'b1;
-          end else if (wait_us >= OCR_POLL_US) begin
+          end else if (wait_us >= 10'(OCR_POLL_US)) begin
             phase    <= P_SEND_OP_COND;
             returned <= 1'b0;
           end
@@ -1102,7 +1106,7 @@ module emmc_ctrl #(
 
   always_ff @(posedge clk_mem) begin
     if (wait_restart) wait_us <= '0;
-    else if (us_tick) wait_us <= wait_us + 24'd1;
+    else if (us_tick) wait_us <= wait_us + 10'd1;
 
     if (long_restart) long_us <= '0;
     else if (us_tick) long_us <= long_us + 24'd1;
@@ -1148,7 +1152,8 @@ module emmc_ctrl #(
       if (busy_wait && us_tick) begin
         busy_time <= busy_time + 32'd1;
         busy_run  <= busy_run + 24'd1;
-        if (busy_run >= busy_max) busy_max <= busy_run + 24'd1;
+        // busy_run never passes busy_max, so reaching it is enough
+        if (busy_run == busy_max) busy_max <= busy_run + 24'd1;
       end else if (!busy_wait) begin
         busy_run <= '0;
       end

@@ -1,8 +1,8 @@
 // eMMC DAT lines: multi-block DDR writes and reads, the 1-bit SDR read of
 // EXT_CSD, and busy waits. A write block goes out only when a whole block is
-// in the write FIFO, then the CRC status token and the busy period on DAT0 are
-// checked. A read block is committed to the read FIFO only if all sixteen
-// CRC16 remainders are zero and the end bit is seen, otherwise it is dropped.
+// in the FIFO, then the CRC status token and the busy period on DAT0 are
+// checked. A read block is committed to the FIFO only if every CRC bit
+// received matches our own and the end bit is seen, otherwise it is dropped.
 module emmc_dat (
   input  logic        clk_mem,
   input  logic        rst_mem_n,
@@ -93,15 +93,17 @@ module emmc_dat (
   logic [1:0]  settle;
   logic        crc_good;
   logic [3:0]  error_q;
-  logic [15:0] crc_a [8];
-  logic [15:0] crc_b [8];
+  logic [15:0] crc_even [8];
+  logic [15:0] crc_odd [8];
   logic [23:0] packed_bytes;
   logic [6:0]  shift_byte;
 
   logic [7:0]  send_byte;
   logic [1:0]  byte_lane;
   logic [7:0]  crc_in;
-  logic [7:0]  line_zero;
+  logic [7:0]  crc_top;
+  logic        serial_in;
+  logic        mismatch;
   logic        crc_zero;
   logic        timed_out;
 
@@ -113,20 +115,21 @@ module emmc_dat (
   assign send_byte  = write_data[8*byte_lane +: 8];
   assign timed_out  = elapsed >= limit_us;
 
-  // The rising and falling CRCs of each line alternate between crc_a and
-  // crc_b, so every beat steps crc_a into crc_b. A CRC going out is stepped
-  // with its own top bit, which shifts it.
+  // Each line has a CRC for the bytes on even beats and one for odd beats,
+  // the rising and falling edges. A CRC going out, or being compared with the
+  // CRC that comes in, is stepped with its own top bit, which shifts it.
   for (genvar l = 0; l < 8; l++) begin : g_crc_line
-    assign crc_in[l]    = state != W_SEND ? ddr_byte[l]
-                        : beat < BEAT_CRC ? send_byte[l] : crc_a[l][15];
-    assign line_zero[l] = crc_a[l] == 16'd0;
+    assign crc_top[l] = beat[0] ? crc_odd[l][15] : crc_even[l][15];
+    assign crc_in[l]  = state == R_DATA ? ddr_byte[l]
+                      : state == W_SEND && beat < BEAT_CRC ? send_byte[l] : crc_top[l];
   end
 
-  assign crc_zero = &line_zero;
+  // EXT_CSD has its CRC in bits 4096 to 4111 of DAT0
+  assign serial_in = bit_count < 13'd4096 ? sdr_dat0 : crc_even[0][15];
+  assign crc_zero  = !mismatch;
 
   logic crc_clear;
   logic crc_rotate;
-  logic crc_swap;
   logic crc_serial;
 
   assign crc_clear  = (state == W_WAIT && tick && !tick_rise && gap == NWR_CLOCKS && write_words >= 10'd128)
@@ -134,26 +137,29 @@ module emmc_dat (
                    || (state == S_START && sdr_valid && !sdr_dat_own && !sdr_dat0);
   assign crc_rotate = (state == W_SEND && tick && beat >= 10'd2 && beat < BEAT_END)
                    || ((state == R_DATA || state == R_CRC) && ddr_valid);
-  assign crc_swap   = state == R_END && ddr_valid;
   assign crc_serial = state == S_DATA && sdr_valid;
 
   // No reset here, so the clear can use the flip-flops' own set/reset input.
-  // Every use of the CRCs follows a clear.
+  // Every use of the CRCs follows a clear. The beat counts from zero at the
+  // first data byte of a read and from two at the first of a write, so its
+  // lowest bit picks the CRC in both directions.
   always_ff @(posedge clk_mem) begin
     for (int l = 0; l < 8; l++) begin
       if (crc_clear) begin
-        crc_a[l] <= '0;
-        crc_b[l] <= '0;
+        crc_even[l] <= '0;
+        crc_odd[l]  <= '0;
       end else if (crc_rotate) begin
-        crc_b[l] <= crc16_step(crc_a[l], crc_in[l]);
-        crc_a[l] <= crc_b[l];
-      end else if (crc_swap) begin
-        crc_a[l] <= crc_b[l];
-        crc_b[l] <= crc_a[l];
+        if (beat[0]) crc_odd[l]  <= crc16_step(crc_odd[l], crc_in[l]);
+        else         crc_even[l] <= crc16_step(crc_even[l], crc_in[l]);
       end else if (crc_serial && l == 0) begin
-        crc_a[l] <= crc16_step(crc_a[l], sdr_dat0);
+        crc_even[l] <= crc16_step(crc_even[l], serial_in);
       end
     end
+
+    // any received CRC bit that differs from ours fails the block
+    if (crc_clear) mismatch <= 1'b0;
+    else if (state == R_CRC && ddr_valid && ddr_byte != crc_top) mismatch <= 1'b1;
+    else if (crc_serial && bit_count >= 13'd4096 && sdr_dat0 != crc_even[0][15]) mismatch <= 1'b1;
   end
 
   // read flow control, normally between blocks, registered to keep the FIFO
@@ -390,7 +396,7 @@ module emmc_dat (
 
           S_END: begin
             if (sdr_valid) begin
-              if (!line_zero[0] || !sdr_dat0) error_q <= ERR_READ_CRC;
+              if (!crc_zero || !sdr_dat0) error_q <= ERR_READ_CRC;
               state <= FINISH;
             end
           end

@@ -11,11 +11,13 @@ module emmc_fifo #(
   input  logic                 commit,
   input  logic                 rollback,
   output logic [ADDR_BITS:0]   free_words,
+  output logic                 full,
 
   output logic                 out_valid,
   output logic [31:0]          out_data,
   input  logic                 out_ready,
-  output logic [ADDR_BITS:0]   ready_words
+  output logic [ADDR_BITS:0]   ready_words,
+  output logic                 empty
 );
 
   localparam int DEPTH = 1 << ADDR_BITS;
@@ -76,7 +78,12 @@ module emmc_fifo #(
     end
   end
 
+  // Committed words not yet taken, counting the two output registers. The
+  // RAM holds at most DEPTH words, so it is full when the pointers differ by
+  // exactly DEPTH.
   assign free_words  = (ADDR_BITS+1)'(DEPTH) - (write_ptr - read_ptr);
+  assign full        = write_ptr == {~read_ptr[ADDR_BITS], read_ptr[ADDR_BITS-1:0]};
   assign ready_words = (commit_ptr - read_ptr) + {{ADDR_BITS{1'b0}}, ram_valid} + {{ADDR_BITS{1'b0}}, out_valid};
+  assign empty       = commit_ptr == read_ptr && !ram_valid && !out_valid;
 
 endmodule

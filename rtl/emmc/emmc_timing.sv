@@ -42,26 +42,27 @@ module emmc_timing #(
 
   localparam int LINE = 10;
 
-  // half period counter
+  // Half period counter. It runs from 1 to the half period, so the wrap needs
+  // no subtraction, and a fast half period of zero runs as one.
   logic [7:0] count;
   logic [7:0] half;
   logic       level;
 
-  assign half = fast ? (fast_half == 8'd0 ? 8'd1 : fast_half) : 8'(SLOW_HALF);
+  assign half = fast ? fast_half : 8'(SLOW_HALF);
 
-  assign tick      = run && count == 8'd0;
+  assign tick      = run && count == 8'd1;
   assign tick_rise = tick && !level;
   assign tick_fall = tick && level;
 
   always_ff @(posedge clk_mem or negedge rst_mem_n) begin
     if (!rst_mem_n) begin
-      count <= '0;
+      count <= 8'd1;
       level <= 1'b0;
     end else if (run) begin
-      count <= (count >= half - 8'd1) ? 8'd0 : count + 8'd1;
+      count <= (count >= half) ? 8'd1 : count + 8'd1;
       if (tick) level <= !level;
     end else begin
-      count <= '0;
+      count <= 8'd1;
     end
   end
 

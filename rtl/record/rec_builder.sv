@@ -1,9 +1,10 @@
 // Builds frames of one type (sample words or 16-byte records) in a ring slot.
 // Block 0 of the frame is held back in the buffer while later blocks go to SDRAM
 // from two ping-pong sections as they fill. At the end the builder takes a
-// sequence number and writes block 0 with the header last, and the frame is
-// queued once that write has finished. Without a free slot it drops one frame's
-// worth of input and still takes a sequence number.
+// sequence number, runs the header CRC a byte per cycle and writes block 0
+// with the header last, and the frame is queued once that write has finished.
+// Without a free slot it drops one frame's worth of input and still takes a
+// sequence number.
 module rec_builder #(
   parameter bit RECORDS     = 1'b0,
   parameter int FRAME_BYTES = 65536,
@@ -69,11 +70,11 @@ module rec_builder #(
 
   state_t state;
 
-  // CRC-32 (IEEE 802.3, reflected) of one little-endian word
-  function automatic logic [31:0] crc_word(input logic [31:0] crc, input logic [31:0] data);
+  // CRC-32 (IEEE 802.3, reflected) of one byte
+  function automatic logic [31:0] crc_byte(input logic [31:0] crc, input logic [7:0] data);
     logic [31:0] c;
     c = crc;
-    for (int i = 0; i < 32; i++)
+    for (int i = 0; i < 8; i++)
       c = (c[0] ^ data[i]) ? ((c >> 1) ^ 32'hEDB8_8320) : (c >> 1);
     return c;
   endfunction
@@ -100,21 +101,21 @@ module rec_builder #(
   logic [SLOT_BITS-1:0] slot;
   logic [INDEX_BITS-1:0] word_index;
   logic [15:0]          items;
-  logic [15:0]          drop_items;
-  logic                 drop_full;
   logic [47:0]          first_tag;
   logic                 tag_known;
   logic                 have_first;
   logic [15:0]          half_word;
   logic [1:0]           record_part;
-  logic [127:0]         record_hold;
   logic [7:0]           flags;
   logic                 gap_pending;
   logic                 restart_pending;
   logic                 mem_first;
   logic [31:0]          drop_run;
   logic [31:0]          header [8];
-  logic [2:0]           crc_step;
+  logic [2:0]           header_index;
+  logic [31:0]          header_word;
+  logic [5:0]           check_count;
+  logic [7:0]           check_byte;
   logic [31:0]          crc;
   logic [31:0]          seq_hold;
   logic [31:0]          ref_delta_hold;
@@ -151,20 +152,28 @@ module rec_builder #(
   logic                  in_head;
   assign section_busy = !in_head && (write_block[0] ? odd_busy : even_busy);
 
-  logic frame_full;
+  // full: the frame, or the frame's worth being dropped, has all its items
+  logic full;
   logic end_early;
   logic take;
+  logic record_word;
 
   assign end_early = !RECORDS && have_first && in_valid && (in_gap || in_restart);
+
+  // A record is written a word per cycle straight from the input and taken
+  // with its last word. Records never straddle a block, so the section is
+  // checked at the first word only.
+  assign record_word = RECORDS && state == FILL && in_valid &&
+                       (record_part != 2'd0 || (!section_busy && recording && !full));
 
   always_comb begin
     in_ready = 1'b0;
     case (state)
       FILL: begin
-        if (RECORDS) in_ready = (record_part == 2'd0) && !section_busy && recording && !frame_full;
-        else         in_ready = !section_busy && recording && !frame_full && !end_early;
+        if (RECORDS) in_ready = record_part == 2'd3;
+        else         in_ready = !section_busy && recording && !full && !end_early;
       end
-      DROP:    in_ready = recording && !drop_full;
+      DROP:    in_ready = recording && !full;
       IDLE:    in_ready = !recording;
       default: in_ready = 1'b0;
     endcase
@@ -174,7 +183,7 @@ module rec_builder #(
   assign pop_req = (state == IDLE) && recording &&
                    (free_count >= (RECORDS ? (SLOT_BITS+1)'(1) : (SLOT_BITS+1)'(2)));
   assign seq_req = (state == NUMBER) ||
-                   (state == DROP && (!recording || drop_full));
+                   (state == DROP && (!recording || full));
   assign open = (state != IDLE);
 
   // burst requests: payload blocks in order, then block 0 with the header
@@ -197,10 +206,30 @@ module rec_builder #(
     buf_raddr = {section(active_block), fetch_offset};
   end
 
+  // One header multiplexer serves the CRC and the header burst. During CHECK
+  // header_q holds a word while the CRC takes its four bytes.
+  assign header_index = (state == CHECK) ? check_count[4:2] : fetch_offset[2:0];
+  assign header_word  = header[header_index];
+
+  always_comb begin
+    case (check_count[1:0])
+      2'd1:    check_byte = header_q[7:0];
+      2'd2:    check_byte = header_q[15:8];
+      2'd3:    check_byte = header_q[23:16];
+      default: check_byte = header_q[31:24];
+    endcase
+  end
+
   always_ff @(posedge clk) begin
-    if (fetch_offset < 7'd8)       header_q <= header[fetch_offset[2:0]];
-    else if (fetch_offset == 7'd15) header_q <= ~crc;
-    else                            header_q <= '0;
+    if (state == CHECK) begin
+      if (check_count[1:0] == 2'd0) header_q <= header_word;
+    end else if (fetch_offset < 7'd8) begin
+      header_q <= header_word;
+    end else if (fetch_offset == 7'd15) begin
+      header_q <= ~crc;
+    end else begin
+      header_q <= '0;
+    end
   end
 
   assign wr_data = use_header ? header_q : buf_q;
@@ -239,12 +268,9 @@ module rec_builder #(
     end else if (state == HALF) begin
       buf_we = 1'b1;
       buf_wdata = {16'd0, half_word};
-    end else if (state == FILL && RECORDS && record_part != 2'd0) begin
+    end else if (record_word) begin
       buf_we = 1'b1;
-      buf_wdata = record_hold[32*record_part +: 32];
-    end else if (state == FILL && RECORDS && take) begin
-      buf_we = 1'b1;
-      buf_wdata = in_data[31:0];
+      buf_wdata = in_data[32*record_part +: 32];
     end
   end
 
@@ -295,14 +321,11 @@ module rec_builder #(
       slot            <= '0;
       word_index      <= '0;
       items           <= '0;
-      drop_items      <= '0;
-      drop_full       <= 1'b0;
       first_tag       <= '0;
       tag_known       <= 1'b0;
       have_first      <= 1'b0;
       half_word       <= '0;
       record_part     <= '0;
-      record_hold     <= '0;
       flags           <= '0;
       gap_pending     <= 1'b0;
       restart_pending <= 1'b0;
@@ -310,7 +333,7 @@ module rec_builder #(
       drop_run        <= '0;
       seq_hold        <= '0;
       ref_delta_hold  <= '0;
-      crc_step        <= '0;
+      check_count     <= '0;
       crc             <= '0;
       pend_valid[0]   <= 1'b0;
       pend_valid[1]   <= 1'b0;
@@ -321,7 +344,7 @@ module rec_builder #(
       odd_busy        <= 1'b0;
       even_busy       <= 1'b0;
       in_head         <= 1'b1;
-      frame_full      <= 1'b0;
+      full            <= 1'b0;
       burst_active    <= 1'b0;
       head_burst      <= 1'b0;
       active_block    <= '0;
@@ -364,23 +387,18 @@ module rec_builder #(
         else                 even_busy <= 1'b0;
       end
       in_head <= buf_we ? (word_index < INDEX_BITS'(127)) : (word_index < INDEX_BITS'(128));
-      if (take && items == ITEMS_MAX - 16'd1) frame_full <= 1'b1;
+      if (take && items == ITEMS_MAX - 16'd1) full <= 1'b1;
       push_late       <= buf_we && word_index[6:0] == 7'd127 && write_block != '0;
       push_late_block <= write_block;
 
       case (state)
         IDLE: begin
           items       <= '0;
-          frame_full  <= 1'b0;
+          full        <= 1'b0;
           have_first  <= 1'b0;
           record_part <= '0;
-          if (pop_req && pop_grant) begin
-            state <= WAIT_SLOT;
-          end else if (recording && !pop_req) begin
-            state      <= DROP;
-            drop_items <= '0;
-            drop_full  <= 1'b0;
-          end
+          if (pop_req && pop_grant) state <= WAIT_SLOT;
+          else if (recording && !pop_req) state <= DROP;
         end
 
         WAIT_SLOT: begin
@@ -411,21 +429,15 @@ module rec_builder #(
             // A frame still empty at a stop is not written. Its slot stays out of
             // the free list until the next start builds the list again.
             if (!recording && !take && items == '0) state <= IDLE;
-            else if (end_early || frame_full || (!recording && !take)) begin
+            else if (end_early || full || (!recording && !take)) begin
               if (items[0]) state <= HALF;
               else          state <= FLUSH;
             end
           end else begin
-            if (take) begin
-              items       <= items + 16'd1;
-              record_hold <= in_data;
-              record_part <= 2'd1;
-              have_first  <= 1'b1;
-            end else if (record_part != 2'd0) begin
-              record_part <= record_part + 2'd1;
-            end
-            if (record_part == 2'd0 && !take && !recording && items == '0) state <= IDLE;
-            else if (record_part == 2'd0 && !take && (frame_full || !recording)) state <= FLUSH;
+            if (take) items <= items + 16'd1;
+            if (record_word) record_part <= record_part + 2'd1;
+            if (record_part == 2'd0 && !record_word && !recording && items == '0) state <= IDLE;
+            else if (record_part == 2'd0 && !record_word && (full || !recording)) state <= FLUSH;
           end
         end
 
@@ -448,15 +460,16 @@ module rec_builder #(
             flags[4]       <= ref_tcxo;
             flags[5]       <= ref_delta_valid;
             crc            <= 32'hFFFF_FFFF;
-            crc_step       <= '0;
+            check_count    <= '0;
             state          <= CHECK;
           end
         end
 
+        // 32 header bytes, one a cycle after the first word is loaded
         CHECK: begin
-          crc      <= crc_word(crc, header[crc_step]);
-          crc_step <= crc_step + 1'b1;
-          if (crc_step == 3'd7) state <= HEAD;
+          check_count <= check_count + 6'd1;
+          if (check_count != 6'd0) crc <= crc_byte(crc, check_byte);
+          if (check_count == 6'd32) state <= HEAD;
         end
 
         HEAD: begin
@@ -471,8 +484,7 @@ module rec_builder #(
         end
 
         DROP: begin
-          if (take) drop_items <= drop_items + 16'd1;
-          if (take && drop_items == ITEMS_MAX - 16'd1) drop_full <= 1'b1;
+          if (take) items <= items + 16'd1;
           if (seq_grant) begin
             frame_dropped <= 1'b1;
             if (!RECORDS) drop_run <= drop_run + 32'd1;

@@ -43,7 +43,6 @@ module rec_reader #(
   logic [7:0]            next_block;
   logic [9:0]            in_flight;
   logic [9:0]            held;
-  logic [INDEX_BITS:0]   words_out;
 
   // buffer
   logic [31:0] buffer [512];
@@ -51,19 +50,45 @@ module rec_reader #(
   logic [8:0]  rd_ptr;
   logic        load;
   logic [31:0] q;
+  // frame word in q, all ones before the first load
   logic [INDEX_BITS-1:0] q_index;
 
   // The request is registered. The controller takes at least a burst's time
   // between two grants, so a request one cycle stale is never granted twice.
+  // A grant reaches in_flight a cycle late to keep the arbiter off its adder,
+  // and no request is made while it is on its way.
+  logic granted;
+
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) rd_req <= 1'b0;
-    else        rd_req <= (state == RUN) && !cancel && !rd_grant &&
-                          (next_block != 8'(BLOCKS)) && (held + in_flight <= 10'd384);
+    if (!rst_n) begin
+      rd_req  <= 1'b0;
+      granted <= 1'b0;
+    end else begin
+      rd_req  <= (state == RUN) && !cancel && !rd_grant && !granted &&
+                 (next_block != 8'(BLOCKS)) && (held + in_flight <= 10'd384);
+      granted <= rd_grant;
+    end
   assign rd_block = {slot_hold, 7'd0} | (SLOT_BITS+7)'(next_block);
   assign stopped = (state == STOPPED);
 
   // output register, refilled from the buffer
   assign load = (state == RUN) && (held != 0) && (!o_valid || o_ready);
+
+  // one adder per count, its step chosen ahead of it
+  logic [9:0] held_step;
+  logic [9:0] flight_step;
+
+  always_comb begin
+    held_step = '0;
+    if (rd_valid && !load) held_step = 10'd1;
+    if (!rd_valid && load) held_step = '1;
+    case ({granted, rd_valid})
+      2'b10:   flight_step = 10'd128;
+      2'b11:   flight_step = 10'd127;
+      2'b01:   flight_step = '1;
+      default: flight_step = '0;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (rd_valid && state == RUN) buffer[wr_ptr] <= rd_data;
@@ -87,15 +112,13 @@ module rec_reader #(
       next_block <= '0;
       in_flight  <= '0;
       held       <= '0;
-      words_out  <= '0;
       wr_ptr     <= '0;
       rd_ptr     <= '0;
       o_valid    <= 1'b0;
       q_index    <= '0;
     end else begin
       // data of aborted bursts still arrives and is counted off
-      if (rd_valid) in_flight <= in_flight - 10'd1 + (rd_grant ? 10'd128 : 10'd0);
-      else if (rd_grant) in_flight <= in_flight + 10'd128;
+      in_flight <= in_flight + flight_step;
       if (rd_grant) next_block <= next_block + 8'd1;
 
       case (state)
@@ -105,21 +128,20 @@ module rec_reader #(
             slot_hold  <= slot;
             moved_hold <= moved;
             next_block <= '0;
-            words_out  <= '0;
             wr_ptr     <= '0;
             rd_ptr     <= '0;
             held       <= '0;
+            q_index    <= '1;
             o_valid    <= 1'b0;
           end
         end
 
         RUN: begin
           if (rd_valid) wr_ptr <= wr_ptr + 9'd1;
-          held <= held + (rd_valid ? 10'd1 : 10'd0) - (load ? 10'd1 : 10'd0);
+          held <= held + held_step;
           if (load) begin
             rd_ptr  <= rd_ptr + 9'd1;
-            q_index <= words_out[INDEX_BITS-1:0];
-            words_out <= words_out + 1'b1;
+            q_index <= q_index + 1'b1;
             o_valid <= 1'b1;
           end else if (o_ready) begin
             o_valid <= 1'b0;
@@ -127,7 +149,7 @@ module rec_reader #(
           if (cancel) begin
             state   <= FLUSH;
             o_valid <= 1'b0;
-          end else if (words_out == (INDEX_BITS+1)'(FRAME_WORDS) && o_valid && o_ready) begin
+          end else if (q_index == '1 && o_valid && o_ready) begin
             state   <= STOPPED;
             o_valid <= 1'b0;
           end
@@ -135,7 +157,7 @@ module rec_reader #(
 
         FLUSH: begin
           held <= '0;
-          if (in_flight == 0 || (in_flight == 10'd1 && rd_valid)) state <= STOPPED;
+          if (!granted && (in_flight == 0 || (in_flight == 10'd1 && rd_valid))) state <= STOPPED;
         end
 
         default: state <= STOPPED;

@@ -48,7 +48,6 @@ module rec_ring #(
   output logic [2*32-1:0]        failed_lba,
   output logic [1:0]             failed_valid,
   output logic [1:0]             left_out,
-  output logic [SLOT_BITS:0]     ready_count,
   output logic [31:0]            frames_written,
   output logic [31:0]            frames_moved,
   output logic [31:0]            frames_held,
@@ -72,8 +71,10 @@ module rec_ring #(
 
   // ready queue
   logic [SLOT_BITS-1:0] ready_mem [DEPTH];
-  logic [SLOT_BITS-1:0] ready_head;
-  logic [SLOT_BITS-1:0] ready_tail;
+  // one more bit than the queue address, so a full queue differs from an empty one
+  logic [SLOT_BITS:0]   ready_head;
+  logic [SLOT_BITS:0]   ready_tail;
+  logic                 ready_empty;
   logic                 ready_pop;
   logic                 ready_out_valid;
   logic [SLOT_BITS-1:0] ready_out_slot;
@@ -100,7 +101,7 @@ module rec_ring #(
   // Device pointers run on the power-on reset, so after a clk_mem reset alone
   // the next frame overwrites any write that was never confirmed.
   logic [31:0]          pointer [2];
-  logic [31:0]          inflight_lba [2];
+  logic [31:0]          pointer_step [2];
   logic                 inflight [2];
   logic [31:0]          failed_at [2];
   logic                 failed [2];
@@ -147,7 +148,7 @@ module rec_ring #(
     ready_pop = 1'b0;
     ready_for = 1'b0;
     strand_pop = 1'b0;
-    if (ready_count != 0 && !ready_out_valid && !initializing) begin
+    if (!ready_empty && !ready_out_valid && !initializing) begin
       if (want[turn]) begin
         ready_pop = 1'b1;
         ready_for = turn;
@@ -175,9 +176,11 @@ module rec_ring #(
     if (initializing) free_mem[init_index[SLOT_BITS-1:0]] <= init_index[SLOT_BITS-1:0];
     else if (free_push) free_mem[free_tail] <= free_push_slot;
     free_slot <= free_mem[free_head];
-    if (close_valid) ready_mem[ready_tail] <= close_slot;
-    ready_out_slot <= ready_mem[ready_head];
+    if (close_valid) ready_mem[ready_tail[SLOT_BITS-1:0]] <= close_slot;
+    ready_out_slot <= ready_mem[ready_head[SLOT_BITS-1:0]];
   end
+
+  assign ready_empty = ready_head == ready_tail;
 
   always_comb begin
     ring_ready = !initializing;
@@ -194,26 +197,34 @@ module rec_ring #(
       left_out[d]                       = out[d];
     end
     release_now = serve_valid && expected && comp_ok[serve];
-    drained = !free_push && ready_count == 0 && !ready_out_valid && !initializing && !moved_valid &&
-              dev_state[0] == DEV_IDLE && dev_state[1] == DEV_IDLE &&
+    // A frame being closed counts, because its builder is already idle in
+    // that cycle while the ready queue is still empty.
+    drained = !close_valid && !free_push && ready_empty && !ready_out_valid && !initializing &&
+              !moved_valid && dev_state[0] == DEV_IDLE && dev_state[1] == DEV_IDLE &&
               !comp_valid[0] && !comp_valid[1];
   end
+
+  // A pointer moves on by a frame when its device takes one. While a write is
+  // in flight the pointer stays one frame past it, so resuming after a reset
+  // steps back one frame.
+  always_comb
+    for (int d = 0; d < 2; d++)
+      pointer_step[d] = pointer[d] + (resumed ? FRAME_BLOCKS : -FRAME_BLOCKS);
 
   // device registers kept through a clk_mem reset
   always_ff @(posedge clk or negedge por_n) begin
     if (!por_n) begin
       for (int d = 0; d < 2; d++) begin
-        pointer[d]      <= '0;
-        inflight_lba[d] <= '0;
-        inflight[d]     <= 1'b0;
-        failed_at[d]    <= '0;
-        failed[d]       <= 1'b0;
-        out[d]          <= 1'b0;
+        pointer[d]   <= '0;
+        inflight[d]  <= 1'b0;
+        failed_at[d] <= '0;
+        failed[d]    <= 1'b0;
+        out[d]       <= 1'b0;
       end
     end else if (!resumed) begin
       // an unconfirmed write is overwritten by the next frame on that device
       for (int d = 0; d < 2; d++) begin
-        if (inflight[d]) pointer[d] <= inflight_lba[d];
+        if (inflight[d]) pointer[d] <= pointer_step[d];
         inflight[d] <= 1'b0;
       end
     end else if (start) begin
@@ -225,19 +236,16 @@ module rec_ring #(
       end
     end else begin
       for (int d = 0; d < 2; d++) begin
-        if (dev_state[d] == DEV_POP || take_moved[d]) pointer[d] <= pointer[d] + FRAME_BLOCKS;
-        if (rd_start[d]) begin
-          inflight[d]     <= 1'b1;
-          inflight_lba[d] <= dev_lba[d];
-        end
+        if (dev_state[d] == DEV_POP || take_moved[d]) pointer[d] <= pointer_step[d];
+        if (rd_start[d]) inflight[d] <= 1'b1;
         if (dev_dead[d]) out[d] <= 1'b1;
+        if (final_failure && serve == d[0]) failed_at[d] <= dev_lba[d];
       end
       if (serve_valid && expected && comp_ok[serve]) inflight[serve] <= 1'b0;
       if (final_failure) begin
-        inflight[serve]  <= 1'b0;
-        out[serve]       <= 1'b1;
-        failed[serve]    <= 1'b1;
-        failed_at[serve] <= dev_lba[serve];
+        inflight[serve] <= 1'b0;
+        out[serve]      <= 1'b1;
+        failed[serve]   <= 1'b1;
       end
     end
   end
@@ -253,17 +261,12 @@ module rec_ring #(
       free_valid      <= 1'b0;
       ready_head      <= '0;
       ready_tail      <= '0;
-      ready_count     <= '0;
       ready_out_valid <= 1'b0;
       free_push       <= 1'b0;
       free_push_slot  <= '0;
       turn            <= 1'b0;
       moved_valid     <= 1'b0;
       moved_slot      <= '0;
-      frames_written  <= '0;
-      frames_moved    <= '0;
-      frames_held     <= '0;
-      protocol_errors <= '0;
       for (int d = 0; d < 2; d++) begin
         dev_state[d]    <= DEV_IDLE;
         dev_slot[d]     <= '0;
@@ -293,13 +296,8 @@ module rec_ring #(
         free_valid      <= 1'b0;
         ready_head      <= '0;
         ready_tail      <= '0;
-        ready_count     <= '0;
         ready_out_valid <= 1'b0;
         moved_valid     <= 1'b0;
-        frames_written  <= '0;
-        frames_moved    <= '0;
-        frames_held     <= '0;
-        protocol_errors <= '0;
       end else if (initializing) begin
         init_index <= init_index + 1'b1;
         if (init_index == (SLOT_BITS+1)'(RING_SLOTS - 1)) begin
@@ -317,11 +315,8 @@ module rec_ring #(
         // ready queue
         if (close_valid) ready_tail <= ready_tail + 1'b1;
         if (ready_pop || strand_pop) ready_head <= ready_head + 1'b1;
-        ready_count <= ready_count + (SLOT_BITS+1)'(close_valid)
-                       - (SLOT_BITS+1)'(ready_pop || strand_pop);
         ready_out_valid <= ready_pop;
         if (ready_pop) turn <= !ready_for;
-        frames_held <= frames_held + 32'(held_add);
       end
 
       // whether the next failure of a device is its last, ready before it comes
@@ -390,12 +385,9 @@ module rec_ring #(
       // moved frame taken, or stranded when both devices are out
       if (take_moved[0] || take_moved[1] || strand_moved) moved_valid <= 1'b0;
 
-      // completion of the served device
-      if (serve_valid) begin
-        if (!expected) begin
-          protocol_errors <= protocol_errors + 32'd1;
-        end else if (comp_ok[serve]) begin
-          frames_written   <= frames_written + 32'd1;
+      // completion of the served device, an unexpected one is only counted
+      if (serve_valid && expected) begin
+        if (comp_ok[serve]) begin
           dev_state[serve] <= DEV_IDLE;
         end else if (!final_failure) begin
           dev_attempts[serve] <= dev_attempts[serve] + 8'd1;
@@ -403,12 +395,28 @@ module rec_ring #(
         end else begin
           dev_state[serve] <= DEV_IDLE;
           if (!out[!serve]) begin
-            moved_valid  <= 1'b1;
-            moved_slot   <= dev_slot[serve];
-            frames_moved <= frames_moved + 32'd1;
+            moved_valid <= 1'b1;
+            moved_slot  <= dev_slot[serve];
           end
         end
       end
+    end
+  end
+
+  // Counters are cleared synchronously until the first cycle after a reset
+  // and at a start, so the clear uses the flip-flops' own set/reset input.
+  // None of their events can come in the first cycle after a reset.
+  always_ff @(posedge clk) begin
+    if (!resumed || start) begin
+      frames_written  <= '0;
+      frames_moved    <= '0;
+      frames_held     <= '0;
+      protocol_errors <= '0;
+    end else begin
+      if (serve_valid && !expected) protocol_errors <= protocol_errors + 32'd1;
+      if (release_now) frames_written <= frames_written + 32'd1;
+      if (final_failure && !out[!serve]) frames_moved <= frames_moved + 32'd1;
+      if (!initializing && held_add != 2'd0) frames_held <= frames_held + 32'(held_add);
     end
   end
 

@@ -2,7 +2,7 @@
 // Every access is one 128-word burst inside one row: activate, a full-page read
 // or write, then burst stop and precharge, so all banks are idle between bursts
 // and refresh needs no precharge of its own. Refresh comes first, then framer
-// writes, then the three read clients in turn.
+// writes, then the two frame readers in turn.
 module rec_sdram #(
   parameter int INIT_CYCLES    = 20000,
   parameter int REFRESH_CYCLES = 750,
@@ -27,11 +27,11 @@ module rec_sdram #(
   input  logic [31:0]             w_data,
   output logic                    w_done,
 
-  // device readers and offload
-  input  logic [2:0]              r_req,
-  input  logic [3*BLOCK_BITS-1:0] r_block,
-  output logic [2:0]              r_grant,
-  output logic [2:0]              r_valid,
+  // frame readers of the two devices
+  input  logic [1:0]              r_req,
+  input  logic [2*BLOCK_BITS-1:0] r_block,
+  output logic [1:0]              r_grant,
+  output logic [1:0]              r_valid,
   output logic [31:0]             r_data,
 
   output logic                    data_cycle,
@@ -73,10 +73,10 @@ module rec_sdram #(
 
   // current access
   logic                  writing;
-  logic [1:0]            client;
+  logic                  client;
   logic [1:0]            bank;
   logic [8:0]            column;
-  logic [1:0]            turn;
+  logic                  turn;
 
   // pin registers
   logic [3:0]  cmd_q;
@@ -110,26 +110,19 @@ module rec_sdram #(
     else if (ready) powered <= 1'b1;
 
   // refresh request every REFRESH_CYCLES
-  logic [15:0] refresh_timer;
+  localparam int REFRESH_BITS = $clog2(REFRESH_CYCLES + 1);
+  logic [REFRESH_BITS-1:0] refresh_timer;
   logic        refresh_due;
 
   // arbitration in IDLE
   logic                  pick_read;
-  logic [1:0]            pick;
+  logic                  pick;
   logic [BLOCK_BITS-1:0] pick_block;
 
   always_comb begin
-    pick_read = |r_req;
-    case (turn)
-      2'd0:    pick = r_req[0] ? 2'd0 : (r_req[1] ? 2'd1 : 2'd2);
-      2'd1:    pick = r_req[1] ? 2'd1 : (r_req[2] ? 2'd2 : 2'd0);
-      default: pick = r_req[2] ? 2'd2 : (r_req[0] ? 2'd0 : 2'd1);
-    endcase
-    case (pick)
-      2'd0:    pick_block = r_block[0 +: BLOCK_BITS];
-      2'd1:    pick_block = r_block[BLOCK_BITS +: BLOCK_BITS];
-      default: pick_block = r_block[2*BLOCK_BITS +: BLOCK_BITS];
-    endcase
+    pick_read  = |r_req;
+    pick       = turn ? r_req[1] : !r_req[0];
+    pick_block = pick ? r_block[BLOCK_BITS +: BLOCK_BITS] : r_block[0 +: BLOCK_BITS];
   end
 
   logic start_write;
@@ -152,7 +145,7 @@ module rec_sdram #(
   // read word k is in dq_rise READ_LATENCY cycles after beat k (CL 3 plus the
   // falling-edge input register)
   logic [READ_LATENCY-1:0] due;
-  logic [2*READ_LATENCY-1:0] due_client;
+  logic [READ_LATENCY-1:0] due_client;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -160,15 +153,13 @@ module rec_sdram #(
       due_client <= '0;
     end else begin
       due        <= {due[READ_LATENCY-2:0], state == TRANSFER && !writing};
-      due_client <= {due_client[2*READ_LATENCY-3:0], client};
+      due_client <= {due_client[READ_LATENCY-2:0], client};
     end
   end
 
-  always_comb begin
-    r_valid = '0;
-    if (due[READ_LATENCY-1]) r_valid[due_client[2*READ_LATENCY-1 -: 2]] = 1'b1;
-    r_data = dq_rise;
-  end
+  assign r_valid = {due[READ_LATENCY-1] && due_client[READ_LATENCY-1],
+                    due[READ_LATENCY-1] && !due_client[READ_LATENCY-1]};
+  assign r_data  = dq_rise;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -187,7 +178,7 @@ module rec_sdram #(
       dqm_q         <= 4'hF;
       dq_out_q      <= '0;
       dq_oe_q       <= 1'b0;
-      refresh_timer <= 16'(REFRESH_CYCLES);
+      refresh_timer <= REFRESH_BITS'(REFRESH_CYCLES);
       refresh_due   <= 1'b0;
       w_done        <= 1'b0;
       ready         <= 1'b0;
@@ -196,11 +187,11 @@ module rec_sdram #(
       dq_oe_q <= 1'b0;
       w_done  <= 1'b0;
 
-      if (refresh_timer == 16'd0) begin
-        refresh_timer <= 16'(REFRESH_CYCLES);
+      if (refresh_timer == '0) begin
+        refresh_timer <= REFRESH_BITS'(REFRESH_CYCLES);
         refresh_due   <= 1'b1;
       end else begin
-        refresh_timer <= refresh_timer - 16'd1;
+        refresh_timer <= refresh_timer - 1'b1;
       end
 
       case (state)
@@ -249,7 +240,7 @@ module rec_sdram #(
           end else if (start_write || start_read) begin
             writing <= start_write;
             client  <= pick;
-            if (start_read) turn <= (pick == 2'd2) ? 2'd0 : pick + 2'd1;
+            if (start_read) turn <= !pick;
             bank    <= start_write ? w_block[1:0] : pick_block[1:0];
             column  <= {start_write ? w_block[3:2] : pick_block[3:2], 7'd0};
             cmd_q   <= CMD_ACT;

@@ -81,37 +81,43 @@ module record_top #(
 
   // clk_core: samples and records into their crossings
 
+  // Tags reach the crossing one after the other, so a tag gap is exactly a
+  // sample that the crossing refused. We mark the next sample written instead
+  // of comparing 48-bit tags on the clk_mem side.
   logic core_restart;
   logic core_ref_event;
+  logic core_lost;
   logic sample_w_ready;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       core_restart   <= 1'b1;
       core_ref_event <= 1'b0;
+      core_lost      <= 1'b1;
     end else begin
       if (sample_en && sample_w_ready) begin
         core_restart   <= 1'b0;
         core_ref_event <= sw_valid;
-      end else if (sw_valid) begin
-        core_ref_event <= 1'b1;
+        core_lost      <= 1'b0;
+      end else begin
+        if (sw_valid) core_ref_event <= 1'b1;
+        if (sample_en) core_lost <= 1'b1;
       end
     end
   end
 
   logic        f_valid;
-  logic [65:0] f_data;
+  logic [66:0] f_data;
   logic        f_ready;
   logic        s_valid;
   logic [66:0] s_data;
   logic        s_ready;
 
-  // A sample that finds no room is lost, and the framer sees the tag gap.
-  rec_async_fifo #(.WIDTH(66), .DEPTH_LOG2(9)) sample_fifo (
+  rec_async_fifo #(.WIDTH(67), .DEPTH_LOG2(9)) sample_fifo (
     .clk_w   (clk_core),
     .rst_w_n (rst_core_n),
     .w_valid (sample_en),
-    .w_data  ({core_restart, core_ref_event | sw_valid, rec_tag, sample_word}),
+    .w_data  ({core_lost, core_restart, core_ref_event | sw_valid, rec_tag, sample_word}),
     .w_ready (sample_w_ready),
     .clk_r   (clk_mem),
     .rst_r_n (rst_mem_n),
@@ -120,22 +126,12 @@ module record_top #(
     .r_ready (f_ready)
   );
 
-  // The tag check is made here, against the sample before in the stream, so the
-  // builder sees one registered bit instead of a 48-bit compare.
-  logic [47:0] tag_expected;
-  logic        tag_gap;
-  assign tag_gap = f_data[63:16] != tag_expected;
-
-  always_ff @(posedge clk_mem or negedge rst_mem_n)
-    if (!rst_mem_n) tag_expected <= '0;
-    else if (f_valid && f_ready) tag_expected <= f_data[63:16] + 48'd1;
-
-  rec_skid #(.WIDTH(67)) sample_stage (
+  rec_slice #(.WIDTH(67)) sample_stage (
     .clk       (clk_mem),
     .rst_n     (rst_mem_n),
     .clear     (1'b0),
     .in_valid  (f_valid),
-    .in_data   ({tag_gap, f_data}),
+    .in_data   (f_data),
     .in_ready  (f_ready),
     .out_valid (s_valid),
     .out_data  (s_data),
@@ -162,7 +158,7 @@ module record_top #(
     .r_ready (g_ready)
   );
 
-  rec_skid #(.WIDTH(128)) record_stage (
+  rec_slice #(.WIDTH(128)) record_stage (
     .clk       (clk_mem),
     .rst_n     (rst_mem_n),
     .clear     (1'b0),
@@ -188,7 +184,6 @@ module record_top #(
   logic                 drained;
   logic                 sdram_ready;
   logic [SLOT_BITS:0]   free_count;
-  logic [SLOT_BITS:0]   ready_count;
   logic [63:0]          lba_next;
   logic [63:0]          failed_lba;
   logic [1:0]           failed_valid;
@@ -317,17 +312,14 @@ module record_top #(
     .open            (r_open)
   );
 
-  // records go live as they leave the crossing
+  // Records go live as they leave the crossing. The slice keeps a record for
+  // the cycle after it was taken, which is the cycle it is offered live.
   assign r_take = r_valid && r_ready;
+  assign live_data = r_data;
 
   always_ff @(posedge clk_mem or negedge rst_mem_n)
-    if (!rst_mem_n) begin
-      live_valid <= 1'b0;
-      live_data  <= '0;
-    end else begin
-      live_valid <= r_take;
-      if (r_take) live_data <= r_data;
-    end
+    if (!rst_mem_n) live_valid <= 1'b0;
+    else            live_valid <= r_take;
 
   // ring manager
 
@@ -375,41 +367,67 @@ module record_top #(
     .failed_lba      (failed_lba),
     .failed_valid    (failed_valid),
     .left_out        (left_out),
-    .ready_count     (ready_count),
     .frames_written  (frames_written),
     .frames_moved    (frames_moved),
     .frames_held     (frames_held),
     .protocol_errors (protocol_errors)
   );
 
-  // SDRAM readers: device 0, device 1, ring offload
+  // offload, only while not recording
+  logic        off_busy;
+  logic [1:0]  off_source;
+  logic [31:0] off_lba;
+  logic [15:0] off_blocks;
+  logic        off_error;
+  logic        off_refused;
+  logic        off_cmd_pending;
+  logic [6:0]  off_word;
+  logic        off_go;
+  logic        off_emmc;
+  logic        off_dev;
 
-  logic [2:0]            r_req;
-  logic [3*BLOCK_BITS-1:0] r_block;
-  logic [2:0]            r_grant;
-  logic [2:0]            r_valid_sd;
-  logic [31:0]           r_data_sd;
-  logic                  ring_off_start;
-  logic [SLOT_BITS-1:0]  ring_off_slot;
-  logic                  ring_off_stopped;
-  logic                  ring_off_valid;
-  logic [31:0]           ring_off_data;
-  logic                  ring_off_last;
-  logic                  ring_off_ready;
+  // SDRAM readers, one per device. The reader of device 0 also streams ring
+  // slots to the offload port, which runs only while not recording.
+
+  logic [1:0]              r_req;
+  logic [2*BLOCK_BITS-1:0] r_block;
+  logic [1:0]              r_grant;
+  logic [1:0]              r_valid_sd;
+  logic [31:0]             r_data_sd;
+  logic                    off_ring;
+  logic                    off_ring_pending;
+  logic                    off_ring_start;
+  logic                    ring_off_valid;
+  logic [31:0]             ring_off_data;
+  logic                    ring_off_last;
+  logic                    ring_off_ready;
+
+  assign off_ring_start = off_ring_pending && rd_stopped[0];
 
   // reader outputs are registered once more, since they leave this unit
   for (genvar d = 0; d < 2; d++) begin : device_reader
-    logic        unused_last;
-    logic        o_valid;
-    logic [31:0] o_data;
-    logic        o_ready;
+    logic                 reader_start;
+    logic [SLOT_BITS-1:0] reader_slot;
+    logic                 reader_moved;
+    logic                 o_valid;
+    logic [31:0]          o_data;
+    logic                 o_last;
+    logic                 o_ready;
+    logic                 stage_ready;
+    logic                 to_offload;
+
+    assign to_offload   = d == 0 && off_ring;
+    assign reader_start = rd_start[d] || (d == 0 && off_ring_start);
+    assign reader_slot  = to_offload ? off_lba[SLOT_BITS-1:0] : rd_slot[SLOT_BITS*d +: SLOT_BITS];
+    assign reader_moved = rd_moved[d] && !to_offload;
+    assign o_ready      = to_offload ? ring_off_ready : stage_ready;
 
     rec_reader #(.FRAME_BYTES(FRAME_BYTES), .SLOT_BITS(SLOT_BITS)) reader (
       .clk      (clk_mem),
       .rst_n    (rst_mem_n),
-      .start    (rd_start[d]),
-      .slot     (rd_slot[SLOT_BITS*d +: SLOT_BITS]),
-      .moved    (rd_moved[d]),
+      .start    (reader_start),
+      .slot     (reader_slot),
+      .moved    (reader_moved),
       .cancel   (ring_done_valid[d]),
       .stopped  (rd_stopped[d]),
       .rd_req   (r_req[d]),
@@ -419,41 +437,31 @@ module record_top #(
       .rd_data  (r_data_sd),
       .o_valid  (o_valid),
       .o_data   (o_data),
-      .o_last   (unused_last),
+      .o_last   (o_last),
       .o_ready  (o_ready)
     );
 
-    rec_skid #(.WIDTH(32)) out_stage (
+    rec_slice #(.WIDTH(32)) out_stage (
       .clk       (clk_mem),
       .rst_n     (rst_mem_n),
       .clear     (ring_done_valid[d]),
-      .in_valid  (o_valid),
+      .in_valid  (o_valid && !to_offload),
       .in_data   (o_data),
-      .in_ready  (o_ready),
+      .in_ready  (stage_ready),
       .out_valid (frame_valid[d]),
       .out_data  (frame_data[32*d +: 32]),
       .out_ready (frame_ready[d])
     );
-  end
 
-  rec_reader #(.FRAME_BYTES(FRAME_BYTES), .SLOT_BITS(SLOT_BITS)) offload_reader (
-    .clk      (clk_mem),
-    .rst_n    (rst_mem_n),
-    .start    (ring_off_start),
-    .slot     (ring_off_slot),
-    .moved    (1'b0),
-    .cancel   (1'b0),
-    .stopped  (ring_off_stopped),
-    .rd_req   (r_req[2]),
-    .rd_block (r_block[BLOCK_BITS*2 +: BLOCK_BITS]),
-    .rd_grant (r_grant[2]),
-    .rd_valid (r_valid_sd[2]),
-    .rd_data  (r_data_sd),
-    .o_valid  (ring_off_valid),
-    .o_data   (ring_off_data),
-    .o_last   (ring_off_last),
-    .o_ready  (ring_off_ready)
-  );
+    if (d == 0) begin : offload_port
+      assign ring_off_valid = o_valid && off_ring;
+      assign ring_off_data  = o_data;
+      assign ring_off_last  = o_last;
+    end else begin : no_offload
+      logic unused;
+      assign unused = o_last;
+    end
+  end
 
   logic data_cycle;
   logic refresh_cycle;
@@ -491,21 +499,9 @@ module record_top #(
     .sdram_dq      (sdram_dq)
   );
 
-  // offload, only while not recording
-
-  logic        off_busy;
-  logic [1:0]  off_source;
-  logic [31:0] off_lba;
-  logic [15:0] off_blocks;
-  logic        off_error;
-  logic        off_refused;
-  logic        off_cmd_pending;
-  logic [6:0]  off_word;
-  logic        off_go;
-  logic        off_emmc;
-  logic        off_dev;
-
+  // offload commands and data
   assign off_emmc = off_busy && off_source != 2'd2;
+  assign off_ring = off_busy && off_source == 2'd2;
   assign off_dev = off_source[0];
   assign off_device_busy = {off_emmc && off_dev, off_emmc && !off_dev};
 
@@ -538,29 +534,29 @@ module record_top #(
     ring_off_ready = off_ready && !off_emmc;
   end
 
-  assign ring_off_start = off_go && mreg_wdata[2:1] == 2'd2;
-  assign ring_off_slot = off_lba[SLOT_BITS-1:0];
-
   always_ff @(posedge clk_mem or negedge rst_mem_n) begin
     if (!rst_mem_n) begin
-      off_busy        <= 1'b0;
-      off_cmd_pending <= 1'b0;
-      off_error       <= 1'b0;
-      off_word        <= '0;
+      off_busy         <= 1'b0;
+      off_cmd_pending  <= 1'b0;
+      off_ring_pending <= 1'b0;
+      off_error        <= 1'b0;
+      off_word         <= '0;
     end else begin
       if (off_go) begin
-        off_busy        <= 1'b1;
-        off_cmd_pending <= mreg_wdata[2:1] != 2'd2;
-        off_error       <= 1'b0;
-        off_word        <= '0;
+        off_busy         <= 1'b1;
+        off_cmd_pending  <= mreg_wdata[2:1] != 2'd2;
+        off_ring_pending <= mreg_wdata[2:1] == 2'd2;
+        off_error        <= 1'b0;
+        off_word         <= '0;
       end
+      if (off_ring_start) off_ring_pending <= 1'b0;
       if (off_emmc && off_cmd_pending && emmc_cmd_ready[off_dev]) off_cmd_pending <= 1'b0;
       if (off_emmc && emmc_rd_valid[off_dev] && off_ready) off_word <= off_word + 7'd1;
       if (off_emmc && emmc_done_valid[off_dev]) begin
         off_busy  <= 1'b0;
         off_error <= !emmc_done_ok[off_dev] || emmc_done_slot[16*off_dev +: 16] != OFFLOAD_SLOT;
       end
-      if (off_busy && off_source == 2'd2 && !off_go && ring_off_stopped) off_busy <= 1'b0;
+      if (off_ring && !off_ring_pending && rd_stopped[0]) off_busy <= 1'b0;
     end
   end
 
@@ -599,12 +595,21 @@ module record_top #(
   logic can_start;
   logic start_refused;
 
-  assign recording = enable || !drained || s_open || r_open;
+  // The ring and builder state reaches the start and offload decisions through
+  // busy, which is registered for timing. The recording output, STATUS and
+  // every refusal use the same value, so they agree cycle by cycle.
+  logic busy;
+
+  always_ff @(posedge clk_mem or negedge rst_mem_n)
+    if (!rst_mem_n) busy <= 1'b1;
+    else            busy <= !drained || s_open || r_open;
+
+  assign recording = enable || busy;
   // the power-on registers take no write while clk_mem is in reset
   assign write_setting = mreg_req && mreg_we && mem_live;
   assign write_control = write_setting && mreg_addr == REG_CONTROL;
   assign write_offload = mreg_req && mreg_we && mreg_addr == REG_OFF_CONTROL && mreg_wdata[0];
-  assign can_start = !recording && ring_ready && sdram_ready && !off_busy &&
+  assign can_start = !enable && !busy && ring_ready && sdram_ready && !off_busy &&
                      (emmc_ready != 2'b00);
   assign start = write_control && mreg_wdata[0] && can_start;
   assign off_go = write_offload && !recording && !off_busy && mreg_wdata[2:1] != 2'd3;
@@ -628,7 +633,12 @@ module record_top #(
     end
   end
 
-  // counters restart with clk_mem and with every start
+  // Counters restart with clk_mem and with every start. They are cleared
+  // synchronously while mem_live is low, so their clear uses the flip-flops'
+  // own set/reset input. None of their events can come in the first cycle
+  // after a reset, where mem_live is still low, and SDRAM_CYCLES starts one
+  // cycle later than the reset.
+  logic        counters_clear;
   logic [31:0] sample_built;
   logic [31:0] record_built;
   logic [31:0] sample_drops;
@@ -640,17 +650,32 @@ module record_top #(
   logic [15:0] fill;
 
   assign fill = 16'(RING_SLOTS) - 16'(free_count);
+  assign counters_clear = !mem_live || start;
+
+  always_ff @(posedge clk_mem) begin
+    if (counters_clear) begin
+      sample_built <= '0;
+      record_built <= '0;
+      sample_drops <= '0;
+      record_drops <= '0;
+      live_drops   <= '0;
+      fill_peak    <= '0;
+      data_cycles  <= '0;
+      cycles       <= '0;
+    end else begin
+      if (s_built) sample_built <= sample_built + 32'd1;
+      if (r_built) record_built <= record_built + 32'd1;
+      if (s_dropped) sample_drops <= sample_drops + 32'd1;
+      if (r_dropped) record_drops <= record_drops + 32'd1;
+      if (live_valid && !live_ready) live_drops <= live_drops + 32'd1;
+      if (ring_ready && fill > fill_peak) fill_peak <= fill;
+      if (data_cycle) data_cycles <= data_cycles + 32'd1;
+      cycles <= cycles + 32'd1;
+    end
+  end
 
   always_ff @(posedge clk_mem or negedge rst_mem_n) begin
     if (!rst_mem_n) begin
-      sample_built  <= '0;
-      record_built  <= '0;
-      sample_drops  <= '0;
-      record_drops  <= '0;
-      live_drops    <= '0;
-      fill_peak     <= '0;
-      data_cycles   <= '0;
-      cycles        <= '0;
       start_refused <= 1'b0;
       mem_live      <= 1'b0;
       off_source    <= '0;
@@ -659,25 +684,6 @@ module record_top #(
       off_refused   <= 1'b0;
     end else begin
       mem_live <= 1'b1;
-      if (start) begin
-        sample_built <= '0;
-        record_built <= '0;
-        sample_drops <= '0;
-        record_drops <= '0;
-        live_drops   <= '0;
-        fill_peak    <= '0;
-        data_cycles  <= '0;
-        cycles       <= '0;
-      end else begin
-        sample_built <= sample_built + 32'(s_built);
-        record_built <= record_built + 32'(r_built);
-        sample_drops <= sample_drops + 32'(s_dropped);
-        record_drops <= record_drops + 32'(r_dropped);
-        live_drops   <= live_drops + 32'(live_valid && !live_ready);
-        if (ring_ready && fill > fill_peak) fill_peak <= fill;
-        data_cycles  <= data_cycles + 32'(data_cycle);
-        cycles       <= cycles + 32'd1;
-      end
       if (write_control) start_refused <= mreg_wdata[0] && !enable && !can_start;
       if (mreg_req && mreg_we && mreg_addr == REG_OFF_CONTROL) begin
         off_refused <= mreg_wdata[0] && !off_go;
@@ -733,6 +739,6 @@ module record_top #(
   end
 
   logic unused;
-  assign unused = ^{ready_count, refresh_cycle, r_take};
+  assign unused = ^{refresh_cycle, r_take};
 
 endmodule
