@@ -352,10 +352,17 @@ module mem_record_tb #(
       end
     end
 
-  // offload of ring slots, for the frames held when both devices were out
+  // One block takes both, so that the word count of a last flag never depends
+  // on the order in which the simulator runs two processes of one edge.
   logic [31:0] offload_words [$];
-  always @(posedge clk_mem) if (off_valid && off_ready) offload_words.push_back(off_data);
+  int          offload_lasts [$];
+  always @(posedge clk_mem)
+    if (off_valid && off_ready) begin
+      offload_words.push_back(off_data);
+      if (off_last) offload_lasts.push_back(offload_words.size());
+    end
 
+  // offload of ring slots, for the frames held when both devices were out
   task automatic offload_ring(input longint first, input longint next);
     logic [31:0] value;
     for (int slot = 0; slot < RING_SLOTS; slot++) begin
@@ -379,8 +386,6 @@ module mem_record_tb #(
   endtask
 
   // offload read of one device through its controller and the recording unit
-  int offload_lasts [$];
-  always @(posedge clk_mem) if (off_valid && off_ready && off_last) offload_lasts.push_back(offload_words.size());
 
   task automatic offload_device(input int d, input int blocks);
     logic [31:0] value;
