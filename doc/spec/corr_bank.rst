@@ -65,6 +65,14 @@ whose ``sample_en`` reaches ``corr_bank`` in cycle ``u + 1`` or later. A START
 must be on the bus two cycles before the ``sample_en`` of the sample it names,
 which the 64-sample window of the issuer always gives.
 
+Context 1 does not yet follow this rule in one case. A command for context 1
+that is on ``lc_*`` in the cycle in which a sample's ``sample_en`` reaches
+``corr_bank`` already acts in context 1's slot of that sample, one cycle after
+context 0's. The model applies it from the next sample, so the two differ when a
+STOP, a commit or a frequency word meets context 1's epoch end that way. A STOP
+then loses the dump of the epoch that ends. The bank testbench keeps its stops
+two samples away from an epoch end. This is open.
+
 Lane
 ----
 
@@ -79,28 +87,72 @@ multiplexer picks a context. The slot logic writes ``_a`` from ``_b``. The NCO
 additions run in the following cycle on the ``_a`` copy while the other context
 is served, which gives each 32-bit carry chain a cycle of its own. The carry out
 of the code NCO is registered and is the half-chip step of the next sample.
-Settings that the slot needs at once (frequency words, start phases, start tag,
-combine mode, taps, flags, band) are two-entry arrays of flip-flops read with the
-served context. The LFSR states, the counters and the code settings behind them
-are kept in RAM, as described under the code generator below.
+
+The frequency words in use are not pairs. Each context has its own carrier and
+code word in flip-flops, loaded from the pending words through their enables at
+a start or an apply and cleared by a STOP, so no multiplexer sits in front of
+them. The NCO adder picks the word of the context it serves inside its carry
+cells (see the lane adder below). A stopped context therefore runs with
+frequency zero and holds its phases, and a phase write goes straight into its
+phase pair, as described under starting and stopping. Other settings that the
+slot needs at once (start tag, combine mode, taps, flags, band) are two-entry
+arrays of flip-flops read with the served context. The LFSR states, the
+counters and the code settings behind them are kept in RAM, as described under
+the code generator below.
 
 Every comparison that the slot needs is made ahead of it, so the slot sees
 single bits: the last chip of the epoch and the LFSR reloads from the code
 generator, and the start match. The start match compares the tag of the current
-sample plus one with the start tag, since tags are consecutive.
+sample plus one with the start tag, since tags are consecutive. A third
+register per context holds the armed bit and the match together, made from
+their next values, so the start is one LUT after the context bit and behaves
+exactly as the AND of the two.
+
+The context bit is a copy of ``sample_en`` delayed by one cycle. The slot logic
+has its own copy, and the NCO adders, the code generator and the replica reader
+each get another, all with ``keep`` so that synthesis does not merge them. The
+adders and the generator work on the context served in the previous cycle,
+which their copy gives directly.
 
 A sample passes four stages: the slot (code step, history, epoch end, table
-address), the table read with the replica codes formed from the new history,
-the two multipliers (``x × C`` and ``x × D``, 5 by 8 bits), and the segment
-stage.
+address), the table read with one replica code read from the new history, the
+two multipliers (``x × C`` and ``x × D``, 5 by 8 bits), and the segment stage.
+A slot without a running context gives the multipliers a level of zero.
 
-The code history is a ring of 16 entries per context in distributed RAM, one
-copy per replica so that each replica has its own read port. A half-chip step
-writes the new ``H[0]`` one place on and moves the write pointer, so nothing
-shifts. Replica ``r`` reads the entry ``tap_r`` places behind the pointer. A
-count of the entries written since the start (saturating at 16) makes older
-entries read as idle, which is how a start clears the history. An entry holds
-the idle bit, the sign of the chip and the sign parity.
+The code history is a ring of 16 entries per context in distributed RAM. A
+half-chip step writes the new ``H[0]`` one place on and moves the write
+pointer, so nothing shifts. Replica ``r`` is the entry ``tap_r`` places behind
+the pointer. A count of the entries written since the start (saturating at 16)
+makes older entries read as idle, which is how a start clears the history. An
+entry holds the idle bit, the sign of the chip and the sign parity.
+
+Replica codes
+~~~~~~~~~~~~~
+
+The seven replica codes only change at a half-chip step, so the lane does not
+form all seven for every sample. The ring has one read port, and in the stage
+after the slot it reads one replica per sample for the context served. Which
+replica is read is a turn counter that both contexts share and that steps
+through 0 to 6 once per sample. The code read is kept in a 14-bit register per
+context, two bits per replica. Any seven consecutive samples read every
+replica once, and a half-chip step comes nine samples or more after the one
+before, so when a step ends a segment all seven codes of that segment are in
+the register. The step copies them into a second register of its context, from
+which the flush takes them into the hold of the engine.
+
+The first segment after a start is the exception, because the start code phase
+may put the first half-chip step as early as the next sample. Its history is
+chip 0 alone, so a replica whose tap is zero carries chip 0 and every other
+replica is idle. The lane keeps a seven-bit mask of the taps that are zero,
+made when TAPS is written, and the sign of chip 0 from the start. The flush of
+a first segment takes its codes from these instead of the register. A
+simulation check in the lane reports any other segment shorter than seven
+samples.
+
+The taps and alternating-sign flags are read at every turn, so a change while
+the context runs reaches the codes within a segment or two, and the mask of
+zero taps at once. The lane section leaves such a change undefined until the
+next start.
 
 Code settings and the code generator
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -153,6 +205,12 @@ them. A start drops the word in flight for its context. A simulation check in
 the lane reports a chip step that comes while a word of its context is still
 open.
 
+On its way into the fabric register the epoch length moves from bits 31:16 to
+bits 15:0, so every word loads from the same bits. The chips-left counter uses
+bits 15:0 only and its upper bits may hold anything. A counter that counts down
+goes through the carry cells of a lane adder, which pass the LFSR step or the
+loaded value through otherwise.
+
 Because the lengths, masks and initial states are read at every step, a write
 to them while the context runs can take effect before the next start, which the
 lane section allows. For the same reason the settings RAM is marked
@@ -176,11 +234,47 @@ the limit when it is loaded at a start or a commit.
 
 The accumulator engine adds a held segment into the fourteen sums, one replica
 per cycle with one adder for I and one for Q, so a segment takes one cycle to
-start and seven to add. The sums live in two distributed RAMs of 32 words by 28
-bits, addressed by context, bank and replica. A fresh bit per address makes the
-first add of an epoch a write. A negative replica adds the inverted segment sum
-with a carry in, so no negation is needed. The engine alternates between the
-contexts when both wait.
+start and seven to add. The sums of each context live in two distributed RAMs
+(I and Q) of 16 words by 28 bits, addressed by bank and replica, and the adder
+picks the RAM of the context in its carry cells. The operand of the next
+replica is registered a cycle ahead with its sign applied: a negative replica
+adds the inverted segment sum with a carry in, and an idle one adds zero. The
+engine alternates between the contexts when both wait.
+
+Word 7 of every bank is never written and stays zero, which the RAMs' initial
+value gives. One fresh flag per bank makes the engine read that word instead
+of the stale sum, so the first add of an epoch is a write. A flag per bank is
+enough because the first segment of a bank writes all seven replicas. Outside
+a segment the operands are zero, so the bank copy reads the closed sums through
+the same adders.
+
+Lane adder
+~~~~~~~~~~
+
+Yosys never puts a select or a clear in front of an adder into the adder's own
+carry cells, so ``lane_adder`` instantiates the CCU2C cells itself under
+``ifdef SYNTHESIS`` and gives the plain sum otherwise. Each half cell's LUT4
+takes the first operand on input A and the select and both second operands on
+B, C and D. The carry logic takes the LUT4 entries for C = D = 0 as the
+generate term, so those entries are chosen to give the right carry whenever the
+propagate is low (they equal A in modes 0 and 1). Half cell 0 turns the
+carry-in signal into the chain's first carry, and the half cell after the top
+bit passes the carry out to its sum output.
+
+====== ====================================== =====================================
+Mode   Sum                                    Used for
+====== ====================================== =====================================
+0      ``a + (sel ? b1 : b0) + cin``          carrier and code NCOs (word of the
+                                              context), sums (RAM of the context)
+1      ``a + (sel ? 0 : b0) + cin``           segment sums (cleared at a step)
+2      ``sel ? a - 1 + cin : b0 + cin``       code generator words
+====== ====================================== =====================================
+
+``make corr-adder-check`` proves each width and mode that the lane uses equal
+to the plain sum with Yosys SAT, on the CCU2C model of the Yosys ECP5 library,
+and then requires the proof of mode 2 against mode 1 to fail. ``lint-corr``
+runs it. The CCU2C blackbox that read_slang needs comes from
+``rtl/acq/acq_accumulator.sv``, so ``CORR_RTL`` lists that file.
 
 Closing an epoch
 ~~~~~~~~~~~~~~~~
@@ -195,8 +289,8 @@ changes bank at every epoch end. The step that starts a new epoch flushes the la
 segment of the old epoch into the old bank, and the new segment goes to the new
 bank, so nothing is copied at the boundary and two contexts closing together
 cost nothing extra. When the engine has added the closing segment, the lane
-copies the old bank into the dump buffer in block RAM in spare cycles and marks
-it fresh again.
+copies the old bank into the dump buffer in block RAM in cycles in which the
+engine is not adding, and marks it fresh again.
 
 ==================================== ============================================
 Way of closing                       Flip-flops per lane for sums and closing
@@ -239,9 +333,15 @@ Word   Content
 16-43  sums I0, Q0, I1 ... Q6, low 16 bits then bits 27:16
 ====== ===============================================================
 
+Port B takes its address, write enable and write data from registers, one
+cycle ahead of the RAM. In the bank the lanes are spread wide, and the
+multiplexer of the header halves in front of the RAM missed 90 MHz after
+routing.
+
 The header of an epoch (words 0 to 9) is captured at its first sample and
-written when the port is free. The sums and the period flag follow once the
-engine has added the closing segment. Port B runs one job at a time, headers
+written when the port is free, its frequency words straight from the words in
+use, which hold until the next epoch start. The sums and the period flag follow
+once the engine has added the closing segment. Port B runs one job at a time, headers
 first, then bank copies, then reads for the collector. A bank copy reads the
 distributed RAM only in cycles in which the engine is idle.
 
@@ -251,20 +351,35 @@ collector must read dump ``k`` before the context ends epoch ``k + 1``.
 Starting, stopping and commits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A START command arms the context, which keeps running, and may still end
-epochs, until the sample with the start tag. That sample restarts it and the
-open epoch makes no dump. The new run takes the bank that does not hold the
-last dump, so that dump can still be collected, and segments of the old run that
-were still on their way to this bank are dropped. Pending commits are cleared by
-the start. A STOP clears the context at once, and a dump whose epoch had already
-ended is still delivered.
+A STOP clears the context at once, and a dump whose epoch had already ended is
+still delivered. The STOP also clears the frequency words in use, so a stopped
+context holds its phases. CARRIER_PHASE and CODE_PHASE act only on a stopped
+context. The lane reads the word back from the settings RAM in the context's
+generator turn, when the generator has no word for it, and writes it into the
+context's phase pair in the next cycle, where the context is served. A phase
+reaches the context within 10 samples of its command. A phase write to a
+running context is ignored, and so is one that would land after its context
+has started.
+
+A START command arms a stopped context, armed or not, with its tag. At the
+sample with the start tag the context starts from the phases it holds, and the
+pending frequency words move into use. A START to a running context is
+ignored, so a running channel is always stopped before it starts again, and
+its phases must be written after that STOP. The new run takes the bank that
+does not hold the last dump, so that dump can still be collected, and segments
+of the old run that were still on their way to this bank are dropped. Pending
+commits are cleared by the start.
 
 The replica settings (taps, alternating-sign flags, band) come out of reset as
-taps ``0x0A243210``, flags ``0x60`` and band 0. They act at once, also while the
-context runs, and the band in a dump is the band at the end of the epoch.
+taps ``0x0A243210``, flags ``0x60`` and band 0. The band acts at once, also
+while the context runs, and the band in a dump is the band at the end of the
+epoch. Taps and flags reach the codes as described under replica codes.
 
 A commit is checked against the epoch register of its context when it reaches
-the lane. It is late when its target minus the current epoch is 0 or at least
+the lane. One register per context holds whether a pending commit applies at
+the next epoch start together with the generator's flag for the last chip of
+the epoch, both from their next values, so the apply is one AND after the chip
+step. It is late when its target minus the current epoch is 0 or at least
 128, and then waits for the next epoch start. The pending words move at the
 first epoch start at or after the target, and a move after the target sets the
 late flag of that epoch and counts in ``late_count``. The check of the target is
@@ -322,28 +437,29 @@ a cycle before, the result is ``{N[47:16], t}`` when ``t <= N[15:0]`` and
 Collection time
 ~~~~~~~~~~~~~~~
 
-A read costs four cycles to reach the lane, one to start, 39 reads, one cycle
-of RAM latency, up to 24 lane registers and four link registers on the chain and
-one cycle into the FIFO, at most 74 cycles, and the collector issues the next
-read when the last half is in and the choice has settled, at most four cycles
-later. Before the first read the lanes write two headers (at most 14 cycles
-each, since the frequency words wait for their context's cycle) and copy two
-banks (about 50 cycles each, sharing the RAM with the engine), and the done mark
-takes one cycle through its branch register. All 48 dumps on one sample
+A read costs four cycles to reach the lane, one to start, one for the address
+register, 39 reads, one cycle of RAM latency, 24 - i lane registers for lane i
+and four link registers on the chain and one cycle into the FIFO, at most 75
+cycles for lane 0, and the collector issues the next read when the last half is
+in and the choice has settled, at most four cycles later. Before the first read
+the lanes write two headers (10 cycles each) and copy two banks (about 50 cycles
+each, sharing the RAM with the engine), and the done mark takes one cycle
+through its branch register. All 48 dumps on one sample, two in each lane,
 therefore leave within
 
-``2 × (14 + 50) + 1 + 48 × (74 + 4) = 3,873 cycles``,
+``2 × (10 + 50) + 1 + 2 × Σ (79 - i) for i = 0 … 23 = 3,361 cycles``,
 
-which is 48 µs at 80 MHz or 1,937 samples. That is well inside 1 ms and inside
+which is 42 µs at 80 MHz or 1,681 samples. That is well inside 1 ms and inside
 the 24,000 samples of past-only extension, as long as the loop engine keeps
 ``dump_ready`` high, which its 48-dump input buffer does. The FIFO empties at a
 word per cycle, faster than the 74 cycles a record takes to arrive, so it never
 holds up a read. In the bank testbench (``make tb-corr``) three groups of 48
-dumps on one sample each left in 3,029 cycles.
+dumps on one sample each left in 3,071 cycles, against the bench's limit of
+3,876 cycles kept from an earlier derivation.
 
 The collection time also sets the shortest epoch: all dumps must be read before
-any context ends its next epoch, so epochs must last at least 3,873 cycles
-(1,937 samples). We state the limit as 4,096 samples.
+any context ends its next epoch, so epochs must last at least 3,361 cycles
+(1,681 samples). We state the limit as 4,096 samples.
 
 A simulation check in the collector (``ifndef SYNTHESIS``) reports a dump that
 waits more than 24,000 samples after its epoch ended and a context that ends an
@@ -359,49 +475,48 @@ code frequency word                     67,108,864 (2^26) to 477,218,588 (2^32 /
 epoch length                            4,096 to 41,000 samples
 start tag                               64 to 32,767 samples ahead (issuer's check)
 commit                                  on ``lc_*`` 2 cycles before its target starts
+phase write                             to a stopped context, 10 samples before its
+                                        start sample
 dump read                               within 24,000 samples, before the next end
 ====================================== =============================================
 
 Resources
 ---------
 
-The figures come from ``make lane-ooc`` (see the lane area run record). Synthesis
-is Yosys ``synth_ecp5 -nowidelut`` of the lane alone, and placement is nextpnr
-out of context on grade 8 at 120 MHz with the lane's share of the tree, whose
+The figures come from the lane area run record. Synthesis is Yosys
+``synth_ecp5 -nowidelut`` of the lane alone, packed COMB cells are nextpnr
+``--pack-only`` of that netlist, and placement is ``make lane-ooc`` (nextpnr out
+of context on grade 8 at 120 MHz) with the lane's share of the tree, whose
 registers (about 220) are counted in the placed column.
 
 ======================== ============ ============ ==============================
 Per lane                 Synthesis    Placed       Note
 ======================== ============ ============ ==============================
-LUT4                     1,640
-CCU2C                    153                       306 LUT4 equivalents
-TRELLIS_DPR16X4          49                        sums 28, history rings 14,
+LUT4                     1,132
+CCU2C                    142                       284 LUT4 equivalents
+TRELLIS_DPR16X4          37                        sums 28, history ring 2,
                                                    generator state 7
-COMB cells                            2,346        LUT4, carry, RAM, feed-through
-Write slices                          49           one per DPR16X4
-Flip-flops               1,482        1,701
+COMB cells               1,716        1,717        LUT4, carry, RAM, feed-through
+Write slices                          37           one per DPR16X4
+Flip-flops               1,395        1,614
 DP16KD                   2            2            table and dump buffers,
                                                    settings
 MULT18X18D               2            2            ``x × C`` and ``x × D``
-Fmax (MHz), seeds 1-3                 130.0,       placed at 120 MHz
-                                      128.0, 127.8
+Fmax (MHz), seeds 1-3                 147.0,       placed at 120 MHz
+                                      145.6, 139.2
 ======================== ============ ============ ==============================
 
-Against the lane with every setting in registers and the LFSRs in two-slow
-pairs, the settings RAM and the shared generator saved 290 LUT4, 30 CCU2C and
-527 flip-flops per lane, for 7 more DPR16X4 and one more DP16KD, so 24 more for
-the bank. The start phases, the pending frequency words and the start tag (144
-bits per context) stay in registers, because a start needs both phases and both
-words in the same slot and the settings RAM has one read port. The lane is
-still far above the plan's 850 LUTs, and 24 lanes need about 51,000 LUT4
-equivalents against the plan's 20,400. This is open.
+Against the first lane with block RAM settings (2,346 packed cells, 1,482
+flip-flops), the adders with folded selects and clears, the single history ring
+and the phases written into stopped contexts save 630 cells and 87 flip-flops.
+The largest remaining item is the multiplexer that writes the header halves of
+both contexts into port B (about 250 LUTs). The pending frequency words (64
+bits per context) stay in registers. The lane is still above the plan's 850
+LUTs, and 24 lanes need about 41,000 COMB cells against the plan's 20,400 LUTs.
 
-With this lane the whole bank synthesizes to 39,730 LUT4, 3,765 CCU2C and
-1,194 DPR16X4 with 37,870 flip-flops, 48 DP16KD and 48 MULT18X18D, and nextpnr
-packs it out of context into about 57,000 COMB cells (68% of the device).
-After placement nextpnr estimates 100.4 MHz on seed 1, above the 90 MHz of
-clk_core and below the 120 MHz for a unit alone. The bank with every setting in
-registers packed into 63,496 COMB cells (75%) and 50,518 flip-flops (60%), with
-estimates of 92.4, 94.5 and 94.5 MHz on seeds 1 to 3. No routed figure exists
-yet. The bank run record and the lane area record give the figures and what is
-open.
+With this lane the whole bank synthesizes to 27,614 LUT4, 3,501 CCU2C and 906
+DPR16X4 with 35,782 flip-flops, 48 DP16KD and 48 MULT18X18D, and nextpnr packs
+it out of context into 41,934 COMB cells (50% of the device). The first lane
+with block RAM settings gave 56,921 cells (68%). The bank has not been placed
+with this lane, so its frequency is open. The bank run record and the lane area
+record give the figures.

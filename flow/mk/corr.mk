@@ -1,17 +1,19 @@
 # Correlator bank: lint, lane and bank timing out of context
-CORR_RTL   := $(PKG) rtl/corr/carrier_table_pkg.sv rtl/corr/lane.sv rtl/corr/sample_tree.sv \
-              rtl/corr/dump_collector.sv rtl/corr/corr_bank.sv
+# acq_accumulator.sv holds the CCU2C blackbox that read_slang needs
+CORR_RTL   := $(PKG) rtl/corr/carrier_table_pkg.sv rtl/acq/acq_accumulator.sv rtl/corr/lane_adder.sv \
+              rtl/corr/lane.sv rtl/corr/sample_tree.sv rtl/corr/dump_collector.sv rtl/corr/corr_bank.sv
 CORR_BUILD := $(BUILD)/corr
 CORR_SEEDS ?= 1 2 3
 CORR_FREQ  ?= 120
 CORR_SPEED ?= 8
 
-.PHONY: lint-corr lane-ooc corr-ooc corr-place corr-table
+.PHONY: lint-corr lane-ooc corr-ooc corr-place corr-table corr-adder-check
 lint: lint-corr
 
-lint-corr: corr-table
+lint-corr: corr-table corr-adder-check
 	@mkdir -p $(CORR_BUILD)
 	verilator --lint-only -Wall flow/lint/top.vlt $(CORR_RTL) --top-module corr_bank
+	verilator --lint-only -Wall -DSYNTHESIS rtl/acq/acq_accumulator.sv rtl/corr/lane_adder.sv --top-module lane_adder
 	iverilog -g2012 -s corr_bank -o $(CORR_BUILD)/corr_bank.vvp $(CORR_RTL)
 	yosys -q -p "read_slang $(CORR_RTL) --top corr_bank; hierarchy -check -top corr_bank"
 
@@ -20,6 +22,21 @@ corr-table:
 	@mkdir -p $(CORR_BUILD)
 	python3 tools/gen_carrier_table.py $(CORR_BUILD)/carrier_table_pkg.sv
 	diff -q $(CORR_BUILD)/carrier_table_pkg.sv rtl/corr/carrier_table_pkg.sv
+
+# The carry-cell adders of the lane against their behavioural branch, in
+# every width and mode the lane uses, then once against the wrong mode,
+# where the proof must fail.
+CORR_ADDER := $(CORR_BUILD)/adder
+
+corr-adder-check:
+	@mkdir -p $(CORR_ADDER)
+	flow/ooc/check_lane_adder.sh rtl/corr/lane_adder.sv rtl/acq/acq_accumulator.sv $(CORR_ADDER) 32 0
+	flow/ooc/check_lane_adder.sh rtl/corr/lane_adder.sv rtl/acq/acq_accumulator.sv $(CORR_ADDER) 28 0
+	flow/ooc/check_lane_adder.sh rtl/corr/lane_adder.sv rtl/acq/acq_accumulator.sv $(CORR_ADDER) 18 1
+	flow/ooc/check_lane_adder.sh rtl/corr/lane_adder.sv rtl/acq/acq_accumulator.sv $(CORR_ADDER) 27 2
+	! flow/ooc/check_lane_adder.sh rtl/corr/lane_adder.sv rtl/acq/acq_accumulator.sv $(CORR_ADDER)/wrong 27 2 1 \
+	  > $(CORR_ADDER)/wrong.log 2>&1
+	grep -q "proof did fail" $(CORR_ADDER)/wrong/check_27_2.log
 
 lane-ooc:
 	flow/ooc/run_ooc.sh lane_ooc $(CORR_BUILD)/lane_ooc $(CORR_FREQ) $(CORR_SPEED) "$(CORR_SEEDS)" \

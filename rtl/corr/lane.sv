@@ -47,8 +47,8 @@ module lane
   // ---------------------------------------------------------------------------
   // slots
 
-  logic en_d1;
-  always_ff @(posedge clk_core or negedge rst_core_n)
+  (* keep *) logic en_d1;
+  (* keep *) always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) en_d1 <= 1'b0;
     else             en_d1 <= sample_en;
 
@@ -57,6 +57,23 @@ module lane
   logic slot;
   assign ctx  = en_d1;
   assign slot = sample_en | en_d1;
+
+  // The context bit has well over a hundred loads in the slot logic, so the
+  // NCO adders, the code generator and the replica reader get copies of
+  // their own, kept apart from each other. The adders and the generator work
+  // on the context of the previous cycle.
+  (* keep *) logic add_ctx;
+  (* keep *) logic gen_ctx;
+  (* keep *) logic read_ctx_copy;
+  (* keep *) always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) add_ctx <= 1'b0;
+    else             add_ctx <= en_d1;
+  (* keep *) always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) gen_ctx <= 1'b0;
+    else             gen_ctx <= en_d1;
+  (* keep *) always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) read_ctx_copy <= 1'b0;
+    else             read_ctx_copy <= sample_en;
 
   // ---------------------------------------------------------------------------
   // command register and context settings
@@ -83,8 +100,6 @@ module lane
   // one also takes a write slice, which costs more area than the registers.
   (* ram_style = "logic" *) logic [31:0] carrier_freq_pend  [2];
   (* ram_style = "logic" *) logic [31:0] code_freq_pend     [2];
-  (* ram_style = "logic" *) logic [31:0] carrier_phase_init [2];
-  (* ram_style = "logic" *) logic [31:0] code_phase_init    [2];
   logic [1:0]  init1_lsb, init2_lsb;
   logic [1:0]  mask1_lsb, mask2_lsb;
   (* ram_style = "logic" *) logic [2:0]  code_mode  [2];
@@ -92,20 +107,19 @@ module lane
   logic [6:0]  alt_sign [2];
   logic [1:0]  band     [2];
   (* ram_style = "logic" *) logic [15:0] start_tag  [2];
+  logic [1:0]  running;
 
   always_ff @(posedge clk_core)
     if (cmd_v)
       case (cmd_a)
         LC_CARRIER_FREQ:  carrier_freq_pend[cmd_c]  <= cmd_d;
         LC_CODE_FREQ:     code_freq_pend[cmd_c]     <= cmd_d;
-        LC_CARRIER_PHASE: carrier_phase_init[cmd_c] <= cmd_d;
-        LC_CODE_PHASE:    code_phase_init[cmd_c]    <= cmd_d;
         LC_LFSR1_INIT:    init1_lsb[cmd_c] <= cmd_d[0];
         LC_LFSR1_MASK:    mask1_lsb[cmd_c] <= cmd_d[0];
         LC_LFSR2_INIT:    init2_lsb[cmd_c] <= cmd_d[0];
         LC_LFSR2_MASK:    mask2_lsb[cmd_c] <= cmd_d[0];
         LC_CODE_MODE:     code_mode[cmd_c] <= cmd_d[2:0];
-        LC_START:         start_tag[cmd_c] <= cmd_d[15:0];
+        LC_START:         if (!running[cmd_c]) start_tag[cmd_c] <= cmd_d[15:0];
         default: ;
       endcase
 
@@ -134,12 +148,11 @@ module lane
   (* ram_style = "block", no_rw_check *) logic [33:0] settings [32];
   logic [4:0]  fetch_addr;
   logic [33:0] fetch_q;
-  logic [33:0] fetch_r;
+  logic [28:0] fetch_r;
 
   always_ff @(posedge clk_core) begin
     if (cmd_v) settings[{cmd_c, cmd_a}] <= {cmd_d[31:16] == 16'd1, cmd_d[26:0] == 27'd1, cmd_d};
     fetch_q <= settings[fetch_addr];
-    fetch_r <= fetch_q;
   end
 
   // ---------------------------------------------------------------------------
@@ -147,8 +160,6 @@ module lane
 
   logic [31:0] carrier_phase_a, carrier_phase_b;
   logic [31:0] code_phase_a,    code_phase_b;
-  logic [31:0] carrier_freq_a,  carrier_freq_b;
-  logic [31:0] code_freq_a,     code_freq_b;
   logic        half_a, half_b;
   logic        parity_a, parity_b;
   logic        sign_a, sign_b;
@@ -160,17 +171,34 @@ module lane
   logic        advance;
   logic        step_q;
 
-  // NCO increments run in the cycle after the slot, on the *_a copy. They run
-  // on every cycle, which is right while sample_en keeps its fixed phase, and
-  // a stopped context's phases are loaded again at its start.
-  logic [32:0] code_sum;
-  assign code_sum = {1'b0, code_phase_a} + {1'b0, code_freq_a};
+  // The frequency words in use are two-entry registers, loaded from the
+  // pending words through their enables and cleared by a stop. The NCO
+  // increments run in the cycle after the slot, on the *_a copy, and take the
+  // word of the context served in the cycle before, whose select goes into
+  // the carry cells. They run on every cycle, which is right while sample_en
+  // keeps its fixed phase, and a stopped context adds zero and holds its
+  // phases.
+  logic [31:0] carrier_freq [2];
+  logic [31:0] code_freq    [2];
+  logic [31:0] carrier_next;
+  logic [31:0] code_next;
+  logic        code_carry;
+
+
+  // unused carry outs are left open
+  /* verilator lint_off PINCONNECTEMPTY */
+  lane_adder #(.WIDTH(32), .MODE(0)) carrier_adder (
+    .a(carrier_phase_a), .sel(add_ctx), .b0(carrier_freq[0]), .b1(carrier_freq[1]), .cin(1'b0),
+    .sum(carrier_next), .cout()
+  );
+  lane_adder #(.WIDTH(32), .MODE(0)) code_adder (
+    .a(code_phase_a), .sel(add_ctx), .b0(code_freq[0]), .b1(code_freq[1]), .cin(1'b0),
+    .sum(code_next), .cout(code_carry)
+  );
 
   always_ff @(posedge clk_core) begin
-    carrier_phase_b <= carrier_phase_a + carrier_freq_a;
-    code_phase_b    <= code_sum[31:0];
-    carrier_freq_b  <= carrier_freq_a;
-    code_freq_b     <= code_freq_a;
+    carrier_phase_b <= carrier_next;
+    code_phase_b    <= code_next;
     half_b          <= half_a;
     parity_b        <= parity_a;
     sign_b          <= sign_a;
@@ -182,34 +210,59 @@ module lane
 
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) step_q <= 1'b0;
-    else             step_q <= advance & code_sum[32];
+    else             step_q <= advance & code_carry;
 
   // ---------------------------------------------------------------------------
   // slot: code generator, epoch and start for the served context
 
-  logic [1:0] running;
   logic [1:0] armed;
   logic [1:0] commit_pending;
   logic [7:0] commit_target [2];
   logic [1:0] commit_late;
   logic [7:0] epoch [2];
-  logic [1:0] apply_ready;
+  logic [1:0] apply_armed;
   logic [1:0] apply_late;
   logic [1:0] bank;
   logic [1:0] last_bank;
 
-  // tags are consecutive, so the match for the next sample is taken from
-  // this one to keep the compare out of the slot
+  // Tags are consecutive, so the match for the next sample is taken from
+  // this one to keep the compare out of the slot. A third register holds
+  // armed and match together, made from their next values, so the start is
+  // one LUT after the context bit.
   logic [1:0] start_hit;
-  always_ff @(posedge clk_core)
+  logic [1:0] start_hit_next;
+  logic [1:0] armed_next;
+  logic [1:0] start_go;
+  logic       start_now;
+  logic       run_now;
+
+  always_comb begin
+    start_hit_next = start_hit;
     if (en_d1) begin
-      start_hit[0] <= sample_tag + 16'd1 == start_tag[0];
-      start_hit[1] <= sample_tag + 16'd1 == start_tag[1];
+      start_hit_next[0] = sample_tag + 16'd1 == start_tag[0];
+      start_hit_next[1] = sample_tag + 16'd1 == start_tag[1];
     end
 
-  logic start_now;
-  logic run_now;
-  assign start_now = slot & armed[ctx] & start_hit[ctx];
+    // commands after the slot, so a start command in the same cycle arms again
+    armed_next = armed;
+    if (start_now) armed_next[ctx] = 1'b0;
+    if (cmd_v && cmd_a == LC_START && !running[cmd_c]) armed_next[cmd_c] = 1'b1;
+    if (cmd_v && cmd_a == LC_STOP)  armed_next[cmd_c] = 1'b0;
+  end
+
+  always_ff @(posedge clk_core)
+    if (en_d1) start_hit <= start_hit_next;
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) begin
+      armed    <= '0;
+      start_go <= '0;
+    end else begin
+      armed    <= armed_next;
+      start_go <= armed_next & start_hit_next;
+    end
+
+  assign start_now = slot & start_go[ctx];
   assign run_now   = slot & running[ctx] & ~start_now;
 
   logic step;
@@ -239,7 +292,7 @@ module lane
   assign lfsr_step   = chip_step & ~idle_chip;
   assign close_now   = chip_step & wrap;
   assign epoch_next  = epoch[ctx] + 8'd1;
-  assign apply_now   = close_now & apply_ready[ctx];
+  assign apply_now   = chip_step & apply_armed[ctx];
 
   assign reload1     = next_reload1[ctx];
   assign reload2     = next_reload2[ctx];
@@ -259,11 +312,15 @@ module lane
   assign entry_new = start_now ? {1'b0, chip_bit, 1'b0}
                                : {idle_chip, chip_bit & ~idle_chip, sign_next};
 
+  // A phase write to a stopped context comes out of the settings RAM in the
+  // cycle where the context is served and goes into its copy there. The
+  // context holds it with a frequency of zero until its start.
+  logic phase_write_carrier;
+  logic phase_write_code;
+
   always_ff @(posedge clk_core) begin
-    carrier_phase_a <= carrier_phase_b;
-    code_phase_a    <= code_phase_b;
-    carrier_freq_a  <= carrier_freq_b;
-    code_freq_a     <= code_freq_b;
+    carrier_phase_a <= phase_write_carrier ? fetch_q[31:0] : carrier_phase_b;
+    code_phase_a    <= phase_write_code    ? fetch_q[31:0] : code_phase_b;
     half_a          <= half_b;
     parity_a        <= parity_b;
     sign_a          <= sign_b;
@@ -273,10 +330,6 @@ module lane
     period_a        <= period_b;
 
     if (start_now) begin
-      carrier_phase_a <= carrier_phase_init[ctx];
-      code_phase_a    <= code_phase_init[ctx];
-      carrier_freq_a  <= carrier_freq_pend[ctx];
-      code_freq_a     <= code_freq_pend[ctx];
       half_a          <= 1'b0;
       parity_a        <= 1'b0;
       sign_a          <= 1'b0;
@@ -297,12 +350,22 @@ module lane
         end else begin
           period_a <= period_b | (lfsr_step & reload1);
         end
-        if (apply_now) begin
-          carrier_freq_a <= carrier_freq_pend[ctx];
-          code_freq_a    <= code_freq_pend[ctx];
-        end
       end
     end
+  end
+
+  // words in use, loaded at a start and at an apply, zero while stopped
+  for (genvar c = 0; c < 2; c++) begin : words
+    logic stop_word;
+    assign stop_word = !rst_core_n || (cmd_v && cmd_a == LC_STOP && cmd_c == 1'(c));
+    always_ff @(posedge clk_core)
+      if (stop_word) begin
+        carrier_freq[c] <= '0;
+        code_freq[c]    <= '0;
+      end else if ((start_now | apply_now) && ctx == 1'(c)) begin
+        carrier_freq[c] <= carrier_freq_pend[c];
+        code_freq[c]    <= code_freq_pend[c];
+      end
   end
 
   // ---------------------------------------------------------------------------
@@ -324,7 +387,6 @@ module lane
 
   logic [4:0] gen_need [2];
   logic [2:0] gen_load [2];
-  logic       gen_ctx;
   logic       gen_any;
   logic [2:0] gen_word;
   logic [3:0] gen_reg;
@@ -334,8 +396,38 @@ module lane
   logic       gen_load_q,  gen_load_r;
 
   // the contexts take turns, one word every second cycle each
-  assign gen_ctx = ~ctx;
   assign gen_any = |gen_need[gen_ctx];
+
+  // Phase fetches use a turn without a generator word. The turn of a context
+  // comes in the cycle before it is served, so the RAM output is there in
+  // the cycle where the context's copy is written.
+  logic [1:0] phase_need [2];
+  logic       phase_fetch;
+  logic       phase_kind;
+  logic       phase_q;
+  logic       phase_kind_q;
+  assign phase_fetch = ~gen_any & |phase_need[gen_ctx];
+  assign phase_kind  = ~phase_need[gen_ctx][0];
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) begin
+      phase_need[0] <= '0;
+      phase_need[1] <= '0;
+      phase_q       <= 1'b0;
+      phase_kind_q  <= 1'b0;
+    end else begin
+      phase_q      <= phase_fetch;
+      phase_kind_q <= phase_kind;
+      if (phase_fetch) phase_need[gen_ctx][phase_kind] <= 1'b0;
+      if (cmd_v && !running[cmd_c]) begin
+        if (cmd_a == LC_CARRIER_PHASE) phase_need[cmd_c][0] <= 1'b1;
+        if (cmd_a == LC_CODE_PHASE)    phase_need[cmd_c][1] <= 1'b1;
+      end
+    end
+
+  // a context that has started in the meantime keeps its phases
+  assign phase_write_carrier = phase_q & ~phase_kind_q & ~running[ctx];
+  assign phase_write_code    = phase_q & phase_kind_q & ~running[ctx];
 
   // word order: LFSR 1, count 1, LFSR 2, count 2, chips left
   always_comb begin
@@ -352,7 +444,7 @@ module lane
       default:     gen_reg = LC_CODE_MODE;
     endcase
   end
-  assign fetch_addr = {gen_ctx, gen_reg};
+  assign fetch_addr = {gen_ctx, phase_fetch ? (phase_kind ? LC_CODE_PHASE : LC_CARRIER_PHASE) : gen_reg};
 
   always_ff @(posedge clk_core) begin
     gen_ctx_q  <= gen_ctx;
@@ -367,30 +459,36 @@ module lane
     gen_load_r <= gen_load_q;
   end
 
-  // step of one word: a load takes the setting, an LFSR shifts and adds the
-  // mask when its bit 0 was set, a counter counts down
+  // the epoch length moves to bits 15:0 on its way to the chips-left counter
+  always_ff @(posedge clk_core) begin
+    fetch_r <= {fetch_q[33:32], fetch_q[26:0]};
+    if (gen_word_q == WORD_CHIPS) fetch_r[15:0] <= fetch_q[31:16];
+  end
+
+  // Step of one word: a load takes the setting, an LFSR shifts and adds the
+  // mask when its bit 0 was set, a counter counts down. The count goes into
+  // the carry cells, which pass the other value through. The chips-left
+  // counter uses bits 15:0 only, and its upper bits may hold anything.
   logic [26:0] word_now;
-  logic [26:0] word_less;
+  logic [26:0] word_other;
   logic [26:0] word_new;
   logic        word_lfsr;
+  logic        word_count;
   logic        word_last;
-  assign word_now  = state_ram[{gen_ctx_r, gen_word_r}];
-  assign word_less = word_now - 27'd1;
-  assign word_lfsr = ~gen_word_r[0] & ~gen_word_r[2];
+  assign word_now   = state_ram[{gen_ctx_r, gen_word_r}];
+  assign word_lfsr  = ~gen_word_r[0] & ~gen_word_r[2];
+  assign word_count = ~word_lfsr & ~gen_load_r;
+  assign word_other = gen_load_r ? fetch_r[26:0]
+                                 : {1'b0, word_now[26:1]} ^ (word_now[0] ? fetch_r[26:0] : 27'd0);
 
-  always_comb begin
-    if (gen_word_r == WORD_CHIPS) begin
-      word_new  = gen_load_r ? {11'd0, fetch_r[31:16]} : {11'd0, word_less[15:0]};
-      word_last = gen_load_r ? fetch_r[33] : word_now[15:0] == 16'd2;
-    end else if (word_lfsr) begin
-      word_new  = gen_load_r ? fetch_r[26:0]
-                             : {1'b0, word_now[26:1]} ^ (word_now[0] ? fetch_r[26:0] : 27'd0);
-      word_last = 1'b0;
-    end else begin
-      word_new  = gen_load_r ? fetch_r[26:0] : word_less;
-      word_last = gen_load_r ? fetch_r[32] : word_now == 27'd2;
-    end
-  end
+  lane_adder #(.WIDTH(27), .MODE(2)) word_adder (
+    .a(word_now), .sel(word_count), .b0(word_other), .b1('0), .cin(1'b0), .sum(word_new), .cout()
+  );
+
+  always_comb
+    if (gen_word_r == WORD_CHIPS) word_last = gen_load_r ? fetch_r[28] : word_now[15:0] == 16'd2;
+    else if (word_lfsr)           word_last = 1'b0;
+    else                          word_last = gen_load_r ? fetch_r[27] : word_now == 27'd2;
 
   always_ff @(posedge clk_core)
     if (gen_valid) state_ram[{gen_ctx_r, gen_word_r}] <= word_new;
@@ -472,11 +570,20 @@ module lane
   assign commit_is_late = (commit_diff == 8'd0) | commit_diff[7];
   assign bank_now       = start_now ? ~last_bank[ctx] : bank[ctx] ^ close_now;
 
+  // A late commit waits for the next epoch start whatever its target. The
+  // apply register also holds the generator's epoch-end flag, both taken from
+  // their next values, which takes a LUT level out of the load of the
+  // frequency words.
   for (genvar c = 0; c < 2; c++) begin : commit_check
     logic [7:0] ahead;
-    assign ahead = commit_target[c] - (epoch[c] + 8'd1);
+    logic       ready_next;
+    logic       last_next;
+    assign ahead      = commit_target[c] + ~epoch[c];
+    assign ready_next = commit_pending[c] & (commit_late[c] | (ahead == 8'd0) | ahead[7]);
+    assign last_next  = (gen_valid && gen_word_r == WORD_CHIPS && gen_ctx_r == 1'(c)) ? word_last
+                                                                                      : next_last[c];
     always_ff @(posedge clk_core) begin
-      apply_ready[c] <= commit_pending[c] & ((ahead == 8'd0) | ahead[7]);
+      apply_armed[c] <= ready_next & last_next;
       apply_late[c]  <= commit_late[c] | (ahead != 8'd0);
     end
   end
@@ -484,7 +591,6 @@ module lane
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) begin
       running        <= '0;
-      armed          <= '0;
       commit_pending <= '0;
       commit_late    <= '0;
       bank           <= '0;
@@ -499,7 +605,6 @@ module lane
 
       if (start_now) begin
         running[ctx]        <= 1'b1;
-        armed[ctx]          <= 1'b0;
         commit_pending[ctx] <= 1'b0;
         bank[ctx]           <= bank_now;
         epoch[ctx]          <= 8'd0;
@@ -517,13 +622,9 @@ module lane
           LC_COMMIT: begin
             commit_pending[cmd_c] <= 1'b1;
             commit_late[cmd_c]    <= commit_is_late;
-            commit_target[cmd_c]  <= commit_is_late ? epoch[cmd_c] + 8'd1 : cmd_d[7:0];
+            commit_target[cmd_c]  <= cmd_d[7:0];
           end
-          LC_START: armed[cmd_c] <= 1'b1;
-          LC_STOP: begin
-            running[cmd_c] <= 1'b0;
-            armed[cmd_c]   <= 1'b0;
-          end
+          LC_STOP: running[cmd_c] <= 1'b0;
           default: ;
         endcase
     end
@@ -596,19 +697,31 @@ module lane
 
   logic [8:0]  table_index;
   logic [15:0] table_q;
-  assign table_index = start_now ? carrier_phase_init[ctx][31:23] : carrier_phase_b[31:23];
+  assign table_index = carrier_phase_b[31:23];
 
   always_ff @(posedge clk_core)
     table_q <= ram[{1'b0, table_index}];
 
-  logic        port_we;
-  logic [9:0]  port_addr;
-  logic [15:0] port_wdata;
+  // Port B takes its address and write data from registers. In the bank the
+  // lanes are spread wide, and the six LUT levels of the write data
+  // multiplexer in front of the RAM missed 90 MHz after routing.
+  logic        port_we,    port_we_q;
+  logic [9:0]  port_addr,  port_addr_q;
+  logic [15:0] port_wdata, port_wdata_q;
   logic [15:0] port_rdata;
 
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) port_we_q <= 1'b0;
+    else             port_we_q <= port_we;
+
   always_ff @(posedge clk_core) begin
-    if (port_we) ram[port_addr] <= port_wdata;
-    port_rdata <= ram[port_addr];
+    port_addr_q  <= port_addr;
+    port_wdata_q <= port_wdata;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (port_we_q) ram[port_addr_q] <= port_wdata_q;
+    port_rdata <= ram[port_addr_q];
   end
 
   // ---------------------------------------------------------------------------
@@ -621,7 +734,6 @@ module lane
   logic        s1_close, s2_close, s3_close;
   logic        s1_bank,  s2_bank,  s3_bank;
   logic [4:0]  s1_level, s2_level;
-  logic [13:0] s2_codes, s3_codes;
   logic [15:0] table_r;
   logic signed [12:0] s3_i, s3_q;
 
@@ -652,31 +764,91 @@ module lane
     s1_step  <= step;
     s1_close <= close_now;
     s1_bank  <= bank_now;
-    s1_level <= {band_code, 1'b1};
+    s1_level <= (start_now | run_now) ? {band_code, 1'b1} : 5'd0;
   end
 
-  // replica codes from the updated history: bit 1 nonzero, bit 0 negative
-  logic [27:0] codes_taps;
-  logic [6:0]  codes_alt;
-  logic [2:0]  tap_entry [NUM_REPLICAS];
-  logic [13:0] codes;
-  assign codes_taps = taps[s1_ctx];
-  assign codes_alt  = alt_sign[s1_ctx];
+  // Replica codes. Within a segment the history does not change, so one
+  // ring read per sample is enough: both contexts read the replica whose turn
+  // it is, and the seven codes of a segment are complete after seven samples,
+  // before its half-chip step (nine samples at least). The step takes them
+  // over for its flush. Code bit 1 is nonzero, bit 0 negative.
+  (* ram_style = "distributed" *) logic [2:0] ring [32];
+  always_ff @(posedge clk_core)
+    if (history_write) ring[history_addr] <= history_data;
 
-  for (genvar r = 0; r < NUM_REPLICAS; r++) begin : history
-    (* ram_style = "distributed" *) logic [2:0] ring [32];
-    logic [3:0] tap;
-    logic       stored;
-    assign tap    = codes_taps[4*r +: 4];
-    assign stored = {1'b0, tap} < age_a;
+  logic [2:0] read_turn;
+  logic [2:0] read_replica;
+  logic [3:0] read_tap;
+  logic       read_alt;
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n)       read_turn <= 3'd0;
+    else if (slot & ctx)   read_turn <= (read_turn == 3'(NUM_REPLICAS - 1)) ? 3'd0 : read_turn + 3'd1;
+
+  always_ff @(posedge clk_core) begin
+    read_replica <= read_turn;
+    read_tap     <= taps[read_ctx_copy][4*read_turn +: 4];
+    read_alt     <= alt_sign[read_ctx_copy][read_turn];
+  end
+
+  logic       read_stored;
+  logic [2:0] read_entry;
+  logic [1:0] read_code;
+  assign read_stored = {1'b0, read_tap} < age_a;
+  assign read_entry  = read_stored ? ring[{s1_ctx, write_a - read_tap}] : 3'b100;
+  assign read_code   = {~read_entry[2], read_entry[1] ^ (read_alt & read_entry[0])};
+
+  logic [13:0] replica_codes [2];
+  logic [13:0] segment_codes [2];
+  for (genvar c = 0; c < 2; c++) begin : replica_read
+    for (genvar r = 0; r < NUM_REPLICAS; r++) begin : code
+      always_ff @(posedge clk_core)
+        if (s1_ctx == 1'(c) && read_replica == 3'(r)) replica_codes[c][2*r +: 2] <= read_code;
+    end
 
     always_ff @(posedge clk_core)
-      if (history_write) ring[history_addr] <= history_data;
-
-    assign tap_entry[r]   = stored ? ring[{s1_ctx, write_a - tap}] : 3'b100;
-    assign codes[2*r]     = tap_entry[r][1] ^ (codes_alt[r] & tap_entry[r][0]);
-    assign codes[2*r + 1] = ~tap_entry[r][2];
+      if (step && ctx == 1'(c)) segment_codes[c] <= replica_codes[c];
   end
+
+  // The first segment after a start can be as short as one sample, too short
+  // for the reads. Its history is chip 0 alone, so a replica is chip 0 when
+  // its tap is zero and idle otherwise, which the flush puts in instead.
+  logic [1:0] first_open;
+  logic [1:0] first_frozen;
+  logic [1:0] first_chip;
+  logic [6:0] tap_zero [2];
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) begin
+      first_open  <= '0;
+      tap_zero[0] <= 7'b000_0001;
+      tap_zero[1] <= 7'b000_0001;
+    end else begin
+      if (start_now)    first_open[ctx] <= 1'b1;
+      else if (step)    first_open[ctx] <= 1'b0;
+      if (cmd_v && cmd_a == LC_TAPS)
+        for (int r = 0; r < NUM_REPLICAS; r++) tap_zero[cmd_c][r] <= cmd_d[4*r +: 4] == 4'd0;
+    end
+
+  always_ff @(posedge clk_core) begin
+    if (step) first_frozen[ctx] <= first_open[ctx];
+    if (s1_start) first_chip[s1_ctx] <= newest_a[1];
+  end
+
+  logic [13:0] first_codes;
+  always_comb
+    for (int r = 0; r < NUM_REPLICAS; r++)
+      first_codes[2*r +: 2] = {tap_zero[s3_ctx][r], first_chip[s3_ctx]};
+
+  // a later segment must last seven samples to read its seven codes
+`ifndef SYNTHESIS
+  int unsigned segment_samples [2];
+  always @(posedge clk_core)
+    if (slot) begin
+      if (step && !first_open[ctx] && segment_samples[ctx] < NUM_REPLICAS)
+        $error("lane: half-chip step of context %0d after %0d samples, replica codes incomplete",
+               ctx, segment_samples[ctx]);
+      segment_samples[ctx] <= (start_now | step) ? 1 : segment_samples[ctx] + 1;
+    end
+`endif
 
   always_ff @(posedge clk_core) begin
     s2_ctx   <= s1_ctx;
@@ -685,7 +857,6 @@ module lane
     s2_close <= s1_close;
     s2_bank  <= s1_bank;
     s2_level <= s1_level;
-    s2_codes <= codes;
     table_r  <= table_q;
 
     s3_ctx   <= s2_ctx;
@@ -693,18 +864,18 @@ module lane
     s3_step  <= s2_step;
     s3_close <= s2_close;
     s3_bank  <= s2_bank;
-    s3_codes <= s2_codes;
     s3_i     <= $signed(s2_level) * $signed(table_r[15:8]);
     s3_q     <= $signed(s2_level) * $signed(table_r[7:0]);
   end
 
   // Segment sums. With the code word at least 2^26 a segment has at most 64
   // samples of at most 1,905 each, so 18 bits hold it without wrapping. The
-  // engine sign-extends it to the 28 bits of the sums.
+  // engine sign-extends it to the 28 bits of the sums. A slot without a
+  // sample of its context has a zero level, so the sums can take every slot.
   localparam int SEG_BITS = 18;
   logic [SEG_BITS-1:0] seg_i_a, seg_i_b;
   logic [SEG_BITS-1:0] seg_q_a, seg_q_b;
-  logic [13:0] seg_codes_a, seg_codes_b;
+  logic [SEG_BITS-1:0] seg_i_next, seg_q_next;
   logic        seg_bank_a,  seg_bank_b;
   logic        seg_new;
   logic        flush;
@@ -712,22 +883,21 @@ module lane
   assign seg_new = s3_start | s3_step;
   assign flush   = s3_valid & s3_step;
 
+  lane_adder #(.WIDTH(SEG_BITS), .MODE(1)) seg_i_adder (
+    .a(SEG_BITS'(s3_i)), .sel(seg_new), .b0(seg_i_b), .b1('0), .cin(1'b0), .sum(seg_i_next), .cout()
+  );
+  lane_adder #(.WIDTH(SEG_BITS), .MODE(1)) seg_q_adder (
+    .a(SEG_BITS'(s3_q)), .sel(seg_new), .b0(seg_q_b), .b1('0), .cin(1'b0), .sum(seg_q_next), .cout()
+  );
+
   always_ff @(posedge clk_core) begin
     seg_i_b     <= seg_i_a;
     seg_q_b     <= seg_q_a;
-    seg_codes_b <= seg_codes_a;
     seg_bank_b  <= seg_bank_a;
 
-    seg_i_a     <= seg_i_b;
-    seg_q_a     <= seg_q_b;
-    seg_codes_a <= seg_codes_b;
-    seg_bank_a  <= seg_bank_b;
-    if (s3_valid) begin
-      seg_i_a     <= (seg_new ? '0 : seg_i_b) + SEG_BITS'(s3_i);
-      seg_q_a     <= (seg_new ? '0 : seg_q_b) + SEG_BITS'(s3_q);
-      seg_codes_a <= s3_codes;
-      seg_bank_a  <= s3_bank;
-    end
+    seg_i_a     <= seg_i_next;
+    seg_q_a     <= seg_q_next;
+    seg_bank_a  <= s3_bank;
   end
 
 
@@ -760,7 +930,7 @@ module lane
     if (flush) begin
       hold_i[s3_ctx]     <= seg_i_b;
       hold_q[s3_ctx]     <= seg_q_b;
-      hold_codes[s3_ctx] <= seg_codes_b;
+      hold_codes[s3_ctx] <= first_frozen[s3_ctx] ? first_codes : segment_codes[s3_ctx];
     end
 
   always_ff @(posedge clk_core or negedge rst_core_n)
@@ -781,27 +951,48 @@ module lane
     end
 
   // ---------------------------------------------------------------------------
-  // accumulator engine: one replica per cycle into two distributed RAMs
-  // addressed {context, bank, replica}
+  // accumulator engine: one replica per cycle into distributed RAMs
+  // addressed {context, bank, replica}, one RAM per context for I and Q
 
-  (* ram_style = "distributed" *) logic [27:0] sum_i [32];
-  (* ram_style = "distributed" *) logic [27:0] sum_q [32];
+  // Word 7 of every bank is never written and reads as zero. The first add
+  // of an epoch reads it instead of the stale sum, and the context select of
+  // the two RAMs goes into the carry cells of the adders.
+  (* ram_style = "distributed" *) logic [27:0] sum_i0 [16];
+  (* ram_style = "distributed" *) logic [27:0] sum_i1 [16];
+  (* ram_style = "distributed" *) logic [27:0] sum_q0 [16];
+  (* ram_style = "distributed" *) logic [27:0] sum_q1 [16];
+
+  initial
+    for (int k = 0; k < 16; k++) begin
+      sum_i0[k] = '0;
+      sum_i1[k] = '0;
+      sum_q0[k] = '0;
+      sum_q1[k] = '0;
+    end
 
   logic        engine_next_ctx;
   logic        engine_start;
   logic        engine_last_ctx;
   logic [4:0]  engine_addr;
   logic [4:0]  read_addr;
-  logic [31:0] fresh;
+  logic [3:0]  fresh;
   logic        engine_fresh;
 
   logic        drain_read;
   logic [4:0]  drain_addr;
 
-  // both read addresses are registers, so the sum read starts the cycle
+  // Both read addresses are registers, so the sum read starts the cycle. The
+  // engine reads the zero word while its bank is fresh.
+  logic [4:0] engine_raddr;
+  logic       next_fresh;
   always_ff @(posedge clk_core)
-    if (!engine_busy) engine_addr <= {engine_next_ctx, hold_bank[engine_next_ctx], 3'd0};
-    else              engine_addr <= engine_addr + 5'd1;
+    if (!engine_busy) begin
+      engine_addr  <= {engine_next_ctx, hold_bank[engine_next_ctx], 3'd0};
+      engine_raddr <= {engine_next_ctx, hold_bank[engine_next_ctx], next_fresh ? 3'd7 : 3'd0};
+    end else begin
+      engine_addr  <= engine_addr + 5'd1;
+      engine_raddr <= engine_fresh ? engine_raddr : engine_addr + 5'd1;
+    end
 
   // alternate between the contexts when both wait
   logic [1:0] hold_ready;
@@ -811,38 +1002,57 @@ module lane
     if (engine_busy) engine_next_ctx = engine_ctx;
     else if (hold_ready[0] & (engine_last_ctx | ~hold_ready[1])) engine_next_ctx = 1'b0;
     else             engine_next_ctx = hold_ready[1];
-  assign read_addr    = engine_busy ? engine_addr : drain_addr;
-  assign engine_fresh = fresh[engine_addr];
+  assign engine_fresh = fresh[engine_addr[4:3]];
+  assign next_fresh   = fresh[{engine_next_ctx, hold_bank[engine_next_ctx]}];
+  assign read_addr    = engine_busy ? engine_raddr : drain_addr;
 
-  logic [27:0] read_i, read_q;
-  assign read_i = sum_i[read_addr];
-  assign read_q = sum_q[read_addr];
+  logic [27:0] read_i0, read_i1, read_q0, read_q1;
+  assign read_i0 = sum_i0[read_addr[3:0]];
+  assign read_i1 = sum_i1[read_addr[3:0]];
+  assign read_q0 = sum_q0[read_addr[3:0]];
+  assign read_q1 = sum_q1[read_addr[3:0]];
 
-  // The operands of the next replica are registered a cycle ahead of the add.
-  // A negative replica adds the inverted segment sum with a carry in.
+  // The operands of the next replica are registered a cycle ahead of the add,
+  // with the sign of the replica applied. A negative replica adds the
+  // inverted segment sum with a carry in, and an idle one adds zero. Outside
+  // a segment the operands are zero, so a bank copy reads its sums through
+  // the adders.
   logic [2:0]  term_replica;
   logic [13:0] use_codes;
+  logic [1:0]  term_code;
+  logic        term_load;
   assign term_replica = engine_busy ? engine_replica + 3'd1 : 3'd0;
   assign use_codes    = hold_codes[engine_next_ctx];
+  assign term_code    = use_codes[2*term_replica +: 2];
+  assign term_load    = engine_start | (engine_busy & ~engine_last & ~engine_abort);
 
   logic [SEG_BITS-1:0] operand_i, operand_q;
-  logic [1:0]  operand_code;
+  logic        operand_carry;
   always_ff @(posedge clk_core) begin
-    operand_i    <= hold_i[engine_next_ctx];
-    operand_q    <= hold_q[engine_next_ctx];
-    operand_code <= use_codes[2*term_replica +: 2];
+    operand_i     <= (term_load & term_code[1]) ? hold_i[engine_next_ctx] ^ {SEG_BITS{term_code[0]}} : '0;
+    operand_q     <= (term_load & term_code[1]) ? hold_q[engine_next_ctx] ^ {SEG_BITS{term_code[0]}} : '0;
+    operand_carry <= term_load & term_code[1] & term_code[0];
   end
 
-  logic        operand_carry;
-  logic [27:0] term_i, term_q;
-  assign operand_carry = operand_code[1] & operand_code[0];
-  assign term_i = operand_code[1] ? 28'($signed(operand_i)) ^ {28{operand_code[0]}} : 28'd0;
-  assign term_q = operand_code[1] ? 28'($signed(operand_q)) ^ {28{operand_code[0]}} : 28'd0;
+  logic [27:0] sum_i_next, sum_q_next;
+  lane_adder #(.WIDTH(28), .MODE(0)) sum_i_adder (
+    .a(28'($signed(operand_i))), .sel(read_addr[4]), .b0(read_i0), .b1(read_i1), .cin(operand_carry),
+    .sum(sum_i_next), .cout()
+  );
+  lane_adder #(.WIDTH(28), .MODE(0)) sum_q_adder (
+    .a(28'($signed(operand_q))), .sel(read_addr[4]), .b0(read_q0), .b1(read_q1), .cin(operand_carry),
+    .sum(sum_q_next), .cout()
+  );
 
   always_ff @(posedge clk_core)
     if (engine_busy) begin
-      sum_i[engine_addr] <= (engine_fresh ? 28'd0 : read_i) + term_i + 28'(operand_carry);
-      sum_q[engine_addr] <= (engine_fresh ? 28'd0 : read_q) + term_q + 28'(operand_carry);
+      if (engine_addr[4]) begin
+        sum_i1[engine_addr[3:0]] <= sum_i_next;
+        sum_q1[engine_addr[3:0]] <= sum_q_next;
+      end else begin
+        sum_i0[engine_addr[3:0]] <= sum_i_next;
+        sum_q0[engine_addr[3:0]] <= sum_q_next;
+      end
     end
 
   logic [1:0] drain_request;
@@ -865,7 +1075,6 @@ module lane
         engine_ctx     <= engine_next_ctx;
         engine_replica <= 3'd0;
       end else begin
-        fresh[engine_addr] <= 1'b0;
         engine_replica <= engine_replica + 3'd1;
         if (engine_abort) begin
           engine_busy     <= 1'b0;
@@ -873,6 +1082,7 @@ module lane
         end else if (engine_last) begin
           engine_busy     <= 1'b0;
           engine_last_ctx <= engine_ctx;
+          fresh[engine_addr[4:3]] <= 1'b0;
           if (hold_close[engine_ctx]) begin
             drain_request[engine_ctx] <= 1'b1;
             drain_bank[engine_ctx]    <= hold_bank[engine_ctx];
@@ -880,13 +1090,14 @@ module lane
         end
       end
 
-      // a copied bank starts afresh, and so does the first bank after a start
+      // A copied bank starts afresh, and so does the first bank after a start.
+      // The first segment of a bank writes every replica, so one flag per bank
+      // is enough.
       if (drain_finish) begin
         drain_request[drain_ctx] <= 1'b0;
-        for (int r = 0; r < 8; r++) fresh[{drain_ctx, drain_bank[drain_ctx], 3'(r)}] <= 1'b1;
+        fresh[{drain_ctx, drain_bank[drain_ctx]}] <= 1'b1;
       end
-      if (restart)
-        for (int r = 0; r < 8; r++) fresh[{s3_ctx, s3_bank, 3'(r)}] <= 1'b1;
+      if (restart) fresh[{s3_ctx, s3_bank}] <= 1'b1;
     end
 
   // ---------------------------------------------------------------------------
@@ -903,6 +1114,7 @@ module lane
   logic [27:0] drain_value;
   logic [1:0]  collect_pending;
   logic [1:0]  ready_bank;
+  logic        collect_read;
   logic        collect_valid;
 
   // drain order follows the record: I0, Q0, I1, Q1 ... I6, Q6
@@ -913,22 +1125,17 @@ module lane
   assign drain_finish  = port_state == PORT_PERIOD;
 
   logic [27:0] drain_pick;
-  assign drain_pick = drain_quad ? read_q : read_i;
+  assign drain_pick = drain_quad ? sum_q_next : sum_i_next;
 
-  // The frequency words are written in the cycles where the job's context is
-  // served, so they come straight from the *_b registers.
   logic [31:0] job_carrier_freq, job_code_freq;
-  logic        header_wait;
   logic        header_abort;
   assign header_abort = (port_state == PORT_HEADER) & capture_q & (capture_ctx == job_ctx);
-  assign job_carrier_freq = carrier_freq_b;
-  assign job_code_freq    = code_freq_b;
-  assign header_wait      = (port_state == PORT_HEADER) & (job_count[3] | (job_count[3:1] == 3'd3))
-                            & (job_ctx != ctx);
+  assign job_carrier_freq = carrier_freq[job_ctx];
+  assign job_code_freq    = code_freq[job_ctx];
 
   // a capture in the same cycle keeps its context pending, so the job runs again
   logic header_last;
-  assign header_last = (port_state == PORT_HEADER) & ~header_wait & ~header_abort
+  assign header_last = (port_state == PORT_HEADER) & ~header_abort
                        & (job_count == 6'(HEADER_HALVES - 1));
   assign header_done = {header_last & job_ctx, header_last & ~job_ctx};
 
@@ -962,7 +1169,7 @@ module lane
     port_wdata = header_half;
     case (port_state)
       PORT_HEADER: begin
-        port_we   = ~header_wait;
+        port_we   = 1'b1;
         port_addr = {2'b10, job_ctx, header_bank[job_ctx], job_count};
       end
       PORT_DRAIN_LOW: begin
@@ -1006,11 +1213,13 @@ module lane
       job_count       <= '0;
       collect_pending <= '0;
       ready_bank      <= '0;
+      collect_read    <= 1'b0;
       collect_valid   <= 1'b0;
       done_mark       <= '0;
     end else begin
       done_mark     <= '0;
-      collect_valid <= port_state == PORT_COLLECT;
+      collect_read  <= port_state == PORT_COLLECT;
+      collect_valid <= collect_read;
       if (read_valid) collect_pending[read_ctx] <= 1'b1;
 
       case (port_state)
@@ -1041,7 +1250,7 @@ module lane
 
         PORT_HEADER: if (header_abort) begin
           port_state <= PORT_IDLE;
-        end else if (!header_wait) begin
+        end else begin
           job_count <= job_count + 6'd1;
           if (job_count == 6'(HEADER_HALVES - 1)) port_state <= PORT_IDLE;
         end

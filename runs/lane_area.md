@@ -147,3 +147,220 @@ equivalents against the plan's 850.
 
 No grade 7 run and no separate hold report were made. The Icarus four-state
 run of the top level was not repeated.
+
+# Lane area, second pass: folded adders, one history ring
+
+The first pass left the lane at 2,346 packed COMB cells, and 24 lanes were more
+than half of an image that did not fit the device. The target for this pass was
+1,750 cells or less per lane with at most 1,600 flip-flops, bit-exact dumps and
+120 MHz out of context. We got 1,716 cells and 1,395 flip-flops. Most of the
+saving comes from two things: selects and clears in front of adders went into
+the carry cells of the adders themselves, and the seven history rings became one
+ring that is read once per sample. The last step follows a new rule for phase
+writes and starts, which the lane section takes over.
+
+## What was run
+
+The steps ran on a copy of rtl/corr/lane.sv (and the new rtl/corr/lane_adder.sv)
+on top of commit 2f81ef4, with the rest of rtl/corr as committed. Every step
+ran the bank testbench with its wrong input, lint in Verilator, Icarus and Yosys
+read_slang, and the packed count of the lane alone:
+
+    yosys: read_slang ... lane.sv --top lane; synth_ecp5 -nowidelut -top lane
+    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --pack-only
+
+The steps marked with a frequency also ran flow/ooc/run_ooc.sh with the lane
+wrapper at 120 MHz on grade 8, seeds 1 to 3. Steps 10 to 12 went into rtl/corr
+in turn and ran through the make targets:
+
+    make lint-corr       # now includes corr-adder-check
+    make tb-corr         # steps 10 and 11 on the bench of commit 2f81ef4, step 13 on the changed bench
+    make lane-ooc
+    make tb-icarus       # whole image, four-state, passed on steps 10, 12 and 13
+    make lint-full       # whole image, passed on steps 10, 12 and 13
+    make tb-top-short    # whole image, passed on steps 10, 12 and 13
+
+    corr_bank_tb: 421 dumps compared, 107 interleaved, 295 with the period flag, 3 late
+    corr_bank_tb: 48-dump groups left in 3023, 3023, 3023 cycles (limit 3876)
+    corr_bank_tb: PASS
+
+Steps 12 and 13 change what a START and a phase write do to a running context,
+so they ran on a changed copy of the bench, described with step 12 below.
+
+## Results per lane
+
+Packed COMB is the lane alone. Placed COMB and FF are the lane with its wrapper,
+which adds about 220 flip-flops.
+
+| Step | Change | LUT4 | CCU2C | DPR16X4 | FF | COMB packed | COMB, FF placed | Fmax seeds 1, 2, 3 (MHz) |
+|---|---|---|---|---|---|---|---|---|
+| before | first pass, commit 2f81ef4 | 1,640 | 153 | 49 | 1,482 | 2,346 | 2,346, 1,701 | 130.01, 127.98, 127.84 |
+| 1 | frequency words in use as two-entry registers, context select in the NCO carry cells | 1,491 | 154 | 49 | 1,482 | 2,199 | | |
+| 2 | clear of the segment sums in their carry cells, zero level for an empty slot | 1,402 | 156 | 49 | 1,484 | 2,114 | | |
+| 3 | engine operand with its sign applied, clear of the sums in their carry cells, one fresh flag per bank | 1,222 | 158 | 49 | 1,455 | 1,938 | 1,990, 1,674 | 133.98, 130.89, 129.95 |
+| 4 | generator count and pass in the carry cells, epoch length moved at the fetch | 1,190 | 158 | 49 | 1,450 | 1,906 | 1,925, 1,669 | 140.85, 126.04, 138.75 |
+| 5 | sum RAMs split by context with the select in the adders, a zero word for the first add, bank copy through the adders | 1,119 | 158 | 49 | 1,450 | 1,835 | 1,833, 1,669 | 138.03, 131.48, 129.25 |
+| 6 | one history ring, one replica code read per sample in turn | 1,102 | 146 | 37 | 1,461 | 1,698 | 1,694, 1,680 | 135.37, 121.64, 133.56 |
+| 7 | engine read address in a register | 1,108 | 146 | 37 | 1,466 | 1,704 | | |
+| 8 | codes of a short first segment from the mask of zero taps | 1,143 | 146 | 37 | 1,486 | 1,739 | 1,725, 1,705 | 145.01, 128.62, 144.09 |
+| 9 | late commit applied by its flag, target stored as written | 1,126 | 142 | 37 | 1,486 | 1,710 | 1,748, 1,705 | 125.52, 141.00, 130.02 |
+| 10 | copies of the context bit, start from one register | 1,139 | 142 | 37 | 1,491 | 1,723 | 1,714, 1,710 | 135.61, 144.07, 149.68 |
+| 11 | port B address and write data from registers | 1,121 | 142 | 37 | 1,517 | 1,705 | 1,722, 1,736 | 134.50, 131.03, 139.20 |
+| 12 | phases written into a stopped context, which runs at frequency zero; phase writes and START to a running context ignored | 1,096 | 142 | 37 | 1,395 | 1,680 | 1,675, 1,614 | 141.74, 123.61, 130.50 |
+| 13 | apply condition and epoch-end flag in one register | 1,132 | 142 | 37 | 1,395 | 1,716 | 1,717, 1,614 | 147.02, 145.60, 139.20 |
+
+MULT18X18D stays at 2 and DP16KD at 2. Step 13 is the version in rtl/corr, and
+the rows of steps 10 to 13 come from rtl/corr/lane.sv and `make lane-ooc`. The
+other rows come from copies in build/. The same file synthesized from another folder gives up to 20
+cells more or less (step 10 from build/ packed into 1,717), and step 9 gave
+125.52, 141.00 and 134.16 MHz from build/ against 130.02 MHz on seed 3 from
+rtl/corr.
+
+## Cause and fix
+
+A CCU2C half cell computes its propagate term in a LUT4 and takes the generate
+term from the entries where C = D = 0. If those entries equal input A, a 2:1
+select or a clear of the second operand fits in the same LUT4 at no cost. Yosys
+never does this by itself, so `lane_adder` instantiates the cells. It is used
+four ways: the NCO adders pick the frequency word of their context, the segment
+sums clear at a step, the sums pick the RAM of their context, and the generator
+counts down or passes a value. `make corr-adder-check` proves each width and
+mode against the plain sum with Yosys SAT and fails on the wrong mode:
+
+    SAT proof finished - no model found: SUCCESS!     (32 0, 28 0, 18 1, 27 2)
+    SAT proof finished - model found: FAIL!           (27 2 against mode 1)
+
+Step 5 split each sum RAM by context. Yosys had put a 2:1 multiplexer on each
+of the 56 read bits of the 32-word RAMs. Word 7 of each bank is never written,
+so it stays at its initial zero, and the first add of an epoch reads it, which
+replaced the 32 fresh bits and the clear in the adder.
+
+Step 6 removed twelve DPR16X4 and the 79 LUTs that formed all seven codes for
+every sample. The codes only change at a half-chip step, and a segment lasts at
+least nine samples, so one read per sample fills all seven before the step. The
+tap multiplexer of the turn (14 to 1, five bits) costs about 60 LUTs of that
+back. Seed 2 fell to 121.64 MHz on a path from the engine address through the
+fresh select into the sum RAM address. Step 7 registers the engine's read
+address, and the worst path of step 9 is back in the slot (sample enable to
+start match to chip bit to the ring write, 7.97 ns on seed 1).
+
+The first segment after a start may be one sample long, because the start code
+phase can put the first half-chip step on the next sample. The bank testbench
+has no such case, since its first segments are at least nine samples long. We
+added seven restarts with the first step 1 to 7 samples after the start to a
+copy of the bench (build/lane4/tbx). Step 8 with the first-segment path taken
+out, which is the logic of step 7, fails it on channel 37, word 3 onward.
+Loading the codes of the cleared history into the code registers at a start
+fixed it but cost about 70 cells, so step 8 gives the flush of a first segment
+its codes from a mask of zero taps and the sign of chip 0 instead (35 cells). The extended bench passes on step 8 and step 9
+(414 dumps) and on the committed lane, and fails with that path removed.
+
+Step 9 drops the multiplexer that rewrote the target of a late commit. A late
+commit waits for the next epoch start by its flag, whatever its target.
+
+Step 10 is for the whole bank rather than the lane. A routed run of the
+committed bank at 90 MHz (router2, seed 1) reached 78.02 MHz, with its worst
+path in lane 21 from the context bit (3.22 ns on its first net) through the
+start, step, close and apply logic into the load of a frequency word. The
+frequency words already load through their enables since step 1. Step 10
+gives the NCO adders, the code generator and the replica reader their own
+copies of the context bit (the slot copy drops from 115 loads to 54), and makes
+the start one LUT after the context bit by keeping armed and match together in
+a register made from their next values. The first way of writing that register
+packed into 1,760 cells and an equivalent one into 1,717, which is the noise
+described below. The bank has not been placed with this lane, so the effect on
+the bank is not measured.
+
+Step 11 follows a routed run of the bank with the lane of step 5 (83.93 MHz at
+90 MHz), whose worst path ran from the header capture through six LUT levels of
+the port B write data into the block RAM, with 2.0 to 2.8 ns nets between the
+levels. Port B now takes its address, enable and write data from registers,
+and the table address is three LUT levels from its registers. A read reaches
+the chain one cycle later, so a 48-dump group leaves in 3,071 cycles instead of
+3,023.
+
+Step 12 takes the rule that CARRIER_PHASE and CODE_PHASE act only on a stopped
+context and that START to a running context is ignored (the image stops a
+channel before it starts it again). A STOP clears the frequency words in use,
+so a stopped context holds its phases, and a phase write is read back from the
+settings RAM in the context's generator turn and written into its phase pair
+in the cycle where it is served. The initial phase registers (128 flip-flops)
+and the start multiplexers of both phases go away. The committed bench restarts
+running contexts, so step 12 ran against a copy of it (build/lane4/tbx8) whose
+restarts stop first and write both phases, with the short first segments and a
+phase write and a START to a running context added, on the model with the same
+rule:
+
+    corr_bank_tb: 396 dumps compared, 100 interleaved, 276 with the period flag, 3 late
+    corr_bank_tb: 48-dump groups left in 3071, 3071, 3071 cycles (limit 3876)
+    corr_bank_tb: PASS
+
+Step 11 fails that copy, as it should, because it still takes the START sent to
+a running context. The bench in the working tree has since been changed to the
+same rule, and `make tb-corr` on it passes on step 13 and fails on its wrong
+input:
+
+    corr_bank_tb: 414 dumps compared, 105 interleaved, 289 with the period flag, 3 late
+    corr_bank_tb: 48-dump groups left in 3071, 3071, 3071 cycles (limit 3876)
+    corr_bank_tb: PASS
+
+An earlier state of that bench failed on the committed lane and on every step
+alike: the epoch 6 dump of channel 21 was missing. Its STOP was on the bus in
+the first cycle of the sample that ends the epoch, and the lane takes a command
+for context 1 in that sample's context 1 slot, where a stop wins over the epoch
+end, while the model applies it after the sample. The bench now keeps its stops
+two samples away from an epoch end. The lane's timing of context 1 commands is
+older than this pass and stays open.
+
+Step 13 takes one more LUT level out of the slot chain. The worst path of step
+12 on seed 2 (123.61 MHz) ran from the code NCO carry through the step, the
+epoch end and the apply into the enables of the frequency words. The apply now
+reads one register that holds the commit check and the generator's epoch-end
+flag, made from their next values, so it behaves exactly as before. It costs
+about 36 cells in the count, more than its few LUTs, and the three seeds rose
+to 147.02, 145.60 and 139.20 MHz.
+
+## What did not help
+
+| Attempt | COMB packed | Result |
+|---|---|---|
+| port B address from one word register that walks the buffer in job order | 1,944 against 1,938 | dropped, no gain |
+| header half chosen per context, then the context | 2,015 against 1,938 | dropped |
+| start tag kept less one, compare without the increment | 1,920 against 1,906 | dropped |
+| codes of the cleared history loaded into the code registers at a start | 1,775 to 1,794 against 1,704 | replaced by step 8 |
+
+Equivalent edits move the count by up to 20 cells: naming the unused carry outs
+of step 3 as a wire gave 1,956 instead of 1,938, and narrowing an unused part
+of a register in step 4 gave 1,906 instead of 1,888. Differences of that size
+between steps are noise.
+
+The multiplexer of the header writes (about 250 LUTs over 20 halves of two
+contexts) is still the largest single item. Writing the header fields as they
+are made, or from rotating registers, does not remove it, because the phases
+exist for one cycle and port B is 16 bits wide.
+
+## Whole bank
+
+Yosys of corr_bank, `check_lane_fanout.py` and nextpnr `--pack-only` out of
+context, with the lane of step 13 (rtl/corr):
+
+    check_lane_fanout: 0 net bits shared between lanes or branches
+    TRELLIS_COMB:   41934/  83640    50%
+    TRELLIS_FF:     35782/  83640    42%
+
+| Bank | LUT4 | CCU2C | DPR16X4 | FF | DP16KD | COMB packed |
+|---|---|---|---|---|---|---|
+| first pass (step 7 of that pass) | 39,673 | 3,765 | 1,194 | 37,870 | 48 | 56,921 |
+| step 8 | 28,491 | 3,597 | 906 | 37,966 | 48 | 43,099 |
+| step 9 | 28,266 | 3,501 | 906 | 37,966 | 48 | 42,586 |
+| step 10 | 28,543 | 3,501 | 906 | 38,086 | 48 | 42,863 |
+| step 12 | 27,510 | 3,501 | 906 | 35,782 | 48 | 41,830 |
+| step 13 | 27,614 | 3,501 | 906 | 35,782 | 48 | 41,934 |
+
+We did not place or route the bank in this pass. The routed figures under steps
+10 and 11 come from separate runs of the bank with the committed lane and with
+the lane of step 5, and the bank with the lane of step 13 has no frequency yet.
+No grade 7 run and no separate hold report were made. The copies of the bench
+in build/lane4 were used until the working-tree bench took the short first
+segments and the new start rule.
+
