@@ -119,21 +119,28 @@ Settings
 
 The code settings of a context (LFSR initial states, masks and short-cycle
 lengths, combine mode, interleave flag, epoch length, taps, alternating-sign
-flags and band select) are written while the context is stopped and take effect
-at its next start. A write to them while the context runs has no defined effect
-until the next start. The frequency words, the commit and the start and stop
-commands are the only writes made to a running context.
+flags and band select) and its carrier and code phases are written while the
+context is stopped and take effect at its next start. A write to the code
+settings while the context runs has no defined effect until the next start. A
+phase write or a start sent to a running context is ignored. The frequency
+words, the commit and the stop are the only writes that act on a running
+context, so the sequencer always stops a channel before it starts it again.
 
 Starting and stopping
 ---------------------
 
-A start command arms the context with its tag. At the sample whose tag matches,
-the context loads its carrier phase, code phase, both frequency words, both
+A start command arms a stopped context with its tag. At the sample whose tag
+matches, the context takes the carrier and code phases written since its last
+stop, loads both frequency words, both
 LFSRs at their initial states with their counters at zero, and a cleared
 history (every entry idle, parity even) and both parities cleared. That sample is the first sample of
 epoch 0, half 0 of chip 0, and ``H[0]`` takes chip 0 without a code step. From
 the next sample on the context runs as above. A stop clears the context at
-once, and a stopped context makes no dumps.
+once, including the frequency words in use, and a stopped context makes no
+dumps. A phase write reaches the stopped context within 10 samples of its
+command, so both phases must be on the bus at least 10 samples before the start
+sample; a start without both phase writes after the last stop starts from
+phases that are not defined.
 
 Updates and the k+2 rule
 ------------------------

@@ -153,9 +153,9 @@ lane RTL must take the same:
   of the dump.
 * The pending words are read when their epoch starts, not when COMMIT
   arrives. A late commit sets the late flag of the epoch whose words it sets.
-* START arms the context, which keeps running and may still end epochs
-  until the sample with the start tag. The restart there drops the open epoch
-  and clears pending commits. STOP clears the context at once.
+* START arms a stopped context. A START or a phase write sent to a running
+  context is ignored, so the context keeps its epochs and phases. STOP clears
+  the context at once.
 * The period flag is set when LFSR 1 reloads on any chip step of the epoch,
   including the step that begins it.
 * Code registers, TAPS and NOISE_BAND act at once. The band of a dump is the
@@ -333,8 +333,8 @@ Test                                   Checks
 ``rotation_sign``                      +100 Hz turns +36 degrees per ms
 ``commit_rule_and_late_flag``          k+2 commit and the late flag
 ``stop_and_restart``                   no dumps after STOP, restart at a tag
-``start_while_running``                epochs end until the start tag, and the
-                                       restart clears a pending commit
+``start_while_running``                a START and a phase write to a running
+                                       context change nothing
 ``dump_order``                         equal end samples leave by channel
 ``dump_record_words``                  every field of the 21 words
 ``sums_against_direct_formula``        three epochs of sums against a direct

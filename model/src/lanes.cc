@@ -90,8 +90,14 @@ void LaneContext::command(int addr, uint32_t data) {
       commit_target_ = commit_late_ ? uint8_t(epoch_ + 1) : target;
       break;
     }
-    case LC_CARRIER_PHASE: carrier_phase_reg_ = data; break;
-    case LC_CODE_PHASE: code_phase_reg_ = data; break;
+    case LC_CARRIER_PHASE:
+      if (!running_)
+        carrier_phase_reg_ = data;
+      break;
+    case LC_CODE_PHASE:
+      if (!running_)
+        code_phase_reg_ = data;
+      break;
     case LC_LFSR1_INIT: code_.lfsr1_init = data & 0x7ffffff; break;
     case LC_LFSR1_MASK: code_.lfsr1_mask = data & 0x7ffffff; break;
     case LC_LFSR2_INIT: code_.lfsr2_init = data & 0x7ffffff; break;
@@ -105,9 +111,12 @@ void LaneContext::command(int addr, uint32_t data) {
       break;
     case LC_TAPS: taps_reg_ = data; break;
     case LC_NOISE_BAND: noise_band_reg_ = data; break;
+    // phases and starts reach a running context only through a stop
     case LC_START:
-      armed_ = true;
-      start_tag_ = uint16_t(data);
+      if (!running_) {
+        armed_ = true;
+        start_tag_ = uint16_t(data);
+      }
       break;
     case LC_STOP:
       armed_ = false;

@@ -301,24 +301,23 @@ TEST(sums_against_direct_formula) {
   CHECK_EQ(epoch, size_t(3));
 }
 
-// START arms a running context, which still ends its epochs until the start
-// tag, and the restart clears a pending commit
+// START and phase writes reach a running context only after a stop, so the
+// epochs go on from the first start with their own phases
 TEST(start_while_running) {
   LaneBank bank(1);
-  const uint32_t f0 = carrier_word(9.42e6), f1 = carrier_word(9.42e6 + 900.0);
+  const uint32_t f0 = carrier_word(9.42e6);
   start_channel(bank, 10, 11, 0, gps_ca_code(4), f0, ca_code_word, 1000);
-  bank.command({check::pick(20000ull, 60000ull), 11, 0, LC_COMMIT, 3});
+  if (check::pick(false, true))
+    bank.command({29000, 11, 0, LC_STOP, 0});
+  bank.command({30000, 11, 0, LC_CARRIER_PHASE, 0x40000000});
   bank.command({30000, 11, 0, LC_START, 50000});
-  bank.command({100000, 11, 0, LC_CARRIER_FREQ, f1});
-  std::vector<uint16_t> words(280000, 0x0007);
+  std::vector<uint16_t> words(200000, 0x0007);
   auto dumps = run(bank, words, 0);
-  CHECK(dumps.size() >= 5);
-  if (dumps.size() >= 5) {
-    CHECK_EQ(dumps[0].tag, uint64_t(1000));
-    CHECK(dumps[0].first);
-    CHECK_EQ(dumps[1].tag, uint64_t(50000));
-    CHECK(dumps[1].first);
-    for (const Dump& d : dumps)
-      CHECK_EQ(d.carrier_freq, f0);
+  CHECK_EQ(dumps.size(), size_t(4));
+  for (size_t k = 0; k < dumps.size(); k++) {
+    CHECK_EQ(dumps[k].first, k == 0);
+    CHECK_EQ(int(dumps[k].epoch), int(k));
+    const uint64_t samples = dumps[k].tag - 1000;
+    CHECK_EQ(dumps[k].carrier_phase, uint32_t(samples * f0));
   }
 }

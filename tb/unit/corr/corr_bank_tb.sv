@@ -204,8 +204,10 @@ module corr_bank_tb;
     if (got[2][2]) period_flags++;
     if (channel % 4 == 2) interleaved_dumps++;
     if (dump_tag == EXAMPLE_TAG) restart_dumps++;
-    if (dump_tag >= epoch_start[7] + 2 && dump_tag <= epoch_start[7] + 17 && got[2][1])
+    if (dump_tag >= epoch_start[7] + 36 && dump_tag <= epoch_start[7] + 51 && got[2][1])
       quick_restarts++;
+    if (channel == 45 && got[2][1] && dump_tag != epoch_start[0])
+      fail("start sent to a running context was taken");
 
     // groups of phase 1, all contexts ending on one sample
     for (int e = 0; e < 4; e++)
@@ -254,7 +256,8 @@ module corr_bank_tb;
       configure(0, c, (c % 2 == 1) ? 1 : ((c % 4 == 2) ? 2 : 0), c % 4, GPS_CODE, PHASE1_PSI,
                 32'h0512_3457 * c, epoch_start[0], 1'b1);
 
-    // restart while running on the example tag
+    // stopped and started again on the example tag
+    push(0, EXAMPLE_TAG - 3000, 0, 0, LC_STOP, 0);
     push(0, EXAMPLE_TAG - 3000, 0, 0, LC_CARRIER_PHASE, 32'h7700_0000);
     push(0, EXAMPLE_TAG - 3000, 0, 0, LC_CODE_PHASE, 32'h1234_5678);
     push(0, EXAMPLE_TAG - 3000, 0, 0, LC_START, {16'd0, EXAMPLE_TAG[15:0]});
@@ -271,9 +274,15 @@ module corr_bank_tb;
     push(1, epoch_start[5] + 1, 1, 10, LC_COMMIT, 5);
     push(0, epoch_start[4] + 5000, 0, 11, LC_COMMIT, 3);
 
-    // stops: mid-epoch, on the first sample of an epoch, one sample after it
+    // stops: mid-epoch, on the first sample of an epoch (13), one sample after
+    // it (1), and on the last sample of an epoch (20) with a start three
+    // samples after that epoch's end
     push(0, epoch_start[4] + 20000, 0, 12, LC_STOP, 0);
+    push(1, epoch_start[6] - 1, 0, 20, LC_STOP, 0);
+    push(1, epoch_start[6] - 1, 1, 20, LC_CARRIER_PHASE, 32'h2000_0000);
     push(1, epoch_start[6], 0, 13, LC_STOP, 0);
+    push(1, epoch_start[6], 1, 20, LC_CODE_PHASE, PHASE1_PSI);
+    push(1, epoch_start[6] + 1, 0, 20, LC_START, {16'd0, 16'(epoch_start[6] + 3)});
     push(1, epoch_start[6] + 1, 1, 1, LC_STOP, 0);
 
     // channel 12 back as GLONASS at its own rate
@@ -281,19 +290,36 @@ module corr_bank_tb;
     configure(epoch_start[5] + 1000, 12, 1, 1, GLO_CODE, 32'h0, 32'h1000_0000,
               epoch_start[5] + 3000, 1'b0);
 
-    // channels 14 and 15 restarted while running as GLONASS
-    for (int c = 14; c <= 15; c++)
-      configure(epoch_start[6], c, 1, 2 * c - 27, GLO_CODE, 32'h8000_0000, 32'h0, epoch_start[6] + 10000, 1'b0);
+    // channels 14 and 15 stopped and started again as GLONASS
+    for (int c = 14; c <= 15; c++) begin
+      push(0, epoch_start[6] + 2, 0, c, LC_STOP, 0);
+      configure(epoch_start[6] + 2, c, 1, 2 * c - 27, GLO_CODE, 32'h8000_0000, 32'h0, epoch_start[6] + 10000, 1'b0);
+    end
 
-    // channel 20 restarted on the sample that ends its epoch 6
-    push(0, epoch_start[5] + 100, 0, 20, LC_CARRIER_PHASE, 32'h2000_0000);
-    push(0, epoch_start[5] + 100, 0, 20, LC_START, {16'd0, epoch_start[6][15:0]});
+    // a phase write and a start sent to running contexts change nothing
+    push(0, epoch_start[6] + 500, 0, 44, LC_CARRIER_PHASE, 32'h5555_0000);
+    push(0, epoch_start[6] + 500, 0, 44, LC_CODE_PHASE, 32'h0123_0000);
+    push(0, epoch_start[6] + 500, 0, 45, LC_START, {16'd0, 16'(epoch_start[6] + 4000)});
 
-    // sixteen restarts 2 to 17 samples after the end of epoch 7, while the
-    // other contexts' dumps are being collected
+    // starts whose first half-chip step comes 1 to 7 samples after the start
+    for (int c = 37; c <= 43; c++) begin
+      push(0, epoch_start[6] + 2000, 0, c, LC_STOP, 0);
+      push(0, epoch_start[6] + 2000, 0, c, LC_CODE_PHASE,
+           32'(64'h1_0000_0000 - longint'(c - 36) * longint'(GPS_CODE) + 5));
+      push(0, epoch_start[6] + 2000, 0, c, LC_CARRIER_PHASE, 32'h0400_0000 * c);
+      push(0, epoch_start[6] + 2000, 0, c, LC_START, {16'd0, 16'(epoch_start[6] + 5000 + c)});
+    end
+
+    // sixteen stops right after the end of epoch 7 and starts 36 to 51
+    // samples later, while the other contexts' dumps are being collected. A
+    // general command for a context 1 can land in that context's slot of the
+    // sample before its tag, where a stop wins over an epoch end, so stops
+    // keep two samples away from the end.
     for (int c = 21; c <= 36; c++) begin
-      push(0, epoch_start[6] + 1000, 0, c, LC_CARRIER_PHASE, 32'h3000_0000 + c);
-      push(0, epoch_start[6] + 1000, 0, c, LC_START, {16'd0, 16'(epoch_start[7] + c - 19)});
+      push(0, epoch_start[7] + 2, 0, c, LC_STOP, 0);
+      push(0, epoch_start[7] + 2, 0, c, LC_CARRIER_PHASE, 32'h3000_0000 + c);
+      push(0, epoch_start[7] + 2, 0, c, LC_CODE_PHASE, PHASE1_PSI);
+      push(0, epoch_start[7] + 2, 0, c, LC_START, {16'd0, 16'(epoch_start[7] + c + 15)});
     end
 
     // stop everything at the end
@@ -347,7 +373,7 @@ module corr_bank_tb;
     if (overrun_count != 0) fail($sformatf("overrun_count %0d", overrun_count));
     if (restart_dumps != 1) fail("no dump from the restart on the example tag");
     if (quick_restarts != 16)
-      fail($sformatf("%0d first dumps of the 16 restarts after epoch 7", quick_restarts));
+      fail($sformatf("%0d first dumps of the 16 starts after epoch 7", quick_restarts));
 
     $display("corr_bank_tb: %0d dumps compared, %0d interleaved, %0d with the period flag, %0d late",
              dumps_checked, interleaved_dumps, period_flags, late_seen);
