@@ -289,6 +289,8 @@ module flash_updater_tb;
     if (result != 3) fail("program past the erased blocks");
     command(4'd3, 24'h40_10F0, 32, result);
     if (result != 2) fail("program across a page");
+    command(4'd3, 24'hFF_FFF0, 16, result);
+    if (result != 2) fail("program ending at the top of the flash");
     command(4'd4, 1024, 0, result);
     if (result != 3) fail("verify before the first sector");
     command(4'd1, 24'h40_0000, 0, result);
