@@ -10,5 +10,12 @@ yosys read_slang -v $cells {*}$::env(SYNTH_FILES) --top $::env(SYNTH_TOP)
 # Keep every I/O register apart, so that equal ones (the four encode clocks,
 # say) are not merged into one flip-flop that no single I/O cell can hold.
 yosys setattr -set keep 1 a:syn_useioff %ci1:+\[Q\] t:\$*dff* %i
-yosys synth_ecp5 -nowidelut -top $::env(SYNTH_TOP) -json $::env(SYNTH_JSON)
+
+# Adders and compares up to 8 bits go to LUTs rather than carry cells, because
+# nextpnr puts a feed-in and a pass-out carry cell around every chain (four COMB
+# cells), which costs more than the LUTs of a short chain.
+yosys synth_ecp5 -nowidelut -top $::env(SYNTH_TOP) -run begin:map_gates
+yosys techmap -map +/techmap.v t:\$alu r:Y_WIDTH<=8 %i
+yosys synth_ecp5 -nowidelut -top $::env(SYNTH_TOP) -run map_gates: -json $::env(SYNTH_JSON)
+
 yosys tee -q -o $::env(SYNTH_STAT) stat -json

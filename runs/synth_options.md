@@ -34,3 +34,28 @@ what the flow already does. The size of the lanes has to come from the RTL.
 
 No out-of-context timing was run on the `-dff` netlists, because none was worth
 taking further.
+
+## Short carry chains in LUTs
+
+nextpnr-ecp5 0.11 puts a feed-in carry cell before every carry chain and a
+pass-out cell after it, four COMB cells per chain. The whole design of commit
+2f81ef4 had 1,414 chains, 1,407 of them with a constant carry in, and packing
+added 5,744 COMB cells to the 95,574 LUT positions of the netlist. Half of the
+chains had two to four cells. We tried three variants of the synthesis of that
+commit, each synthesized and packed alone (`--pack-only`, grade 8):
+
+| Synthesis | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|
+| `synth_ecp5 -nowidelut` (as before) | 101,318 | 66,645 |
+| adders and compares up to 8 bits mapped to LUTs, `-nowidelut` | 97,704 | 66,630 |
+| the same with wide LUTs allowed | 98,151 | 66,630 |
+
+The lane alone went from 2,346 to 2,262 COMB with the 8-bit limit (2,297 at 5
+bits, 2,253 at 16 bits). Placed and routed alone at 120 MHz on grade 8, the lane
+of that variant gave 130.70 and 128.87 MHz on seeds 1 and 2, against 130.0 and
+128.0 MHz with the plain synthesis, so the LUT adders did not cost time there.
+
+`flow/synth.tcl` now stops `synth_ecp5` before `map_gates`, maps every `$alu`
+of up to 8 bits with the generic techmap, and then finishes the script. The
+out-of-context scripts of the units still use the plain `synth_ecp5`, so their
+counts are a little higher than the same unit in the whole design.
