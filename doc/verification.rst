@@ -24,8 +24,9 @@ Target                   CI     What it checks
 ``tb-reset``             yes    reset controller
 ``tb-unit``              yes    corr_bank, search_bank, loop_top and quality_top against
                                 the model through DPI
-``tb-top-short``         yes    adamello_top for 26 ms with ADC, SDRAM, eMMC, USB and
-                                flash models against the model
+``tb-top-short``         yes    adamello_top for 16 ms with ADC, SDRAM, eMMC, USB and
+                                flash models against the model, and a recording read
+                                back from both eMMC models through a storage stall
 ``tb-icarus``            yes    four-state run of adamello_top, no unknown control output
 ``tb-mem-short``         yes    SDRAM, eMMC and host benches and the seven ring scenarios
 ``synth``, ``pack``      yes    whole-design synthesis, nextpnr packing and a check of
@@ -33,7 +34,8 @@ Target                   CI     What it checks
 ``pins-check``           yes    every port has its ball and I/O standard, banks, clock
                                 pins, the 90 MHz clk_core constraint
 ``mutations``            yes    planted faults (below)
-``tb-top``               no     450 ms of the whole image: lock and the GPS L2 hand-over
+``tb-top``               no     790 ms of the whole image: lock and the GPS L2 hand-over,
+                                and 115 ms with 48 channels on one satellite
 ``tb-mem``               no     all memory-side scenarios, ``tb-mem-full`` full-size frames
 ``test-host-reference``  no     the reference monitor at full size (8 minutes)
 ``model``                no     the Murphi models of the frame ring
@@ -72,3 +74,88 @@ S4    clk_core resets ending on both parities         ``tb-capture``, ``tb-top-s
 S5    a stamp ten samples before an epoch end         ``tb-loop``
 S6    dump tags extended past-only                    ``tb-corr``, ``model-test``
 ====  ==============================================  ==================================
+
+Top-level testbench
+-------------------
+
+``tb/top/tb_top.sv`` runs ``adamello_top`` with every device model around it.
+The ADC model converts the scenario's IF at each encode edge, and the bench
+checks every sample word and band statistic against the model's capture stage
+at its tag, every dump against the lanes model fed with the same words and lane
+commands, the PPS tag, the live records at the USB port, the loop engine's busy
+time and clk_core resets ending on both phases.
+
+The model's loop engine runs beside the RTL's. It gets the channel table that
+the bench wrote, every start the RTL's sequencer issued (tag, carrier word, code
+word and code phase taken from the lane command bus) and every dump the RTL's
+engine took. Every status word must equal the model's, and the carrier and code
+words in effect in each epoch must be the ones the model committed for it. The
+model's own search and hand-over decisions are not used, so these stay covered
+by the unit benches. The channel table words are the ones the model's receiver
+writes, so a run can also be replayed in the closed-loop model from its starts.
+
+The recording scoreboard of the memory benches watches the inputs of the
+recording unit from power-up. The short run starts a recording once the unit and
+both devices are ready (at 3.75 ms), arms a 1.5 ms stall of device 1 on its next
+frame write 1 ms later, and stops at 8 ms. After the ring has drained we read
+every frame back from both eMMC models, and the scoreboard checks it by the
+rules of the memory testbench document: every sample word against the word that
+entered the recording unit at its tag, which the capture check has already held
+against the model. The image keeps sampling outside the recording, so the bench
+bounds the stream it expects:
+
+* the first recorded sample lies between the tag at the start write and the tag
+  1 µs after both frame builders opened,
+* every sample more than 520 samples older than the stop write is recorded
+  (words still in the 512-word sample crossing when the stop arrives may be
+  lost, which the interface specification does not settle),
+* the record frames hold every record taken from the first recorded one up to
+  the stop write, in order,
+* at most eight records may still be on their way to the USB port when the live
+  stream is compared.
+
+The bench builds the image with 4,096-byte frames (``FRAME_BYTES`` of
+``adamello_top``), so a short run writes about 86 frames. The make target runs
+two wrong runs beside the real one. One shifts every tag by a sample. The other
+flips one bit of sample word 100 in the first sample frame on device 0 after the
+device has stored it, and gives the model's loop engine a CODE_RATE of GLONASS
+channel 2 one LSB above the RTL's. It must fail with the scoreboard naming that
+word and with the loop engine comparison naming the code words of channel 2.
+
+=================================  =============================================
+Run (``tb-top-short``)             Result
+=================================  =============================================
+16 ms, reference 0.7 ppm fast,     pass: 639,467 words and 44 band statistics,
+TCXO drifting 5 ppm/s              12 dumps, 12 status words and 8 word pairs
+                                   against the model's loop engine, 4 clk_core
+                                   resets (1 on phase 0, 3 on phase 1)
+recording with device 1 stalled    pass: 86 frames (85 sample frames, 169,515
+1.5 ms                             words, 20 records), ring peak 25 slots, drained
+                                   1.3 ms after the stop
+tag shifted by one sample          fails (159,453 errors)
+flipped sample bit on device 0,    fails: scoreboard names seq 0 word 100, loop
+code rate 1 LSB off in the model   comparison names epochs 2 to 5 of channel 2
+wall time, three runs in parallel  4 min 18 s with the build, the main run
+                                   3 min 38 s on a loaded machine
+=================================  =============================================
+
+The long run (``tb-top``, 790 ms) acquires GPS L1 and GLONASS L1 and hands GPS L2
+over from the L1 channel. The signals carry no data, so both L1 channels use sync
+at start, which takes their first epoch for a bit edge. The scenario therefore
+puts the GPS L1 start on a 20 ms edge of GPS time, where the hand-over expects
+the CM code period to begin (the scenario file gives the range). The run must
+show track with carrier and code lock on both L1 channels, and code lock on GPS
+L2. GPS L2 carrier lock is not checked, because it depends on the starts and the
+loop settings (the replays below give 646 ms, or none within 800 ms). The bench logs every start, status word and dump
+on request (``+status_log=``, ``+dump_log=``), so a run can be compared with the
+model's replay of the same starts. A 600 ms run on an earlier state of the RTL
+passed: GLONASS L1 entered track at 322 ms, GPS L1 at 466 ms, GPS L2 reached
+code lock at 346 ms, and all 1,760 status words equal the replay. The searcher,
+the sequencer start and the loop engine have changed since (the start now puts
+the prompt, not the newest code entry, on the code period). The replay of the
+new starts in the current model puts track at 566 ms (GPS L1), 646 ms (GPS L2)
+and 722 ms (GLONASS L1), so the run now lasts 790 ms. That length has not been
+run. The 115 ms burst run passed with 3,319 status
+words against the model's loop engine. The run record of the top-level testbench
+has the details and the lock times over other noise seeds, which spread from
+326 ms to beyond 1 s.

@@ -81,27 +81,37 @@ tb-quality: $(TB_QUALITY_BIN)
 # top-level harness around adamello_top with the device models
 TB_TOP_MODELS := tb/models/clock_primitives_model.sv tb/models/clock_source_model.sv \
                  tb/models/pps_model.sv tb/models/adc_model.sv tb/models/sdram_model.sv \
-                 tb/models/emmc_model.sv tb/models/usb_host_model.sv tb/models/spi_flash_model.sv
+                 tb/models/emmc_model.sv tb/models/usb_host_model.sv tb/models/spi_flash_model.sv \
+                 tb/scoreboard/rec_scoreboard.sv
 TB_TOP_BIN    := $(TB_BUILD)/top/Vtb_top
 $(TB_TOP_BIN): tb/top/tb_top.sv $(TB_TOP_MODELS) tb/unit/adm_model_dpi.svh $(RTL) $(MODEL_LIB)
 	@mkdir -p $(@D)
 	verilator $(TB_VFLAGS) -Wno-PINMISSING --top-module tb_top --Mdir $(@D) \
 	  $(RTL) $(TB_TOP_MODELS) tb/top/tb_top.sv $(abspath $(MODEL_LIB)) $(TB_LINK)
 
-# The CI run: capture, dump, PPS, acquisition, live record and reset checks
-# in 26 ms of image time. The wrong run shifts the tags by one sample.
+# The CI run: capture, dump, PPS, acquisition, loop engine, live record,
+# recording and reset checks in 16 ms of image time. The two wrong runs go
+# beside it. The first shifts the tags by one sample. The second flips one
+# sample bit in eMMC model 0 after the write, which only the recording
+# scoreboard can see, and gives the model's loop engine a code rate 1 LSB off.
 tb-top-short: $(TB_TOP_BIN)
 	@mkdir -p $(TB_BUILD)/top
-	set -o pipefail; $(TB_TOP_BIN) | tee $(TB_BUILD)/top/short.log
-	! $(TB_TOP_BIN) +wrong +ms=4 +resets=0 > $(TB_BUILD)/top/wrong.log 2>&1
-	grep -q "FAIL" $(TB_BUILD)/top/wrong.log
+	$(TB_TOP_BIN) +wrong +ms=4 +resets=0 > $(TB_BUILD)/top/wrong.log 2>&1 & \
+	$(TB_TOP_BIN) +plant_frame +plant_loop +ms=10 +resets=0 > $(TB_BUILD)/top/plant.log 2>&1 & \
+	set -o pipefail; $(TB_TOP_BIN) | tee $(TB_BUILD)/top/short.log; status=$$?; wait; exit $$status
+	grep -q "tb_top: FAIL" $(TB_BUILD)/top/wrong.log
+	grep -q "tb_top: FAIL" $(TB_BUILD)/top/plant.log
+	grep -q "rec_scoreboard: seq [0-9]*: word [0-9]* (tag [0-9]*) is" $(TB_BUILD)/top/plant.log
+	grep -q "channel 2 epoch [0-9]*: carrier word .* model loop engine" $(TB_BUILD)/top/plant.log
 
-# The full runs, outside CI: lock and the hand-over to GPS L2 need about
-# 0.45 s of image time, and 48 channels on one satellite give the loop
-# engine all 48 dumps within a few samples after about 0.1 s.
+# The full runs, outside CI. Lock needs at least 16 decisions of 20 ms after a
+# start, and replays of this scenario in the closed-loop model put lock between
+# 322 and 722 ms after power-up, so the long run takes the whole 0.8 s of the
+# scenario less the margin at its end. 48 channels on one satellite give the
+# loop engine all 48 dumps within a few samples after about 0.1 s.
 tb-top: $(TB_TOP_BIN)
 	@mkdir -p $(TB_BUILD)/top
-	set -o pipefail; $(TB_TOP_BIN) +scenario=tests/cases/tb_top_long.txt +ms=450 +long | tee $(TB_BUILD)/top/long.log
+	set -o pipefail; $(TB_TOP_BIN) +scenario=tests/cases/tb_top_long.txt +ms=790 +long | tee $(TB_BUILD)/top/long.log
 	set -o pipefail; $(TB_TOP_BIN) +scenario=tests/cases/tb_top_long.txt +ms=115 +burst | tee $(TB_BUILD)/top/burst.log
 
 # Four-state run under Icarus: no unknown control output after reset. The

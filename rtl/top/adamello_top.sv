@@ -7,7 +7,9 @@ module adamello_top
   import gnss_pkg::*;
 #(
   // 1 for the fallback image at flash address 0, 0 for an update
-  parameter bit IS_FALLBACK = 1'b1
+  parameter bit IS_FALLBACK = 1'b1,
+  // frame size of the recording, a multiple of 512 bytes
+  parameter int FRAME_BYTES = 65536
 ) (
   // ADC A: GPS L1 on channel 1, GLONASS L1 on channel 2
   input  logic [15:0] adc_a_data,
@@ -473,7 +475,7 @@ module adamello_top
 
   assign mreg_rdata = mreg_rdata_record | mreg_rdata_emmc0 | mreg_rdata_emmc1 | mreg_rdata_ref | mreg_rdata_flash;
 
-  record_top record (
+  record_top #(.FRAME_BYTES(FRAME_BYTES)) record (
     .clk_core        (clk_core),
     .rst_core_n      (rst_core_n),
     .sample_en       (sample_en),

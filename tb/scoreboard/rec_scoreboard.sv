@@ -199,6 +199,15 @@ module rec_scoreboard #(
   bit     allow_resets;
   bit     allow_record_loss;
 
+  // Where the records keep flowing outside the recording, the bench gives the
+  // records_in index up to which records may precede the first recorded one,
+  // the index up to which every record must be recorded, and the records that
+  // may still be in flight to the host port. The defaults ask for the exact
+  // streams.
+  longint records_first_limit = -1;
+  longint records_last_min = -1;
+  int     live_slack = 0;
+
   task automatic check_all();
     frame_t ordered [$];
     longint sum_header_drops;
@@ -380,9 +389,23 @@ module rec_scoreboard #(
     first_tag = -1;
     foreach (ordered[i])
       if (ordered[i].kind == 1 && ordered[i].payload > 0 && first_tag < 0) first_tag = ordered[i].tag;
-    while (record_cursor < records_in.size() && first_tag >= 0 &&
-           longint'(records_in[record_cursor][47:0]) < first_tag)
-      record_cursor++;
+    if (records_first_limit >= 0) begin
+      logic [127:0] first_record;
+      bit           found;
+      found = 1'b0;
+      foreach (ordered[i])
+        if (ordered[i].kind == 2 && ordered[i].payload >= 16 && !found) begin
+          first_record = frame_records[ordered[i].first_item];
+          found = 1'b1;
+        end
+      while (found && record_cursor < records_first_limit && record_cursor < records_in.size() &&
+             records_in[record_cursor] != first_record)
+        record_cursor++;
+    end else begin
+      while (record_cursor < records_in.size() && first_tag >= 0 &&
+             longint'(records_in[record_cursor][47:0]) < first_tag)
+        record_cursor++;
+    end
     skipped_at_start = record_cursor;
     foreach (ordered[i]) begin
       if (ordered[i].kind != 2) continue;
@@ -406,11 +429,14 @@ module rec_scoreboard #(
       end
     end
     if (!allow_record_loss && exp_record_drops == 0 && held_found == exp_frames_held &&
-        recorded_records + skipped_at_start != records_in.size())
-      report($sformatf("%0d records recorded, %0d sent", recorded_records, records_in.size()));
+        (records_last_min < 0 ? recorded_records + skipped_at_start != records_in.size()
+                              : recorded_records + skipped_at_start < records_last_min))
+      report($sformatf("%0d records recorded after %0d skipped, %0d sent", recorded_records, skipped_at_start,
+                       records_last_min < 0 ? records_in.size() : records_last_min));
     if (!allow_resets) begin
       longint cursor;
-      if (longint'(records_live.size()) + exp_live_drops != longint'(records_in.size()))
+      if (longint'(records_live.size()) + exp_live_drops + longint'(live_slack) < longint'(records_in.size()) ||
+          longint'(records_live.size()) + exp_live_drops > longint'(records_in.size()))
         report($sformatf("%0d records at the host port and %0d dropped there, %0d sent", records_live.size(),
                          exp_live_drops, records_in.size()));
       cursor = 0;

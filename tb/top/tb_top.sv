@@ -1,8 +1,28 @@
 // Top-level testbench of the recorder image
 `timescale 1ns/1fs
-module tb_top;
+module tb_top #(
+  // short frames, so that many frames pass in a short run
+  parameter int FRAME_BYTES = 4096
+);
   import gnss_pkg::*;
   `include "adm_model_dpi.svh"
+
+  // the model's loop engine, one dump at a time
+  import "DPI-C" function chandle adm_loop_create();
+  import "DPI-C" function void adm_loop_table_write(input chandle loop, input int channel, input int word,
+                                                    input int unsigned value);
+  import "DPI-C" function void adm_loop_clock(input chandle loop, input int to_tcxo, input int delta,
+                                              input int delta_valid);
+  import "DPI-C" function void adm_loop_stamp(input chandle loop, input longint unsigned tag,
+                                              input int to_tcxo, input int delta, input int delta_valid);
+  import "DPI-C" function int adm_loop_start(input chandle loop, input int channel,
+                                             input longint unsigned now, input longint unsigned start_tag,
+                                             input int unsigned carrier, input int unsigned code,
+                                             input int unsigned phase);
+  import "DPI-C" function int adm_loop_dump(input chandle loop, input int unsigned words[21],
+                                            input longint unsigned now, output int unsigned status[4]);
+  import "DPI-C" function int adm_loop_pop_command(input chandle loop, output int lane, output int ctx,
+                                                   output int addr, output int unsigned data);
 
   // pins
   wire  [15:0] adc_a_data, adc_b_data;
@@ -30,7 +50,7 @@ module tb_top;
     pullup (emmc1_dat[line]);
   end
 
-  adamello_top dut (
+  adamello_top #(.FRAME_BYTES(FRAME_BYTES)) dut (
     .adc_a_data, .adc_a_otr, .adc_a_enc, .adc_a_mode,
     .adc_b_data, .adc_b_otr, .adc_b_enc, .adc_b_mode,
     .vga_sd, .vga_en, .ref_in, .tcxo_in, .pps_in, .ref_out,
@@ -176,20 +196,36 @@ module tb_top;
 
   chandle   lanes = null;
   command_t pending[$];
+
+  // state of the loop engine comparison below
+  chandle          loop_model = null;
+  int unsigned     table_words[48][16];
+  logic [127:0]    model_status[longint];
+  longint unsigned model_words[longint];
+  int unsigned     model_carrier[48], model_code[48];
+  int              loop_statuses_checked = 0, loop_words_checked = 0;
+
   int unsigned dump_words[21];
   int       dump_index = 0;
   int       dumps_checked = 0;
   int       late_flags = 0;
   int       first_dumps[48];
   longint unsigned start_issued[48];
+  int unsigned start_words[48][5];
 
   always @(posedge dut.clk_core) begin
     if (!dut.rst_core_n) begin
       lanes = null;
+      loop_model = null;
+      model_status.delete();
+      model_words.delete();
       pending.delete();
       dump_index = 0;
     end else begin
       if (lanes == null) lanes = adm_lanes_create(1);
+      if (loop_model == null) create_loop_model();
+      if (dut.sw_valid)
+        adm_loop_stamp(loop_model, dut.sw_tag, int'(dut.sw_to_tcxo), int'(dut.delta), int'(dut.delta_valid));
       if (dut.sample_en) begin
         foreach (pending[i])
           adm_lanes_command(lanes, dut.rec_tag, pending[i].lane, pending[i].ctx, pending[i].addr,
@@ -204,7 +240,11 @@ module tb_top;
         command.addr = int'(dut.lc_addr);
         command.data = dut.lc_data;
         pending.push_back(command);
-        if (command.addr == 14) check_start(2 * command.lane + command.ctx, command.data[15:0]);
+        if (command.addr <= 4) start_words[2 * command.lane + command.ctx][command.addr] = command.data;
+        if (command.addr == 14) begin
+          check_start(2 * command.lane + command.ctx, command.data[15:0]);
+          start_loop_model(2 * command.lane + command.ctx, command.data[15:0]);
+        end
       end
       if (dut.dump_valid && dut.dump_ready) begin
         if (dut.dump_first != (dump_index == 0)) fail("dump_first out of place");
@@ -219,10 +259,23 @@ module tb_top;
     end
   end
 
+  // optional log of every dump, for the same comparison
+  int dump_log = 0;
+  initial begin
+    string path;
+    if ($value$plusargs("dump_log=%s", path)) dump_log = $fopen(path, "w");
+  end
+
   task automatic check_dump();
     int unsigned want[21];
     int channel = int'(dump_words[1][21:16]);
     longint unsigned tag = {dump_words[1][15:0], dump_words[0]};
+    if (dump_log != 0) begin
+      $fwrite(dump_log, "%0d %0d", tag, channel);
+      for (int k = 0; k < 21; k++) $fwrite(dump_log, " %08h", dump_words[k]);
+      $fwrite(dump_log, "\n");
+      $fflush(dump_log);
+    end
     if (adm_lanes_pop_dump(lanes, want) == 0) begin
       fail($sformatf("dump of channel %0d at %0d has no model dump", channel, tag));
       return;
@@ -232,6 +285,7 @@ module tb_top;
         fail($sformatf("dump of channel %0d at %0d, word %0d: rtl %08x model %08x", channel, tag, k,
                        dump_words[k], want[k]));
     dumps_checked++;
+    loop_model_dump(channel);
     if (dump_words[2][0]) late_flags++;
     if (dump_words[2][1]) first_dumps[channel]++;
   endtask
@@ -252,8 +306,78 @@ module tb_top;
     starts_seen++;
     start_issued[channel] = now;
     if (snapshot_of[channel] != 0) snapshot_to_start[channel] = now + ahead - snapshot_of[channel];
+    $display("tb_top: start of channel %0d at tag %0d, carrier word %0d, code word %0d, code phase %0d",
+             channel, now + ahead, start_words[channel][0], start_words[channel][1],
+             start_words[channel][4]);
     if (ahead < 64)
       fail($sformatf("start of channel %0d only %0d samples ahead", channel, ahead));
+  endfunction
+
+  // ------------------------------------------------------------ loop engine against the model
+
+  // The model's loop engine takes every dump that the RTL's engine takes, with
+  // the channel table the bench wrote and the starts the RTL issued. Its status
+  // words, and the frequency words it commits for each epoch, must equal the
+  // RTL's. Its own search and hand-over decisions are not used.
+  function automatic void create_loop_model();
+    loop_model = adm_loop_create();
+    adm_loop_clock(loop_model, int'(dut.sw_to_tcxo), int'(dut.delta), int'(dut.delta_valid));
+    for (int c = 0; c < 48; c++)
+      for (int k = 0; k < 16; k++) adm_loop_table_write(loop_model, c, k, table_words[c][k]);
+  endfunction
+
+  function automatic void take_model_commands();
+    int lane, ctx, addr;
+    int unsigned data;
+    while (adm_loop_pop_command(loop_model, lane, ctx, addr, data) != 0) begin
+      int channel = 2 * lane + ctx;
+      if (addr == 0) model_carrier[channel] = data;
+      if (addr == 1) model_code[channel] = data;
+      if (addr == 2)
+        model_words[64 * longint'(data[7:0]) + channel] = {model_carrier[channel], model_code[channel]};
+    end
+  endfunction
+
+  function automatic void start_loop_model(input int channel, input logic [15:0] tag16);
+    longint unsigned now = dut.count_now;
+    longint unsigned start = now + longint'(16'(tag16 - now[15:0]));
+    if (adm_loop_start(loop_model, channel, now, start, start_words[channel][0], start_words[channel][1],
+                       start_words[channel][4]) != 0)
+      fail($sformatf("model loop engine refused the start of channel %0d at %0d", channel, start));
+    take_model_commands();
+    for (int epoch = 0; epoch < 256; epoch++) model_words.delete(64 * epoch + channel);
+  endfunction
+
+  // The words of epoch e are those committed for it, unless the dump says
+  // they came late.
+  function automatic void loop_model_dump(input int channel);
+    int unsigned status[4];
+    longint key = 64 * longint'(dump_words[1][31:24]) + channel;
+    if (model_words.exists(key)) begin
+      if (!dump_words[2][0] && {dump_words[19], dump_words[20]} != model_words[key])
+        fail($sformatf("channel %0d epoch %0d: carrier word %08x code word %08x, model loop engine %08x %08x",
+                       channel, dump_words[1][31:24], dump_words[19], dump_words[20],
+                       model_words[key][63:32], model_words[key][31:0]));
+      loop_words_checked++;
+      model_words.delete(key);
+    end
+    if (adm_loop_dump(loop_model, dump_words, dut.count_now, status) != 0)
+      model_status[64 * longint'({dump_words[1][15:0], dump_words[0]}) + channel] =
+        {status[3], status[2], status[1], status[0]};
+    take_model_commands();
+  endfunction
+
+  function automatic void check_loop_status(input logic [127:0] data);
+    longint key = 64 * longint'(data[47:0]) + longint'(data[53:48]);
+    if (!model_status.exists(key))
+      fail($sformatf("status of channel %0d at %0d, none from the model loop engine", data[53:48], data[47:0]));
+    else begin
+      if (model_status[key] != data)
+        fail($sformatf("status of channel %0d at %0d: %032h, model loop engine %032h", data[53:48],
+                       data[47:0], data, model_status[key]));
+      model_status.delete(key);
+      loop_statuses_checked++;
+    end
   endfunction
 
   // ------------------------------------------------------------ loop engine
@@ -267,10 +391,22 @@ module tb_top;
   status_t statuses[$];
   int      state_reached[48][5];
   int      locked_dumps[48];
+  int      code_locked_dumps[48];
   longint unsigned busy_run = 0, busy_longest = 0;
+
+  // optional log of every status word, for comparison with the closed-loop model
+  int status_log = 0;
+  initial begin
+    string path;
+    if ($value$plusargs("status_log=%s", path)) status_log = $fopen(path, "w");
+  end
 
   always @(posedge dut.clk_core)
     if (dut.rst_core_n) begin
+      if (dut.chs_valid && status_log != 0) begin
+        $fdisplay(status_log, "%0d %0d %032h", dut.chs_data[47:0], dut.chs_data[53:48], dut.chs_data);
+        $fflush(status_log);
+      end
       if (dut.loop_busy) busy_run++;
       else busy_run = 0;
       if (busy_run > busy_longest) busy_longest = busy_run;
@@ -284,6 +420,8 @@ module tb_top;
         statuses.push_back(status);
         if (status.state <= 4) state_reached[status.channel][status.state]++;
         if (dut.chs_data[59] && dut.chs_data[60]) locked_dumps[status.channel]++;
+        if (dut.chs_data[60]) code_locked_dumps[status.channel]++;
+        check_loop_status(dut.chs_data);
       end
     end
 
@@ -349,6 +487,170 @@ module tb_top;
     core_reset_before <= dut.rst_core_n;
   end
 
+  // ------------------------------------------------------------ recording
+
+  // The scoreboard watches the inputs of the recording unit from power-up. The
+  // bench bounds the stream that must be on the devices by the tags and the
+  // record counts seen when the start and the stop were written.
+  rec_scoreboard #(.FRAME_BYTES(FRAME_BYTES)) scoreboard (
+    .clk_core(dut.clk_core), .sample_en(dut.sample_en), .sample_word(dut.sample_word),
+    .rec_tag(dut.rec_tag), .sw_valid(dut.sw_valid), .rec_valid(dut.rec_valid),
+    .rec_ready(dut.rec_ready), .rec_data(dut.rec_data),
+    .clk_mem(dut.clk_mem), .live_valid(dut.live_valid), .live_ready(dut.live_ready),
+    .live_data(dut.live_data)
+  );
+
+  localparam int FRAME_BLOCKS = FRAME_BYTES / 512;
+  localparam logic [15:0] REC_CONTROL = 16'h1000, REC_STATUS = 16'h1001, REC_SEQ_NEXT = 16'h1002,
+                          REC_SAMPLE_DROPS = 16'h1005, REC_RECORD_DROPS = 16'h1006,
+                          REC_LIVE_DROPS = 16'h1007, REC_RING_FILL = 16'h1008,
+                          REC_WRITTEN = 16'h1009, REC_HELD = 16'h100B, REC_PROTOCOL = 16'h100C,
+                          REC_LBA_START0 = 16'h1010, REC_LBA_NEXT0 = 16'h1012;
+
+  int unsigned     lba_start[2] = '{32'd0, 32'd65536};
+  longint unsigned tag_start_written, tag_open, tag_stop_written;
+  longint          records_at_open, records_at_stop;
+  bit              recorded = 1'b0;
+  int              recording_errors = 0;
+
+  // reference state at the recording unit, in the order it changed
+  longint reference_states[$];
+  always @(posedge dut.clk_mem) begin
+    longint state;
+    state = {24'd0, 2'b00, dut.ref_delta_valid, dut.dcsc_sel_tcxo, 4'd0, dut.ref_delta};
+    if (reference_states.size() == 0 || reference_states[$] != state) reference_states.push_back(state);
+  end
+
+  // live records the recording unit offered while the hub could not take them
+  longint live_refused = 0;
+  always @(posedge dut.clk_mem)
+    if (dut.rst_mem_n && dut.live_valid && !dut.live_ready) live_refused++;
+
+  task automatic recording_start();
+    int unsigned status;
+    realtime     begun = $realtime;
+    forever begin
+      read_register(REC_STATUS, status);
+      if (status[2] && status[3] && status[9:8] == 2'b11 && !status[0]) break;
+      if ($realtime - begun > 15.0e6) begin
+        fail($sformatf("recording unit not ready after 15 ms, STATUS 0x%08h", status));
+        return;
+      end
+      #(20000.0);
+    end
+    $display("tb_top: recording unit and both devices ready at %0.3f ms", $realtime / 1.0e6);
+    write_register(REC_LBA_START0, lba_start[0]);
+    write_register(REC_LBA_START0 + 16'd1, lba_start[1]);
+    tag_start_written = dut.rec_tag;
+    write_register(REC_CONTROL, 1);
+    read_register(REC_STATUS, status);
+    if (status[5] || !status[1]) fail($sformatf("recording start refused, STATUS 0x%08h", status));
+
+    // Samples and records before the builders open their first frames are
+    // not recorded. The crossings add a few cycles on top.
+    wait (dut.record.s_open && dut.record.r_open);
+    #(1000.0);
+    tag_open = dut.rec_tag;
+    records_at_open = scoreboard.records_in.size();
+    recorded = 1'b1;
+  endtask
+
+  task automatic recording_stop();
+    realtime begun;
+    tag_stop_written = dut.rec_tag;
+    records_at_stop = scoreboard.records_in.size();
+    write_register(REC_CONTROL, 0);
+    begun = $realtime;
+    while (dut.recording && $realtime - begun < 5.0e6) #(1000.0);
+    if (dut.recording) fail("recording still running 5 ms after the stop");
+    else $display("tb_top: recording drained %0.3f ms after the stop", ($realtime - begun) / 1.0e6);
+  endtask
+
+  // The planted fault flips one sample bit of the first sample frame on
+  // device 0 in the device model, after the device took it.
+  task automatic plant_frame_fault();
+    for (longint unsigned lba = lba_start[0]; lba < lba_start[0] + 64 * FRAME_BLOCKS; lba += FRAME_BLOCKS)
+      if (emmc0.read_byte(32'(lba), 8) == 8'd1 && emmc0.read_byte(32'(lba), 13) != 8'd0) begin
+        emmc0.store[32'(lba)][8 * (64 + 2 * 100) + 5] ^= 1'b1;
+        $display("tb_top: planted a flipped sample bit in the frame at LBA %0d of device 0", lba);
+        return;
+      end
+    fail("no sample frame on device 0 to plant the fault in");
+  endtask
+
+  task automatic recording_check();
+    int unsigned value, lba_next[2], status;
+    longint      first_tag;
+    read_register(REC_STATUS, status);
+    for (int d = 0; d < 2; d++) read_register(REC_LBA_NEXT0 + 16'(d), lba_next[d]);
+    if (status[11:10] != 2'b00) fail($sformatf("device left out after the recording, STATUS 0x%08h", status));
+    if ($test$plusargs("plant_frame")) plant_frame_fault();
+
+    scoreboard.clear_frames();
+    for (int d = 0; d < 2; d++)
+      for (longint unsigned lba = lba_start[d]; lba < lba_next[d]; lba += FRAME_BLOCKS) begin
+        scoreboard.begin_frame(d, longint'(lba));
+        for (int b = 0; b < FRAME_BLOCKS; b++) begin
+          logic [4095:0] block;
+          block = d == 0 ? emmc0.read_block(32'(lba) + 32'(b)) : emmc1.read_block(32'(lba) + 32'(b));
+          for (int i = 0; i < 512; i++) scoreboard.put_byte(block[8 * i +: 8]);
+        end
+        scoreboard.end_frame();
+      end
+
+    // The first sample frame starts between the start write and the open
+    // builders, and the samples up to the stop write are recorded.
+    first_tag = -1;
+    foreach (scoreboard.frames[i])
+      if (scoreboard.frames[i].kind == 1 && scoreboard.frames[i].payload > 0 &&
+          (first_tag < 0 || scoreboard.frames[i].tag < first_tag))
+        first_tag = scoreboard.frames[i].tag;
+    if (first_tag < longint'(tag_start_written) || first_tag > longint'(tag_open))
+      fail($sformatf("first recorded sample %0d outside the start window %0d to %0d", first_tag,
+                     tag_start_written, tag_open));
+
+    read_register(REC_SAMPLE_DROPS, value);
+    scoreboard.exp_sample_drops = value;
+    read_register(REC_RECORD_DROPS, value);
+    scoreboard.exp_record_drops = value;
+    read_register(REC_HELD, value);
+    scoreboard.exp_frames_held = value;
+    read_register(REC_SEQ_NEXT, value);
+    scoreboard.exp_seq_first = 0;
+    scoreboard.exp_seq_next = value;
+    scoreboard.exp_reference = reference_states;
+    scoreboard.allow_resets = 1'b0;
+    scoreboard.allow_record_loss = 1'b0;
+    scoreboard.records_first_limit = records_at_open;
+    scoreboard.records_last_min = records_at_stop;
+
+    // Records keep flowing to the host port, so a few may be on their way.
+    read_register(REC_LIVE_DROPS, value);
+    if (value > live_refused)
+      fail($sformatf("LIVE_DROPS %0d, %0d live records refused by the hub", value, live_refused));
+    scoreboard.exp_live_drops = live_refused;
+    scoreboard.live_slack = 8;
+    scoreboard.errors = 0;
+    if (first_tag >= 0) scoreboard.first_driven = first_tag;
+    // Words still in the 512-word sample crossing when the stop arrives may be
+    // lost, because the builder closes its frame at once. The interface leaves
+    // this open, so only the samples older than that are required.
+    scoreboard.last_driven = longint'(tag_stop_written) - 520;
+    scoreboard.check_all();
+    recording_errors = scoreboard.errors;
+    if (recording_errors != 0) fail($sformatf("recording scoreboard: %0d errors", recording_errors));
+
+    read_register(REC_RING_FILL, value);
+    $display("tb_top: recording of %0d sample frames of %0d bytes, tags %0d to %0d, ring peak %0d slots",
+             scoreboard.frames.find() with (item.kind == 1).size(), FRAME_BYTES, first_tag,
+             tag_stop_written, value[31:16]);
+    read_register(REC_WRITTEN, value);
+    $display("tb_top: %0d frames written, devices 0 and 1 hold %0d and %0d blocks", value,
+             lba_next[0] - lba_start[0], lba_next[1] - lba_start[1]);
+    read_register(REC_PROTOCOL, value);
+    if (value != 0) fail($sformatf("PROTOCOL_ERRORS %0d", value));
+  endtask
+
   // ------------------------------------------------------------ host access
 
   task automatic write_register(input logic [15:0] address, input int unsigned value);
@@ -384,12 +686,19 @@ module tb_top;
     for (int k = 0; k < 7; k++) words[1 + k] = regs[k];
     words[8] = 32'h0A24_3210;
     words[9] = 32'h60;
-    words[10] = int'(longint'(intermediate / 40.0e6 * 4294967296.0 + 0.5));
-    words[11] = int'(longint'(2.0 * chip_rate / 40.0e6 * 4294967296.0 + 0.5));
-    words[12] = int'(longint'(2.0 * chip_rate / carrier_hz * 1099511627776.0 + 0.5));
-    words[13] = int'(longint'(carrier_hz / 40.0e6 * 16777216.0 + 0.5));
+    // A cast from real rounds to the nearest integer already, so no half is
+    // added. The words then equal those the model's receiver writes.
+    words[10] = int'(longint'(intermediate / 40.0e6 * 4294967296.0));
+    words[11] = int'(longint'(2.0 * chip_rate / 40.0e6 * 4294967296.0));
+    words[12] = int'(longint'(2.0 * chip_rate / carrier_hz * 1099511627776.0));
+    words[13] = int'(longint'(carrier_hz / 40.0e6 * 16777216.0));
     words[14] = 1 | (1 << 16);
     words[15] = 1190789;
+    for (int k = 0; k < 16; k++) table_words[channel][k] = words[k];
+    if ($test$plusargs("plant_loop") && channel == 2) table_words[channel][11]++;  // planted fault
+    if (loop_model != null)
+      for (int k = 0; k < 16; k++) adm_loop_table_write(loop_model, channel, k, table_words[channel][k]);
+
     // enable last, once the other words are in
     values = {};
     for (int k = 1; k < 16; k++) values.push_back(words[k]);
@@ -417,10 +726,12 @@ module tb_top;
   end
 
   string scenario = "tests/cases/tb_top_short.txt";
-  int    run_ms = 26;
+  int    run_ms = 16;
   int    resets = 4;
   bit    long_run = 1'b0;
   bit    burst_run = 1'b0;
+  real   stall_us = 1500.0;
+  real   stall_armed = 0.0;
 
   initial begin
     int unsigned value, pps_lo, pps_hi, live_drops, record_drops, monitor_records;
@@ -432,6 +743,7 @@ module tb_top;
     void'($value$plusargs("resets=%d", resets));
     long_run = $test$plusargs("long");
     burst_run = $test$plusargs("burst");
+    void'($value$plusargs("stall_us=%f", stall_us));
     if (long_run || burst_run) resets = 0;
     adc.open(scenario);
     $display("tb_top: scenario %s, %0d ms", scenario, run_ms);
@@ -460,7 +772,11 @@ module tb_top;
     // so the search stays at zero Doppler. The scenarios give their clocks no
     // offset, which puts the satellites there as well.
     // The long run starts the detectors at once (sync at start), so lock can
-    // come within its length, and adds GPS L2 linked to the L1 channel.
+    // come within its length, and adds GPS L2 linked to the L1 channel. The
+    // signals carry no data, so sync at start stands in for bit
+    // synchronization. The hand-over takes the L1 start for a bit edge, so
+    // the scenario puts that start on a 20 ms edge of GPS time.
+    // Without it the CM code starts whole milliseconds off and never correlates.
     setup_channel(0, 0, 0, 1, 9.42e6, 1575.42e6, 20, long_run ? 32'h1000 : 32'h0);
     if (!burst_run)
       setup_channel(2, 1, 1, 0, 10.0e6 - 3 * 0.5625e6, 1602.0e6 - 3 * 0.5625e6, 10,
@@ -473,6 +789,21 @@ module tb_top;
     if (burst_run)
       for (int c = 1; c < 48; c++) setup_channel(c, 0, 0, 1, 9.42e6, 1575.42e6, 20, 32'h0);
 
+    // A recording ends before the clk_core resets. Device 1 stalls on a
+    // frame write 1 ms in, and device 0 takes the frames meanwhile. Runs
+    // shorter than 10 ms record nothing.
+    if (!long_run && !burst_run && run_ms >= 10) begin
+      recording_start();
+      #(1.0e6);
+      emmc1.stall_next_write(stall_us);
+      stall_armed = $realtime;
+      wait_until(real'(run_ms - resets - 4) * 1.0e6);
+      wait_until(stall_armed + stall_us * 1000.0 + 1.0e6);
+      recording_stop();
+      if (emmc1.fault_stall_ns != 0.0) fail("device 1 never took its stall");
+      recording_check();
+    end
+
     // clk_core resets from the host, each one clk_core cycle later in its
     // millisecond than the one before
     wait_until(real'(run_ms - resets - 1) * 1.0e6);
@@ -482,7 +813,10 @@ module tb_top;
     // as dropped on its way, apart from the few still in flight. This is taken
     // before the clk_core resets, which clear the monitor's count.
     read_register(16'h700B, monitor_records);
+    // The recording unit restarts its count at every start, so the bench
+    // count from power-up stands in for it.
     read_register(16'h1007, record_drops);
+    if (recorded) record_drops = int'(live_refused);
     read_register(16'h0102, live_drops);
     live_total = live_channel_records + live_band_records + live_event_records;
     for (int i = 0; i < resets; i++) begin
@@ -498,6 +832,9 @@ module tb_top;
       if (first_dumps[c] == 0) fail($sformatf("channel %0d never started", c));
       if (state_reached[c][2] == 0) fail($sformatf("channel %0d never in pull-in", c));
     end
+    if (loop_statuses_checked == 0 || loop_words_checked == 0)
+      fail($sformatf("%0d status words and %0d word pairs against the model loop engine",
+                     loop_statuses_checked, loop_words_checked));
     if (late_flags != 0 || dut.late_count != 0)
       fail($sformatf("%0d late flags, late_count %0d", late_flags, dut.late_count));
     if (dut.overrun_count != 0) fail($sformatf("overrun_count %0d", dut.overrun_count));
@@ -510,6 +847,9 @@ module tb_top;
       if (state_reached[0][3] == 0) fail("GPS L1 channel 0 never in track");
       if (state_reached[2][3] == 0) fail("GLONASS L1 channel 2 never in track");
       if (first_dumps[1] == 0) fail("GPS L2 channel 1 was never handed over");
+
+      // Code lock shows that the hand-over found the CM code period.
+      if (code_locked_dumps[1] == 0) fail("GPS L2 channel 1 never reached code lock");
       if (locked_dumps[0] == 0 || locked_dumps[2] == 0)
         fail($sformatf("carrier and code lock on %0d and %0d dumps of channels 0 and 2",
                        locked_dumps[0], locked_dumps[2]));
@@ -542,10 +882,14 @@ module tb_top;
              stats_checked);
     $display("tb_top: %0d dumps against the model, %0d starts, %0d status words", dumps_checked,
              starts_seen, statuses.size());
+    $display("tb_top: %0d status words and %0d carrier and code word pairs against the model loop engine",
+             loop_statuses_checked, loop_words_checked);
     $display("tb_top: dumps per state (idle, search, pull-in, track, lost): channel 0 %p, channel 1 %p, channel 2 %p",
              state_reached[0], state_reached[1], state_reached[2]);
     $display("tb_top: locked dumps: channel 0 %0d, channel 1 %0d, channel 2 %0d", locked_dumps[0],
              locked_dumps[1], locked_dumps[2]);
+    $display("tb_top: code-locked dumps: channel 0 %0d, channel 1 %0d, channel 2 %0d", code_locked_dumps[0],
+             code_locked_dumps[1], code_locked_dumps[2]);
     foreach (snapshot_to_start[c])
       if (snapshot_to_start[c] != 0)
         $display("tb_top: channel %0d started %0d samples (%0.1f wraps of the 16-bit tag) after its snapshot",
