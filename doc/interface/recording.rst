@@ -134,7 +134,12 @@ CONTROL written with 1 while recording        no effect
 CONTROL written with 0                        open frames are closed and written,
                                               ``recording`` stays high until the
                                               ring has drained or both devices are
-                                              out
+                                              out. Samples still in the sample
+                                              crossing are not recorded, so the
+                                              last recorded sample can be up to
+                                              520 samples older than the tag at
+                                              which the stop was written; the last
+                                              frame header gives the exact end
 LBA_START written while ``recording`` is      ignored
 high
 OFF_CONTROL go while ``recording`` is high    refused, OFF_CONTROL bit 2 set
