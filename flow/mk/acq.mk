@@ -1,6 +1,6 @@
 # Acquisition searchers: lint, synthesis and out-of-context timing
 ACQ_BUILD := $(BUILD)/acq
-ACQ_CORE  := rtl/corr/carrier_table_pkg.sv rtl/acq/acq_accumulator.sv rtl/acq/acq_drain.sv rtl/acq/searcher.sv
+ACQ_CORE  := rtl/corr/carrier_table_pkg.sv rtl/common/ecp5_cells.sv rtl/acq/acq_accumulator.sv rtl/acq/acq_drain.sv rtl/acq/searcher.sv
 ACQ_RTL   := $(ACQ_CORE) rtl/acq/search_bank.sv
 ACQ_SEEDS ?= 1 2 3
 
@@ -11,11 +11,11 @@ lint: lint-acq
 lint-acq: acq-cells-check
 	@mkdir -p $(ACQ_BUILD)
 	verilator --lint-only -Wall $(ACQ_CORE) --top-module searcher
-	verilator --lint-only -Wall -DSYNTHESIS rtl/acq/acq_accumulator.sv --top-module acq_accumulator
-	verilator --lint-only -Wall -DSYNTHESIS rtl/acq/acq_accumulator.sv --top-module acq_adder
-	verilator --lint-only -Wall -DSYNTHESIS rtl/acq/acq_accumulator.sv --top-module acq_compare
-	verilator --lint-only -Wall -DSYNTHESIS rtl/acq/acq_accumulator.sv --top-module acq_addsub
-	verilator --lint-only -Wall -DSYNTHESIS rtl/acq/acq_drain.sv --top-module acq_drain
+	verilator --lint-only -Wall -DSYNTHESIS rtl/common/ecp5_cells.sv rtl/acq/acq_accumulator.sv --top-module acq_accumulator
+	verilator --lint-only -Wall -DSYNTHESIS rtl/common/ecp5_cells.sv rtl/acq/acq_accumulator.sv --top-module acq_adder
+	verilator --lint-only -Wall -DSYNTHESIS rtl/common/ecp5_cells.sv rtl/acq/acq_accumulator.sv --top-module acq_compare
+	verilator --lint-only -Wall -DSYNTHESIS rtl/common/ecp5_cells.sv rtl/acq/acq_accumulator.sv --top-module acq_addsub
+	verilator --lint-only -Wall -DSYNTHESIS rtl/common/ecp5_cells.sv rtl/acq/acq_drain.sv --top-module acq_drain
 	verilator --lint-only -Wall $(ACQ_RTL) --top-module search_bank
 	iverilog -g2012 -s search_bank -o $(ACQ_BUILD)/lint.vvp $(ACQ_RTL)
 	yosys -q -p "read_slang $(ACQ_RTL) --top search_bank; hierarchy -check -top search_bank"

@@ -1,6 +1,6 @@
 # Correlator bank: lint, lane and bank timing out of context
-# acq_accumulator.sv holds the CCU2C blackbox that read_slang needs
-CORR_RTL   := $(PKG) rtl/corr/carrier_table_pkg.sv rtl/acq/acq_accumulator.sv rtl/corr/lane_adder.sv \
+# ecp5_cells.sv holds the CCU2C black box that read_slang needs
+CORR_RTL   := $(PKG) rtl/corr/carrier_table_pkg.sv rtl/common/ecp5_cells.sv rtl/corr/lane_adder.sv \
               rtl/corr/lane.sv rtl/corr/sample_tree.sv rtl/corr/dump_collector.sv rtl/corr/corr_bank.sv
 CORR_BUILD := $(BUILD)/corr
 CORR_SEEDS ?= 1 2 3
@@ -13,7 +13,7 @@ lint: lint-corr
 lint-corr: corr-table corr-adder-check
 	@mkdir -p $(CORR_BUILD)
 	verilator --lint-only -Wall flow/lint/top.vlt $(CORR_RTL) --top-module corr_bank
-	verilator --lint-only -Wall -DSYNTHESIS rtl/acq/acq_accumulator.sv rtl/corr/lane_adder.sv --top-module lane_adder
+	verilator --lint-only -Wall -DSYNTHESIS rtl/common/ecp5_cells.sv rtl/corr/lane_adder.sv --top-module lane_adder
 	iverilog -g2012 -s corr_bank -o $(CORR_BUILD)/corr_bank.vvp $(CORR_RTL)
 	yosys -q -p "read_slang $(CORR_RTL) --top corr_bank; hierarchy -check -top corr_bank"
 
@@ -30,11 +30,11 @@ CORR_ADDER := $(CORR_BUILD)/adder
 
 corr-adder-check:
 	@mkdir -p $(CORR_ADDER)
-	flow/ooc/check_lane_adder.sh rtl/corr/lane_adder.sv rtl/acq/acq_accumulator.sv $(CORR_ADDER) 32 0
-	flow/ooc/check_lane_adder.sh rtl/corr/lane_adder.sv rtl/acq/acq_accumulator.sv $(CORR_ADDER) 28 0
-	flow/ooc/check_lane_adder.sh rtl/corr/lane_adder.sv rtl/acq/acq_accumulator.sv $(CORR_ADDER) 18 1
-	flow/ooc/check_lane_adder.sh rtl/corr/lane_adder.sv rtl/acq/acq_accumulator.sv $(CORR_ADDER) 27 2
-	! flow/ooc/check_lane_adder.sh rtl/corr/lane_adder.sv rtl/acq/acq_accumulator.sv $(CORR_ADDER)/wrong 27 2 1 \
+	flow/ooc/check_lane_adder.sh rtl/corr/lane_adder.sv rtl/common/ecp5_cells.sv $(CORR_ADDER) 32 0
+	flow/ooc/check_lane_adder.sh rtl/corr/lane_adder.sv rtl/common/ecp5_cells.sv $(CORR_ADDER) 28 0
+	flow/ooc/check_lane_adder.sh rtl/corr/lane_adder.sv rtl/common/ecp5_cells.sv $(CORR_ADDER) 18 1
+	flow/ooc/check_lane_adder.sh rtl/corr/lane_adder.sv rtl/common/ecp5_cells.sv $(CORR_ADDER) 27 2
+	! flow/ooc/check_lane_adder.sh rtl/corr/lane_adder.sv rtl/common/ecp5_cells.sv $(CORR_ADDER)/wrong 27 2 1 \
 	  > $(CORR_ADDER)/wrong.log 2>&1
 	grep -q "proof did fail" $(CORR_ADDER)/wrong/check_27_2.log
 

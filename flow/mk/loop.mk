@@ -5,7 +5,7 @@ LOOP_SEEDS ?= 1 2 3
 
 # The carry chains instantiate CCU2C, which Yosys reads only inside
 # synth_ecp5, so every run on the engine alone reads a black box for it.
-LOOP_CELLS := rtl/loop/cells/ccu2c_blackbox.sv
+LOOP_CELLS := rtl/common/ecp5_cells.sv
 
 .PHONY: lint-loop loop-tables-check synth-loop loop-ooc
 

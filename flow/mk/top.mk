@@ -8,7 +8,8 @@ TOP_TABLE  := doc/interface/pins.rst
 TOP_OWN    := rtl/top/reset_sync.sv rtl/top/reset_ctrl.sv rtl/capture/capture_crossing.sv rtl/capture/capture_top.sv
 
 # unit top modules, each synthesized alone for the utilization table, with the
-# folder that holds it; a unit reads every package and its own folder
+# folder that holds it; a unit reads every package, the black boxes of the
+# hand-mapped cells and its own folder
 TOP_UNITS  := capture_top corr_bank search_bank loop_top quality_top \
               record_top emmc_ctrl host_bridge reg_hub reg_hub_core ref_monitor flash_updater
 TOP_DIR_capture_top   := capture
@@ -23,7 +24,7 @@ TOP_DIR_reg_hub       := host
 TOP_DIR_reg_hub_core  := host
 TOP_DIR_ref_monitor   := host
 TOP_DIR_flash_updater := host
-top_unit_files = $(filter %_pkg.sv,$(RTL)) $(filter-out %_pkg.sv,$(filter rtl/$(TOP_DIR_$1)/%,$(RTL)))
+top_unit_files = $(filter %_pkg.sv,$(RTL)) rtl/common/ecp5_cells.sv $(filter-out %_pkg.sv,$(filter rtl/$(TOP_DIR_$1)/%,$(RTL)))
 
 PNR_SPEED      ?= 8
 PNR_SEEDS      ?= 1 2 3 4
@@ -152,7 +153,7 @@ $(TOP_PNR_DIR)/seed%/report.json: $(TOP_BUILD)/adamello_top.json $(TOP_BUILD)/lp
 	@mkdir -p $(@D)
 	@rm -f $@ $(@D)/routed.json $(@D)/adamello.config
 	nextpnr-ecp5 --85k --package CABGA554 --speed $(PNR_SPEED) --json $< --lpf $(TOP_LPF) \
-	  --placer static --seed $* --report $@.new --detailed-timing-report \
+	  --placer static --router router2 --seed $* --report $@.new --detailed-timing-report \
 	  --write $(@D)/routed.json --textcfg $(@D)/adamello.config --log $(@D)/nextpnr.log \
 	  $(if $(filter 1,$(PNR_ALLOW_FAIL)),--timing-allow-fail); status=$$?; \
 	  if [ $$status -eq 0 ]; then mv $@.new $@; else mv -f $@.new $(@D)/failed_report.json 2>/dev/null; fi; exit $$status

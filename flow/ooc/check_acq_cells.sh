@@ -77,7 +77,7 @@ EOT
 esac
 
 yosys -q -l "$out/check_$module.log" -p "
-  read_slang -D SYNTHESIS $cells --top $module $parameter
+  read_slang -D SYNTHESIS rtl/common/ecp5_cells.sv $cells --top $module $parameter
   rename $module gate
   read_slang -U SYNTHESIS $gold --top $module $parameter
   rename $module gold

@@ -49,37 +49,3 @@ module acq_drain #(
 `endif
 
 endmodule
-
-`ifdef SYNTHESIS
-// Yosys reads the cell library only inside synth_ecp5, after the front end.
-/* verilator lint_off DECLFILENAME */
-/* verilator lint_off UNUSEDPARAM */
-/* verilator lint_off UNUSEDSIGNAL */
-/* verilator lint_off UNDRIVEN */
-(* blackbox *)
-module LUT4 #(
-  parameter logic [15:0] INIT = 16'h0000
-) (
-  input  logic A, B, C, D,
-  output logic Z
-);
-endmodule
-
-(* blackbox *)
-module PFUMX (
-  input  logic ALUT, BLUT, C0,
-  output logic Z
-);
-endmodule
-
-(* blackbox *)
-module L6MUX21 (
-  input  logic D0, D1, SD,
-  output logic Z
-);
-endmodule
-/* verilator lint_on UNDRIVEN */
-/* verilator lint_on UNUSEDSIGNAL */
-/* verilator lint_on UNUSEDPARAM */
-/* verilator lint_on DECLFILENAME */
-`endif

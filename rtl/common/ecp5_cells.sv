@@ -1,4 +1,6 @@
-// ECP5 carry cell as a black box, for Yosys runs on the loop engine alone
+// ECP5 cells that units instantiate by hand, as black boxes for the front end
+`ifdef SYNTHESIS
+// Yosys reads the cell library only inside synth_ecp5, after the front end.
 /* verilator lint_off DECLFILENAME */
 /* verilator lint_off UNUSEDPARAM */
 /* verilator lint_off UNUSEDSIGNAL */
@@ -15,7 +17,31 @@ module CCU2C #(
   output logic S0, S1, COUT
 );
 endmodule
+
+(* blackbox *)
+module LUT4 #(
+  parameter logic [15:0] INIT = 16'h0000
+) (
+  input  logic A, B, C, D,
+  output logic Z
+);
+endmodule
+
+(* blackbox *)
+module PFUMX (
+  input  logic ALUT, BLUT, C0,
+  output logic Z
+);
+endmodule
+
+(* blackbox *)
+module L6MUX21 (
+  input  logic D0, D1, SD,
+  output logic Z
+);
+endmodule
 /* verilator lint_on UNDRIVEN */
 /* verilator lint_on UNUSEDSIGNAL */
 /* verilator lint_on UNUSEDPARAM */
 /* verilator lint_on DECLFILENAME */
+`endif
