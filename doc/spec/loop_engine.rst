@@ -142,9 +142,12 @@ width, so no normalization enters the definition.
 
 **Costas PLL.** ``e_p = atan2q(Q', |I_2|)`` with ``Q' = Q_2`` when ``I_2 >= 0``
 and ``Q' = -Q_2`` otherwise. It lies in ``[-16384, 16384]``, a quarter cycle
-each way, and a positive value means the signal leads the replica.
+each way, and a positive value means the signal leads the replica. In pull-in
+before bit synchronization the PLL is open and ``e_p = 0``, so the FLL alone
+pulls the channel in and the rate integrator stays at zero.
 
-**FLL.** With the previous dump's prompt ``(I', Q')``,
+**FLL.** Before bit synchronization, and in track, the discriminator compares
+consecutive epochs. With the previous dump's prompt ``(I', Q')``,
 
 ``cross = I' × Q_2 - Q' × I_2`` and ``dot = I' × I_2 + Q' × Q_2``
 
@@ -155,6 +158,24 @@ channel has bit synchronization, when this dump starts a bit (bit phase 0),
 because the pair then straddles a possible data transition. Before bit
 synchronization a data transition costs one wrong value in about 40 pairs,
 which the FLL bandwidth absorbs.
+
+In pull-in with bit synchronization the discriminator compares the two halves
+of each bit instead, which no data transition separates. With ``h = floor(P /
+2)``, the engine keeps the block sums ``(HI, HQ) = (BI, BQ)`` of the lock
+detectors (below) after the dump with bit phase ``h - 1``. On the dump with
+bit phase ``P - 1``, with ``(BI, BQ)`` including this dump,
+``SI = BI - HI``, ``SQ = BQ - HQ``,
+
+``cross = HI × SQ - HQ × SI`` and ``dot = HI × SI + HQ × SQ``
+
+are exact (at most 60 bits), and ``e_f = 2 × atan2q(cross, dot)``. Every other
+dump of such a channel has ``e_f = 0``, and so does every dump when ``P < 2``.
+A GPS bit gives halves of 10 ms, which cover ±50 Hz, and a GLONASS meander
+period halves of 5 ms, which cover ±100 Hz. The factor 2 keeps the loop gain
+of the 1 ms discriminator, because the value arrives once in ``P`` dumps and
+measures ``P / 2`` epochs. At 30 dB-Hz the 1 ms pair leaves the 1.33 Hz FLL of
+the pull-in set with tens of hertz of frequency noise, and the 10 ms halves
+cut that by about a factor of ten, which lets the PLL hold.
 
 **DLL.** The envelope of a replica is
 ``amp(I, Q) = mx + (mn >> 2) + (mn >> 3)`` with ``mx`` and ``mn`` the larger
@@ -209,22 +230,37 @@ second-order PLL with damping 0.707, ``w0 = Bn / 0.53``, ``K1 = 1.414 w0 G``,
 ``K2 = w0^2 T G`` and ``K3 = 0``. For a second-order FLL of bandwidth ``Bf``,
 ``wf = Bf / 0.53``, ``F1 = 1.414 wf G`` and ``F2 = wf^2 T G``. Here
 ``G = 107.374 × 256`` converts Hz per cycle of error into integrator units.
+A first-order FLL (``F2 = 0``) has the loop gain ``F1 / G`` per second and the
+noise bandwidth ``F1 / (4 G)``.
 The DLL gain for a first-order loop of bandwidth ``Bd`` is
 ``C1 = 8 Bd T / 512 × 2^32 / 40,000 × 256``, so ``C1 = 429.5 Bd``. Each value is rounded half away from zero.
 
 ===  =============  =========  =======  =====  =========  ======  =====
 Set  Use            K1         K2       K3     F1         F2      C1
 ===  =============  =========  =======  =====  =========  ======  =====
-0    pull-in        1,513,668  15,918   332    733,354    9,786   859
+0    pull-in        840,927    4,913    57     146,670    0       859
 1    track          840,927    4,913    57     0          0       429
 2    settling       3,666,761  244,640  0      1,466,707  0       859
 3    spare          840,927    4,913    57     0          0       429
 ===  =============  =========  =======  =====  =========  ======  =====
 
-Set 0 is PLL 18 Hz with FLL 10 Hz and DLL 2 Hz. Set 1 is PLL 10 Hz alone and
-DLL 1 Hz, for which the usual thermal jitter estimate at 30 dB-Hz with 1 ms
-epochs gives about 7 degrees rms. The FLL is left out of the track set
-because its 1 ms cross product is too noisy at 30 dB-Hz.
+Set 0 is the PLL of the track set with a first-order FLL and DLL 2 Hz. Its
+``F1`` is that of a 2 Hz second-order FLL, which alone gives 5.34 per second
+and a noise bandwidth of 1.33 Hz. Before bit synchronization the PLL is open,
+and the FLL pulls a start up to 250 Hz off in about a second. After it the
+PLL closes with a zero rate integrator, and the FLL runs on the halves of
+each bit. Set 1 is PLL 10 Hz alone and DLL 1 Hz, for
+which the usual thermal jitter estimate at 30 dB-Hz with 1 ms epochs gives
+about 7 degrees rms. The FLL is left out of the track set because its 1 ms
+cross product is too noisy at 30 dB-Hz.
+
+An FLL that also feeds the rate integrator (``F2`` above zero) random-walks
+it on the noise of the half-bit discriminator at 30 dB-Hz. The PLL then holds
+a static phase error of 30 degrees or more against that rate, and the carrier
+lock test never passes, which the model showed on GLONASS L1 with a 2 Hz
+second-order FLL. The pull-in FLL is first order for that reason. The earlier
+pull-in set (PLL 18 Hz, FLL 10 Hz) held no satellite at 30 dB-Hz (run record
+"Figure: acquisition and hold at 30 dB-Hz").
 
 Set 2 serves the re-lock after a reference switch. It is a second-order PLL
 of 50 Hz (``w0 = 94.3`` rad/s, damping 0.707) with FLL 20 Hz and DLL 2 Hz. It
@@ -245,8 +281,9 @@ Each channel has a bit period ``P`` in epochs (channel table, CONTROL), 20 for
 GPS L1 C/A and 10 for the GLONASS meander. Before synchronization the channel
 keeps a histogram of ``P`` six-bit bins and an index ``m`` that counts dumps
 modulo ``P`` from the start. For every included dump whose previous dump was
-also included, if ``sgn(I_2)`` differs from the previous dump's, bin ``m`` is
-incremented. When that makes the bin 24, the histogram is judged:
+also included, bin ``m`` is incremented when the pair's ``dot`` (FLL above) is
+negative and the pull-in count (before this dump) is at least 1,000. When that
+makes the bin 24, the histogram is judged:
 
 * if every other bin is at most 12, the channel has bit synchronization and
   this dump starts a bit;
@@ -257,6 +294,16 @@ incremented. When that makes the bin 24, the histogram is judged:
 ``m`` then advances. At 45 dB-Hz the winning bin reaches 24 after about 48 bits
 (about one second for GPS) while the others stay near zero. On noise every bin
 grows at the same rate, so the test fails.
+
+The sign of ``dot`` finds a transition without carrier phase lock, as long as
+the frequency error turns the carrier by well under a quarter cycle per epoch,
+so the FLL alone brings a channel to bit synchronization. The sign of
+``I_2`` would need the PLL to hold first, which at 30 dB-Hz it does not do
+before the half-bit discriminator is available. The first 1,000 dumps are not
+counted, so that the FLL has pulled in the offset of the search bin before the
+histogram starts. Without the gate the model synchronized a GLONASS meander
+within a second of the start while the channel was still 150 Hz off, outside
+the ±100 Hz of its half-bit discriminator, and the FLL then ran away.
 
 With bit synchronization each dump has a bit phase ``b`` (0 to ``P-1``), 0 on
 the dump that starts a bit, and a window index ``w`` (0 to ``W-1``), where
@@ -403,7 +450,7 @@ Address          Reset          Content
 0x6100 + 8s + 3  default set    set s: F1
 0x6100 + 8s + 4  default set    set s: F2
 0x6100 + 8s + 5  default set    set s: C1
-0x6120           5,000          PULLIN_LIMIT, dumps, bits 15:0
+0x6120           15,000         PULLIN_LIMIT, dumps, bits 15:0
 0x6121           25             LOSS_LIMIT, decisions, bits 7:0
 0x6122           100            SETTLE, dumps, bits 7:0
 0x6124 + b       53,687         BIN_STEP of band b, carrier word per bin
@@ -454,7 +501,7 @@ them right.
 =====================  ======================================================
 Part                   Content
 =====================  ======================================================
-Program                1,024 words of 36 bits (1,001 used)
+Program                1,024 words of 36 bits (1,021 used)
 Registers              32 of 64 bits in distributed RAM, two read ports,
                        written at the end of the execute stage
 Adder                  one 64-bit carry chain for add, subtract, and, or
@@ -509,8 +556,8 @@ sends a bubble through the execute stage, when
 these holds. It moves only instructions without side effects (add, subtract,
 logic, immediates and shifts), keeps every other instruction in program
 order, respects every register dependence and leaves the branch that ends a
-block last. The assembler prints the holds left in the program text, 230 in
-program order and 163 after reordering. For example, in
+block last. The assembler prints the holds left in the program text, 231 in
+program order and 177 after reordering. For example, in
 
 .. code-block:: text
 
@@ -524,7 +571,8 @@ the ``LI`` moves up between the ``ADD`` and the ``SHR``, so the ``SHR`` finds
 ``t1`` written. The ``ANDI`` still holds the ``BEQ`` for a cycle.
 
 Each channel's loop state is kept in ten words: ``F``, ``R`` with the carrier
-word of the last bit edge, the previous prompt, the packed counts (pull-in,
+word of the last bit edge, the previous prompt (in pull-in with bit
+synchronization the first half of the bit instead), the packed counts (pull-in,
 settling, loss, bit phase, window, decisions, exclusion, stamp number), the
 tag of the last bit edge, its code phase and code word, and four words that
 hold the histogram before bit synchronization, the lock detector sums after
@@ -554,6 +602,14 @@ the switch dump ``e_s``                     573 to 582
 the dump that declares bit synchronization  1,194 to 1,202
 mean over the six-channel run               822
 ==========================================  ========
+
+The pull-in for 30 dB-Hz (bit synchronization, the open PLL and the half-bit
+FLL) changed the program after these figures were taken, and the replay was
+not repeated. In the loop engine testbench the longest group of 48 dumps on
+one sample went from 52,058 to 54,395 cycles, 68% of a millisecond. A longer
+run of that testbench, outside the repository, with 48 channels that find bit
+synchronization through the histogram on one sample, took 58,269 cycles (73%)
+for that group.
 
 With all 48 dumps on one sample, the longest busy interval was 55,798 cycles
 (70% of a millisecond), on the sample where all 48 channels declared bit

@@ -152,20 +152,35 @@ A detection gives ``Ts = res_tag``, ``h = res_code_phase`` and
    channel is searched again.
 3. ``X = floor(Δ × gd / 2^32)``, the half-chips of the code between ``Ts`` and
    ``c0 + 2,048``.
-4. With ``M = 2N`` half-chips per code period, ``m = 0`` when ``X <= h`` and
-   ``m = ceil((X - h) / M)`` otherwise, and ``Hc = h + M × m``.
+4. With ``M = 2N`` half-chips per code period and ``t`` the prompt's history
+   tap (TAPS bits 11:8), ``m = 0`` when ``X <= h`` and
+   ``m = ceil((X - h) / M)`` otherwise, and ``Hc = h + M × m - t``.
 5. ``n = ceil(Hc × 2^32 / gd)``, ``Tstart = Ts + n`` and
    ``psi = n × gd - Hc × 2^32``, which lies in ``[0, gd)``.
 
 The start loads carrier word ``fd``, code word ``gd``, carrier phase 0 and
-code phase ``psi``. ``Tstart`` is the first sample at or after the start of a
-code period, and ``psi`` is how far into its first half-chip that sample lies.
-It is at least 2,028 samples after ``c0`` and at most one code period later.
+code phase ``psi``. ``Tstart`` is the first sample at or after the point
+``t`` half-chips before the start of a code period, and ``psi`` is how far
+into its first half-chip that sample lies. The lane puts chip 0 into the
+newest history entry at the start, and the prompt lags that entry by ``t``
+half-chips, so the prompt meets the signal's code period. Without the ``- t``
+the prompt would start one chip behind the signal with the default tap, at
+the edge of its correlation peak, and the 2 Hz DLL of the pull-in set
+would need several hundred milliseconds to pull it in. ``Tstart`` is
+more than ``2,048 - (t + 1) × 2^32 / gd`` samples after ``c0`` (1,989 for GPS
+L1 with the default tap) and at most one code period later.
 
-As an example with GPS L1 at zero Doppler (``gd = 219,687,577``), a snapshot at
-``Ts = 1,000,000`` with ``h = 100`` and ``c0 = 1,500,000`` gives
-``Δ = 502,048``, ``X = 25,679``, ``m = 13``, ``Hc = 26,698``,
-``n = 521,956``, ``Tstart = 1,521,956`` and ``psi = 212,072,004``.
+As an example with GPS L1 at zero Doppler (``gd = 219,687,577``) and the
+default tap ``t = 2``, a snapshot at ``Ts = 1,000,000`` with ``h = 100`` and
+``c0 = 1,500,000`` gives ``Δ = 502,048``, ``X = 25,679``, ``m = 13``,
+``Hc = 26,696``, ``n = 521,916``, ``Tstart = 1,521,916`` and
+``psi = 14,503,516``.
+
+The prompt then starts within the half-chip grid of the search, a quarter
+chip either way, plus the one sample by which the searcher's presum can place
+a bin edge. The closed-loop model put the prompt of 20 starts from detections
+at 45 dB-Hz between -0.251 and +0.259 chips from the signal, with a mean of
+0.000 chips (run record "Figure: lock and C/N0 at 45 dB-Hz").
 
 Hand-over to GPS L2
 -------------------

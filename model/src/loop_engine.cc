@@ -32,9 +32,12 @@ int64_t sign_extend(uint64_t value, int bits) {
 
 int64_t clamp(int64_t v, int64_t lo, int64_t hi) { return std::min(hi, std::max(lo, v)); }
 
+// pull-in dumps before the histogram counts
+constexpr uint32_t SYNC_GATE = 1000;
+
 // the default sets of the loop engine section
 const uint32_t default_sets[4][6] = {
-    {1513668, 15918, 332, 733354, 9786, 859},
+    {840927, 4913, 57, 146670, 0, 859},
     {840927, 4913, 57, 0, 0, 429},
     {3666761, 244640, 0, 1466707, 0, 859},
     {840927, 4913, 57, 0, 0, 429},
@@ -169,9 +172,22 @@ bool LoopEngine::process(const Dump& dump, uint64_t now, std::vector<LaneCommand
   if (!excluded) {
     int64_t q_rot = i2 >= 0 ? q2 : -int64_t(q2);
     e_p = atan2q(q_rot, i2 < 0 ? -int64_t(i2) : i2);
+    // the PLL stays open until bit synchronization
+    if (ch.state == STATE_PULL_IN && !ch.synced)
+      e_p = 0;
 
     bool bit_start = ch.synced && ch.bit_phase == 0;
-    if (ch.have_previous && ch.previous_included && !bit_start) {
+    if (ch.synced && ch.state == STATE_PULL_IN) {
+      // halves of the bit, once a bit
+      uint32_t period = control.bit_period();
+      if (period >= 2 && ch.bit_phase == period - 1) {
+        int64_t si = int64_t(ch.block_i) + (i2 >> 1) - ch.half_i;
+        int64_t sq = int64_t(ch.block_q) + (q2 >> 1) - ch.half_q;
+        int64_t cross = ch.half_i * sq - ch.half_q * si;
+        int64_t dot = ch.half_i * si + ch.half_q * sq;
+        e_f = 2 * atan2q(cross, dot);
+      }
+    } else if (ch.have_previous && ch.previous_included && !bit_start) {
       int64_t cross = int64_t(ch.previous_i) * q2 - int64_t(ch.previous_q) * i2;
       int64_t dot = int64_t(ch.previous_i) * i2 + int64_t(ch.previous_q) * q2;
       e_f = atan2q(cross, dot);
@@ -214,9 +230,9 @@ bool LoopEngine::process(const Dump& dump, uint64_t now, std::vector<LaneCommand
   const uint32_t window_length = std::max<uint32_t>(1, control.decision_length());
   bool declared = false;
   if (!ch.synced) {
-    bool sign = i2 < 0;
-    bool previous_sign = ch.previous_i < 0;
-    if (!excluded && ch.have_previous && ch.previous_included && sign != previous_sign) {
+    bool change = int64_t(ch.previous_i) * i2 + int64_t(ch.previous_q) * q2 < 0;
+    bool counting = ch.pull_in_count >= SYNC_GATE;
+    if (!excluded && ch.have_previous && ch.previous_included && change && counting) {
       uint32_t m = ch.sync_index % period;
       ch.histogram[m]++;
       if (ch.histogram[m] == 24) {
@@ -253,6 +269,10 @@ bool LoopEngine::process(const Dump& dump, uint64_t now, std::vector<LaneCommand
       int64_t i5 = dump.i(5) >> 10, q5 = dump.q(5) >> 10, i6 = dump.i(6) >> 10, q6 = dump.q(6) >> 10;
       int64_t term = (i5 * i5 + q5 * q5 + i6 * i6 + q6 * q6) >> 7;
       ch.noise_window = clamp(ch.noise_window + term, 0, 0x7fffffff);
+    }
+    if (state_before == STATE_PULL_IN && period >= 2 && b_now == period / 2 - 1) {
+      ch.half_i = ch.block_i;
+      ch.half_q = ch.block_q;
     }
     if (b_now == period - 1) {
       int64_t u = ch.block_i >> 12, v = ch.block_q >> 12;

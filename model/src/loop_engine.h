@@ -108,8 +108,9 @@ struct ChannelLoop {
   uint32_t sync_index = 0;
   uint32_t bit_phase = 0, window = 0;
 
-  // lock detectors
+  // lock detectors, and the first half of the bit in pull-in
   int32_t block_i = 0, block_q = 0;
+  int32_t half_i = 0, half_q = 0;
   int64_t noise_window = 0, dot_window = 0, power_window = 0;
   int64_t dot_filter = 0, power_filter = 0, noise_filter = 0;
   int decisions = 0;
@@ -133,7 +134,7 @@ class LoopEngine {
   // channel table and registers
   uint32_t table[NUM_CHANNELS][16] = {};
   uint32_t coefficients[4][6];
-  uint32_t pull_in_limit = 5000, loss_limit = 25, settle = 100;
+  uint32_t pull_in_limit = 15000, loss_limit = 25, settle = 100;
   uint32_t bin_step[NUM_BANDS] = {53687, 53687, 53687, 53687};
   uint32_t handover_ratio = 3346727763u;
   uint32_t dumps_processed = 0, starts_rejected = 0;

@@ -49,7 +49,8 @@ SearchJob LoopEngine::job_of(int c) const {
 }
 
 // A detection becomes a start at the first code period that begins at least
-// 2,048 samples after now.
+// 2,048 samples after now. The start is moved back by the prompt tap so that
+// the prompt, not the newest history entry, meets the code period.
 bool LoopEngine::compute_start(int c, uint64_t now) {
   ChannelLoop& ch = loops_[c];
   const uint32_t* tw = table[c];
@@ -63,7 +64,8 @@ bool LoopEngine::compute_start(int c, uint64_t now) {
   uint64_t m_half = n_chips ? 2ull * n_chips : 2ull * 65536;
   uint64_t h = ch.det_phase;
   uint64_t m = x <= h ? 0 : ceil_div(x - h, m_half);
-  uint64_t hc = h + m_half * m;
+  uint64_t tap = tw[TW_TAPS] >> 8 & 0xf;
+  uint64_t hc = h + m_half * m - tap;
   uint64_t n = ceil_div(hc << 32, gd);
   ch.start_tag = (ch.det_tag + n) & MASK48;
   ch.start_carrier = ch.det_carrier;
@@ -123,6 +125,7 @@ void LoopEngine::start_loop(int c, uint64_t /*now*/) {
   ch.sync_index = 0;
   ch.bit_phase = ch.window = 0;
   ch.block_i = ch.block_q = 0;
+  ch.half_i = ch.half_q = 0;
   ch.noise_window = ch.dot_window = ch.power_window = 0;
   ch.dot_filter = ch.power_filter = ch.noise_filter = 0;
   ch.decisions = 0;

@@ -30,7 +30,7 @@
 .reg z3,   r27
 .reg w1,   r28         ; dump word 1
 .reg vis,  r29         ; channel of the next visit
-.reg dfl,  r30         ; 1 included, 2 late, 4 first, 8 decision made
+.reg dfl,  r30         ; 1 included, 2 late, 4 first, 8 decision made, 16 negative dot
 .reg ecar, r31         ; carrier word at the last bit edge
 
 ; channel states and flag bits
@@ -113,11 +113,9 @@ dump:
     BGEU ch, t0, dump_drop
     LDF fl, ch
     ANDI t0, fl, 7
-    LI t1, ST_PULL
-    BEQ t0, t1, dump_running
-    LI t1, ST_TRACK
-    BNE t0, t1, dump_drop
-dump_running:
+    ADDI t0, t0, -ST_PULL
+    LI t1, 2
+    BGEU t0, t1, dump_drop
     LDD t0, 2
     SHL dfl, t0, 1
     ANDI dfl, dfl, 6
@@ -204,29 +202,21 @@ stamp_done:
 costas:
     CALL atan
     MOV ep, t0
+    ANDI t0, fl, F_SYNC
+    BNE t0, r0, fll_synced
+
+; the PLL stays open until bit synchronization
+    LI ep, 0
+fll_pair:
     ANDI t0, fl, F_PREV
     BEQ t0, r0, dll
-    ANDI t0, fl, F_SYNC
-    BEQ t0, r0, fll
-    SHR t0, cnt, 32
-    ANDI t0, t0, 255
-    BEQ t0, r0, dll
-fll:
     LDS t6, ch, 2
-    SHL t7, t6, 32
-    SRA t7, t7, 32
-    SRA t6, t6, 32
-    MUL t7, q2
-    MFP t1, 0
-    MUL t6, i2
-    MFP t2, 0
-    SUB t1, t1, t2
-    MUL t7, i2
-    MFP t0, 0
-    MUL t6, q2
-    MFP t2, 0
-    ADD t0, t0, t2
-    CALL atan
+    SHL t2, t6, 32
+    SRA t2, t2, 32
+    SRA t3, t6, 32
+    MOV t0, i2
+    MOV t1, q2
+    CALL fll_angle
     MOV ef, t0
 dll:
     LDDS t0, 5
@@ -297,15 +287,9 @@ filter_set:
     SHL t2, t2, 8
     SHR t2, t2, 32
     LC ch, L_CARRIER_FREQ, t2
-    LDT t3, ch, 10
-    SUB t3, t2, t3
-    SHL t3, t3, 32
-    SRA t3, t3, 32
-    LDT t4, ch, 12
-    MUL t4, t3
-    MFP t5, 40
-    LDT t4, ch, 11
-    ADD t5, t5, t4
+    MOV t0, t2
+    CALL aid_carrier
+    MOV t5, t0
     ADDI t0, t7, 5
     IN t1, P_COEF, t0
     MUL t1, ec
@@ -328,15 +312,11 @@ filter_set:
     ANDI t5, t5, 255
     ANDI t0, fl, F_SYNC
     BNE t0, r0, lock
-    ANDI t0, dfl, 1
+    ANDI t0, dfl, 16
     BEQ t0, r0, hist_advance
-    ANDI t0, fl, F_PREV
-    BEQ t0, r0, hist_advance
-    LDS t0, ch, 2
-    SHL t0, t0, 32
-    SRA t0, t0, 63
-    SRA t1, i2, 63
-    BEQ t0, t1, hist_advance
+    ANDI t0, cnt, 0xFFFF
+    LI t1, 1000
+    BLTU t0, t1, hist_advance
     LI t0, 10
     MOV t1, t5
     MOV t2, z0
@@ -395,8 +375,6 @@ hist_sync:
     SHR t1, t1, 32
     OR cnt, t0, t1
     LI t5, 0
-    ANDI t0, fl, F_SYNC
-    BNE t0, r0, lock
     ADDI fl, fl, F_SYNC
     B lock
 hist_advance:
@@ -449,6 +427,11 @@ lock:
     CALL pack
     MOV z2, t2
 lock_block:
+    SHR t0, t6, 1
+    ADDI t0, t0, -1
+    BNE t5, t0, lock_close
+    STS ch, 2, z0
+lock_close:
     ADDI t0, t6, -1
     BNE t5, t0, lock_decide
     SHL t0, z0, 32
@@ -633,6 +616,9 @@ seq_previous:
     ANDI t0, dfl, 1
     BEQ t0, r0, status
     ADDI fl, fl, F_PREV
+    ANDI t0, fl, 7 + F_SYNC
+    LI t1, ST_PULL + F_SYNC
+    BEQ t0, t1, status
     MOV t0, i2
     MOV t1, q2
     CALL pack
@@ -646,10 +632,9 @@ status:
     SRA t0, t0, 32
     LI t1, 80000000
     MUL t0, t1
-    MFP t0, 0
-    LI t1, 0x80000000
-    ADD t0, t0, t1
-    SRA t0, t0, 32
+    MFP t0, 31
+    ADDI t0, t0, 1
+    SRA t0, t0, 1
     LI t1, 32767
     BGE t1, t0, status_low
     MOV t0, t1
@@ -714,10 +699,7 @@ status_late:
     OR t0, t0, t1
     STS ch, 1, t0
     STS ch, 3, cnt
-    STS ch, 6, z0
-    STS ch, 7, z1
-    STS ch, 8, z2
-    STS ch, 9, z3
+    CALL store_zones
     STF ch, fl
     CTL C_RELEASE + C_DONE + C_BUSYOFF
     B idle
@@ -748,16 +730,9 @@ result:
 
 ; start from a detection: ep = Ts, ef = h, ec = carrier word
 start_compute:
-    LDT t0, ch, 10
-    SUB t0, ec, t0
-    SHL t0, t0, 32
-    SRA t0, t0, 32
-    LDT t1, ch, 12
-    MUL t1, t0
-    MFP t2, 40
-    LDT t1, ch, 11
-    ADD t2, t2, t1
-    SHL t2, t2, 32
+    MOV t0, ec
+    CALL aid_carrier
+    SHL t2, t0, 32
     SHR gw, t2, 32
     IN t0, P_COUNT
     ADDI t0, t0, 2048
@@ -780,6 +755,12 @@ start_period:
     MUL t2, t3
     MFP t0, 0
     ADD t0, t0, ef
+
+; back by the prompt tap
+    LDT t1, ch, 8
+    SHR t1, t1, 8
+    ANDI t1, t1, 15
+    SUB t0, t0, t1
     SHL t0, t0, 32
     ADD t0, t0, gw
     ADDI t0, t0, -1
@@ -796,10 +777,7 @@ start_period:
     OR z1, ec, t0
     SHL t0, gw, 32
     OR z3, ec, t0
-    STS ch, 6, z0
-    STS ch, 7, z1
-    STS ch, 8, z2
-    STS ch, 9, z3
+    CALL store_zones
     LDF fl, ch
     ANDI fl, fl, 0xFF38
     ADDI fl, fl, ST_SEARCH + F_PEND
@@ -880,13 +858,9 @@ visit_centre:
     LDT t0, ch, 10
     ADD t0, t0, t3
     JOBW 9, t0
-    SHL t3, t3, 32
-    SRA t3, t3, 32
-    LDT t1, ch, 12
-    MUL t1, t3
-    MFP t0, 40
-    LDT t1, ch, 11
-    ADD t0, t0, t1
+    SHL t0, t3, 32
+    SRA t0, t0, 32
+    CALL aid
     JOBW 8, t0
     SHR t0, ctl, 1
     ANDI t0, t0, 3
@@ -1012,11 +986,9 @@ visit_check_link:
     BGEU t3, t0, visit_link_bad
     LDF t0, t3
     ANDI t1, t0, 7
-    LI t2, ST_PULL
-    BEQ t1, t2, visit_link_state
-    LI t2, ST_TRACK
-    BNE t1, t2, visit_link_bad
-visit_link_state:
+    ADDI t1, t1, -ST_PULL
+    LI t2, 2
+    BGEU t1, t2, visit_link_bad
     ANDI t1, t0, 544
     LI t2, 544
     BNE t1, t2, visit_link_bad
@@ -1045,11 +1017,7 @@ visit_link_state:
     SHR ep, ep, 32
     SHL t0, t0, 32
     SRA t0, t0, 32
-    LDT t1, ch, 12
-    MUL t1, t0
-    MFP t0, 40
-    LDT t1, ch, 11
-    ADD t0, t0, t1
+    CALL aid
     SHL t0, t0, 32
     SHR ef, t0, 32
     IN t0, P_COUNT
@@ -1088,10 +1056,7 @@ visit_link_bits:
     OR z1, ep, t1
     SHL t1, ef, 32
     OR z3, ep, t1
-    STS ch, 6, z0
-    STS ch, 7, z1
-    STS ch, 8, z2
-    STS ch, 9, z3
+    CALL store_zones
     ANDI fl, fl, 0xFF38
     ADDI fl, fl, ST_SEARCH + F_PEND
     STF ch, fl
@@ -1107,6 +1072,43 @@ visit_next:
     BLTU vis, t0, idle
     LI vis, 0
     B idle
+
+; FLL with bit synchronization, pairs in track away from a bit start
+fll_synced:
+    ANDI t0, fl, 7
+    LI t1, ST_PULL
+    BEQ t0, t1, fll_half
+    SHR t0, cnt, 32
+    ANDI t0, t0, 255
+    BEQ t0, r0, dll
+    B fll_pair
+
+; With bit synchronization in pull-in the FLL compares the two halves of each
+; bit, which no data transition separates. Word 2 holds the first half.
+fll_half:
+    SHR t0, cnt, 32
+    ANDI t0, t0, 255
+    SHR t1, ctl, 19
+    ANDI t1, t1, 31
+    ADDI t1, t1, -1
+    BEQ t1, r0, dll
+    BNE t0, t1, dll
+    LDS t6, ch, 2
+    SHL t2, t6, 32
+    SRA t2, t2, 32
+    SRA t3, t6, 32
+    SHL t0, z0, 32
+    SRA t0, t0, 32
+    SRA t1, i2, 1
+    ADD t0, t0, t1
+    SUB t0, t0, t2
+    SRA t1, z0, 32
+    SRA t4, q2, 1
+    ADD t1, t1, t4
+    SUB t1, t1, t3
+    CALL fll_angle
+    SHL ef, t0, 1
+    B dll
 
 ; subroutines
 ; arctangent of t1 / t0 in units of 2^-16 cycle, into t0; uses t2 to t5
@@ -1154,6 +1156,39 @@ atan_sign:
 atan_done:
     RET
 
+; angle from (t2, t3) to (t0, t1) into t0, with dfl bit 16 set when the
+; dot product is negative; uses t1 to t6
+fll_angle:
+    MUL t2, t1
+    MFP t4, 0
+    MUL t3, t0
+    MFP t5, 0
+    SUB t4, t4, t5
+    MUL t2, t0
+    MFP t6, 0
+    MUL t3, t1
+    MFP t5, 0
+    ADD t0, t6, t5
+    MOV t1, t4
+    BGE t0, r0, atan
+    ADDI dfl, dfl, 16
+    B atan
+
+; code word of a carrier word t0, or of a Doppler word t0 at aid, into t0;
+; uses t1
+aid_carrier:
+    LDT t1, ch, 10
+    SUB t0, t0, t1
+    SHL t0, t0, 32
+    SRA t0, t0, 32
+aid:
+    LDT t1, ch, 12
+    MUL t1, t0
+    MFP t0, 40
+    LDT t1, ch, 11
+    ADD t0, t0, t1
+    RET
+
 ; envelope of (t0, t1) into t0; uses t2
 envelope:
     BGE t0, r0, envelope_i
@@ -1171,6 +1206,13 @@ envelope_sum:
     ADD t0, t0, t2
     SHR t2, t1, 3
     ADD t0, t0, t2
+    RET
+
+store_zones:
+    STS ch, 6, z0
+    STS ch, 7, z1
+    STS ch, 8, z2
+    STS ch, 9, z3
     RET
 
 ; t2 = t1 << 32 | t0 & 0xFFFFFFFF; uses t0

@@ -34,7 +34,7 @@ module loop_registers (
 
   // default loop filter sets, K1 K2 K3 F1 F2 C1 each
   localparam logic [24*24-1:0] DEFAULT_COEFFICIENTS = {
-    24'd1513668, 24'd15918,  24'd332, 24'd733354,  24'd9786, 24'd859,  // pull-in
+    24'd840927,  24'd4913,   24'd57,  24'd146670,  24'd0,    24'd859,  // pull-in
     24'd840927,  24'd4913,   24'd57,  24'd0,       24'd0,    24'd429,  // track
     24'd3666761, 24'd244640, 24'd0,   24'd1466707, 24'd0,    24'd859,  // settling
     24'd840927,  24'd4913,   24'd57,  24'd0,       24'd0,    24'd429   // spare
@@ -111,7 +111,7 @@ module loop_registers (
   // writable registers
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      pullin_limit   <= 16'd5000;
+      pullin_limit   <= 16'd15000;
       loss_limit     <= 8'd25;
       settle_length  <= 8'd100;
       bin_written    <= '0;

@@ -45,3 +45,8 @@ error is mostly noise, and a settling count of 200 dumps gave 46 to 141 ms with
 five of seven channels within 100 ms. A hand-back with the mean error of the
 last dumps has not been tried, and it would be a change to the loop engine
 section rather than a coefficient.
+
+After the pull-in change for 30 dB-Hz (runs/figure-weak30.md) every channel
+still reaches track before the switch at 4 s. The re-lock times are those of
+the table above except GLONASS L2 k = -2, now 273 ms, and the largest errors
+after re-lock move by at most 0.4 degrees.
