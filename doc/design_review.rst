@@ -30,9 +30,8 @@ First review
      - The weak-signal mode sums fresh snapshots for one bin pair at a time
        in a 4,092-cell store and advances the code phase by the bin's code
        Doppler. A searcher needs 18 block RAMs.
-     - Model figure at 30 dB-Hz: acquired in 2.7-8.2 s, not held (listed
-       miss, cause in the pull-in FLL). Searcher synthesis: 19 block RAMs
-       each, 76 in all.
+     - Model figure at 30 dB-Hz: all six satellites acquired in 2.7-8.2 s
+       and held. Searcher synthesis: 19 block RAMs each, 76 in all.
    * - R2
      - serious
      - With only the 16-bit count, two snapshots 90 ms apart differ by 61,056
@@ -82,7 +81,7 @@ First review
      - The switch is stamped with the sample count, straddling dumps are kept
        from the loops, and the model takes the stamp as an input.
      - Model switch figure: six of seven channels re-lock in 46-98 ms,
-       GLONASS L2 k = -2 in 267 ms (listed miss). RTL dump match through
+       GLONASS L2 k = -2 in 273 ms (listed miss). RTL dump match through
        a switch: not run.
    * - R7
      - serious

@@ -466,23 +466,24 @@ before track, and the table gives those.
 ======================  =========  ===================================================
 Figure                  Result     Figures
 ======================  =========  ===================================================
-Lock and C/N0 at        met        25 of 25 signals locked in 0.99 to 2.04 s with C/N0
+Lock and C/N0 at        met        25 of 25 signals locked in 2.10 to 3.29 s with C/N0
 45 dB-Hz                           0.16 to 0.81 dB low, TCXO cold start locked in
-                                   0.71 to 1.62 s
-30 dB-Hz                missed     all acquired in 2.7 to 8.2 s (mean 4.5 s), none held
+                                   2.31 to 2.96 s
+30 dB-Hz                met        all six acquired in 2.7 to 8.2 s (mean 4.5 s) and
+                                   held to the end, in track from 8.0 to 27.1 s
 Noise-only lock flags   met        0 flagged in 13,632 decisions, 95% bound 0.022%
 Reference switch        missed     six of seven channels re-lock in 46 to 98 ms,
-                                   GLONASS L2 k = -2 in 267 ms; search centre met on
+                                   GLONASS L2 k = -2 in 273 ms; search centre met on
                                    both clocks with both TCXO signs
 Verdicts                met        blockage in 270 ms, interference in 25 ms (3 dB)
                                    and 11 ms (4 dB), none in 60 s of nominal signals
 ======================  =========  ===================================================
 
 Each record in ``runs/`` gives the cause of its misses, and the earlier runs are
-kept beside the current ones. The 30 dB-Hz miss lies in the pull-in set of the
-loop engine section: a frequency discriminator on 1 ms sums is too noisy there,
-and no single set both holds and follows the figure's dynamics. The remaining
-switch miss comes from the step in loop gain when settling hands back to the
+kept beside the current ones. The 30 dB-Hz figure was missed until pull-in got
+its three steps (loop engine section): a frequency discriminator on 1 ms sums
+alone was too noisy there. The lock and 30 dB-Hz figures above come from the
+model of commit 393f4a6. The remaining switch miss comes from the step in loop gain when settling hands back to the
 track set. The loop engine part of the model was compared dump
 by dump with a separate reference implementation of that section, kept outside
 the repository, on GPS L1 traces through acquisition, tracking and a switch
