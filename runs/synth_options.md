@@ -59,3 +59,22 @@ of that variant gave 130.70 and 128.87 MHz on seeds 1 and 2, against 130.0 and
 of up to 8 bits with the generic techmap, and then finishes the script. The
 out-of-context scripts of the units still use the plain `synth_ecp5`, so their
 counts are a little higher than the same unit in the whole design.
+
+## LUT mapping with a delay target
+
+`synth_ecp5` maps LUTs with `abc9 -W 300`, delay first. We ran the same script
+with `abc9 -W 300 -D <ps>` in place of that step, on the lane alone and then on
+the whole design of the working tree of 23:29 (units of the area pass):
+
+| Mapping | Lane, packed COMB | Whole design, packed COMB |
+|---|---|---|
+| `abc9 -W 300` (flow) | 1,651 | 75,355 |
+| `abc9 -W 300 -D 1500` or `-D 2500` | 1,647 | not run |
+| `abc9 -W 300 -D 5000` | 1,609 | 74,667 |
+| `abc9 -W 300 -D 10000` or `-D 20000` | 1,607 | not run |
+| `abc -lut 4 -dress` | 1,620 | not run |
+
+The lane alone with `-D 5000` placed and routed at 129.9, 126.2 and 137.4 MHz
+(seeds 1 to 3, 120 MHz target), against 147.0, 145.6 and 139.2 MHz with the
+flow's mapping. On the whole design the saving was 0.9%, so the flow keeps its
+mapping.
