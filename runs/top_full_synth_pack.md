@@ -116,3 +116,24 @@ device, and the check stops the flow.
 
 No placement or routing of the whole design, because it cannot fit. The lanes
 and the searchers are the units to bring down first.
+
+## Fifth pack, after the area pass (commits 7f00fec to 393f4a6)
+
+Every unit was cut for area with its behaviour kept (each unit's run record
+gives the steps), and `flow/synth.tcl` now maps adders and compares of up to
+8 bits to LUTs (runs/synth_options.md). `make synth` and `make pack` on a clean
+clone of commit 393f4a6, inside `.ci/run`:
+
+| Resource | Fourth pack | Fifth pack | Device | Share |
+|---|---|---|---|---|
+| TRELLIS_COMB | 101,318 | 75,355 | 83,640 | 90% |
+| TRELLIS_FF | 66,645 | 62,089 | 83,640 | 74% |
+| DP16KD | 163 | 166 | 208 | 80% |
+| MULT18X18D | 76 | 76 | 156 | 49% |
+| TRELLIS_RAMW | 1,436 | 1,085 | 10,455 | 10% |
+
+The whole design synthesizes to 66,345 LUT-equivalents (86,958 before); the
+units alone are in the resources table of the budgets section. The image now
+fits, and `pnr_pack_check` passes. The same netlist (commit 0c5ba30 gave the
+same counts) was then placed and routed, which did not finish
+(runs/top_pnr_attempts.md).
