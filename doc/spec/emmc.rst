@@ -25,18 +25,19 @@ issues it again.
 Structure
 ---------
 
-=================  ============================================================
-Module             Role
-=================  ============================================================
-``emmc_ctrl``      sequencer of bring-up, transfers and recovery, registers,
-                   counters, frame intake with the header bytes
-``emmc_timing``    device clock ticks, receive sample selection
-``emmc_cmd``       CMD line, one command and its response
-``emmc_dat``       DAT lines, DDR write and read blocks, EXT_CSD read, busy
-``emmc_fifo``      data FIFO in one block RAM, with commit, for writes and reads
-``emmc_io``        ODDRX1F, IDDRX1F and the output registers at the pins
-``emmc_bus_pkg``   command arguments, status bits, error codes, CRC steps
-=================  ============================================================
+===================  ============================================================
+Module               Role
+===================  ============================================================
+``emmc_ctrl``        sequencer of bring-up, transfers and recovery, registers,
+                     counters, frame intake with the header bytes
+``emmc_timing``      device clock ticks, receive sample selection
+``emmc_cmd``         CMD line, one command and its response
+``emmc_dat``         DAT lines, DDR write and read blocks, EXT_CSD read, busy
+``emmc_fifo``        data FIFO in one block RAM, with commit, for writes and reads
+``emmc_io``          ODDRX1F, IDDRX1F and the output registers at the pins
+``emmc_stat_adder``  write data of the statistics RAM in one carry chain
+``emmc_bus_pkg``     command arguments, status bits, error codes, CRC steps
+===================  ============================================================
 
 Ports
 -----
@@ -89,7 +90,8 @@ Only a testbench lowers ``SLOW_HALF`` or ``TICK_CYCLES``, to shorten bring-up.
 Every time below assumes the defaults.
 
 ``emmc_cmd_ready`` is high only when the controller is initialized, idle and
-has no restart pending. A command is taken in the cycle where valid and ready
+has no restart pending, and the last completion has been counted (see the
+register section). A command is taken in the cycle where valid and ready
 are both high, and the next one is taken only after ``emmc_done_valid``. A
 write takes exactly ``emmc_cmd_blocks`` × 128 words on ``frame_*``, also when it
 fails, and its completion comes after the last of them. A read completes after
@@ -427,6 +429,33 @@ Offset  Name          Kind  Content
 Defaults are in parentheses. The counters wrap at 2^32. A write to CONFIG takes
 effect at once, so it should be made while the controller is ready and idle.
 
+The counters, OCR and CARD_STATUS live in a 16-word distributed RAM, word ``w``
+at offset ``w`` and BUSY_MAX in word 0. Register reads share its one read port
+with a single incrementer, so some counters show an event a few cycles later
+than it happened:
+
+* OCR and CARD_STATUS are written in the cycle in which their response is
+  checked.
+* WRITES_OK, READS_OK and FAILED count a command in the cycle of its
+  ``emmc_done_valid`` pulse, so a read that starts after the pulse sees it.
+  When that cycle meets a read on the register bus or a running clear, the
+  count waits like the other events below, and ``emmc_cmd_ready`` stays low
+  until it has been made.
+* Every other event is registered and then marks its word pending. A scan
+  pointer walks the words, stops on each pending one until it has been
+  counted, and serves BUSY_MAX in two visits (copy, then compare and write).
+  An event is seen by reads that start 23 clk_mem cycles after it, plus one
+  cycle for every read on the register bus in between.
+* A clear through CONTROL bit 1 is one round of the scan, 16 cycles, during
+  which the counters read zero and new events wait for its end. The round
+  after a clk_mem reset clears OCR and CARD_STATUS as well.
+
+Two events of one kind must therefore be more than 23 cycles apart, plus 16
+during a clear and one for each bus read, or the second is lost. With the
+defaults they are at least 100 cycles apart (one command, or one microsecond
+of busy), and the register hub issues at most one request every four cycles.
+A simulation check in the controller reports any lost event.
+
 ====  ====================  ====  ====================
 Step  Meaning               Step  Meaning
 ====  ====================  ====  ====================
@@ -606,22 +635,25 @@ record of the place and route has the history of these figures.
 =====================  ======================================================
 Figure                 Result
 =====================  ======================================================
-LUT4                   1,751
-CCU2C (two LUTs each)  266
-flip-flops             1,574
+LUT4                   1,541
+CCU2C (two LUTs each)  155
+flip-flops             1,290
+distributed RAM        8 TRELLIS_DPR16X4 (the statistics words)
 block RAMs             1 (DP16KD)
-packed cells           2,518 TRELLIS_COMB with the harness (about 30 of them
+packed cells           2,038 TRELLIS_COMB with the harness (about 30 of them
                        the harness)
 I/O cells              9 IDDRX1F, 1 ODDRX1F, 9 output registers
-clk_mem, grade 8       146.8, 149.5 and 151.6 MHz (seeds 1 to 3), 100 MHz needed
-clk_mem, grade 7       132.2 MHz (seed 1)
+clk_mem, grade 8       144.2, 151.0, 141.9 and 142.1 MHz (seeds 1 to 4), 100 MHz
+                       needed
+clk_mem, grade 7       121.7, 128.2 and 124.1 MHz (seeds 1 to 3)
 =====================  ======================================================
 
 The budget section allows 4,000 LUTs for the two controllers, 2,000 each.
-Counting each carry cell as two LUTs the controller uses 2,283, which is 14%
-over the estimate. These counts come from the present ``flow/synth.tcl``,
-which maps adders of up to 8 bits to LUTs. The statistics counters and the
-register read multiplexer are about 570 of them.
+Counting each carry cell as two LUTs the controller uses 1,851. These counts
+come from the present ``flow/synth.tcl``, which maps adders of up to 8 bits to
+LUTs. Keeping the statistics in distributed RAM behind one incrementer took
+about 480 packed cells off the controller, against 2,518 with a register and
+an adder per counter.
 
 What has been run
 -----------------
@@ -630,6 +662,17 @@ The RTL is lint-clean under Verilator ``-Wall`` and Icarus and is read by Yosys
 ``read_slang`` (``make lint-emmc``). ``make tb-mem-emmc`` runs one controller
 against the eMMC device model of the memory-side testbenches, and the recording
 bench runs both controllers behind ``record_top``. Their cases and planted
-faults are listed in the memory testbench document. Hold times are not
+faults are listed in the memory testbench document. ``make lint-emmc`` also
+proves the carry chain of ``emmc_stat_adder`` equal to its behavioural branch
+with Yosys SAT, and checks that the proof fails with one cell function
+changed. ``make emmc-counter-plant`` drops the retry events in a copy of the
+controller and requires the eMMC bench to report RETRIES wrong.
+
+No committed bench reads BUSY_TIME or BUSY_MAX or clears the counters through
+CONTROL. Those were compared once with the register-per-counter controller in
+a scratch copy of the eMMC bench that reads all seventeen registers at six
+points, two of them after a clear, one of which fell inside a busy period. All
+values were equal. Two error events of one kind in one cycle, which the
+controller counts as two, did not occur in any bench. Hold times are not
 reported by nextpnr, and nothing of the I/O timing has been measured on a
 board.

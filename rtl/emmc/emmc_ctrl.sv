@@ -107,21 +107,9 @@ module emmc_ctrl #(
   logic [23:0] limit_us;
   logic        restart_request;
 
-  logic [31:0] ocr;
-  logic [31:0] card_status;
   logic [7:0]  ext_csd_rev;
   logic [7:0]  device_type;
   logic [31:0] sector_count;
-  logic [31:0] writes_ok;
-  logic [31:0] reads_ok;
-  logic [31:0] commands_failed;
-  logic [31:0] crc_errors;
-  logic [31:0] timeouts;
-  logic [31:0] retries;
-  logic [31:0] busy_time;
-  logic [31:0] init_count;
-  logic [23:0] busy_max;
-  logic [23:0] busy_run;
 
   phase_t      phase;
   phase_t      after;
@@ -393,11 +381,12 @@ module emmc_ctrl #(
   logic        accept;
   logic        frame_take;
   logic        command_ok;
+  logic        completion_waiting;
 
   // offload reads run at their own, lower clock to widen the read window
   assign bus_half = active && !writing ? read_half : write_half;
 
-  assign emmc_cmd_ready = phase == P_READY && !restart_request;
+  assign emmc_cmd_ready = phase == P_READY && !restart_request && !completion_waiting;
   assign accept         = emmc_cmd_valid && emmc_cmd_ready;
   assign frame_ready    = active && writing && words_left != '0 && (draining || !buffer_full);
   assign frame_take     = frame_valid && frame_ready;
@@ -496,8 +485,6 @@ module emmc_ctrl #(
       emmc_done_valid <= 1'b0;
       emmc_done_ok    <= 1'b0;
       emmc_done_slot  <= '0;
-      ocr             <= '0;
-      card_status     <= '0;
       ext_csd_rev     <= '0;
       device_type     <= '0;
       sector_count    <= '0;
@@ -522,8 +509,6 @@ module emmc_ctrl #(
         words_left <= words_left - 23'd1;
         if (word_index != 4'd15) word_index <= word_index + 4'd1;
       end
-
-      if (cmd_done && !cmd_timeout && !cmd_bad && cmd_kind == RESP_R1) card_status <= cmd_response;
 
       // EXT_CSD fields
       if (ext_valid) begin
@@ -632,7 +617,6 @@ module emmc_ctrl #(
             last_error <= ERR_STATE;
             phase      <= P_INIT_FAILED;
           end else begin
-            ocr      <= cmd_response;
             phase    <= P_SEND_CID;
             returned <= 1'b0;
           end
@@ -1113,87 +1097,224 @@ module emmc_ctrl #(
   end
 
   // ---------------------------------------------------------------------------
-  // counters
+  // statistics words in distributed RAM
 
-  logic counters_clear;
+  // Word w holds the register at offset w, and word 0 holds BUSY_MAX (0x10).
+  // OCR and CARD_STATUS are written as their response arrives. The counters
+  // share one incrementer: a completion is counted in its done cycle, and any
+  // other event marks its word pending until a scan pointer, which stops on
+  // each pending word, has served it. A clear is one round of the scan
+  // writing zeros.
+  localparam logic [3:0] WORD_BUSY_MAX    = 4'h0;
+  localparam logic [3:0] WORD_WRITES_OK   = 4'h8;
+  localparam logic [3:0] WORD_READS_OK    = 4'h9;
+  localparam logic [3:0] WORD_FAILED      = 4'hA;
+  localparam logic [3:0] WORD_CRC_ERRORS  = 4'hB;
+  localparam logic [3:0] WORD_TIMEOUTS    = 4'hC;
+  localparam logic [3:0] WORD_RETRIES     = 4'hD;
+  localparam logic [3:0] WORD_BUSY_TIME   = 4'hE;
+  localparam logic [3:0] WORD_BRING_UPS   = 4'hF;
 
-  // The counters have no asynchronous reset. They are cleared by a flag that
-  // the reset sets, so the clear and the count use the flip-flops' own
-  // set/reset and enable inputs instead of logic.
-  always_ff @(posedge clk_mem or negedge rst_mem_n) begin
-    if (!rst_mem_n) counters_clear <= 1'b1;
-    else counters_clear <= mreg_req && mreg_we && mreg_addr[15:8] == REG_PAGE
-                           && mreg_addr[7:0] == 8'h01 && mreg_wdata[1];
+  (* ram_style = "distributed" *) logic [31:0] stat_ram [16];
+
+  logic        bus_read;
+  logic        reg_read;
+  logic        clear_start;
+  logic        clear_all;
+  logic        clearing;
+  logic [3:0]  scan;
+  logic [15:0] pending;
+  logic [15:0] event_word;
+  logic [15:0] event_q;
+  logic        crc_both;
+  logic        timeout_both;
+  logic        crc_second;
+  logic        timeout_second;
+  logic        second;
+  logic        ocr_event;
+  logic        status_event;
+  logic        response_write;
+  logic        port_free;
+  logic [3:0]  done_word;
+  logic        done_now;
+  logic        scan_serve;
+  logic        advance;
+  logic [3:0]  serve_word;
+  logic        busy_tick;
+  logic        busy_checked;
+  logic [23:0] busy_word;
+  logic        busy_reached;
+  logic [23:0] busy_run;
+  logic [3:0]  stat_address;
+  logic [31:0] stat_word;
+  logic        stat_write;
+  logic [3:0]  stat_write_address;
+  logic [31:0] stat_data;
+
+  assign bus_read = mreg_req && !mreg_we;
+  assign reg_read = bus_read && mreg_addr[15:8] == REG_PAGE;
+
+  // events
+  assign busy_tick      = busy_wait && us_tick;
+  assign ocr_event      = phase == P_SEND_OP_COND && returned && !step_failed && cmd_response[31]
+                          && cmd_response[30:29] == 2'b10;
+  assign status_event   = cmd_done && !cmd_timeout && !cmd_bad && cmd_kind == RESP_R1;
+  assign response_write = ocr_event || status_event;
+
+  // A completion that finds the port taken waits for the scan like any other
+  // event, and holds off the next command so that it cannot be overtaken.
+  // Every read on the bus takes the port, which keeps the page decode out of
+  // the RAM address.
+  assign port_free = !clearing && !response_write && !bus_read;
+  assign done_word = !emmc_done_ok ? WORD_FAILED : writing ? WORD_WRITES_OK : WORD_READS_OK;
+  assign done_now  = emmc_done_valid && port_free;
+
+  always_comb begin
+    event_word                  = '0;
+    event_word[WORD_BUSY_MAX]   = busy_tick;
+    event_word[done_word]       = emmc_done_valid && !port_free;
+    event_word[WORD_CRC_ERRORS] = cmd_crc_event || dat_crc_event;
+    event_word[WORD_TIMEOUTS]   = cmd_timeout_event || dat_timeout_event;
+    event_word[WORD_RETRIES]    = retry_event;
+    event_word[WORD_BUSY_TIME]  = busy_tick;
+    event_word[WORD_BRING_UPS]  = bring_up_event;
   end
 
-  always_ff @(posedge clk_mem) begin
-    if (counters_clear) begin
-      writes_ok       <= '0;
-      reads_ok        <= '0;
-      commands_failed <= '0;
-      crc_errors      <= '0;
-      timeouts        <= '0;
-      retries         <= '0;
-      busy_time       <= '0;
-      init_count      <= '0;
-      busy_max        <= '0;
-      busy_run        <= '0;
-    end else begin
-      if (finishing && command_ok && writing)  writes_ok <= writes_ok + 32'd1;
-      if (finishing && command_ok && !writing) reads_ok  <= reads_ok + 32'd1;
-      if (finishing && !command_ok) commands_failed <= commands_failed + 32'd1;
-      if (cmd_crc_event || dat_crc_event)
-        crc_errors <= crc_errors + 32'({1'b0, cmd_crc_event} + {1'b0, dat_crc_event});
-      if (cmd_timeout_event || dat_timeout_event)
-        timeouts <= timeouts + 32'({1'b0, cmd_timeout_event} + {1'b0, dat_timeout_event});
-      if (retry_event)    retries    <= retries + 32'd1;
-      if (bring_up_event) init_count <= init_count + 32'd1;
+  // scan
+  assign second     = scan == WORD_CRC_ERRORS && crc_second || scan == WORD_TIMEOUTS && timeout_second
+                      || scan == WORD_BUSY_MAX && !busy_checked;
+  assign scan_serve = port_free && !emmc_done_valid && pending[scan];
+  assign advance    = clearing ? !response_write : !pending[scan] || scan_serve && !second;
+  assign serve_word = emmc_done_valid ? done_word : scan;
+  assign completion_waiting = pending[WORD_FAILED:WORD_WRITES_OK] != 3'd0
+                              || event_q[WORD_FAILED:WORD_WRITES_OK] != 3'd0;
 
-      if (busy_wait && us_tick) begin
-        busy_time <= busy_time + 32'd1;
-        busy_run  <= busy_run + 24'd1;
-        // busy_run never passes busy_max, so reaching it is enough
-        if (busy_run == busy_max) busy_max <= busy_run + 24'd1;
-      end else if (!busy_wait) begin
-        busy_run <= '0;
+  // The reset clears OCR and CARD_STATUS with the counters, a CONTROL clear
+  // only the counters. Both flags are set by the reset.
+  always_ff @(posedge clk_mem or negedge rst_mem_n) begin
+    if (!rst_mem_n) begin
+      clear_start <= 1'b1;
+      clear_all   <= 1'b1;
+      clearing    <= 1'b0;
+    end else begin
+      clear_start <= mreg_req && mreg_we && mreg_addr[15:8] == REG_PAGE
+                     && mreg_addr[7:0] == 8'h01 && mreg_wdata[1];
+      if (clear_start) begin
+        clearing <= 1'b1;
+      end else if (clearing && advance && scan == 4'hF) begin
+        clearing  <= 1'b0;
+        clear_all <= 1'b0;
       end
     end
   end
+
+  // Events are registered on their way in, to keep the sequencer decode apart
+  // from the scan. Those before a clear are dropped with it, and those during
+  // it wait for its end.
+  always_ff @(posedge clk_mem) begin
+    if (clear_start) begin
+      scan           <= '0;
+      event_q        <= '0;
+      crc_both       <= 1'b0;
+      timeout_both   <= 1'b0;
+      pending        <= '0;
+      crc_second     <= 1'b0;
+      timeout_second <= 1'b0;
+    end else begin
+      if (advance) scan <= scan + 4'd1;
+      event_q      <= event_word;
+      crc_both     <= cmd_crc_event && dat_crc_event;
+      timeout_both <= cmd_timeout_event && dat_timeout_event;
+      pending <= pending & ~(16'(scan_serve && !second) << scan) | event_q;
+
+      if (crc_both)                                         crc_second <= 1'b1;
+      else if (scan_serve && scan == WORD_CRC_ERRORS)       crc_second <= 1'b0;
+      if (timeout_both)                                     timeout_second <= 1'b1;
+      else if (scan_serve && scan == WORD_TIMEOUTS)         timeout_second <= 1'b0;
+    end
+  end
+
+  // BUSY_MAX steps only while the running period has reached it, so the run
+  // is counted here. Its word is served twice: the first visit copies it and
+  // the second compares the copy with the run and writes, which keeps the
+  // compare away from the RAM output. The run is kept until its last tick has
+  // been served.
+  always_ff @(posedge clk_mem) begin
+    if (clear_start || !busy_wait && !event_q[WORD_BUSY_MAX] && !pending[WORD_BUSY_MAX])
+      busy_run <= '0;
+    else if (scan_serve && scan == WORD_BUSY_MAX && busy_checked) busy_run <= busy_run + 24'd1;
+
+    if (clear_start) begin
+      busy_checked <= 1'b0;
+    end else if (scan_serve && scan == WORD_BUSY_MAX) begin
+      busy_checked <= !busy_checked;
+      if (!busy_checked) busy_word <= stat_word[23:0];
+    end
+  end
+
+  assign busy_reached = busy_word == busy_run;
+
+  // RAM, its one read port shared with the register reads
+  assign stat_address = bus_read ? mreg_addr[3:0] : serve_word;
+  assign stat_word    = stat_ram[stat_address];
+
+  assign stat_write_address = response_write ? {3'b010, status_event} : serve_word;
+  assign stat_write = response_write
+                      || clearing && (clear_all || scan[3:1] != 3'b010)
+                      || done_now
+                      || scan_serve && (scan != WORD_BUSY_MAX || busy_checked && busy_reached);
+
+  emmc_stat_adder stat_adder (
+    .word     (stat_word),
+    .response (cmd_response),
+    .load     (response_write),
+    .clear    (clearing),
+    .data     (stat_data)
+  );
+
+  always_ff @(posedge clk_mem)
+    if (stat_write) stat_ram[stat_write_address] <= stat_data;
+
+`ifndef SYNTHESIS
+  // An event on a word that is still pending would be lost. Events of one
+  // kind are at least a command or a microsecond apart, so this fires only
+  // when TICK_CYCLES is set far too low.
+  always @(posedge clk_mem)
+    if (!clear_start)
+      for (int w = 0; w < 16; w++)
+        if (event_q[w] && pending[w] && !(scan_serve && !second && scan == 4'(w)))
+          $error("emmc_ctrl: statistics event on word %0d lost", w);
+`endif
 
   // ---------------------------------------------------------------------------
   // register reads
 
   logic [4:0] step;
+  logic [4:0] offset;
+  logic       from_ram;
+  logic       read_zero;
 
   assign step = phase == P_ISSUE || phase == P_RESPONSE || phase == P_BUSY ? 5'(after) : 5'(phase);
 
-  always_ff @(posedge clk_mem or negedge rst_mem_n) begin
-    if (!rst_mem_n) begin
-      mreg_rdata <= '0;
-    end else begin
-      mreg_rdata <= '0;
-      if (mreg_req && !mreg_we && mreg_addr[15:8] == REG_PAGE) begin
-        case (mreg_addr[7:0])
-          8'h00: mreg_rdata <= {failures, 4'd0, last_error, 3'd0, step, 3'd0, ddr_bus, fast,
+  // A word that a running clear may not have reached yet reads zero.
+  assign offset    = mreg_addr[4:0];
+  assign from_ram  = offset[4] || offset[3] || offset[2:1] == 2'b10;
+  assign read_zero = !reg_read || mreg_addr[7:5] != 3'd0 || offset == 5'h01
+                     || offset[4] && offset[3:0] != 4'h0
+                     || from_ram && clearing && (clear_all || offset[3] || offset[4]);
+
+  always_ff @(posedge clk_mem) begin
+    if (read_zero)     mreg_rdata <= '0;
+    else if (from_ram) mreg_rdata <= {offset[4] ? 8'd0 : stat_word[31:24], stat_word[23:0]};
+    else begin
+      case (offset[2:0])
+        3'd0:    mreg_rdata <= {failures, 4'd0, last_error, 3'd0, step, 3'd0, ddr_bus, fast,
                                 active, emmc_dead, emmc_ready};
-          8'h02: mreg_rdata <= {retry_limit, dead_limit, ddr_delay, sdr_delay, read_half, write_half};
-          8'h03: mreg_rdata <= {8'd0, limit_us};
-          8'h04: mreg_rdata <= ocr;
-          8'h05: mreg_rdata <= card_status;
-          8'h06: mreg_rdata <= {16'd0, device_type, ext_csd_rev};
-          8'h07: mreg_rdata <= sector_count;
-          8'h08: mreg_rdata <= writes_ok;
-          8'h09: mreg_rdata <= reads_ok;
-          8'h0A: mreg_rdata <= commands_failed;
-          8'h0B: mreg_rdata <= crc_errors;
-          8'h0C: mreg_rdata <= timeouts;
-          8'h0D: mreg_rdata <= retries;
-          8'h0E: mreg_rdata <= busy_time;
-          8'h0F: mreg_rdata <= init_count;
-          8'h10: mreg_rdata <= {8'd0, busy_max};
-          default: mreg_rdata <= '0;
-        endcase
-      end
+        3'd2:    mreg_rdata <= {retry_limit, dead_limit, ddr_delay, sdr_delay, read_half, write_half};
+        3'd3:    mreg_rdata <= {8'd0, limit_us};
+        3'd6:    mreg_rdata <= {16'd0, device_type, ext_csd_rev};
+        default: mreg_rdata <= sector_count;
+      endcase
     end
   end
 

@@ -132,7 +132,9 @@ module emmc_dat (
   logic crc_rotate;
   logic crc_serial;
 
-  assign crc_clear  = (state == W_WAIT && tick && !tick_rise && gap == NWR_CLOCKS && write_words >= 10'd128)
+  // A write clears the CRCs all through its wait, which keeps the FIFO count
+  // off the clear of all 256 flip-flops. Nothing reads them there.
+  assign crc_clear  = state == W_WAIT
                    || (state == R_SECOND && ddr_valid)
                    || (state == S_START && sdr_valid && !sdr_dat_own && !sdr_dat0);
   assign crc_rotate = (state == W_SEND && tick && beat >= 10'd2 && beat < BEAT_END)

@@ -47,22 +47,28 @@ module emmc_timing #(
   logic [7:0] count;
   logic [7:0] half;
   logic       level;
+  logic       count_one;
 
   assign half = fast ? fast_half : 8'(SLOW_HALF);
 
-  assign tick      = run && count == 8'd1;
+  // count_one follows count == 1 a cycle ahead, to keep the compare off the
+  // tick that every engine waits on
+  assign tick      = run && count_one;
   assign tick_rise = tick && !level;
   assign tick_fall = tick && level;
 
   always_ff @(posedge clk_mem or negedge rst_mem_n) begin
     if (!rst_mem_n) begin
-      count <= 8'd1;
-      level <= 1'b0;
+      count     <= 8'd1;
+      count_one <= 1'b1;
+      level     <= 1'b0;
     end else if (run) begin
-      count <= (count >= half) ? 8'd1 : count + 8'd1;
+      count     <= (count >= half) ? 8'd1 : count + 8'd1;
+      count_one <= count >= half;
       if (tick) level <= !level;
     end else begin
-      count <= 8'd1;
+      count     <= 8'd1;
+      count_one <= 1'b1;
     end
   end
 

@@ -163,3 +163,97 @@ placing LUT4 cells by hand needs a LUT4 declaration that no unit owns yet.
 
 Grade 7, `make emmc-pnr EMMC_SPEED=7 EMMC_SEEDS=1`: 132.2 MHz. Grade 8 again
 with the present `flow/synth.tcl`, seeds 1 to 3: 146.8, 149.5 and 151.6 MHz.
+
+## Statistics counters in distributed RAM
+
+Run on commit 0f91808 with rtl/emmc/, doc/spec/emmc.rst and flow/mk/emmc.mk as
+in the working tree at 23:50. Area is the packed TRELLIS_COMB of
+`emmc_pnr_top` after `nextpnr-ecp5 --pack-only` with the harness pins, as in
+the area pass above. Timing is `make emmc-pnr EMMC_FREQ=133`, two seeds side
+by side. The final files hash to 8f7440637560 (first 12 hex digits of the
+SHA-256 of `cat rtl/emmc/*.sv`).
+
+The eight counters, BUSY_MAX, OCR and CARD_STATUS now sit in one 16-word
+distributed RAM (eight TRELLIS_DPR16X4). Events mark their word pending, and a
+scan pointer serves the pending words through one incrementer. Completions are
+counted in their done cycle and responses written as they arrive, so the eMMC
+bench, which reads WRITES_OK two cycles after a completion and CARD_STATUS
+thirteen cycles after the last response, passes unchanged. The register read
+multiplexer shrank from seventeen sources to six.
+
+| Figure | Before | After |
+|---|---|---|
+| LUT4 (unit alone) | 1,751 | 1,541 |
+| CCU2C (unit alone) | 266 | 155 |
+| TRELLIS_DPR16X4 | 0 | 8 |
+| TRELLIS_FF (unit alone) | 1,574 | 1,290 |
+| DP16KD | 1 | 1 |
+| packed TRELLIS_COMB with harness | 2,518 | 2,038 |
+| clk_mem, grade 8, seeds 1 / 2 / 3 / 4 | 146.8 / 149.5 / 151.6 / not run MHz | 144.2 / 151.0 / 141.9 / 142.1 MHz |
+
+```
+Info: 	        TRELLIS_COMB:    2038/  83640     2%
+Info: Max frequency for clock '$glbnet$clk_mem$TRELLIS_IO_IN': 144.22 MHz (PASS at 100.00 MHz)
+```
+
+### Cause and fix
+
+The first version met 111.3 and 120.4 MHz. Its path ran from the register bus
+through the page decode into the RAM read address, through the RAM, the
+32-bit incrementer and a select of zero, response or sum into the RAM write
+data (8.98 ns). The select now lives in the carry-chain LUTs
+(`emmc_stat_adder`, hand-placed CCU2C with a SAT proof in `make lint-emmc`),
+and any read on the bus takes the RAM port, so the page decode left the
+address. That gave 128.4 and 124.6 MHz, limited by the BUSY_MAX compare from
+the RAM output into the write enable. BUSY_MAX is now served in two visits, a
+compare and a write, which gave 132.9, 130.9, 130.1 and 136.4 MHz on seeds 1
+to 4.
+
+The remaining misses ran through the data path, not the statistics: the FIFO
+count into the clear of all 256 CRC flip-flops, and the device clock tick
+compare into every engine. The CRCs are now cleared all through the wait
+before a write block, where nothing reads them (142.5 and 134.3 MHz), and the
+tick compare is registered a cycle ahead in `emmc_timing`, which is exact
+because the half-period counter returns to one exactly when it reaches the
+half period. Both changes leave every pin and register value as it was. The
+BUSY_MAX word is now copied on its first visit and compared from the copy,
+and the events are registered on their way in, which moves the counts one
+cycle later and keeps the sequencer decode apart from the scan.
+
+| Step | COMB | Grade 8 MHz |
+|---|---|---|
+| RAM, scan, one incrementer | 2,049 | 111.3 / 120.4 |
+| selects in the carry chain, bus read on the RAM address | 2,028 | 128.4 / 124.6 |
+| BUSY_MAX compared on a first visit | 2,017 | 132.9 / 130.9 / 130.1 / 136.4 |
+| CRC clear through the write wait | 2,087 | 142.5 / 134.3 |
+| BUSY_MAX copy, registered events, tick a cycle ahead | 2,038 | 144.2 / 151.0 / 141.9 / 142.1 |
+
+The packed count moves by up to 70 cells between netlists of nearly equal
+logic. The CRC clear step removed logic and still packed 70 cells more.
+
+`flow/synth.tcl` used abc9 with a 5 ns delay target from 23:29 to 23:40. Runs
+in that window are not in the tables. With it the committed controller gave
+2,416 cells and 130.8 / 133.2 MHz, and our versions 1,993 to 2,030 cells and
+123 to 135 MHz.
+
+### What was run
+
+`make lint-emmc` (with the adder proof and its failing plant), `make
+tb-mem-emmc` after every step (same device model totals as before, `1028
+commands, 17 writes, 163 blocks written, 14 read, 1003 responses`),
+`make emmc-counter-plant` (`FAIL: RETRIES went from 0 to 0, two expected`),
+and on the final files `make tb-mem-short` (all seven recording scenarios
+pass) and `make tb-mem-fail` (21 of 21 plants caught). A scratch
+Icarus run with random register reads from reset on showed no unknown output
+in 20,000 cycles, and 19,989 unknown cycles with the reset clear removed.
+
+### What failed or went unchecked
+
+Grade 7 (`make emmc-pnr EMMC_SPEED=7`) gave 121.7, 128.2 and 124.1 MHz on
+seeds 1 to 3, against 132.2 MHz on seed 1 for the committed files. All meet
+the 100 MHz of clk_mem, and the limiting paths were in the data engine, not in
+the statistics, but the grade 7 margin is smaller than before.
+
+The latency bounds of the register section were derived by hand. The scratch
+instrumented run saw at most 17 cycles from an event to its count, before the
+events were registered.
