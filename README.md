@@ -40,7 +40,7 @@ and Yosys, the model's unit tests, the host, capture and reset benches, the
 core-domain unit benches against the model, the short top-level testbench, the
 four-state Icarus run, the short memory-side benches, whole-design synthesis
 with nextpnr packing and a utilization check, the pin check and the planted
-faults. A clean run took 18 to 21 minutes here.
+faults. A clean run took 20 minutes here (commit 393f4a6).
 
 ## Full-size targets (outside CI)
 
@@ -48,28 +48,30 @@ faults. A clean run took 18 to 21 minutes here.
 |---|---|
 | `make pnr` | place and route of the whole design on grade 8, four seeds side by side (`PNR_SPEED=7` for grade 7) |
 | `make pnr-report` | fmax per clock, crossings with their routed delays, utilization, placement picture |
-| `make tb-top` | 450 ms of the whole image against the model |
+| `make tb-top` | 790 ms of the whole image against the model, and a 115 ms run with 48 dumps on one sample |
 | `make tb-mem`, `make tb-mem-full` | every memory-side scenario, full-size frames at 40, 40.5 and 40.7 MB/s |
 | `make test-host-reference` | the reference monitor at full size |
 | `make model` | the Murphi models of the frame ring |
 | `make figures` | the model's performance figures, one record each in runs/ |
-| `make lane-ooc`, `acq-ooc`, `loop-ooc`, `quality-ooc`, `capture-ooc`, `corr-place` | units timed alone |
+| `make lane-ooc`, `acq-ooc`, `loop-ooc`, `quality-ooc`, `capture-ooc`, `record-ooc`, `emmc-pnr`, `host-ooc`, `corr-place` | units timed alone |
 
 `build/` holds every generated file. It can be a link to a cache folder, and
 every stage is redone when the content of its inputs changes.
 
 ## Status
 
-Figures below come from commit 339951f and the runs named in runs/.
+Figures below come from commit 393f4a6 (synthesis, packing and a clean CI run
+of 20 minutes with an empty HOME) and the runs named in runs/. The eMMC
+counters of commit d731703 came after it and are timed alone only.
 
-**The image does not fit the device yet.** Every unit is built at full count
-and width, but the whole design packs to 101,318 COMB cells against 83,640
-(121%), so no place and route of the whole image has been run, and `make ci`
-fails at its utilization check after `pack`; every other CI step passes (a
-clean clone of commit b82337e with an empty HOME took 21 minutes). Flip-flops (80%), block RAMs
-(78%) and multipliers (49%) fit. The 24 lanes take 47,260 LUT-equivalents
-against the plan's 20,400, and every other unit is 1.2 to 2.1 times its
-estimate (`doc/spec/budgets.rst`, `runs/top_full_synth_pack.md`).
+**The image fits but has not been routed.** Every unit is built at full count
+and width, and after the area pass the whole design packs to 75,355 COMB cells
+of 83,640 (90%), 62,089 flip-flops (74%), 166 block RAMs (80%) and 76
+multipliers (49%), so `make ci` passes again. At that fill the static placer
+needs about 45 minutes and moves cells far in its strict legalisation, and
+router2 did not converge in the runs so far (`runs/top_pnr_attempts.md`). The
+lanes are still 1.7 times the plan's LUTs and the searchers 1.6 times
+(`doc/spec/budgets.rst`).
 
 Met:
 
@@ -77,32 +79,35 @@ Met:
 |---|---|
 | Specification, interface, review table | complete; review rows name what covered each finding |
 | Frame ring model check | both Murphi models pass (8.44 M and 0.74 M states, deadlock freedom included), ten seeded bugs caught |
-| Model | 44 unit tests, each also failing on its wrong input; ten seconds of four bands and 48 channels in 81 s |
-| Lock at 45 dB-Hz | 25 of 25 signals in four bands lock in 0.99-2.04 s, C/N0 within 0.81 dB, TCXO cold start included |
+| Model | 46 unit tests, each also failing on its wrong input; ten seconds of four bands and 48 channels in 81 s |
+| Lock at 45 dB-Hz | 25 of 25 signals in four bands lock in 2.10-3.29 s, C/N0 within 0.81 dB, TCXO cold start in 2.31-2.96 s |
+| 30 dB-Hz | all six satellites acquired in 2.7-8.2 s and held to the end (model, one noise seed) |
 | Noise-only lock flags | 0 in 13,632 decisions (95% bound 0.022%) |
 | Verdicts | blockage in 270 ms, interference in 11-25 ms, none in 60 s nominal |
 | Search centre (second review S2) | found on both clocks with both TCXO signs |
-| Bit-exact RTL against the model | corr_bank 421 dumps, searchers, loop engine, quality monitor; 26 ms of the whole image (1,039,467 sample words, dumps, PPS tag); a 115 ms run with 48 dumps on one sample and no late update |
-| Recording | 16 ring scenarios with every sample read back from the eMMC models at its tag; each domain reset alone mid-traffic |
+| Fit | 75,355 of 83,640 COMB cells, every other resource below 81% |
+| Bit-exact RTL against the model | corr_bank 414 dumps, searchers, loop engine, quality monitor; 16 ms of the whole image in CI with every status word and epoch word pair against the model's loop engine; a 115 ms run with 48 dumps on one sample and no late update |
+| Recording | 16 ring scenarios with every sample read back from the eMMC models at its tag; inside the top-level testbench, 86 frames read back through a 1.5 ms device stall; each domain reset alone mid-traffic |
 | Boot safety (S1) | a confirmed update that goes bad gets one PROGRAMN pulse and the fallback stays up |
-| Units timed alone, grade 8, clk_core units at 120 MHz | lane 127.8-130.0, searcher 138.3-146.6, loop engine 122.1-130.4, quality monitor 135.4-147.0, capture 150.0-161.6 MHz |
+| Units timed alone, grade 8 | clk_core units at 120 MHz: lane 139.2-147.0, searcher 138.3-140.2, loop engine 124.5-138.2, quality monitor 140.8-154.8, capture 154.9-167.6 MHz; clk_mem units at 133 MHz: recording 137.8-141.8, eMMC 141.9-151.0 MHz |
 | Pins | 155 ports with ball and I/O standard from the Trellis database, checked by `pins-check` |
-| Planted faults | seven rows: four caught by their checks, three equivalent with their reasons |
+| Planted faults | nine rows: four caught by their checks, three equivalent and two removed (their lines are gone), each with its reason |
 
 Open, each with its cause:
 
 | Item | State |
 |---|---|
-| Fit and place and route of the whole image | not run: 121% of the COMB cells; the lanes' accumulate path, dump header path and NCO start multiplexers are the next cuts, and every unit is above its estimate |
-| Correlator bank timing | placement estimate 100.4 MHz alone against 120 MHz; no routed figure of the bank yet |
-| clk_mem and clk_usb units | meet their clocks alone but not with a third of margin: recording 105.2-114.4 MHz, eMMC 120.0-129.2 MHz, flash updater 106-112 MHz at 100 MHz |
-| 30 dB-Hz | acquired in 2.7-8.2 s but not held: a 1 ms frequency discriminator is too noisy there |
-| Re-lock after a switch | six of seven channels in 46-98 ms, GLONASS L2 k = -2 in 267 ms |
-| 450 ms top-level run | GPS L1 locks with 1,310 dumps equal to the model, but GPS L2 stays in pull-in after its hand-over and GLONASS L1 does not lock |
+| Place and route of the whole image | at 90% of the COMB cells, placement takes about 45 minutes and router2 had not converged when the runs were stopped; the image must come down to about 80% or be placed in regions |
+| Re-lock after a switch | six of seven channels in 46-98 ms, GLONASS L2 k = -2 in 273 ms (gain step when settling hands back to the track set) |
+| Long top-level run | `make tb-top` (790 ms) not run on the current RTL; lock now comes 1 to 1.3 s after a start, so the run is probably too short for its lock checks. A 600 ms run of the RTL before the area pass passed, with every status word equal to the model |
+| Correlator bank alone, routed | 83.9 MHz against 90 MHz with the lane of the area pass's third step (worst path into the block RAM write data, now registered); the final lane has not been routed in the bank |
+| Context 1 command timing | a command on the lane bus in a sample's enable cycle acts on that sample for context 1 and on the next for context 0, which the model does not follow; the bank testbench keeps its stops two samples from an epoch end (correlator bank section) |
+| Program memory of the loop engine | 1,021 of 1,024 words in use |
+| Flash updater margin | meets its 100 MHz clk_mem alone (112.1-113.8 MHz) but not the third of margin (133 MHz) |
 | Storage at 40.5 MB/s per device | short (80.66 against 80.911 MB/s) because of the per-frame commands; the design holds from 40.63 MB/s, the assumed device figure is 40 MB/s |
 | Offload reads | at 25 MHz, because the DDR52 read window does not close at 50 MHz with the assumed I/O figures |
-| Grade 7 | only some units timed alone |
-| Not run | switch to the reference during a recording (R9), RTL dump match through a switch, the recording scoreboard inside the top-level harness, a netlist-level smoke test, line coverage of the whole testbench (rtl/host 98.4%), hold analysis (nextpnr gives none on ECP5), board I/O timing |
+| Grade 7 | only units timed alone, some seeds below 120 MHz |
+| Not run | switch to the reference during a recording (R9), RTL dump match through a switch, a netlist-level smoke test, line coverage of the whole testbench (rtl/host 98.3%), hold analysis (nextpnr gives none on ECP5), board I/O timing |
 
 Assumed external figures (marked where they are used): ADC pipeline latency of
 5 encode clocks, 20 MHz TCXO with ±2.5 ppm tolerance, VGA slope of 410
