@@ -34,6 +34,12 @@ tb-corr: $(TB_CORR_BIN)
 	! $(TB_CORR_BIN) +wrong > $(TB_BUILD)/corr/wrong.log 2>&1
 	grep -q "FAIL" $(TB_BUILD)/corr/wrong.log
 
+# commands in the enable cycle of a context 1 epoch end, outside CI while the
+# lane does not follow the command rule there (correlator bank section)
+.PHONY: tb-corr-edge
+tb-corr-edge: $(TB_CORR_BIN)
+	set -o pipefail; $(TB_CORR_BIN) +edge_commands | tee $(TB_BUILD)/corr/edge.log
+
 # search bank against the model
 TB_SEARCH_BIN := $(TB_BUILD)/search/Vsearch_bank_tb
 $(TB_SEARCH_BIN): tb/unit/acq/search_bank_tb.sv tb/unit/adm_model_dpi.svh $(ACQ_RTL) $(MODEL_LIB)

@@ -60,6 +60,7 @@ module corr_bank_tb;
 
   chandle scenario, capture, lanes;
   bit     wrong;
+  bit     edge_commands;
   int     errors = 0;
   longint unsigned cycle = 0;
   longint unsigned current_tag;
@@ -234,6 +235,7 @@ module corr_bank_tb;
 
   initial begin
     wrong = $test$plusargs("wrong");
+    edge_commands = $test$plusargs("edge_commands");
     scenario = adm_scenario_open("tests/cases/tb_lanes.txt");
     if (scenario == null) $fatal(1, "scenario: %s", adm_last_error());
     capture = adm_capture_open(scenario, FIRST_TAG);
@@ -322,8 +324,17 @@ module corr_bank_tb;
       push(0, epoch_start[7] + 2, 0, c, LC_START, {16'd0, 16'(epoch_start[7] + c + 15)});
     end
 
-    // stop everything at the end
-    end_tag = epoch_start[9] + 5000;
+    // Commands on the bus in the enable cycle of the sample that ends an epoch
+    // of a context 1: a stop there keeps that epoch's dump, and a commit for
+    // the epoch that begins there is late.
+    if (edge_commands) begin
+      push(1, epoch_start[7] + 1, 0, 19, LC_STOP, 0);
+      push(0, epoch_start[7] + 3000, 0, 47, LC_CARRIER_FREQ, channel_carrier[47] + 32'd9000);
+      push(1, epoch_start[8] + 1, 0, 47, LC_COMMIT, 8);
+    end
+
+    // stop everything at the end, where the late commit above has its dump
+    end_tag = epoch_start[edge_commands ? 10 : 9] + 5000;
     for (int c = 0; c < 48; c++)
       push(0, end_tag, 0, c, LC_STOP, 0);
     end_tag = end_tag + 8000;
@@ -368,7 +379,8 @@ module corr_bank_tb;
       else if (group_latency[e] > COLLECT_LIMIT)
         fail($sformatf("group %0d took %0d cycles", e, group_latency[e]));
     end
-    if (late_seen != 3) fail($sformatf("%0d late flags, expected 3", late_seen));
+    if (late_seen != (edge_commands ? 4 : 3))
+      fail($sformatf("%0d late flags, expected %0d", late_seen, edge_commands ? 4 : 3));
     if (int'(late_count) != late_seen) fail($sformatf("late_count %0d", late_count));
     if (overrun_count != 0) fail($sformatf("overrun_count %0d", overrun_count));
     if (restart_dumps != 1) fail("no dump from the restart on the example tag");
