@@ -100,7 +100,7 @@ Open, each with its cause:
 | Place and route of the whole image | at 90% of the COMB cells, placement takes about 45 minutes and router2 had not converged when the runs were stopped; the image must come down to about 80% or be placed in regions |
 | Re-lock after a switch | six of seven channels in 46-98 ms, GLONASS L2 k = -2 in 273 ms (gain step when settling hands back to the track set) |
 | Long top-level run | `make tb-top` (790 ms) not run on the current RTL; lock now comes 1 to 1.3 s after a start, so the run is probably too short for its lock checks. A 600 ms run of the RTL before the area pass passed, with every status word equal to the model |
-| Correlator bank alone, routed | 83.9 MHz against 90 MHz with the lane of the area pass's third step (worst path into the block RAM write data, now registered); the final lane has not been routed in the bank |
+| Correlator bank margin | routed alone at 94.89 MHz, above the image's 90 MHz but short of the 120 MHz that a unit alone should keep (`runs/corr_bank_routed.md`) |
 | Context 1 command timing | a command on the lane bus in a sample's enable cycle acts on that sample for context 1 and on the next for context 0, which the model does not follow; the bank testbench keeps its stops two samples from an epoch end (correlator bank section) |
 | Program memory of the loop engine | 1,021 of 1,024 words in use |
 | Flash updater margin | meets its 100 MHz clk_mem alone (112.1-113.8 MHz) but not the third of margin (133 MHz) |
