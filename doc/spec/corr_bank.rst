@@ -65,13 +65,11 @@ whose ``sample_en`` reaches ``corr_bank`` in cycle ``u + 1`` or later. A START
 must be on the bus two cycles before the ``sample_en`` of the sample it names,
 which the 64-sample window of the issuer always gives.
 
-Context 1 does not yet follow this rule in one case. A command for context 1
-that is on ``lc_*`` in the cycle in which a sample's ``sample_en`` reaches
-``corr_bank`` already acts in context 1's slot of that sample, one cycle after
-context 0's. The model applies it from the next sample, so the two differ when a
-STOP, a commit or a frequency word meets context 1's epoch end that way. A STOP
-then loses the dump of the epoch that ends. The bank testbench keeps its stops
-two samples away from an epoch end. This is open.
+Both contexts follow this rule. For context 1 it takes a cycle of delay in the
+lane, described under starting, stopping and commits below. ``make
+tb-corr-edge`` sends a STOP (channel 19) and a late COMMIT (channel 47) in the
+``sample_en`` cycle of the sample that ends their epoch, and it passes on the
+present lane (lane area run record, third section).
 
 Lane
 ----
@@ -375,6 +373,18 @@ taps ``0x0A243210``, flags ``0x60`` and band 0. The band acts at once, also
 while the context runs, and the band in a dump is the band at the end of the
 epoch. Taps and flags reach the codes as described under replica codes.
 
+Context 1 is served one cycle after context 0, while the lane registers a
+command for either context in the same cycle. Without care, a command for
+context 1 that reaches the lane in context 0's slot would already act in
+context 1's slot of the same sample. The lane therefore applies a STOP and the
+CARRIER_FREQ and CODE_FREQ words of context 1 one cycle after its command
+register, from a flag per command and one 32-bit data register. This holds for
+every context 1 command, whichever slot it arrives in, since context 1's next
+slot is always at least one cycle after the delayed write. A START or a phase
+write for context 1 that follows such a STOP in the next cycle sees the context
+as stopped already. A START itself is not delayed, because its match is
+prepared two cycles ahead.
+
 A commit is checked against the epoch register of its context when it reaches
 the lane. One register per context holds whether a pending commit applies at
 the next epoch start together with the generator's flag for the last chip of
@@ -387,6 +397,18 @@ registered, so a commit is on time only if it is on ``lc_*`` at least two
 cycles before the ``sample_en`` of the first sample of its target epoch.
 Otherwise it takes effect one epoch later with the late flag. The k+2 rule
 leaves about a millisecond, so this does not happen in normal operation.
+
+A commit for context 1 is written at once, because its apply is registered and
+cannot act in the next slot anyway. One that arrives in context 0's slot is
+checked against the epoch before context 1 ends it in the next slot. For
+example, a commit for epoch 8 that arrives in the slot where epoch 8 begins is
+checked against epoch 7 and is on time. After the end the epoch register reads
+8, the target is behind it, and the words move at the start of epoch 9 with the
+late flag, which is what a check against epoch 8 gives. The two checks differ
+only for a target exactly 127 epochs ahead. An apply in that next slot belongs
+to the commit before, and a flag keeps it from clearing the new one. A start of
+context 1 in that next slot still clears such a commit, while the model keeps
+it. This case is open and not in the bench.
 
 The LFSRs step when the generator moves to a chip that carries a code chip, that
 is every chip without interleave and every even-parity chip with it, and the
@@ -492,31 +514,32 @@ registers (about 220) are counted in the placed column.
 ======================== ============ ============ ==============================
 Per lane                 Synthesis    Placed       Note
 ======================== ============ ============ ==============================
-LUT4                     1,132
+LUT4                     1,088
 CCU2C                    142                       284 LUT4 equivalents
 TRELLIS_DPR16X4          37                        sums 28, history ring 2,
                                                    generator state 7
-COMB cells               1,716        1,717        LUT4, carry, RAM, feed-through
+COMB cells               1,672        1,689        LUT4, carry, RAM, feed-through
 Write slices                          37           one per DPR16X4
-Flip-flops               1,395        1,614
+Flip-flops               1,431        1,650
 DP16KD                   2            2            table and dump buffers,
                                                    settings
 MULT18X18D               2            2            ``x × C`` and ``x × D``
-Fmax (MHz), seeds 1-3                 147.0,       placed at 120 MHz
-                                      145.6, 139.2
+Fmax (MHz), seeds 1-3                 142.7,       placed at 120 MHz
+                                      142.2, 140.5
 ======================== ============ ============ ==============================
 
 Against the first lane with block RAM settings (2,346 packed cells, 1,482
 flip-flops), the adders with folded selects and clears, the single history ring
-and the phases written into stopped contexts save 630 cells and 87 flip-flops.
+and the phases written into stopped contexts save 674 cells and 51 flip-flops,
+with the 36 flip-flops of the context 1 command delay included.
 The largest remaining item is the multiplexer that writes the header halves of
 both contexts into port B (about 250 LUTs). The pending frequency words (64
 bits per context) stay in registers. The lane is still above the plan's 850
-LUTs, and 24 lanes need about 41,000 COMB cells against the plan's 20,400 LUTs.
+LUTs, and 24 lanes need about 40,500 COMB cells against the plan's 20,400 LUTs.
 
-With this lane the whole bank synthesizes to 27,614 LUT4, 3,501 CCU2C and 906
-DPR16X4 with 35,782 flip-flops, 48 DP16KD and 48 MULT18X18D, and nextpnr packs
-it out of context into 41,934 COMB cells (50% of the device). The first lane
+With this lane the whole bank synthesizes to 27,881 LUT4, 3,501 CCU2C and 906
+DPR16X4 with 36,646 flip-flops, 48 DP16KD and 48 MULT18X18D, and nextpnr packs
+it out of context into 42,201 COMB cells (50% of the device). The first lane
 with block RAM settings gave 56,921 cells (68%). The bank has not been placed
 with this lane, so its frequency is open. The bank run record and the lane area
 record give the figures.

@@ -96,6 +96,19 @@ module lane
       cmd_d <= cmd_data;
     end
 
+  // Context 1 is served a cycle after context 0, so its stop and frequency
+  // words take effect a cycle after the command register. Otherwise a command
+  // that reaches the lane in context 0's slot would already act in context
+  // 1's slot of the same sample.
+  logic        defer_stop;
+  logic        defer_carrier;
+  logic        defer_code;
+  logic        commit_hold;
+  logic [31:0] defer_data;
+  logic [1:0]  running;
+  logic [1:0]  running_cmd;
+  assign running_cmd = running & ~{defer_stop, 1'b0};
+
   // Two-entry context arrays are kept in flip-flops. As distributed RAM each
   // one also takes a write slice, which costs more area than the registers.
   (* ram_style = "logic" *) logic [31:0] carrier_freq_pend  [2];
@@ -107,21 +120,26 @@ module lane
   logic [6:0]  alt_sign [2];
   logic [1:0]  band     [2];
   (* ram_style = "logic" *) logic [15:0] start_tag  [2];
-  logic [1:0]  running;
 
   always_ff @(posedge clk_core)
     if (cmd_v)
       case (cmd_a)
-        LC_CARRIER_FREQ:  carrier_freq_pend[cmd_c]  <= cmd_d;
-        LC_CODE_FREQ:     code_freq_pend[cmd_c]     <= cmd_d;
         LC_LFSR1_INIT:    init1_lsb[cmd_c] <= cmd_d[0];
         LC_LFSR1_MASK:    mask1_lsb[cmd_c] <= cmd_d[0];
         LC_LFSR2_INIT:    init2_lsb[cmd_c] <= cmd_d[0];
         LC_LFSR2_MASK:    mask2_lsb[cmd_c] <= cmd_d[0];
         LC_CODE_MODE:     code_mode[cmd_c] <= cmd_d[2:0];
-        LC_START:         if (!running[cmd_c]) start_tag[cmd_c] <= cmd_d[15:0];
+        LC_START:         if (!running_cmd[cmd_c]) start_tag[cmd_c] <= cmd_d[15:0];
         default: ;
       endcase
+
+  // pending words, context 1 a cycle late
+  always_ff @(posedge clk_core) begin
+    if (cmd_v && !cmd_c && cmd_a == LC_CARRIER_FREQ) carrier_freq_pend[0] <= cmd_d;
+    if (cmd_v && !cmd_c && cmd_a == LC_CODE_FREQ)    code_freq_pend[0]    <= cmd_d;
+    if (defer_carrier) carrier_freq_pend[1] <= defer_data;
+    if (defer_code)    code_freq_pend[1]    <= defer_data;
+  end
 
   // replica settings reset to the default taps
   always_ff @(posedge clk_core or negedge rst_core_n)
@@ -246,8 +264,9 @@ module lane
     // commands after the slot, so a start command in the same cycle arms again
     armed_next = armed;
     if (start_now) armed_next[ctx] = 1'b0;
-    if (cmd_v && cmd_a == LC_START && !running[cmd_c]) armed_next[cmd_c] = 1'b1;
-    if (cmd_v && cmd_a == LC_STOP)  armed_next[cmd_c] = 1'b0;
+    if (defer_stop) armed_next[1] = 1'b0;
+    if (cmd_v && cmd_a == LC_START && !running_cmd[cmd_c]) armed_next[cmd_c] = 1'b1;
+    if (cmd_v && cmd_a == LC_STOP && !cmd_c) armed_next[0] = 1'b0;
   end
 
   always_ff @(posedge clk_core)
@@ -357,7 +376,11 @@ module lane
   // words in use, loaded at a start and at an apply, zero while stopped
   for (genvar c = 0; c < 2; c++) begin : words
     logic stop_word;
-    assign stop_word = !rst_core_n || (cmd_v && cmd_a == LC_STOP && cmd_c == 1'(c));
+    if (c == 0) begin : now
+      assign stop_word = !rst_core_n || (cmd_v && cmd_a == LC_STOP && !cmd_c);
+    end else begin : late
+      assign stop_word = !rst_core_n || defer_stop;
+    end
     always_ff @(posedge clk_core)
       if (stop_word) begin
         carrier_freq[c] <= '0;
@@ -419,7 +442,7 @@ module lane
       phase_q      <= phase_fetch;
       phase_kind_q <= phase_kind;
       if (phase_fetch) phase_need[gen_ctx][phase_kind] <= 1'b0;
-      if (cmd_v && !running[cmd_c]) begin
+      if (cmd_v && !running_cmd[cmd_c]) begin
         if (cmd_a == LC_CARRIER_PHASE) phase_need[cmd_c][0] <= 1'b1;
         if (cmd_a == LC_CODE_PHASE)    phase_need[cmd_c][1] <= 1'b1;
       end
@@ -570,6 +593,23 @@ module lane
   assign commit_is_late = (commit_diff == 8'd0) | commit_diff[7];
   assign bank_now       = start_now ? ~last_bank[ctx] : bank[ctx] ^ close_now;
 
+  // context 1 delay flags
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) begin
+      defer_stop    <= 1'b0;
+      defer_carrier <= 1'b0;
+      defer_code    <= 1'b0;
+      commit_hold   <= 1'b0;
+    end else begin
+      defer_stop    <= cmd_v & cmd_c & (cmd_a == LC_STOP);
+      defer_carrier <= cmd_v & cmd_c & (cmd_a == LC_CARRIER_FREQ);
+      defer_code    <= cmd_v & cmd_c & (cmd_a == LC_CODE_FREQ);
+      commit_hold   <= cmd_v & cmd_c & (cmd_a == LC_COMMIT) & sample_en;
+    end
+
+  always_ff @(posedge clk_core)
+    if (cmd_v & cmd_c) defer_data <= cmd_d;
+
   // A late commit waits for the next epoch start whatever its target. The
   // apply register also holds the generator's epoch-end flag, both taken from
   // their next values, which takes a LUT level out of the load of the
@@ -614,19 +654,21 @@ module lane
         last_bank[ctx] <= bank[ctx];
         epoch[ctx]     <= epoch_next;
       end
-      if (apply_now) commit_pending[ctx] <= 1'b0;
+
+      // A commit for context 1 is written at once, because its apply is
+      // registered anyway. One that arrived in context 0's slot was checked
+      // against the epoch before this slot's end, which gives the same apply
+      // and late flag. An apply here belongs to the commit before it.
+      if (apply_now && !(ctx && commit_hold)) commit_pending[ctx] <= 1'b0;
 
       // commands after the slot, so a stop in the same cycle wins
-      if (cmd_v)
-        case (cmd_a)
-          LC_COMMIT: begin
-            commit_pending[cmd_c] <= 1'b1;
-            commit_late[cmd_c]    <= commit_is_late;
-            commit_target[cmd_c]  <= cmd_d[7:0];
-          end
-          LC_STOP: running[cmd_c] <= 1'b0;
-          default: ;
-        endcase
+      if (cmd_v && cmd_a == LC_COMMIT) begin
+        commit_pending[cmd_c] <= 1'b1;
+        commit_late[cmd_c]    <= commit_is_late;
+        commit_target[cmd_c]  <= cmd_d[7:0];
+      end
+      if (cmd_v && !cmd_c && cmd_a == LC_STOP) running[0] <= 1'b0;
+      if (defer_stop) running[1] <= 1'b0;
     end
 
   // ---------------------------------------------------------------------------

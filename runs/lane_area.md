@@ -364,3 +364,77 @@ No grade 7 run and no separate hold report were made. The copies of the bench
 in build/lane4 were used until the working-tree bench took the short first
 segments and the new start rule.
 
+
+# Lane, context 1 command timing
+
+A command for context 1 that reached the lane in context 0's slot acted in
+context 1's slot of the same sample, one sample earlier than the command rule of
+the correlator bank section and the model. With `make tb-corr-edge` the STOP of
+channel 19 in the enable cycle of its epoch end lost that epoch's dump, and
+every later dump was compared against the wrong model dump.
+
+## Cause and fix
+
+The lane registers every command in the same cycle, whichever context it names,
+and context 1 is served a cycle after context 0. We now apply a STOP and the
+CARRIER_FREQ and CODE_FREQ words of context 1 one cycle after the command
+register, from three flags and a 32-bit data register. A START and a phase
+write in the cycle after such a STOP see the context as stopped. A commit for
+context 1 is still written at once, since its apply is registered. Its check
+against the epoch before the end gives the same apply and late flag, and one
+more flag keeps an apply in the next slot, which belongs to the commit before,
+from clearing it. The bank section describes the rule under starting, stopping
+and commits.
+
+## What was run
+
+On the working tree at commit e8bdf3e with only rtl/corr/lane.sv changed:
+
+    make tb-corr-edge     # bench with +edge_commands
+    make tb-corr          # bench, then its wrong input
+    make lint-corr
+    make lane-ooc         # 120 MHz, grade 8, seeds 1 2 3
+    make tb-top-short
+    yosys synth_ecp5 of corr_bank, flow/ooc/check_lane_fanout.py, nextpnr --pack-only
+
+Build output went to build/lane5 (TB_BUILD and CORR_BUILD set on the make line).
+The stalls of `dump_ready` follow Verilator's random seed, so the count of dumps
+compared can move by one between runs (one edge run compared 456). The edge
+bench also passed on seeds 11, 22 and 33 and the plain bench on 44 and 55.
+
+    committed lane:  corr_bank_tb: FAIL, 2931 errors   (tb-corr-edge)
+    new lane:        corr_bank_tb: 457 dumps compared, 117 interleaved, 321 with the period flag, 4 late
+                     corr_bank_tb: PASS                 (tb-corr-edge)
+                     corr_bank_tb: 414 dumps compared, 105 interleaved, 289 with the period flag, 3 late
+                     corr_bank_tb: PASS                 (tb-corr, wrong input FAIL)
+    check_lane_fanout: 0 net bits shared between lanes or branches
+    tb_top: PASS                                        (tb-top-short, both planted runs FAIL)
+
+The apply that must not clear a new commit is not in the bench. A copy of the
+bench in build/lane5/tbx adds an on-time commit of channel 47 for epoch 8 and a
+new carrier word, so that the late commit of the edge case meets its apply. It
+passed with 4 late flags, and with the flag removed from the lane it failed
+with 17 errors (channel 47 epoch 9, late flag missing and words one epoch old).
+
+## Results
+
+| Lane | LUT4 | CCU2C | DPR16X4 | FF | COMB packed | COMB placed | FF placed | Fmax seeds 1, 2, 3 (MHz) |
+|---|---|---|---|---|---|---|---|---|
+| before | 1,132 | 142 | 37 | 1,395 | 1,716 | 1,717 | 1,614 | 147.02, 145.60, 139.20 |
+| after | 1,088 | 142 | 37 | 1,431 | 1,672 | 1,689 | 1,650 | 142.73, 142.17, 140.53 |
+
+The lane lost 44 LUT4 although it gained logic. The pending words of the two
+contexts now load from separate sources, and synthesis no longer builds a
+context decode in front of their enables.
+
+| Bank | LUT4 | CCU2C | DPR16X4 | FF | DP16KD | COMB packed |
+|---|---|---|---|---|---|---|
+| before | 27,614 | 3,501 | 906 | 35,782 | 48 | 41,934 |
+| after | 27,881 | 3,501 | 906 | 36,646 | 48 | 42,201 |
+
+## Not done or not checked
+
+The bank was not placed or routed with this lane, and no grade 7 run was made.
+A commit for context 1 that arrives in context 0's slot of the sample where
+context 1 starts is cleared by the start, while the model keeps it. The bench
+does not send a commit there, and we left the case open.
