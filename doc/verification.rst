@@ -23,7 +23,8 @@ Target                   CI     What it checks
                                 crossings, clk_core resets ending on both parities
 ``tb-reset``             yes    reset controller
 ``tb-unit``              yes    corr_bank, search_bank, loop_top and quality_top against
-                                the model through DPI
+                                the model through DPI; corr_bank once more with
+                                commands in the enable cycle of an epoch end
 ``tb-top-short``         yes    adamello_top for 16 ms with ADC, SDRAM, eMMC, USB and
                                 flash models against the model, and a recording read
                                 back from both eMMC models through a storage stall

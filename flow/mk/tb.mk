@@ -8,7 +8,7 @@ TB_LINK   := -LDFLAGS -pthread
 
 # Every bench runs as it stands and must pass, then on its planted wrong
 # input, where it must fail.
-tb-unit: tb-clock tb-corr tb-search tb-loop tb-quality
+tb-unit: tb-clock tb-corr tb-corr-edge tb-search tb-loop tb-quality
 
 # oscillator, PLL and clock switch models
 TB_CLOCK_BIN := $(TB_BUILD)/clock/Vclock_models_tb
@@ -34,8 +34,7 @@ tb-corr: $(TB_CORR_BIN)
 	! $(TB_CORR_BIN) +wrong > $(TB_BUILD)/corr/wrong.log 2>&1
 	grep -q "FAIL" $(TB_BUILD)/corr/wrong.log
 
-# commands in the enable cycle of a context 1 epoch end, outside CI while the
-# lane does not follow the command rule there (correlator bank section)
+# commands in the enable cycle of a context 1 epoch end
 .PHONY: tb-corr-edge
 tb-corr-edge: $(TB_CORR_BIN)
 	set -o pipefail; $(TB_CORR_BIN) +edge_commands | tee $(TB_BUILD)/corr/edge.log

@@ -313,10 +313,7 @@ module corr_bank_tb;
     end
 
     // sixteen stops right after the end of epoch 7 and starts 36 to 51
-    // samples later, while the other contexts' dumps are being collected. A
-    // general command for a context 1 can land in that context's slot of the
-    // sample before its tag, where a stop wins over an epoch end, so stops
-    // keep two samples away from the end.
+    // samples later, while the other contexts' dumps are being collected
     for (int c = 21; c <= 36; c++) begin
       push(0, epoch_start[7] + 2, 0, c, LC_STOP, 0);
       push(0, epoch_start[7] + 2, 0, c, LC_CARRIER_PHASE, 32'h3000_0000 + c);
