@@ -18,6 +18,10 @@ The machine ran other jobs beside these, so the times are long.
 | working tree 21:59, 75,426 COMB | static, 1 | strict legalisation of 86,031 cells still running after 51 min | not reached | stopped |
 | working tree 22:25, 75,355 COMB | heap, 2 | main analytical placer gave no further output in 40 min | not reached | stopped |
 | working tree 22:25, 75,355 COMB | static, 2 | 49 min, SA refinement 713 s | router2 overuse 73,933 at iteration 6, rising to 89,008 at iteration 9 | stopped |
+| commit 0c5ba30, 75,355 COMB | static, 1 | SA refinement 825 s | router2 overuse 64,035 at iteration 5, 82,771 at iteration 10 | stopped after 55 min |
+| commit 0c5ba30 | static, 3 | SA refinement 974 s | router2 overuse 66,059 at iteration 5, 88,343 at iteration 10 | stopped after 55 min |
+| commit 0c5ba30 | static, 4 | SA refinement 826 s | router2 overuse 66,611 at iteration 5, 85,130 at iteration 10 | stopped after 55 min |
+| commit 0c5ba30 | static, 2, router1 | SA refinement 762 s | 181,711 of 385,006 arcs left after 32 min of routing | stopped |
 
 The static placer's strict legalisation is where the fill shows. On the run
 that got through it, it moved cells far enough to raise the wirelength estimate
@@ -29,7 +33,9 @@ from 568,633 to 953,400 before refinement:
     Info: Max frequency for clock 'clk_core': 66.21 MHz (FAIL at 90.00 MHz)
 
 The two frequencies are nextpnr's estimate after placement, not routed
-figures. The router then did not converge: its overuse grew from one iteration
+figures. The three router2 seeds of commit 0c5ba30 gave 55.8 to 66.5 MHz for
+clk_core and 60.5 to 69.9 MHz for clk_mem by the same estimate (their
+legalisation raised the wirelength estimate to 936,358 to 954,752). The router then did not converge: its overuse grew from one iteration
 to the next. The correlator bank alone (50% of the COMB cells) routed to zero
 overuse in 38 iterations with the same router (runs/corr_bank_routed.md), so
 the congestion comes from the fill of the whole die.
