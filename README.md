@@ -62,7 +62,9 @@ every stage is redone when the content of its inputs changes.
 
 Figures below come from commit 393f4a6 (synthesis, packing and a clean CI run
 of 20 minutes with an empty HOME) and the runs named in runs/. The eMMC
-counters of commit d731703 came after it and are timed alone only.
+counters of commit d731703 and the lane change of commit b92b839 came after it
+and are timed alone only; a clean CI run of commit fd1996b packed the image
+to 74,489 COMB cells (89%).
 
 **The image fits but has not been routed.** Every unit is built at full count
 and width, and after the area pass the whole design packs to 75,355 COMB cells
@@ -86,10 +88,10 @@ Met:
 | Verdicts | blockage in 270 ms, interference in 11-25 ms, none in 60 s nominal |
 | Search centre (second review S2) | found on both clocks with both TCXO signs |
 | Fit | 75,355 of 83,640 COMB cells, every other resource below 81% |
-| Bit-exact RTL against the model | corr_bank 414 dumps, searchers, loop engine, quality monitor; 16 ms of the whole image in CI with every status word and epoch word pair against the model's loop engine; a 115 ms run with 48 dumps on one sample and no late update |
+| Bit-exact RTL against the model | corr_bank 414 dumps, and 457 with commands in the enable cycle of an epoch end, searchers, loop engine, quality monitor; 16 ms of the whole image in CI with every status word and epoch word pair against the model's loop engine; a 115 ms run with 48 dumps on one sample and no late update |
 | Recording | 16 ring scenarios with every sample read back from the eMMC models at its tag; inside the top-level testbench, 86 frames read back through a 1.5 ms device stall; each domain reset alone mid-traffic |
 | Boot safety (S1) | a confirmed update that goes bad gets one PROGRAMN pulse and the fallback stays up |
-| Units timed alone, grade 8 | clk_core units at 120 MHz: lane 139.2-147.0, searcher 138.3-140.2, loop engine 124.5-138.2, quality monitor 140.8-154.8, capture 154.9-167.6 MHz; clk_mem units at 133 MHz: recording 137.8-141.8, eMMC 141.9-151.0 MHz |
+| Units timed alone, grade 8 | clk_core units at 120 MHz: lane 140.5-142.7, searcher 138.3-140.2, loop engine 124.5-138.2, quality monitor 140.8-154.8, capture 154.9-167.6 MHz; clk_mem units at 133 MHz: recording 137.8-141.8, eMMC 141.9-151.0 MHz |
 | Pins | 155 ports with ball and I/O standard from the Trellis database, checked by `pins-check` |
 | Planted faults | nine rows: four caught by their checks, three equivalent and two removed (their lines are gone), each with its reason |
 
@@ -100,8 +102,8 @@ Open, each with its cause:
 | Place and route of the whole image | at 90% of the COMB cells, placement takes about 45 minutes and router2 had not converged when the runs were stopped; the image must come down to about 80% or be placed in regions |
 | Re-lock after a switch | six of seven channels in 46-98 ms, GLONASS L2 k = -2 in 273 ms (gain step when settling hands back to the track set) |
 | Long top-level run | `make tb-top` (790 ms) not run on the current RTL; lock now comes 1 to 1.3 s after a start, so the run is probably too short for its lock checks. A 600 ms run of the RTL before the area pass passed, with every status word equal to the model |
-| Correlator bank margin | routed alone at 94.89 MHz, above the image's 90 MHz but short of the 120 MHz that a unit alone should keep (`runs/corr_bank_routed.md`) |
-| Context 1 command timing | a command on the lane bus in a sample's enable cycle acts on that sample for context 1 and on the next for context 0, which the model does not follow; the bank testbench keeps its stops two samples from an epoch end (correlator bank section) |
+| Correlator bank margin | routed alone at 94.89 MHz (lane of commit fd1996b), above the image's 90 MHz but short of the 120 MHz that a unit alone should keep (`runs/corr_bank_routed.md`) |
+| Context 1 commit before a start | a context 1 commit that arrives in context 0's slot just before context 1 starts is cleared by the start while the model keeps it; no bench case (correlator bank section) |
 | Program memory of the loop engine | 1,021 of 1,024 words in use |
 | Flash updater margin | meets its 100 MHz clk_mem alone (112.1-113.8 MHz) but not the third of margin (133 MHz) |
 | Storage at 40.5 MB/s per device | short (80.66 against 80.911 MB/s) because of the per-frame commands; the design holds from 40.63 MB/s, the assumed device figure is 40 MB/s |
