@@ -63,8 +63,8 @@ every stage is redone when the content of its inputs changes.
 Figures below come from commit 393f4a6 (synthesis, packing and a clean CI run
 of 20 minutes with an empty HOME) and the runs named in runs/. The eMMC
 counters of commit d731703 and the lane change of commit b92b839 came after it
-and are timed alone only; a clean CI run of commit fd1996b packed the image
-to 74,489 COMB cells (89%).
+and are timed alone only. A clean CI run of commit 966e790 passed in 19 minutes
+and packed the image to 74,703 COMB cells (89%).
 
 **The image fits but has not been routed.** Every unit is built at full count
 and width, and after the area pass the whole design packs to 75,355 COMB cells
