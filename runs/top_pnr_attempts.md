@@ -22,6 +22,7 @@ The machine ran other jobs beside these, so the times are long.
 | commit 0c5ba30 | static, 3 | SA refinement 974 s | router2 overuse 66,059 at iteration 5, 88,343 at iteration 10 | stopped after 55 min |
 | commit 0c5ba30 | static, 4 | SA refinement 826 s | router2 overuse 66,611 at iteration 5, 85,130 at iteration 10 | stopped after 55 min |
 | commit 0c5ba30 | static, 2, router1 | SA refinement 762 s | 181,711 of 385,006 arcs left after 32 min of routing | stopped |
+| commit 966e790, 74,703 COMB | static, 4, placement only | strict legalisation of 86,383 cells still running after 40 min, on an otherwise idle machine | not asked for | stopped, so no placement picture |
 
 The static placer's strict legalisation is where the fill shows. On the run
 that got through it, it moved cells far enough to raise the wirelength estimate
