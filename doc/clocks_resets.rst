@@ -80,8 +80,8 @@ Reset tree
     PLL_T lock, PLL_M lock --> sync (clk_mem) --> power-on counter --> por_n
     por_n --------------------------------------------> sync (clk_core) --> por_core_n
     por_n --------------------------------------------> sync (clk_mem)  --> por_mem_n
-    por_n and not core hold (clk_mem register) -------> sync (clk_core) --> rst_core_n
-    por_n and not memory hold (clk_mem register) -----> sync (clk_mem)  --> rst_mem_n
+    por_n and not core hold (clk_mem register) -------> sync (clk_core) --> DCCA --> rst_core_n
+    por_n and not memory hold (clk_mem register) -----> sync (clk_mem)  --> DCCA --> rst_mem_n
     por_n and not USB hold (clk_mem register) --------> sync (clk_usb)  --> rst_usb_n
 
 The hold registers stretch the register hub's request pulses to 16 clk_mem
@@ -89,6 +89,17 @@ cycles and are reset by ``por_mem_n`` only, so a request for clk_mem can reset
 the hub that sent it without cutting its own pulse short. Each asynchronous
 reset input is a single register or an AND of two registers that never change
 together, so it cannot glitch.
+
+The clk_core reset reaches about 9,900 flip-flops and the clk_mem reset about
+3,600, spread over the whole die. Each leaves its synchronizer through a global
+buffer (DCCA) and reaches the flip-flops' reset inputs on a global line, which
+takes these two nets out of the fabric routing. The buffer carries the
+active-high level, because the ECP5 flip-flop resets on a high LSR and
+synthesis would otherwise put an inverter after the buffer. The few logic
+inputs that read a reset as data take it from the same global line. The reset
+release through the buffer is not timed by nextpnr, as it was not through the
+fabric before. It leaves the synchronizer on a clock edge and has one clock
+period to reach every flip-flop.
 
 Power-on-only state is the part of the design that must survive a domain reset
 for the recording and the tags to stay right. The specification's clocks

@@ -155,6 +155,7 @@ module adamello_top
   // resets
   logic por_core_n, por_mem_n;
   logic rst_core_n, rst_mem_n, rst_usb_n;
+  logic rst_core_sync_n, rst_mem_sync_n;
   logic rst_req_core, rst_req_mem, rst_req_usb;
 
   reset_ctrl resets (
@@ -168,10 +169,22 @@ module adamello_top
     .rst_req_usb  (rst_req_usb),
     .por_core_n   (por_core_n),
     .por_mem_n    (por_mem_n),
-    .rst_core_n   (rst_core_n),
-    .rst_mem_n    (rst_mem_n),
+    .rst_core_n   (rst_core_sync_n),
+    .rst_mem_n    (rst_mem_sync_n),
     .rst_usb_n    (rst_usb_n)
   );
+
+  // The clk_core and clk_mem resets reach about 10,000 and 3,600 flip-flops
+  // across the die, so they are driven onto global lines rather than through
+  // the fabric. The buffers take the active-high level that the flip-flops'
+  // reset inputs use, so synthesis puts no inverter after them.
+  logic rst_core_line, rst_mem_line;
+
+  DCCA core_reset_buffer (.CLKI(~rst_core_sync_n), .CE(1'b1), .CLKO(rst_core_line));
+  DCCA mem_reset_buffer  (.CLKI(~rst_mem_sync_n),  .CE(1'b1), .CLKO(rst_mem_line));
+
+  assign rst_core_n = ~rst_core_line;
+  assign rst_mem_n  = ~rst_mem_line;
 
   // core register bus
   logic        creg_req, creg_we;

@@ -122,6 +122,15 @@ module EHXPLLL #(
   end
 endmodule
 
+// Global clock buffer with its enable
+module DCCA (
+  input  logic CLKI,
+  input  logic CE,
+  output logic CLKO
+);
+  assign CLKO = CLKI & CE;
+endmodule
+
 // Glitch-free clock switch. The output is held low from the falling edge of
 // the clock in use to the falling edge of the new one. Both clocks must run.
 module DCSC #(
