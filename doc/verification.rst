@@ -29,6 +29,9 @@ Target                   CI     What it checks
 ``tb-top-short``         yes    adamello_top for 16 ms with ADC, SDRAM, eMMC, USB and
                                 flash models against the model, and a recording read
                                 back from both eMMC models through a storage stall
+``tb-top-search``        yes    adamello_top for 8 ms with one satellite of 255 or 254
+                                chips per band and 16 channels searched with them, and a
+                                clk_core reset (below)
 ``tb-icarus``            yes    four-state run of adamello_top, no unknown control output
 ``tb-mem-short``         yes    SDRAM, eMMC, host and host path benches, the seven ring
                                 scenarios and four stops with both frame builders closing
@@ -91,8 +94,15 @@ Target                 What it checks
                        the model's engine
 ``tb-search-short``    20 jobs on one satellite per band, 200 to 300 Hz from the
                        search centre, between 10 GPS C/A jobs on the same
-                       searchers: every result field against the model, and the
-                       code phase within one half-chip of the satellite
+                       searchers: every result field against the model, the
+                       code phase within one half-chip of the satellite, and
+                       every snapshot word against the sample at the
+                       searcher's tag
+``tb-top-search``      the same codes through the whole image: every sample at a
+                       searcher leaf and every snapshot word against the capture
+                       word of its tag, every job field against the channel
+                       words, every result against the model at the searcher's
+                       own tag, every lane start against its detection
 ``tb-loop-sequencer``  eight channels disabled, given a new code and enabled
                        again 10 to 2,700 µs after the first enable while their
                        first search runs (writes 0 to 300 µs apart, the first

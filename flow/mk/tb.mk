@@ -67,12 +67,15 @@ tb-search: $(TB_SEARCH_BIN)
 	! $(TB_SEARCH_BIN) +wrong > $(TB_BUILD)/search/wrong.log 2>&1
 	grep -q "FAIL" $(TB_BUILD)/search/wrong.log
 
-# codes of 255 chips and of 254 chips interleaved at a code word of 2^28
+# Codes of 255 chips and of 254 chips interleaved at a code word of 2^28. The
+# second wrong run expects every snapshot word one sample later.
 .PHONY: tb-search-short
 tb-search-short: $(TB_SEARCH_BIN)
 	set -o pipefail; $(TB_SEARCH_BIN) +short_codes | tee $(TB_BUILD)/search/short.log
 	! $(TB_SEARCH_BIN) +short_codes +wrong > $(TB_BUILD)/search/short_wrong.log 2>&1
 	grep -q "FAIL" $(TB_BUILD)/search/short_wrong.log
+	! $(TB_SEARCH_BIN) +short_codes +snapshot_shift > $(TB_BUILD)/search/short_shift.log 2>&1
+	grep -q "snapshot word 0 (tag [0-9]*) is" $(TB_BUILD)/search/short_shift.log
 
 # loop engine against the model, with the lanes model closing the loop
 LOOP_RTL_FILES := $(filter rtl/loop/%,$(RTL))
@@ -167,6 +170,19 @@ $(TB_ICARUS_VVP): tb/top/tb_icarus.sv tb/models/clock_primitives_model.sv tb/mod
 	  tb/models/clock_source_model.sv tb/top/tb_icarus.sv 2> $(TB_BUILD)/icarus/build.log
 
 tb-icarus: $(TB_ICARUS_VVP)
+# Codes of 255 chips and of 254 chips interleaved at a code word of 2^28
+# through the whole image: leaf and snapshot words, job fields, every search
+# result against the model at the searcher's own tag, every start against its
+# detection, and a clk_core reset during a search. The planted run gives the
+# model a search centre a quarter bin off.
+.PHONY: tb-top-search
+tb-top-search: $(TB_TOP_BIN)
+	@mkdir -p $(TB_BUILD)/top
+	$(TB_TOP_BIN) +short_codes +plant_search +ms=4 +resets=0 > $(TB_BUILD)/top/search_plant.log 2>&1 & \
+	set -o pipefail; $(TB_TOP_BIN) +short_codes +ms=8 +resets=1 | tee $(TB_BUILD)/top/search.log; status=$$?; wait; exit $$status
+	grep -q "tb_top: FAIL" $(TB_BUILD)/top/search_plant.log
+	grep -q "search [0-9]* of channel [0-9]* at [0-9]*: rtl" $(TB_BUILD)/top/search_plant.log
+
 	set -o pipefail; vvp -n $(TB_ICARUS_VVP) | tee $(TB_BUILD)/icarus/run.log
 	grep -q "tb_icarus: PASS" $(TB_BUILD)/icarus/run.log
 	! vvp -n $(TB_ICARUS_VVP) +wrong > $(TB_BUILD)/icarus/wrong.log 2>&1

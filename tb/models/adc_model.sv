@@ -31,6 +31,61 @@ module adc_model #(
     b_otr = '0;
   end
 
+  // Satellites with short LFSR codes, one per band, in place of the
+  // scenario. A scenario file describes only GPS and GLONASS codes.
+  bit  short_codes = 1'b0;
+  int  short_chips[4], short_values[4][255];
+  bit  short_interleave[4];
+  real short_carrier_hz[4], short_rate[4], short_amplitude[4], short_first[4], short_phase[4];
+  longint unsigned short_state = 64'h2545_F491_4F6C_DD1D;
+
+  function automatic real short_uniform();
+    short_state ^= short_state << 13;
+    short_state ^= short_state >> 7;
+    short_state ^= short_state << 17;
+    return (real'(short_state >> 11) + 1.0) / 9007199254740993.0;
+  endfunction
+
+  // 255 chips of an 8-bit Galois LFSR, or 254 chips interleaved from a 7-bit
+  // one, chip 0 being S[0] of the initial state as in the lanes
+  function automatic void short_band(input int band, input bit interleave, input int unsigned mask,
+                                     input int unsigned init, input real carrier_hz,
+                                     input real doppler_hz, input real rf_hz, input real amplitude,
+                                     input real first_half_chip);
+    int unsigned state = init;
+    short_interleave[band] = interleave;
+    short_chips[band] = interleave ? 254 : 255;
+    short_carrier_hz[band] = carrier_hz + doppler_hz;
+    short_rate[band] = (1.0 + doppler_hz / rf_hz) / 16.0;
+    short_amplitude[band] = amplitude;
+    short_first[band] = first_half_chip;
+    short_phase[band] = short_uniform();
+    for (int k = 0; k < (interleave ? 127 : 255); k++) begin
+      short_values[band][k] = state[0] ? -1 : 1;
+      state = state[0] ? ((state >> 1) ^ mask) : (state >> 1);
+    end
+    short_codes = 1'b1;
+  endfunction
+
+  // input level of sample n, noise of rms 256 as the scenarios' default
+  function automatic void short_next(input longint unsigned n, output shortint x[4]);
+    for (int b = 0; b < 4; b++) begin
+      real period = 2.0 * short_chips[b];
+      real h = short_first[b] + real'(n) * short_rate[b];
+      real cycles = real'(n) * short_carrier_hz[b] / 40.0e6 + short_phase[b];
+      real noise = $sqrt(-2.0 * $ln(short_uniform())) * $cos(6.283185307179586 * short_uniform());
+      real level;
+      int chip, value;
+      h = h - period * $floor(h / period);
+      chip = int'($floor(h / 2.0));
+      if (short_interleave[b]) value = chip[0] ? 0 : short_values[b][chip / 2];
+      else value = short_values[b][chip];
+      level = 256.0 * noise +
+              short_amplitude[b] * real'(value) * $cos(6.283185307179586 * (cycles - $floor(cycles)));
+      x[b] = shortint'($rtoi(level >= 0.0 ? level + 0.5 : level - 0.5));
+    end
+  endfunction
+
   function automatic void open(input string path);
     scenario = adm_scenario_open(path);
     if (scenario == null) $fatal(1, "adc_model: %s", adm_last_error());
@@ -54,9 +109,12 @@ module adc_model #(
     n = conversions;
     slot = int'(n % 65536);
 
-    if (scenario != null && !ended)
-      if (adm_scenario_next(scenario, x) == 0) ended = 1'b1;
-    if (scenario == null || ended) x = '{0, 0, 0, 0};
+    if (short_codes) short_next(n, x);
+    else begin
+      if (scenario != null && !ended)
+        if (adm_scenario_next(scenario, x) == 0) ended = 1'b1;
+      if (scenario == null || ended) x = '{0, 0, 0, 0};
+    end
     for (int b = 0; b < 4; b++) begin
       gain = (vga != null) ? adm_vga_step(vga, b, int'(vga_sd_before[b])) : 16384;
       code = adm_adc_convert(int'(x[b]), gain, over);

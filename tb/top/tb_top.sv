@@ -112,6 +112,9 @@ module tb_top #(
   // the codes that the ADC model converted at the encode edge of the word's
   // tag. A tag one sample off shows up here.
   chandle frontend = null;
+  localparam int CAPTURE_SLOTS = 1 << 20;
+  logic [15:0]     capture_words[CAPTURE_SLOTS];
+  longint unsigned capture_tags[CAPTURE_SLOTS];
   longint unsigned samples_checked = 0;
   longint unsigned last_tag = 0;
   bit              have_tag = 1'b0;
@@ -174,6 +177,8 @@ module tb_top #(
           overs[b] = adc.over_history[slot][b];
         end
         want = adm_frontend_sample(frontend, tag, codes, overs);
+        capture_words[tag % CAPTURE_SLOTS] = want[15:0];
+        capture_tags[tag % CAPTURE_SLOTS] = tag;
         if (want[15:0] != dut.sample_word)
           fail($sformatf("sample word of tag %0d is %04x, model %04x", tag, dut.sample_word,
                          want[15:0]));
@@ -243,6 +248,7 @@ module tb_top #(
         if (command.addr <= 4) start_words[2 * command.lane + command.ctx][command.addr] = command.data;
         if (command.addr == 14) begin
           check_start(2 * command.lane + command.ctx, command.data[15:0]);
+          if (short_codes) check_detection_start(2 * command.lane + command.ctx, command.data[15:0]);
           start_loop_model(2 * command.lane + command.ctx, command.data[15:0]);
         end
       end
@@ -707,6 +713,246 @@ module tb_top #(
     write_register(16'h5000 + 16'(64 * channel), words[0]);
   endtask
 
+  // ------------------------------------------------------------ searches with short codes
+
+  // Codes of 255 chips, or 254 interleaved, at a code word of exactly 2^28
+  // (+short_codes) give near ties between the two bins of a pair and between
+  // neighbouring phases, so a search result changes when its snapshot moves
+  // by one sample. Every sample that reaches a searcher leaf and every word
+  // written into a snapshot must be the capture word of its tag, every job
+  // must carry its channel's words, every result must equal the model's
+  // search on the captured words from the searcher's own tag, and every start
+  // must follow from the channel's last detection.
+  bit              short_codes = 1'b0;
+  bit              plant_search = 1'b0;
+  int              short_channels = 16;
+  int unsigned     short_masks[4] = '{32'h8E, 32'h60, 32'hD4, 32'h77};
+  real             short_if_hz[4] = '{9.42e6, 8.3125e6, 9.60e6, 8.6875e6};
+  real             short_rf_hz[4] = '{1575.42e6, 1602.0e6, 1227.6e6, 1246.0e6};
+  int unsigned     job_fields[4][17];
+  longint unsigned job_count_at[4];
+  bit              job_running[4];
+  longint unsigned leaf_last[4];
+  bit              leaf_seen[4];
+  longint unsigned detection_tag[48];
+  int unsigned     detection_phase[48], detection_carrier[48];
+  bit              detection_seen[48];
+  int              searches = 0, search_errors = 0, found_count = 0, detection_starts = 0;
+  longint unsigned leaf_samples = 0, snapshot_words = 0;
+
+  function automatic void short_channel(input int channel, input int band, input int unsigned threshold);
+    int unsigned words[16];
+    bit interleave = band % 2 == 1;
+    words[0] = 32'h14A4_8001 | (band << 1);
+    words[1] = 1 + 29 * band;
+    words[2] = short_masks[band];
+    words[3] = 0;
+    words[4] = 0;
+    words[5] = interleave ? 127 : 255;
+    words[6] = 0;
+    words[7] = (interleave ? 32'd5 : 32'd1) | ((interleave ? 32'd254 : 32'd255) << 16);
+    words[8] = 32'h0A24_3210;
+    words[9] = 32'h60;
+    words[10] = int'(longint'(short_if_hz[band] / 40.0e6 * 4294967296.0));
+    words[11] = 32'h1000_0000;
+    words[12] = int'(longint'(2.5e6 / short_rf_hz[band] * 1099511627776.0));
+    words[13] = int'(longint'(short_rf_hz[band] / 40.0e6 * 16777216.0));
+    words[14] = 1 | (1 << 16);
+    words[15] = threshold;
+    for (int k = 0; k < 16; k++) table_words[channel][k] = words[k];
+  endfunction
+
+  task automatic short_setup();
+    int unsigned values[$];
+    int status;
+    for (int band = 0; band < 4; band++) begin
+      real doppler, amplitude;
+      doppler = (200.0 + 100.0 * adc.short_uniform()) * (adc.short_uniform() < 0.5 ? -1.0 : 1.0);
+      amplitude = 256.0 / 6.0 * (1.5 + 2.0 * adc.short_uniform());
+      adc.short_band(band, band % 2 == 1, short_masks[band], 1 + 29 * band, short_if_hz[band], doppler,
+                     short_rf_hz[band], amplitude, 510.0 * adc.short_uniform());
+      $display("tb_top: band %0d code of %0d chips, %0.1f Hz from the centre, amplitude %0.1f", band,
+               adc.short_chips[band], doppler, amplitude);
+    end
+
+    // The first half of the channels start from their detections, and the
+    // others never pass the threshold, so they are searched again and again.
+    for (int c = 0; c < short_channels; c++)
+      short_channel(c, c % 4, (c < short_channels / 2) ? 32'd1190789 : 32'hFFFF_FFFF);
+    for (int c = 0; c < short_channels; c++) begin
+      if (loop_model != null)
+        for (int k = 0; k < 16; k++) adm_loop_table_write(loop_model, c, k, table_words[c][k]);
+      values = {};
+      for (int k = 1; k < 16; k++) values.push_back(table_words[c][k]);
+      host.write_words(16'h5000 + 16'(64 * c) + 16'd1, values, status);
+      if (status != 0) fail($sformatf("channel table %0d: status %0d", c, status));
+      write_register(16'h5000 + 16'(64 * c), table_words[c][0]);
+    end
+  endtask
+
+  // leaf samples
+  always @(posedge dut.clk_core)
+    if (!dut.rst_core_n) begin
+      leaf_seen = '{0, 0, 0, 0};
+      job_running = '{0, 0, 0, 0};
+    end else if (short_codes)
+      for (int s = 0; s < 4; s++)
+        if (dut.srch_sample_en[s]) begin
+          longint unsigned now, tag;
+          logic [15:0] word;
+          now = dut.count_now;
+          tag = now - longint'(16'(now[15:0] - dut.srch_sample_tag[16 * s +: 16]));
+          word = dut.srch_sample_word[16 * s +: 16];
+          if (leaf_seen[s] && tag != leaf_last[s] + 1)
+            fail($sformatf("leaf %0d: tag %0d follows %0d", s, tag, leaf_last[s]));
+          if (capture_tags[tag % CAPTURE_SLOTS] == tag && capture_words[tag % CAPTURE_SLOTS] != word)
+            fail($sformatf("leaf %0d: word of tag %0d is %04x, capture word %04x", s, tag, word,
+                           capture_words[tag % CAPTURE_SLOTS]));
+          leaf_last[s] = tag;
+          leaf_seen[s] = 1'b1;
+          leaf_samples++;
+        end
+
+  // Snapshot writes, read inside each searcher because the snapshot RAM has
+  // no port. The tag is the searcher's own, extended as the searcher section
+  // states.
+  for (genvar u = 0; u < 4; u++) begin : snapshot_check
+    always @(posedge dut.clk_core)
+      if (short_codes && dut.rst_core_n && dut.search.unit[u].searcher.snap_we) begin
+        longint unsigned count, tag;
+        logic [3:0] want;
+        count = dut.search.unit[u].searcher.tag_count;
+        tag = count - longint'(16'(count[15:0] - dut.search.unit[u].searcher.tag_low)) +
+              longint'(dut.search.unit[u].searcher.snap_waddr);
+        want = capture_words[tag % CAPTURE_SLOTS][4 * dut.search.unit[u].searcher.band_q +: 4];
+        if (capture_tags[tag % CAPTURE_SLOTS] != tag || want != dut.search.unit[u].searcher.snap_wdata)
+          fail($sformatf("searcher %0d: snapshot word %0d (tag %0d) is %0d, capture %0d", u,
+                         dut.search.unit[u].searcher.snap_waddr, tag,
+                         dut.search.unit[u].searcher.snap_wdata, want));
+        snapshot_words++;
+      end
+  end
+
+  // job fields from the channel table (sequencer section)
+  function automatic void table_job(input int channel, output int unsigned job[17]);
+    int unsigned w[16];
+    longint centre = 0;
+    int unsigned pairs;
+    for (int k = 0; k < 16; k++) w[k] = table_words[channel][k];
+    if (dut.sw_to_tcxo && dut.delta_valid)
+      centre = (longint'($signed(dut.delta)) * longint'({32'd0, w[13]})) >>> 32;
+    pairs = w[14] & 63;
+    if (dut.sw_to_tcxo && !dut.delta_valid) pairs = pairs + ((w[14] >> 6) & 63);
+    if (pairs > 63) pairs = 63;
+    job = '{channel, (w[0] >> 1) & 3, (w[0] >> 3) & 1, w[1] & 27'h7FF_FFFF, w[2] & 27'h7FF_FFFF,
+            w[3] & 27'h7FF_FFFF, w[4] & 27'h7FF_FFFF, w[5] & 27'h7FF_FFFF, w[6] & 27'h7FF_FFFF,
+            w[7] & 7, w[7] >> 16, 32'(w[11] + 32'((longint'({32'd0, w[12]}) * centre) >>> 40)),
+            32'(w[10] + 32'(centre)), 53687, pairs, w[14] >> 16, w[15]};
+  endfunction
+
+  // A job goes to the lowest searcher that is free.
+  always @(posedge dut.clk_core)
+    if (short_codes && dut.rst_core_n && dut.job_valid && dut.job_ready) begin
+      int unsigned job[17], want[17];
+      int s;
+      s = -1;
+      for (int k = 3; k >= 0; k--)
+        if (!dut.search_busy[k]) s = k;
+      job = '{dut.job_channel, dut.job_band, dut.job_weak, dut.job_lfsr1_init, dut.job_lfsr1_mask,
+              dut.job_lfsr2_init, dut.job_lfsr2_mask, dut.job_lfsr1_len, dut.job_lfsr2_len,
+              dut.job_code_mode, dut.job_code_len, dut.job_code_freq, dut.job_carrier_centre,
+              dut.job_bin_step, dut.job_bin_pairs, dut.job_dwells, dut.job_threshold};
+      table_job(int'(dut.job_channel), want);
+      for (int k = 0; k < 17; k++)
+        if (job[k] != want[k])
+          fail($sformatf("job of channel %0d, field %0d: %0d, channel words give %0d", dut.job_channel,
+                         k, job[k], want[k]));
+      if (s < 0) fail("job taken while every searcher is busy");
+      else begin
+        job_fields[s] = job;
+        job_count_at[s] = dut.count_now;
+        job_running[s] = 1'b1;
+      end
+    end
+
+  always @(posedge dut.clk_core)
+    if (short_codes && dut.rst_core_n && dut.res_valid && dut.res_ready) check_search();
+
+  task automatic check_search();
+    int unsigned got[10], want[10], job[17];
+    int s = int'(dut.res_searcher);
+    longint unsigned tag = dut.res_tag;
+    chandle search;
+    bit differs = 1'b0;
+    got = '{dut.res_channel, dut.res_found, dut.res_searcher, dut.res_tag[31:0], dut.res_tag[47:32],
+            dut.res_code_phase, dut.res_carrier, {24'd0, dut.res_bin}, dut.res_peak, dut.res_noise};
+    if (!job_running[s]) begin
+      fail($sformatf("result of searcher %0d without a job", s));
+      return;
+    end
+    job_running[s] = 1'b0;
+    searches++;
+    job = job_fields[s];
+    if (got[0] != job[0]) fail($sformatf("result of channel %0d for a job of channel %0d", got[0], job[0]));
+    if (tag + 4 < job_count_at[s] || tag > job_count_at[s] + 72)
+      fail($sformatf("searcher %0d: snapshot at %0d for a job taken at count %0d", s, tag, job_count_at[s]));
+
+    if (plant_search) job[12] = job[12] + 53687 / 4;  // planted fault
+    search = adm_search_create();
+    void'(adm_search_job(search, s, tag, job));
+    for (longint unsigned t = tag; t < tag + 40000; t++) begin
+      if (capture_tags[t % CAPTURE_SLOTS] != t) begin
+        fail($sformatf("searcher %0d: capture word of tag %0d gone", s, t));
+        break;
+      end
+      adm_search_sample(search, t, 32'(capture_words[t % CAPTURE_SLOTS]));
+    end
+    if (adm_search_pop_result(search, want) == 0) fail("the model gave no search result");
+    else for (int k = 0; k < 10; k++) if (got[k] != want[k]) differs = 1'b1;
+    adm_search_destroy(search);
+    if (differs) begin
+      search_errors++;
+      fail($sformatf("search %0d of channel %0d at %0d: rtl found %0d, phase %0d, bin %0d, peak %0d, noise %0d, model %0d, %0d, %0d, %0d, %0d",
+                     searches, got[0], tag, got[1], got[5], $signed(8'(got[7])), got[8], got[9], want[1],
+                     want[5], $signed(8'(want[7])), want[8], want[9]));
+    end
+    if (got[1] != 0) begin
+      found_count++;
+      detection_seen[got[0]] = 1'b1;
+      detection_tag[got[0]] = tag;
+      detection_phase[got[0]] = got[5];
+      detection_carrier[got[0]] = got[6];
+    end
+  endtask
+
+  // A start must be the first sample at or after the prompt tap's lead
+  // before a code period start of the last detection (sequencer section).
+  function automatic void check_detection_start(input int channel, input logic [15:0] tag16);
+    longint unsigned now = dut.count_now;
+    longint unsigned start = now + longint'(16'(tag16 - now[15:0]));
+    int unsigned w[16];
+    int unsigned code;
+    longint n, half_chips, phase, periods;
+    for (int k = 0; k < 16; k++) w[k] = table_words[channel][k];
+    detection_starts++;
+    if (!detection_seen[channel]) begin
+      fail($sformatf("start of channel %0d without a detection", channel));
+      return;
+    end
+    code = 32'(w[11] + 32'((longint'({32'd0, w[12]}) *
+                            longint'($signed(32'(detection_carrier[channel] - w[10])))) >>> 40));
+    n = longint'(start - detection_tag[channel]);
+    half_chips = (n * longint'({32'd0, code})) >>> 32;
+    phase = n * longint'({32'd0, code}) - (half_chips <<< 32);
+    periods = half_chips + longint'((w[8] >> 8) & 15) - longint'(detection_phase[channel]);
+    if (start_words[channel][0] != detection_carrier[channel] || start_words[channel][1] != code ||
+        start_words[channel][4] != 32'(phase) || periods < 0 || periods % (2 * (w[7] >> 16)) != 0)
+      fail($sformatf("start of channel %0d at %0d: carrier %0d, code %0d, phase %0d, from a detection at %0d, phase %0d, carrier %0d",
+                     channel, start, start_words[channel][0], start_words[channel][1],
+                     start_words[channel][4], detection_tag[channel], detection_phase[channel],
+                     detection_carrier[channel]));
+  endfunction
+
   // ------------------------------------------------------------ sequence
 
   task automatic wait_until(input real when);
@@ -746,6 +992,9 @@ module tb_top #(
     void'($value$plusargs("stall_us=%f", stall_us));
     if (long_run || burst_run) resets = 0;
     adc.open(scenario);
+    short_codes = $test$plusargs("short_codes");
+    plant_search = $test$plusargs("plant_search");
+    void'($value$plusargs("short_channels=%d", short_channels));
     $display("tb_top: scenario %s, %0d ms", scenario, run_ms);
 
     // power-on and the first samples
@@ -777,8 +1026,9 @@ module tb_top #(
     // synchronization. The hand-over takes the L1 start for a bit edge, so
     // the scenario puts that start on a 20 ms edge of GPS time.
     // Without it the CM code starts whole milliseconds off and never correlates.
-    setup_channel(0, 0, 0, 1, 9.42e6, 1575.42e6, 20, long_run ? 32'h1000 : 32'h0);
-    if (!burst_run)
+    if (short_codes) short_setup();
+    else setup_channel(0, 0, 0, 1, 9.42e6, 1575.42e6, 20, long_run ? 32'h1000 : 32'h0);
+    if (!burst_run && !short_codes)
       setup_channel(2, 1, 1, 0, 10.0e6 - 3 * 0.5625e6, 1602.0e6 - 3 * 0.5625e6, 10,
                     long_run ? 32'h1000 : 32'h0);
     if (long_run) setup_channel(1, 2, 2, 0, 9.60e6, 1227.60e6, 20, 32'h1010);
@@ -792,7 +1042,7 @@ module tb_top #(
     // A recording ends before the clk_core resets. Device 1 stalls on a
     // frame write 1 ms in, and device 0 takes the frames meanwhile. Runs
     // shorter than 10 ms record nothing.
-    if (!long_run && !burst_run && run_ms >= 10) begin
+    if (!long_run && !burst_run && !short_codes && run_ms >= 10) begin
       recording_start();
       #(1.0e6);
       emmc1.stall_next_write(stall_us);
@@ -828,7 +1078,7 @@ module tb_top #(
     // results
     if (samples_checked < 1000) fail($sformatf("only %0d samples checked", samples_checked));
     if (stats_checked < 4) fail($sformatf("only %0d band statistics checked", stats_checked));
-    for (int c = 0; c <= 2; c += 2) begin
+    for (int c = 0; c <= 2 && !short_codes; c += 2) begin
       if (first_dumps[c] == 0) fail($sformatf("channel %0d never started", c));
       if (state_reached[c][2] == 0) fail($sformatf("channel %0d never in pull-in", c));
     end
@@ -878,6 +1128,13 @@ module tb_top #(
       fail($sformatf("model errors: adc %0d host %0d sdram %0d emmc %0d %0d flash %0d", adc.errors,
                      host.errors, sdram.errors, emmc0.errors, emmc1.errors, flash.errors));
 
+    if (short_codes) begin
+      if (searches < 8 || found_count < 4 || detection_starts < 4 || snapshot_words == 0)
+        fail($sformatf("%0d searches, %0d detections, %0d starts, %0d snapshot words", searches,
+                       found_count, detection_starts, snapshot_words));
+      $display("tb_top: %0d searches with short codes against the model, %0d differ, %0d detections, %0d starts from them, %0d leaf samples, %0d snapshot words",
+               searches, search_errors, found_count, detection_starts, leaf_samples, snapshot_words);
+    end
     $display("tb_top: %0d samples and %0d band statistics against the model", samples_checked,
              stats_checked);
     $display("tb_top: %0d dumps against the model, %0d starts, %0d status words", dumps_checked,

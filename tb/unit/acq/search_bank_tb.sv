@@ -77,6 +77,7 @@ module search_bank_tb;
   bit     short_codes;
   chandle scenario, capture;
   bit     wrong;
+  bit     snapshot_shift;
   int     errors = 0;
   int     results = 0;
   int     found_count = 0;
@@ -289,10 +290,42 @@ module search_bank_tb;
   always @(posedge clk_core)
     if (res_valid && res_ready) check_result();
 
+  // Every word written into a snapshot must be the band's code at the tag
+  // that the searcher latched plus the write address. The snapshot RAM has no
+  // port, so the write is read inside each searcher. A snapshot one sample off
+  // its tag also changes the peak of nearly every result, but only this check
+  // names the word.
+  longint unsigned snapshot_words = 0;
+  for (genvar u = 0; u < 4; u++) begin : snapshot_check
+    always @(posedge clk_core)
+      if (rst_core_n && dut.unit[u].searcher.snap_we) begin
+        longint unsigned count, tag;
+        int unsigned word;
+        logic [3:0] want;
+        count = dut.unit[u].searcher.tag_count;
+        tag = count - longint'(16'(count[15:0] - dut.unit[u].searcher.tag_low)) +
+              longint'(dut.unit[u].searcher.snap_waddr);
+        if (snapshot_shift) tag++;
+        if (tag < FIRST_TAG || tag > current_tag)
+          fail($sformatf("searcher %0d: snapshot word %0d at tag %0d, outside the samples sent", u,
+                         dut.unit[u].searcher.snap_waddr, tag));
+        else begin
+          word = words[tag - FIRST_TAG];
+          want = word[4 * dut.unit[u].searcher.band_q +: 4];
+          if (dut.unit[u].searcher.snap_wdata != want)
+            fail($sformatf("searcher %0d: snapshot word %0d (tag %0d) is %0d, sample %0d", u,
+                           dut.unit[u].searcher.snap_waddr, tag, dut.unit[u].searcher.snap_wdata,
+                           want));
+        end
+        snapshot_words++;
+      end
+  end
+
   // one sample every second cycle, the same on every leaf
   initial begin
     int word;
     wrong = $test$plusargs("wrong");
+    snapshot_shift = $test$plusargs("snapshot_shift");
     short_codes = $test$plusargs("short_codes");
     if (short_codes) begin
       job_count = SHORT_JOBS;
@@ -318,7 +351,9 @@ module search_bank_tb;
       srch_sample_en <= 4'h0;
     end
     if (results != job_count) fail($sformatf("%0d of %0d results", results, job_count));
-    $display("search_bank_tb: %0d results compared, %0d found", results, found_count);
+    if (snapshot_words == 0) fail("no snapshot word written");
+    $display("search_bank_tb: %0d results compared, %0d found, %0d snapshot words checked", results,
+             found_count, snapshot_words);
     if (errors != 0) $fatal(1, "search_bank_tb: FAIL, %0d errors", errors);
     $display("search_bank_tb: PASS");
     $finish;

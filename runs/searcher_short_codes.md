@@ -115,3 +115,124 @@ from the capture chain to the leaves and from the result through the sequencer
 to the lane start was not part of these runs. Icarus did not run the bench,
 because it calls the model through DPI. No placed and routed netlist was
 simulated.
+
+## Inside the image
+
+We then ran the searchers inside `adamello_top` with these codes. The bench
+was a copy of `tb/top/tb_top.sv` and `tb/models/adc_model.sv`, kept outside the
+tree. Most runs were built from a working tree at commit e591eb5 with a change
+to the lanes in progress, in which the searchers, the capture stage, the sample
+tree and the loop engine were those of the commit. The runs named "export"
+below were built from an export of the commit.
+
+In place of a scenario the ADC model drove one satellite per band: 255 chips
+from the 8-bit masks 0x8E and 0xD4 on bands 0 and 2, 254 chips interleaved from
+the 7-bit masks 0x60 and 0x77 on bands 1 and 3, 200 to 300 Hz from the search
+centre, amplitudes of 0.25 to 0.58 of the noise rms of 256 input units, random
+code and carrier phases. The host wrote 16 channels, four per band (eight per
+band in one run), with LFSR1_LEN 255 or 127, CODE_MODE 1 or 5, CODE_RATE 2^28,
+one pair, the strong mode and the default BIN_STEP of 53,687. Half of them had
+the threshold 1,190,789 and started from their detections. The others had
+0xFFFF_FFFF, so they were searched again and again.
+
+Besides the checks of the top-level testbench (every capture word against the
+model's capture stage at the ADC's tag, dumps, status words), the bench
+compared
+
+* every sample at each searcher leaf with the capture word of its tag, the tag
+  extended from the leaf's 16 bits with `count_now`,
+* every word written into a snapshot RAM with the band's code of the capture
+  word at the searcher's latched tag plus the write address,
+* every job field at the search bank with the channel words and the job table
+  of the sequencer section,
+* every result, all ten fields, with the model run from `res_tag` on the 40,000
+  capture words,
+* every lane start with the channel's last detection: carrier word, code word,
+  code phase, and a start at `h + 2N m - t` half-chips for some `m >= 0`.
+
+In two runs the capture outputs `delta`, `delta_valid` and `sw_to_tcxo` were
+forced from power-up to ±2 ppm on PLL_T, because the reference monitor needs
+1.78 s to qualify δ, and the satellites were moved by δ times the carrier.
+Their jobs carried the centre `IF + C` and, on band 0, the code word 268,435,992
+(+2 ppm) or 268,434,919 (-2 ppm), as the sequencer section gives.
+
+| Run | Length | Channels | clk_core resets | δ | Searches | Differ | Starts, errors | Leaf samples | Snapshot words |
+|---|---|---|---|---|---|---|---|---|---|
+| seeds 1, 2, 3 | 12 ms each | 16 | 0 | none | 72 | 0 | 24, 0 | 5,753,952 | not checked |
+| seed 4 | 12 ms | 16 | 0 | +2 ppm | 24 | 0 | 8, 0 | 1,917,984 | not checked |
+| seeds 6, 7 | 30 ms each | 16 | 4 | none | 104 | 0 | 16, 0 | 9,595,680 | 5,745,860 |
+| seeds 8, 9 | 30 ms each | 16 | 4 | +2, -2 ppm | 104 | 0 | 16, 0 | 9,595,680 | 5,745,940 |
+| seed 11 | 30 ms | 32 | 0 | none | 60 | 0 | 16, 0 | 4,797,984 | 2,560,000 |
+| seed 13, export | 30 ms | 16 | 0 | none | 60 | 0 | 8, 0 | 4,797,984 | 2,560,000 |
+| short form, export | 8 ms | 16 | 1 | none | 12 | 0 | 8, 0 | 1,277,948 | 798,176 |
+
+None of the 436 results departed from the model at the searcher's own tag. The
+four resets came in the last 4 ms of their runs. Every snapshot began 13
+samples after the count at which its job was taken. The short form is the same
+bench cut down to a CI case, 8 ms with a clk_core reset at 7 ms, beside a
+planted run. Its first run had two resets and also gave 12 equal results, but
+failed the testbench's own check that two resets end on both phases of the
+sample enable (both ended on phase 1), so it now makes one.
+
+The checks fail on wrong inputs. With the leaf and snapshot words expected one
+tag later, a 3 ms run reported 477,892 leaf and 280,493 snapshot word errors
+of 477,984 and 320,000. With the model's centre a quarter bin off, all 8 results
+of a 4 ms run differed:
+
+    ERROR at 1907.244 us: search 1 of channel 0 at 1826: rtl found 1, phase 199, bin 0, peak 1345, noise 13, model 1, 199, -1, 1373, 13
+
+## Snapshots one sample off
+
+Fed to the model one sample after `res_tag` (seed 5, 40 ms), 16 of 84 results
+differed in the bin, the phase or both. Eleven moved between the bins of pair 0
+(six times the design had the upper bin and the model the lower), and five moved
+by one phase, every time with the design one half-chip higher:
+
+    rtl found 1 phase 505 bin 0 peak 1042, model found 1 phase 504 bin 0 peak 1025
+
+Fed one sample before `res_tag` (seed 10, 30 ms), 7 of 60 differed, seven in
+the bin and one also in the phase, where the design was one half-chip lower
+(35 against 36). In the seed 5 run the bench also handed the shifted tag to its
+start check, and all 8 starts failed it.
+
+A job code word just below 2^28 moves the half-chip edges in a similar way. It
+puts sample 16k into half-chip k - 1, so every edge lies one sample later than
+with a word of 2^28, while a word just above 2^28 moves no edge within the
+2,500 half-chips. On the PLL_T clock with a valid δ the job's code word is not
+CODE_RATE. In two more runs from the export (30 ms, no resets) we gave the model
+CODE_RATE in place of the job's code word. At +2 ppm (seed 8) no result of 60
+differed in the bin, the phase or the detection. At -2 ppm (seed 12) 14 of 60
+did, nine in the bin and five in the phase, where the design was one half-chip
+lower each time.
+
+Both kinds of the reported difference, the design's phase one half-chip higher
+included, and its rate of about one channel in six are what a comparison gives
+whose samples start one sample after the searcher's own tag, if only the bin
+and the phase are compared. A comparison that takes CODE_RATE while the job's
+code word lies just below it gives the rate and the changes of bin, but moves
+the phase the other way. The peak differs in nearly every such result (29 of 30
+with a snapshot one sample early in the unit bench below). We do not know how
+the reported comparison chose its samples and its code word, so this is a match
+of rate and direction and not a shown cause.
+
+## Snapshot words in the unit bench
+
+`search_bank_tb` now compares every snapshot write of each searcher with the
+band's code at the searcher's latched tag plus the write address, in every
+mode. On commit e591eb5 with this bench, `tb-search` checked 520,000 words and
+`tb-search-short` 1,200,000, with no error. The bench expecting the words one
+tag later (`+snapshot_shift`, a third run of `tb-search-short`) fails from the
+first word written. A copy of `searcher.sv` that takes its tag one sample too
+early (the leaf tag minus one) fails the new check from the first word, and the
+existing result check on the peak of 29 of 30 jobs:
+
+    ERROR at tag 305418455: searcher 0: snapshot word 0 (tag 305418453) is 13, sample 8
+    ERROR at tag 305492355: job 1 field 8: rtl 481 model 538
+
+## Not checked inside the image
+
+The weak mode, more than one pair, a start recomputed because its window had
+passed and a start refused by the issuer (none occurred), a clock switch or a
+δ qualification during a search (δ was forced), netlists of the image and a
+placed and routed design. Of the top-level runs above only the short form is
+part of CI, as `make tb-top-search`.
