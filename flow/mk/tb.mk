@@ -151,6 +151,19 @@ tb-top-short: $(TB_TOP_BIN)
 	grep -q "rec_scoreboard: seq [0-9]*: word [0-9]* (tag [0-9]*) is" $(TB_BUILD)/top/plant.log
 	grep -q "channel 2 epoch [0-9]*: carrier word .* model loop engine" $(TB_BUILD)/top/plant.log
 
+# Codes of 255 chips and of 254 chips interleaved at a code word of 2^28
+# through the whole image: leaf and snapshot words, job fields, every search
+# result against the model at the searcher's own tag, every start against its
+# detection, and a clk_core reset during a search. The planted run gives the
+# model a search centre a quarter bin off.
+.PHONY: tb-top-search
+tb-top-search: $(TB_TOP_BIN)
+	@mkdir -p $(TB_BUILD)/top
+	$(TB_TOP_BIN) +short_codes +plant_search +ms=4 +resets=0 > $(TB_BUILD)/top/search_plant.log 2>&1 & \
+	set -o pipefail; $(TB_TOP_BIN) +short_codes +ms=8 +resets=1 | tee $(TB_BUILD)/top/search.log; status=$$?; wait; exit $$status
+	grep -q "tb_top: FAIL" $(TB_BUILD)/top/search_plant.log
+	grep -q "search [0-9]* of channel [0-9]* at [0-9]*: rtl" $(TB_BUILD)/top/search_plant.log
+
 # The full runs, outside CI. Lock needs at least 16 decisions of 20 ms after a
 # start, and replays of this scenario in the closed-loop model put lock between
 # 322 and 722 ms after power-up, so the long run takes the whole 0.8 s of the
@@ -170,19 +183,6 @@ $(TB_ICARUS_VVP): tb/top/tb_icarus.sv tb/models/clock_primitives_model.sv tb/mod
 	  tb/models/clock_source_model.sv tb/top/tb_icarus.sv 2> $(TB_BUILD)/icarus/build.log
 
 tb-icarus: $(TB_ICARUS_VVP)
-# Codes of 255 chips and of 254 chips interleaved at a code word of 2^28
-# through the whole image: leaf and snapshot words, job fields, every search
-# result against the model at the searcher's own tag, every start against its
-# detection, and a clk_core reset during a search. The planted run gives the
-# model a search centre a quarter bin off.
-.PHONY: tb-top-search
-tb-top-search: $(TB_TOP_BIN)
-	@mkdir -p $(TB_BUILD)/top
-	$(TB_TOP_BIN) +short_codes +plant_search +ms=4 +resets=0 > $(TB_BUILD)/top/search_plant.log 2>&1 & \
-	set -o pipefail; $(TB_TOP_BIN) +short_codes +ms=8 +resets=1 | tee $(TB_BUILD)/top/search.log; status=$$?; wait; exit $$status
-	grep -q "tb_top: FAIL" $(TB_BUILD)/top/search_plant.log
-	grep -q "search [0-9]* of channel [0-9]* at [0-9]*: rtl" $(TB_BUILD)/top/search_plant.log
-
 	set -o pipefail; vvp -n $(TB_ICARUS_VVP) | tee $(TB_BUILD)/icarus/run.log
 	grep -q "tb_icarus: PASS" $(TB_BUILD)/icarus/run.log
 	! vvp -n $(TB_ICARUS_VVP) +wrong > $(TB_BUILD)/icarus/wrong.log 2>&1
