@@ -65,11 +65,14 @@ whose ``sample_en`` reaches ``corr_bank`` in cycle ``u + 1`` or later. A START
 must be on the bus two cycles before the ``sample_en`` of the sample it names,
 which the 64-sample window of the issuer always gives.
 
-Both contexts follow this rule. For context 1 it takes a cycle of delay in the
-lane, described under starting, stopping and commits below. ``make
-tb-corr-edge`` sends a STOP (channel 19) and a late COMMIT (channel 47) in the
-``sample_en`` cycle of the sample that ends their epoch, and it passes on the
-present lane (lane area run record, third section).
+Both contexts follow this rule, and the one exception is the commit check
+described under starting, stopping and commits below. For context 1 the rule
+takes a cycle of delay in the lane. ``make tb-corr-edge`` sends a STOP
+(channel 19) and a late COMMIT (channel 47) in the ``sample_en`` cycle of the
+sample that ends their epoch, commits of both contexts in each of the six
+cycles around the first sample of their target epoch, and a commit right
+behind an on-time one (run record "Code NCO at whole-sample half-chips, and
+random start values in the lane", second search).
 
 Lane
 ----
@@ -399,22 +402,28 @@ step. It is late when its target minus the current epoch is 0 or at least
 128, and then waits for the next epoch start. The pending words move at the
 first epoch start at or after the target, and a move after the target sets the
 late flag of that epoch and counts in ``late_count``. The check of the target is
-registered, so a commit is on time only if it is on ``lc_*`` at least two
-cycles before the ``sample_en`` of the first sample of its target epoch.
-Otherwise it takes effect one epoch later with the late flag. The k+2 rule
-leaves about a millisecond, so this does not happen in normal operation.
+registered, so a commit for context 0 is on time only if it is on ``lc_*`` at
+least two cycles before the ``sample_en`` of the first sample of its target
+epoch. For context 1, whose slot comes a cycle later, one cycle before is
+enough. Otherwise the commit takes effect one epoch later with the late flag.
+A commit for context 0 in the cycle just before that ``sample_en`` therefore
+counts as if it had arrived after the sample, which is how the bank testbench
+gives it to the lanes model. The k+2 rule leaves about a millisecond, so none
+of this happens in normal operation.
 
-A commit for context 1 is written at once, because its apply is registered and
-cannot act in the next slot anyway. One that arrives in context 0's slot is
-checked against the epoch before context 1 ends it in the next slot. For
-example, a commit for epoch 8 that arrives in the slot where epoch 8 begins is
-checked against epoch 7 and is on time. After the end the epoch register reads
-8, the target is behind it, and the words move at the start of epoch 9 with the
-late flag, which is what a check against epoch 8 gives. The two checks differ
-only for a target exactly 127 epochs ahead. An apply in that next slot belongs
-to the commit before, and a flag keeps it from clearing the new one. A start of
-context 1 in that next slot still clears such a commit, while the model keeps
-it. This case is open and not in the bench.
+A commit is written at once, because its apply is registered and cannot act in
+the next slot anyway. One that arrives in the cycle before its context's slot
+(context 0's slot for context 1, context 1's slot of the sample before for
+context 0) is checked against the epoch before its context ends it in that
+slot. For example, a commit for epoch 8 that arrives in the cycle before the
+slot where epoch 8 begins is checked against epoch 7 and passes. After the end
+the epoch register reads 8, the target is behind it, and the words move at the
+start of epoch 9 with the late flag, which is what a check against epoch 8
+gives. The two checks differ only for a target exactly 127 epochs ahead. An
+apply in that slot belongs to the commit before, and a flag per context keeps
+it from clearing the new one. A start of context 1 in the slot after such a
+commit still clears it, while the model keeps it. This case is open and not in
+the bench.
 
 The LFSRs step when the generator moves to a chip that carries a code chip, that
 is every chip without interleave and every even-parity chip with it, and the
@@ -512,7 +521,9 @@ dump read                               within 24,000 samples, before the next e
 Resources
 ---------
 
-The figures come from the lane area run record. Synthesis is Yosys
+The figures come from the lane area run record and, for the present lane, the
+second search of the run record "Code NCO at whole-sample half-chips, and
+random start values in the lane". Synthesis is Yosys
 ``synth_ecp5 -nowidelut`` of the lane alone, packed COMB cells are nextpnr
 ``--pack-only`` of that netlist, and placement is ``make lane-ooc`` (nextpnr out
 of context on grade 8 at 120 MHz) with the lane's share of the tree, whose
@@ -521,32 +532,33 @@ registers (about 220) are counted in the placed column.
 ======================== ============ ============ ==============================
 Per lane                 Synthesis    Placed       Note
 ======================== ============ ============ ==============================
-LUT4                     1,088
+LUT4                     1,087
 CCU2C                    142                       284 LUT4 equivalents
 TRELLIS_DPR16X4          37                        sums 28, history ring 2,
                                                    generator state 7
-COMB cells               1,672        1,689        LUT4, carry, RAM, feed-through
+COMB cells               1,671        1,678        LUT4, carry, RAM, feed-through
 Write slices                          37           one per DPR16X4
-Flip-flops               1,431        1,650
+Flip-flops               1,432        1,651
 DP16KD                   2            2            table and dump buffers,
                                                    settings
 MULT18X18D               2            2            ``x × C`` and ``x × D``
-Fmax (MHz), seeds 1-3                 142.7,       placed at 120 MHz
-                                      142.2, 140.5
+Fmax (MHz), seeds 1-3                 153.0,       placed at 120 MHz
+                                      138.9, 139.5
 ======================== ============ ============ ==============================
 
 Against the first lane with block RAM settings (2,346 packed cells, 1,482
 flip-flops), the adders with folded selects and clears, the single history ring
-and the phases written into stopped contexts save 674 cells and 51 flip-flops,
-with the 36 flip-flops of the context 1 command delay included.
+and the phases written into stopped contexts save 675 cells and 50 flip-flops,
+with the 37 flip-flops of the context 1 command delay and the commit flags
+included.
 The largest remaining item is the multiplexer that writes the header halves of
 both contexts into port B (about 250 LUTs). The pending frequency words (64
 bits per context) stay in registers. The lane is still above the plan's 850
 LUTs, and 24 lanes need about 40,500 COMB cells against the plan's 20,400 LUTs.
 
-With this lane the whole bank synthesizes to 27,881 LUT4, 3,501 CCU2C and 906
-DPR16X4 with 36,646 flip-flops, 48 DP16KD and 48 MULT18X18D, and nextpnr packs
-it out of context into 42,201 COMB cells (50% of the device). The first lane
+With this lane the whole bank synthesizes to 27,963 LUT4, 3,501 CCU2C and 906
+DPR16X4 with 36,670 flip-flops, 48 DP16KD and 48 MULT18X18D, and nextpnr packs
+it out of context into 42,283 COMB cells (50% of the device). The first lane
 with block RAM settings gave 56,921 cells (68%). The bank has not been placed
-with this lane, so its frequency is open. The bank run record and the lane area
-record give the figures.
+with this lane, so its frequency is open. The bank run record, the lane area
+record and the second search of the code NCO run record give the figures.

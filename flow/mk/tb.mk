@@ -8,8 +8,8 @@ TB_LINK   := -LDFLAGS -pthread
 
 # Every bench runs as it stands and must pass, then on its planted wrong
 # input, where it must fail.
-tb-unit: tb-clock tb-corr tb-corr-edge tb-corr-short tb-search tb-search-short tb-loop tb-loop-short \
-         tb-loop-sequencer tb-quality
+tb-unit: tb-clock tb-corr tb-corr-edge tb-corr-short tb-corr-loop tb-search tb-search-short tb-loop \
+         tb-loop-short tb-loop-sequencer tb-quality
 
 # oscillator, PLL and clock switch models
 TB_CLOCK_BIN := $(TB_BUILD)/clock/Vclock_models_tb
@@ -108,6 +108,25 @@ tb-loop-sequencer: $(TB_LOOP_BIN)
 	set -o pipefail; $(TB_LOOP_BIN) +sequencer | tee $(TB_BUILD)/loop/sequencer.log
 	! $(TB_LOOP_BIN) +sequencer +wrong > $(TB_BUILD)/loop/sequencer_wrong.log 2>&1
 	grep -q "FAIL" $(TB_BUILD)/loop/sequencer_wrong.log
+
+# The correlator bank and the loop engine in closed loop, with codes of 255
+# chips at a code word near 2^28 and starts from the model searcher's
+# detections. Every dump, lane command and status word is held against the
+# model step by step and against a model loop started from the design's own
+# starts. The wrong run starts that model loop 3,000,000 LSB off in code phase
+# on one channel.
+TB_CORR_LOOP_BIN := $(TB_BUILD)/corr_loop/Vcorr_loop_tb
+$(TB_CORR_LOOP_BIN): tb/unit/corr/corr_loop_tb.sv tb/unit/corr/short_code_signal.svh tb/unit/adm_model_dpi.svh \
+                     $(CORR_RTL) $(LOOP_RTL_FILES) $(MODEL_LIB)
+	@mkdir -p $(@D)
+	verilator $(TB_VFLAGS) --top-module corr_loop_tb --Mdir $(@D) \
+	  $(CORR_RTL) $(LOOP_RTL_FILES) tb/unit/corr/corr_loop_tb.sv $(abspath $(MODEL_LIB)) $(TB_LINK)
+
+.PHONY: tb-corr-loop
+tb-corr-loop: $(TB_CORR_LOOP_BIN)
+	set -o pipefail; $(TB_CORR_LOOP_BIN) | tee $(TB_BUILD)/corr_loop/run.log
+	! $(TB_CORR_LOOP_BIN) +wrong +epochs=4 > $(TB_BUILD)/corr_loop/wrong.log 2>&1
+	grep -q "FAIL" $(TB_BUILD)/corr_loop/wrong.log
 
 # quality monitor against the model
 QUALITY_RTL_FILES := $(filter rtl/quality/%,$(RTL))

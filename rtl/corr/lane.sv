@@ -103,7 +103,8 @@ module lane
   logic        defer_stop;
   logic        defer_carrier;
   logic        defer_code;
-  logic        commit_hold;
+  logic        commit_hold1;
+  logic        commit_hold0;
   logic [31:0] defer_data;
   logic [1:0]  running;
   logic [1:0]  running_cmd;
@@ -596,18 +597,21 @@ module lane
   assign commit_is_late = (commit_diff == 8'd0) | commit_diff[7];
   assign bank_now       = start_now ? ~last_bank[ctx] : bank[ctx] ^ close_now;
 
-  // context 1 delay flags
+  // context 1 delay flags, and a commit registered in the cycle before its
+  // context's slot
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) begin
       defer_stop    <= 1'b0;
       defer_carrier <= 1'b0;
       defer_code    <= 1'b0;
-      commit_hold   <= 1'b0;
+      commit_hold1  <= 1'b0;
+      commit_hold0  <= 1'b0;
     end else begin
       defer_stop    <= cmd_v & cmd_c & (cmd_a == LC_STOP);
       defer_carrier <= cmd_v & cmd_c & (cmd_a == LC_CARRIER_FREQ);
       defer_code    <= cmd_v & cmd_c & (cmd_a == LC_CODE_FREQ);
-      commit_hold   <= cmd_v & cmd_c & (cmd_a == LC_COMMIT) & sample_en;
+      commit_hold1  <= cmd_v & cmd_c & (cmd_a == LC_COMMIT) & sample_en;
+      commit_hold0  <= cmd_v & ~cmd_c & (cmd_a == LC_COMMIT) & ~sample_en;
     end
 
   always_ff @(posedge clk_core)
@@ -658,11 +662,12 @@ module lane
         epoch[ctx]     <= epoch_next;
       end
 
-      // A commit for context 1 is written at once, because its apply is
-      // registered anyway. One that arrived in context 0's slot was checked
-      // against the epoch before this slot's end, which gives the same apply
-      // and late flag. An apply here belongs to the commit before it.
-      if (apply_now && !(ctx && commit_hold)) commit_pending[ctx] <= 1'b0;
+      // A commit is written at once, because its apply is registered anyway.
+      // One that arrived in the cycle before this slot was checked against
+      // the epoch before this slot's end, which gives the same apply and late
+      // flag. An apply here belongs to the commit before it and must not
+      // clear the new one.
+      if (apply_now && !(ctx ? commit_hold1 : commit_hold0)) commit_pending[ctx] <= 1'b0;
 
       // commands after the slot, so a stop in the same cycle wins
       if (cmd_v && cmd_a == LC_COMMIT) begin

@@ -164,7 +164,11 @@ module corr_bank_tb;
       model_data = command.data;
       if (wrong && command.channel == wrong_channel && command.addr == LC_CODE_PHASE)
         model_data = model_data + 1;
-      adm_lanes_command(lanes, next_tag, command.channel / 2, command.channel % 2, command.addr,
+      // The lane checks a commit's target a cycle after its command register,
+      // so a commit for context 0 in the cycle before an enable counts from
+      // the sample after that enable.
+      adm_lanes_command(lanes, (command.addr == LC_COMMIT && command.channel % 2 == 0 && slot_b) ?
+                        next_tag + 1 : next_tag, command.channel / 2, command.channel % 2, command.addr,
                         model_data);
     end
   endtask
@@ -463,6 +467,38 @@ module corr_bank_tb;
       configure(0, c, (c % 2 == 1) ? 1 : ((c % 4 == 2) ? 2 : 0), c % 4, GPS_CODE, PHASE1_PSI,
                 32'h0512_3457 * c, epoch_start[0], 1'b1);
 
+    // Commits of both contexts in each of the six cycles from the enable of
+    // the sample two before the first sample of their target epoch to the
+    // cycle after that first sample's enable, channels 22 to 27 for epoch 2
+    // and 28 to 33 for epoch 3.
+    // Channels 34 and 35 have an on-time commit for epoch 4 and get new words
+    // and a commit for epoch 5 in the last slots before epoch 4 begins, where
+    // the apply of the first must not clear the second.
+    if (edge_commands) begin
+      int sweep_ctx[2][6] = '{'{0, 1, 0, 1, 1, 0}, '{1, 0, 1, 0, 0, 1}};
+      for (int e = 2; e <= 3; e++)
+        for (int o = 0; o < 6; o++) begin
+          automatic int c = 22 + 6 * (e - 2) + 2 * (o / 2) + sweep_ctx[e - 2][o];
+          push(0, epoch_start[e - 1] + 1000 + 4 * o, 0, c, LC_CARRIER_FREQ,
+               channel_carrier[c] + 32'd7000 * o + 32'd100);
+        end
+      for (int c = 34; c <= 35; c++) begin
+        push(0, epoch_start[3] + 2000 + c, 0, c, LC_CARRIER_FREQ, channel_carrier[c] + 32'd11000);
+        push(0, epoch_start[3] + 2000 + c, 0, c, LC_COMMIT, 4);
+      end
+      for (int e = 2; e <= 3; e++)
+        for (int o = 0; o < 6; o++) begin
+          automatic int c = 22 + 6 * (e - 2) + 2 * (o / 2) + sweep_ctx[e - 2][o];
+          push(1, epoch_start[e] + longint'(o / 2) - 1, 1'(o % 2), c, LC_COMMIT, e);
+        end
+      push(1, epoch_start[4] - 1, 0, 34, LC_CARRIER_FREQ, channel_carrier[34] + 32'd23000);
+      push(1, epoch_start[4] - 1, 1, 35, LC_CARRIER_FREQ, channel_carrier[35] + 32'd23000);
+      push(1, epoch_start[4], 1, 34, LC_COMMIT, 5);
+      push(1, epoch_start[4] + 1, 0, 35, LC_COMMIT, 5);
+      push(1, epoch_start[4] + 2, 0, 34, LC_CARRIER_FREQ, channel_carrier[34] + 32'd31000);
+      push(1, epoch_start[4] + 2, 1, 35, LC_CARRIER_FREQ, channel_carrier[35] + 32'd31000);
+    end
+
     // stopped and started again on the example tag
     push(0, EXAMPLE_TAG - 3000, 0, 0, LC_STOP, 0);
     push(0, EXAMPLE_TAG - 3000, 0, 0, LC_CARRIER_PHASE, 32'h7700_0000);
@@ -581,8 +617,8 @@ module corr_bank_tb;
       else if (group_latency[e] > COLLECT_LIMIT)
         fail($sformatf("group %0d took %0d cycles", e, group_latency[e]));
     end
-    if (late_seen != (edge_commands ? 4 : 3))
-      fail($sformatf("%0d late flags, expected %0d", late_seen, edge_commands ? 4 : 3));
+    if (late_seen != (edge_commands ? 9 : 3))
+      fail($sformatf("%0d late flags, expected %0d", late_seen, edge_commands ? 9 : 3));
     if (int'(late_count) != late_seen) fail($sformatf("late_count %0d", late_count));
     if (overrun_count != 0) fail($sformatf("overrun_count %0d", overrun_count));
     if (restart_dumps != 1) fail("no dump from the restart on the example tag");

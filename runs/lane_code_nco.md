@@ -103,3 +103,128 @@ the installed Yosys library has no simulation model of DP16KD and MULT18X18D.
 With random start values the bank testbench can still count a dump word that
 the collector shows before its reset (the bench samples the dump port during
 the reset), and the searchers' own simulation checks fire before the reset.
+
+## Second search: context 1, the image's own starts and commits at an epoch start
+
+The failing channel of the outside comparison ran in context 1 of its lane with context 0 idle,
+and started from its own search. The whole-image runs above put one channel in
+each of lanes 0 to 7 in context 0, and the closed-loop bank and loop engine
+benches each had a model on the other side. So we ran the whole image again
+with that comparison's setup: 255-chip ADC signals of 6 to 14 codes against noise of
+24, eight channels in eight lanes (all in context 1, mixed, or both contexts of
+eight lanes), one or two bin pairs, default or random taps, hold set, and every
+start from the image's own searchers and sequencer. Beside the step-by-step
+checks of the top-level testbench, a second lanes model and model loop engine
+ran as a pure closed loop from the design's own starts: the RTL's burst from
+STOP to START went to it, and from then on it took only its own engine's
+commands, 1,000 samples after each dump. Every dump of the image was compared
+with it, all 21 words, so a code phase off by a single LSB shows in word 18.
+
+The departure did not appear. Across 7,444 dumps of nine image runs the image
+equals the closed loop in every word, and in the seven runs that counted them
+1,203 epochs opened with a carry within 4,000,000 LSB of a sample edge. The
+loop engine was busy for at most 6,160 cycles in one stretch, and in the new
+bank and loop engine bench a commit reached the lanes at least 6,692 samples
+before its target epoch (8,160 samples long), so no commit came near an epoch
+start. The cause of the reported departure is still not known.
+
+A sweep of commits around the first sample of their target epoch, both
+contexts and every cycle from two samples before it to the cycle after its
+enable, did find a fault in the lane, but not one the loop engine can reach. A
+commit for context 0 that came in the cycle before the slot where an earlier
+commit of the same context applied was cleared by that apply, so its words were
+never used. Context 1 had a flag for this case since its command delay went in,
+context 0 had none. The second commit would have to be made from the dump of
+the epoch that the first one opens, which cannot exist before that epoch
+starts, so normal operation never sends it. We gave context 0 the same flag
+(`commit_hold0`, one flip-flop), so each context keeps a commit that arrives
+in the cycle before its slot. The sweep also showed that context 1 is on time
+one cycle before the `sample_en` of its target's first sample, not two, and
+the correlator bank section now says so. The same sweep and the second commit
+are now in `make tb-corr-edge`, whose bench gives a context 0 commit in the
+cycle before an enable to the lanes model one sample later, as the section
+states.
+
+## What was run in the second search
+
+On the working tree at commit e591eb5, first with rtl/corr and rtl/loop as
+committed and then with the changed lane. Other units had uncommitted edits
+outside rtl/corr and rtl/loop at the time of the image runs.
+
+* A copy of the top-level testbench (outside the repository) with a 255-chip
+  ADC source, channels set through the host, the pure model closed loop above
+  and a count of epochs opened near a sample edge: 15 ms runs of channels
+  1, 3 ... 15 (context 1 only), 0, 3, 4, 7 ... 15 (mixed) and both contexts of
+  lanes 0, 2 ... 14, seeds 0 to 3, and 30 ms runs of seeds 4 to 7; then three
+  20 ms runs with the changed lane. Planted fault: the closed loop's commands
+  9,000 samples after each dump, so that its commits are late.
+* `tb/unit/corr/corr_loop_tb.sv` (new, `make tb-corr-loop`): corr_bank and
+  loop_top RTL in closed loop, ten channels (context 1 alone in six lanes,
+  context 0 alone in two, both in one), starts from the model searcher run on
+  each job's snapshot, every dump, lane command and status word against the
+  model step by step, and every dump and status word against the pure model
+  loop. Wrong input: the pure model loop starts 3,000,000 LSB off in code
+  phase on one channel. Also run with rtl/corr of commit b92b839^, before the
+  context 1 command delay, where it passes as well.
+* A copy of the bank testbench with the commit sweep and the second commit,
+  first mapping every command by the command rule, then with the context 0
+  mapping above, on the committed and the changed lane; then the same cases in
+  `tb/unit/corr/corr_bank_tb.sv`, on an export of HEAD with only the bench
+  replaced, and on the changed lane.
+* A reading of the model's lane context (`process`, `sample`, `code_step`,
+  `open_epoch`, `start`), its loop engine's dump step and start computation
+  and its closed-loop receiver. Every operation on the code phase is integer
+  arithmetic on the full 32 bits, and nothing in them depends on how close a
+  carry falls to a sample edge. The receiver applies commands at the end of
+  4,000-sample blocks, inside one 8,160-sample epoch, so its commits are on
+  time for these codes.
+* `make lint-corr tb-corr tb-corr-edge tb-corr-short tb-corr-loop lane-ooc`,
+  the packed count of the lane alone and of the bank alone (Yosys
+  `synth_ecp5 -nowidelut`, nextpnr `--pack-only`, the bank also through
+  `check_lane_fanout.py`), and `make pack` of the whole image, before and
+  after.
+
+Some report lines:
+
+    tb_top: closed loop from the design's starts: 1883 dumps compared, 0 differ (0 in the tag, 0 in the code word), 1881 status words compared, 0 differ, 363 epochs opened by a carry within 4,000,000 LSB of a sample edge
+    tb_top: longest loop busy 6160 cycles (register 0x6132 reads 6160)
+    tb_top: closed loop, channel 5 dump 2: rtl tag 98507 code phase 0fc0c255 word 0fffff52, model tag 98507 code phase 0fc0c255 word 0fffffd5   (planted, late commits)
+    corr_loop_tb: 10 searches, 10 found, 10 starts, commits at least 6692 samples ahead of their target epoch
+    corr_loop_tb: 308 dumps and 304 status words against the closed-loop model, 69 epochs opened by a carry within 4,000,000 LSB of a sample edge
+    ERROR at tag 4294998151: closed loop, channel 1 dump 0 word 18: rtl 00237000 model 005136c0 (rtl tag 4294989918, model tag 4294989918)   (wrong input)
+    sweep, command rule only: channel 30 epoch 3 tag 8589991052 word 19: rtl 3d70a3d8 model 3d70f644   (context 0, cycle before the enable, late in the lane)
+    HEAD lane, tb-corr-edge: channel 34 epoch 5 tag 8590071052 word 19: rtl 3d70fdb0 model 3d711cf0
+    HEAD lane, tb-corr-edge: corr_bank_tb: FAIL, 31 errors
+    changed lane, tb-corr-edge: corr_bank_tb: 457 dumps compared, 117 interleaved, 321 with the period flag, 9 late
+
+## Before and after the context 0 commit flag
+
+| Run | Before | After |
+|---|---|---|
+| image, 255-chip codes, closed loop from the design's starts | 9 runs, 7,444 dumps, 0 differ | 3 runs of 20 ms, 2,377 dumps, 0 differ, 193 epochs opened near an edge, loop busy at most 9,219 cycles |
+| `make tb-corr-loop` | pass (308 dumps), wrong input fails | pass (308 dumps), wrong input fails |
+| `make tb-corr-edge` with the sweep | fail, 31 errors (channel 34) | pass, 457 dumps, 9 late |
+| `make tb-corr`, `make tb-corr-short` | pass | pass (414 dumps; 989 dumps, random start values pass) |
+| `make lint-corr` | | pass |
+| lane alone, packed | 1,672 COMB, 1,088 LUT4, 1,431 FF | 1,671 COMB, 1,087 LUT4, 1,432 FF |
+| `make lane-ooc`, seeds 1 to 3 | 142.73, 142.17, 140.53 MHz, 1,689 COMB, 1,650 FF | 152.95, 138.87, 139.45 MHz, 1,678 COMB, 1,651 FF |
+| bank alone, packed (24 lanes) | 42,201 COMB, 27,881 LUT4, 36,646 FF | 42,283 COMB, 27,963 LUT4, 36,670 FF, no net shared between lanes |
+| whole image, `make pack` on an export of commit dbf639e | 74,795 COMB, 62,333 FF | 74,791 COMB, 62,357 FF |
+
+The packed counts move by tens of cells with the way the flag is written. One
+flag compared with `sample_en` packed the lane alone to 1,709 cells, the bank
+to 42,068 and the image to 74,802, and a two-bit flag indexed by the context
+packed the lane to 1,710. We kept two separate flip-flops, which gave the
+smaller image of the two forms packed whole.
+
+## Not checked in the second search
+
+The reported departure itself, which none of these runs shows. The runs used
+Verilator with every flip-flop and RAM starting at zero, and no other
+simulator. No gate netlist was simulated with the changed lane, the bank was
+not placed with it, and no grade 7 run was made. A commit of context 1 in the
+slot before its context starts is still cleared by the start while the model
+keeps it, and is not in the bench. By the loop engine section's mean of 822
+cycles a dump, 48 channels of 255-chip codes (4.9 dumps a millisecond each)
+would need about 193,000 cycles a millisecond, 2.4 times the engine's 80,000,
+so the runs here keep to eight to sixteen channels.
