@@ -130,15 +130,17 @@ synth-units:
 
 # synthesis, whole design
 $(TOP_BUILD)/rtl.hash: top-force
-	$(call top_stamp,$@,$(RTL) flow/synth.tcl)
+	$(call top_stamp,$@,$(RTL) flow/synth.tcl tools/carry_outs.py)
 
-# $1 is the image
+# $1 is the image. Carry outputs that nothing reads are unhooked after
+# synthesis, or nextpnr gives each of their chains a pass-out cell.
 define top_synth_image
 	@mkdir -p $(@D)
 	@echo "synth adamello_top, $1 image"
 	@rm -f $@ $(@D)/adamello_top.stat.json
-	@SYNTH_TOP=adamello_top SYNTH_FILES="$(RTL)" SYNTH_PARAMS="$(IMAGE_PARAMS_$1)" SYNTH_JSON=$@ \
+	@SYNTH_TOP=adamello_top SYNTH_FILES="$(RTL)" SYNTH_PARAMS="$(IMAGE_PARAMS_$1)" SYNTH_JSON=$(@D)/adamello_top.synth.json \
 	  SYNTH_STAT=$(@D)/adamello_top.stat.json yosys -q -l $(@D)/adamello_top.synth.log -c flow/synth.tcl
+	python3 tools/carry_outs.py $(@D)/adamello_top.synth.json $@.new && mv $@.new $@
 endef
 
 $(TOP_BUILD)/adamello_top.json: $(TOP_BUILD)/rtl.hash
