@@ -110,14 +110,19 @@ The failing channel of the outside comparison ran in context 1 of its lane with 
 and started from its own search. The whole-image runs above put one channel in
 each of lanes 0 to 7 in context 0, and the closed-loop bank and loop engine
 benches each had a model on the other side. So we ran the whole image again
-with that comparison's setup: 255-chip ADC signals of 6 to 14 codes against noise of
-24, eight channels in eight lanes (all in context 1, mixed, or both contexts of
+with that comparison's setup: 255-chip ADC signals against noise of 24, eight
+channels in eight lanes (all in context 1, mixed, or both contexts of
 eight lanes), one or two bin pairs, default or random taps, hold set, and every
 start from the image's own searchers and sequencer. Beside the step-by-step
 checks of the top-level testbench, a second lanes model and model loop engine
 ran as a pure closed loop from the design's own starts: the RTL's burst from
 STOP to START went to it, and from then on it took only its own engine's
-commands, 1,000 samples after each dump. Every dump of the image was compared
+commands, 1,000 samples after each dump. The bench was meant to draw each
+satellite's amplitude from 6 to 14 codes and its Doppler at random, but the
+draws were initializers of declarations inside a loop, which Verilator
+evaluated once: every satellite of these runs had 6.00 codes and -450 Hz. The
+bench may also have kept one STOP-to-START forwarding flag for all channels
+for the same reason, which was not checked. Every dump of the image was compared
 with it, all 21 words, so a code phase off by a single LSB shows in word 18.
 
 The departure did not appear. Across 7,444 dumps of nine image runs the image
@@ -228,3 +233,119 @@ keeps it, and is not in the bench. By the loop engine section's mean of 822
 cycles a dump, 48 channels of 255-chip codes (4.9 dumps a millisecond each)
 would need about 193,000 cycles a millisecond, 2.4 times the engine's 80,000,
 so the runs here keep to eight to sixteen channels.
+
+## Comparison one sample off
+
+We also asked what the outside comparison would show if its model side were
+one sample off the design's tags. A searcher comparison that fed the model its
+snapshot one sample after the searcher's tag gave the rate and direction of a
+reported searcher difference (searcher run record, section "Snapshots one
+sample off"). The runs below show what such a comparison gives for the
+tracking records. They do not show the cause of the reported departure.
+
+The bench was the copy of the top-level testbench from the second search,
+built on an export of commit 6336d76, with three model closed loops beside the
+design instead of one. Each loop has its own lanes model, loop engine and
+quality monitor (CN0_SHIFT 7). It takes the design's start burst (start tag,
+carrier word, code word, code phase) and from then on only its own engine's
+commands, 1,000 samples after each dump. Loop 0 takes the design's samples at
+their own tags. Loop +1 takes at tag t the design's sample t + 1, so the model
+sees every sample one tag early. Loop -1 takes the sample t - 1, so the model
+sees every sample one tag late. Every channel record at the output of the
+design's quality monitor was compared, field by field, with the record of the
+same channel and number in each loop. The same records were also compared
+with a model quality monitor fed the design's own dumps and status words.
+
+The satellites were 255-chip codes at CODE_RATE 2^28, two per band, with
+amplitudes of 6 to 14 codes against noise of 24 and Doppler within 450 Hz,
+and every start came from the image's own searchers with one or two bin pairs
+and hold set. We made 21 runs. In 14 runs (112 channels) the channels were in
+context 1 of lanes 0 to 7 with context 0 idle, and in 7 runs (56 channels) the
+contexts were mixed (context 0 in even lanes, context 1 in odd lanes). Runs of
+seeds 2 to 10 lasted 20 ms and those of seeds 11 to 22 lasted 12 ms, and the
+runs of seeds 10, 17, 18 and 21 used random replica taps.
+
+| Comparison | Loop 0 | Loop +1 | Loop -1 |
+|---|---|---|---|
+| channels | 168 | 168 | 168 |
+| dumps different from the design | 0 of 9,629 | 9,629, from dump 0 | 9,629, from dump 0 |
+| records different from the design | 0 of 9,615 | 9,220 of 9,615 | 9,312 of 9,615 |
+| channels whose records depart | 0 | 168 | 168 |
+| first departing record | | 0 in 163 channels, 1 or 2 in 5 | 0 in 163 channels, 1 in 3, 5 in 2 |
+| field of the first departure | | C/N0 in 168 | C/N0 in 167, tag and C/N0 in 1 |
+| C/N0 difference in record 0 | | 1/16 to 3.5 dB, median 0.75 dB | 1/16 to 2.5 dB, median 0.69 dB |
+| channels with a tag departure | | 78 | 72 |
+| design tag against the model | | one sample later in all 962 records | one sample earlier in all 742 records |
+| first tag departure | | record 4 to 82, by record 8 in 44 channels | record 3 to 81, by record 8 in 46 channels |
+| stretches of tag departure | | 125 stretches, 35 of one record, 15 of two, 14 of three | 104 stretches, 31 of one record, 14 of two, 12 of three |
+| tag equal again after a departure | | 66 channels | 65 channels |
+| records 0 to 3 equal | 168 | 0 | 2 |
+| the reported form | | 0 | 1 |
+
+Here the reported form is a channel whose records 0 to 3 are equal, whose
+first departing record has a tag one sample off with C/N0 at most 1/16 dB off
+and every other field equal, and whose tag is equal again within three
+records. The Doppler field differed by 0.5 Hz in some records of 118 and 113
+channels, and the other fields never differed. Loop 0 also matched the
+design's 9,615 status words, and 1,661 of its epochs opened with a carry within
+4,000,000 LSB of a sample edge.
+
+The one channel of the reported form is channel 7 of seed 4 in loop -1, in
+context 1 of lane 3 on band 3 with context 0 idle. Its records 4 to 6 were:
+
+| Record | Design tag | Model tag | Design C/N0 | Model C/N0 |
+|---|---|---|---|---|
+| 4 | 146,607 | 146,607 | 784 | 784 |
+| 5 | 154,766 | 154,767 | 785 | 784 |
+| 6 | 162,926 | 162,926 | 785 | 784 |
+
+A more usual channel is channel 9 of seed 2 in loop +1, whose C/N0 differs
+from record 0 on and whose tag departs only in record 4:
+
+| Record | Design tag | Model tag | Design C/N0 | Model C/N0 |
+|---|---|---|---|---|
+| 3 | 181,644 | 181,644 | 875 | 896 |
+| 4 | 189,804 | 189,803 | 874 | 894 |
+| 5 | 197,963 | 197,963 | 873 | 893 |
+
+Some report lines of the seed 4 run:
+
+    tb_top: closed loop 0 from the design's starts: 637 dumps compared, 0 differ (0 in the tag, 0 in the code word), 636 channel records compared, 0 differ
+    tb_top: closed loop 1 from the design's starts: 637 dumps compared, 637 differ (2 in the tag, 620 in the code word), 636 channel records compared, 627 differ
+    tb_top: closed loop -1 from the design's starts: 637 dumps compared, 637 differ (2 in the tag, 620 in the code word), 636 channel records compared, 575 differ
+    tb_top: 636 RTL channel records, 636 against the model monitor fed the RTL's dumps, 0 differ
+
+The tag departures of a one-sample offset look like the reported ones. They
+are one sample, they first appear a few records after the start, about half
+of them last one to three records, and the tags become equal again. The direction is
+fixed by the sign of the offset. A model one sample late gives design tags one
+sample earlier, as in the second reported run, and a model one sample early
+gives design tags one sample later, as in the first, so the two reported runs
+would need offsets of opposite sign. The rate and the fields do not match.
+Every channel departs under such an offset, nearly always in C/N0 at record 0,
+while the report has most channels equal in every record and C/N0 equal until
+after the tag has departed. Only 1 of the 336 shifted channels showed the
+reported form. A whole-sample offset of the model's stream therefore does not
+by itself give the report as written. It would do so only if the reported
+comparison had not compared C/N0 in its early records, which we do not know.
+
+The record path was checked with a planted fault. With the model monitor that
+takes the design's own dumps set to CN0_SHIFT 6, the seed 1 run (8 ms) fails
+with 125 of 168 records different.
+
+### Not checked one sample off
+
+Every channel stayed in pull-in for the length of these runs, so the state,
+the lock flags and the decision count were equal but never changed. Only the
+two whole-sample offsets were run, each fixed for a whole run. We ran no offset
+of part of a sample, no offset of some channels only or from some later
+sample, and no offset of the start values in place of the stream. Only codes
+whose half-chip is a whole number of samples were used, band records were not
+compared, and the runs used Verilator with every flip-flop and RAM at zero. How
+the outside comparison chose its samples and start values is not known.
+
+The whole-image runs of the second search drew every satellite with the same
+Doppler (-450 Hz) and amplitude (6 codes), in all 104 satellites of their
+logs, because the draws were declaration initializers inside a loop, which the
+simulator evaluates once. Code phases, carrier phases and masks still differed
+between satellites. The runs here draw each satellite anew.
