@@ -258,9 +258,20 @@ carry cells, so ``lane_adder`` instantiates the CCU2C cells itself under
 takes the first operand on input A and the select and both second operands on
 B, C and D. The carry logic takes the LUT4 entries for C = D = 0 as the
 generate term, so those entries are chosen to give the right carry whenever the
-propagate is low (they equal A in modes 0 and 1). Half cell 0 turns the
-carry-in signal into the chain's first carry, and the half cell after the top
-bit passes the carry out to its sum output.
+propagate is low (they equal A in modes 0 and 1). Half cell 0 takes the
+carry-in signal on A with D tied high, so its propagate is always low and it
+generates the chain's first carry from the carry-in alone. The half cell after
+the top bit passes the carry out to its sum output.
+
+Because half cell 0 stops any carry that comes in from below, adders can share
+one carry chain through the ports ``chain_in`` and ``chain_out``. nextpnr adds
+a feed-in and a pass-out pair of cells to every chain, four COMB cells each, so
+the lane runs its seven adders in two chains: the carrier NCO, the code NCO and
+the generator word (48 CCU2C), then the segment sums and the engine sums (50
+CCU2C). For the same reason the lane's small sums and compares (increments,
+the commit differences, the ring read address, the port B addresses) are
+written as a ripple of gates, which Yosys maps to LUTs instead of chains of
+their own.
 
 ====== ====================================== =====================================
 Mode   Sum                                    Used for
@@ -273,9 +284,10 @@ Mode   Sum                                    Used for
 
 ``make corr-adder-check`` proves each width and mode that the lane uses equal
 to the plain sum with Yosys SAT, on the CCU2C model of the Yosys ECP5 library,
-and then requires the proof of mode 2 against mode 1 to fail. ``lint-corr``
-runs it. The CCU2C blackbox that read_slang needs comes from
-``rtl/acq/acq_accumulator.sv``, so ``CORR_RTL`` lists that file.
+and then requires the proof of mode 2 against mode 1 to fail. The chain input
+is left free in the proof. ``lint-corr`` runs it. The CCU2C blackbox that
+read_slang needs comes from ``rtl/acq/acq_accumulator.sv``, so ``CORR_RTL``
+lists that file.
 
 Closing an epoch
 ~~~~~~~~~~~~~~~~
@@ -337,7 +349,19 @@ Word   Content
 Port B takes its address, write enable and write data from registers, one
 cycle ahead of the RAM. In the bank the lanes are spread wide, and the
 multiplexer of the header halves in front of the RAM missed 90 MHz after
-routing. The write enable register and the engine's busy flag, which enables the
+routing.
+
+The write data register is fed by a tree of 2:1 LUTs and slice multiplexers
+(PFUMX, L6MUX21) in synthesis. Halves 0 to 7 of both contexts form a 16:1 tree
+indexed by the context and the half count, the code frequency word, the bank
+copy halves and the period word an 8:1 tree, and one more LUT picks between
+the two, 13 LUTs a bit. Yosys leaves the slice multiplexers unused under
+``-nowidelut`` and had built the same select from about 15 LUTs a bit. The
+replica reader picks the tap and sign flag of its turn through a tree of the
+same kind. Simulation uses the plain selects, and ``make lane-equiv`` proves
+the two forms equal (lane area run record, third pass).
+
+The write enable register and the engine's busy flag, which enables the
 writes of the sum RAMs, have an initial value of zero beside their reset, as
 every flip-flop of the FPGA has after configuration. A simulation that starts
 them at random values would otherwise write one word at the first clock edge,
@@ -521,9 +545,8 @@ dump read                               within 24,000 samples, before the next e
 Resources
 ---------
 
-The figures come from the lane area run record and, for the present lane, the
-second search of the run record "Code NCO at whole-sample half-chips, and
-random start values in the lane". Synthesis is Yosys
+The figures come from the lane area run record, whose third pass gives the
+present lane. Synthesis is Yosys
 ``synth_ecp5 -nowidelut`` of the lane alone, packed COMB cells are nextpnr
 ``--pack-only`` of that netlist, and placement is ``make lane-ooc`` (nextpnr out
 of context on grade 8 at 120 MHz) with the lane's share of the tree, whose
@@ -532,33 +555,37 @@ registers (about 220) are counted in the placed column.
 ======================== ============ ============ ==============================
 Per lane                 Synthesis    Placed       Note
 ======================== ============ ============ ==============================
-LUT4                     1,087
-CCU2C                    142                       284 LUT4 equivalents
+LUT4                     1,083
+CCU2C                    98                        196 LUT4 equivalents, two
+                                                   chains
+PFUMX, L6MUX21           116, 79                   slice multiplexers, no cell
+                                                   of their own
 TRELLIS_DPR16X4          37                        sums 28, history ring 2,
                                                    generator state 7
-COMB cells               1,671        1,678        LUT4, carry, RAM, feed-through
+COMB cells               1,511        1,508        LUT4, carry, RAM, feed-through
 Write slices                          37           one per DPR16X4
 Flip-flops               1,432        1,651
 DP16KD                   2            2            table and dump buffers,
                                                    settings
 MULT18X18D               2            2            ``x × C`` and ``x × D``
-Fmax (MHz), seeds 1-3                 153.0,       placed at 120 MHz
-                                      138.9, 139.5
+Fmax (MHz), seeds 1-3                 127.2,       placed at 120 MHz
+                                      133.0, 133.0
 ======================== ============ ============ ==============================
 
 Against the first lane with block RAM settings (2,346 packed cells, 1,482
-flip-flops), the adders with folded selects and clears, the single history ring
-and the phases written into stopped contexts save 675 cells and 50 flip-flops,
-with the 37 flip-flops of the context 1 command delay and the commit flags
-included.
-The largest remaining item is the multiplexer that writes the header halves of
-both contexts into port B (about 250 LUTs). The pending frequency words (64
-bits per context) stay in registers. The lane is still above the plan's 850
-LUTs, and 24 lanes need about 40,500 COMB cells against the plan's 20,400 LUTs.
+flip-flops), the adders with folded selects and clears, the single history
+ring, the phases written into stopped contexts, the shared carry chains and the
+slice multiplexer trees save 835 cells and 50 flip-flops, with the 37
+flip-flops of the context 1 command delay and the commit flags included.
+The largest remaining item is still the write data of port B, about 210 LUTs
+as a tree. The pending frequency words (64 bits per context) stay in
+registers. The lane is still above the plan's 850 LUTs, and 24 lanes need
+about 36,300 COMB cells against the plan's 20,400 LUTs.
 
-With this lane the whole bank synthesizes to 27,963 LUT4, 3,501 CCU2C and 906
-DPR16X4 with 36,670 flip-flops, 48 DP16KD and 48 MULT18X18D, and nextpnr packs
-it out of context into 42,283 COMB cells (50% of the device). The first lane
-with block RAM settings gave 56,921 cells (68%). The bank has not been placed
-with this lane, so its frequency is open. The bank run record, the lane area
-record and the second search of the code NCO run record give the figures.
+With this lane the whole bank synthesizes to 27,518 LUT4, 2,445 CCU2C, 2,784
+PFUMX, 1,896 L6MUX21 and 906 DPR16X4 with 36,670 flip-flops, 48 DP16KD and 48
+MULT18X18D, and nextpnr packs it out of context into 38,094 COMB cells (45% of
+the device), against 42,283 with the lane before the third area pass. The
+first lane with block RAM settings gave 56,921 cells (68%). The bank has not
+been placed with this lane, so its frequency is open. The bank run record and
+the lane area record give the figures.

@@ -7,7 +7,7 @@ CORR_SEEDS ?= 1 2 3
 CORR_FREQ  ?= 120
 CORR_SPEED ?= 8
 
-.PHONY: lint-corr lane-ooc corr-ooc corr-place corr-table corr-adder-check
+.PHONY: lint-corr lane-ooc corr-ooc corr-place corr-table corr-adder-check lane-equiv
 lint: lint-corr
 
 lint-corr: corr-table corr-adder-check
@@ -37,6 +37,24 @@ corr-adder-check:
 	! flow/ooc/check_lane_adder.sh rtl/corr/lane_adder.sv rtl/common/ecp5_cells.sv $(CORR_ADDER)/wrong 27 2 1 \
 	  > $(CORR_ADDER)/wrong.log 2>&1
 	grep -q "proof did fail" $(CORR_ADDER)/wrong/check_27_2.log
+
+# The lane against the lane of a reference commit, proved equivalent in its
+# synthesis and simulation forms, then a copy with one collector half read
+# from the wrong word, where the proof must fail.
+LANE_EQUIV_REF ?= 6336d76
+LANE_EQUIV     := $(CORR_BUILD)/lane_equiv
+
+lane-equiv:
+	@mkdir -p $(LANE_EQUIV)/reference $(LANE_EQUIV)/wrong
+	git show $(LANE_EQUIV_REF):rtl/corr/lane.sv > $(LANE_EQUIV)/reference/lane.sv
+	git show $(LANE_EQUIV_REF):rtl/corr/lane_adder.sv > $(LANE_EQUIV)/reference/lane_adder.sv
+	flow/corr/lane_equiv.sh $(LANE_EQUIV)/reference rtl/corr $(LANE_EQUIV)/proof
+	cp rtl/corr/lane_adder.sv $(LANE_EQUIV)/wrong/lane_adder.sv
+	sed 's/collect_index = IDX_PERIOD;/collect_index = IDX_INFO;/' rtl/corr/lane.sv > $(LANE_EQUIV)/wrong/lane.sv
+	! cmp -s rtl/corr/lane.sv $(LANE_EQUIV)/wrong/lane.sv
+	! flow/corr/lane_equiv.sh $(LANE_EQUIV)/reference $(LANE_EQUIV)/wrong $(LANE_EQUIV)/wrong_proof \
+	  > $(LANE_EQUIV)/wrong.log 2>&1
+	grep -q "unproven .equiv cells in 'equiv_status -assert'" $(LANE_EQUIV)/wrong_proof/synthesis_equiv.log
 
 lane-ooc:
 	flow/ooc/run_ooc.sh lane_ooc $(CORR_BUILD)/lane_ooc $(CORR_FREQ) $(CORR_SPEED) "$(CORR_SEEDS)" \

@@ -44,6 +44,31 @@ module lane
   localparam int HEADER_HALVES  = 10;
   localparam int COLLECT_HALVES = 39;
 
+  // Small sums and compares are built from gates. Yosys would give each its
+  // own carry chain, and the packer adds four cells at the ends of every chain.
+  function automatic logic [16:0] gate_sum(input logic [15:0] a, input logic [15:0] b,
+                                           input logic carry_in);
+    logic carry;
+    carry = carry_in;
+    for (int i = 0; i < 16; i++) begin
+      gate_sum[i] = a[i] ^ b[i] ^ carry;
+      carry       = (a[i] & b[i]) | (carry & (a[i] ^ b[i]));
+    end
+    gate_sum[16] = carry;
+  endfunction
+
+  function automatic logic [15:0] gate_increment(input logic [15:0] a);
+    return 16'(gate_sum(a, 16'd0, 1'b1));
+  endfunction
+
+  function automatic logic gate_less(input logic [15:0] a, input logic [15:0] b);
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [16:0] difference;
+    /* verilator lint_on UNUSEDSIGNAL */
+    difference = gate_sum(a, ~b, 1'b1);
+    return ~difference[16];
+  endfunction
+
   // ---------------------------------------------------------------------------
   // slots
 
@@ -206,13 +231,16 @@ module lane
 
   // unused carry outs are left open
   /* verilator lint_off PINCONNECTEMPTY */
+  // the NCO adders and the generator share a carry chain
+  logic nco_chain;
+  logic code_chain;
   lane_adder #(.WIDTH(32), .MODE(0)) carrier_adder (
     .a(carrier_phase_a), .sel(add_ctx), .b0(carrier_freq[0]), .b1(carrier_freq[1]), .cin(1'b0),
-    .sum(carrier_next), .cout()
+    .sum(carrier_next), .cout(), .chain_in(1'b0), .chain_out(nco_chain)
   );
   lane_adder #(.WIDTH(32), .MODE(0)) code_adder (
     .a(code_phase_a), .sel(add_ctx), .b0(code_freq[0]), .b1(code_freq[1]), .cin(1'b0),
-    .sum(code_next), .cout(code_carry)
+    .sum(code_next), .cout(code_carry), .chain_in(nco_chain), .chain_out(code_chain)
   );
 
   always_ff @(posedge clk_core) begin
@@ -258,8 +286,8 @@ module lane
   always_comb begin
     start_hit_next = start_hit;
     if (en_d1) begin
-      start_hit_next[0] = sample_tag + 16'd1 == start_tag[0];
-      start_hit_next[1] = sample_tag + 16'd1 == start_tag[1];
+      start_hit_next[0] = gate_increment(sample_tag) == start_tag[0];
+      start_hit_next[1] = gate_increment(sample_tag) == start_tag[1];
     end
 
     // commands after the slot, so a start command in the same cycle arms again
@@ -311,7 +339,7 @@ module lane
   assign sign_next   = sign_b ^ ~idle_chip;
   assign lfsr_step   = chip_step & ~idle_chip;
   assign close_now   = chip_step & wrap;
-  assign epoch_next  = epoch[ctx] + 8'd1;
+  assign epoch_next  = 8'(gate_increment(16'(epoch[ctx])));
   assign apply_now   = chip_step & apply_armed[ctx];
 
   assign reload1     = next_reload1[ctx];
@@ -354,14 +382,14 @@ module lane
       parity_a        <= 1'b0;
       sign_a          <= 1'b0;
       newest_a        <= entry_new;
-      write_a         <= write_b + 4'd1;
+      write_a         <= 4'(gate_increment(16'(write_b)));
       age_a           <= 5'd1;
       period_a        <= 1'b0;
     end else if (step) begin
       half_a    <= ~half_b;
       newest_a  <= chip_step ? entry_new : newest_b;
-      write_a   <= write_b + 4'd1;
-      age_a     <= (age_b == 5'd16) ? age_b : age_b + 5'd1;
+      write_a   <= 4'(gate_increment(16'(write_b)));
+      age_a     <= (age_b == 5'd16) ? age_b : 5'(gate_increment(16'(age_b)));
       if (chip_step) begin
         parity_a     <= parity_next;
         sign_a       <= sign_next;
@@ -506,7 +534,8 @@ module lane
                                  : {1'b0, word_now[26:1]} ^ (word_now[0] ? fetch_r[26:0] : 27'd0);
 
   lane_adder #(.WIDTH(27), .MODE(2)) word_adder (
-    .a(word_now), .sel(word_count), .b0(word_other), .b1('0), .cin(1'b0), .sum(word_new), .cout()
+    .a(word_now), .sel(word_count), .b0(word_other), .b1('0), .cin(1'b0), .sum(word_new), .cout(),
+    .chain_in(code_chain), .chain_out()
   );
 
   always_comb
@@ -575,7 +604,7 @@ module lane
   logic [4:0] history_addr;
   logic [2:0] history_data;
   assign history_write = start_now | step;
-  assign history_addr  = {ctx, write_b + 4'd1};
+  assign history_addr  = {ctx, 4'(gate_increment(16'(write_b)))};
   assign history_data  = (start_now | chip_step) ? entry_new : newest_b;
 
   always_ff @(posedge clk_core or negedge rst_core_n)
@@ -593,7 +622,7 @@ module lane
   logic       commit_is_late;
   logic       bank_now;
 
-  assign commit_diff    = cmd_d[7:0] - epoch[cmd_c];
+  assign commit_diff    = 8'(gate_sum(16'(cmd_d[7:0]), 16'(~epoch[cmd_c]), 1'b1));
   assign commit_is_late = (commit_diff == 8'd0) | commit_diff[7];
   assign bank_now       = start_now ? ~last_bank[ctx] : bank[ctx] ^ close_now;
 
@@ -625,7 +654,7 @@ module lane
     logic [7:0] ahead;
     logic       ready_next;
     logic       last_next;
-    assign ahead      = commit_target[c] + ~epoch[c];
+    assign ahead      = 8'(gate_sum(16'(commit_target[c]), 16'(~epoch[c]), 1'b0));
     assign ready_next = commit_pending[c] & (commit_late[c] | (ahead == 8'd0) | ahead[7]);
     assign last_next  = (gen_valid && gen_word_r == WORD_CHIPS && gen_ctx_r == 1'(c)) ? word_last
                                                                                       : next_last[c];
@@ -758,6 +787,7 @@ module lane
   logic        port_we,    port_we_q;
   logic [9:0]  port_addr,  port_addr_q;
   logic [15:0] port_wdata, port_wdata_q;
+  logic [15:0] write_data;
   logic [15:0] port_rdata;
 
   // The write enables of the table RAM and the sum RAMs start at zero, as
@@ -838,19 +868,51 @@ module lane
   logic       read_alt;
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n)       read_turn <= 3'd0;
-    else if (slot & ctx)   read_turn <= (read_turn == 3'(NUM_REPLICAS - 1)) ? 3'd0 : read_turn + 3'd1;
+    else if (slot & ctx)   read_turn <= (read_turn == 3'(NUM_REPLICAS - 1)) ? 3'd0
+                                                                     : 3'(gate_increment(16'(read_turn)));
+
+  // tap and sign flag of the turn, a 16:1 slice multiplexer tree in synthesis
+  logic [4:0] turn_setting;
+`ifdef SYNTHESIS
+  function automatic logic setting_bit(input int c, input int r, input int k);
+    logic [4:0] setting;
+    setting = (r < NUM_REPLICAS) ? {alt_sign[c][r], taps[c][4*r +: 4]} : 5'd0;
+    return setting[k];
+  endfunction
+
+  for (genvar k = 0; k < 5; k++) begin : turn_bit
+    wire [7:0] pick;
+    wire [3:0] quad;
+    wire [1:0] octet;
+    for (genvar m = 0; m < 8; m++) begin : pair
+      LUT4 #(.INIT(16'hCACA)) lut (
+        .A(setting_bit(m / 4, 2 * (m % 4), k)), .B(setting_bit(m / 4, 2 * (m % 4) + 1, k)),
+        .C(read_turn[0]), .D(1'b0), .Z(pick[m])
+      );
+    end
+    for (genvar m = 0; m < 4; m++) begin : four
+      PFUMX mux (.ALUT(pick[2*m+1]), .BLUT(pick[2*m]), .C0(read_turn[1]), .Z(quad[m]));
+    end
+    for (genvar m = 0; m < 2; m++) begin : eight
+      L6MUX21 mux (.D0(quad[2*m]), .D1(quad[2*m+1]), .SD(read_turn[2]), .Z(octet[m]));
+    end
+    L6MUX21 sixteen (.D0(octet[0]), .D1(octet[1]), .SD(read_ctx_copy), .Z(turn_setting[k]));
+  end
+`else
+  assign turn_setting = {alt_sign[read_ctx_copy][read_turn], taps[read_ctx_copy][4*read_turn +: 4]};
+`endif
 
   always_ff @(posedge clk_core) begin
     read_replica <= read_turn;
-    read_tap     <= taps[read_ctx_copy][4*read_turn +: 4];
-    read_alt     <= alt_sign[read_ctx_copy][read_turn];
+    read_tap     <= turn_setting[3:0];
+    read_alt     <= turn_setting[4];
   end
 
   logic       read_stored;
   logic [2:0] read_entry;
   logic [1:0] read_code;
-  assign read_stored = {1'b0, read_tap} < age_a;
-  assign read_entry  = read_stored ? ring[{s1_ctx, write_a - read_tap}] : 3'b100;
+  assign read_stored = gate_less(16'(read_tap), 16'(age_a));
+  assign read_entry  = read_stored ? ring[{s1_ctx, 4'(gate_sum(16'(write_a), 16'(~read_tap), 1'b1))}] : 3'b100;
   assign read_code   = {~read_entry[2], read_entry[1] ^ (read_alt & read_entry[0])};
 
   logic [13:0] replica_codes [2];
@@ -889,10 +951,11 @@ module lane
     if (s1_start) first_chip[s1_ctx] <= newest_a[1];
   end
 
-  logic [13:0] first_codes;
+  logic [13:0] first_codes [2];
   always_comb
-    for (int r = 0; r < NUM_REPLICAS; r++)
-      first_codes[2*r +: 2] = {tap_zero[s3_ctx][r], first_chip[s3_ctx]};
+    for (int c = 0; c < 2; c++)
+      for (int r = 0; r < NUM_REPLICAS; r++)
+        first_codes[c][2*r +: 2] = {tap_zero[c][r], first_chip[c]};
 
   // a later segment must last seven samples to read its seven codes
 `ifndef SYNTHESIS
@@ -942,11 +1005,16 @@ module lane
   assign seg_new = s3_start | s3_step;
   assign flush   = s3_valid & s3_step;
 
+  // so do the segment sums and the engine sums
+  logic seg_chain;
+  logic seg_end;
   lane_adder #(.WIDTH(SEG_BITS), .MODE(1)) seg_i_adder (
-    .a(SEG_BITS'(s3_i)), .sel(seg_new), .b0(seg_i_b), .b1('0), .cin(1'b0), .sum(seg_i_next), .cout()
+    .a(SEG_BITS'(s3_i)), .sel(seg_new), .b0(seg_i_b), .b1('0), .cin(1'b0), .sum(seg_i_next), .cout(),
+    .chain_in(1'b0), .chain_out(seg_chain)
   );
   lane_adder #(.WIDTH(SEG_BITS), .MODE(1)) seg_q_adder (
-    .a(SEG_BITS'(s3_q)), .sel(seg_new), .b0(seg_q_b), .b1('0), .cin(1'b0), .sum(seg_q_next), .cout()
+    .a(SEG_BITS'(s3_q)), .sel(seg_new), .b0(seg_q_b), .b1('0), .cin(1'b0), .sum(seg_q_next), .cout(),
+    .chain_in(seg_chain), .chain_out(seg_end)
   );
 
   always_ff @(posedge clk_core) begin
@@ -989,8 +1057,14 @@ module lane
     if (flush) begin
       hold_i[s3_ctx]     <= seg_i_b;
       hold_q[s3_ctx]     <= seg_q_b;
-      hold_codes[s3_ctx] <= first_frozen[s3_ctx] ? first_codes : segment_codes[s3_ctx];
     end
+
+  // codes by context, so no context select sits in front of them
+  for (genvar c = 0; c < 2; c++) begin : hold_code
+    always_ff @(posedge clk_core)
+      if (flush && s3_ctx == 1'(c))
+        hold_codes[c] <= first_frozen[c] ? first_codes[c] : segment_codes[c];
+  end
 
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) begin
@@ -1049,8 +1123,8 @@ module lane
       engine_addr  <= {engine_next_ctx, hold_bank[engine_next_ctx], 3'd0};
       engine_raddr <= {engine_next_ctx, hold_bank[engine_next_ctx], next_fresh ? 3'd7 : 3'd0};
     end else begin
-      engine_addr  <= engine_addr + 5'd1;
-      engine_raddr <= engine_fresh ? engine_raddr : engine_addr + 5'd1;
+      engine_addr  <= 5'(gate_increment(16'(engine_addr)));
+      engine_raddr <= engine_fresh ? engine_raddr : 5'(gate_increment(16'(engine_addr)));
     end
 
   // alternate between the contexts when both wait
@@ -1080,7 +1154,7 @@ module lane
   logic [13:0] use_codes;
   logic [1:0]  term_code;
   logic        term_load;
-  assign term_replica = engine_busy ? engine_replica + 3'd1 : 3'd0;
+  assign term_replica = engine_busy ? 3'(gate_increment(16'(engine_replica))) : 3'd0;
   assign use_codes    = hold_codes[engine_next_ctx];
   assign term_code    = use_codes[2*term_replica +: 2];
   assign term_load    = engine_start | (engine_busy & ~engine_last & ~engine_abort);
@@ -1094,13 +1168,14 @@ module lane
   end
 
   logic [27:0] sum_i_next, sum_q_next;
+  logic sum_chain;
   lane_adder #(.WIDTH(28), .MODE(0)) sum_i_adder (
     .a(28'($signed(operand_i))), .sel(read_addr[4]), .b0(read_i0), .b1(read_i1), .cin(operand_carry),
-    .sum(sum_i_next), .cout()
+    .sum(sum_i_next), .cout(), .chain_in(seg_end), .chain_out(sum_chain)
   );
   lane_adder #(.WIDTH(28), .MODE(0)) sum_q_adder (
     .a(28'($signed(operand_q))), .sel(read_addr[4]), .b0(read_q0), .b1(read_q1), .cin(operand_carry),
-    .sum(sum_q_next), .cout()
+    .sum(sum_q_next), .cout(), .chain_in(sum_chain), .chain_out()
   );
 
   always_ff @(posedge clk_core)
@@ -1137,7 +1212,7 @@ module lane
         engine_ctx     <= engine_next_ctx;
         engine_replica <= 3'd0;
       end else begin
-        engine_replica <= engine_replica + 3'd1;
+        engine_replica <= 3'(gate_increment(16'(engine_replica)));
         if (engine_abort) begin
           engine_busy     <= 1'b0;
           engine_last_ctx <= engine_ctx;
@@ -1222,13 +1297,14 @@ module lane
     if (job_count == 6'd0)       collect_index = IDX_TAG;
     else if (job_count == 6'd1)  collect_index = IDX_PERIOD;
     else if (job_count == 6'd2)  collect_index = IDX_INFO;
-    else if (job_count < 6'd31)  collect_index = IDX_SUMS + (job_count - 6'd3);
-    else                         collect_index = job_count - 6'd29;
+    else if (gate_less(16'(job_count), 16'd31))
+                                 collect_index = 6'(gate_sum(16'(job_count), 16'(IDX_SUMS - 6'd3), 1'b0));
+    else                         collect_index = 6'(gate_sum(16'(job_count), 16'(-6'sd29), 1'b0));
 
   always_comb begin
     port_we    = 1'b0;
     port_addr  = {2'b10, job_ctx, ready_bank[job_ctx], collect_index};
-    port_wdata = header_half;
+    write_data = header_half;
     case (port_state)
       PORT_HEADER: begin
         port_we   = 1'b1;
@@ -1236,22 +1312,117 @@ module lane
       end
       PORT_DRAIN_LOW: begin
         port_we    = 1'b1;
-        port_addr  = {2'b10, job_ctx, drain_bank[job_ctx], IDX_SUMS + {job_count[4:0], 1'b0}};
-        port_wdata = drain_value[15:0];
+        port_addr  = {2'b10, job_ctx, drain_bank[job_ctx], 6'(gate_sum(16'(IDX_SUMS), 16'({job_count[4:0], 1'b0}), 1'b0))};
+        write_data = drain_value[15:0];
       end
       PORT_DRAIN_HIGH: begin
         port_we    = 1'b1;
-        port_addr  = {2'b10, job_ctx, drain_bank[job_ctx], IDX_SUMS + {job_count[4:0], 1'b1}};
-        port_wdata = {4'd0, drain_value[27:16]};
+        port_addr  = {2'b10, job_ctx, drain_bank[job_ctx], 6'(gate_sum(16'(IDX_SUMS), 16'({job_count[4:0], 1'b1}), 1'b0))};
+        write_data = {4'd0, drain_value[27:16]};
       end
       PORT_PERIOD: begin
         port_we    = 1'b1;
         port_addr  = {2'b10, job_ctx, drain_bank[job_ctx], IDX_PERIOD};
-        port_wdata = {13'd0, close_band[job_ctx], close_period[job_ctx]};
+        write_data = {13'd0, close_band[job_ctx], close_period[job_ctx]};
       end
       default: ;
     endcase
   end
+
+  // In synthesis each bit of the write data is a tree of 2:1 LUTs and slice
+  // multiplexers (PFUMX, L6MUX21), 13 LUTs a bit where Yosys used about 15.
+  // Halves 0 to 7 of both contexts form a 16:1 tree, the code frequency
+  // word, the bank copy and the period word a second one.
+`ifdef SYNTHESIS
+  localparam logic [15:0] PICK_INIT = 16'hCACA;  // Z = C ? B : A
+
+  function automatic logic header_bit(input int c, input int half, input int k);
+    logic [15:0] word;
+    case (half)
+      0:       word = header_tag[c];
+      1:       word = {6'd0, header_info[c]};
+      2:       word = header_phase[c][15:0];
+      3:       word = header_phase[c][31:16];
+      4:       word = header_code[c][15:0];
+      5:       word = header_code[c][31:16];
+      6:       word = carrier_freq[c][15:0];
+      7:       word = carrier_freq[c][31:16];
+      8:       word = code_freq[c][15:0];
+      default: word = code_freq[c][31:16];
+    endcase
+    return word[k];
+  endfunction
+
+  function automatic logic period_bit(input int c, input int k);
+    logic [15:0] word;
+    word = {13'd0, close_band[c], close_period[c]};
+    return word[k];
+  endfunction
+
+  logic        word_high;
+  logic        drain_high;
+  logic        period_pick;
+  logic        drain_mode;
+  logic        use_second;
+  logic [15:0] drain_high_half;
+  assign word_high       = job_count[2:0] != 3'd0;
+  assign drain_high      = port_state == PORT_DRAIN_HIGH;
+  assign period_pick     = port_state == PORT_PERIOD;
+  assign drain_mode      = drain_high | period_pick | (port_state == PORT_DRAIN_LOW);
+  assign use_second      = drain_mode | job_count[3];
+  assign drain_high_half = {4'd0, drain_value[27:16]};
+
+  for (genvar k = 0; k < 16; k++) begin : write_bit
+    wire [7:0] pick;
+    wire [3:0] quad;
+    wire [1:0] octet;
+    wire       first;
+    wire [3:0] second_pick;
+    wire [1:0] second_quad;
+    wire       second;
+
+    // halves 0 to 7, index {context, count[2:0]}
+    for (genvar m = 0; m < 8; m++) begin : pair
+      LUT4 #(.INIT(PICK_INIT)) lut (
+        .A(header_bit(m / 4, 2 * (m % 4), k)), .B(header_bit(m / 4, 2 * (m % 4) + 1, k)), .C(job_count[0]), .D(1'b0),
+        .Z(pick[m])
+      );
+    end
+    for (genvar m = 0; m < 4; m++) begin : four
+      PFUMX mux (.ALUT(pick[2*m+1]), .BLUT(pick[2*m]), .C0(job_count[1]), .Z(quad[m]));
+    end
+    for (genvar m = 0; m < 2; m++) begin : eight
+      L6MUX21 mux (.D0(quad[2*m]), .D1(quad[2*m+1]), .SD(job_count[2]), .Z(octet[m]));
+    end
+    L6MUX21 sixteen (.D0(octet[0]), .D1(octet[1]), .SD(job_ctx), .Z(first));
+
+    // code frequency word, bank copy and period word
+    LUT4 #(.INIT(PICK_INIT)) code_word0 (
+      .A(header_bit(0, 8, k)), .B(header_bit(0, 9, k)), .C(word_high), .D(1'b0), .Z(second_pick[0])
+    );
+    LUT4 #(.INIT(PICK_INIT)) code_word1 (
+      .A(header_bit(1, 8, k)), .B(header_bit(1, 9, k)), .C(word_high), .D(1'b0), .Z(second_pick[1])
+    );
+    LUT4 #(.INIT(PICK_INIT)) drain_half (
+      .A(drain_value[k]), .B(drain_high_half[k]), .C(drain_high), .D(1'b0), .Z(second_pick[2])
+    );
+    LUT4 #(.INIT(PICK_INIT)) period (
+      .A(period_bit(0, k)), .B(period_bit(1, k)), .C(job_ctx), .D(1'b0), .Z(second_pick[3])
+    );
+    PFUMX code_word (.ALUT(second_pick[1]), .BLUT(second_pick[0]), .C0(job_ctx), .Z(second_quad[0]));
+    PFUMX copy (.ALUT(second_pick[3]), .BLUT(second_pick[2]), .C0(period_pick), .Z(second_quad[1]));
+    L6MUX21 merge (.D0(second_quad[0]), .D1(second_quad[1]), .SD(drain_mode), .Z(second));
+
+    LUT4 #(.INIT(PICK_INIT)) last (.A(first), .B(second), .C(use_second), .D(1'b0), .Z(port_wdata[k]));
+  end
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] unused_write_data;
+  assign unused_write_data = write_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+`else
+  assign port_wdata = write_data;
+`endif
 
   always_ff @(posedge clk_core)
     if (drain_read) drain_value <= drain_pick;
@@ -1259,7 +1430,7 @@ module lane
   // The copy's read address is a register as well, set up for the sum the
   // count will point at when the read comes.
   logic [2:0] drain_next;
-  assign drain_next = (port_state == PORT_DRAIN_HIGH) ? 3'(({1'b0, job_count[3:0]} + 5'd1) >> 1)
+  assign drain_next = (port_state == PORT_DRAIN_HIGH) ? 3'(gate_increment(16'(job_count[3:0])) >> 1)
                                                       : job_count[3:1];
   always_ff @(posedge clk_core)
     if (port_state == PORT_IDLE)
@@ -1313,7 +1484,7 @@ module lane
         PORT_HEADER: if (header_abort) begin
           port_state <= PORT_IDLE;
         end else begin
-          job_count <= job_count + 6'd1;
+          job_count <= 6'(gate_increment(16'(job_count)));
           if (job_count == 6'(HEADER_HALVES - 1)) port_state <= PORT_IDLE;
         end
 
@@ -1322,7 +1493,7 @@ module lane
         PORT_DRAIN_LOW: port_state <= PORT_DRAIN_HIGH;
 
         PORT_DRAIN_HIGH: begin
-          job_count <= job_count + 6'd1;
+          job_count <= 6'(gate_increment(16'(job_count)));
           if (job_count == 6'd13) port_state <= PORT_PERIOD;
           else                    port_state <= PORT_DRAIN_READ;
         end
@@ -1334,7 +1505,7 @@ module lane
         end
 
         PORT_COLLECT: begin
-          job_count <= job_count + 6'd1;
+          job_count <= 6'(gate_increment(16'(job_count)));
           if (job_count == 6'(COLLECT_HALVES - 1)) port_state <= PORT_IDLE;
         end
 

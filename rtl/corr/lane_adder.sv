@@ -12,7 +12,11 @@ module lane_adder #(
   input  logic [WIDTH-1:0] b1,
   input  logic             cin,
   output logic [WIDTH-1:0] sum,
-  output logic             cout
+  output logic             cout,
+  // Hardware carry of a chain of adders. The first half cell blocks it, so
+  // adders can share one chain and its end cells.
+  input  logic             chain_in,
+  output logic             chain_out
 );
 
 `ifdef SYNTHESIS
@@ -22,23 +26,23 @@ module lane_adder #(
   // low. In mode 2 the decrement (B = D = 1) propagates ~A and generates A,
   // and the pass (B = D = 0) propagates C and generates nothing.
   localparam logic [15:0] ADD_INIT   = (MODE == 0) ? 16'h569A : (MODE == 1) ? 16'h9A9A : 16'h74B8;
-  // carry in from C with a constant zero chain input: propagate low and
-  // generate 1 when cin is set
-  localparam logic [15:0] CARRY_INIT = 16'h0001;
+  // carry in from A with D tied high: propagate always low, generate A, so
+  // the carry of an adder below in the chain stops here
+  localparam logic [15:0] CARRY_INIT = 16'h0002;
   localparam int HALVES = WIDTH + 2;
   localparam int CELLS  = (HALVES + 1) / 2;
 
   // half 0 takes the carry in, halves 1 to WIDTH the bits, the next half
   // passes the carry out to its sum output
-  wire [2*CELLS-1:0] pa  = {{(2*CELLS-WIDTH-1){1'b0}}, a, 1'b0};
-  wire [2*CELLS-1:0] pc  = {{(2*CELLS-WIDTH-1){1'b0}}, b0, cin};
+  wire [2*CELLS-1:0] pa  = {{(2*CELLS-WIDTH-1){1'b0}}, a, cin};
+  wire [2*CELLS-1:0] pc  = {{(2*CELLS-WIDTH-1){1'b0}}, b0, 1'b0};
   wire [2*CELLS-1:0] pd  = {{(2*CELLS-WIDTH-1){1'b0}},
-                            (MODE == 0) ? b1 : (MODE == 2) ? {WIDTH{sel}} : {WIDTH{1'b0}}, 1'b0};
+                            (MODE == 0) ? b1 : (MODE == 2) ? {WIDTH{sel}} : {WIDTH{1'b0}}, 1'b1};
   /* verilator lint_off UNUSEDSIGNAL */
   wire [2*CELLS-1:0] s;
   wire [CELLS:0]     carry;
   /* verilator lint_on UNUSEDSIGNAL */
-  assign carry[0] = 1'b0;
+  assign carry[0] = chain_in;
 
   for (genvar k = 0; k < CELLS; k++) begin : carry_cell
     localparam logic [15:0] INIT0 = (k == 0) ? CARRY_INIT : (2*k <= WIDTH) ? ADD_INIT : 16'h0000;
@@ -57,8 +61,9 @@ module lane_adder #(
     );
   end
 
-  assign sum  = s[WIDTH:1];
-  assign cout = s[WIDTH+1];
+  assign sum       = s[WIDTH:1];
+  assign cout      = s[WIDTH+1];
+  assign chain_out = carry[CELLS];
 `else
   logic [WIDTH-1:0] first;
   logic [WIDTH-1:0] second;
@@ -72,6 +77,12 @@ module lane_adder #(
     end
   end
   assign {cout, sum} = {1'b0, first} + {1'b0, second} + (WIDTH+1)'(cin);
+  assign chain_out   = 1'b0;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused_chain;
+  assign unused_chain = chain_in;
+  /* verilator lint_on UNUSEDSIGNAL */
 `endif
 
 endmodule

@@ -438,3 +438,182 @@ The bank was not placed or routed with this lane, and no grade 7 run was made.
 A commit for context 1 that arrives in context 0's slot of the sample where
 context 1 starts is cleared by the start, while the model keeps it. The bench
 does not send a commit there, and we left the case open.
+
+# Lane area, third pass: carry chain ends and slice multiplexers
+
+The lane packed into 1,671 COMB cells at commit 6336d76, and the 24 lanes were
+about 40,000 of the 73,659 cells of the whole image. This pass takes the lane
+to 1,511 cells with the same flip-flops, the same ports and the same behaviour
+in every cycle, which a Yosys equivalence proof against the lane of 6336d76
+shows. Most of the saving came from two places that the earlier passes did not
+look at: the cells that the packer adds at both ends of every carry chain, and
+multiplexers that Yosys builds from LUT4s alone.
+
+## Cause and fix
+
+nextpnr puts a feed-in cell pair in front of every carry chain, whatever drives
+its first carry in, and a pass-out pair behind it, so every chain costs four
+COMB cells beyond its own. The packed lane had 19 chains. Twelve were small
+sums and compares that Yosys had given chains of one to eight CCU2C (the start
+match increment, the epoch and pointer increments, the commit differences, the
+ring read address, the collector's half index and the port B addresses). They
+are now written as a ripple of gates in a function, which Yosys maps to LUTs,
+so each chain and its four end cells is gone:
+
+    before   19 chains, 142 CCU2C, 38 feed cells (76 COMB)
+    after     2 chains,  98 CCU2C,  4 feed cells ( 8 COMB)
+
+The seven `lane_adder` instances now share two chains. Half cell 0 of an adder
+takes its carry in on A with D tied high, so its propagate is always low and the
+carry of the adder below it in the chain stops there. Two ports carry the
+hardware carry from one adder to the next. The NCO adders and the generator's
+word adder form one chain of 48 CCU2C, and the segment and engine sums one of 50.
+`make corr-adder-check` proves every width and mode with the chain input left
+free.
+
+Yosys builds a wide multiplexer from LUT4s only, about 13 of them for a 16:1
+select of one bit, while the slice's PFUMX and L6MUX21 give the same select from
+eight LUTs. The port B write data (20 header halves, the bank copy halves and the
+period word) is now a 16:1 tree over halves 0 to 7 of both contexts, an 8:1 tree
+over the code frequency word, the copy and the period word, and one 2:1 LUT, 13
+LUTs a bit where the old select used about 15.5 (248 LUTs in the attribution of
+6336d76). The tap and sign flag of the replica reader's turn (14 sources, five
+bits) became a 16:1 tree of the same kind. Both trees are instantiated under
+`ifdef SYNTHESIS`, and simulation keeps the plain selects.
+
+The held replica codes were loaded through a select of the flushing context,
+with the first-segment codes picked inside it. Each context now loads its own
+hold from its own registers.
+
+## Results per lane
+
+Yosys `synth_ecp5 -nowidelut` of the lane alone, then nextpnr `--pack-only`
+out of context. Steps 1 to 6 ran on copies of lane.sv and lane_adder.sv in a
+build folder, the last row is the file in rtl/corr.
+
+| Step | Change | LUT4 | CCU2C | FF | COMB packed |
+|---|---|---|---|---|---|
+| before | commit 6336d76 | 1,087 | 142 | 1,432 | 1,671 |
+| 1 | small sums and compares as gates | 1,168 | 98 | 1,432 | 1,616 |
+| 2 | adders chained in pairs | 1,170 | 98 | 1,432 | 1,606 |
+| 3 | port B write data as a slice multiplexer tree | 1,110 | 98 | 1,432 | 1,546 |
+| 4 | adders in two chains | 1,113 | 98 | 1,432 | 1,541 |
+| 5 | replica codes held per context | 1,101 | 98 | 1,432 | 1,529 |
+| 6 | tap and sign of the turn as a tree | 1,079 | 98 | 1,432 | 1,507 |
+| after | step 6, compares rewritten for Icarus | 1,083 | 98 | 1,432 | 1,511 |
+
+DPR16X4 stays at 37, DP16KD and MULT18X18D at 2. The lane now has 116 PFUMX and
+79 L6MUX21, which take no COMB cell of their own. The last row differs from
+step 6 only in how two compares are written (Icarus rejects a bit select of a
+function result), and its 4 cells are the noise of equivalent edits described
+in the second pass. The whole-image flow unhooks unread carry outs before
+packing (`tools/carry_outs.py`). Run through it, the lane alone goes from 1,637
+to 1,507 cells, a saving of 130 cells a lane instead of 160, because the
+pass-out cells of the old chains had mostly been removed there already.
+
+`make lane-ooc` (120 MHz, grade 8):
+
+| Lane | COMB placed | FF placed | Fmax seeds 1, 2, 3 (MHz) |
+|---|---|---|---|
+| before | 1,678 | 1,651 | 152.95, 138.87, 139.45 |
+| after | 1,508 | 1,651 | 127.24, 132.98, 133.00 |
+
+The worst path of seed 1 is the slot chain again, from the context bit through
+the step, the chip step and the epoch end into the port B job select (7.86 ns,
+none of it in the trees or the gate sums). The margin over 120 MHz is smaller
+than before.
+
+## What was run
+
+    make lane-equiv      # flow/corr/lane_equiv.sh against 6336d76, then a planted fault
+    make lint-corr       # includes corr-adder-check
+    make tb-corr tb-corr-edge tb-corr-short tb-corr-loop
+    make lane-ooc
+
+The proof reads both lanes with read_slang, once with `SYNTHESIS` defined and
+the Yosys ECP5 cell models (so the trees and carry cells themselves are
+proved), once in the simulation form with the behavioural adder and the
+simulation checks. Two-entry arrays become flip-flops, and the eight real
+memories are cut into ports by `flow/corr/cut_memories.py`: their read data
+becomes an input shared by both lanes and everything they read an output that
+must be proved equal, which is sound because equal inputs in every cycle give
+equal read data. Then `equiv_make`, `equiv_simple -seq 2` and `equiv_induct
+-seq 2`:
+
+    lane_equiv synthesis: Of those cells 2568 are proven and 0 are unproven.
+    lane_equiv synthesis: Equivalence successfully proven!
+    lane_equiv simulation: Of those cells 2568 are proven and 0 are unproven.
+    lane_equiv simulation: Equivalence successfully proven!
+
+The planted copy reads the period word where the collector expects the info
+half, and the proof fails on it as the target requires:
+
+    ERROR: Found 3 unproven $equiv cells in 'equiv_status -assert'.
+
+The benches passed, each planted run failing where the target has one:
+
+    corr_bank_tb: 414 dumps compared, 105 interleaved, 289 with the period flag, 3 late
+    corr_bank_tb: PASS                                  (tb-corr)
+    corr_bank_tb: 457 dumps compared, 117 interleaved, 321 with the period flag, 9 late
+    corr_bank_tb: PASS                                  (tb-corr-edge)
+    corr_bank_tb: 32 channels on codes of 255 chips started, 989 dumps against the model in closed loop, 0 late
+    corr_bank_tb: PASS                                  (tb-corr-short)
+    corr_loop_tb: 308 dumps, 1062 lane commands and 304 status words step by step against the model
+    corr_loop_tb: PASS                                  (tb-corr-loop)
+
+    corr_bank_tb: FAIL, 9 errors                        (tb-corr +wrong)
+    corr_bank_tb: FAIL, 31 errors                       (tb-corr-short +wrong)
+    corr_loop_tb: FAIL, 104 errors                      (tb-corr-loop +wrong)
+
+The random-start run of tb-corr-short passed as well. The benches simulate the
+plain selects, so the trees are checked by the proof alone. On the export of
+6336d76 with the new lane, `make tb-top-short` and `make tb-icarus` passed and
+their planted runs failed:
+
+    tb_top: 12 dumps against the model, 2 starts, 12 status words
+    tb_top: PASS                                        (wrong and planted runs FAIL, 159453 and 5 errors)
+    tb_icarus: PASS                                     (+wrong: FAIL, 2 cycles with an unknown control output)
+
+## What did not help
+
+| Attempt | COMB packed | Result |
+|---|---|---|
+| start match increment as a carry chain, the rest as in step 6 | 1,525 against 1,507 | dropped |
+| proof with every memory mapped to flip-flops and `equiv_induct -seq 4` | | over 30 minutes on two copies of the same lane without an answer, stopped |
+
+A sixteen-bit increment in gates costs about as much as its chain with the end
+cells, and the chain is faster, but the two compares behind it pack better from
+the gate form.
+
+## Whole bank and image
+
+The bank was synthesized with the new lane (Yosys `synth_ecp5 -nowidelut` of
+corr_bank), checked by `flow/ooc/check_lane_fanout.py` and packed out of
+context. The image was built by `make pack` on two exports of commit 6336d76
+in a build folder, one as committed and one with the new lane.sv,
+lane_adder.sv and the lane-equiv files, so the other units are the same in
+both:
+
+    check_lane_fanout: 0 net bits shared between lanes or branches
+    pnr_pack_check: PASS, every resource fits         (both images)
+
+| Netlist | LUT4 | CCU2C | FF | COMB packed |
+|---|---|---|---|---|
+| bank, lane of 6336d76 (corr_bank section) | 27,963 | 3,501 | 36,670 | 42,283 |
+| bank, new lane | 27,518 | 2,445 | 36,670 | 38,094 |
+| image, 6336d76 | | | 62,357 | 73,659 (88%) |
+| image, new lane | | | 62,357 | 71,370 (85%) |
+
+The bank also has 2,784 PFUMX and 1,896 L6MUX21 now. The image saves 2,289
+cells, 95 a lane, less than the 130 of the lane alone after `carry_outs.py`.
+The image is synthesized flat, and the difference was not traced further.
+
+## Not done or not checked
+
+The two chains are 48 and 50 CCU2C long, which makes the lane's placement
+clusters longer, and whether that helps or hurts the placer in the full image
+is not measured. Neither the bank nor the image was placed or routed with this
+lane, and no grade 7 run was made. The proof covers the lane alone, and
+`make lane-equiv` is not part of CI. For turn 7, which the turn counter never
+reaches, the old lane reads a part select past the end of the taps, and the
+proof accepts the tree's zero there through its handling of undefined bits.
