@@ -485,12 +485,18 @@ add and subtract that make both bins' code words and carrier words, and the
 peak compares are carry chains with the select inside their LUTs as well. The
 carrier words and the code words of the two bins take turns on one adder, one
 cycle apart, because the words change at least four cycles before they are
-used.
+used. Counters and sums that load a job value, wrap or shift take the choice
+into their carry LUTs too (``acq_select_add``, ``select ? alternative : a +
+b``). These are the bin offset, the count and sum that make Δ, the schedule
+count, the pair sum with its noise shift, the cell reference phase, the presum
+address and the count of phases left.
 
 Every one of these modules has a behavioural branch that simulation uses, and
 ``make acq-cells-check`` proves each synthesis branch equal to it with Yosys's
 SAT solver on Yosys's cell models (the accumulators by induction over their
-registers). The same check with one cell function changed must fail.
+registers). ``make acq-select-check`` does the same for ``acq_select_add`` at
+every width the searcher uses. Both checks must fail with one cell function
+changed.
 
 The job values that every searcher would derive alike (the clamped N, N - 1,
 2N + 32, the noise shift L, the LFSR step limits, the band ratio, the clamped
@@ -503,11 +509,13 @@ in one cycle, which never happen (a drained cell is read three phases before it
 is written, and capture, replay and correlation do not overlap on one store).
 
 Placed and routed alone (``flow/ooc/run_ooc.sh``, as ``make acq-ooc``, 120 MHz,
-grade 8, seeds 1 to 3), one searcher packs into 3,225 LUT4 cells including carry
-logic and 3,040 flip-flops and runs at 140.2, 138.3 and 139.9 MHz, and on grade
-7 at 121.8 and 127.3 MHz (seeds 1 and 2). Its slowest paths run through an
-accumulator chain. The whole bank (``make synth-acq``, packed alone) needs
-13,774 cells and 12,247 flip-flops. The plan estimated 2,000 LUTs per searcher. The accumulators with
+grade 8, seeds 1 to 3), one searcher packs into 3,003 LUT4 cells including carry
+logic and 2,998 flip-flops and runs at 141.8 and 134.4 MHz on seeds 1 and 2, and
+on grade 7 at 122.0 and 124.2 MHz. Its slowest paths run through an
+accumulator chain. On seed 3 the static placer did not legalise the block
+RAMs. The whole bank
+(``make synth-acq``, packed alone) needs 12,886 cells and 12,079 flip-flops.
+The plan estimated 2,000 LUTs per searcher. The accumulators with
 their chain cells take 860 cells, the drain 264, and the NCOs, the presum
 sums and their saturation, the tag, the serial multiplier, the cell pipeline,
 the two LFSRs and the control most of the rest. The searcher's area record in

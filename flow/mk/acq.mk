@@ -8,7 +8,7 @@ ACQ_SEEDS ?= 1 2 3
 
 lint: lint-acq
 
-lint-acq: acq-cells-check
+lint-acq: acq-cells-check acq-select-check
 	@mkdir -p $(ACQ_BUILD)
 	verilator --lint-only -Wall $(ACQ_CORE) --top-module searcher
 	verilator --lint-only -Wall -DSYNTHESIS rtl/common/ecp5_cells.sv rtl/acq/acq_accumulator.sv --top-module acq_accumulator
@@ -47,3 +47,34 @@ $(ACQ_BUILD)/search_bank.json: $(ACQ_RTL) flow/synth.tcl
 # one searcher alone at 120 MHz on grade 8, seeds side by side
 acq-ooc:
 	flow/ooc/run_ooc.sh searcher $(ACQ_BUILD)/ooc 120 8 "$(ACQ_SEEDS)" $(ACQ_CORE)
+
+# The select adder's carry cells against their behavioural branch at the
+# widths that the searcher uses, then once with a generate left on while the
+# alternative is selected, where the proof must fail.
+.PHONY: acq-select-check acq-equiv
+acq-select-check:
+	@mkdir -p $(ACQ_CELLS)/select/wrong
+	verilator --lint-only -Wall -DSYNTHESIS rtl/common/ecp5_cells.sv rtl/acq/acq_accumulator.sv --top-module acq_select_add
+	flow/acq/check_select_add.sh rtl/acq/acq_accumulator.sv rtl/acq/acq_accumulator.sv $(ACQ_CELLS)/select 11 12 18 32 37
+	sed "s/SELECT_INIT = 16'hDE12/SELECT_INIT = 16'hDE1A/" rtl/acq/acq_accumulator.sv > $(ACQ_CELLS)/select/wrong/acq_accumulator.sv
+	grep -q "SELECT_INIT = 16'hDE1A" $(ACQ_CELLS)/select/wrong/acq_accumulator.sv
+	! flow/acq/check_select_add.sh $(ACQ_CELLS)/select/wrong/acq_accumulator.sv rtl/acq/acq_accumulator.sv \
+	  $(ACQ_CELLS)/select/wrong 11 > $(ACQ_CELLS)/select/wrong.log 2>&1
+	grep -q "FAIL" $(ACQ_CELLS)/select/wrong/check_11.log
+
+# The searcher against the one of a reference commit, then a copy of the
+# reference whose schedule count stops at 2, which must fail.
+ACQ_EQUIV_REF ?= 6336d76
+ACQ_EQUIV     := $(ACQ_BUILD)/equiv
+
+acq-equiv:
+	rm -rf $(ACQ_EQUIV)/reference $(ACQ_EQUIV)/wrong
+	mkdir -p $(ACQ_EQUIV)/reference $(ACQ_EQUIV)/wrong/rtl/acq
+	git archive $(ACQ_EQUIV_REF) rtl/acq | tar -x -C $(ACQ_EQUIV)/reference
+	flow/acq/prove_search_equiv.sh searcher $(ACQ_EQUIV)/reference/rtl/acq rtl/acq $(ACQ_EQUIV)/searcher
+	cp $(ACQ_EQUIV)/reference/rtl/acq/*.sv $(ACQ_EQUIV)/wrong/rtl/acq/
+	sed -i "s/if (sched_left != 18'd1) sched_left/if (sched_left != 18'd2) sched_left/" $(ACQ_EQUIV)/wrong/rtl/acq/searcher.sv
+	grep -q "sched_left != 18'd2" $(ACQ_EQUIV)/wrong/rtl/acq/searcher.sv
+	! flow/acq/prove_search_equiv.sh searcher $(ACQ_EQUIV)/wrong/rtl/acq rtl/acq $(ACQ_EQUIV)/searcher_wrong \
+	  > $(ACQ_EQUIV)/wrong.log 2>&1
+	grep -q "unproven" $(ACQ_EQUIV)/searcher_wrong/status.txt

@@ -245,3 +245,61 @@ module acq_compare #(
 `endif
 
 endmodule
+
+// Adder with a select, select ? alternative : a + b. The select and the
+// alternative go into the carry-chain LUTs, so a load, a wrap or a shift in
+// front of a counter needs no LUT of its own.
+/* verilator lint_off DECLFILENAME */
+module acq_select_add #(
+  parameter int WIDTH = 16
+) (
+  input  logic [WIDTH-1:0] a,
+  input  logic [WIDTH-1:0] b,
+  input  logic [WIDTH-1:0] alternative,
+  input  logic             select,
+  output logic [WIDTH-1:0] sum
+);
+/* verilator lint_on DECLFILENAME */
+
+`ifdef SYNTHESIS
+  // {D, C, B, A} = {alternative, b, select, a}: D when selected, A ^ C
+  // otherwise. Entries 3:0 (C = D = 0) give the generate A & ~B, so no carry
+  // runs while the alternative is selected.
+  localparam logic [15:0] SELECT_INIT = 16'hDE12;
+  localparam int CELLS = (WIDTH + 1) / 2;
+
+  wire [2*CELLS-1:0] half_a, half_b, half_c, half_d;
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [2*CELLS-1:0] half_s;
+  wire [CELLS:0]     carry;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign carry[0] = 1'b0;
+  assign half_a = (2*CELLS)'(a);
+  assign half_b = {2*CELLS{select}};
+  assign half_c = (2*CELLS)'(b);
+  assign half_d = (2*CELLS)'(alternative);
+
+  genvar m;
+  generate
+    for (m = 0; m < CELLS; m = m + 1) begin : carry_cell
+      CCU2C #(
+        .INIT0(SELECT_INIT),
+        .INIT1((2*m+1 < WIDTH) ? SELECT_INIT : 16'h0000),
+        .INJECT1_0("NO"),
+        .INJECT1_1("NO")
+      ) adder (
+        .CIN(carry[m]),
+        .A0(half_a[2*m]),   .B0(half_b[2*m]),   .C0(half_c[2*m]),   .D0(half_d[2*m]),
+        .A1(half_a[2*m+1]), .B1(half_b[2*m+1]), .C1(half_c[2*m+1]), .D1(half_d[2*m+1]),
+        .S0(half_s[2*m]),   .S1(half_s[2*m+1]),
+        .COUT(carry[m+1])
+      );
+    end
+  endgenerate
+
+  assign sum = half_s[WIDTH-1:0];
+`else
+  assign sum = select ? alternative : a + b;
+`endif
+
+endmodule

@@ -193,10 +193,26 @@ module searcher
   logic              test_pass;
   wire [7:0]         pair_bin   = pair_peak_low ? ~{2'b00, pair} : {2'b00, pair};
   wire [31:0]        pair_carrier = pair_peak_low ? word_low : word_up;
-  wire [31:0]        next_offset = offset + step_q;
+  wire               job_take = (state == S_IDLE) && job_valid && alive;
+  wire [31:0]        offset_next;
   wire [23:0]        code_doppler;
 
   acq_compare #(.WIDTH(FINAL_W)) best_compare (.a(pair_peak), .b(best_peak), .greater(pair_above_best));
+
+  // offset and setup counts, loaded from the job inside their adders
+  wire        setup_step = (state == S_SETUP) && !setup_left[11] && setup_left != '0;
+  wire [11:0] setup_left_next;
+  wire [17:0] setup_work_next;
+
+  acq_select_add #(.WIDTH(32)) offset_adder (
+    .a(offset), .b(step_q), .alternative(job_bin_step >> 1), .select(job_take), .sum(offset_next)
+  );
+  acq_select_add #(.WIDTH(12)) setup_left_adder (
+    .a(setup_left), .b(-12'sd20), .alternative({1'b0, job_chips, 1'b0}), .select(job_take), .sum(setup_left_next)
+  );
+  acq_select_add #(.WIDTH(18)) setup_work_adder (
+    .a(setup_work), .b(18'(work_step)), .alternative(18'd20480), .select(job_take), .sum(setup_work_next)
+  );
 
   // job sequence
 
@@ -303,7 +319,7 @@ module searcher
 
   // job fields and derived sizes
   always_ff @(posedge clk_core) begin
-    if (state == S_IDLE && job_valid && alive) begin
+    if (job_take) begin
       channel_q    <= job_channel;
       band_q       <= job_band;
       weak_q       <= job_weak;
@@ -327,9 +343,6 @@ module searcher
       dwells_q     <= job_dwell_count;
       threshold_q  <= job_threshold;
       band_ratio   <= job_ratio;
-      offset       <= job_bin_step >> 1;
-      setup_left   <= {1'b0, job_chips, 1'b0};
-      setup_work   <= 18'd20480;
       setup_end    <= 1'b0;
     end
 
@@ -337,17 +350,19 @@ module searcher
     // of setup is registered with it, a cycle after the last group.
     if (state == S_SETUP) begin
       setup_end   <= setup_left[11] || setup_left == '0;
-      if (!setup_left[11] && setup_left != '0) begin
-        setup_left <= setup_left - 12'sd20;
-        setup_work <= setup_work + 18'(work_step);
-      end else begin
+      if (!setup_step) begin
         delta <= (setup_work[17:16] != '0 || (setup_work[15:12] == 4'hf && setup_work[11:0] != '0))
                  ? setup_work : 18'd61440;
       end
     end
 
-    if ((state == S_PAIR_END && !weak_q && more_pairs) || offset_early)
-      offset <= next_offset;
+    if (job_take || setup_step) begin
+      setup_left <= setup_left_next;
+      setup_work <= setup_work_next;
+    end
+
+    if (job_take || (state == S_PAIR_END && !weak_q && more_pairs) || offset_early)
+      offset <= offset_next;
 
     if (capture_take) begin
       if (dwell == 16'd0) pair_tag <= {tag_back[47:16], tag_low};
@@ -571,6 +586,11 @@ module searcher
   logic [10:0] nco_count_up, nco_count_low;
 
   wire cap_start = leaf_en && cap_armed && (cap_immediate || sched_due);
+  wire [17:0] sched_next;
+
+  acq_select_add #(.WIDTH(18)) sched_adder (
+    .a(sched_left), .b('1), .alternative(delta), .select(cap_start), .sum(sched_next)
+  );
   wire snap_last = (snap_index == 16'(SNAP_LEN - 1));
 
   // code words of the pair's two bins, centre plus and minus the code Doppler
@@ -629,13 +649,9 @@ module searcher
     else if ((leaf_en && cap_active) || rp_state == R_ISSUE) snap_index <= snap_index + 16'd1;
 
     // samples left to the next scheduled snapshot plus one, due at one
-    if (cap_start) begin
-      sched_left <= delta;
-      sched_due  <= 1'b0;
-    end else if (leaf_en) begin
-      if (sched_left != 18'd1) sched_left <= sched_left - 18'd1;
-      sched_due <= (sched_left[17:2] == '0 && sched_left[1:0] != 2'b11);
-    end
+    if (cap_start || (leaf_en && sched_left != 18'd1)) sched_left <= sched_next;
+    if (cap_start) sched_due <= 1'b0;
+    else if (leaf_en) sched_due <= (sched_left[17:2] == '0 && sched_left[1:0] != 2'b11);
 
     // The bin's code NCO restarts at 2^31 on the pair's first sample, which
     // rounds the advance to the nearest half-chip.
@@ -673,10 +689,8 @@ module searcher
   logic        snap_we;
   logic [15:0] snap_waddr, snap_raddr;
   logic [3:0]  snap_wdata;
-  logic [3:0]  bank_data [BANKS];
-  logic [3:0]  bank_hold [BANKS];
+  logic [4*BANKS-1:0] bank_hold;
   logic [3:0]  snap_sample;
-  logic [BANKS-1:0] bank_read;
 
   always_ff @(posedge clk_core) begin
     snap_we    <= leaf_en && (cap_start || cap_active);
@@ -687,22 +701,27 @@ module searcher
   genvar b;
   generate
     for (b = 0; b < BANKS; b++) begin : bank
+      // Each bank has its own read registers. Yosys takes an array of them
+      // written from this loop for a memory, and then cannot put the read
+      // register into the block RAM.
       (* no_rw_check *) logic [3:0] memory [4096];
+      logic [3:0] data;
+      logic       read;
       // A read that meets a write on one address is never used, so the RAM
       // needs no collision logic.
       always_ff @(posedge clk_core)
         if (snap_we && snap_waddr[15:12] == 4'(b)) memory[snap_waddr[11:0]] <= snap_wdata;
       always_ff @(posedge clk_core) begin
-        bank_data[b] <= memory[snap_raddr[11:0]];
-        bank_read[b] <= (snap_raddr[15:12] == 4'(b));
-        bank_hold[b] <= bank_read[b] ? bank_data[b] : 4'd0;
+        data <= memory[snap_raddr[11:0]];
+        read <= (snap_raddr[15:12] == 4'(b));
+        bank_hold[4*b +: 4] <= read ? data : 4'd0;
       end
     end
   endgenerate
 
   always_comb begin
     snap_sample = '0;
-    for (int k = 0; k < BANKS; k++) snap_sample = snap_sample | bank_hold[k];
+    for (int k = 0; k < BANKS; k++) snap_sample = snap_sample | bank_hold[4*k +: 4];
   end
 
   // shared multipliers
@@ -968,12 +987,24 @@ module searcher
   logic [4:0]  co_index;
   logic        co_clear;
 
-  wire [10:0] h_plus_one = (co_h == two_n_last) ? 11'd0 : co_h + 11'd1;
-
   // Phases of the bin not yet drained, 2N - 20 x group - co_index in the drain.
   // Another group follows when more than one is left at its last phase.
   logic [10:0] phases_left;
   wire         groups_left = (phases_left[10:1] != '0);
+
+  // The presum address moves on mod 2N through the 20 drain cycles, which
+  // puts it at the start of the next group, and the low bin starts at presum 19.
+  wire        h_clear  = (co_state == C_IDLE) && corr_start;
+  wire        h_low    = (co_state == C_DRAIN) && co_index == 5'(PHASES - 1) && !groups_left && !co_low;
+  wire [10:0] h_next;
+
+  acq_select_add #(.WIDTH(11)) presum_address_adder (
+    .a(co_h), .b(11'd1), .alternative(h_low ? 11'(PHASES - 1) : 11'd0),
+    .select(h_clear || h_low || co_h == two_n_last), .sum(h_next)
+  );
+
+  always_ff @(posedge clk_core)
+    if (h_clear || co_state == C_PREFILL || co_state == C_PASS || co_state == C_DRAIN) co_h <= h_next;
 
   assign gen_reset   = corr_start;
   assign gen_advance = (co_state == C_PREFILL) || (co_state == C_PASS);
@@ -1002,11 +1033,15 @@ module searcher
 
   assign corr_done = (co_state == C_FLUSH) && (co_count == 11'd1);
 
+  wire        phases_load = corr_start || (co_state == C_DRAIN && co_index == 5'(PHASES - 1) && !groups_left && !co_low);
+  wire [10:0] phases_next;
+
+  acq_select_add #(.WIDTH(11)) phases_adder (
+    .a(phases_left), .b('1), .alternative(two_n), .select(phases_load), .sum(phases_next)
+  );
+
   always_ff @(posedge clk_core)
-    if (corr_start || (co_state == C_DRAIN && co_index == 5'(PHASES - 1) && !groups_left && !co_low))
-      phases_left <= two_n;
-    else if (co_state == C_DRAIN && phases_left != '0)
-      phases_left <= phases_left - 11'd1;
+    if (phases_load || (co_state == C_DRAIN && phases_left != '0)) phases_left <= phases_next;
 
   always_ff @(posedge clk_core) begin
     case (co_state)
@@ -1014,26 +1049,20 @@ module searcher
         if (corr_start) begin
           co_low      <= 1'b0;
           first_group <= 1'b1;
-          co_h        <= '0;
           co_count    <= 11'(PHASES - 1);
         end
       C_PREFILL: begin
-        co_h     <= h_plus_one;
         co_count <= (co_count == 11'd1) ? two_n : co_count - 11'd1;
         co_index <= '0;
       end
       C_PASS: begin
-        co_h     <= h_plus_one;
         co_count <= (co_count == 11'd1) ? 11'd4 : co_count - 11'd1;
         co_index <= '0;
       end
       C_WAIT:
         co_count <= co_count - 11'd1;
-      // The presum address moves on through the 20 drain cycles, which puts
-      // it at the start of the next group.
       C_DRAIN: begin
         co_index <= co_index + 5'd1;
-        co_h     <= h_plus_one;
         if (co_index == 5'(PHASES - 1)) begin
           co_count    <= two_n;
           first_group <= 1'b0;
@@ -1042,7 +1071,6 @@ module searcher
             // first group of the low bin starts at presum 19 as well.
             co_low      <= 1'b1;
             first_group <= 1'b1;
-            co_h        <= 11'(PHASES - 1);
           end else if (!groups_left) begin
             co_count <= 11'd8;
           end
@@ -1142,15 +1170,20 @@ module searcher
   acq_drain #(.WIDTH(12)) drain_unit_i (.data(drain_all_i), .index(co_index), .word(drain_i));
   acq_drain #(.WIDTH(12)) drain_unit_q (.data(drain_all_q), .index(co_index), .word(drain_q));
 
+  wire        ref_load = (co_index == 5'd0) && first_group;
+  wire [10:0] d_ref_next;
+
+  acq_select_add #(.WIDTH(11)) ref_adder (
+    .a(d_ref), .b(11'd1), .alternative(ref_load ? (co_low ? advance_low : advance_up) : 11'd0),
+    .select(ref_load || d_ref == two_n_last), .sum(d_ref_next)
+  );
+
   always_ff @(posedge clk_core) begin
     // drain: one phase of the group per cycle, with its cell address. The
     // reference phase starts at the advance and counts on across the groups.
     d_valid <= (co_state == C_DRAIN) && (phases_left != '0);
     d_low   <= co_low;
-    if (co_state == C_DRAIN) begin
-      if (co_index == 5'd0 && first_group) d_ref <= co_low ? advance_low : advance_up;
-      else d_ref <= (d_ref == two_n_last) ? 11'd0 : d_ref + 11'd1;
-    end
+    if (co_state == C_DRAIN) d_ref <= d_ref_next;
 
     // squares in mul_p, old cell value read
     c2_valid <= d_valid;
@@ -1185,14 +1218,23 @@ module searcher
 
   acq_compare #(.WIDTH(FINAL_W)) peak_compare (.a(c4_final), .b(pair_peak), .greater(final_above_peak));
 
+  // The pair sum adds the final values and then shifts down into the noise,
+  // both in one adder.
+  wire                 noise_shifting = (state == S_NOISE) && noise_left != 4'd0;
+  wire [SUM_W-1:0]     pair_sum_next;
+
+  acq_select_add #(.WIDTH(SUM_W)) pair_adder (
+    .a(pair_sum), .b(SUM_W'(c4_final)), .alternative(pair_sum >> 1), .select(noise_shifting),
+    .sum(pair_sum_next)
+  );
+
   always_ff @(posedge clk_core) begin
+    if (corr_start) pair_sum <= '0;
+    else if (noise_shifting || (c4_valid && last_dwell)) pair_sum <= pair_sum_next;
+
     if (corr_start) begin
-      pair_sum       <= '0;
       pair_peak_seen <= 1'b0;
-    end else if (state == S_NOISE && noise_left != 4'd0) begin
-      pair_sum <= pair_sum >> 1;
-    end else if (c4_valid && last_dwell) begin
-      pair_sum <= pair_sum + SUM_W'(c4_final);
+    end else if (!noise_shifting && c4_valid && last_dwell) begin
       if (!pair_peak_seen || final_above_peak) begin
         pair_peak       <= c4_final;
         pair_peak_phase <= c4_ref;

@@ -235,3 +235,159 @@ with about 1.5% of margin over 120 MHz.
 The long bench and its scenario are in the build tree and are not committed,
 and the acquisition figures of the model were not rerun, because no result
 changed.
+
+## Third pass
+
+The whole image packed to 73,659 of 83,640 COMB cells at commit 6336d76, and
+the placers could not legalise it in reasonable time, so every searcher cell
+counts four times. The aim was at least 250 packed COMB cells less per
+searcher, with the ports, every result field and every cycle unchanged. The
+figures are taken as in the second pass (`synth_ecp5 -nowidelut`, then
+`nextpnr-ecp5 --out-of-context --pack-only`), timing from `make acq-ooc`. The
+final files are searcher.sv a1314006de55 and acq_accumulator.sv eeb9161536c9,
+and search_bank.sv and acq_drain.sv are unchanged. The timing, bank and image
+figures come from searcher.sv e0fb816940e0 or the final file, which differ in
+comments only, and the proof and the benches ran on the final files.
+
+| Step | Change | COMB | FF |
+|---|---|---|---|
+| before | files of commit 6336d76 | 3,225 | 3,040 |
+| 1 | snapshot bank registers kept apart | 3,154 | 2,998 |
+| 2 | bin offset, setup sums, schedule count and pair sum in select adders | 3,017 | 2,998 |
+| 3 | reference phase, presum address and phase count in select adders | 2,984 | 2,998 |
+| 4 | step 3 with the code NCO counts as before | 2,997 | 2,998 |
+| final | step 4 with the replica register an array as before | 3,003 | 2,998 |
+
+| Files | Grade | clk_core seeds 1 / 2 / 3 (MHz) |
+|---|---|---|
+| step 3 | 8 | 125.23 / 119.88 / 135.83 |
+| step 4 | 8 | 140.75 / 136.22 / 139.14 |
+| step 4 | 7 | 121.02 / 123.38 |
+| final | 8 | 141.84 / 134.35 / no result |
+| final | 7 | 122.03 / 124.22 |
+
+The whole bank (`make synth-acq`, packed alone) went from 13,774 COMB cells
+and 12,247 flip-flops to 12,886 and 12,079, 222 cells less per searcher.
+
+On seed 3 the static placer did not converge for the final files. After
+25,519 iterations (seeds 1 and 2 needed 455 and 474) it still reported a block
+RAM overlap of 15.8%, and we stopped it after 15 minutes:
+
+    Info: overlap: COMB=0.3%, FF=0.0%, RAM=15.8%, MUL=0.0%
+    Info: iter=24229 steplen=1.987308 a=12117.490234 penalty=[23806.34, ...]
+
+Step 4 differs from the final files only in how the replica shift register is
+declared, and its seed 3 placed and met 139.14 MHz. The slowest paths of the
+final files start at the replica or presum register and run through an
+accumulator chain on seeds 1 and 2. On seed 2 of step 4 it ran from the count of phases left
+through the presum address select into `co_h` (7.34 ns).
+
+### Cause and fix
+
+The ten read registers of the snapshot banks were one unpacked array written
+from the generate loop, and Yosys took the array for a memory of its own. It
+could then not take the read register into the block RAM. It took the address
+register in instead and added a LUT to every output bit and some address
+logic, 71 cells and 42 flip-flops in all. Each bank now has its own data and
+read registers, and the block RAM holds the read register as intended.
+
+Most of what remained in front of the adders was a load, a wrap or a shift
+selected ahead of the sum. A new carry-cell module, `acq_select_add`, forms
+`select ? alternative : a + b` in the LUTs of the chain. Each half cell gets
+`{D, C, B, A} = {alternative, b, select, a}` and INIT 16'hDE12, so its low
+entries give the generate `A & ~B`, and no carry runs while the alternative is
+selected. It now serves the bin offset (loaded with half the bin step), the
+count and sum that make the snapshot distance, the schedule count (loaded with
+Δ), the pair sum with its noise shift, the cell reference phase (loaded with
+the advance, wrapped at 2N), the presum address (cleared, wrapped, or set to
+presum 19 for the lower bin) and the count of phases left. The registers and
+their values are those of the previous files cycle for cycle.
+
+### What did not help
+
+With the two code NCO counts in select adders, adding the fraction's carry and
+wrapping inside the chain, the searcher packed to 2,984 cells, but seed 2 ran
+at 119.88 MHz. The carry of the 32-bit fraction then feeds the select of the
+11-bit count chain, and the two chains lie in series into `capture_advance_up`.
+The final files keep the counts as before. Three more changes moved the count
+by less than the noise of 40 cells and were not kept: the last pair and dwell
+formed once in search_bank together with the snapshot index in a select adder
+(2,984 with and without them) and the correlator step count in a select adder
+(2,994 against 2,997). The multiplier operands as packed vectors changed
+nothing. The replica register as a packed vector (step 4) saved 6 cells, within
+the noise, and left the proof below without names to match the reference's
+replica stages, so the final files keep the array.
+
+Two further ideas were left out, because they change what registers hold
+between uses, and the equivalence proof below would no longer close. One
+compare chain could serve both the cell peak and the best-pair test (about 26
+cells), since the pair flag is only needed in the last noise cycle. The drain
+tree's last LUT has a free input, which could take the replay operand of the
+multipliers if the accumulators were cleared after the last group (about 24
+cells). The tag extension could also be finished once in search_bank after
+the result select, which saves a 32-bit decrement in every searcher for one in
+the bank (about 24 cells a searcher), but it changes the searcher's own
+result port.
+
+### Checks
+
+`make acq-equiv` proves the searcher equal to the one of commit 6336d76 with
+Yosys, on the netlists that read_slang makes with the behavioural branches of
+the carry-cell modules, which `acq-cells-check` and `acq-select-check` prove
+equal to the cells. The memories and the four multipliers are cut out of both
+netlists by `flow/acq/cut_memories.py`: every port signal becomes an output
+that the proof must match, the read data and products become inputs shared by
+both, and the parameters and contents must be identical. After
+`equiv_struct`, `equiv_induct -seq 1` proves all but the snapshot sample,
+which lies two registers behind bank registers that have no names in common
+with the reference and is proven over three cycles with `equiv_simple -seq 3`.
+A second `equiv_induct` closes the proof:
+
+    Found 4713 $equiv cells in equiv:
+      Of those cells 4713 are proven and 0 are unproven.
+      Equivalence successfully proven!
+
+The same target then proves a copy of the reference whose schedule count
+stops at 2 against the new files, and that proof must fail. It does, on the
+two low bits of the count:
+
+    Of those cells 4711 are proven and 2 are unproven.
+    Unproven $equiv ...: \sched_left_gold [1] \sched_left_gate [1]
+
+`make acq-equiv` ran both in 6.5 minutes on one core.
+
+Two earlier forms of the proof did not finish and were dropped. On the
+netlists with Yosys's cell models, one `equiv_induct` over the whole searcher
+ran for more than 15 minutes without an answer, and `equiv_simple` stalled on
+single signals next to the multipliers. With the multipliers cut, the proof of
+the behavioural netlists takes under 3 minutes.
+
+`make acq-select-check` proves `acq_select_add` equal to its behavioural branch
+at widths 11, 12, 18, 32 and 37 with Yosys SAT, and fails as it must with
+INIT 16'hDE1A, which leaves the generate on while the alternative is selected.
+`make lint-acq` (with `acq-cells-check`), `make tb-search` and `make
+tb-search-short` passed on the final files and on step 4, with their planted
+runs failing (the `+snapshot_shift` run of `tb-search-short` as well):
+
+    search_bank_tb: 9 results compared, 7 found, 520000 snapshot words checked
+    search_bank_tb: 30 results compared, 20 found, 1200000 snapshot words checked
+    search_bank_tb: FAIL, 22 errors          (tb-search, +wrong)
+    search_bank_tb: FAIL, 73 errors          (tb-search-short, +wrong)
+
+The whole image, packed by `make pack` from an export of commit 6336d76 with
+the final rtl/acq in place, needs 72,717 COMB cells of 83,640 (87%) and 62,189
+flip-flops, against 73,659 and 62,357 at commit 6336d76, with 168 block RAMs
+and 76 multipliers as before.
+
+### Not met or not checked
+
+The target of 250 cells a searcher is not met. We reached 222 on the searcher
+alone and 888 on the bank. `make acq-ooc` fails on the final files, because
+seed 3 gave no result. The new checks `acq-select-check` and `acq-equiv` are
+make targets of their own and not part of `lint-acq` or CI. `equiv_induct`
+proves that the two searchers never part once they agree on every matched
+signal. That they come to agree after a reset was not proven, and the benches
+compare results and snapshot words only. The proof covers one searcher, and
+search_bank.sv is unchanged. The short top-level search bench (`make tb-top-search`), the long
+bench of the earlier passes, gate-level simulation and hold analysis were not
+run.
