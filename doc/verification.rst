@@ -16,7 +16,8 @@ Checks
 Target                   CI     What it checks
 =======================  =====  ==========================================================
 ``lint``                 yes    the whole design and each unit in Verilator ``-Wall``,
-                                Icarus and Yosys read_slang
+                                Icarus and Yosys read_slang, with the SAT proofs of
+                                the lane and searcher carry-cell adders
 ``model-test``           yes    52 model unit tests, each also on its wrong input
 ``test-host``            yes    host bridge, register hub, flash updater (unit benches)
 ``tb-capture``           yes    capture stage: every word and tag, AGC, sigma-delta, PPS,
@@ -25,7 +26,7 @@ Target                   CI     What it checks
 ``tb-unit``              yes    corr_bank, search_bank, loop_top and quality_top against
                                 the model through DPI; corr_bank once more with
                                 commands in the enable cycle of an epoch end; the
-                                short-code and sequencer runs below
+                                short-code, closed-loop and sequencer runs below
 ``tb-top-short``         yes    adamello_top for 16 ms with ADC, SDRAM, eMMC, USB and
                                 flash models against the model, and a recording read
                                 back from both eMMC models through a storage stall
@@ -47,6 +48,9 @@ Target                   CI     What it checks
 ``tb-mem``               no     all memory-side scenarios, ``tb-mem-full`` full-size frames
 ``test-host-reference``  no     the reference monitor at full size (8 minutes)
 ``model``                no     the Murphi models of the frame ring
+``lane-equiv``           no     Yosys equivalence proof of the lane against the lane
+                                of commit 6336d76, in synthesis and simulation form
+``acq-equiv``            no     the same for the searcher (about 7 minutes)
 ``figures``              no     the model's performance figures
 ``pnr``                  no     place and route of the whole design, four seeds
 =======================  =====  ==========================================================
@@ -87,6 +91,11 @@ Target                 What it checks
                        up to 5,000 samples after their dump: every dump against
                        the lanes model; then 10 epochs from random start values
                        of every flip-flop and RAM
+``tb-corr-loop``       corr_bank and loop_top RTL in closed loop with 255-chip
+                       codes near a code word of 2^28, context 1 channels and
+                       starts from the model searcher: every dump, lane command
+                       and status word against the model step by step and
+                       against a model loop started from the design's starts
 ``tb-loop-short``      12 channels started from detections of the same satellites
                        (two at the search centre, which gives a code word of
                        exactly 2^28) and tracked over 60 epochs with the lanes
