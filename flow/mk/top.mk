@@ -149,15 +149,12 @@ $(TOP_BUILD)/adamello_top.json: $(TOP_BUILD)/rtl.hash
 $(TOP_BUILD)/update/adamello_top.json: $(TOP_BUILD)/rtl.hash
 	$(call top_synth_image,update)
 
-# The whole design is a prerequisite, so that a parallel make builds it once
-# for both synth and pack. The units follow side by side; the table is written
-# whatever unit is missing, and the target fails if anything did not build.
-synth: $(IMAGE_BUILD)/adamello_top.json
-	@mkdir -p $(TOP_BUILD)/units
-	@$(MAKE) -k -j$(TOP_JOBS) --no-print-directory $(TOP_UNIT_JSON); built=$$?; \
-	  python3 tools/synth_report.py --units $(TOP_UNITS) --dir $(TOP_BUILD)/units \
-	    --whole $(IMAGE_BUILD)/adamello_top.stat.json --out $(IMAGE_BUILD)/utilization.md > /dev/null; units=$$?; \
-	  cat $(IMAGE_BUILD)/utilization.md; test $$built -eq 0 && test $$units -eq 0
+# The whole design and the units are prerequisites, so that a parallel make
+# builds each netlist once, for synth and pack alike, and side by side.
+synth: $(IMAGE_BUILD)/adamello_top.json $(TOP_UNIT_JSON)
+	python3 tools/synth_report.py --units $(TOP_UNITS) --dir $(TOP_BUILD)/units \
+	  --whole $(IMAGE_BUILD)/adamello_top.stat.json --out $(IMAGE_BUILD)/utilization.md > /dev/null
+	cat $(IMAGE_BUILD)/utilization.md
 
 # packing, for CI
 $(TOP_BUILD)/lpf.hash: top-force
