@@ -78,7 +78,7 @@ Resources
 
 The table sets the plan's estimates beside the figures of synthesis, each unit
 synthesized alone, from ``make synth`` in the CI run of a clean clone of commit
-320dd97. LUTs count every LUT4 and two for each CCU2C carry cell. The counts
+328ae56. LUTs count every LUT4 and two for each CCU2C carry cell. The counts
 are as measured, neither padded nor cut to match.
 
 ====================================  =====  =======  =======  =======  =====  =====  =====  =====
@@ -86,26 +86,28 @@ Unit                                  Count  LUTs     LUTs     FFs      BRAMs  B
                                              plan     built    built    plan   built  plan   built
 ====================================  =====  =======  =======  =======  =====  =====  =====  =====
 ADC capture, AGC and requantizer      4      1,600    1,710    2,028    0      0      4      4
-Tracking lanes, tree and collector    24     20,400   34,310   36,646   24     48     48     48
-Acquisition searchers                 4      8,000    13,116   12,247   72     76     16     16
+Tracking lanes, tree and collector    24     20,400   32,384   36,670   24     48     48     48
+Acquisition searchers                 4      8,000    12,228   12,079   72     76     16     16
 Loop engine and sequencer             1      3,000    3,077    2,027    4      10     8      4
 Quality monitor and tagger            1      2,500    2,489    2,127    4      15     8      4
 Record framer and SDRAM controller    1      4,000    3,918    2,615    24     12     0      0
 eMMC controllers                      2      4,000    3,702    2,580    8      2      0      0
 Host bridge, registers, reference     1      2,400    4,082    2,598    6      5      0      0
 monitor and flash updater
-Total of the units                           45,900   66,404   62,868   142    168    84     76
-Whole design, flattened                               65,582   62,507          168           76
+Total of the units                           45,900   63,590   62,724   142    168    84     76
+Whole design, flattened                               62,938   62,363          168           76
 Device LFE5U-85F                             83,640            83,640   208           156
 ====================================  =====  =======  =======  =======  =====  =====  =====  =====
 
 Packing adds the distributed-RAM cells (six COMB cells for each 16 x 4 RAM)
-and a feed-in and a pass-out carry cell around every carry chain, so the image
-needs 74,646 COMB cells of the device's 83,640 (89%), 62,333 flip-flops (74%),
-168 block RAMs (80%) and 76 multipliers (48%). That fits, but it is too full to
-place and route (run record of the place and route attempts). The lanes are
-still the main cause: a lane takes about 1,430 LUT-equivalents and 1,530
-flip-flops against the plan's 850 LUTs. What is left there is mostly the
+and a feed-in carry cell before every carry chain, and a pass-out cell after a
+chain whose carry out is read (the flow unhooks the others after synthesis),
+so the image needs 70,532 COMB cells of the device's 83,640 (84%), 62,189
+flip-flops (74%), 168 block RAMs (80%) and 76 multipliers (48%). That fits,
+but nextpnr has not yet placed and routed it (run record of the place and
+route attempts, second round). The lanes are still the main cause: a lane
+takes about 1,350 LUT-equivalents and 1,530 flip-flops against the plan's 850
+LUTs. What is left there is mostly the
 segment and sum arithmetic, the dump header path into the block RAM and the
 two-slow state of both contexts. The searchers, the eMMC controllers and the
 host units are 0.9 to 1.7 times their estimates, and the others are close to

@@ -41,7 +41,7 @@ core-domain unit benches against the model, the short top-level testbench, the
 four-state Icarus run, a check that each of the two images is elaborated with
 its own IS_FALLBACK, the short memory-side benches, whole-design synthesis
 with nextpnr packing and a utilization check, the pin check and the planted
-faults. A clean run took 15 minutes here on 15 cores (commit 27bf973).
+faults. A clean run took 17 minutes here on 15 cores (commit 8e00b71).
 
 ## Full-size targets (outside CI)
 
@@ -62,19 +62,22 @@ every stage is redone when the content of its inputs changes.
 
 ## Status
 
-Figures below come from the CI run of a clean clone of commit 320dd97 with an
-empty HOME (synthesis, packing, every CI check, 27 minutes at `make -j6`), the
-model figures of commit 92ab2ce and the runs named in runs/. Later commits
-change the planted-fault runner, the CI job count and documents only, and a
-clean CI run of commit 27bf973 passed in 15 minutes.
+Synthesis and packing figures below come from the CI run of a clean clone of
+commit 328ae56 with an empty HOME (every CI check passed, 1,413 s), the model
+figures from commit 92ab2ce and the other figures from the runs named in runs/.
+The commit after it, 8e00b71, changes only how make orders the syntheses, and
+its clean CI run passed in 1,012 s with the same packed counts.
 
 **The image fits but has not been routed.** Every unit is built at full count
-and width, and the whole design packs to 74,646 COMB cells of 83,640 (89%),
-62,333 flip-flops (74%), 168 block RAMs (80%) and 76 multipliers (48%). At
-that fill the static placer needs about 45 minutes and moves cells far in its
-strict legalisation, and router2 did not converge in the runs so far
-(`runs/top_pnr_attempts.md`). The lanes are still 1.7 times the plan's LUTs
-and the searchers 1.6 times (`doc/spec/budgets.rst`).
+and width, and the whole design packs to 70,532 COMB cells of 83,640 (84%),
+62,189 flip-flops (74%), 168 block RAMs (80%) and 76 multipliers (48%). The
+netlist of 88% placed in 22 minutes on one seed, with nextpnr's estimates of
+72.8 MHz for clk_core and 77.6 MHz for clk_mem against 90 and 100 MHz; router2
+diverged on it and router1 still had 28,108 of 374,247 arcs to route
+when it was stopped after 2 h 50 min. In every other run, both seeds of the 84% netlist among them, the
+static placer's strict legalisation had not finished when it was stopped after
+25 to 110 minutes (`runs/top_pnr_attempts.md`, second round). The lanes are still 1.6 times the
+plan's LUTs and the searchers 1.5 times (`doc/spec/budgets.rst`).
 
 Met:
 
@@ -89,14 +92,15 @@ Met:
 | Verdicts | blockage in 270 ms, interference in 11-25 ms, none in 60 s nominal |
 | Search centre (second review S2) | found on both clocks with both TCXO signs |
 | Sequencer | a disable is acted on even if the channel is enabled again before the next visit, a search offered before it never starts the channel, and a channel waiting for a search gets one before any other channel gets a second (`tb-loop-sequencer`, eight re-enable timings, six channels on four searchers) |
-| Fit | 74,646 of 83,640 COMB cells, every other resource below 81% |
-| Bit-exact RTL against the model | corr_bank 414 dumps, and 457 with commands in the enable cycle of an epoch end, searchers, loop engine, quality monitor; closed-loop runs with 255-chip codes at a code word of 2^28 (corr_bank and loop_top), also with random start values; 16 ms of the whole image in CI with every status word and epoch word pair against the model's loop engine; a 115 ms run with 48 dumps on one sample and no late update |
+| Fit | 70,532 of 83,640 COMB cells (84%), every other resource below 81%; the clk_core and clk_mem resets on global lines; unread carry outputs unhooked after synthesis (1,132 cells) |
+| Equal RTL after the area passes | lane (1,671 to 1,511 COMB cells) and searcher (3,225 to 3,003) each proven equal to those of commit 6336d76 by a Yosys equivalence proof in synthesis form, which fails on a planted copy (`make lane-equiv`, `make acq-equiv`, outside CI) |
+| Bit-exact RTL against the model | corr_bank 414 dumps, and 457 with commands in the enable cycle of an epoch end, searchers, loop engine, quality monitor; closed-loop runs with 255-chip codes at a code word of 2^28 (corr_bank and loop_top), also with random start values, and corr_bank with loop_top RTL in closed loop against a model loop started from the design's starts (`tb-corr-loop`, 308 dumps); commits of both contexts in each cycle around an epoch start (`tb-corr-edge`, 457 dumps); searches with 255 and 254-chip codes through the whole image, every snapshot word at the searcher's tag (`tb-top-search`); 16 ms of the whole image in CI with every status word and epoch word pair against the model's loop engine; a 115 ms run with 48 dumps on one sample and no late update |
 | Recording | the 20 short memory scenarios with every sample read back from the eMMC models at its tag, at the slow and the fast corner of the SDRAM model with board delays (`tb-mem-record`, CI runs the ring scenarios at one corner); four stops with both frame builders closing; inside the top-level testbench, 86 frames read back through a 1.5 ms device stall; each domain reset alone mid-traffic; `recording` and LBA_START right after power-up and a clk_mem reset |
 | Host port | every OFFLOAD packet one whole block across a clk_usb or a clk_mem reset; WR#, RD#, OE# high from configuration (`tb-mem-host-path`) |
 | External interface budgets | SDRAM read window 0.26 ns of setup and hold on the rising edge with an 18-step output delay on the SDRAM clock; USB input hold 0.78 ns with a 64-step input delay; eMMC as before; every figure assumed and marked |
 | Boot safety (S1) | a confirmed update that goes bad gets one PROGRAMN pulse and the fallback stays up |
 | Both images | `make bitstream` and `make bitstream IMAGE=update`; CI checks that each is elaborated with its own IS_FALLBACK, and `make pack IMAGE=update` on commit a18c9a5 packed the update image to 74,548 COMB cells (89%) |
-| Units timed alone, grade 8 | clk_core units at 120 MHz: lane 140.5-142.7, searcher 138.3-140.2, loop engine 122.2-131.0, quality monitor 140.8-154.8, capture 154.9-167.6 MHz; clk_mem units at 133 MHz: recording 133.8-143.8 (six seeds), eMMC 141.9-151.0 MHz |
+| Units timed alone, grade 8 | clk_core units at 120 MHz: lane 127.2-133.0, searcher 134.4-141.8 (two seeds, see open items), loop engine 122.2-131.0, quality monitor 140.8-154.8, capture 154.9-167.6 MHz; clk_mem units at 133 MHz: recording 133.8-143.8 (six seeds), eMMC 141.9-151.0 MHz |
 | Pins | 155 ports with ball and I/O standard from the Trellis database, checked by `pins-check`; SDRAM and USB registers and delays packed into I/O cells |
 | Planted faults | nine rows: four caught by their checks, three equivalent and two removed (their lines are gone), each with its reason |
 
@@ -104,9 +108,11 @@ Open, each with its cause:
 
 | Item | State |
 |---|---|
-| Place and route of the whole image | at 89% of the COMB cells, placement takes about 45 minutes and router2 had not converged when the runs were stopped; the image must come down to about 80% or be placed in regions |
-| Reported one-sample dump tag departures | with 255-chip codes at a code word of 2^28, about one channel in eight was reported to give a tag one sample off the model for one to three records; not reproduced in the bank, loop engine and top-level benches or a pure model loop (`runs/lane_code_nco.md`), cause not known. The closed-loop runs in CI would show it but never failed |
-| Reported searcher departures with short codes | a start from a different bin or half-chip than the searcher arithmetic gives, with 255-chip codes; not reproduced in 2,513 searches of the RTL and its netlists (`runs/searcher_short_codes.md`), cause not known. `tb-search-short` would show it but never failed |
+| Place and route of the whole image | not routed. At 88% one seed placed and router2 diverged, router1 still had 28,108 of 374,247 arcs to route after 2 h 50 min; at 84% the strict legalisation of two seeds ran past 110 minutes. The congestion is spread over the die with the fill, so the image must come down further or be placed in regions. No routed fmax, hold figure or bitstream exists |
+| Searcher seed 3 alone | `make acq-ooc` seed 3 gives no result: the static placer stayed at 15.8% block RAM overlap and was stopped after 15 minutes. Seeds 1 and 2 meet 120 MHz |
+| Area trees checked by proof only | the port B and tap select trees of the lane exist only in synthesis, so the benches simulate the plain selects and only `make lane-equiv` checks the trees; neither equivalence proof is in CI |
+| Reported one-sample dump tag departures | with 255-chip codes at a code word of 2^28, about one channel in eight was reported to give a tag one sample off the model for one to three records; not reproduced in the bank, loop engine and top-level benches, in the whole image with context 1 channels started by its own searchers against a model loop from the design's starts (7,444 and 9,615 records), or in a pure model loop (`runs/lane_code_nco.md`), cause not known. A comparison whose model sees the samples one tag off gives such tag departures but in every channel and with C/N0 off from the first record. `tb-corr-loop` and `tb-corr-short` would show it but never failed |
+| Reported searcher departures with short codes | a start from a different bin or half-chip than the searcher arithmetic gives, with 255-chip codes; not reproduced in 2,513 searches of the RTL and its netlists nor in 436 searches inside the image (`runs/searcher_short_codes.md`), cause not known. A model fed the snapshot one sample after the searcher's tag differs in about one result in six, with the design one half-chip higher, which is the reported rate and direction. `tb-search-short` and `tb-top-search` would show it but never failed |
 | Re-lock after a switch | six of seven channels in 46-98 ms, GLONASS L2 k = -2 in 273 ms (gain step when settling hands back to the track set) |
 | Long top-level run | `make tb-top` (790 ms) not run on the current RTL; lock now comes 1 to 1.3 s after a start, so the run is probably too short for its lock checks. A 600 ms run of the RTL before the area pass passed, with every status word equal to the model |
 | Correlator bank margin | routed alone at 94.89 MHz (lane of commit fd1996b), above the image's 90 MHz but short of the 120 MHz that a unit alone should keep (`runs/corr_bank_routed.md`) |
@@ -117,6 +123,7 @@ Open, each with its cause:
 | Offload reads | at 25 MHz, because the DDR52 read window does not close at 50 MHz with the assumed I/O figures |
 | Offload from a device that never becomes ready | stays busy, and refuses a start, until a clk_mem reset |
 | Grade 7 | only units timed alone, some seeds below 120 MHz |
+| Reset release | the clk_core and clk_mem resets reach their flip-flops through global buffers, and nextpnr does not time the release, as it did not through the fabric before |
 | Not run | switch to the reference during a recording (R9), RTL dump match through a switch, a netlist-level smoke test, line coverage of the whole testbench (rtl/host 98.3%), board I/O timing |
 | Hold | not analysed. nextpnr's own hold check takes the ECP5 global clock nets as having no delay, so clock skew is left out, and the project has no hold check of its own, so `make pnr-report` prints no hold figure. Hold at the pins rests on the interface budgets |
 

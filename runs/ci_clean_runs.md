@@ -38,3 +38,15 @@ each, and `.ci/run` gives make one job per core. The third run took 14 min
 Not checked: the runs were made on this machine only, so a CI machine with
 fewer cores will take longer, roughly in proportion to the 141 minutes of CPU
 time.
+
+## Runs of 87157a6 to 8e00b71
+
+| Commit | Result | Time | Cause and fix |
+|---|---|---|---|
+| 87157a6 | failed at `synth` | stopped after 811 s | `make -j ci` built `adamello_top.json` twice at once, in the sub-make of `synth` and as the prerequisite of `pack`; one `tools/carry_outs.py` read the netlist while the other Yosys rewrote it (JSON decode error). `synth` now takes the netlist as a prerequisite (2d242a1) |
+| 328ae56 | passed | 1,413 s | the unit syntheses now waited for the whole design; they became prerequisites of `synth` as well (8e00b71) |
+| 8e00b71 | passed | 1,012 s | |
+
+All three ran on a clean clone with `env -i PATH=$PATH HOME=<empty> TERM=dumb
+./.ci/run`, beside place and route runs of the whole image, so the times are
+those of a loaded machine.

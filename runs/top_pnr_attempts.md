@@ -48,3 +48,90 @@ that router2 can route in the time of a run. The image has to come down further
 (we estimate to about 80%) or be placed with regions that keep each unit
 compact; neither was done here. No routed figure, hold figure or placement
 picture of the whole image exists yet.
+
+# Whole image: second round of place and route
+
+The first round ended at "the image has to come down or be placed in
+regions". Before cutting anything we ran the placers again on an idle machine
+with several threads, to tell the fill apart from the machine load, and read
+router2's congestion maps. All runs used nextpnr-ecp5 0.11.1 on grade 8 with
+the image's LPF, one process per run, three threads each, side by side with
+other jobs (load 5 to 9 on 15 cores):
+
+    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json adamello_top.json \
+      --lpf constraints/adamello.lpf --placer static --seed N --threads 3 \
+      --router router2 --router2-heatmap heat
+
+Placement and routing of the last netlists ran as two steps, `--no-route
+--write placed.json`, then `--no-pack --no-place` on that file.
+
+## What happened
+
+| Netlist | COMB cells | Placer, seed | Placement | Routing | Result |
+|---|---|---|---|---|---|
+| commit e591eb5 | 74,646 (89%) | static, 1 | legalised, HPWL 543,481 to 929,905; SA 648 s to 789,744 | router2 overuse 65,911 at iteration 6, 67,943 at 7 | stopped, rising |
+| commit e591eb5 | 74,646 | static, 2 | strict legalisation still running after 55 min | router1, not reached | stopped |
+| commit e591eb5 | 74,646 | heap, 1, beta 0.9 and 0.97 | no first iteration after 27 and 35 min | not reached | stopped |
+| commit dbf639e | 74,791 | sa, 1 | initial placement at 102,000 of 138,497 cells after 10 min, no progress | not reached | stopped |
+| commit dbf639e | 74,791 | static, 1 | strict legalisation still running after 25 min | not reached | stopped |
+| dbf639e, carry outs unhooked | 73,659 (88%) | static, 1 | HPWL 546,143 to 915,872; SA 844 s to about 767,000 | router2 overuse 56,472 at iteration 6, 74,768 at 11 | stopped, rising |
+| the same, placement reused | 73,659 | static, 1 | as above | router1, see below | see below |
+| dbf639e, carry outs unhooked | 73,659 | static, 3 | strict legalisation still running after 60 min | not reached | stopped |
+| commit a49ab25 | 73,659 | static, 2 and 4 | strict legalisation still running after 50 and 60 min | not reached | stopped |
+
+nextpnr's estimates after placement, not routed figures, were 66.73 MHz for
+clk_core and 62.08 MHz for clk_mem on the first row, and 72.82 and 77.59 MHz
+on the carry-out netlist, against 90 and 100 MHz.
+
+Three things came out of the congestion maps and the netlists.
+
+* The clk_core reset was the most congested net of 51,187 (848 overused wires
+  at iteration 7). It reached 9,871 flip-flop reset inputs from one inverter
+  through the fabric, and the clk_mem reset another 3,578. Both now leave
+  their synchronizers through a DCCA onto global lines (commit dbf639e), and
+  neither appears among the congested nets of the later runs.
+* nextpnr gives every carry chain whose last COUT is connected a pass-out
+  cell, also when that net has no load, and 566 of the 594 chains had such a
+  net. `tools/carry_outs.py` unhooks them after synthesis (commit 6336d76,
+  1,132 COMB cells less). Mapping adders up to 5 bits to LUTs instead of 8 was
+  then tried once and gave 74,516 cells, so the limit stays.
+* The rest of the overuse is spread over the whole die. The lanes hold 58% of
+  the overused wires at iteration 6 of the carry-out run and about 54% of the
+  COMB cells, the searchers 9.5%, the loop engine 7.3%; the most congested
+  single nets were the constant GND net (325 wires) and the sample tree
+  enables (about 100 each). This is the fill, not one hot spot.
+
+The lanes and the searchers were then made smaller with proven-equal RTL (lane
+area, third pass; searcher area, third pass), and commit 87157a6 packs to
+70,532 COMB cells (84%).
+
+The one placement that finished (carry-out netlist, seed 1, 22 minutes to the
+end of the SA refinement) was routed again with router1 from the saved
+placement. It started with 374,247 arcs and had 28,108 arcs left after
+2 h 50 min of routing (10,225 s of router time), with the rate still falling, when it was stopped. The 84%
+netlist of 87157a6 (the netlist of a copy of the tree that differed from the
+commit in three comments) reached strict legalisation on seeds 1 and 2 after
+about 10 minutes, and neither had finished it after 110 minutes, when both were stopped.
+
+The picture shows the placement of the 88% run, one column of pixels per
+slice position, drawn by the placement picture of `tools/pnr_report.py` from
+the placed netlist: the lanes (blue) fill the left three fifths of the die,
+the searchers (yellow) the lower right, the eMMC controllers, host units and
+recording the upper right.
+
+![Placement of the 88% netlist, seed 1](top_placement_88.png)
+
+## Conclusion
+
+The reset lines took the most congested net out of the fabric, the unhooked
+carry outputs 1,132 cells, and the proven-equal area passes brought the fill
+from 89% to 84%. That was not enough for nextpnr in
+the time of these runs: placement legalisation succeeds on some seeds only,
+router2 diverges after its sixth iteration, and router1 converges too slowly.
+The estimates after placement (72.8 MHz for clk_core, 77.6 MHz for clk_mem)
+are also far below the constraints, so a routed image will need the units
+kept together (placement regions in the pre-place script, which the static
+placer's global step ignores, or a placer that honours them at this fill) as
+well as a lower fill. No routed figure, hold figure or bitstream of the whole
+image exists yet. Not run here: grade 7, the update image, any seed of the
+84% netlist to the end of placement.
