@@ -389,9 +389,12 @@ and four tries of CMD13 add about 12 µs, so the error code shows in STATUS
 within about 25 µs of the command. The failed completion (FAILED and the
 consecutive-failure count) comes only once the frame's words have been taken,
 about 330 µs after the command for a frame, because a write takes all of them
-also when it fails. For a device that answers but holds DAT0 low it comes at the
-later of that and the end of the recovery's polling, which ends at most twice
-the data timeout after the command (0.5 s with the default of 250 ms). A failed
+also when it fails. For a device that holds DAT0 low, the frame's remaining
+words are taken only from the recovery's CMD12 on, which comes one data timeout
+after the busy began. The failed completion then comes about 310 µs after that
+CMD12 for a frame, or at the end of the recovery's polling, about twice the data
+timeout after the busy began (0.5 s with the default of 250 ms), if that is
+later. A failed
 bring-up takes about 1.8 ms (reset and waits 410 µs, CMD0 140 µs, four
 unanswered CMD1 1.2 ms), so a silent device is dead about 3.9 ms after its first
 failed command.

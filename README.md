@@ -111,8 +111,6 @@ Open, each with its cause:
 | Place and route of the whole image | not routed. At 88% one seed placed and router2 diverged, router1 still had 28,108 of 374,247 arcs to route after 2 h 50 min; at 84% the strict legalisation of two seeds ran past 110 minutes. The congestion is spread over the die with the fill, so the image must come down further or be placed in regions. No routed fmax, hold figure or bitstream exists |
 | Searcher seed 3 alone | `make acq-ooc` seed 3 gives no result: the static placer stayed at 15.8% block RAM overlap and was stopped after 15 minutes. Seeds 1 and 2 meet 120 MHz |
 | Area trees checked by proof only | the port B and tap select trees of the lane exist only in synthesis, so the benches simulate the plain selects and only `make lane-equiv` checks the trees; neither equivalence proof is in CI |
-| Reported one-sample dump tag departures | with 255-chip codes at a code word of 2^28, about one channel in eight was reported to give a tag one sample off the model for one to three records; not reproduced in the bank, loop engine and top-level benches, in the whole image with context 1 channels started by its own searchers against a model loop from the design's starts (7,444 and 9,615 records), or in a pure model loop (`runs/lane_code_nco.md`), cause not known. A comparison whose model sees the samples one tag off gives such tag departures but in every channel and with C/N0 off from the first record. `tb-corr-loop` and `tb-corr-short` would show it but never failed |
-| Reported searcher departures with short codes | a start from a different bin or half-chip than the searcher arithmetic gives, with 255-chip codes; not reproduced in 2,513 searches of the RTL and its netlists nor in 436 searches inside the image (`runs/searcher_short_codes.md`), cause not known. A model fed the snapshot one sample after the searcher's tag differs in about one result in six, with the design one half-chip higher, which is the reported rate and direction. `tb-search-short` and `tb-top-search` would show it but never failed |
 | Re-lock after a switch | six of seven channels in 46-98 ms, GLONASS L2 k = -2 in 273 ms (gain step when settling hands back to the track set) |
 | Long top-level run | `make tb-top` (790 ms) not run on the current RTL; lock now comes 1 to 1.3 s after a start, so the run is probably too short for its lock checks. A 600 ms run of the RTL before the area pass passed, with every status word equal to the model |
 | Correlator bank margin | routed alone at 94.89 MHz (lane of commit fd1996b), above the image's 90 MHz but short of the 120 MHz that a unit alone should keep (`runs/corr_bank_routed.md`) |

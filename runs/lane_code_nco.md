@@ -15,6 +15,13 @@ pair of the RTL equals the model at every step in all the runs below, and a
 pure model closed loop started with the RTL's start values gives the RTL's
 dumps. The departure was not reproduced, so its cause is not known.
 
+The cause later turned out to lie in the outside comparison. It looked for the
+snapshot tag of each channel's search only in the first 2,600 samples after the
+channel's enable, but with more searching channels than searchers a job waits
+for a free searcher and its snapshot starts a search later. Taken at the tags
+of the searcher that took the job, every start, dump tag and C/N0 value of
+those runs follows the specification.
+
 The runs did find a fault that random start values expose. The write enable
 of the lane's port B (`port_we_q`) and the accumulator engine's busy flag
 (`engine_busy`) have an asynchronous reset, but a simulation that starts them

@@ -10,6 +10,12 @@ codes, and any departure from the arithmetic of the searcher section would show
 there first. We looked for such a departure of search_bank from the model and
 found none.
 
+The departures came from the outside comparison, not from the searcher. It ran
+the searcher arithmetic at the first snapshot tags that fitted a channel's
+records, not at the tag of the searcher that took the job, and with these
+codes another tag can give the other bin or phase of a near tie. At the
+searcher's own snapshot tags every result agrees with the specification.
+
 ## What was run
 
 The bench was built on `tb/unit/acq/search_bank_tb.sv` and kept outside the
