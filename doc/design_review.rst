@@ -80,9 +80,12 @@ First review
        step of up to 19.7 cycles at L1, and straddling dumps fed the loops.
      - The switch is stamped with the sample count, straddling dumps are kept
        from the loops, and the model takes the stamp as an input.
-     - Model switch figure: six of seven channels re-lock in 46-98 ms,
-       GLONASS L2 k = -2 in 273 ms (listed miss). RTL dump match through
-       a switch: not run.
+     - Model switch figure on the two-stage settling (model of 80073a9
+       with that change): all seven channels re-lock in 15-38 ms on the
+       tracking error, and 63 of 63 cases in 12-51 ms over seeds 1-9.
+       ``tb-loop-settle``: loop_top matches the model bit for bit through
+       a switch with all 48 channels in track. Pass. A top-level run
+       through a switch with channels in track: not run.
    * - R7
      - serious
      - An update at address 0 with a good CRC that cannot run the host port
@@ -170,6 +173,13 @@ First review
        signs and 4,260,000 for the δ band; the quality monitor takes the
        larger of it and its register.
 
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 26 22
+
    * - ID
      - Severity
      - Failing case
@@ -226,3 +236,36 @@ First review
        collected within 24,000 samples of their end.
      - ``tb-corr`` and model unit tests: a dump collected 40,000 samples
        after its first sample keeps its tag, also across 2^32. Fixed.
+
+Changes during design
+---------------------
+
+Changes to the plan made while building get a row of their own, worked the
+same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 26 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - serious
+     - With one predefined multi-block write per frame, as the plan had it,
+       each frame spends 6.59 µs on CMD13, CMD23 and CMD25 outside the
+       device's busy time, and at 40.5 MB/s per device only 1.52 µs per
+       65,536-byte frame is free. The pair then carries 80.66 MB/s against
+       the 80.911 MB/s of the recording, so the ring fills without end.
+     - Writes are open-ended CMD25s. After the CMD13 that confirms a frame
+       the write stays open for 1 µs, a frame at the next LBA goes on with
+       its blocks and no command, and anything else closes the write with
+       CMD12. Reads stay predefined.
+     - ``tb-mem-full``: 80.987 MB/s at 40.5 MB/s per device with frames
+       queued, the design holds from 40.46 MB/s; the same check reads
+       80.659 MB/s on the controller before the change. Met. A device that
+       keeps confirmed blocks of an open write in volatile memory until
+       CMD12 could lose up to a frame at a power loss; no real device was
+       measured.

@@ -92,11 +92,15 @@ bus rules it flags are a command within 74 clocks of the end of reset or within
 8 clocks of a response (NCC), a write block within 2 clocks of the end of busy
 (NWR), DDR data before BUS_WIDTH is 6, an identification clock above 400 kHz
 before HS_TIMING is 1, and a clock above 52 MHz. Clocks are counted on falling
-edges so that a count read at a rising edge never races that edge.
+edges so that a count read at a rising edge never races that edge. The model
+also keeps ``least_spare_ns``, the least time by which a block's CRC token plus
+200 ns came ahead of the end of busy that the rate allows, so a bench can see
+how close the controller runs to the device's own rate.
 
 Faults are armed by the bench: a bad CRC7 in the next response, a missing
 response, a negative CRC token or a lost token on block ``n``, a busy period
-that lasts until CMD0, a bad read CRC on block ``n``, a stall on the next write,
+that lasts until CMD0, a bad read CRC on block ``n``, a stall on the next block
+written (inside an open write the next command may never come),
 ``fail_writes(count, block)`` and ``set_dead(1)``. Bit errors on the wires are
 planted through ``board_flip_cmd`` and ``board_flip_dat``. The rule limits are
 variables, so a bench can tighten each one to see it fire.
@@ -236,6 +240,8 @@ Directive                                       Meaning
 ``step wait_built sample|record N``             wait until SAMPLE_BUILT or RECORD_BUILT is N
 ``step emmc D absent``                          device D never leaves its CMD1 loop, so it
                                                 is never ready
+``step emmc D stall US``                        the next block written to device D holds
+                                                busy for US microseconds
 ``step live_ready 0|1``                         host takes live records or not
 ``step reference tcxo|ref valid|invalid D``     change the reference state and δ
 ``step wait US``                                wait
@@ -248,7 +254,11 @@ Directive                                       Meaning
                                                 ``stamp``, ``core_reset``, ``mem_reset``,
                                                 ``moved``)
 ``expect frame_write_rate holds|short``         the two devices' frame write rate against
-                                                the 80.911 MB/s of the recording
+                                                the 80.911 MB/s of the recording, timed
+                                                between good completions of frames that
+                                                were already queued (taken within 1 µs of
+                                                the device's previous good completion),
+                                                at least four such frames per device
 ==============================================  ================================================
 
 The protocol scenarios of the recording specification name no rate, and they

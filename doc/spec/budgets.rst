@@ -26,25 +26,49 @@ external figure, so it is kept even though it contradicts the recording rate:
 the ring of 64 MiB (67.1 MB) would fill at 0.911 MB/s even without overhead,
 after which whole sample frames are dropped and marked.
 
-Each frame also costs the eMMC controller about 6.8 µs of commands around its
-65,536 bytes (6.6 µs derived in the eMMC section, 6.8 µs measured by the
-memory-side testbench), so a device that sustains a data rate ``R`` writes
-frames at an effective ``65,536 / (65,536 / R + 6.8 µs)``. The pair must carry
-80.911 MB/s, 40.456 MB/s each, so the design holds indefinitely when each
-device sustains 40.63 MB/s or more. The testbench shows it holding at
-40.7 MB/s. At exactly 40 MB/s the effective rate is
-39.84 MB/s per device, and the ring overflows about 54 s after starting empty.
+A device that the ring keeps busy receives one long open-ended multi-block
+write, because each frame on a device follows the last one and the controller
+carries on the write with no command in front of the next frame (eMMC
+section). The CMD13 that confirms a frame, the ring's dispatch and the fetch of
+the next frame's first block fall in the time the device spends on the first
+block of the next frame, so a device that sustains a data rate ``R`` writes
+frames at ``R`` while frames are queued for it. The pair must carry 80.911 MB/s,
+40.456 MB/s each, so the design holds indefinitely when each device sustains
+40.46 MB/s or more.
+
+Each device's rate ``R`` must be reached on a long multi-block write. When the
+ring runs empty, a device closes its write (CMD12 and CMD13, about 4.5 µs) and
+opens the next one with CMD25 (about 2.1 µs), and that time is spent only while
+no frame was waiting for it.
 
 A storage stall of 0.8 s, with both devices stalled, puts 0.8 × 80.911 = 64.7 MB
-into the ring, which fits in 67.1 MB only when the ring was nearly empty before
-it. With each device at 41 MB/s (40.83 MB/s effective) the ring drains at
-0.75 MB/s and is back to empty 86 s after the stall. The eMMC bus is not the
-limit, because HS DDR52 with 8 data bits carries up to 100 MB/s per device.
+into the ring, which fits in the 66.8 MB of free slots (recording section) only
+when the ring was nearly empty before it. The ring then drains at ``2R`` minus
+80.911 MB/s.
 
-The rate of 40.5 MB/s at which the plan expected the design to hold is not
-enough once the command overhead is counted. The memory-side testbench measures
-40.33 MB/s per controller at a device rate of 40.5 MB/s, and that case is kept
-as a listed miss of the assumed device figures, not of the design.
+==========================  ===========  ===============================================
+Device rate, each           Pair         Ring
+==========================  ===========  ===============================================
+40 MB/s (assumed)           80.0 MB/s    fills at 0.911 MB/s, full 73 s after starting
+                                         empty
+40.46 MB/s                  80.92 MB/s   steady, the least rate that holds
+40.5 MB/s                   81.0 MB/s    drains at 0.089 MB/s, back to empty about
+                                         12 minutes after a 0.8 s stall
+41 MB/s                     82.0 MB/s    drains at 1.089 MB/s, back to empty 59 s after
+                                         a 0.8 s stall
+==========================  ===========  ===============================================
+
+The 40 MB/s figure is external, so it is kept even though it cannot carry the
+recording, and at exactly that rate whole sample frames are dropped and marked
+once the ring is full. The eMMC bus is not the limit, because HS DDR52 with 8
+data bits carries up to 100 MB/s per device.
+
+The memory-side testbench measures the pair with frames queued on both devices
+at 79.987, 80.987 and 81.387 MB/s for device rates of 40, 40.5 and 40.7 MB/s
+(``make tb-mem-full``, run recorded in ``runs/storage_40_5.md``), so the
+storage holds at 40.5 MB/s by 0.076 MB/s. The
+device model ends every busy period 2 ns late, which is 0.016% below the rate
+it is set to and is the whole difference from ``2R``.
 
 SDRAM
 -----

@@ -15,12 +15,17 @@ capture all use I/O cells clocked by clk_mem (output and tristate registers
 marked ``syn_useioff``, IDDRX1F on every input). The 50 MHz enable of the plan
 is the tick of the device clock described below.
 
-A write is CMD23 (SET_BLOCK_COUNT) and CMD25 (WRITE_MULTIPLE_BLOCK), the blocks
-with their CRC status and busy period, and a closing CMD13 (SEND_STATUS). A read
-is CMD23, CMD18 (READ_MULTIPLE_BLOCK) and the closing CMD13. Every command ends
-in one completion on ``emmc_done_*`` with ok or failed. The controller never
-repeats a write on its own. The ring decides where a failed frame goes next and
-issues it again.
+A write is an open-ended CMD25 (WRITE_MULTIPLE_BLOCK), the blocks with their
+CRC status and busy period, and a CMD13 (SEND_STATUS) that confirms them. The
+controller then leaves the write open for 1 µs. A write command at the next LBA
+that arrives in that time carries on with its blocks and its own CMD13, without
+any command in front, so a device that the ring keeps busy receives one long
+multi-block write. Anything else, or nothing, closes the write with CMD12
+(STOP_TRANSMISSION). A read is CMD23 (SET_BLOCK_COUNT), CMD18
+(READ_MULTIPLE_BLOCK) and the closing CMD13. Every command ends in one
+completion on ``emmc_done_*`` with ok or failed. The controller never repeats a
+write on its own. The ring decides where a failed frame goes next and issues it
+again.
 
 Structure
 ---------
@@ -89,10 +94,11 @@ Parameter           Default  Meaning
 Only a testbench lowers ``SLOW_HALF`` or ``TICK_CYCLES``, to shorten bring-up.
 Every time below assumes the defaults.
 
-``emmc_cmd_ready`` is high only when the controller is initialized, idle and
-has no restart pending, and the last completion has been counted (see the
-register section). A command is taken in the cycle where valid and ready
-are both high, and the next one is taken only after ``emmc_done_valid``. A
+``emmc_cmd_ready`` is high only when the controller is initialized, idle or
+holding a write open, has no restart pending, and the last completion has been
+counted (see the register section). A command is taken in the cycle where valid
+and ready are both high, and the next one is taken only after
+``emmc_done_valid``. A
 write takes exactly ``emmc_cmd_blocks`` × 128 words on ``frame_*``, also when it
 fails, and its completion comes after the last of them. A read completes after
 its last word has left on ``emmc_rd_*``. A command with zero blocks completes at
@@ -194,24 +200,63 @@ Step  Command                     Argument        Response  Check and next
 13    CMD13 SEND_STATUS           0x0001_0000     R1        as step 9, then ready
 ====  ==========================  ==============  ========  ==========================================
 
-Write of one command:
+Write of one command, with the device in tran:
 
 ====  ==========================  ==============  ========  ==========================================
 Step  Command                     Argument        Response  Check and next
 ====  ==========================  ==============  ========  ==========================================
-1     CMD23 SET_BLOCK_COUNT       blocks          R1        no error bit
-2     CMD25 WRITE_MULTIPLE_BLOCK  lba             R1        no error bit, no retry
-3     data blocks                 \-              \-        each block: CRC status 010, busy ends
+1     CMD25 WRITE_MULTIPLE_BLOCK  lba             R1        no error bit, no retry
+2     data blocks                 \-              \-        each block: CRC status 010, busy ends
                                                             within the data timeout
-4     CMD13 SEND_STATUS           0x0001_0000     R1        no error bit and state tran (prg is
-                                                            polled), then ok
+3     CMD13 SEND_STATUS           0x0001_0000     R1        no error bit and state rcv (prg is
+                                                            polled), then ok, and the write
+                                                            stays open at ``lba + blocks``
 ====  ==========================  ==============  ========  ==========================================
 
-An offload read is the same with CMD18 READ_MULTIPLE_BLOCK in step 2. The data
+While the write is open the device waits in rcv for its next block, and
+``emmc_cmd_ready`` is high. What the controller does depends on what comes
+within 100 clk_mem cycles of the completion:
+
+* a write at the open LBA: steps 2 and 3 at once, and the write stays open
+  behind it,
+* a read, a write elsewhere, or a restart: the closing sequence below, then the
+  command from the device in tran,
+* a command with zero blocks: its failed completion at once, then the closing
+  sequence,
+* nothing: the closing sequence, then ready.
+
+Closing an open write:
+
+====  ==========================  ==============  ========  ==========================================
+Step  Command                     Argument        Response  Check and next
+====  ==========================  ==============  ========  ==========================================
+1     CMD12 STOP_TRANSMISSION     0x0001_0000     R1b       after a good response wait for DAT0
+                                                            high, a bad or missing one is left to
+                                                            step 2
+2     CMD13 SEND_STATUS           0x0001_0000     R1        no error bit and state tran (prg is
+                                                            polled within the data timeout)
+====  ==========================  ==============  ========  ==========================================
+
+If the device does not return to tran, a command taken while the write was open
+completes as failed without touching the bus, and bring-up starts from step 1,
+as after a failed recovery. With nothing taken, the controller goes to bring-up
+in the same way, which counts as a failure toward the dead limit.
+
+The ring offers a device's next frame within a few cycles of a completion when
+one is queued, and its device pointer makes that frame follow on the device, so
+under load every frame after the first continues the write. The window of 100
+cycles is much longer than that and much shorter than a block, so it never
+delays a frame that was not yet queued by more than the closing sequence, about
+4.5 µs. The open write is not a predefined transfer, because the block count
+of a write that goes on with whatever the ring queues is not known when it
+starts. A write is therefore ended by CMD12, and CMD23 is not used for writes.
+
+An offload read is CMD23 with the block count, CMD18 READ_MULTIPLE_BLOCK at
+``lba``, the blocks, and CMD13 requiring no error bit and state tran. The data
 receiver is armed before CMD18 goes out, because the first block may start
 while the response is still on CMD. Each block must arrive within the data
-timeout of the previous one. The predefined block count ends both transfers, so
-no CMD12 is sent after a good transfer.
+timeout of the previous one. The predefined block count ends the read, so no
+CMD12 is sent after a good read.
 
 Recovery, after any failed step of a write or read:
 
@@ -382,11 +427,12 @@ Code   Name                Cause
 12     no blocks           command with zero blocks
 =====  ==================  ========================================================
 
-A device that stops answering is reported within a bounded time. Each of the
-four tries of CMD23 takes at most 48 + 1 + 64 + 8 = 121 clocks plus a few
-sample delays, about 2.5 µs at 50 MHz, so CMD23 gives up after about 10 µs. CMD12
-and four tries of CMD13 add about 12 µs, so the error code shows in STATUS
-within about 25 µs of the command. The failed completion (FAILED and the
+A device that stops answering is reported within a bounded time. Each try of a
+command takes at most 48 + 1 + 64 + 8 = 121 clocks plus a few sample delays,
+about 2.5 µs at 50 MHz. A write from ready sends its one CMD25, then CMD12 and
+four tries of CMD13. A write taken while the previous one is open sends the
+closing CMD12 and four tries of CMD13. Either way the error code shows in STATUS
+within about 15 µs of the command. The failed completion (FAILED and the
 consecutive-failure count) comes only once the frame's words have been taken,
 about 330 µs after the command for a frame, because a write takes all of them
 also when it fails. For a device that holds DAT0 low, the frame's remaining
@@ -413,8 +459,9 @@ Offset  Name          Kind  Content
                             4 DDR bus, bits 12:8 step (table below), 19:16 last
                             error code, 31:24 consecutive failures
 0x01    CONTROL       W     bit 0 restart (bring-up from step 1, clears the
-                            failure count, taken when ready or dead), bit 1
-                            clear the counters at 0x08-0x10
+                            failure count, taken when ready or dead, and after
+                            closing an open write), bit 1 clear the counters at
+                            0x08-0x10
 0x02    CONFIG        RW    7:0 write half (1), 15:8 read half (2), 19:16 SDR
                             delay (6), 23:20 DDR delay (5), 27:24 dead limit (3),
                             31:28 retries (3)
@@ -465,24 +512,28 @@ defaults they are at least 100 cycles apart (one command, or one microsecond
 of busy), and the register hub issues at most one request every four cycles.
 A simulation check in the controller reports any lost event.
 
-====  ====================  ====  ====================
+====  ====================  ====  ==========================
 Step  Meaning               Step  Meaning
-====  ====================  ====  ====================
-0     reset low             14    switch bus width
-1     reset wait            15    status after switch
-2     power-up clocks       16    ready
-3     CMD0                  17    CMD23
-4     CMD1                  18    CMD25 or CMD18
-5     OCR poll wait         19    data blocks
-6     CMD2                  20    closing CMD13
-7     CMD3                  21    CMD12
-8     CMD7                  22    recovery CMD13
-9     switch HS_TIMING      23    completion
-10    status after switch   24    bring-up failed
-11    clock to 50 MHz       25    dead
-12    CMD8
-13    EXT_CSD data
-====  ====================  ====  ====================
+====  ====================  ====  ==========================
+0     reset low             15    status after switch
+1     reset wait            16    ready
+2     power-up clocks       17    CMD23 of a read
+3     CMD0                  18    CMD25 or CMD18
+4     CMD1                  19    data blocks
+5     OCR poll wait         20    CMD13 after the blocks
+6     CMD2                  21    recovery CMD12
+7     CMD3                  22    recovery CMD13
+8     CMD7                  23    completion
+9     switch HS_TIMING      24    bring-up failed
+10    status after switch   25    dead
+11    clock to 50 MHz       29    write open
+12    CMD8                  30    CMD12 closing a write
+13    EXT_CSD data          31    CMD13 after closing
+14    switch bus width
+====  ====================  ====  ==========================
+
+Steps 26 to 28 never show, because STATUS gives the step that a command
+belongs to while it is on the bus.
 
 Reset
 -----
@@ -493,7 +544,8 @@ and ``emmc_cmd_ready``, ``frame_ready``, ``emmc_rd_valid`` and
 ``emmc_done_valid`` are low. A command in progress is lost without a
 completion, so the ring keeps its frame. After the reset the controller runs
 bring-up from step 1, and CMD0 returns the device to idle from whatever it was
-doing. ``emmc_rst_n`` resets the device only if its RST_n function is enabled in
+doing, which also ends a write left open. Frames completed in that write had
+their CMD13 before the reset. ``emmc_rst_n`` resets the device only if its RST_n function is enabled in
 EXT_CSD, which the controller never sets because that field can be written once
 only. The first command can be taken as soon as ``emmc_ready`` rises, typically
 3 to 5 ms after the reset, or up to about 1 s with a device that is slow to
@@ -568,17 +620,63 @@ Sustained rate
 The bus carries 100 MB/s at its peak, one byte on each edge of 50 MHz. A write
 block takes 548 ticks on the bus (5.48 µs). With the CRC status, the ignored
 busy samples and NWR, a block costs about 576 ticks before any programming time
-of the device, 88.9 MB/s. A 65,536-byte frame also takes three commands (CMD23,
-CMD25, CMD13) of about 110 clocks each, 6.6 µs in all.
+of the device, 88.9 MB/s. That is far above the 40.456 MB/s that each device
+must deliver to carry the recording, so the device's own programming rate is
+the limit, and the controller must add nothing to it between frames.
 
-At the assumed 40 MB/s of the device a frame takes 1,638 µs, and with the
-commands 1,645 µs, so each controller delivers 39.84 MB/s and the pair 79.7 MB/s
-against the 80.911 MB/s of the recording. The 40 MB/s figure is external and is
-kept, as the budget section explains. To carry the recording each controller
-must deliver 40.46 MB/s, 1,620 µs per frame. Without the 6.6 µs of commands that
-leaves 1,613 µs, so each device must sustain 40.6 MB/s on long multi-block
-writes. The controller's own limit of 88.9 MB/s per device is far above either
-figure.
+We take a device of sustained rate ``R`` to end the busy period of each block no
+earlier than 512 bytes at ``R`` after the end of the busy period before it, as
+the testbench's device model does. A frame of 128 blocks then takes 1,618.2 µs
+at 40.5 MB/s, against the 1,619.95 µs per frame and device that the recording
+allows (65,536 bytes at 40.456 MB/s). That leaves 1.8 µs per frame, or 1.5 µs
+in the device model, whose busy periods end 2 ns late.
+
+With one predefined write per frame the device's clock for a frame started only
+at the end of the CMD25 response. A trace of ``make tb-mem-full`` at 40.5 MB/s
+on that design (commit 80073a9) shows where the time between the last busy
+period of one frame and that start went:
+
+=================================================  =========
+Step                                               Time
+=================================================  =========
+CMD13 after the last busy period ends              1.07 µs
+response, NCC, completion, dispatch, CMD23         2.30 µs
+response, NCC, CMD25                               2.22 µs
+CMD25 response                                     1.00 µs
+total                                              6.59 µs
+=================================================  =========
+
+Even a single command per frame, about 2 µs with its response, does not fit in
+1.5 µs. This is why a write stays open across frames. The device then times the
+first block of a frame from the end of the last busy period of the frame
+before, and all the controller does between the frames falls inside that
+block's 12.64 µs at 40.5 MB/s:
+
+=================================================  =========  =========
+Step                                               Usual      Worst
+=================================================  =========  =========
+CMD13, response and NCC, completion                2.2 µs     2.2 µs
+dispatch by the ring                               0.1 µs     0.1 µs
+first SDRAM burst of the frame into the FIFO       1.4 µs     5.5 µs
+NWR and start bit                                  0.1 µs     0.1 µs
+block on the bus and CRC status                    5.6 µs     5.6 µs
+least busy period of the device model              0.2 µs     0.2 µs
+total                                              9.6 µs     13.7 µs
+=================================================  =========  =========
+
+Both columns come from the cycle counts of the units. The worst case has the
+first read of the frame queued behind an access under way, a refresh, a framer
+burst and the other reader's burst (552 clk_mem cycles). That block then ends
+1.1 µs late, which still leaves a frame within its 1.5 µs. A record burst on
+top can add another 1.35 µs, but the record builder writes a burst only about
+every 0.6 ms, so this cannot come at every frame. The device model reports the
+least time by which any block was ahead of its rate. In the run of
+``make tb-mem-full`` recorded in ``runs/storage_40_5.md`` it was 1.08 µs at
+40.5 MB/s, so no block of that run came late.
+
+The first frame of a write, after the ring ran empty, still pays for CMD25
+before its blocks, and the closing CMD12 and CMD13 follow the write. A device
+spends that time only when no frame was waiting for it.
 
 An offload read runs at 25 MHz DDR, 50 MB/s at the peak and about 46 MB/s with
 the block gaps, more than the host port.
@@ -602,10 +700,13 @@ It must behave as follows, with every figure here a setting of the model:
   tries, then ``0xC0FF_8080``. It returns an EXT_CSD with DEVICE_TYPE
   ``0x57``, a settable SEC_COUNT and EXT_CSD_REV 8. It records HS_TIMING and
   BUS_WIDTH.
-* Writes: after CMD23 and CMD25 it takes exactly the set number of blocks, checks
-  all sixteen CRC16s and the end bit, answers with the CRC status token 2 clocks
-  after the end bit, and holds DAT0 low for a busy time that gives the set
-  sustained rate. It stores good blocks.
+* Writes: after CMD25 it takes blocks until CMD12, or exactly the number set by
+  a CMD23 before it. It checks all sixteen CRC16s and the end bit of each block,
+  answers with the CRC status token 2 clocks after the end bit, and holds DAT0
+  low until 512 bytes at the set sustained rate after the end of the previous
+  busy period of the write (of the CMD25 response for the first block), but for
+  at least 200 ns. It stores good blocks and keeps the least time by which a
+  block's token plus 200 ns came ahead of that end.
 * Reads: after CMD23 and CMD18 it sends the stored blocks with their CRCs,
   starting 2 clocks after its response, and follows the clock when it stops.
 * CMD12 and CMD13 are answered at any time, also during a transfer, and CMD12
@@ -624,6 +725,8 @@ The testbench checks at least these:
 * every written block against the frame words, with header bytes 32 to 35
   replaced,
 * ``emmc_done`` with ok or failed for each injected fault,
+* writes at following LBAs under one CMD25, one of them failing inside the open
+  write, and the CMD12 that closes it,
 * the attempt count of a repeated slot,
 * that a failed read delivers only whole good blocks,
 * ``emmc_dead`` after three failures with a silent device, within its time
@@ -639,26 +742,30 @@ Resources and timing
 places and routes it on the balls of device 0 inside a harness that feeds the
 ring side from a shift register and folds the outputs into one flip-flop. The
 I/O cells need real pins, so the unit cannot be placed out of context. The run
-record of the place and route has the history of these figures.
+record of the place and route has the history of these figures, and the
+figures below come from ``runs/storage_40_5.md`` (``make emmc-pnr
+EMMC_FREQ=133``, and ``EMMC_SPEED=7 EMMC_FREQ=100`` for grade 7).
 
 =====================  ======================================================
 Figure                 Result
 =====================  ======================================================
-LUT4                   1,541
-CCU2C (two LUTs each)  155
-flip-flops             1,290
+LUT4                   1,637
+CCU2C (two LUTs each)  171
+flip-flops             1,330
 distributed RAM        8 TRELLIS_DPR16X4 (the statistics words)
 block RAMs             1 (DP16KD)
-packed cells           2,038 TRELLIS_COMB with the harness (about 30 of them
+packed cells           2,152 TRELLIS_COMB with the harness (about 30 of them
                        the harness)
 I/O cells              9 IDDRX1F, 1 ODDRX1F, 9 output registers
-clk_mem, grade 8       144.2, 151.0, 141.9 and 142.1 MHz (seeds 1 to 4), 100 MHz
+clk_mem, grade 8       139.9, 140.5, 149.0 and 140.7 MHz (seeds 1 to 4), 100 MHz
                        needed
-clk_mem, grade 7       121.7, 128.2 and 124.1 MHz (seeds 1 to 3)
+clk_mem, grade 7       121.5, 120.4 and 122.3 MHz (seeds 1 to 3)
 =====================  ======================================================
 
 The budget section allows 4,000 LUTs for the two controllers, 2,000 each.
-Counting each carry cell as two LUTs the controller uses 1,851. These counts
+Counting each carry cell as two LUTs the controller uses 1,979, of which 128
+came with the open write (its LBA, adder and compare, the window and three
+phases, ``runs/storage_40_5.md``). These counts
 come from the present ``flow/synth.tcl``, which maps adders of up to 8 bits to
 LUTs. Keeping the statistics in distributed RAM behind one incrementer took
 about 480 packed cells off the controller, against 2,518 with a register and
@@ -675,7 +782,9 @@ faults are listed in the memory testbench document. ``make lint-emmc`` also
 proves the carry chain of ``emmc_stat_adder`` equal to its behavioural branch
 with Yosys SAT, and checks that the proof fails with one cell function
 changed. ``make emmc-counter-plant`` drops the retry events in a copy of the
-controller and requires the eMMC bench to report RETRIES wrong.
+controller and requires the eMMC bench to report RETRIES wrong. The open write
+and the rate it gives with frames queued are exercised by ``make tb-mem-emmc``
+and ``make tb-mem-full``, recorded in ``runs/storage_40_5.md``.
 
 No committed bench reads BUSY_TIME or BUSY_MAX or clears the counters through
 CONTROL. Those were compared once with the register-per-counter controller in

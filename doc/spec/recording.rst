@@ -418,22 +418,30 @@ enable has a whole cycle to settle before the first word is taken.
 Storage and the ring
 --------------------
 
-The Budgets section derives the rates, with the eMMC controller's 6.6 µs of
-commands per frame counted. Of the 1,024 slots, the two open frames, the two
-frames being written and the slot kept for records are never free for
+The Budgets section derives the rates. Of the 1,024 slots, the two open frames,
+the two frames being written and the slot kept for records are never free for
 buffering, so 1,019 slots (66.8 MB) absorb a shortfall or a stall.
+
+Rule 3 is what lets the devices keep up. A device's pointer moves on by a frame
+each time it takes one, so its frames follow each other on the device. A frame
+that is queued when a write completes goes out within a few cycles, and while
+the other device is still busy it goes to the device that just completed. Its
+eMMC controller then carries the open write on with that frame and sends no
+command in front of it, so while frames are queued each device writes at its
+own sustained rate.
 
 ==============================  ==========================  ======================
 Device rate, each               Ring                        0.8 s stall of both
 ==============================  ==========================  ======================
-40 MB/s (assumed)               fills at 1.23 MB/s, full    absorbed only early
-                                54 s after starting empty   in a recording
-40.5 MB/s                       fills at 0.25 MB/s, full    absorbed only early
-                                after about 4.5 minutes     in a recording
-40.63 MB/s (design holds)       steady                      absorbed from empty,
+40 MB/s (assumed)               fills at 0.911 MB/s, full   absorbed only early
+                                73 s after starting empty   in a recording
+40.46 MB/s (design holds)       steady                      absorbed from empty,
                                                             not recovered
-41 MB/s                         drains at 0.75 MB/s         absorbed from empty,
-                                                            recovered in 86 s
+40.5 MB/s                       drains at 0.089 MB/s        absorbed from empty,
+                                                            recovered in about
+                                                            12 minutes
+41 MB/s                         drains at 1.089 MB/s        absorbed from empty,
+                                                            recovered in 59 s
 ==============================  ==========================  ======================
 
 A 0.8 s stall puts 988 frames into the ring, so it is absorbed from an empty

@@ -1,9 +1,11 @@
 // One eMMC device in HS DDR52 mode with 8 data bits, run from clk_mem.
 // After reset the sequencer brings the device up at 400 kHz, switches it to
 // high-speed timing and the 8-bit DDR bus, then takes write and offload read
-// commands from the ring one at a time. Each command is CMD23 followed by
-// CMD25 or CMD18 and a closing CMD13, and any error leads to CMD12 and a
-// status check before the command is reported failed.
+// commands from the ring one at a time. A write is an open-ended CMD25 whose
+// blocks end in a CMD13, and the write stays open afterwards, so a write at
+// the next LBA that arrives within a microsecond goes on with its blocks and
+// no command. Otherwise CMD12 closes it. A read is CMD23, CMD18 and CMD13.
+// Any error leads to CMD12 and a status check before the command fails.
 module emmc_ctrl #(
   parameter int DEVICE      = 0,
   parameter int SLOW_HALF   = 125,
@@ -61,6 +63,7 @@ module emmc_ctrl #(
   localparam logic [23:0] OCR_LIMIT_US  = 24'd1_000_000;
   localparam logic [6:0]  POWER_CLOCKS  = 7'd80;
   localparam logic [1:0]  STOP_TRIES    = 2'd2;
+  localparam logic [6:0]  OPEN_CYCLES   = 7'd100;
 
   typedef enum logic [4:0] {
     P_RESET_LOW,
@@ -91,7 +94,10 @@ module emmc_ctrl #(
     P_DEAD,
     P_ISSUE,
     P_RESPONSE,
-    P_BUSY
+    P_BUSY,
+    P_OPEN,
+    P_CLOSE,
+    P_CLOSE_STATUS
   } phase_t;
 
   // ---------------------------------------------------------------------------
@@ -382,12 +388,17 @@ module emmc_ctrl #(
   logic        frame_take;
   logic        command_ok;
   logic        completion_waiting;
+  logic        write_open;
+  logic [31:0] open_lba;
+  logic [6:0]  open_wait;
+  logic        continues;
 
   // offload reads run at their own, lower clock to widen the read window
   assign bus_half = active && !writing ? read_half : write_half;
 
-  assign emmc_cmd_ready = phase == P_READY && !restart_request && !completion_waiting;
+  assign emmc_cmd_ready = (phase == P_READY || phase == P_OPEN) && !restart_request && !completion_waiting;
   assign accept         = emmc_cmd_valid && emmc_cmd_ready;
+  assign continues      = emmc_cmd_write && emmc_cmd_lba == open_lba;
   assign frame_ready    = active && writing && words_left != '0 && (draining || !buffer_full);
   assign frame_take     = frame_valid && frame_ready;
 
@@ -482,6 +493,9 @@ module emmc_ctrl #(
       last_failed     <= 1'b0;
       last_attempts   <= '0;
       command_ok      <= 1'b0;
+      write_open      <= 1'b0;
+      open_lba        <= '0;
+      open_wait       <= '0;
       emmc_done_valid <= 1'b0;
       emmc_done_ok    <= 1'b0;
       emmc_done_slot  <= '0;
@@ -503,6 +517,22 @@ module emmc_ctrl #(
       write_flush     <= 1'b0;
       emmc_done_valid <= 1'b0;
       long_restart    <= 1'b0;
+
+      // command from the ring, in P_READY or P_OPEN
+      if (accept) begin
+        active     <= 1'b1;
+        writing    <= emmc_cmd_write;
+        slot       <= emmc_cmd_slot;
+        lba        <= emmc_cmd_lba;
+        blocks     <= emmc_cmd_blocks;
+        words_left <= emmc_cmd_write ? {emmc_cmd_blocks, 7'd0} : 23'd0;
+        word_index <= '0;
+        draining   <= 1'b0;
+        stop_tries <= '0;
+        attempts   <= emmc_cmd_write && emmc_cmd_slot == last_slot && last_failed
+                      ? (last_attempts == 8'hFF ? 8'hFF : last_attempts + 8'd1) : 8'd1;
+        returned   <= 1'b0;
+      end
 
       // write data intake
       if (frame_take) begin
@@ -548,6 +578,7 @@ module emmc_ctrl #(
           initialized <= 1'b0;
           fast        <= 1'b0;
           ddr_bus     <= 1'b0;
+          write_open  <= 1'b0;
           if (!returned) begin
             returned <= 1'b1;
           end else if (wait_us >= 10'(RESET_LOW_US)) begin
@@ -835,25 +866,91 @@ module emmc_ctrl #(
             phase           <= P_RESET_LOW;
             returned        <= 1'b0;
           end else if (accept) begin
-            active     <= 1'b1;
-            writing    <= emmc_cmd_write;
-            slot       <= emmc_cmd_slot;
-            lba        <= emmc_cmd_lba;
-            blocks     <= emmc_cmd_blocks;
-            words_left <= emmc_cmd_write ? {emmc_cmd_blocks, 7'd0} : 23'd0;
-            word_index <= '0;
-            draining   <= 1'b0;
-            stop_tries <= '0;
-            attempts   <= emmc_cmd_write && emmc_cmd_slot == last_slot && last_failed
-                          ? (last_attempts == 8'hFF ? 8'hFF : last_attempts + 8'd1) : 8'd1;
             if (emmc_cmd_blocks == 16'd0) begin
               command_ok <= 1'b0;
               last_error <= ERR_NO_BLOCKS;
               phase      <= P_COMPLETE;
             end else begin
-              phase <= P_BLOCK_COUNT;
+              phase <= phase_t'(emmc_cmd_write ? P_TRANSFER : P_BLOCK_COUNT);
             end
+          end
+        end
+
+        // The device waits in rcv for the next block. A write at the next LBA
+        // goes straight to its data, anything else closes the write first.
+        P_OPEN: begin
+          open_wait <= open_wait + 7'd1;
+          if (accept) begin
+            if (emmc_cmd_blocks == 16'd0) begin
+              command_ok <= 1'b0;
+              last_error <= ERR_NO_BLOCKS;
+              phase      <= P_COMPLETE;
+            end else if (continues) begin
+              dat_start  <= 1'b1;
+              dat_op     <= OP_WRITE;
+              dat_blocks <= emmc_cmd_blocks;
+              phase      <= P_DATA;
+            end else begin
+              phase <= P_CLOSE;
+            end
+          end else if (restart_request || open_wait == OPEN_CYCLES) begin
+            phase    <= P_CLOSE;
             returned <= 1'b0;
+          end
+        end
+
+        P_CLOSE: begin
+          if (!returned) begin
+            cmd_index    <= 6'd12;
+            cmd_argument <= {RCA, 16'h0000};
+            cmd_kind     <= RESP_R1;
+            step_retry   <= 1'b0;
+            step_busy    <= 1'b1;
+            step_quiet   <= 1'b1;
+            after        <= P_CLOSE;
+            phase        <= P_ISSUE;
+            retries_left <= retry_limit;
+          end else begin
+            write_open   <= 1'b0;
+            long_restart <= 1'b1;
+            phase        <= P_CLOSE_STATUS;
+            returned     <= 1'b0;
+          end
+        end
+
+        // A command taken while the write was open runs once the device is
+        // back in tran. If it cannot get there the command fails without
+        // touching the bus and the device is brought up again.
+        P_CLOSE_STATUS: begin
+          if (!returned) begin
+            cmd_index    <= 6'd13;
+            cmd_argument <= {RCA, 16'h0000};
+            cmd_kind     <= RESP_R1;
+            step_retry   <= 1'b1;
+            step_busy    <= 1'b0;
+            step_quiet   <= 1'b0;
+            after        <= P_CLOSE_STATUS;
+            phase        <= P_ISSUE;
+            retries_left <= retry_limit;
+          end else begin
+            returned <= 1'b0;
+            if (!step_failed && status_clean && status_state == STATE_TRAN) begin
+              phase <= phase_t'(!active ? P_READY : writing ? P_TRANSFER : P_BLOCK_COUNT);
+            end else if (!step_failed && status_clean && status_state == STATE_PRG
+                         && long_us < limit_us) begin
+              phase <= P_CLOSE_STATUS;
+            end else begin
+              if (!step_failed) last_error <= status_clean ? ERR_STATE : ERR_STATUS;
+              if (active) begin
+                command_ok  <= 1'b0;
+                need_reinit <= 1'b1;
+                draining    <= writing;
+                write_flush <= writing;
+                phase       <= P_COMPLETE;
+              end else begin
+                phase <= P_INIT_FAILED;
+              end
+            end
           end
         end
 
@@ -937,7 +1034,7 @@ module emmc_ctrl #(
             retries_left <= retry_limit;
           end else begin
             returned <= 1'b0;
-            if (!step_failed && status_clean && status_state == STATE_TRAN) begin
+            if (!step_failed && status_clean && status_state == (writing ? STATE_RCV : STATE_TRAN)) begin
               command_ok <= 1'b1;
               phase      <= P_COMPLETE;
             end else if (!step_failed && status_clean && status_state == STATE_PRG
@@ -955,6 +1052,7 @@ module emmc_ctrl #(
 
         P_STOP: begin
           command_ok <= 1'b0;
+          write_open <= 1'b0;
           if (writing) begin
             draining    <= 1'b1;
             write_flush <= 1'b1;
@@ -1020,11 +1118,17 @@ module emmc_ctrl #(
               last_failed   <= !command_ok;
               last_attempts <= attempts;
             end
-            if (command_ok) begin
+            if (command_ok && writing) begin
+              failures   <= '0;
+              write_open <= 1'b1;
+              open_lba   <= lba + 32'(blocks);
+              open_wait  <= '0;
+              phase      <= P_OPEN;
+            end else if (command_ok) begin
               failures <= '0;
               phase <= P_READY;
             end else if (blocks == 16'd0) begin
-              phase           <= P_READY;
+              phase <= phase_t'(write_open ? P_CLOSE : P_READY);
             end else begin
               failures        <= failures + 8'd1;
               need_reinit     <= 1'b0;

@@ -69,6 +69,10 @@ module emmc_model #(
   int data_crc_errors = 0;
   int write_commands = 0;
   int read_commands = 0;
+  // Least time by which a block's CRC token plus the minimum busy came ahead
+  // of the end of busy that the rate allows. Below zero the host, not the
+  // rate, set the pace of that block.
+  real least_spare_ns = 1.0e12;
   string last_rule_error = "";
   longint last_write_lba = -1;
   real   write_rate_mbps = WRITE_RATE_MBPS;
@@ -137,6 +141,8 @@ module emmc_model #(
     fault_token_block = block;
   endtask
 
+  // The stall holds busy on the next block written, which inside an open
+  // write need not be the first block of a command.
   task automatic stall_next_write(input real microseconds);
     fault_stall_ns = microseconds * 1000.0;
   endtask
@@ -608,8 +614,9 @@ module emmc_model #(
       blocks_written++;
       send_token(3'b010);
       busy_end = last_block_done + period_ns;
+      if (busy_end - ($realtime + MIN_BUSY_NS) < least_spare_ns) least_spare_ns = busy_end - ($realtime + MIN_BUSY_NS);
       if (busy_end < $realtime + MIN_BUSY_NS) busy_end = $realtime + MIN_BUSY_NS;
-      if (block_index == 0 && fault_stall_ns > 0.0) begin
+      if (fault_stall_ns > 0.0) begin
         busy_end = $realtime + fault_stall_ns;
         fault_stall_ns = 0.0;
       end

@@ -164,6 +164,34 @@ module mem_emmc_tb;
     end
   endtask
 
+  // A fault armed once the write's first block is in, so that it hits the
+  // response of the CMD13 after the last block.
+  task automatic write_with_status_fault(input bit silent, input logic [15:0] slot, input logic [31:0] lba,
+                                         output bit ok);
+    int blocks_before;
+    blocks_before = device.blocks_written;
+    fork
+      run_command(1'b1, slot, lba, 16'd1, ok);
+      begin
+        wait (device.blocks_written == blocks_before + 1);
+        if (silent) device.fault_no_response = 1;
+        else        device.fault_response_crc = 1;
+      end
+    join
+  endtask
+
+  // the device's command log from entry first on
+  task automatic check_commands(input int first, input logic [37:0] expected [$], input string what);
+    check(device.command_log.size() - first == expected.size(),
+          $sformatf("%s: %0d commands, %0d expected", what, device.command_log.size() - first, expected.size()));
+    foreach (expected[i])
+      if (first + i < device.command_log.size())
+        check(device.command_log[first + i] == expected[i],
+              $sformatf("%s: command %0d is CMD%0d 0x%08h, CMD%0d 0x%08h expected", what, i,
+                        device.command_log[first + i][37:32], device.command_log[first + i][31:0],
+                        expected[i][37:32], expected[i][31:0]));
+  endtask
+
   task automatic wait_ready(input realtime limit_ns, input string what);
     realtime start;
     start = $realtime;
@@ -231,6 +259,34 @@ module mem_emmc_tb;
     reg_read(8'h08, value);
     check(value == 32'd5, $sformatf("WRITES_OK %0d after five writes", value));
 
+    // Writes at following LBAs share one CMD25. The second fails on its
+    // second block, which is block 5 of the device's write, and its repeat
+    // opens a new write that the third one continues.
+    begin
+      int          first;
+      logic [37:0] stream [$];
+      first = device.command_log.size();
+      device.fault_token_commands = 1;
+      device.fault_token_block = 5;
+      run_command(1'b1, 16'd40, 32'd3000, 16'd4, ok);
+      check(ok, "first write of a stream failed");
+      run_command(1'b1, 16'd41, 32'd3004, 16'd4, ok);
+      check(!ok, "continued write with a negative CRC token reported ok");
+      run_command(1'b1, 16'd41, 32'd3004, 16'd4, ok);
+      check(ok, "repeat of a continued write failed");
+      run_command(1'b1, 16'd42, 32'd3008, 16'd4, ok);
+      check(ok, "continued write after a repeat failed");
+      repeat (1000) @(negedge clk_mem);
+      stream = '{{6'd12, 32'h0001_0000}, {6'd13, 32'h0001_0000}, {6'd25, 32'd3000}, {6'd13, 32'h0001_0000},
+                 {6'd12, 32'h0001_0000}, {6'd13, 32'h0001_0000}, {6'd25, 32'd3004}, {6'd13, 32'h0001_0000},
+                 {6'd13, 32'h0001_0000}, {6'd12, 32'h0001_0000}, {6'd13, 32'h0001_0000}};
+      check_commands(first, stream, "stream of writes");
+      check(device.state == 4'd4, $sformatf("device in state %0d after the stream, tran expected", device.state));
+      check_blocks(16'd40, 32'd3000, 4, 1);
+      check_blocks(16'd41, 32'd3004, 4, 2);
+      check_blocks(16'd42, 32'd3008, 4, 1);
+    end
+
     // negative CRC token on block 2, then the same slot again
     device.fault_token_commands = 1;
     device.fault_token_block = 2;
@@ -249,14 +305,13 @@ module mem_emmc_tb;
     check(ok && device.block_exists(2101), "write after a lost token failed");
     check_blocks(16'd22, 32'd2100, 2, 1);
 
-    // bad response CRC and a missing response are retried
+    // a bad CRC7 and a missing response of the CMD13 after the blocks are
+    // retried, the second in a continued write
     reg_read(8'h0D, value);
-    device.fault_response_crc = 1;
-    run_command(1'b1, 16'd23, 32'd2200, 16'd1, ok);
-    check(ok, "write after a response with a bad CRC7 failed");
-    device.fault_no_response = 1;
-    run_command(1'b1, 16'd24, 32'd2201, 16'd1, ok);
-    check(ok, "write after a missing response failed");
+    write_with_status_fault(1'b0, 16'd23, 32'd2200, ok);
+    check(ok, "write with a bad CRC7 on its status failed");
+    write_with_status_fault(1'b1, 16'd24, 32'd2201, ok);
+    check(ok, "write with a missing status response failed");
     begin
       logic [31:0] retries;
       reg_read(8'h0D, retries);
@@ -315,11 +370,11 @@ module mem_emmc_tb;
 
     // error counters so far
     reg_read(8'h0B, value);
-    check(value == 32'd3, $sformatf("CRC_ERRORS %0d, 3 expected", value));
+    check(value == 32'd4, $sformatf("CRC_ERRORS %0d, 4 expected", value));
     reg_read(8'h0C, value);
     check(value == 32'd3, $sformatf("TIMEOUTS %0d, 3 expected", value));
     reg_read(8'h0A, value);
-    check(value == 32'd4, $sformatf("FAILED %0d, 4 expected", value));
+    check(value == 32'd5, $sformatf("FAILED %0d, 5 expected", value));
     reg_read(8'h09, value);
     check(value == 32'd2, $sformatf("READS_OK %0d, 2 expected", value));
     reg_read(8'h05, value);
@@ -412,10 +467,12 @@ module mem_emmc_tb;
     $finish;
   end
 
-  // planted data fault: one bit of one byte inverted on the way to the device
+  // Planted data fault: one bit of one byte inverted on the way to the
+  // device. DAT1 falls first at a block's start bit, because busy and the CRC
+  // status use DAT0 alone.
   initial begin
     wait (plant_dat_flip);
-    @(negedge emmc_dat[0]);
+    @(negedge emmc_dat[1]);
     repeat (200) @(posedge clk_mem);
     device.board_flip_dat = 8'h20;
     @(posedge clk_mem);

@@ -373,17 +373,31 @@ module mem_record_tb #(
       if (emmc_cmd_valid[d] && emmc_cmd_ready[d] && emmc_cmd_write[d])
         last_command_lba[d] = longint'(emmc_cmd_lba[32*d +: 32]);
 
-  // frame write time per device, command to good completion
+  // A frame write taken within 1 us of the device's previous good completion
+  // found its frame already queued, and the time between the two completions
+  // is then what the device sustains while the ring keeps it busy. The rate
+  // check uses only those.
   localparam real RECORDING_MBPS = 80.911;
-  realtime write_start [2];
-  real     write_time_ns [2] = '{0.0, 0.0};
+  localparam int  QUEUED_FRAMES  = 4;
+  realtime last_done [2] = '{-1.0, -1.0};
+  bit      queued [2] = '{1'b0, 1'b0};
   int      write_count [2] = '{0, 0};
+  real     queued_time_ns [2] = '{0.0, 0.0};
+  int      queued_count [2] = '{0, 0};
   always @(posedge clk_mem)
     for (int d = 0; d < 2; d++) begin
-      if (emmc_cmd_valid[d] && emmc_cmd_ready[d] && emmc_cmd_write[d]) write_start[d] = $realtime;
-      if (emmc_done_valid[d] && emmc_done_ok[d] && emmc_done_slot[16*d +: 16] != 16'hFFFF) begin
-        write_time_ns[d] += $realtime - write_start[d];
-        write_count[d]++;
+      if (emmc_cmd_valid[d] && emmc_cmd_ready[d] && emmc_cmd_write[d])
+        queued[d] = last_done[d] >= 0.0 && $realtime - last_done[d] <= 1000.0;
+      if (emmc_done_valid[d] && emmc_done_slot[16*d +: 16] != 16'hFFFF) begin
+        if (emmc_done_ok[d]) begin
+          write_count[d]++;
+          if (queued[d]) begin
+            queued_time_ns[d] += $realtime - last_done[d];
+            queued_count[d]++;
+          end
+          last_done[d] = $realtime;
+        end else last_done[d] = -1.0;
+        queued[d] = 1'b0;
       end
     end
 
@@ -674,14 +688,18 @@ module mem_record_tb #(
             bit  holds;
             pair = 0.0;
             for (int d = 0; d < 2; d++) begin
-              real mean_us;
-              mean_us = write_count[d] > 0 ? write_time_ns[d] / write_count[d] / 1000.0 : 0.0;
-              $display("device %0d: %0d frame writes, %0.1f us each, %0.2f MB/s while writing", d, write_count[d],
-                       mean_us, mean_us > 0.0 ? real'(FRAME_BYTES) / mean_us : 0.0);
-              if (mean_us > 0.0) pair += real'(FRAME_BYTES) / mean_us;
+              real queued_us;
+              queued_us = queued_count[d] > 0 ? queued_time_ns[d] / queued_count[d] / 1000.0 : 0.0;
+              $display("device %0d: %0d frame writes, %0d of them queued, %0.2f us apart, %0.3f MB/s", d,
+                       write_count[d], queued_count[d], queued_us, queued_us > 0.0 ? real'(FRAME_BYTES) / queued_us : 0.0);
+              $display("device %0d: least spare ahead of a busy end %0.2f us", d,
+                       (d == 0 ? g_emmc[0].device.least_spare_ns : g_emmc[1].device.least_spare_ns) / 1000.0);
+              check(queued_count[d] >= QUEUED_FRAMES, $sformatf("device %0d: %0d frames queued, the rate needs %0d",
+                                                                d, queued_count[d], QUEUED_FRAMES));
+              if (queued_us > 0.0) pair += real'(FRAME_BYTES) / queued_us;
             end
             holds = pair >= RECORDING_MBPS;
-            $display("pair %0.2f MB/s against %0.3f MB/s of recording at %0.2f MB/s per device: %s", pair,
+            $display("pair %0.3f MB/s against %0.3f MB/s of recording at %0.2f MB/s per device: %s", pair,
                      RECORDING_MBPS, g_emmc[0].device.write_rate_mbps, holds ? "holds" : "short");
             check(word.size() < 3 || (word[2] == "holds") == holds,
                   $sformatf("storage %s, %s expected", holds ? "holds" : "is short", word[2]));

@@ -100,7 +100,8 @@ Met:
 | External interface budgets | SDRAM read window 0.26 ns of setup and hold on the rising edge with an 18-step output delay on the SDRAM clock; USB input hold 0.78 ns with a 64-step input delay; eMMC as before; every figure assumed and marked |
 | Boot safety (S1) | a confirmed update that goes bad gets one PROGRAMN pulse and the fallback stays up |
 | Both images | `make bitstream` and `make bitstream IMAGE=update`; CI checks that each is elaborated with its own IS_FALLBACK, and `make pack IMAGE=update` on commit a18c9a5 packed the update image to 74,548 COMB cells (89%) |
-| Units timed alone, grade 8 | clk_core units at 120 MHz: lane 127.2-133.0, searcher 134.4-141.8 (two seeds, see open items), loop engine 122.2-131.0, quality monitor 140.8-154.8, capture 154.9-167.6 MHz; clk_mem units at 133 MHz: recording 133.8-143.8 (six seeds), eMMC 141.9-151.0 MHz |
+| Storage at 40.5 MB/s per device | the pair carries 80.987 MB/s against the 80.911 MB/s of the recording with frames queued (`make tb-mem-full`: 79.987 at 40, 81.387 at 40.7 MB/s), so the design holds from 40.46 MB/s per device; writes are open-ended CMD25s that carry on from frame to frame (`runs/storage_40_5.md`). The assumed device figure of 40 MB/s still cannot carry the recording (2 × 40 < 80.911) |
+| Units timed alone, grade 8 | clk_core units at 120 MHz: lane 127.2-133.0, searcher 134.4-141.8 (two seeds, see open items), loop engine 122.2-131.0, quality monitor 140.8-154.8, capture 154.9-167.6 MHz; clk_mem units at 133 MHz: recording 133.8-143.8 (six seeds), eMMC 139.9-149.0 MHz (four seeds, open-ended writes, `runs/storage_40_5.md`) |
 | Pins | 155 ports with ball and I/O standard from the Trellis database, checked by `pins-check`; SDRAM and USB registers and delays packed into I/O cells |
 | Planted faults | nine rows: four caught by their checks, three equivalent and two removed (their lines are gone), each with its reason |
 
@@ -117,7 +118,7 @@ Open, each with its cause:
 | Context 1 commit before a start | a context 1 commit that arrives in context 0's slot just before context 1 starts is cleared by the start while the model keeps it; no bench case (correlator bank section) |
 | Recording margin | seed 6 of the recording unit alone met 133 MHz by 0.8 MHz; the paths are in the framer and the free list |
 | Flash updater margin | meets its 100 MHz clk_mem alone (112.1-113.8 MHz) but not the third of margin (133 MHz) |
-| Storage at 40.5 MB/s per device | short (80.66 against 80.911 MB/s) because of the per-frame commands; the design holds from 40.63 MB/s, the assumed device figure is 40 MB/s |
+| Open-ended writes | a frame is confirmed by a CMD13 while its write is still open; a device that kept such blocks in volatile memory until CMD12 could lose up to a frame at a power loss. No real device was measured, the rate rests on the device model's rule that a block's busy time counts from the previous one of the same write, and planted `fail_writes` faults still count from the CMD25, which in a stream is not the start of a frame |
 | Offload reads | at 25 MHz, because the DDR52 read window does not close at 50 MHz with the assumed I/O figures |
 | Offload from a device that never becomes ready | stays busy, and refuses a start, until a clk_mem reset |
 | Grade 7 | only units timed alone, some seeds below 120 MHz |
