@@ -18,7 +18,7 @@ Target                   CI     What it checks
 ``lint``                 yes    the whole design and each unit in Verilator ``-Wall``,
                                 Icarus and Yosys read_slang, with the SAT proofs of
                                 the lane and searcher carry-cell adders
-``model-test``           yes    52 model unit tests, each also on its wrong input
+``model-test``           yes    53 model unit tests, each also on its wrong input
 ``test-host``            yes    host bridge, register hub, flash updater (unit benches)
 ``tb-capture``           yes    capture stage: every word and tag, AGC, sigma-delta, PPS,
                                 crossings, clk_core resets ending on both parities
@@ -26,7 +26,8 @@ Target                   CI     What it checks
 ``tb-unit``              yes    corr_bank, search_bank, loop_top and quality_top against
                                 the model through DPI; corr_bank once more with
                                 commands in the enable cycle of an epoch end; the
-                                short-code, closed-loop and sequencer runs below
+                                short-code, closed-loop, sequencer and settling runs
+                                below
 ``tb-top-short``         yes    adamello_top for 16 ms with ADC, SDRAM, eMMC, USB and
                                 flash models against the model, and a recording read
                                 back from both eMMC models through a storage stall
@@ -53,6 +54,13 @@ Target                   CI     What it checks
 ``acq-equiv``            no     the same for the searcher (about 7 minutes)
 ``figures``              no     the model's performance figures
 ``pnr``                  no     place and route of the whole design, four seeds
+``coverage``             no     line coverage of rtl/ by the CI runs of the Verilator
+                                benches, a table per file; fails below 90% and on a
+                                missing, empty or unparsed data file
+``netlist-smoke``        no     the synthesized netlist under Verilator with the ECP5
+                                cell models, checked at its pins: registers, PPS tag,
+                                live band records and a recording read back from both
+                                eMMC models; must fail on a copy with one sample bit tied
 =======================  =====  ==========================================================
 
 Planted faults
@@ -123,6 +131,13 @@ Target                 What it checks
                        searchers, each of which must get a job before eight jobs
                        of other channels (two rounds) have been taken since it
                        began to wait
+``tb-loop-settle``     all 48 channels pulled in with the track set from a start
+                       40 Hz nearer the signal and checked to be in track at
+                       epoch 400, where the reference switches with δ valid,
+                       then run to epoch 530 through both settling stages and
+                       back to the track set: every dump, start, lane command
+                       and status word against the model's engine (about 60 s,
+                       and as long again for the wrong run)
 =====================  ==========================================================
 
 Second review cases

@@ -209,7 +209,10 @@ Excluded dumps run the same steps with zero errors, so the rate integrator
 keeps carrying the vehicle dynamics. The coefficients are unsigned 24-bit
 register values. The set is the channel's pull-in set in pull-in, its settling
 set in track while the settling count is non-zero, and its track set otherwise
-(channel table, CONTROL).
+(channel table, CONTROL). In track with a non-zero settling count ``c``,
+``e_f`` is also set to 0 once ``c + SETTLE_FLL <= SETTLE``. The settling set
+therefore runs its FLL on the first SETTLE_FLL dumps counted from the switch
+dump ``e_s`` and is a PLL alone for the rest of settling.
 
 The engine then sends three lane commands to the channel's lane
 (``lane = channel >> 1``, ``ctx = channel & 1``): CARRIER_FREQ with ``f_out``,
@@ -241,7 +244,7 @@ Set  Use            K1         K2       K3     F1         F2      C1
 ===  =============  =========  =======  =====  =========  ======  =====
 0    pull-in        840,927    4,913    57     146,670    0       859
 1    track          840,927    4,913    57     0          0       429
-2    settling       3,666,761  244,640  0      1,466,707  0       859
+2    settling       3,666,761  244,640  0      5,497,558  0       859
 3    spare          840,927    4,913    57     0          0       429
 ===  =============  =========  =======  =====  =========  ======  =====
 
@@ -263,17 +266,40 @@ second-order FLL. The pull-in FLL is first order for that reason. The earlier
 pull-in set (PLL 18 Hz, FLL 10 Hz) held no satellite at 30 dB-Hz (run record
 "Figure: acquisition and hold at 30 dB-Hz").
 
-Set 2 serves the re-lock after a reference switch. It is a second-order PLL
-of 50 Hz (``w0 = 94.3`` rad/s, damping 0.707) with FLL 20 Hz and DLL 2 Hz. It
-leaves ``K3`` and ``F2`` at zero so that the rate integrator keeps the value it
-had before the switch, because a wide loop that also integrated the rate would
-hand a noisy rate back to the 10 Hz track loop at the end of settling. The
-gains must come from the second-order design. Third-order gains with ``K3``
-taken out make an overdamped loop (damping 1.14, slow pole near 24 rad/s) that
-still holds a static phase error of 30 to 50 degrees when settling ends. With
-the second-order gains the loop settles in about ``4 / (0.707 w0) = 60`` ms
-once the FLL has pulled in the residual of δ (79 Hz at GPS L1 for a δ that is
-0.05 ppm off), and its thermal jitter at 45 dB-Hz is about 2 degrees.
+Set 2 serves the re-lock after a reference switch, in two stages. It is a
+second-order PLL of 50 Hz (``w0 = 94.3`` rad/s, damping 0.707) with DLL 2 Hz
+throughout, and on its first SETTLE_FLL dumps also a first-order FLL with the
+loop gain ``F1 / G = 200`` per second (time constant 5 ms, noise bandwidth
+50 Hz). It leaves ``K3`` and ``F2`` at zero so that the rate integrator keeps
+the value it had before the switch, because a wide loop that also integrated
+the rate would hand a noisy rate back to the 10 Hz track loop at the end of
+settling. The gains must come from the second-order design. Third-order gains
+with ``K3`` taken out make an overdamped loop (damping 1.14, slow pole near
+24 rad/s) that still holds a static phase error of 30 to 50 degrees when
+settling ends.
+
+After the correction, the residual of δ is a frequency step at an arbitrary
+phase, 79 Hz at GPS L1 for a δ that is 0.05 ppm off. The PLL cannot hold that
+step, because its proportional path carries at most ``K1 / G`` times a quarter
+cycle, 33 Hz, at the edge of the Costas range. It slips while the FLL pulls.
+The first FLL value comes from dump ``e_s + 3``, since ``e_s + 2`` follows an
+excluded dump. To bring 0.1 ppm (158 Hz at GPS L1) within 16 Hz, where the PLL
+holds with less than 45 degrees, the FLL then needs ``ln(158 / 16) = 2.3``
+time constants, about 11 dumps, which gives the reset value of 14 for
+SETTLE_FLL.
+
+From then on the FLL is left out. Once the PLL holds, the FLL has no frequency
+error to pull on and only damps the phase. With both, the static phase error
+decays at the slow root of ``s^2 + (K1 + F1) / G s + K2 / (G T) = 0``, 29 per
+second, and with the PLL alone at ``0.707 w0 = 67`` per second. The FLL also
+puts its discriminator noise into ``F``, ``F1 / G`` times the phase noise of a
+dump, which is 4 Hz rms at 45 dB-Hz. The track set takes ``F`` over as it
+stands when settling ends, and the 10 Hz track loop turns a few hertz of error
+there into tens of degrees of phase error for over 100 ms. Set 2 with a 20 Hz
+FLL through all of settling did that on the GLONASS L2 channel of the switch
+figure (run record "Figure: re-lock after a reference switch, and the search
+centre"). With the PLL alone in the second stage, ``F`` carries only the noise
+of the PLL's integral path, and the track set takes over without a correction.
 
 Bit synchronization
 -------------------
@@ -454,6 +480,7 @@ Address          Reset          Content
 0x6120           15,000         PULLIN_LIMIT, dumps, bits 15:0
 0x6121           25             LOSS_LIMIT, decisions, bits 7:0
 0x6122           100            SETTLE, dumps, bits 7:0
+0x6123           14             SETTLE_FLL, dumps, bits 7:0
 0x6124 + b       53,687         BIN_STEP of band b, carrier word per bin
 0x6128           3,346,727,763  HANDOVER_RATIO, 1227.6 / 1575.42 × 2^32
 0x6130           0              dumps processed, read only, wraps
@@ -504,7 +531,7 @@ them right.
 =====================  ======================================================
 Part                   Content
 =====================  ======================================================
-Program                2,048 words of 36 bits (1,045 used)
+Program                2,048 words of 36 bits (1,052 used)
 Registers              32 of 64 bits in distributed RAM, two read ports,
                        written at the end of the execute stage
 Adder                  one 64-bit carry chain for add, subtract, and, or
@@ -560,8 +587,8 @@ sends a bubble through the execute stage, when
 these holds. It moves only instructions without side effects (add, subtract,
 logic, immediates and shifts), keeps every other instruction in program
 order, respects every register dependence and leaves the branch that ends a
-block last. The assembler prints the holds left in the program text, 242 in
-program order and 185 after reordering. For example, in
+block last. The assembler prints the holds left in the program text, 244 in
+program order and 187 after reordering. For example, in
 
 .. code-block:: text
 
@@ -615,6 +642,13 @@ run of that testbench, outside the repository, with 48 channels that find bit
 synchronization through the histogram on one sample, took 58,269 cycles (73%)
 for that group.
 
+The two-stage settling added seven instructions, about ten cycles, to each dump
+of a channel in track while its settling count is non-zero, and the figures
+above were taken without them. A decision dump while settling takes about ten
+cycles more than those in the table, far inside 1,400. The loop engine
+testbench, whose switch finds every channel still in pull-in, now gives 54,420
+cycles for its longest group.
+
 With all 48 dumps on one sample, the longest busy interval was 55,798 cycles
 (70% of a millisecond), on the sample where all 48 channels declared bit
 synchronization. The mean over the 2,200 bursts of that run was 40,078 cycles
@@ -625,19 +659,19 @@ Resources
 ---------
 
 The figures come from nextpnr out of context (``make loop-ooc``, three seeds,
-run record "Sequencer: results of old searches, short disables and fair job
-offers"), where the engine reaches 122.2 to 131.0 MHz on grade 8. An area
+run record "Figure: re-lock after a reference switch, and the search centre"),
+where the engine reaches 130.9 to 132.3 MHz on grade 8. An area
 pass took the engine from 4,506 to 3,842 TRELLIS_COMB without changing any
 cycle count, output or register value (run record "Loop engine alone at 120
-MHz, grade 8"), but with 3,909 it is still above the specification's 3,000
+MHz, grade 8"), but with 3,939 it is still above the specification's 3,000
 LUTs. Its block RAMs exceed the 4 of the specification by the 2 of the input
 buffer and the 4 of the program. It uses 4 of its 8 multipliers.
 
 =====================  =======
 Resource               Count
 =====================  =======
-TRELLIS_COMB           3,909
-TRELLIS_FF             2,027
+TRELLIS_COMB           3,939
+TRELLIS_FF             2,035
 TRELLIS_RAMW           116
 DP16KD                 10
 MULT18X18D             4

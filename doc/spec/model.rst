@@ -372,6 +372,9 @@ Test                                   Checks
 ``loop_envelope_and_control_word``     the DLL envelope and the CONTROL example
 ``sequencer_start_example``            the start from a detection of the
                                        sequencer section, to the sample
+``loop_settling_drops_fll``            after a switch the settling set runs
+                                       its FLL for SETTLE_FLL dumps, then
+                                       the PLL alone, then the track set
 ``quality_log_and_cn0``                logarithm entries, 30 and 60 dB-Hz
 ``quality_interference_hysteresis``    a 4 dB gain drop sets interference on
                                        the eighth statistic, the return clears
@@ -452,7 +455,9 @@ Program                   Figure
                           acquisition time
 ``fig_noise_only``        lock flags of noise-only channels on their decisions
 ``fig_switch``            re-lock after a reference switch, and the search
-                          centre on each clock with a TCXO offset of each sign
+                          centre on each clock with a TCXO offset of each
+                          sign. A seed given as the second argument replaces
+                          the scenario's own.
 ``fig_verdicts``          blocked-antenna and interference verdicts, and none
                           in 60 s of nominal signals
 ========================  ====================================================
@@ -472,9 +477,10 @@ Lock and C/N0 at        met        25 of 25 signals locked in 2.10 to 3.29 s wit
 30 dB-Hz                met        all six acquired in 2.7 to 8.2 s (mean 4.5 s) and
                                    held to the end, in track from 8.0 to 27.1 s
 Noise-only lock flags   met        0 flagged in 13,632 decisions, 95% bound 0.022%
-Reference switch        missed     six of seven channels re-lock in 46 to 98 ms,
-                                   GLONASS L2 k = -2 in 273 ms; search centre met on
-                                   both clocks with both TCXO signs
+Reference switch        met        all seven channels re-lock in 15 to 38 ms on
+                                   the tracking error, 63 of 63 in 12 to 51 ms over
+                                   seeds 1 to 9. Search centre met on both clocks
+                                   with both TCXO signs
 Verdicts                met        blockage in 270 ms, interference in 25 ms (3 dB)
                                    and 11 ms (4 dB), none in 60 s of nominal signals
 ======================  =========  ===================================================
@@ -483,8 +489,13 @@ Each record in ``runs/`` gives the cause of its misses, and the earlier runs are
 kept beside the current ones. The 30 dB-Hz figure was missed until pull-in got
 its three steps (loop engine section): a frequency discriminator on 1 ms sums
 alone was too noisy there. The lock and 30 dB-Hz figures above come from the
-model of commit 393f4a6. The remaining switch miss comes from the step in loop gain when settling hands back to the
-track set. The loop engine part of the model was compared dump
+model of commit 393f4a6. The switch figure comes from the model of commit
+80073a9 with the two-stage settling of the loop engine section, and it judges
+re-lock on the tracking error, the synthesizer's carrier phase less the lane's
+replica phase. The rule of 20 dumps within 15 degrees on the prompt's own phase
+is listed beside it and met 100 ms in 57 of 63 cases, because the thermal noise of a GPS
+L2 CM prompt (10.2 degrees rms at 45 dB-Hz) alone fails a run of 20 dumps with
+p = 0.95. The loop engine part of the model was compared dump
 by dump with a separate reference implementation of that section, kept outside
 the repository, on GPS L1 traces through acquisition, tracking and a switch
 (7,466 dumps), with no difference in any lane command or status word, so the

@@ -9,7 +9,7 @@ TB_LINK   := -LDFLAGS -pthread
 # Every bench runs as it stands and must pass, then on its planted wrong
 # input, where it must fail.
 tb-unit: tb-clock tb-corr tb-corr-edge tb-corr-short tb-corr-loop tb-search tb-search-short tb-loop \
-         tb-loop-short tb-loop-sequencer tb-quality
+         tb-loop-short tb-loop-sequencer tb-loop-settle tb-quality
 
 # oscillator, PLL and clock switch models
 TB_CLOCK_BIN := $(TB_BUILD)/clock/Vclock_models_tb
@@ -108,6 +108,15 @@ tb-loop-sequencer: $(TB_LOOP_BIN)
 	set -o pipefail; $(TB_LOOP_BIN) +sequencer | tee $(TB_BUILD)/loop/sequencer.log
 	! $(TB_LOOP_BIN) +sequencer +wrong > $(TB_BUILD)/loop/sequencer_wrong.log 2>&1
 	grep -q "FAIL" $(TB_BUILD)/loop/sequencer_wrong.log
+
+# Every channel in track when the reference switches, then 130 epochs through
+# both settling stages and back to the track set. The wrong run gives the
+# model a code rate 1 LSB off for channel 0.
+.PHONY: tb-loop-settle
+tb-loop-settle: $(TB_LOOP_BIN)
+	set -o pipefail; $(TB_LOOP_BIN) +settle | tee $(TB_BUILD)/loop/settle.log
+	! $(TB_LOOP_BIN) +settle +wrong > $(TB_BUILD)/loop/settle_wrong.log 2>&1
+	grep -q "FAIL" $(TB_BUILD)/loop/settle_wrong.log
 
 # The correlator bank and the loop engine in closed loop, with codes of 255
 # chips at a code word near 2^28 and starts from the model searcher's

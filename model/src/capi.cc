@@ -561,6 +561,8 @@ void adm_loop_reg_write(void* loop, unsigned int addr, unsigned int data) {
     e.loss_limit = data & 0xff;
   else if (addr == 0x6122)
     e.settle = data & 0xff;
+  else if (addr == 0x6123)
+    e.settle_fll = data & 0xff;
   else if (addr >= 0x6124 && addr < 0x6128)
     e.bin_step[addr - 0x6124] = data;
   else if (addr == 0x6128)

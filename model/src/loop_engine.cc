@@ -39,7 +39,7 @@ constexpr uint32_t SYNC_GATE = 1000;
 const uint32_t default_sets[4][6] = {
     {840927, 4913, 57, 146670, 0, 859},
     {840927, 4913, 57, 0, 0, 429},
-    {3666761, 244640, 0, 1466707, 0, 859},
+    {3666761, 244640, 0, 5497558, 0, 859},
     {840927, 4913, 57, 0, 0, 429},
 };
 
@@ -201,6 +201,12 @@ bool LoopEngine::process(const Dump& dump, uint64_t now, std::vector<LaneCommand
       e_c = early >= late ? r : -r;
     }
   }
+
+  // Settling drops its FLL after the first SETTLE_FLL dumps, because once the
+  // PLL holds, the FLL stops pulling and only adds noise to F for the track set.
+  if (ch.state == STATE_TRACK && ch.settling &&
+      uint32_t(ch.settling) + (settle_fll & 0xff) <= (settle & 0xff))
+    e_f = 0;
 
   // loop filter
   int set = ch.state == STATE_PULL_IN ? control.pull_in_set()

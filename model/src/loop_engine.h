@@ -146,7 +146,7 @@ class LoopEngine {
   // channel table and registers
   uint32_t table[NUM_CHANNELS][16] = {};
   uint32_t coefficients[4][6];
-  uint32_t pull_in_limit = 15000, loss_limit = 25, settle = 100;
+  uint32_t pull_in_limit = 15000, loss_limit = 25, settle = 100, settle_fll = 14;
   uint32_t bin_step[NUM_BANDS] = {53687, 53687, 53687, 53687};
   uint32_t handover_ratio = 3346727763u;
   uint32_t dumps_processed = 0, starts_rejected = 0;

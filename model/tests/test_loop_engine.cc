@@ -152,6 +152,49 @@ TEST(loop_bit_sync_on_dot_product) {
   CHECK_EQ(synced_at % 20, bit_edge);
 }
 
+// After a switch the settling set runs with its FLL for the first SETTLE_FLL
+// dumps and as a PLL alone for the rest. Pull-in and track sets are cleared,
+// so the carrier word moves only by the settling set, which has its reset
+// values. The prompt turns 0.01 cycle an epoch from the switch dump on.
+TEST(loop_settling_drops_fll) {
+  LoopBench bench(true, 0, 0);
+  LoopEngine& e = bench.rx.engine;
+  for (int k = 0; k < 6; k++)
+    e.coefficients[1][k] = 0;
+  int k = 0;
+  while (e.channel(0).state != STATE_TRACK && k < 400)
+    bench.dump(k++, 0.0, 300000);
+  CHECK_EQ(e.channel(0).state, int(STATE_TRACK));
+
+  const int64_t k1 = 3666761, k2 = 244640, f1 = 5497558;
+  const int switch_dump = k;
+  const int fll_dumps = check::pick(14, 13);
+  e.stamp(1000 + 40000 * uint64_t(switch_dump) + 100, true, 0, false);
+  int64_t sum = 0;
+  int32_t previous_i = 0, previous_q = 0;
+  for (int j = 0; j < 110; j++, k++) {
+    double angle = 0.01 * j;
+    ChannelStatus s = bench.dump(k, angle, 300000);
+    int32_t i = int32_t(std::lround(300000 * std::cos(2 * M_PI * angle)));
+    int32_t q = int32_t(std::lround(300000 * std::sin(2 * M_PI * angle)));
+    int32_t e_p = 0, e_f = 0;
+    if (j >= 2) {
+      e_p = atan2q(i >= 0 ? q : -int64_t(q), std::abs(i));
+      if (j >= 3 && j < fll_dumps && k % 20 != 0)
+        e_f = atan2q(int64_t(previous_i) * q - int64_t(previous_q) * i,
+                     int64_t(previous_i) * i + int64_t(previous_q) * q);
+    }
+    previous_i = i;
+    previous_q = q;
+    bool settling = j < 100;
+    CHECK_EQ(s.excluded, j < 2);
+    if (settling)
+      sum += k2 * e_p + f1 * e_f;
+    int64_t proportional = settling ? k1 * e_p : 0;
+    CHECK_EQ(bench.carrier_word(), bench.carrier_if + uint32_t((sum + proportional) >> 24));
+  }
+}
+
 namespace {
 
 // Four searchers that take a job at once and answer it a fixed time later,

@@ -27,6 +27,7 @@ module loop_engine (
   input  logic [15:0]  pullin_limit,
   input  logic [7:0]   loss_limit,
   input  logic [7:0]   settle_length,
+  input  logic [7:0]   settle_fll,
   input  logic [31:0]  handover_ratio,
 
   // switch stamp
@@ -419,7 +420,7 @@ module loop_engine (
       4'd6:  port_value = {59'd0, delta_valid, sw_to_tcxo, job_ready, res_valid, record_ready};
       4'd7:  port_value = 64'(signed'(delta));
       4'd8:  port_value = {32'd0, x_register};
-      4'd9:  port_value = {32'd0, settle_length, loss_limit, pullin_limit};
+      4'd9:  port_value = {24'd0, settle_fll, settle_length, loss_limit, pullin_limit};
       4'd10: port_value = {32'd0, x_register};
       4'd11: port_value = {32'd0, handover_ratio};
       4'd12: port_value = {48'd0, x_flags};

@@ -254,6 +254,15 @@ filter:
     SHR t2, ctl, 15
     BEQ t3, r0, filter_set
     SHR t2, ctl, 17
+
+; FLL only over the first SETTLE_FLL dumps of settling
+    IN t4, P_LIMITS
+    SHR t5, t4, 32
+    SHR t4, t4, 24
+    ANDI t4, t4, 255
+    ADD t5, t5, t3
+    BLTU t4, t5, filter_set
+    LI ef, 0
 filter_set:
     ANDI t2, t2, 3
     SHL t3, t2, 2

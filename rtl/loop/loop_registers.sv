@@ -23,6 +23,7 @@ module loop_registers (
   output logic [15:0]  pullin_limit,
   output logic [7:0]   loss_limit,
   output logic [7:0]   settle_length,
+  output logic [7:0]   settle_fll,
   output logic [31:0]  handover_ratio,
 
   output logic [5:0]   status_chan,
@@ -38,7 +39,7 @@ module loop_registers (
   localparam logic [24*24-1:0] DEFAULT_COEFFICIENTS = {
     24'd840927,  24'd4913,   24'd57,  24'd146670,  24'd0,    24'd859,  // pull-in
     24'd840927,  24'd4913,   24'd57,  24'd0,       24'd0,    24'd429,  // track
-    24'd3666761, 24'd244640, 24'd0,   24'd1466707, 24'd0,    24'd859,  // settling
+    24'd3666761, 24'd244640, 24'd0,   24'd5497558, 24'd0,    24'd859,  // settling
     24'd840927,  24'd4913,   24'd57,  24'd0,       24'd0,    24'd429   // spare
   };
 
@@ -121,6 +122,7 @@ module loop_registers (
       pullin_limit   <= 16'd15000;
       loss_limit     <= 8'd25;
       settle_length  <= 8'd100;
+      settle_fll     <= 8'd14;
       bin_written    <= '0;
       handover_ratio <= 32'd3346727763;
     end else if (write) begin
@@ -128,6 +130,7 @@ module loop_registers (
         8'h20: pullin_limit   <= creg_wdata[15:0];
         8'h21: loss_limit     <= creg_wdata[7:0];
         8'h22: settle_length  <= creg_wdata[7:0];
+        8'h23: settle_fll     <= creg_wdata[7:0];
         8'h24: bin_written[0] <= 1'b1;
         8'h25: bin_written[1] <= 1'b1;
         8'h26: bin_written[2] <= 1'b1;
@@ -169,6 +172,7 @@ module loop_registers (
     | ({32{offset == 8'h20}} & {16'd0, pullin_limit})
     | ({32{offset == 8'h21}} & {24'd0, loss_limit})
     | ({32{offset == 8'h22}} & {24'd0, settle_length})
+    | ({32{offset == 8'h23}} & {24'd0, settle_fll})
     | ({32{offset == 8'h28}} & handover_ratio)
     | ({32{offset == 8'h30}} & dumps_processed)
     | ({32{offset == 8'h31}} & {16'd0, starts_rejected})

@@ -101,7 +101,7 @@ module loop_top (
   logic [5:0]   register_select;
   logic [31:0]  register_value;
   logic [15:0]  pullin_limit;
-  logic [7:0]   loss_limit, settle_length;
+  logic [7:0]   loss_limit, settle_length, settle_fll;
   logic [31:0]  handover_ratio;
   logic [5:0]   status_chan;
   logic [8:0]   status_flags;
@@ -117,7 +117,7 @@ module loop_top (
     .control_cleared(control_cleared), .cleared_channel(cleared_channel),
     .engine_select(register_select), .engine_value(register_value),
     .pullin_limit(pullin_limit), .loss_limit(loss_limit),
-    .settle_length(settle_length), .handover_ratio(handover_ratio),
+    .settle_length(settle_length), .settle_fll(settle_fll), .handover_ratio(handover_ratio),
     .status_chan(status_chan), .status_flags(status_flags), .dump_done(dump_done),
     .start_rejected(start_rejected), .stamp_number(stamp_number),
     .stamp_to_tcxo(stamp_to_tcxo), .busy(loop_busy)
@@ -130,7 +130,7 @@ module loop_top (
     .table_address(table_address), .table_data(table_data),
     .register_select(register_select), .register_value(register_value),
     .pullin_limit(pullin_limit), .loss_limit(loss_limit),
-    .settle_length(settle_length), .handover_ratio(handover_ratio),
+    .settle_length(settle_length), .settle_fll(settle_fll), .handover_ratio(handover_ratio),
     .sw_valid(sw_valid), .sw_tag(sw_tag), .sw_to_tcxo(sw_to_tcxo),
     .delta(delta), .delta_valid(delta_valid),
     .res_valid(res_valid), .res_ready(res_ready), .res_channel(res_channel),

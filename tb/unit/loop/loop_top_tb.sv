@@ -93,6 +93,9 @@ module loop_top_tb;
   bit     short_loop = 1'b0;
   int     wrong_channel = 0;
   int     errors = 0;
+  bit     settle_case = $test$plusargs("settle");
+  int     switch_epoch = 21, last_epoch = 27;
+  int     statuses_at_switch = 0;
 
   function automatic void fail(input string message);
     errors++;
@@ -120,7 +123,7 @@ module loop_top_tb;
 
   initial begin
     int word;
-    words = new[3000000];
+    words = new[settle_case ? 22000000 : 3000000];
     repeat (8) @(posedge clk_core);
     rst_core_n <= 1'b1;
     forever begin
@@ -996,7 +999,8 @@ module loop_top_tb;
     wrong = $test$plusargs("wrong");
     engine = lm_create();
     lanes = adm_lanes_create(1);
-    scenario = adm_scenario_open("tests/cases/tb_loop.txt");
+    scenario = adm_scenario_open(settle_case ? "tests/cases/tb_loop_settle.txt"
+                                             : "tests/cases/tb_loop.txt");
     if (scenario == null) $fatal(1, "scenario: %s", adm_last_error());
     capture = adm_capture_open(scenario, 0);
     for (int c = 0; c < 48; c++) compare_commands[c] = (c != 46);
@@ -1070,8 +1074,10 @@ module loop_top_tb;
     lanes_on = 1'b1;
     for (int c = 0; c < 48; c++) configure(c, 1, 0, GPS_RF, 1'b0, 1'b1);
     for (int c = 0; c < 48; c++) jobs[c].taken = 1'b0;
+    // The settle case pulls in with the track set from a carrier 40 Hz nearer
+    // the signal, so that every channel is in track before the switch.
     for (int c = 0; c < 48; c++) begin
-      table_write(c, 0, 32'h14A4_9801);
+      table_write(c, 0, settle_case ? 32'h14A4_B801 : 32'h14A4_9801);
       wait_job(c, 40000);
     end
     snapshot = lanes_first + 100;
@@ -1094,11 +1100,25 @@ module loop_top_tb;
     while (period_start < snapshot + 300000) period_start += 40000;
     deliver_at = period_start - 2048 + 300;
     wait (current_tag >= deliver_at);
+    if (settle_case) carrier -= 32'd4349;
     for (int c = 0; c < 48; c++) send_result(c, snapshot, phase, carrier);
 
     // the reference switch lands ten samples before the end of epoch 21
     wait (starts_checked == 49);
-    wait (dumps_fed >= 48 * 21);
+    if (settle_case) begin
+      switch_epoch = 400;
+      last_epoch = 530;
+    end
+    wait (dumps_fed >= 48 * switch_epoch);
+    if (settle_case) begin
+      automatic int tracking = 0;
+      for (int c = 0; c < 48; c++) begin
+        creg_read(16'h6140 + 16'(c), value);
+        tracking += int'(value[2:0] == 3'd3);
+      end
+      if (tracking != 48) fail($sformatf("%0d of 48 channels in track at the switch", tracking));
+      statuses_at_switch = statuses_compared;
+    end
     begin
       automatic longint unsigned span = (longint'(2046) << 32) - longint'(fed[18]);
       automatic longint unsigned next_epoch = {fed[1][15:0], fed[0]} + (span + fed[20] - 1) / fed[20];
@@ -1114,7 +1134,7 @@ module loop_top_tb;
     lm_stamp(engine, stamp_at, 1, int'(DELTA_PLUS), 1);
     @(posedge clk_core);
     sw_valid <= 1'b0;
-    wait (dumps_fed >= 48 * 27);
+    wait (dumps_fed >= 48 * last_epoch);
     lanes_on = 1'b0;
     wait (dump_queue.size() == 0);
     repeat (100000) @(posedge clk_core);
@@ -1137,6 +1157,9 @@ module loop_top_tb;
              cases_passed, starts_checked, dumps_fed, statuses_compared, commands_compared);
     $display("loop_top_tb: %0d groups of 48 dumps on one sample, longest %0d cycles (limit %0d), longest busy run %0d",
              groups_full, group_longest, BUSY_LIMIT, busy_longest);
+    if (settle_case)
+      $display("loop_top_tb: all 48 channels in track at the switch, %0d status words after it",
+               statuses_compared - statuses_at_switch);
     if (errors != 0) $fatal(1, "loop_top_tb: FAIL, %0d errors", errors);
     $display("loop_top_tb: PASS");
     $finish;
@@ -1144,7 +1167,8 @@ module loop_top_tb;
 
   // time-out
   initial begin
-    #(100.0e6);
+    if (settle_case) #(1000.0e6);
+    else #(100.0e6);
     $fatal(1, "loop_top_tb: FAIL, time-out at dump %0d", dumps_fed);
   end
 endmodule

@@ -85,7 +85,7 @@ Met:
 |---|---|
 | Specification, interface, review table | complete; review rows name what covered each finding |
 | Frame ring model check | both Murphi models pass (9.94 M and 0.74 M states, deadlock freedom included), eleven seeded bugs caught |
-| Model | 52 unit tests, each also failing on its wrong input; ten seconds of four bands and 48 channels in 81 s |
+| Model | 53 unit tests, each also failing on its wrong input; ten seconds of four bands and 48 channels in 81 s |
 | Lock at 45 dB-Hz | 25 of 25 signals in four bands lock in 2.39-3.26 s, C/N0 within 0.81 dB, TCXO cold start in 2.31-2.96 s |
 | 30 dB-Hz | all six satellites acquired in 1.2-8.2 s and held to the end (model, one noise seed) |
 | Noise-only lock flags | 0 in 13,632 decisions (95% bound 0.022%) |
@@ -100,8 +100,9 @@ Met:
 | External interface budgets | SDRAM read window 0.26 ns of setup and hold on the rising edge with an 18-step output delay on the SDRAM clock; USB input hold 0.78 ns with a 64-step input delay; eMMC as before; every figure assumed and marked |
 | Boot safety (S1) | a confirmed update that goes bad gets one PROGRAMN pulse and the fallback stays up |
 | Both images | `make bitstream` and `make bitstream IMAGE=update`; CI checks that each is elaborated with its own IS_FALLBACK, and `make pack IMAGE=update` on commit a18c9a5 packed the update image to 74,548 COMB cells (89%) |
+| Re-lock after a switch | all seven channels re-lock in 15-38 ms after a 90 degree step with the residual of δ, measured on the loop's own phase error against the synthesizer (seed 9), and 63 of 63 cases in 12-51 ms over seeds 1-9, with settling in two stages (FLL for the first 14 dumps, then the PLL alone, `runs/figure-switch.md`). The same 15 degree rule on the prompt phase meets 57 of 63, because a GPS L2 CM prompt carries 10.2 degrees rms of thermal noise at 45 dB-Hz; `tb-loop-settle` matches loop_top with the model through a switch with 48 channels in track |
 | Storage at 40.5 MB/s per device | the pair carries 80.987 MB/s against the 80.911 MB/s of the recording with frames queued (`make tb-mem-full`: 79.987 at 40, 81.387 at 40.7 MB/s), so the design holds from 40.46 MB/s per device; writes are open-ended CMD25s that carry on from frame to frame (`runs/storage_40_5.md`). The assumed device figure of 40 MB/s still cannot carry the recording (2 × 40 < 80.911) |
-| Units timed alone, grade 8 | clk_core units at 120 MHz: lane 127.2-133.0, searcher 134.4-141.8 (two seeds, see open items), loop engine 122.2-131.0, quality monitor 140.8-154.8, capture 154.9-167.6 MHz; clk_mem units at 133 MHz: recording 133.8-143.8 (six seeds), eMMC 139.9-149.0 MHz (four seeds, open-ended writes, `runs/storage_40_5.md`) |
+| Units timed alone, grade 8 | clk_core units at 120 MHz: lane 127.2-133.0, searcher 134.4-141.8 (two seeds, see open items), loop engine 130.9-132.3 (two-stage settling), quality monitor 140.8-154.8, capture 154.9-167.6 MHz; clk_mem units at 133 MHz: recording 133.8-143.8 (six seeds), eMMC 139.9-149.0 MHz (four seeds, open-ended writes, `runs/storage_40_5.md`) |
 | Pins | 155 ports with ball and I/O standard from the Trellis database, checked by `pins-check`; SDRAM and USB registers and delays packed into I/O cells |
 | Planted faults | nine rows: four caught by their checks, three equivalent and two removed (their lines are gone), each with its reason |
 
@@ -112,7 +113,6 @@ Open, each with its cause:
 | Place and route of the whole image | not routed. At 88% one seed placed and router2 diverged, router1 still had 28,108 of 374,247 arcs to route after 2 h 50 min; at 84% the strict legalisation of two seeds ran past 110 minutes. The congestion is spread over the die with the fill, so the image must come down further or be placed in regions. No routed fmax, hold figure or bitstream exists |
 | Searcher seed 3 alone | `make acq-ooc` seed 3 gives no result: the static placer stayed at 15.8% block RAM overlap and was stopped after 15 minutes. Seeds 1 and 2 meet 120 MHz |
 | Area trees checked by proof only | the port B and tap select trees of the lane exist only in synthesis, so the benches simulate the plain selects and only `make lane-equiv` checks the trees; neither equivalence proof is in CI |
-| Re-lock after a switch | six of seven channels in 46-98 ms, GLONASS L2 k = -2 in 273 ms (gain step when settling hands back to the track set) |
 | Long top-level run | `make tb-top` (790 ms) not run on the current RTL; lock now comes 1 to 1.3 s after a start, so the run is probably too short for its lock checks. A 600 ms run of the RTL before the area pass passed, with every status word equal to the model |
 | Correlator bank margin | routed alone at 94.89 MHz (lane of commit fd1996b), above the image's 90 MHz but short of the 120 MHz that a unit alone should keep (`runs/corr_bank_routed.md`) |
 | Context 1 commit before a start | a context 1 commit that arrives in context 0's slot just before context 1 starts is cleared by the start while the model keeps it; no bench case (correlator bank section) |
@@ -123,7 +123,7 @@ Open, each with its cause:
 | Offload from a device that never becomes ready | stays busy, and refuses a start, until a clk_mem reset |
 | Grade 7 | only units timed alone, some seeds below 120 MHz |
 | Reset release | the clk_core and clk_mem resets reach their flip-flops through global buffers, and nextpnr does not time the release, as it did not through the fabric before |
-| Not run | switch to the reference during a recording (R9), RTL dump match through a switch, a netlist-level smoke test, line coverage of the whole testbench (rtl/host 98.3%), board I/O timing |
+| Not run | switch to the reference during a recording (R9), a top-level run through a switch with channels in track, a netlist-level smoke test, line coverage of the whole testbench (rtl/host 98.3%), board I/O timing |
 | Hold | not analysed. nextpnr's own hold check takes the ECP5 global clock nets as having no delay, so clock skew is left out, and the project has no hold check of its own, so `make pnr-report` prints no hold figure. Hold at the pins rests on the interface budgets |
 
 Assumed external figures (marked where they are used): ADC pipeline latency of
