@@ -114,3 +114,34 @@ copies of the LPF (a missing standard, the USB clock on a plain ball, an ADC bit
 in bank 4, a ball used twice and clk_core constrained at 80 MHz) and one of the
 plan (SDRAM data allowed into bank 6 and placed there), and fails unless the
 check rejects every one.
+
+Floorplan
+---------
+
+The die is 126 tiles wide and 95 high in nextpnr's grid, with y = 0 at the top
+edge that carries the eMMC and USB balls. Block RAMs lie in rows 22, 46, 70 and
+82 and multipliers in rows 10, 34 and 58, 52 sites to a row. The pre-place
+script ``flow/floorplan/anchor_lanes.py`` fixes the two block RAMs and the two
+multipliers of every lane, and the placer puts everything else. The lanes hold
+about 54% of the logic, so fixing their hard blocks sets where the bulk of the
+design goes, next to the ADC balls on the left edge and clear of the memory
+edge on the right.
+
+The lanes form a grid of 6 columns of 14 tiles by 4 rows in x 1 to 84 and y 0
+to 69. Each branch of six lanes, which shares a sample tree branch and a
+command branch, takes a block of 3 columns by 2 rows, and the collection chain
+runs through the blocks in order, so that it ends at the top of the fourth
+block, next to the right half of the die where the loop engine is placed.
+
+====  ========  ==============  =================  ====================
+Row   y         Multiplier row  Block RAM row      Lanes
+====  ========  ==============  =================  ====================
+0     0-17      10              22                 0-2, 19, 20, 23
+1     17-35     34              22                 3-5, 18, 21, 22
+2     35-52     34              46                 6, 9, 10, 13, 14, 17
+3     52-69     58              70                 7, 8, 11, 12, 15, 16
+====  ========  ==============  =================  ====================
+
+Each lane takes the free sites of its rows nearest the centre of its column.
+The script fails if a lane does not have exactly two block RAMs and two
+multipliers, so a renamed cell cannot drop out of the floorplan unnoticed.

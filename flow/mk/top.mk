@@ -45,7 +45,7 @@ $(error IMAGE must be fallback or update, not $(IMAGE))
 endif
 IMAGE_BUILD := $(IMAGE_BUILD_$(IMAGE))
 
-.PHONY: lint-top lint-full pins pins-check pins-check-fail synth synth-units pack pnr pnr-report bitstream top-force image-check
+.PHONY: lint-top lint-full pins pins-check pins-check-fail synth synth-units pack control-sets-fail pnr pnr-report bitstream top-force image-check
 lint: lint-top lint-full
 
 # Rewrite a hash stamp only when the hash of its inputs changes, so later
@@ -162,21 +162,34 @@ $(TOP_BUILD)/lpf.hash: top-force
 
 $(IMAGE_BUILD)/pack.log: $(IMAGE_BUILD)/adamello_top.json $(TOP_BUILD)/lpf.hash
 	nextpnr-ecp5 --85k --package CABGA554 --speed $(PNR_SPEED) --json $< --lpf $(TOP_LPF) \
-	  --pack-only --log $@.new && mv $@.new $@
+	  --pack-only --write $(IMAGE_BUILD)/packed.json --log $@.new && mv $@.new $@
 
-# nextpnr packs a design that is too big without complaint, so check the table
-pack: $(IMAGE_BUILD)/pack.log
+# nextpnr packs a design that is too big without complaint, so check the table.
+# The flip-flop tile groups are reported beside it, because they decide whether
+# the placer's legalisation finishes (runs/top_pnr_attempts.md, third round).
+pack: $(IMAGE_BUILD)/pack.log control-sets-fail
 	python3 tools/pnr_pack_check.py $<
+	python3 tools/control_sets.py $(IMAGE_BUILD)/packed.json
+
+# a netlist without flip-flops must be refused
+control-sets-fail:
+	@mkdir -p $(TOP_BUILD)/broken
+	echo '{"modules": {"top": {"cells": {}, "netnames": {}}}}' > $(TOP_BUILD)/broken/no_flops.json
+	! python3 tools/control_sets.py $(TOP_BUILD)/broken/no_flops.json
 
 # place and route, one target per seed, all seeds side by side
 TOP_PNR_DIR := $(IMAGE_BUILD)/pnr$(PNR_SPEED)
 TOP_PNR_REPORTS := $(foreach seed,$(PNR_SEEDS),$(TOP_PNR_DIR)/seed$(seed)/report.json)
 
-$(TOP_PNR_DIR)/seed%/report.json: $(IMAGE_BUILD)/adamello_top.json $(TOP_BUILD)/lpf.hash
+# The pre-place script fixes the block RAMs and multipliers of the lanes
+# (floorplan section of the pin and bank plan).
+TOP_FLOORPLAN := flow/floorplan/anchor_lanes.py
+
+$(TOP_PNR_DIR)/seed%/report.json: $(IMAGE_BUILD)/adamello_top.json $(TOP_BUILD)/lpf.hash $(TOP_FLOORPLAN)
 	@mkdir -p $(@D)
 	@rm -f $@ $(@D)/routed.json $(@D)/adamello.config
 	nextpnr-ecp5 --85k --package CABGA554 --speed $(PNR_SPEED) --json $< --lpf $(TOP_LPF) \
-	  --placer static --router router2 --seed $* --report $@.new --detailed-timing-report \
+	  --pre-place $(TOP_FLOORPLAN) --placer static --router router2 --seed $* --report $@.new --detailed-timing-report \
 	  --write $(@D)/routed.json --textcfg $(@D)/adamello.config --log $(@D)/nextpnr.log \
 	  $(if $(filter 1,$(PNR_ALLOW_FAIL)),--timing-allow-fail); status=$$?; \
 	  if [ $$status -eq 0 ]; then mv $@.new $@; else mv -f $@.new $(@D)/failed_report.json 2>/dev/null; fi; exit $$status

@@ -69,15 +69,18 @@ The commit after it, 8e00b71, changes only how make orders the syntheses, and
 its clean CI run passed in 1,012 s with the same packed counts.
 
 **The image fits but has not been routed.** Every unit is built at full count
-and width, and the whole design packs to 70,532 COMB cells of 83,640 (84%),
-62,189 flip-flops (74%), 168 block RAMs (80%) and 76 multipliers (48%). The
-netlist of 88% placed in 22 minutes on one seed, with nextpnr's estimates of
-72.8 MHz for clk_core and 77.6 MHz for clk_mem against 90 and 100 MHz; router2
-diverged on it and router1 still had 28,108 of 374,247 arcs to route
-when it was stopped after 2 h 50 min. In every other run, both seeds of the 84% netlist among them, the
-static placer's strict legalisation had not finished when it was stopped after
-25 to 110 minutes (`runs/top_pnr_attempts.md`, second round). The lanes are still 1.6 times the
-plan's LUTs and the searchers 1.5 times (`doc/spec/budgets.rst`).
+and width, and the whole design packs to 70,349 COMB cells of 83,640 (84%),
+62,277 flip-flops (74%), 168 block RAMs (80%) and 76 multipliers (48%) (`make
+pack` on commit 415cc9c). The placer's strict legalisation does not finish on
+it: nextpnr lets the eight flip-flops of a logic tile share one clock and one
+LSR net, and the netlist has 377 clock and LSR groups, most of them synchronous
+clears in the lanes and searchers, whose flip-flops are as many as their COMB
+cells. A diagnostic netlist with every flip-flop on its domain's reset (three
+groups, not a working design) legalised in two minutes where every real
+netlist ran 30 to 90 minutes without finishing, and its placement gave
+estimates of 72.7 MHz for clk_core and 67.0 MHz for clk_mem against 90 and 100
+MHz (`runs/top_pnr_attempts.md`, third round). The lanes are still 1.6 times
+the plan's LUTs and the searchers 1.5 times (`doc/spec/budgets.rst`).
 
 Met:
 
@@ -92,7 +95,7 @@ Met:
 | Verdicts | blockage in 270 ms, interference in 11-25 ms, none in 60 s nominal |
 | Search centre (second review S2) | found on both clocks with both TCXO signs |
 | Sequencer | a disable is acted on even if the channel is enabled again before the next visit, a search offered before it never starts the channel, and a channel waiting for a search gets one before any other channel gets a second (`tb-loop-sequencer`, eight re-enable timings, six channels on four searchers) |
-| Fit | 70,532 of 83,640 COMB cells (84%), every other resource below 81%; the clk_core and clk_mem resets on global lines; unread carry outputs unhooked after synthesis (1,132 cells) |
+| Fit | 70,349 of 83,640 COMB cells (84%, commit 415cc9c), every other resource below 81%; the clk_core and clk_mem resets on global lines; unread carry outputs unhooked after synthesis (1,132 cells) |
 | Equal RTL after the area passes | lane (1,671 to 1,511 COMB cells) and searcher (3,225 to 3,003) each proven equal to those of commit 6336d76 by a Yosys equivalence proof in synthesis form, which fails on a planted copy (`make lane-equiv`, `make acq-equiv`, outside CI) |
 | Bit-exact RTL against the model | corr_bank 414 dumps, and 457 with commands in the enable cycle of an epoch end, searchers, loop engine, quality monitor; closed-loop runs with 255-chip codes at a code word of 2^28 (corr_bank and loop_top), also with random start values, and corr_bank with loop_top RTL in closed loop against a model loop started from the design's starts (`tb-corr-loop`, 308 dumps); commits of both contexts in each cycle around an epoch start (`tb-corr-edge`, 457 dumps); searches with 255 and 254-chip codes through the whole image, every snapshot word at the searcher's tag (`tb-top-search`); 16 ms of the whole image in CI with every status word and epoch word pair against the model's loop engine; a 115 ms run with 48 dumps on one sample and no late update |
 | Recording | the 20 short memory scenarios with every sample read back from the eMMC models at its tag, at the slow and the fast corner of the SDRAM model with board delays (`tb-mem-record`, CI runs the ring scenarios at one corner); four stops with both frame builders closing; inside the top-level testbench, 86 frames read back through a 1.5 ms device stall; each domain reset alone mid-traffic; `recording` and LBA_START right after power-up and a clk_mem reset |
@@ -110,7 +113,7 @@ Open, each with its cause:
 
 | Item | State |
 |---|---|
-| Place and route of the whole image | not routed. At 88% one seed placed and router2 diverged, router1 still had 28,108 of 374,247 arcs to route after 2 h 50 min; at 84% the strict legalisation of two seeds ran past 110 minutes. The congestion is spread over the die with the fill, so the image must come down further or be placed in regions. No routed fmax, hold figure or bitstream exists |
+| Place and route of the whole image | not routed. Strict legalisation does not finish because of the flip-flop tile rule (one clock and LSR net per tile) with 377 groups; moving synchronous clears into LUTs costs 7,055 COMB cells for groups below 128 and still did not finish. The lanes and searchers need their registers in one LSR group per domain, in the RTL. The estimates of a legal diagnostic placement, 72.7 and 67.0 MHz, are also far below 90 and 100 MHz. No routed fmax, hold figure or bitstream exists |
 | Searcher seed 3 alone | `make acq-ooc` seed 3 gives no result: the static placer stayed at 15.8% block RAM overlap and was stopped after 15 minutes. Seeds 1 and 2 meet 120 MHz |
 | Area trees checked by proof only | the port B and tap select trees of the lane exist only in synthesis, so the benches simulate the plain selects and only `make lane-equiv` checks the trees; neither equivalence proof is in CI |
 | Long top-level run | `make tb-top` (790 ms) not run on the current RTL; lock now comes 1 to 1.3 s after a start, so the run is probably too short for its lock checks. A 600 ms run of the RTL before the area pass passed, with every status word equal to the model |

@@ -135,3 +135,83 @@ placer's global step ignores, or a placer that honours them at this fill) as
 well as a lower fill. No routed figure, hold figure or bitstream of the whole
 image exists yet. Not run here: grade 7, the update image, any seed of the
 84% netlist to the end of placement.
+
+# Whole image: third round, the flip-flop tile rule
+
+The second round ended with strict legalisation running past 110 minutes on
+the 84% netlist. This round looked for the reason. All runs used the netlist of
+commit 80073a9 (RTL of 87157a6: 70,532 COMB cells, 62,189 flip-flops, 1,104
+TRELLIS_RAMW) or variants of it, nextpnr-ecp5 0.11.1, grade 8, the image's LPF,
+the static placer with `--no-route`, two or three threads per run, four to six
+runs side by side on 15 cores.
+
+## Cause
+
+nextpnr lets the eight flip-flops of an ECP5 logic tile share one clock net and
+one LSR net, and the two of a slice one clock enable (the arch's tile validity
+check, read in its source). The placer's global step does not see this rule, so
+its strict legaliser has to find, for every flip-flop, a tile whose other
+flip-flops have the same clock and LSR. `tools/control_sets.py`, now run by
+`make pack`, counts the groups:
+
+    control_sets: 62189 flip-flops in 377 clock and LSR groups, 3163 with their clock enables
+    control_sets: at least 8148 of 10455 logic tiles hold flip-flops (77.9%)
+    control_sets: 293 groups below 64 flip-flops, 3327 flip-flops in them
+
+Most of the small groups are synchronous clears that Yosys maps onto LSR
+(about four per lane, six per searcher), and every domain also splits into
+flip-flops without reset and flip-flops on the domain reset. The lanes and the
+searchers, 70% of the logic, have about as many flip-flops as COMB cells, so
+in their part of the die nearly every flip-flop site is needed and the tile
+rule leaves the legaliser few places. The 1,104 distributed RAMs also block
+the two COMB cells beside each RAMW, so the COMB cells in use are effectively
+87% of the die, not 84%.
+
+A diagnostic netlist settled it. With every flip-flop's LSR moved to its
+domain's reset (three groups, so not a working design), the same placement
+legalised in about two minutes, where every real netlist ran for 30 to 90
+minutes without finishing:
+
+| Netlist | COMB | Tile groups | Placement | Legalisation |
+|---|---|---|---|---|
+| 80073a9 | 70,532 | 377 | seeds 1, 2, 3 | not finished after 91, 67 and 46 min, stopped |
+| 80073a9, lane block RAMs and multipliers fixed | 70,532 | 377 | seeds 1, 2 | not finished after 62 and 17 min, stopped |
+| sync resets below 32 flip-flops in LUTs | 71,562 | 143 | seed 1 | not finished after 75 min |
+| the same, lanes' and searchers' reset-less flip-flops on the core reset, fixed lanes | 71,562 | 143 | seeds 1, 2 | not finished after 45 and 31 min |
+| sync resets below 64 in LUTs, fixed lanes | 72,807 (87%) | 102 | seed 1 | not finished after 64 min |
+| sync resets below 128 in LUTs, fixed lanes | 77,587 (92%) | 34 | seed 1 | not finished after 31 min |
+| reset-less flip-flops on the domain reset only, fixed lanes (diagnostic) | 70,532 | 375 | seed 1 | not finished after 13 min, stopped early |
+| sync resets on the domain reset only, fixed lanes (diagnostic) | 70,532 | 26 | seed 1 | not finished after 13 min, stopped early |
+| every flip-flop on its domain's reset, fixed lanes (diagnostic) | 70,532 | 3 | seed 1 | 2 min, HPWL 537,000 to 712,000, SA refinement to about 620,000 |
+
+So the placement needs very few flip-flop groups in the lanes and searchers,
+and both kinds of split (synchronous clears, reset-less against reset) count.
+Moving the clears into LUTs is no way out: groups below 128 flip-flops cost
+7,055 COMB cells, and 34 groups were still too many. The last two diagnostic
+rows were stopped after 13 minutes, so they show only that neither split alone
+is enough in that time.
+
+## Fixed lane hard blocks
+
+`flow/floorplan/anchor_lanes.py`, now the pre-place script of `make pnr`, fixes
+the two block RAMs and two multipliers of every lane in a grid (floorplan
+section of the pin and bank plan). On seed 1 it halved the wirelength added
+when the block RAMs and multipliers are legalised (HPWL delta 82,269 against
+168,185) and left 542,505 before logic legalisation against 588,775. It does
+not help the logic legalisation, which the tile rule decides.
+
+## Timing of the diagnostic placement
+
+nextpnr's estimates after the SA refinement of the diagnostic placement were
+72.72 MHz for clk_core and 66.98 MHz for clk_mem, against 90 and 100 MHz, and
+95.14 MHz for the USB clock against 60. These are estimates of a netlist whose
+resets differ from the design, not figures of the image.
+
+## What follows
+
+The lanes and searchers need their registers in one LSR group per domain:
+every register on the core reset, as the clocks section already says a core
+reset clears their state, and the synchronous clears written as enables or
+gating that need no LSR, in the RTL, with the unit benches and the model
+comparison as the check. That was not done in this round. No routed figure,
+hold figure or bitstream of the image exists yet.
