@@ -1119,8 +1119,10 @@ module searcher
   logic signed [ACC_W-1:0] acc_i [PHASES];
   logic signed [ACC_W-1:0] acc_q [PHASES];
 
-  // I and Q of CHAIN_PHASES phases share one carry chain
-  localparam int CHAIN_PHASES = 4;
+  // I and Q of CHAIN_PHASES phases share one carry chain. nextpnr times the
+  // carry through the blocking half cells, so a chain of four phases (84
+  // cells) read 12.3 ns in the routed image; two phases keep it near 5 ns.
+  localparam int CHAIN_PHASES = 2;
 
   genvar p;
   generate

@@ -79,7 +79,8 @@ cells. A diagnostic netlist with every flip-flop on its domain's reset (three
 groups, not a working design) legalised in two minutes where every real
 netlist ran 30 to 90 minutes without finishing, and its placement gave
 estimates of 72.7 MHz for clk_core and 67.0 MHz for clk_mem against 90 and 100
-MHz (`runs/top_pnr_attempts.md`, third round). The lanes are still 1.6 times
+MHz; it also routed completely, at 81.3 MHz for clk_core and 90.9 MHz for clk_mem, with the
+slowest path of each named in `runs/top_pnr_attempts.md`, third round. The lanes are still 1.6 times
 the plan's LUTs and the searchers 1.5 times (`doc/spec/budgets.rst`).
 
 Met:
@@ -104,6 +105,7 @@ Met:
 | Boot safety (S1) | a confirmed update that goes bad gets one PROGRAMN pulse and the fallback stays up |
 | Both images | `make bitstream` and `make bitstream IMAGE=update`; CI checks that each is elaborated with its own IS_FALLBACK, and `make pack IMAGE=update` on commit a18c9a5 packed the update image to 74,548 COMB cells (89%) |
 | Re-lock after a switch | all seven channels re-lock in 15-38 ms after a 90 degree step with the residual of δ, measured on the loop's own phase error against the synthesizer (seed 9), and 63 of 63 cases in 12-51 ms over seeds 1-9, with settling in two stages (FLL for the first 14 dumps, then the PLL alone, `runs/figure-switch.md`). The same 15 degree rule on the prompt phase meets 57 of 63, because a GPS L2 CM prompt carries 10.2 degrees rms of thermal noise at 45 dB-Hz; `tb-loop-settle` matches loop_top with the model through a switch with 48 channels in track |
+| Line coverage | the CI benches hit 5,918 of the 6,191 RTL lines that Verilator instruments (95.5%, `make coverage`, `runs/coverage.md`); below 90% are the reference monitor (68.8%, δ is qualified only after 1.78 s, which only the full-size reference bench reaches), the loop registers (79.6%, no CI bench writes them) and the recording top (89.7%) |
 | Storage at 40.5 MB/s per device | the pair carries 80.987 MB/s against the 80.911 MB/s of the recording with frames queued (`make tb-mem-full`: 79.987 at 40, 81.387 at 40.7 MB/s), so the design holds from 40.46 MB/s per device; writes are open-ended CMD25s that carry on from frame to frame (`runs/storage_40_5.md`). The assumed device figure of 40 MB/s still cannot carry the recording (2 × 40 < 80.911) |
 | Units timed alone, grade 8 | clk_core units at 120 MHz: lane 127.2-133.0, searcher 134.4-141.8 (two seeds, see open items), loop engine 130.9-132.3 (two-stage settling), quality monitor 140.8-154.8, capture 154.9-167.6 MHz; clk_mem units at 133 MHz: recording 133.8-143.8 (six seeds), eMMC 139.9-149.0 MHz (four seeds, open-ended writes, `runs/storage_40_5.md`) |
 | Pins | 155 ports with ball and I/O standard from the Trellis database, checked by `pins-check`; SDRAM and USB registers and delays packed into I/O cells |
@@ -113,7 +115,7 @@ Open, each with its cause:
 
 | Item | State |
 |---|---|
-| Place and route of the whole image | not routed. Strict legalisation does not finish because of the flip-flop tile rule (one clock and LSR net per tile) with 377 groups; moving synchronous clears into LUTs costs 7,055 COMB cells for groups below 128 and still did not finish. The lanes and searchers need their registers in one LSR group per domain, in the RTL. The estimates of a legal diagnostic placement, 72.7 and 67.0 MHz, are also far below 90 and 100 MHz. No routed fmax, hold figure or bitstream exists |
+| Place and route of the whole image | not routed. Strict legalisation does not finish because of the flip-flop tile rule (one clock and LSR net per tile) with 377 groups; moving synchronous clears into LUTs costs 7,055 COMB cells for groups below 128 and still did not finish. The lanes and searchers need their registers in one LSR group per domain, in the RTL. A diagnostic netlist with three groups (resets not those of the design) placed, and routed completely with router1 in about 50 minutes, at 81.3 MHz for clk_core (a carry chain timed through cells that block its carry, now shortened) and 90.9 MHz for clk_mem (recording flag crossing the die three times to the register hub), against 90 and 100 MHz. No routed fmax, hold figure or bitstream of the image exists |
 | Searcher seed 3 alone | `make acq-ooc` seed 3 gives no result: the static placer stayed at 15.8% block RAM overlap and was stopped after 15 minutes. Seeds 1 and 2 meet 120 MHz |
 | Area trees checked by proof only | the port B and tap select trees of the lane exist only in synthesis, so the benches simulate the plain selects and only `make lane-equiv` checks the trees; neither equivalence proof is in CI |
 | Long top-level run | `make tb-top` (790 ms) not run on the current RTL; lock now comes 1 to 1.3 s after a start, so the run is probably too short for its lock checks. A 600 ms run of the RTL before the area pass passed, with every status word equal to the model |
@@ -126,7 +128,7 @@ Open, each with its cause:
 | Offload from a device that never becomes ready | stays busy, and refuses a start, until a clk_mem reset |
 | Grade 7 | only units timed alone, some seeds below 120 MHz |
 | Reset release | the clk_core and clk_mem resets reach their flip-flops through global buffers, and nextpnr does not time the release, as it did not through the fabric before |
-| Not run | switch to the reference during a recording (R9), a top-level run through a switch with channels in track, a netlist-level smoke test, line coverage of the whole testbench (rtl/host 98.3%), board I/O timing |
+| Not run | switch to the reference during a recording (R9), a top-level run through a switch with channels in track, a netlist-level smoke test, board I/O timing |
 | Hold | not analysed. nextpnr's own hold check takes the ECP5 global clock nets as having no delay, so clock skew is left out, and the project has no hold check of its own, so `make pnr-report` prints no hold figure. Hold at the pins rests on the interface budgets |
 
 Assumed external figures (marked where they are used): ADC pipeline latency of

@@ -215,3 +215,36 @@ reset clears their state, and the synchronous clears written as enables or
 gating that need no LSR, in the RTL, with the unit benches and the model
 comparison as the check. That was not done in this round. No routed figure,
 hold figure or bitstream of the image exists yet.
+
+## Routing the diagnostic placement
+
+The legal diagnostic placement was routed with router1 from the saved
+placement (`--no-pack --no-place`). It routed completely, 363,986 arcs in
+about 50 minutes, where the 88% netlist of the second round still had 28,108
+arcs left after 2 h 50 min. So once the placement is legal and compact, the
+fill routes. In this routing step only the clk_core constraint took effect:
+the clk_mem and USB constraints name nets that the placed netlist has renamed
+(`$glbnet$clk_mem`), so the router timed them at nextpnr's default.
+
+    Max frequency for clock '$glbnet$usb_clk$TRELLIS_IO_IN': 107.89 MHz
+    Max frequency for clock 'clk_core': 81.27 MHz (FAIL at 90.00 MHz)
+    Max frequency for clock '$glbnet$clk_mem': 90.91 MHz
+
+| Clock | Path | Delay | Cause |
+|---|---|---|---|
+| clk_core | presum register of searcher 3 to an accumulator of `phase[16].chain` | 12.30 ns, 10.32 of it logic | the carry through all 84 cells of a chain of four phases, although the blocking half cells stop every real carry after 21 halves |
+| clk_mem | `record.enable_next` to a register of the hub, through eMMC 0's buffer and the hub's offload FIFO | 11.00 ns, 9.17 of it routing | three hops across 45 columns each between the recording unit (x 88) and the register hub (x 43) |
+| clk_usb | host response RAM to the CRC of the transmit byte | 9.27 ns | meets 60 MHz |
+
+The searcher now puts two phases on a chain, not four (`CHAIN_PHASES`), which
+takes the analysed carry to 42 cells. The clk_mem path needs the recording
+flag to reach the hub through a register of its own, which was not done here.
+These figures come from a netlist whose resets differ from the design, so they
+only show where the image's limits will lie.
+
+The picture shows this placement (lanes blue, searchers yellow, one column of
+pixels per slice position). The fixed hard blocks keep each lane's RAMs and
+multipliers in the upper left, but the lanes' logic still spreads over most
+of the die, with the searchers in the lower right.
+
+![Placement of the diagnostic netlist with the lane hard blocks fixed](top_placement_fixed_lanes.png)
