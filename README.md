@@ -41,7 +41,7 @@ core-domain unit benches against the model, the short top-level testbench, the
 four-state Icarus run, a check that each of the two images is elaborated with
 its own IS_FALLBACK, the short memory-side benches, whole-design synthesis
 with nextpnr packing and a utilization check, the pin check and the planted
-faults. A clean run took 17 minutes here on 15 cores (commit 8e00b71).
+faults. A clean run took 11 minutes here on 15 cores (commit 1d67f89).
 
 ## Full-size targets (outside CI)
 
@@ -63,17 +63,15 @@ every stage is redone when the content of its inputs changes.
 ## Status
 
 Synthesis and packing figures below come from the CI run of a clean clone of
-commit 328ae56 with an empty HOME (every CI check passed, 1,413 s), the model
-figures from commit 92ab2ce and the other figures from the runs named in runs/.
-The commit after it, 8e00b71, changes only how make orders the syntheses, and
-its clean CI run passed in 1,012 s with the same packed counts.
+commit 1d67f89 with an empty HOME (every CI check passed, 641 s), the switch
+figure from the model of commit 415cc9c, the other model figures from commit
+92ab2ce and the other figures from the runs named in runs/.
 
 **The image fits but has not been routed.** Every unit is built at full count
-and width, and the whole design packs to 70,349 COMB cells of 83,640 (84%),
-62,277 flip-flops (74%), 168 block RAMs (80%) and 76 multipliers (48%) (`make
-pack` on commit 415cc9c). The placer's strict legalisation does not finish on
+and width, and the whole design packs to 70,736 COMB cells of 83,640 (84%),
+62,277 flip-flops (74%), 168 block RAMs (80%) and 76 multipliers (48%). The placer's strict legalisation does not finish on
 it: nextpnr lets the eight flip-flops of a logic tile share one clock and one
-LSR net, and the netlist has 377 clock and LSR groups, most of them synchronous
+LSR net, and the netlist has 378 clock and LSR groups, most of them synchronous
 clears in the lanes and searchers, whose flip-flops are as many as their COMB
 cells. A diagnostic netlist with every flip-flop on its domain's reset (three
 groups, not a working design) legalised in two minutes where every real
@@ -96,7 +94,7 @@ Met:
 | Verdicts | blockage in 270 ms, interference in 11-25 ms, none in 60 s nominal |
 | Search centre (second review S2) | found on both clocks with both TCXO signs |
 | Sequencer | a disable is acted on even if the channel is enabled again before the next visit, a search offered before it never starts the channel, and a channel waiting for a search gets one before any other channel gets a second (`tb-loop-sequencer`, eight re-enable timings, six channels on four searchers) |
-| Fit | 70,349 of 83,640 COMB cells (84%, commit 415cc9c), every other resource below 81%; the clk_core and clk_mem resets on global lines; unread carry outputs unhooked after synthesis (1,132 cells) |
+| Fit | 70,736 of 83,640 COMB cells (84%), every other resource below 81%; the clk_core and clk_mem resets on global lines; unread carry outputs unhooked after synthesis (1,132 cells) |
 | Equal RTL after the area passes | lane (1,671 to 1,511 COMB cells) and searcher (3,225 to 3,003) each proven equal to those of commit 6336d76 by a Yosys equivalence proof in synthesis form, which fails on a planted copy (`make lane-equiv`, `make acq-equiv`, outside CI) |
 | Bit-exact RTL against the model | corr_bank 414 dumps, and 457 with commands in the enable cycle of an epoch end, searchers, loop engine, quality monitor; closed-loop runs with 255-chip codes at a code word of 2^28 (corr_bank and loop_top), also with random start values, and corr_bank with loop_top RTL in closed loop against a model loop started from the design's starts (`tb-corr-loop`, 308 dumps); commits of both contexts in each cycle around an epoch start (`tb-corr-edge`, 457 dumps); searches with 255 and 254-chip codes through the whole image, every snapshot word at the searcher's tag (`tb-top-search`); 16 ms of the whole image in CI with every status word and epoch word pair against the model's loop engine; a 115 ms run with 48 dumps on one sample and no late update |
 | Recording | the 20 short memory scenarios with every sample read back from the eMMC models at its tag, at the slow and the fast corner of the SDRAM model with board delays (`tb-mem-record`, CI runs the ring scenarios at one corner); four stops with both frame builders closing; inside the top-level testbench, 86 frames read back through a 1.5 ms device stall; each domain reset alone mid-traffic; `recording` and LBA_START right after power-up and a clk_mem reset |
@@ -115,7 +113,7 @@ Open, each with its cause:
 
 | Item | State |
 |---|---|
-| Place and route of the whole image | not routed. Strict legalisation does not finish because of the flip-flop tile rule (one clock and LSR net per tile) with 377 groups; moving synchronous clears into LUTs costs 7,055 COMB cells for groups below 128 and still did not finish. The lanes and searchers need their registers in one LSR group per domain, in the RTL. A diagnostic netlist with three groups (resets not those of the design) placed, and routed completely with router1 in about 50 minutes, at 81.3 MHz for clk_core (a carry chain timed through cells that block its carry, now shortened) and 90.9 MHz for clk_mem (recording flag crossing the die three times to the register hub), against 90 and 100 MHz. No routed fmax, hold figure or bitstream of the image exists |
+| Place and route of the whole image | not routed. Strict legalisation does not finish because of the flip-flop tile rule (one clock and LSR net per tile) with about 380 groups; moving synchronous clears into LUTs costs 7,055 COMB cells for groups below 128 and still did not finish. The lanes and searchers need their registers in one LSR group per domain, in the RTL. A diagnostic netlist with three groups (resets not those of the design) placed, and routed completely with router1 in about 50 minutes, at 81.3 MHz for clk_core (a carry chain timed through cells that block its carry, now shortened) and 90.9 MHz for clk_mem (recording flag crossing the die three times to the register hub), against 90 and 100 MHz. No routed fmax, hold figure or bitstream of the image exists |
 | Searcher seed 3 alone | `make acq-ooc` seed 3 gives no result: the static placer stayed at 15.8% block RAM overlap and was stopped after 15 minutes. Seeds 1 and 2 meet 120 MHz |
 | Area trees checked by proof only | the port B and tap select trees of the lane exist only in synthesis, so the benches simulate the plain selects and only `make lane-equiv` checks the trees; neither equivalence proof is in CI |
 | Long top-level run | `make tb-top` (790 ms) not run on the current RTL; lock now comes 1 to 1.3 s after a start, so the run is probably too short for its lock checks. A 600 ms run of the RTL before the area pass passed, with every status word equal to the model |
@@ -124,6 +122,8 @@ Open, each with its cause:
 | Recording margin | seed 6 of the recording unit alone met 133 MHz by 0.8 MHz; the paths are in the framer and the free list |
 | Flash updater margin | meets its 100 MHz clk_mem alone (112.1-113.8 MHz) but not the third of margin (133 MHz) |
 | Open-ended writes | a frame is confirmed by a CMD13 while its write is still open; a device that kept such blocks in volatile memory until CMD12 could lose up to a frame at a power loss. No real device was measured, the rate rests on the device model's rule that a block's busy time counts from the previous one of the same write, and planted `fail_writes` faults still count from the CMD25, which in a stream is not the start of a frame |
+| Searcher timed alone after the chain change | `make acq-ooc` not rerun since the accumulators went to two phases a chain (commit 0b1dc41); the searcher benches and `make acq-equiv` pass |
+| ODDRX1F models | the bench model in tb/models takes D1 on the falling edge, the stand-in that the RTL benches use and the netlist smoke test's model take both inputs on the rising edge; which one matches the part was not checked |
 | Offload reads | at 25 MHz, because the DDR52 read window does not close at 50 MHz with the assumed I/O figures |
 | Offload from a device that never becomes ready | stays busy, and refuses a start, until a clk_mem reset |
 | Grade 7 | only units timed alone, some seeds below 120 MHz |

@@ -50,3 +50,14 @@ time.
 All three ran on a clean clone with `env -i PATH=$PATH HOME=<empty> TERM=dumb
 ./.ci/run`, beside place and route runs of the whole image, so the times are
 those of a loaded machine.
+
+## Run of 1d67f89
+
+| Commit | Result | Time | Cause and fix |
+|---|---|---|---|
+| 1d67f89 | passed | 641 s | |
+
+A clean clone with `env -i PATH=$PATH HOME=<empty> TERM=dumb ./.ci/run`, beside
+the netlist smoke test (two Verilator builds and runs) on the same machine. The
+pack read 70,736 COMB cells, 62,277 flip-flops, 168 block RAMs and 76
+multipliers, and `control_sets` 378 clock and LSR groups.
