@@ -102,6 +102,7 @@ Met:
 | External interface budgets | SDRAM read window 0.26 ns of setup and hold on the rising edge with an 18-step output delay on the SDRAM clock; USB input hold 0.78 ns with a 64-step input delay; eMMC as before; every figure assumed and marked |
 | Boot safety (S1) | a confirmed update that goes bad gets one PROGRAMN pulse and the fallback stays up |
 | Both images | `make bitstream` and `make bitstream IMAGE=update`; CI checks that each is elaborated with its own IS_FALLBACK, and `make pack IMAGE=update` on commit a18c9a5 packed the update image to 74,548 COMB cells (89%) |
+| Netlist smoke test | the synthesized netlist of commit 0b1dc41 under Verilator with the ECP5 cell models, checked at its pins only: host registers, the PPS tag, 36 live band records and 99,630 recorded sample words read back from both eMMC models; a copy with one sample bit tied fails with 49,887 errors (`make netlist-smoke`, `runs/netlist_smoke.md`) |
 | Re-lock after a switch | all seven channels re-lock in 15-38 ms after a 90 degree step with the residual of δ, measured on the loop's own phase error against the synthesizer (seed 9), and 63 of 63 cases in 12-51 ms over seeds 1-9, with settling in two stages (FLL for the first 14 dumps, then the PLL alone, `runs/figure-switch.md`). The same 15 degree rule on the prompt phase meets 57 of 63, because a GPS L2 CM prompt carries 10.2 degrees rms of thermal noise at 45 dB-Hz; `tb-loop-settle` matches loop_top with the model through a switch with 48 channels in track |
 | Line coverage | the CI benches hit 5,918 of the 6,191 RTL lines that Verilator instruments (95.5%, `make coverage`, `runs/coverage.md`); below 90% are the reference monitor (68.8%, δ is qualified only after 1.78 s, which only the full-size reference bench reaches), the loop registers (79.6%, no CI bench writes them) and the recording top (89.7%) |
 | Storage at 40.5 MB/s per device | the pair carries 80.987 MB/s against the 80.911 MB/s of the recording with frames queued (`make tb-mem-full`: 79.987 at 40, 81.387 at 40.7 MB/s), so the design holds from 40.46 MB/s per device; writes are open-ended CMD25s that carry on from frame to frame (`runs/storage_40_5.md`). The assumed device figure of 40 MB/s still cannot carry the recording (2 × 40 < 80.911) |
@@ -128,7 +129,7 @@ Open, each with its cause:
 | Offload from a device that never becomes ready | stays busy, and refuses a start, until a clk_mem reset |
 | Grade 7 | only units timed alone, some seeds below 120 MHz |
 | Reset release | the clk_core and clk_mem resets reach their flip-flops through global buffers, and nextpnr does not time the release, as it did not through the fabric before |
-| Not run | switch to the reference during a recording (R9), a top-level run through a switch with channels in track, a netlist-level smoke test, board I/O timing |
+| Not run | switch to the reference during a recording (R9), a top-level run through a switch with channels in track, board I/O timing |
 | Hold | not analysed. nextpnr's own hold check takes the ECP5 global clock nets as having no delay, so clock skew is left out, and the project has no hold check of its own, so `make pnr-report` prints no hold figure. Hold at the pins rests on the interface budgets |
 
 Assumed external figures (marked where they are used): ADC pipeline latency of

@@ -83,12 +83,19 @@ The devices were ready at 3.748 ms, as in the RTL's top-level run.
 | netlist | final | pass, 99,630 sample words and 36 band records |
 | netlist | ODDRX1F of tb/models, model started one tag late | fails: band records at tag 0 missing in the model, gain one AGC step off, `RULE: start bit shorter than one clock`, bad frame headers |
 | copy with `sample_word[0]` tied to 0 | same as the row above | fails, but on the same errors, so the sample check was not seen to catch the tie |
-| copy with `sample_word[0]` tied to 0 | final | not run |
+| copy with `sample_word[0]` tied to 0 | final | fails on the sample check, 49,887 errors |
 
-The planted copy has not yet been seen to fail on the sample check with the
-final bench, so the target's requirement that it fail is built in but not
-shown. A build takes 13 to 26 minutes and a run 17, and there was no time left.
-`make netlist-smoke` has not been run as one command with the final files.
+`make netlist-smoke` was then run as one command with the final files, on a
+netlist synthesized from the RTL of commit 0b1dc41 (two phases to a searcher
+carry chain, open-ended eMMC writes, two-stage settling). It passed, in 977 s
+of simulation for the good netlist, and the planted copy failed on the sample
+words as it must:
+
+    netlist_smoke_tb: 36 live band records against the model, 0 other records
+    netlist_smoke_tb: PASS
+    ERROR at 9528.322 us: sample frame 0 word 0 (tag 149913) is fdc6, driven fdc7
+    netlist_smoke_tb: FAIL, 49887 errors
+    netlist-smoke: the netlist passes, the copy with sample_word[0] tied to 0 fails as it must
 
 Icarus was not tried on the full netlist, because Verilator already took 13
 to 15 minutes to build and simulates 10 µs per second, and an event-driven run
